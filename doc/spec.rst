@@ -1,0 +1,144 @@
+Natal-CNR specification
+=======================
+
+Natal-CNR reduces chroma noise in the front camera's ISP with a bilateral grid, following Rithe, *Energy-Efficient System Design for Mobile Processing Platforms*, Chapter 3: section 3.1.1 (the bilateral grid), 3.2.1 (grid assignment), 3.2.2 (grid filtering), 3.2.3 (grid interpolation) and 3.2.4 (memory management). Each frame's chroma is accumulated into a grid of cells by position and luma, the grid is blurred and normalized, and the next frame is sliced against it by trilinear interpolation and blended with its own chroma. What the ports show is in :doc:`interface`. This page gives the arithmetic, which the reference model and the RTL share bit for bit, and the structure.
+
+Notation: ``>>`` is an arithmetic shift (floor), ``clamp(v, lo, hi)`` limits ``v``, ``B`` is ``LUMA_BINS``, ``CS = 2 ** cs_log2`` is the cell size (``cs_log2`` 6 or 7), and ``bw_log2`` is ``BIN_LOG2``.
+
+Arithmetic
+----------
+
+Grid assignment
+~~~~~~~~~~~~~~~
+
+A pixel at column ``x`` and line ``y`` with luma ``Y`` and chroma ``Cb``, ``Cr`` belongs to cell column ``x >> cs_log2``, cell row ``y >> cs_log2`` and bin
+
+``b = clamp((Y - BIN_OFFSET) >> bw_log2, 0, B - 1)``
+
+where ``Y - BIN_OFFSET`` is signed, so luma below the offset goes to bin 0 and luma above the covered range to bin ``B - 1``. The bin width is a power of two, so no divider is needed. The cell adds ``Cb`` to its 24-bit Cb sum, ``Cr`` to its 24-bit Cr sum and 1 to its 15-bit count. A 128 x 128 cell holds at most 16,384 pixels, so the count fits 15 bits and a sum at most 16,384 x 1023, which is below ``2 ** 24``. The grid of a frame has ``Wc = ceil(W / CS)`` columns and ``Hc = ceil(H / CS)`` rows. Cells that no pixel reached hold zero.
+
+Grid filter
+~~~~~~~~~~~
+
+Each of the three quantities is blurred by the same three-tap kernel along rows, columns and bins. With ``s = TAP_SIDE`` and ``m = 16 - 2 * s``, the blur of ``S`` along one axis at index ``i`` is
+
+``s * S[i - 1] + m * S[i] + s * S[i + 1]``
+
+with indices outside the grid replaced by the nearest edge (``S[-1] = S[0]``, ``S[n] = S[n - 1]``), for rows ``0 .. Hc - 1``, columns ``0 .. Wc - 1`` and bins ``0 .. B - 1``. The three passes are exact integer sums with no rounding, so their order does not matter. The blurred Cb and Cr sums ``CB`` and ``CR`` fit 37 bits and the blurred count ``N`` 27 bits, since each is its sum times at most ``16 ** 3``. The common factor cancels in the division:
+
+``cb = floor(4 * CB / N)``, ``cr = floor(4 * CR / N)``, ``conf = min(255, N >> CONF_SHIFT)``
+
+and all three are 0 when ``N`` is 0. ``cb`` and ``cr`` are unsigned with two fraction bits (0 to 4092). A filtered cell is the 32-bit word ``{conf[7:0], cr[11:0], cb[11:0]}``.
+
+Slice
+~~~~~
+
+A pixel is placed in the stored grid, whose columns ``Wg``, rows ``Hg``, ``cs_log2``, ``BIN_OFFSET`` and ``bw_log2`` are those of the frame that built it. Positions are counted in 1/128 of a cell from the centre of cell 0:
+
+``u = (x << (7 - cs_log2)) - 64``
+
+When ``u`` is negative, ``i0 = 0`` and ``fx = 0``. Otherwise ``i0 = u >> 7`` and ``fx = u & 127``, and when ``i0 >= Wg - 1``, ``i0 = Wg - 1`` and ``fx = 0``. ``i1 = min(i0 + 1, Wg - 1)``. Rows use ``y`` and ``Hg`` in the same way (``j0``, ``j1``, ``fy``). For luma,
+
+``v = (((Y - BIN_OFFSET) << 7) >> bw_log2) - 64``
+
+as a signed value, and ``b0``, ``b1``, ``fz`` follow from ``v`` and ``B`` as columns do from ``u`` and ``Wg``. The one-dimensional weights are ``wx1 = fx`` and ``wx0 = 128 - fx`` (likewise ``wy``, ``wz``), so each is 0 to 128. The corner weights are
+
+``wxy[j][i] = wx[i] * wy[j]`` (at most 16,384) and ``w[k][j][i] = (wxy[j][i] * wz[k]) >> 10`` (at most 2,048)
+
+for ``i``, ``j``, ``k`` in 0 and 1, over the corners ``(i0 or i1, j0 or j1, b0 or b1)``. Truncation keeps the weights' sum at or below 2,048. The sliced values are
+
+``cbs = (sum of w * cb) >> 11``, ``crs = (sum of w * cr) >> 11``, ``confs = (sum of w * conf) >> 11``
+
+over the eight corners, with two fraction bits on ``cbs`` and ``crs`` and none on ``confs``.
+
+Blend
+~~~~~
+
+``alpha = min(256, (confs * STRENGTH) >> 7)``, and for each chroma channel with input ``c`` and sliced value ``cs``,
+
+``d = cs - 4 * c`` (signed), ``out = clamp(c + ((alpha * d + 512) >> 10), 0, 1023)``.
+
+A pixel that passes through (no valid grid, or a too-large frame) keeps ``out = c``.
+
+Timing of the grid
+~~~~~~~~~~~~~~~~~~
+
+Frame ``N`` is sliced with the grid of frame ``N - 1``. The grid store holds one grid, so frame ``N``'s filtered rows overwrite frame ``N - 1``'s one row behind the slice: grid row ``r`` of frame ``N`` is written during the first line of cell row ``r + 2``, while the slice reads rows ``r + 1`` and ``r + 2``. The last two rows of a frame are written at the next start of frame, while the slice starts on rows 0 and 1, which is why a frame must be at least four cells high.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - ``cnr_input``
+     - input register (stage 0), pixel and line counters, frame state (active configuration, measured size, grid descriptor, ``GRID_VALID``, sticky errors, frame count), grid assignment, row-slot index, row-complete and frame-complete events, stage 1 register
+   * - ``cnr_splat``
+     - read-modify-write of the sums into six ``cnr_tp_ram``, two-deep forwarding, 768 valid bits, clock gate on the accumulator pipeline
+   * - ``cnr_filter``
+     - one lane a bin: blur along rows, columns and bins, dividers for Cb and Cr, confidence; clock gate on each lane
+   * - ``cnr_grid_store``
+     - eight ``cnr_sp_ram`` banks, slice-first arbitration, write buffer for filtered columns
+   * - ``cnr_slice``
+     - grid coordinates and fractions, corner cache and prefetch, corner select, eight weights, 24 products, adder trees
+   * - ``cnr_blend``
+     - alpha, blend of Cb and Cr, rounding and clamping, pass-through, luma and flag delay, output register (stage 12)
+   * - ``cnr_ring``, ``cnr_config``
+     - ring node, register file, staging and shadow registers, commit handshake, status crossings
+   * - ``cnr_tp_ram``, ``cnr_sp_ram``, ``cnr_clock_gate``, ``cnr_sync``
+     - wrappers of the two-port and single-port macros, the clock gate cell and the two-stage synchronizer
+
+Pixel pipeline
+~~~~~~~~~~~~~~
+
+The input register is stage 0 and the output register stage 12, so a pixel takes exactly 12 cycles, one under the limit of 13, which is kept for timing. Every stage advances every cycle, and valid, start of frame, end of line and luma travel with the pixel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - input register
+   * - 1
+     - counters, grid assignment, frame state at a start of frame, pass-through flag
+   * - 2
+     - slice coordinates and fractions
+   * - 3
+     - corner select, one-dimensional and xy weights
+   * - 4
+     - eight corner weights
+   * - 5, 6
+     - 24 products
+   * - 7, 8
+     - adder trees and normalizing shift
+   * - 9
+     - alpha and blend difference
+   * - 10
+     - blend product
+   * - 11
+     - rounding add and clamp
+   * - 12
+     - output register
+
+Frame-level state (active configuration, grid descriptor, ``GRID_VALID``) changes only when a start of frame enters stage 1. The 16-cycle minimum blanking after each line is longer than the pipeline, so no pixel of the previous frame is still in it then.
+
+Grid build
+~~~~~~~~~~
+
+The accumulator keeps three rolling raw rows in six two-port macros. The slot index advances by one for every raw row and keeps rolling across frames, so a new frame's row 0 goes into the slot that is freed first. Each slot is two macros split by column parity, with word address ``(column / 2) * 8 + bin`` and a 64-bit word ``{count[14:0], cr_sum[23:0], cb_sum[23:0]}`` in bits 62 to 0 (bit 63 is 0). Each word has a valid bit in flip-flops (768 in all). A word whose bit is clear reads as zero, a pixel reset clears all bits in one cycle, and the filter clears a row's bits as it reads them, so the macros are never swept and the first start of frame after reset is accepted at once.
+
+The accumulate loop (read data, select among the six macros, forwarding mux, 24-bit add) closes in one cycle, with the cell-address compare and the macro select decoded a stage early. Back-to-back pixels in one cell forward the newest sum from the two writes still in flight, so the result is the same for any run length.
+
+A raw row is complete at the end of its last line. The last row of a frame is known to be complete only at the next start of frame, because the height is not configured. When raw row ``k`` completes, the filter makes grid row ``k - 1`` from raw rows ``k - 2``, ``k - 1`` and ``k`` (edges replicated) during the first line of row ``k + 1``, which accumulates into the slot of row ``k - 2``. The filter reads column ``c + 1`` of the three slots from the macros of the other column parity while the accumulator works in column ``c``, and clears the valid bits of the oldest slot's words as it reads them. Column 0 must be read before the next row starts: because any line may turn out to be the last of its row or of the frame, the filter copies column 0 of the next slot into a buffer in the blanking after every line, and keeps the copy only when a new row does start. This is the 16-cycle minimum blanking. At a start of frame the filter makes the previous frame's last two grid rows in the same way, the second right after the first, with the previous frame's configuration.
+
+Each bin has a filter lane with a clock gate, so the lanes of bins that the configuration does not reach, and all lanes between rows, are stopped.
+
+Grid store
+~~~~~~~~~~
+
+Eight single-port ``fakeram_256x128`` banks are indexed by the parities of column, row and bin (bank ``4 * (column & 1) + 2 * (row & 1) + (bin & 1)``). A word holds the four cells of one column and row whose bins share that parity, in bin order, at address ``(row / 2) * 16 + column / 2``. One read of all eight banks, each at its own address, returns every bin of any 2 x 2 square of columns and rows, and so all eight corners of any pixel.
+
+The slice reads the store only at a line start and when a pixel enters a new cell column, into a corner cache of two columns and two rows of all bins, plus one prefetched column. Each pixel selects its eight corners from the cache. Filtered columns wait in a small write buffer for cycles that the slice does not use, so no pixel stalls. The store holds up to 32 x 32 cells of 8 bins, which is 30 x 17 cells at 3840 x 2160 with 128-pixel cells, and 2048 x 2048 with 64-pixel cells.
