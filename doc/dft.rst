@@ -1,0 +1,171 @@
+Natal-CNR design for test
+=========================
+
+Every flip-flop of Natal-CNR except the first stage of each synchronizer is a scan flop, and the scan flops form twelve chains from ``scan_in[i]`` to ``scan_out[i]``. Synthesis maps the registers to plain ``DFFHQN`` flops. The layout swaps each of them for its ``SDFH`` twin of the same drive and threshold voltage after the floorplan, and stitches the chains by location after the first global placement (``flow/scan_stitch.tcl``). The RTL ties ``scan_out`` to 0, so the chains, the lock-up latch and the scan enable tree exist only in the layout. In shift mode both clocks run in phase at 100 MHz with ``scan_en`` at 1, and the clock gates pass the clock because ``scan_en`` drives their test pin.
+
+Scan cells
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Use
+     - Notes
+   * - ``SDFHx1`` to ``SDFHx4``
+     - every register
+     - only ``QN`` is available, so each flop inverts the shifted bit
+   * - ``DFFHQNx1`` to ``DFFHQNx3``
+     - first stage (``meta_q``) of every ``cnr_sync``
+     - not stitched, left as plain flops
+   * - ``DLLx1_ASAP7_75t_R``
+     - lock-up latch ``scan_lockup_<i>``
+     - open while ``ring_clk`` is low, at most one a chain
+   * - ``BUFx2_ASAP7_75t_R``
+     - ``scan_out_driver_<i>``
+     - replaces the tie cell of ``scan_out[i]``
+   * - ``BUFx4``, ``BUFx8``
+     - ``scan_en_buffer_<level>_<n>``
+     - scan enable tree
+
+Chains
+------
+
+The chains hold equal numbers of scan flops. With N scan flops, N mod 12 chains hold one flop more than the others, so the lengths never differ by more than one flop. The required balance is 5%, measured as the difference between the longest and the shortest chain over the longest.
+
+The ``ring_clk`` flops fill whole chains first. The chain in which they run out continues with ``pix_clk`` flops behind a lock-up latch, so at most one chain crosses between the clocks, and it crosses once, from ``ring_clk`` to ``pix_clk``. A flop behind a clock gate belongs to the domain of the gate's clock.
+
+The flops of each domain are divided into compact regions of the chain sizes by recursive bisection of their placed positions, always across the longer side of the region. Inside a region the chain follows a serpentine through horizontal strips of equal height and is then shortened by a 2-opt pass over a window of 64 flops. The chain starts at the end of its region nearer its scan port. The ``pix_clk`` part of the crossing chain takes the flops nearest the lock-up latch. Scan ports are given to the regions from west to east, in the order of the pins on the north edge.
+
+The first stage of a synchronizer must not end a chain or feed a scan input, because its output can be metastable. The stitching leaves every ``meta_q`` flop out of the chains and returns it to the plain flop of its drive (``SDFHx4`` becomes ``DFFHQNx3``), so its ``D`` pin is its only data input. The chain description lists these flops as unstitched.
+
+.. list-table:: Chain sizes at ``LUMA_BINS`` = 8, from the placed layout
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - scan flops
+     - 12,109 (104 on ``ring_clk``)
+   * - chain length
+     - 1,009 or 1,010 flops
+   * - chains crossing to ``pix_clk``
+     - 1 (``scan_in[10]``, behind ``scan_lockup_10``)
+   * - synchronizer first stages left plain
+     - 10
+   * - ``SE`` pins on ``scan_en``
+     - 12,118 (12,109 flops and 9 clock gates)
+   * - one full load or unload at 100 MHz
+     - 1,010 cycles, 10.1 us
+
+Each ``scan_out[i]`` is driven by ``scan_out_driver_<i>``, placed beside the last flop of the chain, so the long wire to the port does not load the functional net of that flop. The router's repair sizes this buffer and buffers the wire.
+
+Lock-up latch
+-------------
+
+The latch is clocked from the clock net of the last ``ring_clk`` flop in front of it and is transparent while ``ring_clk`` is low. The ``ring_clk`` flop launches a new bit at the rising edge, and the latch holds the previous bit until the falling edge. The ``pix_clk`` flop behind the latch therefore captures the previous bit even if its clock arrives up to half a period (5 ns in shift) after ``ring_clk``, while the new bit still has half a period to reach it. The two clock trees are not balanced against each other, and without the latch this hold check would depend on their skew. The latch adds no shift cycle. It is marked ``dont_touch`` after stitching.
+
+Sign-off must list the latches as intended:
+
+.. code-block:: toml
+
+   [[allow]]
+   what = "latch"
+   names = ["scan_lockup_*"]
+   reason = "lock-up latch where a scan chain passes from ring_clk to pix_clk"
+
+Scan enable
+-----------
+
+``scan_en`` reaches the ``SE`` pin of every scan flop and of every clock gate through a tree that the stitching builds. The tree that global placement leaves on the net is removed first. The enable pins are clustered by recursive bisection into groups of at most 12, each driven by a ``BUFx4`` at the centroid of its group, and the buffers are grouped again in the same way with ``BUFx8`` until at most 12 remain, which hang on the net behind the input buffer of ``scan_en``. The router's repair after placement then sizes the tree and adds buffers where wires are long. Left to repair alone, the enable was strung through up to 38 buffers.
+
+Flow integration
+----------------
+
+The stitching runs as the post-global-placement hook (``POST_GLOBAL_PLACE_TCL``), after the flop swap of the post-floorplan hook. It writes the chain description to the file named by ``NATAL_SCAN_CHAINS``, or to ``scan_chains.json`` in the results folder of the run when that is unset. The description must be kept with the layout, because the checks below read it.
+
+.. list-table:: Chain description (JSON)
+   :header-rows: 1
+
+   * - Field
+     - Content
+   * - ``design``
+     - name of the top level
+   * - ``chains[].scan_in``, ``chains[].scan_out``
+     - port bits at the ends of the chain
+   * - ``chains[].length``
+     - scan flops in the chain (the latch is not counted)
+   * - ``chains[].inversion``
+     - 1 if ``scan_out`` gives the bit shifted in inverted, which is the case for an odd length
+   * - ``chains[].cells[]``
+     - cells in shift order from ``scan_in``, each with ``name``, ``clock`` and ``kind`` (``flop`` or ``latch``)
+   * - ``unstitched``
+     - synchronizer first stages left out of the chains
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Passes when
+   * - ``scan-check``
+     - netlist written by the router from the layout, chain description
+     - every chain is connected as described, through buffers and inverters only, every scan flop is in exactly one chain, no ``meta_q`` flop is stitched or feeds a scan input, every clock change is one lock-up latch from ``ring_clk`` to ``pix_clk``, lengths are within 5%, the inversion matches, and every ``SE`` pin hangs on ``scan_en`` with no net driving more than 24 pins
+   * - ``scan-sim``
+     - the same netlist with the PDK's cell models and the macro models in ``sim/``
+     - every chain passes the shift bench
+   * - ``scan-sim-fault``
+     - a copy of the netlist in which one flop of ``scan_in[5]`` is bypassed
+     - both of the checks above fail
+   * - ``reset-sim``
+     - RTL
+     - no control output is unknown once the reset has acted
+   * - ``reset-sim-netlist``
+     - synthesized netlist
+     - as ``reset-sim``
+   * - ``reset-sim-fault``
+     - a copy of the RTL in which ``u_pix_rst_sync`` takes 1 in place of ``pix_rst_n``
+     - the reset bench fails
+
+The netlist is written from the final layout when it exists and from the placed layout otherwise (``SCAN_DB`` selects another). Gate-level runs use zero-delay cell models. The LVT and SLVT cells are simulated on the RVT models, through modules that ``scripts/scan_chains.py`` writes into the build folder at run time.
+
+Shift bench
+~~~~~~~~~~~
+
+The shift bench (``tests/scan/scan_shift_tb.sv``) holds ``scan_en`` at 1, holds both resets inactive and the functional inputs at 0, and pulses both clocks together every 10 ns. ``scan_in`` changes on the falling edge. The bench first shifts a random word of the longest chain's length plus 16 bits into every chain, then a run of zeros as long as the longest chain, a single one, and zeros again.
+
+For a chain of length L, ``scan_out`` after the edge of cycle t must equal the bit applied in cycle t - L + 1, inverted when the chain's inversion is 1. This is checked in every cycle once the chain is full. When the random word has been shifted in, flop k of each chain (counted from 0 at ``scan_in``) must hold the bit applied k cycles before the last edge, inverted k + 1 times, which checks the order of the chain flop by flop. The walking one must change ``scan_out`` exactly L cycles after it was applied. A chain passes when none of these checks misses, and the bench exits with an error if any chain fails.
+
+Reset bench
+~~~~~~~~~~~
+
+The reset bench (``tests/scan/reset_tb.sv``) starts with every register unknown, runs ``pix_clk`` at 1.1 GHz and ``ring_clk`` at 50 MHz with a phase offset of 3.217 ns, and holds all inputs at their idle values (no pixel, no flit, ``scan_en`` at 0). Both resets are asserted from time zero, released together after six ``ring_clk`` periods, and the bench runs ten more ``ring_clk`` periods.
+
+A reset acts after two synchronizer stages and the register behind them. From the fourth rising edge of its clock on, each control output is sampled at every falling edge and must not be unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Sampled on
+   * - ``pix_out_valid``, ``pix_out_sof``, ``pix_out_eol``
+     - ``pix_clk``
+   * - ``ring_out_valid``, ``ring_out_cmd``, ``ring_out_hop``
+     - ``ring_clk``
+
+Sign-off
+--------
+
+Scan is added after synthesis, so the equivalence and RTL checks compare the layout in functional mode with ``scan_en`` held at 0, and the scan ports are listed as inserted:
+
+.. code-block:: toml
+
+   [[inserted]]
+   hold = { scan_en = 0 }
+   ports = ["scan_in*", "scan_out*"]
+   stage = "layout"
+   reason = "scan chains are stitched after the first global placement"
+
+Sign-off does not trace the chains, so ``scan-check`` and ``scan-sim`` must pass on the final layout.
