@@ -1,0 +1,203 @@
+DESIGN_NAME := natal_cnr
+LUMA_BINS ?= 8
+THREADS ?= 8
+PYTHON ?= python3
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME must name the ORFS flow folder)
+endif
+SIGNOFF_HOME := $(abspath $(dir $(realpath $(shell command -v signoff)))..)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# the RTL files and their order come from design.json
+ifeq ($(origin RTL_SOURCES),undefined)
+RTL_SOURCES := $(if $(wildcard design.json),$(shell $(PYTHON) -c \
+	'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
+endif
+FLOW_SDC := constraints/natal_cnr_flow.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+
+BUILD := build
+AGED_DIR := $(BUILD)/aged
+FLOW_BUILD := $(BUILD)/flow
+SYNTH_DIR := $(FLOW_BUILD)/synth
+STAMPS := $(FLOW_BUILD)/stamps
+ORFS_WORK := $(FLOW_BUILD)/orfs
+RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN_NAME)/base
+NETLIST := $(SYNTH_DIR)/netlist.v
+FLOORPLAN_DEF := $(FLOW_BUILD)/$(DESIGN_NAME)_floorplan.def
+GPL_DEF := $(FLOW_BUILD)/$(DESIGN_NAME)_gpl.def
+PLACED_DEF := $(FLOW_BUILD)/$(DESIGN_NAME)_placed.def
+PICTURE := $(FLOW_BUILD)/$(DESIGN_NAME)_placed.png
+
+# libraries: setup and repair at the aged SS corner, hold at stock FF
+VT_TAGS := R L SL
+KIT_SS_LIBS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,$(VT_TAGS),\
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))
+SLOW_CELL_LIBS := $(addprefix $(AGED_DIR)/,$(subst _SS_,_SS_aged_,$(notdir $(KIT_SS_LIBS))))
+MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+TECH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# DFFHQx4 has no scan twin, and the platform's own list is replaced by this one
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SYNTH_LEAK_PRICE ?= 0.15
+MAX_SLVT_SHARE := 0.32
+CORE_UTILIZATION_TARGET := 0.54
+CORE_ASPECT := 1.6
+
+include tools/tools.mk
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_WORK)) NUM_CORES=$(THREADS) \
+	NATAL_NETLIST=$(abspath $(NETLIST)) NATAL_AGED_DIR=$(abspath $(AGED_DIR)) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' $(ORFS_TOOLS)
+
+FLOW_FILES = flow/config.mk flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/place_repair.tcl \
+	flow/post_global_place.tcl flow/scan_stitch.tcl flow/post_cts.tcl flow/upper_layer_rc.tcl flow/write_def.tcl $(SDC_FILES)
+
+# $(call stage,NAME,FILES,SETTINGS,TARGET,OUTPUT) runs TARGET only when the content of FILES or SETTINGS
+# differs from the last run that finished, or OUTPUT is missing
+define stage
+	@mkdir -p $(STAMPS)
+	@hash="$$(cat $(2) | sha256sum | cut -c1-64)$$(echo '$(3)' | sha256sum | cut -c1-16)"; \
+	if [ -f "$(5)" ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+		echo "$(1): inputs unchanged"; \
+	else \
+		rm -f $(STAMPS)/$(1) && $(MAKE) --no-print-directory $(4) && echo "$$hash" > $(STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: all aged-libs aged-libs-test synth core-size floorplan place-gpl place ir early check-floorplan check-floorplan-test picture \
+	do-synth do-floorplan do-place-gpl do-place clean-flow
+
+all: place check-floorplan picture
+
+aged-libs:
+	@mkdir -p $(AGED_DIR)
+	$(PYTHON) scripts/make_aged_libs.py --out $(AGED_DIR) --threads $(THREADS)
+
+aged-libs-test:
+	@mkdir -p $(FLOW_BUILD)/aged-test
+	@if $(PYTHON) scripts/make_aged_libs.py --out $(FLOW_BUILD)/aged-test --force --lib tests/cases/aging_SS_unparsed.lib \
+		> $(FLOW_BUILD)/aged-test/run.log 2>&1; then \
+		echo "tests/cases/aging_SS_unparsed.lib: aged without an error, but it must fail"; exit 1; \
+	else \
+		sed "s|^|tests/cases/aging_SS_unparsed.lib: |" $(FLOW_BUILD)/aged-test/run.log; \
+	fi
+
+synth: aged-libs
+	$(call stage,synth,$(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl $(SLOW_CELL_LIBS),\
+		$(LUMA_BINS) $(DONT_USE_CELLS) $(SYNTH_LEAK_PRICE) $(MAX_SLVT_SHARE),do-synth,$(NETLIST))
+
+do-synth:
+	@test -n "$(RTL_SOURCES)" || { echo "no RTL sources"; exit 1; }
+	@for file in $(RTL_SOURCES); do test -f $$file || { echo "$$file is missing"; exit 1; }; done
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synthesis of $(DESIGN_NAME), LUMA_BINS=$(LUMA_BINS), log in $(SYNTH_DIR)/synth.log"
+	@$(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/units.rpt
+
+core-size: synth
+	@FLOW_LEFS="$(TECH_LEFS) $(MACRO_LEFS)" NETLIST=$(NETLIST) DESIGN_NAME=$(DESIGN_NAME) \
+	CORE_UTILIZATION_TARGET=$(CORE_UTILIZATION_TARGET) CORE_ASPECT=$(CORE_ASPECT) \
+	CORE_SIZE_REPORT=$(FLOW_BUILD)/core_size.txt $(PNR_COMMAND) flow/core_size.tcl > $(FLOW_BUILD)/core_size.log 2>&1 \
+		|| { tail $(FLOW_BUILD)/core_size.log; exit 1; }
+	@cat $(FLOW_BUILD)/core_size.txt
+
+floorplan: synth
+	$(call stage,floorplan,$(NETLIST) $(FLOW_FILES) $(SLOW_CELL_LIBS),$(DONT_USE_CELLS),do-floorplan,$(FLOORPLAN_DEF))
+
+do-floorplan:
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	echo "source $(abspath $(FLOW_SDC))" > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	@DB=$(RESULTS)/2_floorplan.odb DEF=$(FLOORPLAN_DEF) $(PNR_COMMAND) flow/write_def.tcl > $(FLOW_BUILD)/write_def.log 2>&1
+
+place-gpl: floorplan
+	$(call stage,place-gpl,$(RESULTS)/2_floorplan.odb $(FLOW_FILES),$(DONT_USE_CELLS),do-place-gpl,$(GPL_DEF))
+
+do-place-gpl:
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@DB=$(RESULTS)/3_3_place_gp.odb DEF=$(GPL_DEF) $(PNR_COMMAND) flow/write_def.tcl > $(FLOW_BUILD)/write_def.log 2>&1
+
+place: place-gpl
+	$(call stage,place,$(RESULTS)/3_3_place_gp.odb $(FLOW_FILES) flow/report_timing.tcl,$(DONT_USE_CELLS),do-place,$(PLACED_DEF))
+
+do-place:
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	@DB=$(RESULTS)/3_place.odb DEF=$(PLACED_DEF) $(PNR_COMMAND) flow/write_def.tcl > $(FLOW_BUILD)/write_def.log 2>&1
+	@echo "placed timing at SS_aged in $(FLOW_BUILD)/place_timing.rpt"
+	@NATAL_SDC=$(abspath $(FLOW_SDC)) DB=$(RESULTS)/3_place.odb REPORT=$(FLOW_BUILD)/place_timing.rpt \
+	SLOW_LIBS="$(abspath $(SLOW_CELL_LIBS)) $(MACRO_LIBS)" $(PNR_COMMAND) flow/report_timing.tcl \
+		> $(FLOW_BUILD)/report_timing.log 2>&1 || { tail $(FLOW_BUILD)/report_timing.log; exit 1; }
+	@grep -E "^(wns|tns|worst)" $(FLOW_BUILD)/place_timing.rpt
+
+comma := ,
+space := $(subst ,, )
+
+# until the committed sign-off configuration exists, a minimal one is written for the early check
+EARLY_CONFIG ?= $(if $(wildcard signoff/$(DESIGN_NAME).toml),signoff/$(DESIGN_NAME).toml,$(FLOW_BUILD)/$(DESIGN_NAME)-flow.toml)
+
+TYPICAL_CELL_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,$(VT_TAGS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_*.lib*)))
+
+ir: place
+	@echo "static drop in $(FLOW_BUILD)/ir_drop.rpt"
+	@NATAL_SDC=$(abspath $(FLOW_SDC)) DB=$(RESULTS)/3_place.odb REPORT=$(FLOW_BUILD)/ir_drop.rpt FLOW_HOME=$(FLOW_HOME) \
+	TYPICAL_LIBS="$(TYPICAL_CELL_LIBS) $(MACRO_LIBS)" $(PNR_COMMAND) flow/ir_drop.tcl > $(FLOW_BUILD)/ir_drop.log 2>&1 \
+		|| { tail $(FLOW_BUILD)/ir_drop.log; exit 1; }
+	@grep -E "^Net|Percentage drop" $(FLOW_BUILD)/ir_drop.rpt
+
+EARLY_DESIGN := $(if $(wildcard design.json),design.json,$(FLOW_BUILD)/design.json)
+
+early: place
+	@if [ "$(EARLY_DESIGN)" = "$(FLOW_BUILD)/design.json" ]; then \
+		printf '%s\n' '{"top": "$(DESIGN_NAME)", "files": [$(subst $(space),$(comma) ,$(patsubst %,"%",$(RTL_SOURCES)))],' \
+			' "inc": [], "clocks": [{"port": "pix_clk", "period_ns": 0.909, "target_ns": 0.909},' \
+			' {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}],' \
+			' "reset": {"port": "pix_rst_n", "active": "low", "sync": false},' \
+			' "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],' \
+			' "bench": null, "spec": null, "model": null, "macros": ["fakeram_256x128", "fakeregfile_128x64"],' \
+			' "platform": "asap7", "flow": {"config": "flow/config.mk", "sdc": ["constraints/natal_cnr_func.sdc"]},' \
+			' "goal": {"figure": "area", "claimed": null}, "lineage": {"kind": "own", "documents": []}}' \
+			> $(EARLY_DESIGN); \
+	fi
+	@if [ "$(EARLY_CONFIG)" = "$(FLOW_BUILD)/$(DESIGN_NAME)-flow.toml" ]; then \
+		printf '%s\n' 'include = "signoff/$(DESIGN_NAME).limits.toml"' 'name = "$(DESIGN_NAME)-flow"' \
+			'design = "$(EARLY_DESIGN)"' '[files]' 'synth = "$(NETLIST)"' 'def = "$(PLACED_DEF)"' \
+			'[[corner]]' 'name = "SS_aged"' 'lib = ["$(AGED_DIR)/*.lib*"]' \
+			'[[mode]]' 'name = "func"' 'sdc = ["constraints/natal_cnr_func.sdc"]' \
+			'[[mode]]' 'name = "shift"' 'sdc = ["constraints/natal_cnr_shift.sdc"]' \
+			'[[macro]]' 'name = "fakeram_256x128"' '[[macro]]' 'name = "fakeregfile_128x64"' \
+			'[[timing.port]]' 'name = "scan_*"' 'modes = ["func"]' 'input_ns = [0.0, 0.227]' 'output_ns = [0.0, 0.227]' \
+			'driver = "BUFx2_ASAP7_75t_R"' 'load_ff = 4.0' > $(EARLY_CONFIG); \
+	fi
+	signoff run $(EARLY_CONFIG) --early $(PLACED_DEF)
+
+check-floorplan: place
+	@$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
+		$(foreach lef,$(TECH_LEFS) $(MACRO_LEFS),--lef $(lef))
+
+check-floorplan-test:
+	@mkdir -p $(FLOW_BUILD)
+	@for case in tests/cases/floorplan_*.def; do \
+		if $(PYTHON) scripts/check_floorplan.py --config flow/config.mk --floorplan $$case --placed $$case \
+			$(foreach lef,$(TECH_LEFS) $(MACRO_LEFS),--lef $(lef)) > $(FLOW_BUILD)/check_floorplan_test.log 2>&1; then \
+			echo "$$case: passed, but it must fail"; exit 1; \
+		else \
+			grep FAIL $(FLOW_BUILD)/check_floorplan_test.log | sed "s|^|$$case: |"; \
+		fi; \
+	done
+
+picture: place
+	@QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) PICTURE=$(PICTURE) \
+		LEFS="$(TECH_LEFS) $(MACRO_LEFS)" openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
+		|| { tail $(FLOW_BUILD)/picture.log; exit 1; }
+	@echo "$(PICTURE)"
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)
+
+# targets of the equivalence and CI checks, where their fragments are present
+-include tools/equivalence.mk ci.mk

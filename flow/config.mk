@@ -1,0 +1,58 @@
+export DESIGN_NAME = natal_cnr
+export DESIGN_NICKNAME = natal_cnr
+export PLATFORM = asap7
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# synthesis runs ahead of the flow, which only copies its netlist
+export SYNTH_NETLIST_FILES = $(NATAL_NETLIST)
+export SDC_FILE = $(PROJECT_DIR)/constraints/natal_cnr_flow.sdc
+export NATAL_SDC = $(SDC_FILE)
+
+# libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SLOW_LIB_FILES = $(sort $(wildcard $(NATAL_AGED_DIR)/*.lib*)) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+# the core was sized by make core-size on the first synthesis of the RTL, then snapped to sites and rows
+export CORE_WIDTH = 273.78
+export CORE_HEIGHT = 171.18
+export CORE_MARGIN = 2.16
+export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN)" | bc)
+export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN)" | bc)
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 0.5
+export MACRO_PLACE_HALO = 0.5 0.5
+export NATAL_CHANNEL = 16.2
+export NATAL_MIN_CHANNEL = 15.0
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+# the chains are stitched by location once the first global placement is known
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# routing and reports
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/upper_layer_rc.tcl
