@@ -1,0 +1,35 @@
+Runs
+====
+
+Each row is one run of the flow or of synthesis that decided something. Slack is at ``SS_aged`` (setup) in picoseconds, and area is the core's. The records beside this page give the paths, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`r01_trial_synthesis`
+     - ``c3fcd28``
+     - synthesis (8 and 6 bins)
+     - +1 / -26 (estimate)
+     - not reported
+     - not run
+     - not run
+     - not run
+     - 24,149 / 22,728 cell area
+   * - :doc:`r02_placement_bins8`
+     - ``c3fcd28``, ``4ae1b64``
+     - detailed placement (8 bins)
+     - +33.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 46,866 core
