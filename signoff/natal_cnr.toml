@@ -2,14 +2,17 @@ include = "signoff/natal_cnr.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/flow/synth/netlist.v"
-def = "build/flow/final/natal_cnr.def"
-gds = "build/flow/final/natal_cnr.gds"
+synth = "$build/flow/synth/netlist.v"
+def = "$build/flow/final/natal_cnr.def"
+gds = "$build/flow/final/natal_cnr.gds"
 
 [[corner]]
 name = "SS_aged"
-lib = ["build/aged/*.lib*"]
+lib = ["$build/aged/*.lib*"]
 
 [[mode]]
 name = "func"
