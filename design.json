@@ -21,25 +21,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "pix_clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "pix_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "pix_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "pix_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "natal_cnr_tb",
-    "files": ["model/cnr_model_pkg.sv", "tb/cnr_stim_pkg.sv", "tb/natal_cnr_tb.sv"],
+    "files": [
+      "model/cnr_model_pkg.sv",
+      "tb/cnr_stim_pkg.sv",
+      "tb/natal_cnr_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=noblank",
+      "+test=cells",
+      "+test=pix_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=sizes",
+      "+test=wide",
+      "+test=tall",
+      "+test=gap",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/cnr_model_pkg.sv",
-  "macros": ["fakeregfile_128x64", "fakeram_256x128"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/natal_cnr_func.sdc"]},
-  "goal": {"figure": "bench_pixels_per_kcycle", "claimed": 1000},
-  "lineage": {"kind": "own", "documents": ["Rithe, Energy-Efficient System Design for Mobile Processing Platforms, MIT PhD thesis, 2014, Chapter 3"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/natal_cnr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_kcycle",
+    "claimed": 1000
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Rithe, Energy-Efficient System Design for Mobile Processing Platforms, MIT PhD thesis, 2014, Chapter 3"
+    ]
+  }
 }

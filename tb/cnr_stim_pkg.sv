@@ -1,0 +1,155 @@
+package cnr_stim_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import cnr_model_pkg::*;
+
+  typedef enum int {
+    PATTERN_SCENE,
+    PATTERN_SWEEP,
+    PATTERN_NOISE,
+    PATTERN_EXTREME
+  } pattern_t;
+
+  typedef struct {
+    int       width;
+    int       height;
+    pattern_t pattern;
+    int       blank;
+    int       idle_one_in;
+    int       short_gap_line;
+    int       short_gap;
+    int       stop_line;
+  } frame_spec_t;
+
+  function automatic frame_spec_t frame_spec(int width, int height, pattern_t pattern);
+    frame_spec_t spec;
+    spec.width          = width;
+    spec.height         = height;
+    spec.pattern        = pattern;
+    spec.blank          = MIN_BLANK;
+    spec.idle_one_in    = 0;
+    spec.short_gap_line = -1;
+    spec.short_gap      = MIN_BLANK;
+    spec.stop_line      = -1;
+    return spec;
+  endfunction
+
+  // xorshift, so that every simulator draws the same stimulus from a seed
+  class cnr_random;
+    int unsigned state;
+
+    function new(int unsigned seed);
+      state = seed ^ 32'h2545_f491;
+      if (state == 0) state = 1;
+      repeat (8) void'(next());
+    endfunction
+
+    function int unsigned next();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(next() % (high - low + 1));
+    endfunction
+
+    function bit one_in(int count);
+      return count > 0 && next() % count == 0;
+    endfunction
+  endclass
+
+  function automatic int unsigned hash(int a, int b, int c, int d);
+    int unsigned h;
+    h = 32'h811c_9dc5;
+    h = (h ^ a) * 32'h0100_0193;
+    h = (h ^ b) * 32'h0100_0193;
+    h = (h ^ c) * 32'h0100_0193;
+    h = (h ^ d) * 32'h0100_0193;
+    h ^= h >> 15;
+    h *= 32'h2c1b_3c6d;
+    h ^= h >> 12;
+    return h;
+  endfunction
+
+  // luma values on and next to every bin edge, and the ends of the range
+  function automatic void edge_values(cnr_cfg_t cfg, ref int values[$]);
+    int edge_luma;
+    values = {0, 1, 2, 1021, 1022, 1023};
+    for (int k = 0; k <= BINS_MAX; k++) begin
+      edge_luma = int'(cfg.bin_offset) + (k << cfg.bin_log2);
+      for (int d = -1; d <= 1; d++)
+        if (edge_luma + d >= 0 && edge_luma + d <= 1023) values.push_back(edge_luma + d);
+      // the centre of the bin as well, where the slice weight is exact
+      edge_luma += (1 << cfg.bin_log2) / 2;
+      if (edge_luma <= 1023) values.push_back(edge_luma);
+    end
+  endfunction
+
+  cnr_cfg_t sweep_cfg;
+  int       sweep_values [$];
+
+  function automatic cnr_pixel_t make_pixel(pattern_t pattern, int seed, int frame, int x, int y,
+                                            cnr_cfg_t cfg);
+    cnr_pixel_t pixel;
+    int unsigned noise;
+    int luma, cb, cr, region;
+
+    noise = hash(seed, frame, x, y);
+    case (pattern)
+      PATTERN_SCENE: begin
+        region = ((x / 37) + (y / 29) + frame) % 4;
+        luma   = 90 + 250 * region + (x % 64) + int'(noise % 24);
+        cb     = 260 + 120 * region + int'(noise[15:8] % 61) - 30;
+        cr     = 780 - 150 * region + int'(noise[23:16] % 81) - 40;
+      end
+      PATTERN_SWEEP: begin
+        if (cfg != sweep_cfg || sweep_values.size() == 0) begin
+          edge_values(cfg, sweep_values);
+          sweep_cfg = cfg;
+        end
+        luma = sweep_values[(x * 5 + y * 3 + frame) % sweep_values.size()];
+        if (noise[3:0] == 0) luma = int'(noise[25:16]);
+        cb = 100 + (luma >> 1) + int'(noise[11:4] % 41);
+        cr = 900 - (luma >> 2) - int'(noise[19:12] % 41);
+      end
+      PATTERN_NOISE: begin
+        luma = int'(noise[9:0]);
+        cb   = int'(noise[19:10]);
+        cr   = int'(noise[29:20]);
+      end
+      default: begin
+        luma = noise[0] ? 1023 : 0;
+        if (noise[3:1] == 0) luma = int'(noise[25:16]);
+        cb = noise[4] ? 1023 : 0;
+        cr = noise[5] ? 1023 : 0;
+        if (noise[7:6] == 0) cb = int'(noise[17:8]);
+      end
+    endcase
+    pixel.valid = 1;
+    pixel.sof   = 0;
+    pixel.eol   = 0;
+    pixel.y     = 10'(clamp(luma, 0, 1023));
+    pixel.cb    = 10'(clamp(cb, 0, 1023));
+    pixel.cr    = 10'(clamp(cr, 0, 1023));
+    return pixel;
+  endfunction
+
+  // content of an idle cycle, which the block must ignore
+  function automatic cnr_pixel_t idle_pixel(cnr_random random);
+    cnr_pixel_t pixel;
+    int unsigned bits;
+    bits        = random.next();
+    pixel.valid = 0;
+    pixel.sof   = bits[0];
+    pixel.eol   = bits[1];
+    pixel.y     = bits[11:2];
+    pixel.cb    = bits[21:12];
+    pixel.cr    = bits[31:22];
+    return pixel;
+  endfunction
+
+endpackage

@@ -1,0 +1,1050 @@
+module natal_cnr_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import cnr_model_pkg::*;
+  import cnr_stim_pkg::*;
+
+  localparam int  BINS         = 6;
+  localparam real RING_PERIOD  = 20.0;
+  localparam real RING_PHASE   = 3.217;
+  localparam int  REPORT_LIMIT = 20;
+  localparam int  STOP_LIMIT   = 200;
+
+  string test_name;
+  int    seed;
+  real   pix_period;
+  real   pix_high;
+  real   pix_low;
+
+  logic        pix_clk;
+  logic        pix_rst_n;
+  logic        pix_in_valid;
+  logic        pix_in_sof;
+  logic        pix_in_eol;
+  logic [9:0]  pix_in_y;
+  logic [9:0]  pix_in_cb;
+  logic [9:0]  pix_in_cr;
+  wire         pix_out_valid;
+  wire         pix_out_sof;
+  wire         pix_out_eol;
+  wire  [9:0]  pix_out_y;
+  wire  [9:0]  pix_out_cb;
+  wire  [9:0]  pix_out_cr;
+  logic        ring_clk;
+  logic        ring_rst_n;
+  logic        ring_in_valid;
+  logic [1:0]  ring_in_cmd;
+  logic [3:0]  ring_in_hop;
+  logic [5:0]  ring_in_addr;
+  logic [31:0] ring_in_data;
+  wire         ring_out_valid;
+  wire  [1:0]  ring_out_cmd;
+  wire  [3:0]  ring_out_hop;
+  wire  [5:0]  ring_out_addr;
+  wire  [31:0] ring_out_data;
+  logic        scan_en;
+  logic [11:0] scan_in;
+  wire  [11:0] scan_out;
+
+  natal_cnr dut (.*);
+
+  // clocks
+
+  initial begin
+    pix_clk  = 0;
+    ring_clk = 0;
+  end
+
+  task automatic pixel_clock();
+    #1;
+    forever begin
+      pix_clk = 1;
+      #(pix_high);
+      pix_clk = 0;
+      #(pix_low);
+    end
+  endtask
+
+  task automatic ring_clock();
+    #(RING_PHASE);
+    forever begin
+      ring_clk = 1;
+      #(RING_PERIOD / 2);
+      ring_clk = 0;
+      #(RING_PERIOD / 2);
+    end
+  endtask
+
+  // reference model
+
+  cnr_pixel_model pixel_model;
+  cnr_ring_model  ring_model;
+  cnr_random      random;
+  cnr_random      filler;
+  int             errors = 0;
+
+  // a broken design stops early, which keeps mutant runs short
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= REPORT_LIMIT) $display("MISMATCH %s", text);
+    if (errors >= STOP_LIMIT) begin
+      $display("BENCH FAIL %0d mismatches, stopped", errors);
+      $finish;
+    end
+  endfunction
+
+  // pixel position on the port, for reports
+  int drive_frame = 0;
+  int drive_x     = -1;
+  int drive_y     = 0;
+
+  typedef struct {
+    cnr_expect_t prediction;
+    bit          filtered;
+    int          frame;
+    int          x;
+    int          y;
+    longint      sampled;
+  } pix_slot_t;
+
+  pix_slot_t pix_line [LATENCY + 1];
+  pix_slot_t pix_due;
+  longint    pix_edge       = 0;
+  logic      pix_meta       = 0;
+  logic      pix_sync       = 0;
+  bit        pix_checking   = 0;
+  bit        pix_first_edge = 0;
+
+  longint checked_pixels  = 0;
+  longint filtered_pixels = 0;
+  longint open_pixels     = 0;
+
+  // figures, from the workload
+  bit     measuring      = 0;
+  longint first_in_edge  = -1;
+  longint first_out_edge = -1;
+  longint in_base        = -1;
+  longint out_base       = -1;
+  bit     in_history  [$];
+  bit     out_history [$];
+
+  always @(posedge pix_clk) begin : pixel_monitor
+    cnr_pixel_t in;
+    pix_slot_t  slot;
+    bit         domain_reset;
+
+    domain_reset = (pix_edge < 2) || !pix_sync;
+    pix_sync     = pix_meta;
+    pix_meta     = pix_rst_n;
+
+    in = '{pix_in_valid, pix_in_sof, pix_in_eol, pix_in_y, pix_in_cb, pix_in_cr};
+    if (domain_reset) begin
+      foreach (pix_line[i]) pix_line[i] = '{default: 0};
+      if (pix_edge >= 2) pix_checking = 1;
+    end else if (pix_first_edge) begin
+      if (!(in.valid && in.sof)) fail($sformatf("pix edge %0d: no sof at the first accepted edge", pix_edge));
+      pix_first_edge = 0;
+    end
+    if (measuring) begin
+      if (in_base < 0) in_base = pix_edge;
+      in_history.push_back(in.valid && !domain_reset);
+      if (first_in_edge < 0 && in.valid && in.sof && !domain_reset) first_in_edge = pix_edge;
+    end
+
+    slot.prediction   = pixel_model.step(in, domain_reset, $realtime);
+    slot.filtered = 0;
+    if (pixel_model.frame != null && !domain_reset && in.valid)
+      slot.filtered = !pixel_model.frame.pass_through && !pixel_model.frame.too_large;
+    slot.frame   = drive_frame;
+    slot.x       = drive_x;
+    slot.y       = drive_y;
+    slot.sampled = pix_edge;
+
+    // chroma in the pipeline is open once a short gap is seen
+    if (pixel_model.gap_event && slot.filtered)
+      foreach (pix_line[i]) pix_line[i].prediction.chroma_known = 0;
+
+    pix_line[pix_edge % (LATENCY + 1)] = slot;
+    pix_due = pix_line[(pix_edge + 1) % (LATENCY + 1)];
+    pix_edge++;
+  end
+
+  always @(negedge pix_clk) begin : pixel_checker
+    cnr_pixel_t got;
+    cnr_pixel_t expected;
+    bit         same;
+
+    if (pix_checking) begin
+      got      = '{pix_out_valid, pix_out_sof, pix_out_eol, pix_out_y, pix_out_cb, pix_out_cr};
+      expected = pix_due.prediction.pix;
+      if (pix_due.prediction.chroma_known || !expected.valid)
+        same = (got === expected);
+      else
+        same = ({got.valid, got.sof, got.eol, got.y} === {expected.valid, expected.sof,
+                                                          expected.eol, expected.y});
+      if ($isunknown({pix_out_valid, pix_out_sof, pix_out_eol}))
+        fail($sformatf("pix edge %0d: unknown control output %b%b%b", pix_edge - 1,
+                       pix_out_valid, pix_out_sof, pix_out_eol));
+      else if (!same)
+        fail($sformatf("pix edge %0d (%0t): expected %s got %s (frame %0d x %0d y %0d sampled at edge %0d)",
+                       pix_edge - 1, $realtime, pixel_text(expected), pixel_text(got),
+                       pix_due.frame, pix_due.x, pix_due.y, pix_due.sampled));
+      if (measuring) begin
+        if (out_base < 0) out_base = pix_edge - 1;
+        out_history.push_back(pix_out_valid === 1'b1);
+        if (first_out_edge < 0 && first_in_edge >= 0 && pix_out_valid === 1'b1)
+          first_out_edge = pix_edge - 1;
+      end
+      if (expected.valid) begin
+        checked_pixels++;
+        if (!pix_due.prediction.chroma_known) open_pixels++;
+        else if (pix_due.filtered) filtered_pixels++;
+      end
+    end
+  end
+
+  // ring side
+
+  typedef struct {
+    cnr_flit_t flit;
+    realtime   sampled;
+    int        tag;
+    bit        present;
+  } ring_slot_t;
+
+  ring_slot_t ring_due;
+  longint     ring_edge       = 0;
+  logic       ring_meta       = 0;
+  logic       ring_sync       = 0;
+  bit         ring_checking   = 0;
+  bit         ring_first_edge = 0;
+
+  cnr_flit_t  ring_queue [$];
+  int         ring_queue_tag [$];
+  int         ring_next_tag     = 0;
+  int         ring_drive_tag    = -1;
+  realtime    ring_drive_time   = 0;
+  int         ring_launched_tag = -1;
+  int         ring_done_tag     = -1;
+  event       ring_done;
+  event       ring_launch;
+  cnr_flit_t  ring_result [int];
+  bit         ring_dropped [int];
+  longint     checked_flits = 0;
+
+  function automatic void ring_finish(int tag, cnr_flit_t got, bit dropped);
+    if (tag < 0) return;
+    ring_result[tag]  = got;
+    ring_dropped[tag] = dropped;
+    ring_done_tag     = tag;
+    -> ring_done;
+  endfunction
+
+  always @(posedge ring_clk) begin : ring_monitor
+    ring_slot_t slot;
+    bit         domain_reset;
+
+    domain_reset = (ring_edge < 2) || !ring_sync;
+    ring_sync    = ring_meta;
+    ring_meta    = ring_rst_n;
+
+    slot.flit    = '{ring_in_valid, ring_in_cmd, ring_in_hop, ring_in_addr, ring_in_data};
+    slot.sampled = $realtime;
+    slot.tag     = ring_drive_tag;
+    slot.present = 1;
+
+    // the node answers on ring_out right after the edge that samples the flit
+    if (domain_reset) begin
+      ring_finish(slot.tag, '0, 1);
+      slot = '{default: 0};
+      ring_model.reset();
+      if (ring_edge >= 2) ring_checking = 1;
+    end else if (ring_first_edge) begin
+      if (!slot.flit.valid) fail($sformatf("ring edge %0d: no flit at the first accepted edge", ring_edge));
+      ring_first_edge = 0;
+    end
+    ring_due = slot;
+    ring_edge++;
+  end
+
+  always @(negedge ring_clk) begin : ring_checker
+    cnr_flit_t got;
+    cnr_flit_t in;
+    bit        ok;
+
+    if (ring_checking) begin
+      got = '{ring_out_valid, ring_out_cmd, ring_out_hop, ring_out_addr, ring_out_data};
+      in  = ring_due.present ? ring_due.flit : '0;
+      if ($isunknown({ring_out_valid, ring_out_cmd})) begin
+        fail($sformatf("ring edge %0d: unknown control output %b %b", ring_edge - 1,
+                       ring_out_valid, ring_out_cmd));
+      end else begin
+        ok = ring_model.check(in, got, ring_due.sampled);
+        if (!ok || $isunknown(got))
+          fail($sformatf("ring edge %0d (%0t): for %s expected %s got %s", ring_edge - 1,
+                         $realtime, flit_text(in), ring_model.note, flit_text(got)));
+      end
+      if (in.valid) checked_flits++;
+      if (ring_due.present) ring_finish(ring_due.tag, got, 0);
+    end
+  end
+
+  always @(negedge ring_clk) begin : ring_driver
+    cnr_flit_t flit;
+    int        tag;
+    int unsigned bits;
+
+    if (ring_queue.size() > 0) begin
+      flit = ring_queue.pop_front();
+      tag  = ring_queue_tag.pop_front();
+      ring_launched_tag = tag;
+      -> ring_launch;
+    end else begin
+      bits = filler.next();
+      flit = '{1'b0, bits[1:0], bits[5:2], bits[11:6], filler.next()};
+      tag  = -1;
+    end
+    {ring_in_valid, ring_in_cmd, ring_in_hop, ring_in_addr, ring_in_data} = flit;
+    ring_drive_tag  = tag;
+    ring_drive_time = $realtime;
+  end
+
+  // random traffic must not start a commit, which would race a start of frame
+  function automatic logic [31:0] no_commit(logic [1:0] cmd, logic [3:0] hop, logic [5:0] addr,
+                                            logic [31:0] data);
+    if (cmd == CMD_WRITE && hop == 0 && addr == ADDR_CTRL) data[0] = 1'b0;
+    return data;
+  endfunction
+
+  function automatic int ring_push(logic [1:0] cmd, logic [3:0] hop, logic [5:0] addr,
+                                   logic [31:0] data);
+    ring_queue.push_back('{1'b1, cmd, hop, addr, data});
+    ring_queue_tag.push_back(ring_next_tag);
+    return ring_next_tag++;
+  endfunction
+
+  task automatic ring_wait(int tag, output cnr_flit_t got, output bit dropped);
+    while (ring_done_tag < tag) @(ring_done);
+    got     = ring_result[tag];
+    dropped = ring_dropped[tag];
+    ring_result.delete(tag);
+    ring_dropped.delete(tag);
+  endtask
+
+  task automatic ring_access(logic [1:0] cmd, logic [5:0] addr, logic [31:0] data,
+                             output cnr_flit_t got);
+    int tag;
+    bit dropped;
+    tag = ring_push(cmd, 4'h0, addr, data);
+    ring_wait(tag, got, dropped);
+  endtask
+
+  task automatic ring_idle(int cycles);
+    repeat (cycles) @(negedge ring_clk);
+  endtask
+
+  // configuration commit
+
+  bit commit_busy  = 0;
+  int commits_done = 0;
+
+  task automatic stage(cnr_cfg_t cfg);
+    int        tags [4];
+    cnr_flit_t got;
+    bit        dropped;
+    tags[0] = ring_push(CMD_WRITE, 4'h0, ADDR_CELL, {24'h0, cfg.cell_size});
+    tags[1] = ring_push(CMD_WRITE, 4'h0, ADDR_BINS, {12'h0, cfg.bin_log2, 6'h0, cfg.bin_offset});
+    tags[2] = ring_push(CMD_WRITE, 4'h0, ADDR_FILTER, {19'h0, cfg.conf_shift, 5'h0, cfg.tap_side});
+    tags[3] = ring_push(CMD_WRITE, 4'h0, ADDR_BLEND, {24'h0, cfg.strength});
+    foreach (tags[i]) ring_wait(tags[i], got, dropped);
+  endtask
+
+  task automatic wait_commit();
+    cnr_flit_t got;
+    for (int poll = 0; poll < 60; poll++) begin
+      ring_access(CMD_READ, ADDR_CTRL, 32'h0, got);
+      if (got.cmd == CMD_DONE && got.data[0] == 1'b0) begin
+        commit_busy = 0;
+        return;
+      end
+    end
+    fail("commit still pending after 60 polls");
+    commit_busy = 0;
+  endtask
+
+  task automatic commit(cnr_cfg_t cfg, bit clear_errors, output bit done);
+    cnr_flit_t got;
+    stage(cfg);
+    commit_busy = 1;
+    ring_access(CMD_WRITE, ADDR_CTRL, {30'h0, clear_errors, 1'b1}, got);
+    done = (got.cmd == CMD_DONE);
+    if (!done) begin
+      commit_busy = 0;
+      return;
+    end
+    commits_done++;
+    wait_commit();
+  endtask
+
+  task automatic commit_now(cnr_cfg_t cfg, bit clear_errors = 0);
+    bit done;
+    commit(cfg, clear_errors, done);
+    if (!done) fail($sformatf("commit of %s refused", cfg_text(cfg)));
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    cnr_flit_t got;
+    ring_access(CMD_READ, ADDR_STATUS, 32'h0, got);
+    value = got.data;
+  endtask
+
+  // pixel driver
+
+  bit    sof_ungated = 0;
+  int    frames_sent = 0;
+
+  // inputs return to an idle cycle after every edge unless a task drives them again
+  always @(posedge pix_clk)
+    {pix_in_valid, pix_in_sof, pix_in_eol, pix_in_y, pix_in_cb, pix_in_cr} <= idle_pixel(filler);
+
+  task automatic drive(cnr_pixel_t pixel);
+    @(negedge pix_clk);
+    {pix_in_valid, pix_in_sof, pix_in_eol, pix_in_y, pix_in_cb, pix_in_cr} = pixel;
+  endtask
+
+  task automatic drive_idle(int cycles);
+    repeat (cycles) @(negedge pix_clk);
+    drive_x = -1;
+  endtask
+
+  function automatic void pick_size(ref frame_spec_t spec);
+    int cell_pixels;
+    cell_pixels = int'(pixel_model.shadow.cell_size);
+    if (spec.width <= 0)
+      spec.width = random.range(cell_pixels + 1, (cell_pixels == 64) ? 192 : 256);
+    if (spec.height <= 0)
+      spec.height = random.range(3 * cell_pixels + 1, 3 * cell_pixels + 40);
+  endfunction
+
+  task automatic send_frame(frame_spec_t spec, int stop_x = -1);
+    cnr_pixel_t pixel;
+    int         blank;
+
+    if (!sof_ungated)
+      while (commit_busy) drive_idle(1);
+    sof_ungated = 0;
+    pick_size(spec);
+    drive_frame = frames_sent;
+
+    for (int y = 0; y < spec.height; y++) begin
+      for (int x = 0; x < spec.width; x++) begin
+        if (x > 0 && random.one_in(spec.idle_one_in)) drive_idle(random.range(1, 3));
+        pixel     = make_pixel(spec.pattern, seed, frames_sent, x, y, pixel_model.shadow);
+        pixel.sof = (x == 0 && y == 0);
+        pixel.eol = (x == spec.width - 1);
+        drive(pixel);
+        drive_x = x;
+        drive_y = y;
+        if (y == spec.stop_line && x == stop_x) begin
+          frames_sent++;
+          return;
+        end
+      end
+      blank = (y == spec.short_gap_line) ? spec.short_gap : spec.blank;
+      drive_idle(blank);
+    end
+    frames_sent++;
+  endtask
+
+  // continue a frame's line after it was cut off, one pixel per call
+  task automatic drive_more(ref int x, input int y, input bit with_sof = 0);
+    cnr_pixel_t pixel;
+    pixel = make_pixel(PATTERN_NOISE, seed, frames_sent, x, y, pixel_model.shadow);
+    pixel.sof = with_sof && random.one_in(7);
+    drive(pixel);
+    drive_x = x;
+    x++;
+  endtask
+
+  // pixel reset in mid-line, with the next start of frame at the first accepted edge.
+  // With commit_tag set, the port goes low on the last pixel edge at or before the ring
+  // edge that samples the commit, so the pixel domain is in reset before it can take it.
+  task automatic pixel_reset(int hold, int x, int y, int commit_tag = -1);
+    realtime commit_edge;
+    if (commit_tag >= 0) begin
+      while (ring_launched_tag < commit_tag) drive_more(x, y);
+      commit_edge = ring_drive_time + RING_PERIOD / 2;
+      while ($realtime + pix_low + pix_period <= commit_edge) drive_more(x, y);
+    end
+    // starts of frame are driven only while the domain is surely held
+    pix_rst_n = 0;
+    drive_more(x, y);
+    drive_more(x, y);
+    repeat (hold - 2) drive_more(x, y, 1);
+    pix_rst_n = 1;
+    drive_more(x, y, 1);
+    sof_ungated    = 1;
+    pix_first_edge = 1;
+  endtask
+
+  // ring reset, low from the edge after the one that samples the flit
+  task automatic ring_reset(int hold, int after_tag = -1);
+    while (ring_launched_tag < after_tag) @(ring_launch);
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (hold) @(negedge ring_clk);
+    ring_rst_n      = 1;
+    ring_first_edge = 1;
+  endtask
+
+  // latency and rate
+
+  function automatic void report_figures();
+    longint latency;
+    longint window_in;
+    longint window_out;
+    longint index;
+    latency    = first_out_edge - first_in_edge;
+    window_in  = 0;
+    window_out = 0;
+    for (int i = 0; i < in_history.size(); i++)
+      if (in_history[i]) begin
+        window_in++;
+        index = in_base + i + latency - out_base;
+        if (index >= 0 && index < out_history.size() && out_history[index]) window_out++;
+      end
+    $display("FIGURE latency_cycles %0d", latency);
+    $display("FIGURE pixels_per_kcycle %0d", window_in > 0 ? (window_out * 1000) / window_in : 0);
+    if (latency != LATENCY) fail($sformatf("latency %0d cycles, expected %0d", latency, LATENCY));
+    if (window_out != window_in)
+      fail($sformatf("%0d of %0d pixels left in their slot", window_out, window_in));
+  endfunction
+
+  // tests
+
+  function automatic cnr_cfg_t config_with(int cell_pixels, int offset, int log2, int tap, int shift,
+                                           int strength);
+    cnr_cfg_t cfg;
+    cfg.cell_size  = 8'(cell_pixels);
+    cfg.bin_offset = 10'(offset);
+    cfg.bin_log2   = 4'(log2);
+    cfg.tap_side   = 3'(tap);
+    cfg.conf_shift = 5'(shift);
+    cfg.strength   = 8'(strength);
+    return cfg;
+  endfunction
+
+  function automatic void expect_status(logic [31:0] value, int bit_index, bit level, string name);
+    if (value[bit_index] !== level)
+      fail($sformatf("STATUS %s reads %0d, expected %0d", name, value[bit_index], level));
+  endfunction
+
+  task automatic start_up();
+    pix_rst_n  = 0;
+    ring_rst_n = 0;
+    scan_en    = 0;
+    scan_in    = '0;
+    {pix_in_valid, pix_in_sof, pix_in_eol, pix_in_y, pix_in_cb, pix_in_cr} = '0;
+    drive_x = -1;
+    ring_idle(3);
+    ring_rst_n = 1;
+    @(negedge pix_clk);
+    pix_rst_n = 1;
+    ring_idle(3);
+  endtask
+
+  task automatic test_workload();
+    frame_spec_t spec;
+    commit_now(config_with(64, 0, 7, 4, 13, 160));
+    measuring = 1;
+    for (int f = 0; f < 4; f++) begin
+      spec = frame_spec(320, 200, PATTERN_SCENE);
+      send_frame(spec);
+    end
+    drive_idle(LATENCY + 4);
+    measuring = 0;
+    report_figures();
+  endtask
+
+  task automatic test_no_blanking();
+    int widths[4]  = '{65, 100, 130, 97};
+    int heights[4] = '{193, 250, 300, 257};
+    frame_spec_t spec;
+    commit_now(config_with(64, 64, 7, 3, 12, 255));
+    for (int f = 0; f < 4; f++) begin
+      spec = frame_spec(widths[f], heights[f], f[0] ? PATTERN_SWEEP : PATTERN_SCENE);
+      spec.idle_one_in = 50;
+      send_frame(spec);
+    end
+  endtask
+
+  task automatic test_cells();
+    cnr_cfg_t small_cells, new_bins, large_cells;
+    small_cells = config_with(64, 100, 6, 2, 12, 200);
+    new_bins    = config_with(64, 37, 5, 4, 12, 200);
+    large_cells = config_with(128, 37, 5, 4, 12, 200);
+
+    send_frame(frame_spec(160, 385, PATTERN_SCENE));
+    send_frame(frame_spec(160, 130, PATTERN_SWEEP));
+    commit_now(small_cells);
+    send_frame(frame_spec(96, 200, PATTERN_SWEEP));
+    send_frame(frame_spec(96, 200, PATTERN_SWEEP));
+    commit_now(new_bins);
+    send_frame(frame_spec(96, 200, PATTERN_SWEEP));
+    send_frame(frame_spec(96, 200, PATTERN_EXTREME));
+    commit_now(large_cells);
+    send_frame(frame_spec(130, 100, PATTERN_SWEEP));
+  endtask
+
+  // a commit is launched and the pixel reset follows before the pixel domain can take it
+  task automatic reset_with_commit(int x, int y, int hold, logic [31:0] ctrl, frame_spec_t next);
+    cnr_flit_t got;
+    bit        dropped;
+    int        tag;
+    commit_busy = 1;
+    tag = ring_push(CMD_WRITE, 4'h0, ADDR_CTRL, ctrl);
+    fork
+      begin
+        pixel_reset(hold, x, y, tag);
+        send_frame(next);
+      end
+      begin
+        ring_wait(tag, got, dropped);
+        if (got.cmd != CMD_DONE) fail("commit launched before the pixel reset was refused");
+        commits_done++;
+        wait_commit();
+      end
+    join
+  endtask
+
+  task automatic test_pixel_reset();
+    cnr_cfg_t    second, third, fourth;
+    frame_spec_t cut;
+    logic [31:0] status;
+    cnr_flit_t   got;
+
+    second = config_with(128, 0, 7, 3, 13, 60);
+    third  = config_with(128, 0, 7, 2, 14, 230);
+    fourth = config_with(128, 0, 7, 4, 12, 100);
+    commit_now(config_with(128, 0, 7, 4, 15, 200));
+
+    // after one commit
+    send_frame(frame_spec(129, 385, PATTERN_SCENE));
+    cut = frame_spec(129, 385, PATTERN_SCENE);
+    cut.stop_line = 150;
+    fork
+      send_frame(cut, 60);
+      stage(second);
+    join
+    reset_with_commit(61, 150, 6, 32'h1, frame_spec(129, 385, PATTERN_SCENE));
+
+    // after two commits, with CLEAR_ERRORS
+    cut.stop_line = 200;
+    fork
+      send_frame(cut, 100);
+      stage(third);
+    join
+    reset_with_commit(101, 200, 40, 32'h3, frame_spec(129, 385, PATTERN_SWEEP));
+    send_frame(frame_spec(140, 100, PATTERN_SCENE));
+
+    // a commit while the pixel domain is held in reset is refused
+    stage(fourth);
+    fork
+      begin
+        cut = frame_spec(129, 40, PATTERN_NOISE);
+        cut.stop_line = 10;
+        send_frame(cut, 20);
+        pixel_reset(30 * 22, 21, 10);
+        send_frame(frame_spec(129, 20, PATTERN_SCENE));
+      end
+      begin
+        while (pix_rst_n !== 1'b0) @(negedge pix_clk);
+        ring_idle(11);
+        read_status(status);
+        expect_status(status, 1, 1, "PIX_IN_RESET");
+        ring_access(CMD_WRITE, ADDR_CTRL, 32'h1, got);
+        if (got.cmd != CMD_REFUSED) fail("commit during the pixel reset was not refused");
+        ring_access(CMD_READ, ADDR_CTRL, 32'h0, got);
+      end
+    join
+    ring_idle(10);
+    read_status(status);
+    expect_status(status, 1, 0, "PIX_IN_RESET");
+    if (status[31:16] !== 16'd1)
+      fail($sformatf("FRAME_COUNT %0d after the reset, expected 1", status[31:16]));
+    commit_now(fourth);
+    send_frame(frame_spec(129, 20, PATTERN_SCENE));
+  endtask
+
+  task automatic test_ring_reset();
+    cnr_flit_t got;
+    bit        dropped;
+    int        tag;
+    int        reads [$];
+
+    commit_now(config_with(64, 0, 7, 4, 14, 150));
+    send_frame(frame_spec(81, 193, PATTERN_SCENE));
+
+    for (int round = 0; round < 2; round++) begin
+      fork
+        send_frame(frame_spec(81, 193, PATTERN_SCENE));
+        begin
+          ring_idle(200);
+          if (round == 1) begin
+            // restore the staging the reset took away, and commit twice to reach an even count
+            commit_now(config_with(64, 0, 7, 4, 14, 90));
+            commit_now(config_with(64, 0, 7, 1, 14, 250));
+          end
+          stage(config_with(64, 0, 7, round ? 2 : 3, 13, round ? 220 : 40));
+          commit_busy = 1;
+          tag = ring_push(CMD_WRITE, 4'h0, ADDR_CTRL, 32'h1);
+          reads.delete();
+          for (int i = 0; i < 12; i++)
+            reads.push_back(ring_push(CMD_READ, 4'h0, 6'(i % 6), 32'h0));
+          fork
+            ring_reset(4, tag);
+            ring_wait(tag, got, dropped);
+          join
+          if (got.cmd != CMD_DONE) fail("commit before the ring reset was refused");
+          foreach (reads[i]) ring_wait(reads[i], got, dropped);
+          if (dropped) fail("no flit was accepted right after the ring reset");
+          commit_busy = 0;
+          commits_done++;
+          ring_access(CMD_READ, ADDR_CELL, 32'h0, got);
+          ring_access(CMD_READ, ADDR_CTRL, 32'h0, got);
+        end
+      join
+    end
+    send_frame(frame_spec(81, 193, PATTERN_SWEEP));
+    send_frame(frame_spec(81, 60, PATTERN_SCENE));
+  endtask
+
+  task automatic test_ring();
+    logic [5:0]  addr;
+    logic [3:0]  hop;
+    cnr_flit_t   got;
+    logic [31:0] status;
+    int          tags [$];
+    bit          dropped;
+    int unsigned bits;
+
+    fork
+      begin
+        for (int f = 0; f < 3; f++) send_frame(frame_spec(81, 193, PATTERN_SCENE));
+        send_frame(frame_spec(81, 40, PATTERN_SCENE));
+      end
+      begin
+        commit_now(config_with(64, 0, 7, 4, 15, 128));
+
+        // every hop count, requests and responses, back to back
+        for (int hop = 0; hop < 16; hop++)
+          for (int cmd = 0; cmd < 4; cmd++) begin
+            bits = random.next();
+            addr = (hop == 0 && cmd < 2) ? 6'(bits % 10) : 6'(bits);
+            tags.push_back(ring_push(2'(cmd), 4'(hop), addr,
+                                     no_commit(2'(cmd), 4'(hop), addr, random.next())));
+          end
+        foreach (tags[i]) ring_wait(tags[i], got, dropped);
+        tags.delete();
+
+        // every address, read and written
+        for (int addr = 0; addr < 64; addr++) begin
+          tags.push_back(ring_push(CMD_READ, 4'h0, 6'(addr), random.next()));
+          if (addr != ADDR_CTRL) tags.push_back(ring_push(CMD_WRITE, 4'h0, 6'(addr), 32'h0));
+        end
+        foreach (tags[i]) ring_wait(tags[i], got, dropped);
+        tags.delete();
+
+        // the interface leaves writes to read-only registers open, so only report them
+        ring_access(CMD_WRITE, ADDR_ID, 32'h0, got);
+        $display("note: a write to ID is %s", got.cmd == CMD_DONE ? "done" : "refused");
+        ring_access(CMD_WRITE, ADDR_STATUS, 32'h0, got);
+        $display("note: a write to STATUS is %s", got.cmd == CMD_DONE ? "done" : "refused");
+
+        // values a field does not allow, and the edges of those it does
+        tags.push_back(ring_push(CMD_WRITE, 4'h0, ADDR_CELL, 32'h0000_0000));
+        tags.push_back(ring_push(CMD_WRITE, 4'h0, ADDR_CELL, 32'h0000_003f));
+        tags.push_back(ring_push(CMD_WRITE, 4'h0, ADDR_CELL, 32'h0000_0041));
+        tags.push_back(ring_push(CMD_WRITE, 4'h0, ADDR_CELL, 32'h0000_00c0));
+        tags.push_back(ring_push(CMD_WRITE, 4'h0, ADDR_CELL, 32'hffff_ff40));
+        tags.push_back(ring_push(CMD_WRITE, 4'h0, ADDR_CELL, 32'h0000_0180));
+        tags.push_back(ring_push(CMD_WRITE, 4'h0, ADDR_CELL, 32'h0000_0080));
+        for (int log2 = 8; log2 < 16; log2++)
+          tags.push_back(ring_push(CMD_WRITE, 4'h0, ADDR_BINS, {12'hfff, 4'(log2), 6'h3f, 10'(random.next())}));
+        for (int tap = 0; tap < 8; tap++)
+          tags.push_back(ring_push(CMD_WRITE, 4'h0, ADDR_FILTER, {19'h7ffff, 5'(random.next()), 5'h1f, 3'(tap)}));
+        tags.push_back(ring_push(CMD_WRITE, 4'h0, ADDR_BLEND, 32'hffff_ff00));
+        tags.push_back(ring_push(CMD_WRITE, 4'h0, ADDR_BLEND, 32'h0000_00ff));
+        for (int addr = 2; addr < 6; addr++) tags.push_back(ring_push(CMD_READ, 4'h0, 6'(addr), 32'h0));
+        tags.push_back(ring_push(CMD_WRITE, 4'h0, ADDR_CTRL, 32'hffff_fffe));
+        tags.push_back(ring_push(CMD_WRITE, 4'h0, ADDR_CTRL, 32'h0000_0002));
+        foreach (tags[i]) ring_wait(tags[i], got, dropped);
+        tags.delete();
+
+        // a commit, then writes while it is pending
+        stage(config_with(64, 5, 6, 3, 11, 77));
+        commit_busy = 1;
+        tags.push_back(ring_push(CMD_WRITE, 4'h0, ADDR_CTRL, 32'h1));
+        tags.push_back(ring_push(CMD_WRITE, 4'h0, ADDR_BLEND, 32'h11));
+        tags.push_back(ring_push(CMD_WRITE, 4'h0, ADDR_CTRL, 32'h1));
+        tags.push_back(ring_push(CMD_WRITE, 4'h0, ADDR_CELL, 32'h80));
+        tags.push_back(ring_push(CMD_READ, 4'h0, ADDR_CTRL, 32'h0));
+        tags.push_back(ring_push(CMD_WRITE, 4'h0, ADDR_CTRL, 32'h0));
+        tags.push_back(ring_push(CMD_READ, 4'h3, ADDR_CTRL, 32'h0));
+        tags.push_back(ring_push(CMD_WRITE, 4'h1, ADDR_CELL, 32'h40));
+        tags.push_back(ring_push(CMD_DONE, 4'h0, ADDR_CTRL, 32'h1));
+        ring_wait(tags[0], got, dropped);
+        if (got.cmd != CMD_DONE) fail("commit refused");
+        foreach (tags[i]) if (i > 0) ring_wait(tags[i], got, dropped);
+        tags.delete();
+        commits_done++;
+        wait_commit();
+
+        // random traffic through the node, with status reads
+        for (int i = 0; i < 600; i++) begin
+          bits = random.next();
+          if (bits[3:0] == 0) begin
+            read_status(status);
+          end else begin
+            hop  = (bits[7:6] == 0) ? 4'h0 : 4'(bits[11:8]);
+            addr = (bits[13:12] == 0) ? 6'(bits[17:14] % 9) : 6'(bits[31:26]);
+            tags.push_back(ring_push(2'(bits[5:4]), hop, addr,
+                                     no_commit(2'(bits[5:4]), hop, addr, random.next())));
+            if (bits[21:20] == 0) ring_idle(int'(bits[24:22]));
+          end
+          if (tags.size() > 8) begin
+            foreach (tags[j]) ring_wait(tags[j], got, dropped);
+            tags.delete();
+          end
+          // keep the pending commit from running past the frames
+          if (ring_model.pending) wait_commit();
+        end
+        foreach (tags[j]) ring_wait(tags[j], got, dropped);
+      end
+    join
+  endtask
+
+  task automatic test_sizes();
+    logic [31:0] status;
+
+    // a full-width line against a narrower grid
+    send_frame(frame_spec(160, 385, PATTERN_SCENE));
+    send_frame(frame_spec(3840, 3, PATTERN_SCENE));
+
+    // 3840 pixels are too large for 64-pixel cells
+    commit_now(config_with(64, 0, 7, 4, 13, 180));
+    send_frame(frame_spec(96, 200, PATTERN_SCENE));
+    send_frame(frame_spec(3840, 2, PATTERN_SCENE));
+    fork
+      send_frame(frame_spec(96, 200, PATTERN_SCENE));
+      begin
+        ring_idle(20);
+        read_status(status);
+        expect_status(status, 3, 1, "ERR_SIZE");
+        expect_status(status, 0, 0, "GRID_VALID");
+      end
+    join
+    fork
+      send_frame(frame_spec(96, 200, PATTERN_SWEEP));
+      begin
+        ring_idle(20);
+        read_status(status);
+        expect_status(status, 0, 1, "GRID_VALID");
+        commit_now(config_with(64, 0, 7, 4, 13, 180), 1);
+        ring_idle(12);
+        read_status(status);
+        expect_status(status, 3, 0, "ERR_SIZE");
+      end
+    join
+    send_frame(frame_spec(96, 60, PATTERN_SCENE));
+  endtask
+
+  // 32 cell columns, the widest grid at 64-pixel cells
+  task automatic test_wide();
+    commit_now(config_with(64, 0, 6, 4, 14, 255));
+    send_frame(frame_spec(2048, 193, PATTERN_SWEEP));
+    send_frame(frame_spec(2048, 100, PATTERN_SWEEP));
+  endtask
+
+  // 32 cell rows, then a frame that reaches line 2048 and is too large from there
+  task automatic test_tall();
+    logic [31:0] status;
+    commit_now(config_with(64, 0, 7, 3, 14, 220));
+    send_frame(frame_spec(65, 2048, PATTERN_SCENE));
+    send_frame(frame_spec(65, 2049, PATTERN_SWEEP));
+    fork
+      send_frame(frame_spec(80, 20, PATTERN_SCENE));
+      begin
+        ring_idle(12);
+        read_status(status);
+        expect_status(status, 3, 1, "ERR_SIZE");
+        expect_status(status, 0, 0, "GRID_VALID");
+      end
+    join
+  endtask
+
+  task automatic test_gap();
+    frame_spec_t spec;
+    logic [31:0] status;
+    commit_now(config_with(64, 0, 7, 4, 14, 200));
+    send_frame(frame_spec(81, 193, PATTERN_SCENE));
+    send_frame(frame_spec(81, 193, PATTERN_SCENE));
+    fork
+      begin
+        spec = frame_spec(81, 193, PATTERN_SCENE);
+        spec.short_gap_line = 70;
+        spec.short_gap      = MIN_BLANK - 1;
+        send_frame(spec);
+      end
+      begin
+        ring_idle(30);
+        read_status(status);
+        expect_status(status, 4, 0, "ERR_GAP");
+        while (drive_y != 75) @(negedge pix_clk);
+        ring_idle(10);
+        read_status(status);
+        expect_status(status, 4, 1, "ERR_GAP");
+        expect_status(status, 3, 0, "ERR_SIZE");
+      end
+    join
+    send_frame(frame_spec(81, 193, PATTERN_SCENE));
+    fork
+      send_frame(frame_spec(81, 193, PATTERN_SWEEP));
+      begin
+        commit_now(config_with(64, 0, 7, 4, 14, 200), 1);
+        ring_idle(10);
+        read_status(status);
+        expect_status(status, 4, 0, "ERR_GAP");
+      end
+    join
+    send_frame(frame_spec(81, 50, PATTERN_SCENE));
+  endtask
+
+  task automatic random_config(ref cnr_cfg_t cfg);
+    if (random.one_in(4)) cfg.cell_size = random.one_in(3) ? 8'd128 : 8'd64;
+    if (random.one_in(4)) begin
+      cfg.bin_offset = 10'(random.range(0, 400));
+      cfg.bin_log2   = 4'(random.range(0, 9));
+    end
+    cfg.tap_side   = 3'(random.range(0, 4));
+    cfg.conf_shift = 5'(random.one_in(4) ? random.range(0, 31) : random.range(9, 16));
+    cfg.strength   = 8'(random.next());
+  endtask
+
+  task automatic test_random();
+    cnr_cfg_t    cfg;
+    frame_spec_t spec;
+    cnr_flit_t   got;
+    logic [31:0] status;
+    int          frames;
+    bit          done;
+    bit          pixels_done;
+    int          tags [$];
+    bit          dropped;
+    int unsigned bits;
+
+    cfg = config_with(64, random.range(0, 200), random.range(4, 8), 4, 13, 200);
+    commit_now(cfg);
+    frames = 6;
+    fork
+      begin
+        for (int f = 0; f < frames; f++) begin
+          spec = frame_spec(0, 0, pattern_t'(random.range(0, 3)));
+          spec.blank       = random.range(MIN_BLANK, MIN_BLANK + 8);
+          spec.idle_one_in = random.one_in(2) ? random.range(4, 40) : 0;
+          send_frame(spec);
+        end
+        pixels_done = 1;
+      end
+      while (!pixels_done) begin
+        ring_idle(random.range(5, 300));
+        bits = random.next();
+        case (bits % 6)
+          0: begin
+            random_config(cfg);
+            commit(cfg, random.one_in(3), done);
+            if (!done) fail("commit refused");
+          end
+          1: read_status(status);
+          2: begin
+            for (int i = 0; i < 6; i++) begin
+              bits = random.next();
+              tags.push_back(ring_push(2'(bits), 4'(bits >> 2), 6'(bits >> 6),
+                                       no_commit(2'(bits), 4'(bits >> 2), 6'(bits >> 6),
+                                                 random.next())));
+            end
+            foreach (tags[i]) ring_wait(tags[i], got, dropped);
+            tags.delete();
+          end
+          3: ring_access(CMD_WRITE, 6'(random.range(2, 5)), random.next(), got);
+          4: ring_access(CMD_WRITE, ADDR_CTRL, random.next() & 32'hffff_fffe, got);
+          default: ring_access(CMD_READ, 6'(random.range(0, 9)), 32'h0, got);
+        endcase
+        if (ring_model.pending) wait_commit();
+      end
+    join
+  endtask
+
+  // watchdog and sequence
+
+  task automatic watchdog();
+    real limit_us;
+    limit_us = (test_name inside {"wide", "tall"}) ? 1500 : 900;
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL watchdog: test %s still running after %0.0f us", test_name, limit_us);
+    $finish;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", pix_period)) pix_period = 0.909;
+    pix_high = $rtoi(pix_period * 500.0 + 0.5) / 1000.0;
+    pix_low  = pix_period - pix_high;
+
+    pixel_model    = new(BINS);
+    ring_model     = new(pixel_model, BINS, RING_PERIOD);
+    random         = new(seed);
+    filler         = new(seed + 1000);
+    foreach (pix_line[i]) pix_line[i] = '{default: 0};
+    pix_due  = '{default: 0};
+    ring_due = '{default: 0};
+    fork
+      pixel_clock();
+      ring_clock();
+      watchdog();
+    join_none
+
+    start_up();
+    $display("test %s seed %0d pix_clk %0.3f ns ring_clk %0.1f ns", test_name, seed,
+             pix_period, RING_PERIOD);
+    case (test_name)
+      "workload":   test_workload();
+      "noblank":    test_no_blanking();
+      "cells":      test_cells();
+      "pix_reset":  test_pixel_reset();
+      "ring_reset": test_ring_reset();
+      "ring":       test_ring();
+      "sizes":      test_sizes();
+      "wide":       test_wide();
+      "tall":       test_tall();
+      "gap":        test_gap();
+      "random":     test_random();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    drive_idle(LATENCY + 8);
+    ring_idle(4);
+
+    $display("checked %0d pixels (%0d filtered, %0d with open chroma), %0d flits, %0d commits, %0d frames",
+             checked_pixels, filtered_pixels, open_pixels, checked_flits, commits_done,
+             frames_sent);
+    if (checked_pixels == 0) fail("no pixel was checked");
+    if (filtered_pixels == 0 && test_name != "ring") fail("no filtered pixel was checked");
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d mismatches", errors);
+    $finish;
+  end
+
+endmodule
