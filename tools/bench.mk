@@ -1,0 +1,76 @@
+# settings
+BENCH_DIR ?= build/tb
+BENCH_THREADS ?= 4
+BENCH_SEED ?= 1
+BENCH_PERIOD_NS ?= 0.909
+BENCH_PYTHON ?= python3
+BENCH_FLOW_HOME ?= $(FLOW_HOME)
+
+bench_field = $(shell $(BENCH_PYTHON) -c 'import json, shlex; \
+	print(" ".join(shlex.quote(x) for x in json.load(open("design.json"))$(1)))')
+BENCH_RTL := $(call bench_field,["files"])
+BENCH_TB := $(call bench_field,["bench"]["files"])
+BENCH_TOP := natal_cnr_tb
+BENCH_MODELS := sim/fakeregfile_128x64.sv sim/fakeram_256x128.sv
+BENCH_KIT_CELLS := $(BENCH_FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# verilator cannot run the kit's clock gate (a UDP latch behind delayed nets), so it gets tb/'s own
+BENCH_VERILATOR_SOURCES := $(filter %_pkg.sv,$(BENCH_TB)) $(BENCH_MODELS) tb/ICGx4_ASAP7_75t_R.sv \
+	$(BENCH_RTL) $(filter-out %_pkg.sv,$(BENCH_TB))
+BENCH_BIN := $(BENCH_DIR)/obj/$(BENCH_TOP)
+BENCH_FLAGS := --binary --timing -j $(BENCH_THREADS) --top-module $(BENCH_TOP) --timescale 1ns/1ps \
+	-Wno-fatal -Wno-lint -Wno-style
+
+# runs come from design.json, one line each, with the clock period added last as the sign-off does
+# verilator's own closing lines start with '- ' and are skipped when the last line is read
+BENCH_RUN_LIST := $(BENCH_DIR)/runs.txt
+BENCH_RUN_LOOP = while IFS= read -r plusargs; do \
+	name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); \
+	log=$(BENCH_DIR)/logs/$(1)/$$name.log; start=$$(date +%s.%N); \
+	$(2) $$plusargs +period_ns=$(BENCH_PERIOD_NS) > "$$log" 2>&1; code=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	last=$$(grep -v '^- ' "$$log" | tail -n 1); \
+	if [ "$$last" = "BENCH PASS" ] && [ $$code -eq 0 ] && ! grep -q 'BENCH FAIL' "$$log"; \
+	then verdict=pass; else verdict=FAIL; failed=1; fi; \
+	printf '%-24s %7.2f s  %s\n' "$$name" "$$seconds" "$$verdict" | tee -a $(BENCH_DIR)/logs/$(1)/summary.txt; \
+	done < $(BENCH_RUN_LIST)
+
+.PHONY: bench bench-build bench-4state bench-random-start
+
+$(BENCH_RUN_LIST): design.json
+	@mkdir -p $(BENCH_DIR)
+	$(BENCH_PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+
+$(BENCH_BIN): $(BENCH_VERILATOR_SOURCES) design.json
+	@mkdir -p $(BENCH_DIR)/obj
+	verilator $(BENCH_FLAGS) --Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) $(BENCH_VERILATOR_SOURCES) \
+		> $(BENCH_DIR)/build.log 2>&1 || (tail -n 40 $(BENCH_DIR)/build.log; exit 1)
+
+bench-build: $(BENCH_BIN)
+
+bench: $(BENCH_BIN) $(BENCH_RUN_LIST)
+	@rm -rf $(BENCH_DIR)/logs/verilator && mkdir -p $(BENCH_DIR)/logs/verilator
+	@failed=0; $(call BENCH_RUN_LOOP,verilator,$(BENCH_BIN)); exit $$failed
+
+# four-state run with the kit's own cell models, zero delay
+$(BENCH_DIR)/files.f: $(BENCH_TB) $(BENCH_RTL) $(BENCH_MODELS) design.json
+	@mkdir -p $(BENCH_DIR)
+	printf '%s\n' $(filter %_pkg.sv,$(BENCH_TB)) $(BENCH_MODELS) "-v $(BENCH_KIT_CELLS)" \
+		$(BENCH_RTL) $(filter-out %_pkg.sv,$(BENCH_TB)) > $@
+
+bench-4state: $(BENCH_DIR)/files.f $(BENCH_RUN_LIST)
+	@rm -rf $(BENCH_DIR)/logs/poppy && mkdir -p $(BENCH_DIR)/logs/poppy
+	@failed=0; $(call BENCH_RUN_LOOP,poppy,poppy sim -f $(BENCH_DIR)/files.f -nospecify \
+		--timescale 1ns/1ps --threads $(BENCH_THREADS) --top $(BENCH_TOP) --seed $(BENCH_SEED)); \
+		exit $$failed
+
+# every variable of design and bench at random, then at all ones, as the gate-level runs start
+bench-random-start: $(BENCH_VERILATOR_SOURCES) $(BENCH_RUN_LIST)
+	@mkdir -p $(BENCH_DIR)/xobj
+	verilator $(BENCH_FLAGS) --x-assign unique --x-initial unique --Mdir $(BENCH_DIR)/xobj -o $(BENCH_TOP) \
+		$(BENCH_VERILATOR_SOURCES) > $(BENCH_DIR)/xbuild.log 2>&1 || (tail -n 40 $(BENCH_DIR)/xbuild.log; exit 1)
+	@failed=0; for fill in "2 +verilator+seed+11" "2 +verilator+seed+12" "1"; do \
+		rm -rf $(BENCH_DIR)/logs/start && mkdir -p $(BENCH_DIR)/logs/start; \
+		echo "start: +verilator+rand+reset+$$fill"; \
+		$(call BENCH_RUN_LOOP,start,$(BENCH_DIR)/xobj/$(BENCH_TOP) +verilator+rand+reset+$$fill); \
+		done; exit $$failed
