@@ -116,7 +116,7 @@ Chroma passes through unchanged for every pixel of a frame that starts while ``G
 Ring
 ----
 
-Every ``ring_clk`` edge with ``ring_in_valid`` at 1 carries one flit. The node registers each flit and sends it, or its response, on ``ring_out_*`` one cycle later, so every node adds exactly one cycle. When ``ring_in_valid`` is 0, ``ring_out_valid`` and the other ``ring_out_*`` outputs are 0 one cycle later.
+Every ``ring_clk`` edge with ``ring_in_valid`` at 1 carries one flit. A flit sampled on rising edge ``n`` is registered on that edge, and the flit or its response is on ``ring_out_*`` right after edge ``n``, so the next node samples it on edge ``n + 1`` and every node adds exactly one cycle. When ``ring_in_valid`` is 0 at edge ``n``, ``ring_out_valid`` and the other ``ring_out_*`` outputs are 0 right after edge ``n``.
 
 .. list-table:: Flit commands
    :header-rows: 1

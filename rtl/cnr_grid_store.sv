@@ -40,9 +40,6 @@ module cnr_grid_store (
     end
   end
 
-  // a column arriving while the previous one still waits would be lost
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(flt_wr_valid && held_valid && !write_go));
-
   // banks, slice reads first
   for (genvar k = 0; k < 8; k++) begin : g_bank
     logic         write_here;

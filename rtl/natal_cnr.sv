@@ -1,5 +1,5 @@
 module natal_cnr #(
-  parameter int LUMA_BINS = 8
+  parameter int LUMA_BINS = 6
 ) (
   input  logic        pix_clk,
   input  logic        pix_rst_n,

@@ -1,0 +1,68 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each looking for one class of fault (normal operation; limits, errors and mode changes; budgets), and once more with no class given. Every finding below came with a failing case. The plan was fixed before the RTL, and each row names the testbench run (``+test=NAME``) or flow run that covers it. Runs of the flow beyond placement are named where they are still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The end of a frame could not be detected. At 3840 x 2160 with 128-pixel cells the last raw row (16) ends at line 2159, which is not a row boundary, so it never completed. The next frame's row 0 then added into row 15's slot, and grid rows 15 and 16 were never written.
+     - high
+     - The slot index rolls across frames. The last raw row completes at the next start of frame, and the filter then makes the previous frame's last two grid rows with that frame's configuration. Width and height are measured.
+     - ``noblank`` (four back-to-back frames of heights that are not multiples of the cell size, no vertical blanking), ``tall``, ``random``; gate-level runs of the sign-off command from random memory contents. The 2160-line frame itself is not run, to keep the bench short.
+   * - DR-2
+     - Cell sizes of 32 and 64 overflowed both memories at 4K. At 64 pixels, column 32 aliased column 0 in the accumulator and row 2 in the grid store.
+     - high
+     - Cell sizes are 64 and 128. A frame of more than 32 cell columns or rows sets ``ERR_SIZE``, is not accumulated and passes through.
+     - ``wide`` (2048 x 193 and 2048 x 100 at 64-pixel cells, all 32 cell columns; the 1920 x 1080 size itself is not run, to keep the bench short), ``tall`` (32 cell rows, and a frame too large from line 2048), ``sizes`` (3840-pixel lines: too large at 64, sliced at 128)
+   * - DR-3
+     - The toggle commit handshake depended on the number of earlier commits when one domain alone was reset, and a commit during a pixel reset was acknowledged but never applied.
+     - high
+     - Four-phase request and acknowledge levels. Staging refuses writes while a request is up, each reset returns only its own domain's registers to defaults, and a commit is refused while the pixel domain is in reset.
+     - ``pix_reset`` (a pixel reset with a commit pending, and a commit attempted during a pixel reset), ``ring_reset`` (a ring reset with a commit pending, after odd and even commit counts), ``ring`` (writes refused while a commit is pending)
+   * - DR-4
+     - The plan declared the two clocks as asynchronous clock groups and also bounded the crossings by maximum delay. A clock group removes those bounds, so the constrained check fails in ``func``.
+     - high
+     - No clock groups. Each crossing and asynchronous input gets ``set_max_delay -ignore_clock_latency`` of one destination period and ``set_false_path -hold``.
+     - the sign-off command's early run in CI (sdc, constrained, exceptions); the whole run's crossings check after routing
+   * - DR-5
+     - A 128-cycle sweep of the accumulator macros after a pixel reset collided with a start of frame in the first cycle after the reset.
+     - high
+     - A valid bit for each of the 768 accumulator words, cleared by reset in one cycle. A clear word reads as zero, and the filter clears a row's bits as it reads it. No sweep.
+     - ``pix_reset`` (pixel reset in mid-frame, start of frame in the first accepted cycle after it, next frame checked against the model); gate-level runs from random memory contents
+   * - DR-6
+     - The ring node took any flit with hop count zero, so the next node took a response as a request.
+     - medium
+     - Only read and write requests with hop count zero are taken. Responses pass every node unchanged.
+     - ``ring`` (requests and responses of every hop count through a model of the rest of the ring)
+   * - DR-7
+     - The schedule depended on horizontal and vertical blanking that the requirements never state.
+     - medium
+     - Rolling slots remove the need for vertical blanking. The filter copies column 0 of the next slot in the blanking after every line. The minimum horizontal blanking (16 cycles) is stated in the interface, and a shorter gap sets ``ERR_GAP``.
+     - ``workload`` and ``noblank`` (16-cycle blanking, no vertical blanking), ``gap`` (a 15-cycle gap sets the error)
+   * - DR-8
+     - One row of 14 macros along the south edge left pin channels of at most 8 um, whose rows get no taps, while each channel had to hold up to five hold buffers for each macro input.
+     - high
+     - The accumulator macros are stacked as three mirrored pairs at the west end. The grid-store pairs get channels of at least 14 um with taps at both ends.
+     - the floorplan check in CI (channel widths, macro orientation, pin sides), the early run's tap rule, and the placement check of the whole run
+   * - DR-9
+     - The 50 ps clock transition was not budgeted at the clock gates or the macro clock pins. An ICGx1 drives about 3 fF, and a macro clock pin is 25 fF.
+     - medium
+     - Clock gates of x4 drive, each gated net with its own subtree, and a leaf driver for each macro clock pin.
+     - the electrical check at ``SS_aged`` in the whole sign-off run, after the clock tree (not yet run)
+   * - DR-10
+     - Stage 1 could not divide luma by a programmable bin width in one cycle (a ten-step divide of about 2 ns at the aged corner for 6 bins).
+     - medium
+     - The bin width is a power of two from a programmable offset, and luma outside the covered range is clamped.
+     - ``cells`` and ``wide`` (luma at 0, 1, 2, 1021 to 1023, on every bin edge and one either side of it); placed and routed timing at ``SS_aged``
+
+The budgets pass also found the accumulate loop's slack nearer 120 to 180 ps than the 250 ps first stated, because of the six-way macro select. The plan's figure was corrected, and the loop's placed slack is reported in the run records.
+
+Checked and found sound: the 63-bit sums (16,384 x 1023 is below ``2 ** 24``) and the 15-bit count, memory capacity at 128-pixel cells, the parity banking of the eight corners, the one-row-behind overwrite, the 12-cycle latency split, port budgets against the mean clock arrival, pin counts on each edge, the IR drop of an M9 grid at 20 um pitch (about 0.4% per rail), scan chain lengths, and the size of the sign-off run.
