@@ -1,5 +1,5 @@
 DESIGN_NAME := natal_cnr
-LUMA_BINS ?= 8
+LUMA_BINS ?= 6
 THREADS ?= 8
 PYTHON ?= python3
 ifeq ($(strip $(FLOW_HOME)),)
@@ -28,6 +28,10 @@ FLOORPLAN_DEF := $(FLOW_BUILD)/$(DESIGN_NAME)_floorplan.def
 GPL_DEF := $(FLOW_BUILD)/$(DESIGN_NAME)_gpl.def
 PLACED_DEF := $(FLOW_BUILD)/$(DESIGN_NAME)_placed.def
 PICTURE := $(FLOW_BUILD)/$(DESIGN_NAME)_placed.png
+FINAL_DIR := $(FLOW_BUILD)/final
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN_NAME).def
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN_NAME).gds
+ROUTED_PICTURE := $(FLOW_BUILD)/$(DESIGN_NAME)_routed.png
 
 # libraries: setup and repair at the aged SS corner, hold at stock FF
 VT_TAGS := R L SL
@@ -52,8 +56,21 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 	NATAL_NETLIST=$(abspath $(NETLIST)) NATAL_AGED_DIR=$(abspath $(AGED_DIR)) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' $(ORFS_TOOLS)
 
-FLOW_FILES = flow/config.mk flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/place_repair.tcl \
-	flow/post_global_place.tcl flow/scan_stitch.tcl flow/post_cts.tcl flow/upper_layer_rc.tcl flow/write_def.tcl $(SDC_FILES)
+# each stage hashes only the part of flow/config.mk that comes before the next stage's heading
+PLACE_CONFIG := $(STAMPS)/config-place.mk
+CTS_CONFIG := $(STAMPS)/config-cts.mk
+PLACE_FILES = $(PLACE_CONFIG) flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/place_repair.tcl \
+	flow/post_global_place.tcl flow/scan_stitch.tcl flow/layer_rc.tcl flow/upper_layer_rc.tcl flow/write_def.tcl $(SDC_FILES)
+CTS_FILES = $(CTS_CONFIG) flow/post_cts.tcl flow/layer_rc.tcl flow/stage_timing.tcl $(SDC_FILES)
+ROUTE_FILES = flow/config.mk flow/layer_rc.tcl $(wildcard flow/*_route.tcl) $(SDC_FILES)
+
+$(PLACE_CONFIG): flow/config.mk
+	@mkdir -p $(STAMPS)
+	@sed '/^# clock tree/,$$d' $< > $@
+
+$(CTS_CONFIG): flow/config.mk
+	@mkdir -p $(STAMPS)
+	@sed '/^# routing/,$$d' $< > $@
 
 # $(call stage,NAME,FILES,SETTINGS,TARGET,OUTPUT) runs TARGET only when the content of FILES or SETTINGS
 # differs from the last run that finished, or OUTPUT is missing
@@ -68,7 +85,8 @@ define stage
 endef
 
 .PHONY: all aged-libs aged-libs-test synth core-size floorplan place-gpl place ir early check-floorplan check-floorplan-test picture \
-	do-synth do-floorplan do-place-gpl do-place clean-flow
+	do-synth do-floorplan do-place-gpl do-place clean-flow cts groute route final do-cts do-groute do-route do-final \
+	check-clock-trunks check-clock-trunks-test check-vt-share check-vt-share-test quick-signoff layout-signoff routed-picture
 
 all: place check-floorplan picture
 
@@ -105,8 +123,8 @@ core-size: synth
 		|| { tail $(FLOW_BUILD)/core_size.log; exit 1; }
 	@cat $(FLOW_BUILD)/core_size.txt
 
-floorplan: synth
-	$(call stage,floorplan,$(NETLIST) $(FLOW_FILES) $(SLOW_CELL_LIBS),$(DONT_USE_CELLS),do-floorplan,$(FLOORPLAN_DEF))
+floorplan: synth $(PLACE_CONFIG)
+	$(call stage,floorplan,$(NETLIST) $(PLACE_FILES) $(SLOW_CELL_LIBS),$(DONT_USE_CELLS),do-floorplan,$(FLOORPLAN_DEF))
 
 do-floorplan:
 	@mkdir -p $(RESULTS)
@@ -116,14 +134,14 @@ do-floorplan:
 	@DB=$(RESULTS)/2_floorplan.odb DEF=$(FLOORPLAN_DEF) $(PNR_COMMAND) flow/write_def.tcl > $(FLOW_BUILD)/write_def.log 2>&1
 
 place-gpl: floorplan
-	$(call stage,place-gpl,$(RESULTS)/2_floorplan.odb $(FLOW_FILES),$(DONT_USE_CELLS),do-place-gpl,$(GPL_DEF))
+	$(call stage,place-gpl,$(RESULTS)/2_floorplan.odb $(PLACE_FILES),$(DONT_USE_CELLS),do-place-gpl,$(GPL_DEF))
 
 do-place-gpl:
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	@DB=$(RESULTS)/3_3_place_gp.odb DEF=$(GPL_DEF) $(PNR_COMMAND) flow/write_def.tcl > $(FLOW_BUILD)/write_def.log 2>&1
 
 place: place-gpl
-	$(call stage,place,$(RESULTS)/3_3_place_gp.odb $(FLOW_FILES) flow/report_timing.tcl,$(DONT_USE_CELLS),do-place,$(PLACED_DEF))
+	$(call stage,place,$(RESULTS)/3_3_place_gp.odb $(PLACE_FILES) flow/report_timing.tcl,$(DONT_USE_CELLS),do-place,$(PLACED_DEF))
 
 do-place:
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -133,6 +151,87 @@ do-place:
 	SLOW_LIBS="$(abspath $(SLOW_CELL_LIBS)) $(MACRO_LIBS)" $(PNR_COMMAND) flow/report_timing.tcl \
 		> $(FLOW_BUILD)/report_timing.log 2>&1 || { tail $(FLOW_BUILD)/report_timing.log; exit 1; }
 	@grep -E "^(wns|tns|worst)" $(FLOW_BUILD)/place_timing.rpt
+
+FAST_CELL_LIBS = $(foreach vt,$(VT_TAGS),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)VT_FF_nldm_211120.lib.gz \
+	INVBUF_$(vt)VT_FF_nldm_220122.lib.gz OA_$(vt)VT_FF_nldm_211120.lib.gz SEQ_$(vt)VT_FF_nldm_220123.lib \
+	SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz))
+
+# $(call stage_timing,DB,PARASITICS,REPORT) times a stage at both corners with propagated clocks
+stage_timing = NATAL_SDC=$(abspath $(FLOW_SDC)) DB=$(1) PARASITICS=$(2) REPORT=$(3) LAYER_RC=$(abspath flow/layer_rc.tcl) \
+	PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	SLOW_LIBS="$(abspath $(SLOW_CELL_LIBS)) $(MACRO_LIBS)" FAST_LIBS="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
+	$(PNR_COMMAND) flow/stage_timing.tcl > $(basename $(3)).log 2>&1 || { tail $(basename $(3)).log; exit 1; }
+
+cts: place $(CTS_CONFIG)
+	$(call stage,cts,$(RESULTS)/3_place.odb $(CTS_FILES),$(DONT_USE_CELLS),do-cts,$(RESULTS)/4_cts.odb)
+
+do-cts:
+	$(ORFS) do-4_1_cts do-4_cts
+	@$(call stage_timing,$(RESULTS)/4_cts.odb,placement,$(FLOW_BUILD)/cts_timing.rpt)
+	@head -3 $(FLOW_BUILD)/cts_timing.rpt
+
+groute: cts
+	$(call stage,groute,$(RESULTS)/4_cts.odb $(ROUTE_FILES),$(DONT_USE_CELLS),do-groute,$(RESULTS)/5_1_grt.odb)
+
+do-groute:
+	$(ORFS) do-5_1_grt
+	@grep -E "^(Total|M[0-9])|overflow" $(ORFS_WORK)/logs/asap7/$(DESIGN_NAME)/base/5_1_grt.log | tail -12
+
+route: groute
+	$(call stage,route,$(RESULTS)/5_1_grt.odb $(ROUTE_FILES),$(DONT_USE_CELLS),do-route,$(RESULTS)/5_route.odb)
+
+do-route:
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# the final database is written as DEF by the last stage, and the GDS is streamed from that DEF
+final: route
+	$(call stage,final,$(RESULTS)/5_route.odb $(ROUTE_FILES) flow/stage_timing.tcl,$(DONT_USE_CELLS),do-final,$(FINAL_GDS))
+
+do-final:
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	@mkdir -p $(FINAL_DIR)
+	cp $(RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
+	@$(call stage_timing,$(RESULTS)/6_final.odb,routed,$(FLOW_BUILD)/final_timing.rpt)
+	@head -3 $(FLOW_BUILD)/final_timing.rpt
+
+check-clock-trunks: final
+	@$(PYTHON) scripts/check_clock_trunks.py --def $(FINAL_DEF) --clock pix_clk --clock ring_clk \
+		--report $(FLOW_BUILD)/clock_nets.txt $(foreach lef,$(TECH_LEFS) $(MACRO_LEFS),--lef $(lef))
+
+check-clock-trunks-test:
+	@if $(PYTHON) scripts/check_clock_trunks.py --def tests/cases/clock_trunk_low.def --clock pix_clk \
+		$(foreach lef,$(TECH_LEFS) $(MACRO_LEFS),--lef $(lef)) > $(FLOW_BUILD)/check_clock_trunks_test.log 2>&1; then \
+		echo "tests/cases/clock_trunk_low.def: passed, but it must fail"; exit 1; \
+	else \
+		grep FAIL $(FLOW_BUILD)/check_clock_trunks_test.log | sed "s|^|tests/cases/clock_trunk_low.def: |"; \
+	fi
+
+check-vt-share: final
+	@$(PYTHON) scripts/check_vt_share.py --def $(FINAL_DEF) --max-share $(MAX_SLVT_SHARE)
+
+check-vt-share-test:
+	@if $(PYTHON) scripts/check_vt_share.py --def tests/cases/vt_share_slvt.def --max-share $(MAX_SLVT_SHARE) \
+		> $(FLOW_BUILD)/check_vt_share_test.log 2>&1; then \
+		echo "tests/cases/vt_share_slvt.def: passed, but it must fail"; exit 1; \
+	else \
+		grep FAIL $(FLOW_BUILD)/check_vt_share_test.log | sed "s|^|tests/cases/vt_share_slvt.def: |"; \
+	fi
+
+# timing and layout groups of the sign-off on the final layout
+quick-signoff: final
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --only slack,electrical,clocks --out $(FLOW_BUILD)/quick-signoff \
+		> $(FLOW_BUILD)/quick-signoff.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|ERROR|N/A) |^SIGNOFF " $(FLOW_BUILD)/quick-signoff.log; exit $$status
+
+layout-signoff: final
+	signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --only placement,macros,grid,routing --out $(FLOW_BUILD)/layout-signoff \
+		> $(FLOW_BUILD)/layout-signoff.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|ERROR|N/A) |^SIGNOFF " $(FLOW_BUILD)/layout-signoff.log; exit $$status
+
+routed-picture: final
+	@QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) PICTURE=$(ROUTED_PICTURE) \
+		LEFS="$(TECH_LEFS) $(MACRO_LEFS)" openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1 \
+		|| { tail $(FLOW_BUILD)/routed_picture.log; exit 1; }
+	@echo "$(ROUTED_PICTURE)"
 
 comma := ,
 space := $(subst ,, )

@@ -17,13 +17,14 @@ export CORNERS = slow fast
 MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export SLOW_LIB_FILES = $(sort $(wildcard $(NATAL_AGED_DIR)/*.lib*)) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-# the core was sized by make core-size on the first synthesis of the RTL, then snapped to sites and rows
-export CORE_WIDTH = 273.78
-export CORE_HEIGHT = 171.18
+# make core-size sizes the core for 54% utilization at 1.6:1 and snaps it to whole sites and rows
+export CORE_WIDTH = 265.464
+export CORE_HEIGHT = 166.05
 export CORE_MARGIN = 2.16
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN)" | bc)
 export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN)" | bc)
@@ -36,6 +37,8 @@ export MACRO_PLACE_HALO = 0.5 0.5
 export NATAL_CHANNEL = 16.2
 export NATAL_MIN_CHANNEL = 15.0
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# the M9 pitch trades vertical routing tracks against static drop
+export NATAL_M9_PITCH = 10.0
 
 # placement
 # the chains are stitched by location once the first global placement is known
@@ -47,6 +50,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
 # clock tree and repair
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 -max_slew 40 -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -54,5 +58,6 @@ export SETUP_SLACK_MARGIN = 0
 
 # routing and reports
 export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/upper_layer_rc.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl

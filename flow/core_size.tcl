@@ -49,5 +49,18 @@ puts $out [format "cells and macros                 %10.1f um2" $used]
 puts $out [format "core at %.0f%% utilization         %10.1f um2 = %.1f / %.2f" [expr {$utilization * 100}] $core_area $used $utilization]
 puts $out [format "core width at %.1f:1               %10.1f um  = sqrt(%.1f x %.1f)" $aspect $width $core_area $aspect]
 puts $out [format "core height                      %10.1f um  = %.1f / %.1f" $height $width $aspect]
+
+# the core is snapped to whole sites and rows
+set site_width 0.054
+set row_height 0.27
+set sites [expr {round($width / $site_width)}]
+set rows [expr {round($height / $row_height)}]
+set snapped_width [expr {$sites * $site_width}]
+set snapped_height [expr {$rows * $row_height}]
+puts $out [format "CORE_WIDTH                       %10.3f um  = %d sites x %.3f" $snapped_width $sites $site_width]
+puts $out [format "CORE_HEIGHT                      %10.3f um  = %d rows x %.2f" $snapped_height $rows $row_height]
+puts $out [format "snapped core                     %10.1f um2, %.1f%% utilization, %.3f:1" \
+  [expr {$snapped_width * $snapped_height}] [expr {100.0 * $used / ($snapped_width * $snapped_height)}] \
+  [expr {$snapped_width / $snapped_height}]]
 close $out
 puts [exec cat $::env(CORE_SIZE_REPORT)]

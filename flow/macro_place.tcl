@@ -112,3 +112,24 @@ dict for {edges span} $channels {
   create_blockage -soft -region [list $left $bottom $right [expr {$top + $mouth}]]
 }
 utl::info FLW 15 "blocked [dict size $channels] pin channels"
+
+# the gap between the accumulator macros and the first grid-store pair is kept free of logic too.
+# The corner cache settled there and drew the read buses of all eight banks west over bank 0, where
+# M6 is the only horizontal layer, and global routing overflowed beside it.
+set accumulator_right $core_left
+set store_left $core_right
+set store_top $core_bottom
+foreach inst [$block getInsts] {
+  lassign [box_um $inst] left bottom right top
+  switch [[$inst getMaster] getName] {
+    fakeregfile_128x64 { set accumulator_right [expr {max($accumulator_right, $right)}] }
+    fakeram_256x128 {
+      set store_left [expr {min($store_left, $left)}]
+      set store_top [expr {max($store_top, $top)}]
+    }
+  }
+}
+if {$store_left > $accumulator_right} {
+  create_blockage -soft -region [list $accumulator_right $core_bottom $store_left $store_top]
+  utl::info FLW 16 [format "blocked the %.2f um gap between the macro groups" [expr {$store_left - $accumulator_right}]]
+}

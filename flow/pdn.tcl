@@ -10,13 +10,17 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_connect -grid core -layers {M1 M2}
 
-# the M8 straps are narrow and sit between two rails: a wider one cuts off the stacked vias
-# of every rail of the other net beneath it
-add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 6.67 -pitch 13.5 -offset 0.095
+# the M8 straps are narrow and sit midway between two rails, because a wider one cuts off the stacked
+# vias of every rail of the other net beneath it. The offset is the strap's centre, and at 0.095 um
+# their V8 cuts stood 55 nm from those of the rail stack below, under the 57 nm cut spacing.
+add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 6.67 -pitch 13.5 -offset 0.135
 
-# VDD and VSS straps alternate every 2.5 um, so both cross each 8.36 um accumulator macro; the
-# pitch is set by the drop in the rail stacks, whose cuts carry most of it
-add_pdn_stripe -grid core -layer M9 -width 1.0 -spacing 1.5 -pitch 5.0 -offset 1.0
+# VDD and VSS straps alternate every half pitch. At a 10 um pitch both cross every 16.2 um pin channel
+# and, at this offset, both accumulator macro columns. Each strap and its via stacks block the vertical
+# tracks beneath it. At 5 um they took about 40% of M3, M5 and M7 and detailed routing did not close,
+# and at 20 um the channel rows lost their supplies.
+set strap_pitch $::env(NATAL_M9_PITCH)
+add_pdn_stripe -grid core -layer M9 -width 1.0 -spacing [expr {$strap_pitch / 2 - 1.0}] -pitch $strap_pitch -offset 1.0
 
 # every stack keeps the V6 and V8 cut spacing of the rule deck
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
