@@ -300,3 +300,20 @@ clean-flow:
 
 # targets of the equivalence and CI checks, where their fragments are present
 -include tools/equivalence.mk ci.mk
+
+# scan shift and reset benches
+include tests/scan/scan.mk
+
+# whole sign-off: the layout from a clean checkout, the sign-off command and the project's own checks
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
+OWN_CHECKS := check-floorplan check-vt-share check-clock-trunks scan-check scan-sim reset-sim reset-sim-netlist
+
+.PHONY: signoff own-checks
+signoff: final
+	@status=0; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
