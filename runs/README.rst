@@ -33,3 +33,12 @@ Each row is one run of the flow or of synthesis that decided something. Slack is
      - not run
      - not run
      - 46,866 core
+   * - :doc:`r03_route`
+     - ``13b02c6``, ``6e05234``
+     - GDS (6 bins)
+     - +46.2 (flow), +20.4 (sign-off)
+     - 0
+     - +4.1 (flow, FF), +9.3 (sign-off, FF)
+     - 29 single tracks
+     - 0 router violations
+     - 44,080 core
