@@ -1,7 +1,7 @@
 Verification
 ============
 
-The block is verified by one self-checking testbench, ``natal_cnr_tb``, written from :doc:`interface` and :doc:`spec` alone. It drives the pixel stream and the ring, stands in for the rest of the ring, and compares every bit of ``pix_out_*`` and ``ring_out_*`` in every cycle with a bit-exact reference model. The design is instantiated once, as ``dut``, with its default parameters, so the bench runs with eight luma bins.
+The block is verified by one self-checking testbench, ``natal_cnr_tb``, written from :doc:`interface` and :doc:`spec` alone. It drives the pixel stream and the ring, stands in for the rest of the ring, and compares every bit of ``pix_out_*`` and ``ring_out_*`` in every cycle with a bit-exact reference model. The design is instantiated once, as ``dut``, with its default parameters, so the bench runs with six luma bins.
 
 Structure
 ---------
@@ -98,8 +98,8 @@ Each run is one plusargs entry. Frames follow each other with 16 idle cycles aft
      - 122,000
      - DR-1, DR-7
    * - ``+test=cells``
-     - 160 x 385 and 160 x 130 at 128-pixel cells, then 96 x 200 frames at 64-pixel cells with bins from offset 100 and width 64, then bins from offset 37 and width 32, then 130 x 100 back at 128-pixel cells. The sweep pattern puts luma at 0, 1, 2, 1021 to 1023, at every bin edge, one either side of it and at each bin centre. Each change of cell size or bins is followed by a pass-through frame.
-     - 196,000
+     - 160 x 385 and 160 x 130 at 128-pixel cells, then 96 x 200 frames at 64-pixel cells with bins from offset 100 and width 64, then bins from offset 37 and width 32, then bins from offset 640 and width 512, which leave every luma in bin 0, then 130 x 100 back at 128-pixel cells. The sweep pattern puts luma at 0, 1, 2, 1021 to 1023, at every bin edge, one either side of it and at each bin centre. Each change of cell size or bins is followed by a pass-through frame.
+     - 241,000
      - DR-10
    * - ``+test=pix_reset``
      - 129-pixel frames at 128-pixel cells. A pixel reset in mid-line with a commit launched just before it, after one and after two earlier commits, the second with ``CLEAR_ERRORS``. The start of frame comes at the first accepted edge, and the frame after it is checked with the committed configuration. Then a commit during a long pixel reset, which must be refused, and ``PIX_IN_RESET`` and ``FRAME_COUNT`` read back.
@@ -152,5 +152,25 @@ Not covered
 * A shadow write in the same cycle as a start of frame cannot be placed from the ports, because the commit crosses two synchronizers.
 * Lines of a frame that is taller than the stored grid by two rows or more have open chroma, and no run contains such a frame.
 * The status age is checked only against its bound, and ``COMMIT_PENDING`` only against the bounds above.
-* ``LUMA_BINS`` other than 8, since the bench must use the default parameters.
+* ``LUMA_BINS`` other than 6, since the bench must use the default parameters.
 * Outputs before the first reset has acted.
+
+Mutants that change no output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three mutants of the sign-off's default draw (0, 7 and 107) survive every run, and none of them can change an output under input that keeps the frame rules of :doc:`interface`. Each was inserted by hand in a copy of the RTL and run through all twelve runs next to the unchanged design. Every run passed, and every filtered column written to the grid store (valid, column, row and the eight cells) was the same in both, in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no output changes
+   * - ``cnr_splat`` valid-bit clear, bit 2 of the word key inverted for slot 0, column 31, bin 3
+     - The word's valid bit is cleared by the filter's read of bin 7 of the same column instead of bin 3. That read is four grants later in the same pass, and the accumulator reaches a column only after the filter has read all of it, so the word is neither read nor written while the two bits differ. In ``wide`` the bits differed for 4 cycles and the word was used 606 times, never in those cycles.
+   * - ``cnr_filter`` ``job_lanes_q[2]`` stuck at 1
+     - Lane 2 is clocked when only bin 0 is reachable. Its inputs are the raw bins 1 to 3, which no pixel reaches, so it computes ``N = 0`` and writes the zero cell that the output register writes for a lane left off. In ``cells`` the configuration with offset 640 forced lane 2 on in 6 jobs and 16 written columns, and every lane 2 cell was 0.
+   * - ``cnr_filter`` ``out_row_q`` loaded while ``m6_valid`` is 0
+     - The row register feeds the grid-store write 8 cycles after the column leaves stage 6. The row it copies changes only when ``m6_valid`` is 1, and two columns are at least 8 cycles apart, so the mutant holds the right row at every write. Over the twelve runs ``out_row_q`` differed in 3 to 63 cycles a run, at no write.
+
+The first two can differ only after input that breaks the frame rules, such as a row job cut short by a new frame or raw sums left by an earlier configuration, and the chroma is then unspecified. The third cannot differ under any input.

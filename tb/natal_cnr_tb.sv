@@ -581,9 +581,10 @@ module natal_cnr_tb;
   endtask
 
   task automatic test_cells();
-    cnr_cfg_t small_cells, new_bins, large_cells;
+    cnr_cfg_t small_cells, new_bins, one_bin, large_cells;
     small_cells = config_with(64, 100, 6, 2, 12, 200);
     new_bins    = config_with(64, 37, 5, 4, 12, 200);
+    one_bin     = config_with(64, 640, 9, 3, 11, 220);
     large_cells = config_with(128, 37, 5, 4, 12, 200);
 
     send_frame(frame_spec(160, 385, PATTERN_SCENE));
@@ -594,6 +595,11 @@ module natal_cnr_tb;
     commit_now(new_bins);
     send_frame(frame_spec(96, 200, PATTERN_SWEEP));
     send_frame(frame_spec(96, 200, PATTERN_EXTREME));
+
+    // offset 640 and width 512 put every luma in bin 0
+    commit_now(one_bin);
+    send_frame(frame_spec(96, 200, PATTERN_SWEEP));
+    send_frame(frame_spec(96, 200, PATTERN_SCENE));
     commit_now(large_cells);
     send_frame(frame_spec(130, 100, PATTERN_SWEEP));
   endtask
