@@ -19,8 +19,10 @@ add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 6.67 -pitch 13.5 -offse
 # and, at this offset, both accumulator macro columns. Each strap and its via stacks block the vertical
 # tracks beneath it. At 5 um they took about 40% of M3, M5 and M7 and detailed routing did not close,
 # and at 20 um the channel rows lost their supplies.
+# the straps are 0.6 um wide, because each rail's via stack takes the strap's width on every layer
+# below it, and at 1.0 um its M7 pads broke the 640 nm maximum width of M7 (M7.W.2)
 set strap_pitch $::env(NATAL_M9_PITCH)
-add_pdn_stripe -grid core -layer M9 -width 1.0 -spacing [expr {$strap_pitch / 2 - 1.0}] -pitch $strap_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 0.6 -spacing [expr {$strap_pitch / 2 - 0.6}] -pitch $strap_pitch -offset 1.0
 
 # every stack keeps the V6 and V8 cut spacing of the rule deck
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
