@@ -142,3 +142,39 @@ Grid store
 Eight single-port ``fakeram_256x128`` banks are indexed by the parities of column, row and bin (bank ``4 * (column & 1) + 2 * (row & 1) + (bin & 1)``). A word holds the four cells of one column and row whose bins share that parity, in bin order, at address ``(row / 2) * 16 + column / 2``. One read of all eight banks, each at its own address, returns every bin of any 2 x 2 square of columns and rows, and so all eight corners of any pixel.
 
 The slice reads the store only at a line start and when a pixel enters a new cell column, into a corner cache of two columns and two rows of all bins, plus one prefetched column. Each pixel selects its eight corners from the cache. Filtered columns wait in a small write buffer for cycles that the slice does not use, so no pixel stalls. The store holds up to 32 x 32 cells of 8 bins, which is 30 x 17 cells at 3840 x 2160 with 128-pixel cells, and 2048 x 2048 with 64-pixel cells.
+
+Floorplan
+---------
+
+The block is one flat level on a 1.6:1 core with its long side east-west, sized at the first synthesis of the six-bin RTL for 54% utilization of standard cells, scan flops and macros. The core was then fixed.
+
+.. list-table:: Core size
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - standard cells at synthesis (75,584 cells)
+     - 10,069.3
+   * - scan flops in place of plain ones (10,949)
+     - 798.2 added
+   * - six ``fakeregfile_128x64`` (8.36 x 33.6 um) and eight ``fakeram_256x128`` (16.72 x 84 um)
+     - 12,921.2
+   * - total
+     - 23,788.7
+   * - core at 54%
+     - 44,053.1, so 265.5 x 165.9 um at 1.6:1
+   * - core snapped to 4,916 sites and 615 rows
+     - 265.464 x 166.050 um = 44,080.3 (54.0%)
+   * - die, with a 2.16 um margin
+     - 269.784 x 170.370 um = 45,963.1
+
+The six accumulator macros stand at the west end from the south edge up, as three mirrored pairs whose pin edges face a shared channel. The eight grid-store macros stand along the south edge in four mirrored pairs, flush with the east end, with the pin edges of each pair facing a channel. Every pin channel is 16.2 um wide (the narrowest allowed is 14 um), so that its rows get taps at both ends and room for about five hold buffers for each macro input. The 34 um of the south edge that the macros leave between the two groups is under a soft placement blockage, because the corner cache otherwise settles there and draws all eight banks' read buses into it (run R03). The input stage and pixel pins are at the west, the slice's multiplier array above the grid store, and the blend and output register at the east. The ring node, the configuration and the reset synchronizers are at the north-west next to their pins. Pixel pins are centred on their edges on M6, because they lie over the macro rows.
+
+Signals route on M2 to M7. The cell rails on M1 and M2 are joined by via stacks to vertical M9 straps, 0.6 um wide, with VDD and VSS alternating every 5 um (10 um pitch for each net), and to horizontal M8 straps 0.08 um wide at 13.5 um pitch between two rails. The M9 pitch is a compromise: at 5 um the stacks took about 40% of the vertical tracks in the cache's region and detailed routing did not close, and at 20 um the rows in the pin channels lost their supply. The straps are no wider than 0.64 um, because each stack takes the strap's width on M7, whose maximum width is 640 nm. Each macro joins the M9 straps from its M4 supply pins. Supply wires use no layer between M3 and M7 other than via stacks, which stay free for signals and clock trunks.
+
+Clocking
+--------
+
+``pix_clk`` enters at the middle of the north edge. Its tree has about 700 buffers, all clock nets route on M5 to M7 (``MIN_CLK_ROUTING_LAYER``), and every macro clock pin (25 fF) has its own BUFx24 leaf. Each clock gate drives its own subtree. ``ring_clk`` has a small tree of its own, and its root buffer is moved next to its pin after the tree is built to hold the 50 ps transition at the port.
+
+At ``SS_aged`` a 909 ps cycle leaves about 800 ps for cells and wires after 27.3 ps of setup uncertainty, 5% late derate on the launching side and the capture flop's setup time. The accumulator loop (macro read of 218 ps derated by 10% to 240 ps, six-way select, forwarding mux, 24-bit add, macro setup of 50 ps) is the tightest loop in the design that cannot be pipelined. Paths between ``pix_clk`` and ``ring_clk`` are bounded by one period of the capturing clock with no hold check, and only synchronizers or qualified held data cross.

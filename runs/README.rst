@@ -42,3 +42,12 @@ Each row is one run of the flow or of synthesis that decided something. Slack is
      - 29 single tracks
      - 0 router violations
      - 44,080 core
+   * - :doc:`r04_signoff`
+     - ``13b02c6``, ``6e05234``, configuration ``0eef0b8``
+     - whole sign-off run
+     - +20.4
+     - 0
+     - +9.3 (``FF``)
+     - 29 single tracks
+     - 3,199 (M7.W.2)
+     - 44,080 core
