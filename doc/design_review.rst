@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each looking for one class of fault (normal operation; limits, errors and mode changes; budgets), and once more with no class given. Every finding below came with a failing case. The plan was fixed before the RTL, and each row names the testbench run (``+test=NAME``) or flow run that covers it. Runs of the flow beyond placement are named where they are still to come.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each looking for one class of fault (normal operation; limits, errors and mode changes; budgets), and once more with no class given. Every finding below came with a failing case. The plan was fixed before the RTL, and each row names the testbench run (``+test=NAME``) or flow run that covers it. Run records (R01 to R04) are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The plan declared the two clocks as asynchronous clock groups and also bounded the crossings by maximum delay. A clock group removes those bounds, so the constrained check fails in ``func``.
      - high
      - No clock groups. Each crossing and asynchronous input gets ``set_max_delay -ignore_clock_latency`` of one destination period and ``set_false_path -hold``.
-     - the sign-off command's early run in CI (sdc, constrained, exceptions); the whole run's crossings check after routing
+     - the sign-off command's early run in CI (sdc, constrained, exceptions); the whole run's constrained check (R04, 19 of 19) and crossings check (passing since the crossings were listed)
    * - DR-5
      - A 128-cycle sweep of the accumulator macros after a pixel reset collided with a start of frame in the first cycle after the reset.
      - high
@@ -56,7 +56,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The 50 ps clock transition was not budgeted at the clock gates or the macro clock pins. An ICGx1 drives about 3 fF, and a macro clock pin is 25 fF.
      - medium
      - Clock gates of x4 drive, each gated net with its own subtree, and a leaf driver for each macro clock pin.
-     - the electrical check at ``SS_aged`` in the whole sign-off run, after the clock tree (not yet run)
+     - the electrical and clocks checks of the whole sign-off run (R04: clock slew 25.8 ps at ``TT``, every transition within its limit at ``SS_aged``), and the flow's clock-tree report (one BUFx24 leaf for each macro clock pin)
    * - DR-10
      - Stage 1 could not divide luma by a programmable bin width in one cycle (a ten-step divide of about 2 ns at the aged corner for 6 bins).
      - medium

@@ -169,3 +169,8 @@ Scan is added after synthesis, so the equivalence and RTL checks compare the lay
    reason = "scan chains are stitched after the first global placement"
 
 Sign-off does not trace the chains, so ``scan-check`` and ``scan-sim`` must pass on the final layout.
+
+Scan enable in the layout constraints
+-------------------------------------
+
+The layout flow times ``scan_en`` with a multicycle path of 11 ``pix_clk`` cycles for setup, holding hold on the launching edge (``constraints/natal_cnr_flow.sdc``). This is safe for the following reason. Sign-off never times ``scan_en`` at the functional clock: in ``func`` it is held at 0 by case analysis, and in ``shift`` both clocks run at 10 ns, which is longer than 11 periods of 909 ps (9.999 ns), so every path from ``scan_en`` has at least the 11 cycles that the flow allows. The exception only keeps the flow from building a 1.1 GHz buffer tree for a signal that never switches at that rate, and the sign-off run checks ``scan_en`` in ``shift`` at its own period.
