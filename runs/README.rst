@@ -51,3 +51,12 @@ Each row is one run of the flow or of synthesis that decided something. Slack is
      - 29 single tracks
      - 3,199 (M7.W.2)
      - 44,080 core
+   * - :doc:`r05_signoff`
+     - ``13b02c6``, ``d3a9969``
+     - whole sign-off run
+     - +23.0
+     - 0
+     - +9.4 (``FF``)
+     - 29 single tracks
+     - 6,385 (M5.W.3)
+     - 44,080 core
