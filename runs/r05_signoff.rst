@@ -79,3 +79,5 @@ The M7 width markers of R04 are gone, and a new rule fails in their place. The v
    * - mutants caught
      - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
+
+.. image:: img/r05_routed.png
