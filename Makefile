@@ -320,9 +320,6 @@ own-checks: $(OWN_CHECKS)
 
 # hand-off views: GDS, LEF, Liberty for each corner, routed netlist, SPEF and SDC
 VIEW_DIR := $(FLOW_BUILD)/views
-TYPICAL_CELL_LIBS = $(foreach vt,$(VT_TAGS),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)VT_TT_nldm_211120.lib.gz \
-	INVBUF_$(vt)VT_TT_nldm_220122.lib.gz OA_$(vt)VT_TT_nldm_211120.lib.gz SEQ_$(vt)VT_TT_nldm_220123.lib \
-	SIMPLE_$(vt)VT_TT_nldm_211120.lib.gz))
 timing_model = FINAL_ODB=$(abspath $(RESULTS)/6_final.odb) FINAL_SPEF=$(abspath $(RESULTS)/6_final.spef) \
 	VIEW_SDC=$(abspath constraints/$(DESIGN_NAME)_func.sdc) VIEW_DIR=$(abspath $(VIEW_DIR)) CORNER_NAME=$(1) \
 	CORNER_LIBS="$(2) $(MACRO_LIBS)" $(PNR_COMMAND) flow/timing_model.tcl > $(VIEW_DIR)/timing_model_$(1).log 2>&1 \
