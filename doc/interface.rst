@@ -111,7 +111,7 @@ Output stream
 
 A pixel sampled on the rising edge ``n`` appears on ``pix_out_*`` right after rising edge ``n + 12`` and holds until edge ``n + 13``. ``pix_out_valid``, ``pix_out_sof``, ``pix_out_eol`` and ``pix_out_y`` are the input's. ``pix_out_cb`` and ``pix_out_cr`` are filtered (specification, slice and blend) or equal to the input. In a cycle with ``pix_out_valid`` at 0, every other ``pix_out_*`` output is 0. Latency is the same for every pixel, and the sustained rate is one pixel per cycle.
 
-Chroma passes through unchanged for every pixel of a frame that starts while ``GRID_VALID`` is 0, and for the rest of a frame from the pixel at which it is found too large.
+Chroma passes through unchanged for every pixel of a frame that starts while ``GRID_VALID`` is 0, for the rest of a frame from the pixel at which it is found too large, and for every line in a cell row that the stored grid does not have (line ``Hg * CS`` and later, where ``Hg`` is the stored grid's height in cells). The last case arises only in a frame that is taller than the one before it.
 
 Ring
 ----
@@ -251,8 +251,8 @@ Where requests meet
      - the filter reads each word before the accumulator's first write to it in the new row, and the new row starts from zero
    * - Slice reads and filter writes on one grid-store bank
      - the slice reads first and never stalls; filter writes wait in a buffer. Grid row ``r`` of frame ``N`` is written while the slice of frame ``N`` reads rows ``r + 1`` and ``r + 2``
-   * - A frame taller than the stored grid by two rows or more
-     - the slice clamps to the stored grid's last row ``H - 1``, which frame ``N`` may overwrite while it is read. The chroma of lines from ``(H + 1) * CS`` on is then unspecified (old or new row)
+   * - A frame taller than the stored grid
+     - lines from ``Hg * CS`` on pass through. The stored grid's last row is overwritten by frame ``N`` while those lines are read, so they are not sliced
    * - Ring write to a staged register while a commit is pending
      - refused, no change
    * - Commit while the pixel domain is in reset

@@ -49,7 +49,7 @@ for ``i``, ``j``, ``k`` in 0 and 1, over the corners ``(i0 or i1, j0 or j1, b0 o
 
 ``cbs = (sum of w * cb) >> 11``, ``crs = (sum of w * cr) >> 11``, ``confs = (sum of w * conf) >> 11``
 
-over the eight corners, with two fraction bits on ``cbs`` and ``crs`` and none on ``confs``.
+over the eight corners, with two fraction bits on ``cbs`` and ``crs`` and none on ``confs``. A corner whose ``conf`` is 0 enters these sums with ``cb = 4 * Cb`` and ``cr = 4 * Cr`` of the pixel itself. An empty cell holds chroma 0, and without this rule a pixel between a filled bin and an empty one would be pulled towards 0 (green) with half the filled bin's confidence. With it, such a corner adds nothing to ``d`` below.
 
 Blend
 ~~~~~
@@ -58,12 +58,12 @@ Blend
 
 ``d = cs - 4 * c`` (signed), ``out = clamp(c + ((alpha * d + 512) >> 10), 0, 1023)``.
 
-A pixel that passes through (no valid grid, or a too-large frame) keeps ``out = c``.
+A pixel that passes through keeps ``out = c``. It passes through when its frame started without a valid grid, from the pixel at which its frame is found too large, and when its cell row ``y >> cs_log2`` is ``Hg`` or more.
 
 Timing of the grid
 ~~~~~~~~~~~~~~~~~~
 
-Frame ``N`` is sliced with the grid of frame ``N - 1``. The grid store holds one grid, so frame ``N``'s filtered rows overwrite frame ``N - 1``'s one row behind the slice: grid row ``r`` of frame ``N`` is written during the first line of cell row ``r + 2``, while the slice reads rows ``r + 1`` and ``r + 2``. The last two rows of a frame are written at the next start of frame, while the slice starts on rows 0 and 1, which is why a frame must be at least four cells high.
+Frame ``N`` is sliced with the grid of frame ``N - 1``. The grid store holds one grid, so frame ``N``'s filtered rows overwrite frame ``N - 1``'s one row behind the slice: grid row ``r`` of frame ``N`` is written during the first line of cell row ``r + 2``, while the slice reads rows ``r + 1`` and ``r + 2``. The last two rows of a frame are written at the next start of frame, while the slice starts on rows 0 and 1, which is why a frame must be at least four cells high. A frame taller than the one before would clamp to the stored grid's last row ``Hg - 1`` once it is below it, and overwrites that row during the first line of its cell row ``Hg + 1``. Its lines from cell row ``Hg`` on therefore pass through.
 
 Structure
 ---------

@@ -50,6 +50,8 @@ The shadow configuration is sampled into a register on the edge that takes a sta
 
 A pixel is summed when it is accepted, the frame is not too large, and it lies in the first line or in a cell column below ``frame_cols_q``. Pixels of a line longer than the first are therefore dropped from the sums, so they cannot leave words in the slots that no filter pass clears.
 
+The pass-through flag ``s1_pass`` of a pixel is set when its frame started without a valid grid, when the frame is too large from this pixel on, and when the pixel's cell row is ``grid_h`` or more. The start-of-frame pixel is on row 0, which every stored grid has, so the last term leaves it out and needs no view of the descriptor that the same edge writes.
+
 Events
 ~~~~~~
 

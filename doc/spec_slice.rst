@@ -106,6 +106,8 @@ Corner select
 
 Corner ``c = 4 * k + 2 * j + i`` is cell ``(i0 + i, j0 + j)`` at bin ``b0 + k``. Stage 2 turns ``b0`` into a one-hot bin select for each corner and clears it where the corner's weight is 0: for ``i`` = 1 when ``fx`` is 0, for ``j`` = 1 when ``fy`` is 0, and for ``k`` = 1 when ``fz`` is 0. Stage 3 is then an AND-OR of eight cells per corner and gives 0 for such a corner. Every corner that the clamping of :doc:`spec` moves back onto ``i0``, ``j0`` or ``b0`` has a fraction of 0, so the clamps need no multiplexer, and cells that were never written cannot turn the sums unknown in simulation.
 
+The selected corners are registered at the end of stage 3. In stage 4 every corner whose confidence byte is 0 has its Cb and Cr replaced by the pixel's own chroma times 4, which the slice carries from stage 1 in ``pixel_cb_q2`` and ``pixel_cb_q3`` (and the same for Cr). A corner of zero weight is replaced too, which changes nothing.
+
 Weights and sums
 ~~~~~~~~~~~~~~~~
 
@@ -144,7 +146,7 @@ Pipeline
      - ``corner_cells``, ``wxy_q``, ``wz_q``
    * - 4
      - slice
-     - corner weights
+     - corner weights, pixel chroma for corners without confidence
      - ``weight_q``, ``cells_q4``
    * - 5
      - slice
@@ -184,7 +186,7 @@ Each stage is designed for 800 ps of logic at the aged slow corner. The half pro
 Special cases
 -------------
 
-A frame taller than the stored grid clamps to row ``Hg - 1`` as the specification describes. Its rows are read at each line start like any other, so a line may see a row that the filter has just rewritten. A frame wider than the stored grid clamps to column ``Wg - 1`` and stops shifting the cache there.
+A frame taller than the stored grid passes through from cell row ``Hg`` on. ``cnr_input`` sets the pass-through flag for those pixels, and the slice still computes them, clamped to row ``Hg - 1``, which the filter may have rewritten. A frame wider than the stored grid clamps to column ``Wg - 1`` and stops shifting the cache there.
 
 With a blanking gap shorter than 16 cycles (``ERR_GAP``) a line start can meet a pending shift or column read. The line start wins, and the output chroma of that frame is then unspecified, as :doc:`interface` allows. The cache is reloaded at every line start, so the next legal line is correct again.
 

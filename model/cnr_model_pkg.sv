@@ -49,10 +49,12 @@ package cnr_model_pkg;
     logic [31:0] data;
   } cnr_flit_t;
 
-  // chroma_known is 0 where the interface leaves the chroma open
+  // chroma_known is 0 where the interface leaves the chroma open, and sliced is 1 where the
+  // chroma comes from the stored grid
   typedef struct packed {
     cnr_pixel_t pix;
     logic       chroma_known;
+    logic       sliced;
   } cnr_expect_t;
 
   typedef struct {
@@ -179,6 +181,8 @@ package cnr_model_pkg;
             row       = j ? j1 : j0;
             bin       = k ? b1 : b0;
             cell_word = word[cell_index(row, col, bin)];
+            // a corner without confidence stands for the pixel's own chroma
+            if (cell_word[31:24] == 0) cell_word[23:0] = {12'(4 * cr), 12'(4 * cb)};
             sum_cb   += longint'(weight) * cell_word[11:0];
             sum_cr   += longint'(weight) * cell_word[23:12];
             sum_conf += longint'(weight) * cell_word[31:24];
@@ -427,6 +431,11 @@ package cnr_model_pkg;
       frame_count        = (frame_count + 1) & 16'hffff;
     endfunction
 
+    // lines in cell rows that the stored grid does not have
+    function bit below_grid(int line);
+      return grid != null && line >= grid.rows * (1 << cell_log2(grid.cfg));
+    endfunction
+
     // one rising edge of pix_clk, with the output due 12 edges later
     function cnr_expect_t step(cnr_pixel_t in, bit domain_reset, realtime now);
       cnr_expect_t out;
@@ -463,15 +472,15 @@ package cnr_model_pkg;
           if (!frame.too_large) frame.add(in.y, in.cb, in.cr);
 
           out.pix = in;
-          if (frame.pass_through || frame.too_large) begin
+          if (frame.pass_through || frame.too_large || below_grid(frame.y)) begin
             out.pix.cb = in.cb;
             out.pix.cr = in.cr;
           end else begin
             grid.slice(frame.x, frame.y, in.y, in.cb, in.cr, frame.cfg.strength, cb, cr);
+            out.sliced = 1;
             out.pix.cb = cb[9:0];
             out.pix.cr = cr[9:0];
             if (frame.chroma_open || frame.gap_error) out.chroma_known = 0;
-            if (frame.y >= (grid.rows + 1) * (1 << cell_log2(grid.cfg))) out.chroma_known = 0;
           end
 
           if (in.eol) begin

@@ -361,9 +361,15 @@ module cnr_input #(
     end
   end
 
+  // Rows below the stored grid pass through, because the clamped last row is rewritten by
+  // this frame one row behind. A start of frame is on row 0, which every stored grid has.
+  logic below_grid;
+
+  assign below_grid = !in_sof_q && (row_full >= {1'b0, grid_h});
+
   always_ff @(posedge clk) begin
     if (accept) begin
-      s1_pass <= (in_sof_q ? !grid_valid_new : frame_pass_q) || too_large_next;
+      s1_pass <= (in_sof_q ? !grid_valid_new : frame_pass_q) || too_large_next || below_grid;
       s1_x    <= x_next[11:0];
       s1_y    <= y_next[11:0];
       s1_luma <= in_luma_q;

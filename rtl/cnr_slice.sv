@@ -12,6 +12,8 @@ module cnr_slice #(
   input  logic [11:0]   s1_x,
   input  logic [11:0]   s1_y,
   input  logic [9:0]    s1_luma,
+  input  logic [9:0]    s1_cb,
+  input  logic [9:0]    s1_cr,
 
   input  logic [5:0]    grid_w,
   input  logic [5:0]    grid_h,
@@ -126,11 +128,16 @@ module cnr_slice #(
     end
   end
 
+  logic [9:0]  pixel_cb_q2;
+  logic [9:0]  pixel_cr_q2;
+
   always_ff @(posedge clk) begin
     fx_q <= fx;
     fy_q <= fy;
     fz_q <= fz;
     corner_select_q <= corner_select;
+    pixel_cb_q2 <= s1_cb;
+    pixel_cr_q2 <= s1_cr;
   end
 
   // store reads and corner cache, corner values land in stage 3
@@ -157,6 +164,8 @@ module cnr_slice #(
   logic [7:0]  wy [2];
   logic [14:0] wxy_q [4];
   logic [7:0]  wz_q [2];
+  logic [9:0]  pixel_cb_q3;
+  logic [9:0]  pixel_cr_q3;
 
   assign wx[0] = 8'd128 - {1'b0, fx_q};
   assign wx[1] = {1'b0, fx_q};
@@ -168,6 +177,19 @@ module cnr_slice #(
       wxy_q[q] <= 15'(wx[q % 2]) * 15'(wy[q / 2]);
     wz_q[0] <= 8'd128 - {1'b0, fz_q};
     wz_q[1] <= {1'b0, fz_q};
+    pixel_cb_q3 <= pixel_cb_q2;
+    pixel_cr_q3 <= pixel_cr_q2;
+  end
+
+  // stage 4: corners without confidence
+  // an empty cell holds chroma 0, so it takes the pixel's own chroma and pulls the blend nowhere
+  logic [255:0] corner_values;
+
+  always_comb begin
+    corner_values = corner_cells;
+    for (int c = 0; c < 8; c++)
+      if (corner_cells[32*c + 24 +: 8] == 8'd0)
+        corner_values[32*c +: 24] = {pixel_cr_q3, 2'd0, pixel_cb_q3, 2'd0};
   end
 
   // stage 4: corner weights
@@ -177,7 +199,7 @@ module cnr_slice #(
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++)
       weight_q[c] <= 12'((23'(wxy_q[c % 4]) * 23'(wz_q[c / 4])) >> 10);
-    cells_q4 <= corner_cells;
+    cells_q4 <= corner_values;
   end
 
   // stage 5: partial products, each value split in two

@@ -301,6 +301,8 @@ module natal_cnr #(
     .s1_x            (s1_x),
     .s1_y            (s1_y),
     .s1_luma         (s1_luma),
+    .s1_cb           (s1_cb),
+    .s1_cr           (s1_cr),
     .grid_w          (grid_w),
     .grid_h          (grid_h),
     .grid_cs_log2    (grid_cs_log2),
