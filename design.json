@@ -65,6 +65,7 @@
       "+test=sizes",
       "+test=wide",
       "+test=tall",
+      "+test=frames",
       "+test=gap",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each looking for one class of fault (normal operation; limits, errors and mode changes; budgets), and once more with no class given. Every finding below came with a failing case. The plan was fixed before the RTL, and each row names the testbench run (``+test=NAME``) or flow run that covers it. Run records (R01 to R04) are in ``runs/``.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each looking for one class of fault (normal operation; limits, errors and mode changes; budgets), and once more with no class given. Every finding below came with a failing case. The plan was fixed before the RTL. A second review of the plan, made after RTL freeze, gave DR-11 to DR-16, and each was run on the frozen RTL first. DR-13 and DR-16 failed there and were fixed in the RTL, and the others held. Each row names the testbench run (``+test=NAME``) or flow run that covers it. Run records (R01 to R04) are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -62,6 +62,37 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - The bin width is a power of two from a programmable offset, and luma outside the covered range is clamped.
      - ``cells`` and ``wide`` (luma at 0, 1, 2, 1021 to 1023, on every bin edge and one either side of it); placed and routed timing at ``SS_aged``
+
+   * - DR-11
+     - At a start of frame the new row 0 goes into the slot of the old frame's raw row ``H - 3``, whose column 0 the old frame's first tail job still has to read. The start-of-frame pixel is itself in column 0, so a read started by it comes too late, and the new pixels would be added to the old sums.
+     - high
+     - The filter copies column 0 of the next slot in the 16-cycle blanking after every line, the last line of a frame included, and ``row_start`` clears that column's valid bits before the first accumulate. The tail job takes column 0 from the copy. The rule was in the specification before the RTL.
+     - ``frames`` (bands of chroma that swap sides from frame to frame at minimum blanking, four frames checked against the model)
+   * - DR-12
+     - If completing a frame's grid set the grid-valid flag, the last two rows written at a start of frame would set it again after a change of bins had cleared it, and the rest of that frame would be sliced against bins of the wrong width.
+     - high
+     - Grid use is decided once at each start of frame, from whether the previous frame was whole and had the same cell size and bins, and held for the frame. Writing rows never sets the flag. The rule was in the specification before the RTL.
+     - ``frames`` (a change of ``BIN_LOG2``: the whole next frame must equal its input, and ``GRID_VALID`` reads 0 at its line 4 and line 250), ``cells``
+   * - DR-13
+     - An empty cell holds chroma 0 with confidence 0. A grey pixel midway between a filled bin and an empty one got half the filled bin's confidence and half its chroma, so the blend pulled it towards green (259 for an input of 512 in the ``frames`` run on the earlier RTL).
+     - high
+     - A corner whose confidence is 0 takes the pixel's own chroma in the slice, in the RTL and the reference model.
+     - ``frames`` (grey at luma 512 sliced against grey below luma 384: every output within 2 of 512, the truncation of the weights)
+   * - DR-14
+     - A corner cache reloaded in the blanking before a line would hold the bottom of the picture when a frame's first pixel arrives, because the end of a frame is not known until then.
+     - high
+     - The cache is loaded from the line's first pixel in stage 0, rows 0 and 1 at a start of frame, and needs no blanking. The 16-cycle blanking stays, because the column 0 copy of DR-11 uses it. The rule was in the specification before the RTL.
+     - ``frames`` (the first line of each frame checked against the model after a frame whose bottom rows have other chroma), ``noblank``
+   * - DR-15
+     - A frame found too large at line ``32 * CS`` has already accumulated and filtered rows, so it cannot be kept out of the sums. Its last raw rows stay in the slots, and the next frame, at another cell size, would add to them (a 24-bit Cb sum of 900 over 20,480 pixels wraps).
+     - high
+     - A frame passes through from the pixel at which it is found too large. At the next start of frame both tail jobs run without writing and clear all three slots. The rule was in the specification before the RTL.
+     - ``tall`` (a 65 x 2049 frame of Cb 900 at 64-pixel cells, then two 256 x 520 frames at 128-pixel cells checked against the model)
+   * - DR-16
+     - Below a shorter stored grid the slice clamps to its last row, which the new frame overwrites one row behind once it is two rows below. Those lines were sliced with the new frame's own cells.
+     - medium
+     - Lines in cell rows that the stored grid does not have pass through, in the RTL and the reference model.
+     - ``frames`` (a 130 x 520 frame after a 130 x 260 frame: lines from 320 on must equal their input)
 
 The budgets pass also found the accumulate loop's slack nearer 120 to 180 ps than the 250 ps first stated, because of the six-way macro select. The plan's figure was corrected, and the loop's placed slack is reported in the run records.
 

@@ -122,9 +122,13 @@ Each run is one plusargs entry. Frames follow each other with 16 idle cycles aft
      - 605,000
      - DR-2
    * - ``+test=tall``
-     - 65 x 2048 (32 cell rows) and 65 x 2049, which is too large from line 2048, at 64-pixel cells.
-     - 334,000
-     - DR-1, DR-2
+     - 65 x 2048 (32 cell rows) and 65 x 2049 of Cb 900, which is too large from line 2048, at 64-pixel cells. Then two 256 x 520 frames at 128-pixel cells, the first of Cb 900, which start in the slots of the too-large frame's last raw rows.
+     - 610,000
+     - DR-1, DR-2, DR-15
+   * - ``+test=frames``
+     - 130 x 260 frames at 64-pixel cells whose 64-line bands of chroma swap sides from frame to frame, then a change of ``BIN_LOG2`` whose frame must pass whole while ``GRID_VALID`` reads 0, grey at luma 512 sliced against grey below luma 384 (every output within 2 of 512), and a 130 x 520 frame after a 130 x 260 one, whose lines from 320 on must equal their input. The last three checks do not rest on the model.
+     - 416,000
+     - DR-11 to DR-14, DR-16
    * - ``+test=gap``
      - 81 x 193 frames at 64-pixel cells. A 15-cycle gap after line 70 of the third frame sets ``ERR_GAP``. The fifth frame is checked again and a commit with ``CLEAR_ERRORS`` clears the error.
      - 99,000
@@ -134,7 +138,7 @@ Each run is one plusargs entry. Frames follow each other with 16 idle cycles aft
      - 198,000 and 277,000
      - DR-1, DR-10
 
-All twelve runs take about 25 s together in the two-state simulator on the shared build machine, and the same in the four-state simulator.
+All thirteen runs take about 40 s together in the two-state simulator on the shared build machine, and the same in the four-state simulator.
 
 Reduced sizes
 ~~~~~~~~~~~~~
@@ -150,7 +154,6 @@ Not covered
 
 * ``scan_out`` is not compared, since it carries chain data once scan is inserted.
 * A shadow write in the same cycle as a start of frame cannot be placed from the ports, because the commit crosses two synchronizers.
-* Lines of a frame that is taller than the stored grid by two rows or more have open chroma, and no run contains such a frame.
 * The status age is checked only against its bound, and ``COMMIT_PENDING`` only against the bounds above.
 * ``LUMA_BINS`` other than 6, since the bench must use the default parameters.
 * Outputs before the first reset has acted.
@@ -158,7 +161,7 @@ Not covered
 Mutants that change no output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three mutants of the sign-off's default draw (0, 7 and 107) survive every run, and none of them can change an output under input that keeps the frame rules of :doc:`interface`. Each was inserted by hand in a copy of the RTL and run through all twelve runs next to the unchanged design. Every run passed, and every filtered column written to the grid store (valid, column, row and the eight cells) was the same in both, in the same cycle.
+Three mutants of the sign-off's default draw (0, 7 and 107) survive every run, and none of them can change an output under input that keeps the frame rules of :doc:`interface`. Each was inserted by hand in a copy of the RTL and run through the twelve runs of that time next to the unchanged design. Every run passed, and every filtered column written to the grid store (valid, column, row and the eight cells) was the same in both, in the same cycle.
 
 .. list-table::
    :header-rows: 1

@@ -9,7 +9,11 @@ package cnr_stim_pkg;
     PATTERN_SCENE,
     PATTERN_SWEEP,
     PATTERN_NOISE,
-    PATTERN_EXTREME
+    PATTERN_EXTREME,
+    PATTERN_BANDS,
+    PATTERN_FLAT,
+    PATTERN_GREY_DARK,
+    PATTERN_GREY_LIT
   } pattern_t;
 
   typedef struct {
@@ -120,6 +124,29 @@ package cnr_stim_pkg;
         luma = int'(noise[9:0]);
         cb   = int'(noise[19:10]);
         cr   = int'(noise[29:20]);
+      end
+      // chroma alternates with each 64-line band and changes sides from frame to frame
+      PATTERN_BANDS: begin
+        region = ((y / 64) + frame) % 2;
+        luma   = 200 + 400 * region + (x % 128) + int'(noise % 32);
+        cb     = region ? 880 : 140;
+        cr     = region ? 120 : 900;
+      end
+      PATTERN_FLAT: begin
+        luma = 400 + int'(noise % 64);
+        cb   = 900;
+        cr   = 124;
+      end
+      // grey below luma 384, and grey at luma 512
+      PATTERN_GREY_DARK: begin
+        luma = 100 + int'(noise % 280);
+        cb   = 512;
+        cr   = 512;
+      end
+      PATTERN_GREY_LIT: begin
+        luma = 512;
+        cb   = 512;
+        cr   = 512;
       end
       default: begin
         luma = noise[0] ? 1023 : 0;

@@ -102,6 +102,7 @@ module natal_cnr_tb;
 
   typedef struct {
     cnr_expect_t prediction;
+    cnr_pixel_t  in;
     bit          filtered;
     int          frame;
     int          x;
@@ -120,6 +121,29 @@ module natal_cnr_tb;
   longint checked_pixels  = 0;
   longint filtered_pixels = 0;
   longint open_pixels     = 0;
+
+  // directed checks that do not rest on the model: output chroma equal to the input from a
+  // line of a frame on, or within 2 below one value in a whole frame
+  int     pass_from_line [int];
+  int     neutral_value  [int];
+  longint directed_pixels = 0;
+
+  function automatic void directed_check(pix_slot_t due, cnr_pixel_t got);
+    if (pass_from_line.exists(due.frame) && due.y >= pass_from_line[due.frame]) begin
+      directed_pixels++;
+      if (got.cb !== due.in.cb || got.cr !== due.in.cr)
+        fail($sformatf("frame %0d x %0d y %0d: chroma %0d %0d must pass through as %0d %0d",
+                       due.frame, due.x, due.y, got.cb, got.cr, due.in.cb, due.in.cr));
+    end
+    if (neutral_value.exists(due.frame)) begin
+      directed_pixels++;
+      if ($isunknown({got.cb, got.cr}) ||
+          !(int'(got.cb) inside {[neutral_value[due.frame] - 2 : neutral_value[due.frame]]}) ||
+          !(int'(got.cr) inside {[neutral_value[due.frame] - 2 : neutral_value[due.frame]]}))
+        fail($sformatf("frame %0d x %0d y %0d: chroma %0d %0d, expected %0d or up to 2 below for both",
+                       due.frame, due.x, due.y, got.cb, got.cr, neutral_value[due.frame]));
+    end
+  endfunction
 
   // figures, from the workload
   bit     measuring      = 0;
@@ -154,9 +178,8 @@ module natal_cnr_tb;
     end
 
     slot.prediction   = pixel_model.step(in, domain_reset, $realtime);
-    slot.filtered = 0;
-    if (pixel_model.frame != null && !domain_reset && in.valid)
-      slot.filtered = !pixel_model.frame.pass_through && !pixel_model.frame.too_large;
+    slot.in       = in;
+    slot.filtered = slot.prediction.sliced;
     slot.frame   = drive_frame;
     slot.x       = drive_x;
     slot.y       = drive_y;
@@ -198,6 +221,7 @@ module natal_cnr_tb;
           first_out_edge = pix_edge - 1;
       end
       if (expected.valid) begin
+        directed_check(pix_due, got);
         checked_pixels++;
         if (!pix_due.prediction.chroma_known) open_pixels++;
         else if (pix_due.filtered) filtered_pixels++;
@@ -874,14 +898,17 @@ module natal_cnr_tb;
     send_frame(frame_spec(2048, 100, PATTERN_SWEEP));
   endtask
 
-  // 32 cell rows, then a frame that reaches line 2048 and is too large from there
+  // 32 cell rows, then a frame that reaches line 2048 and is too large from there. Its raw
+  // rows 30 and 31 are never filtered, and the next frame, at 128-pixel cells, starts in their
+  // slots. Equal chroma of 900 everywhere would wrap a 24-bit sum that kept them.
   task automatic test_tall();
     logic [31:0] status;
     commit_now(config_with(64, 0, 7, 3, 14, 220));
     send_frame(frame_spec(65, 2048, PATTERN_SCENE));
-    send_frame(frame_spec(65, 2049, PATTERN_SWEEP));
+    send_frame(frame_spec(65, 2049, PATTERN_FLAT));
+    commit_now(config_with(128, 0, 7, 3, 14, 220));
     fork
-      send_frame(frame_spec(80, 20, PATTERN_SCENE));
+      send_frame(frame_spec(256, 520, PATTERN_FLAT));
       begin
         ring_idle(12);
         read_status(status);
@@ -889,6 +916,50 @@ module natal_cnr_tb;
         expect_status(status, 0, 0, "GRID_VALID");
       end
     join
+    send_frame(frame_spec(256, 520, PATTERN_SCENE));
+  endtask
+
+  // starts of frame, a change of bins, empty bins and a frame taller than the stored grid
+  task automatic test_frames();
+    logic [31:0] status;
+    int          first;
+
+    // Bands of chroma that swap from frame to frame, so a new frame's row 0 that met the
+    // last rows of the frame before, in the accumulator or in the corner cache, stands out.
+    commit_now(config_with(64, 0, 7, 4, 12, 255));
+    for (int f = 0; f < 4; f++) send_frame(frame_spec(130, 260, PATTERN_BANDS));
+
+    // narrower bins: the next frame passes whole, and GRID_VALID stays 0 through it
+    commit_now(config_with(64, 0, 6, 4, 12, 255));
+    first = frames_sent;
+    pass_from_line[first] = 0;
+    fork
+      send_frame(frame_spec(130, 260, PATTERN_BANDS));
+      begin
+        while (drive_frame != first || drive_y != 4) @(negedge pix_clk);
+        read_status(status);
+        expect_status(status, 0, 0, "GRID_VALID");
+        while (drive_y != 250) @(negedge pix_clk);
+        read_status(status);
+        expect_status(status, 0, 0, "GRID_VALID");
+      end
+    join
+    send_frame(frame_spec(130, 260, PATTERN_BANDS));
+
+    // Grey below luma 384 fills bins 0 to 2, and the blur reaches bin 3. Grey at luma 512
+    // lies midway between bins 3 and 4, and bin 4 is empty. The weights are truncated, so
+    // the output may fall short of 512 by 2.
+    commit_now(config_with(64, 0, 7, 4, 8, 255));
+    send_frame(frame_spec(130, 200, PATTERN_GREY_DARK));
+    send_frame(frame_spec(130, 200, PATTERN_GREY_DARK));
+    neutral_value[frames_sent] = 512;
+    send_frame(frame_spec(130, 200, PATTERN_GREY_LIT));
+
+    // a grid of 5 rows, then 9 rows, whose lines from 320 on pass through
+    send_frame(frame_spec(130, 260, PATTERN_SCENE));
+    pass_from_line[frames_sent] = 320;
+    send_frame(frame_spec(130, 520, PATTERN_SCENE));
+    send_frame(frame_spec(130, 260, PATTERN_SCENE));
   endtask
 
   task automatic test_gap();
@@ -1036,6 +1107,7 @@ module natal_cnr_tb;
       "sizes":      test_sizes();
       "wide":       test_wide();
       "tall":       test_tall();
+      "frames":     test_frames();
       "gap":        test_gap();
       "random":     test_random();
       default:      fail($sformatf("unknown test %s", test_name));
@@ -1048,6 +1120,9 @@ module natal_cnr_tb;
              frames_sent);
     if (checked_pixels == 0) fail("no pixel was checked");
     if (filtered_pixels == 0 && test_name != "ring") fail("no filtered pixel was checked");
+    if ((pass_from_line.size() > 0 || neutral_value.size() > 0) && directed_pixels == 0)
+      fail("no pixel reached a directed check");
+    if (directed_pixels > 0) $display("directed checks on %0d pixels", directed_pixels);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d mismatches", errors);
     $finish;
