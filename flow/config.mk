@@ -50,10 +50,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
 # clock tree and repair
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 -max_slew 40 -max_skew 40
+# the root is at most a BUFx6f, since the port's BUFx2 driver must hold the 50 ps edge into its input
+# pin, and a BUFx12f root left 53 ps there
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 -max_slew 40 -max_skew 40 \
+	-root_buf BUFx6f_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# detailed routing took 11 ps of hold at FF from the tree's estimate, and 10 ps of margin then left -1.6 ps
+export HOLD_SLACK_MARGIN = 22
 export SETUP_SLACK_MARGIN = 0
 
 # routing and reports

@@ -24,10 +24,13 @@ add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 6.67 -pitch 13.5 -offse
 set strap_pitch $::env(NATAL_M9_PITCH)
 add_pdn_stripe -grid core -layer M9 -width 0.6 -spacing [expr {$strap_pitch / 2 - 0.6}] -pitch $strap_pitch -offset 1.0
 
-# every stack keeps the V6 and V8 cut spacing of the rule deck
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+# every stack keeps the V6 and V8 cut spacing of the rule deck. Across the strap the cuts stand 0.112 um
+# apart: at 0.114 um the five V4 cuts made M5 pads 480 nm wide, an even multiple of the M5 minimum width
+# (M5.W.3), and at 0.110 um six cuts fit and made them 574 nm, over the 480 nm maximum (M5.W.2). At
+# 0.112 um five cuts make M5 pads of 472 nm and M7 pads of 480 nm, which both rules allow.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.112 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macros join the M9 straps from their M4 supply pins
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_128x64} -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.112 0.114}
