@@ -57,7 +57,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=noblank",
       "+test=cells",
       "+test=pix_reset",
       "+test=ring_reset",

@@ -16,7 +16,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The end of a frame could not be detected. At 3840 x 2160 with 128-pixel cells the last raw row (16) ends at line 2159, which is not a row boundary, so it never completed. The next frame's row 0 then added into row 15's slot, and grid rows 15 and 16 were never written.
      - high
      - The slot index rolls across frames. The last raw row completes at the next start of frame, and the filter then makes the previous frame's last two grid rows with that frame's configuration. Width and height are measured.
-     - ``noblank`` (four back-to-back frames of heights that are not multiples of the cell size, no vertical blanking), ``tall``, ``random``; gate-level runs of the sign-off command from random memory contents. The 2160-line frame itself is not run, to keep the bench short.
+     - ``frames`` (starting with four back-to-back frames of heights that are not multiples of the cell size, no vertical blanking), ``tall``, ``random``; gate-level runs of the sign-off command from random memory contents. The 2160-line frame itself is not run, to keep the bench short.
    * - DR-2
      - Cell sizes of 32 and 64 overflowed both memories at 4K. At 64 pixels, column 32 aliased column 0 in the accumulator and row 2 in the grid store.
      - high
@@ -46,7 +46,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The schedule depended on horizontal and vertical blanking that the requirements never state.
      - medium
      - Rolling slots remove the need for vertical blanking. The filter copies column 0 of the next slot in the blanking after every line. The minimum horizontal blanking (16 cycles) is stated in the interface, and a shorter gap sets ``ERR_GAP``.
-     - ``workload`` and ``noblank`` (16-cycle blanking, no vertical blanking), ``gap`` (a 15-cycle gap sets the error)
+     - ``workload`` and ``frames`` (16-cycle blanking, no vertical blanking), ``gap`` (a 15-cycle gap sets the error)
    * - DR-8
      - One row of 14 macros along the south edge left pin channels of at most 8 um, whose rows get no taps, while each channel had to hold up to five hold buffers for each macro input.
      - high
@@ -82,7 +82,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A corner cache reloaded in the blanking before a line would hold the bottom of the picture when a frame's first pixel arrives, because the end of a frame is not known until then.
      - high
      - The cache is loaded from the line's first pixel in stage 0, rows 0 and 1 at a start of frame, and needs no blanking. The 16-cycle blanking stays, because the column 0 copy of DR-11 uses it. The rule was in the specification before the RTL.
-     - ``frames`` (the first line of each frame checked against the model after a frame whose bottom rows have other chroma), ``noblank``
+     - ``frames`` (the first line of each frame checked against the model after a frame whose bottom rows have other chroma)
    * - DR-15
      - A frame found too large at line ``32 * CS`` has already accumulated and filtered rows, so it cannot be kept out of the sums. Its last raw rows stay in the slots, and the next frame, at another cell size, would add to them (a 24-bit Cb sum of 900 over 20,480 pixels wraps).
      - high

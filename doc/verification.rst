@@ -93,10 +93,6 @@ Each run is one plusargs entry. Frames follow each other with 16 idle cycles aft
      - Four 320 x 200 frames at 64-pixel cells, one pixel a cycle. Gives the figures and the activity for power.
      - 270,000
      - DR-1, DR-7
-   * - ``+test=noblank``
-     - Frames of 65 x 193, 100 x 250, 130 x 300 and 97 x 257 at 64-pixel cells, with idle cycles inside lines. No height is a multiple of the cell size.
-     - 122,000
-     - DR-1, DR-7
    * - ``+test=cells``
      - 160 x 385 and 160 x 130 at 128-pixel cells, then 96 x 200 frames at 64-pixel cells with bins from offset 100 and width 64, then bins from offset 37 and width 32, then bins from offset 640 and width 512, which leave every luma in bin 0, then 130 x 100 back at 128-pixel cells. The sweep pattern puts luma at 0, 1, 2, 1021 to 1023, at every bin edge, one either side of it and at each bin centre. Each change of cell size or bins is followed by a pass-through frame.
      - 241,000
@@ -126,9 +122,9 @@ Each run is one plusargs entry. Frames follow each other with 16 idle cycles aft
      - 610,000
      - DR-1, DR-2, DR-15
    * - ``+test=frames``
-     - 130 x 260 frames at 64-pixel cells whose 64-line bands of chroma swap sides from frame to frame, then a change of ``BIN_LOG2`` whose frame must pass whole while ``GRID_VALID`` reads 0, grey at luma 512 sliced against grey below luma 384 (every output within 2 of 512), and a 130 x 520 frame after a 130 x 260 one, whose lines from 320 on must equal their input. The last three checks do not rest on the model.
-     - 416,000
-     - DR-11 to DR-14, DR-16
+     - Frames of 65 x 193, 100 x 250, 130 x 300 and 97 x 257 at 64-pixel cells, with idle cycles inside lines, whose heights are not multiples of the cell size. Then 130 x 260 frames at 64-pixel cells whose 64-line bands of chroma swap sides from frame to frame, then a change of ``BIN_LOG2`` whose frame must pass whole while ``GRID_VALID`` reads 0, grey at luma 512 sliced against grey below luma 384 (every output within 2 of 512), and a 130 x 520 frame after a 130 x 260 one, whose lines from 320 on must equal their input. The last three checks do not rest on the model.
+     - 538,000
+     - DR-1, DR-7, DR-11 to DR-14, DR-16
    * - ``+test=gap``
      - 81 x 193 frames at 64-pixel cells. A 15-cycle gap after line 70 of the third frame sets ``ERR_GAP``. The fifth frame is checked again and a commit with ``CLEAR_ERRORS`` clears the error.
      - 99,000
@@ -138,7 +134,7 @@ Each run is one plusargs entry. Frames follow each other with 16 idle cycles aft
      - 198,000 and 277,000
      - DR-1, DR-10
 
-All thirteen runs take about 40 s together in the two-state simulator on the shared build machine, and the same in the four-state simulator.
+All twelve runs take about 40 s together in the two-state simulator on the shared build machine, and the same in the four-state simulator.
 
 Reduced sizes
 ~~~~~~~~~~~~~

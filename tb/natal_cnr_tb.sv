@@ -919,10 +919,13 @@ module natal_cnr_tb;
     send_frame(frame_spec(256, 520, PATTERN_SCENE));
   endtask
 
-  // starts of frame, a change of bins, empty bins and a frame taller than the stored grid
+  // heights that are not multiples of the cell size without vertical blanking, then starts of
+  // frame, a change of bins, empty bins and a frame taller than the stored grid
   task automatic test_frames();
     logic [31:0] status;
     int          first;
+
+    test_no_blanking();
 
     // Bands of chroma that swap from frame to frame, so a new frame's row 0 that met the
     // last rows of the frame before, in the accumulator or in the corner cache, stands out.
@@ -1099,7 +1102,6 @@ module natal_cnr_tb;
              pix_period, RING_PERIOD);
     case (test_name)
       "workload":   test_workload();
-      "noblank":    test_no_blanking();
       "cells":      test_cells();
       "pix_reset":  test_pixel_reset();
       "ring_reset": test_ring_reset();
