@@ -18,7 +18,7 @@ Configuration ring
 
 The two copies sit on the configuration ring in series with the ISP's other nodes. A request reaches the node for which its hop count has counted down to 0, so the first copy downstream of the ring master is addressed with hop ``h`` and the second with ``h + 1``. Each node adds one ``ring_clk`` cycle. Responses pass every node unchanged back to the master. The ring's ports have 9 ns of budget on ``ring_clk`` in and out.
 
-The usual configuration sequence is: write the staged registers of both copies, write ``CTRL`` with ``COMMIT`` to each, and poll ``STATUS`` until ``COMMIT_PENDING`` is 0. The new values take effect at each copy's next start of frame. A commit changes the grid's cell size or bins only with the loss of one frame's filtering, because the stored grid no longer matches.
+The usual configuration sequence is: write the staged registers of both copies, write ``CTRL`` with ``COMMIT`` to each, and poll ``STATUS`` until ``COMMIT_PENDING`` is 0. The new values take effect at each copy's next start of frame. A commit changes the grid's cell size or bins only with the loss of one frame's filtering, because the stored grid no longer matches. In the same way, when a frame is taller than the one before it, its lines below the stored grid pass through unfiltered, so a change of frame height costs the extra lines of one frame.
 
 Clocks and resets
 -----------------
