@@ -13,7 +13,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 # the M8 straps are narrow and sit midway between two rails, because a wider one cuts off the stacked
 # vias of every rail of the other net beneath it. The offset is the strap's centre, and at 0.095 um
 # their V8 cuts stood 55 nm from those of the rail stack below, under the 57 nm cut spacing.
-add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 6.67 -pitch 13.5 -offset 0.135
+# They also run to the die's edges. Trimmed to the outer M9 straps, each strap ended beside a rail
+# stack's M8 pad 75 nm away, and a strap end of 80 nm asks for 80 nm of space (M8.S.5).
+add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 6.67 -pitch 13.5 -offset 0.135 -extend_to_boundary
 
 # VDD and VSS straps alternate every half pitch. At a 10 um pitch both cross every 16.2 um pin channel
 # and, at this offset, both accumulator macro columns. Each strap and its via stacks block the vertical
