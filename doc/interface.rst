@@ -215,7 +215,7 @@ Status
 Grid validity
 ~~~~~~~~~~~~~
 
-At each accepted start of frame the frame that just ended becomes the stored grid when it was accepted whole (not too large), and ``GRID_VALID`` is then 1. It is cleared by a pixel-domain reset, by a too-large frame, and at a start of frame whose active ``CELL_SIZE``, ``BIN_OFFSET`` or ``BIN_LOG2`` differs from the stored grid's. The first frame after a reset therefore passes through, and so does every frame after a change of cell size or bins.
+At each accepted start of frame the frame that just ended becomes the stored grid when it was accepted whole (not too large), and ``GRID_VALID`` is then 1. It is cleared by a pixel-domain reset, by a too-large frame, and at a start of frame whose active ``CELL_SIZE``, ``BIN_OFFSET`` or ``BIN_LOG2`` differs from the stored grid's. It is set only at a start of frame, never while the last rows of a grid are written, and whether a frame is sliced or passes through is fixed at its start-of-frame pixel. The first frame after a reset therefore passes through, and so does the whole first frame after a change of cell size or bins.
 
 Resets
 ------
