@@ -37,6 +37,7 @@ export MACRO_PLACE_HALO = 0.5 0.5
 export NATAL_CHANNEL = 16.2
 export NATAL_MIN_CHANNEL = 15.0
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 # the M9 pitch trades vertical routing tracks against static drop
 export NATAL_M9_PITCH = 10.0
 
