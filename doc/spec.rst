@@ -170,7 +170,7 @@ The block is one flat level on a 1.6:1 core with its long side east-west, sized 
 
 The six accumulator macros stand at the west end from the south edge up, as three mirrored pairs whose pin edges face a shared channel. The eight grid-store macros stand along the south edge in four mirrored pairs, flush with the east end, with the pin edges of each pair facing a channel. Every pin channel is 16.2 um wide (the narrowest allowed is 14 um), so that its rows get taps at both ends and room for about five hold buffers for each macro input. The 34 um of the south edge that the macros leave between the two groups is under a soft placement blockage, because the corner cache otherwise settles there and draws all eight banks' read buses into it (run R03). The input stage and pixel pins are at the west, the slice's multiplier array above the grid store, and the blend and output register at the east. The ring node, the configuration and the reset synchronizers are at the north-west next to their pins. Pixel pins are centred on their edges on M6, because they lie over the macro rows.
 
-Signals route on M2 to M7. The cell rails on M1 and M2 are joined by via stacks to vertical M9 straps, 0.6 um wide, with VDD and VSS alternating every 5 um (10 um pitch for each net), and to horizontal M8 straps 0.08 um wide at 13.5 um pitch between two rails. The M9 pitch is a compromise: at 5 um the stacks took about 40% of the vertical tracks in the cache's region and detailed routing did not close, and at 20 um the rows in the pin channels lost their supply. The straps are no wider than 0.64 um, because each stack takes the strap's width on M7, whose maximum width is 640 nm. Each macro joins the M9 straps from its M4 supply pins. Supply wires use no layer between M3 and M7 other than via stacks, which stay free for signals and clock trunks.
+Signals route on M2 to M7. The cell rails on M1 and M2 are joined by via stacks to vertical M9 straps, 0.6 um wide, with VDD and VSS alternating every 5 um (10 um pitch for each net), and to horizontal M8 straps 0.08 um wide at 13.5 um pitch between two rails. The stacks' cuts stand 112 nm apart across a strap, which makes their M5 pads 472 nm wide, since the rule deck forbids even multiples of the 24 nm minimum width. The M8 straps run to the die's edges, and where they are cut around a macro their ends stand 0.2 um past the last M9 strap, because an 80 nm strap end needs 80 nm of space and the rail stacks' M8 pads stand 75 nm from the strap. The M9 pitch is a compromise: at 5 um the stacks took about 40% of the vertical tracks in the cache's region and detailed routing did not close, and at 20 um the rows in the pin channels lost their supply. The straps are no wider than 0.64 um, because each stack takes the strap's width on M7, whose maximum width is 640 nm. Each macro joins the M9 straps from its M4 supply pins. Supply wires use no layer between M3 and M7 other than via stacks, which stay free for signals and clock trunks.
 
 Clocking
 --------
