@@ -157,7 +157,7 @@ Not covered
 Mutants that change no output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three mutants of the sign-off's default draw (0, 7 and 107) survive every run, in R05 and again in R06 after the review changes, and none of them can change an output under input that keeps the frame rules of :doc:`interface`. Each was inserted by hand in a copy of the RTL and run through the twelve runs of that time next to the unchanged design. Every run passed, and every filtered column written to the grid store (valid, column, row and the eight cells) was the same in both, in the same cycle.
+Three mutants of the sign-off's default draw (0, 7 and 107) survive every run, in R05 and again in R06 to R08 after the review changes, and none of them can change an output under input that keeps the frame rules of :doc:`interface`. Each was inserted by hand in a copy of the RTL and run through the twelve runs of that time next to the unchanged design. Every run passed, and every filtered column written to the grid store (valid, column, row and the eight cells) was the same in both, in the same cycle.
 
 .. list-table::
    :header-rows: 1

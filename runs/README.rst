@@ -60,3 +60,30 @@ Each row is one run of the flow or of synthesis that decided something. Slack is
      - 29 single tracks
      - 6,385 (M5.W.3)
      - 44,080 core
+   * - :doc:`r06_signoff`
+     - ``048ec9d``, ``31847d1``
+     - whole sign-off run
+     - +28.2
+     - 0
+     - +17.7 (``FF``)
+     - 2 single tracks
+     - 12 (M8.S.5)
+     - 44,080 core
+   * - :doc:`r07_signoff`
+     - ``048ec9d``, ``180de6c``
+     - whole sign-off run
+     - +28.2
+     - 0
+     - +17.7 (``FF``)
+     - 2 single tracks
+     - 4 (M8.S.5)
+     - 44,080 core
+   * - :doc:`r08_signoff`
+     - ``048ec9d``, ``bfef612``
+     - whole sign-off run, ``SIGNOFF PASS``
+     - +28.2
+     - 0
+     - +17.7 (``FF``)
+     - 2 single tracks
+     - 0
+     - 44,080 core

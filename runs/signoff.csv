@@ -1,16 +1,16 @@
 name,figure,value
 natal_cnr,bench_latency_cycles,12
 natal_cnr,bench_pixels_per_kcycle,1000
-natal_cnr,cell_area_um2,14122.4
+natal_cnr,cell_area_um2,14326.2
 natal_cnr,core_area_um2,44080.3
 natal_cnr,die_area_um2,45963.1
 natal_cnr,excepted_endpoints,286
 natal_cnr,exceptions,18
-natal_cnr,hold_slack_ns,0.009356
+natal_cnr,hold_slack_ns,0.017675
 natal_cnr,max_delays_ns,30.909
 natal_cnr,period_ns,0.909
-natal_cnr,power_mw,113.676
-natal_cnr,setup_slack_ns,0.023003
-natal_cnr,synth_cells,75584
-natal_cnr,timed_endpoints,47080
-natal_cnr,wire_length_um,659290
+natal_cnr,power_mw,115.097
+natal_cnr,setup_slack_ns,0.028225
+natal_cnr,synth_cells,75849
+natal_cnr,timed_endpoints,47240
+natal_cnr,wire_length_um,641187
