@@ -123,7 +123,7 @@ Each run is one plusargs entry. Frames follow each other with 16 idle cycles aft
      - DR-1, DR-2, DR-15
    * - ``+test=frames``
      - Frames of 65 x 193, 100 x 250, 130 x 300 and 97 x 257 at 64-pixel cells, with idle cycles inside lines, whose heights are not multiples of the cell size. Then 130 x 260 frames at 64-pixel cells whose 64-line bands of chroma swap sides from frame to frame, then a change of ``BIN_LOG2`` whose frame must pass whole while ``GRID_VALID`` reads 0, grey at luma 512 sliced against grey below luma 384 (every output within 2 of 512), and a 130 x 520 frame after a 130 x 260 one, whose lines from 320 on must equal their input. The last three checks do not rest on the model.
-     - 538,000
+     - 589,000
      - DR-1, DR-7, DR-11 to DR-14, DR-16
    * - ``+test=gap``
      - 81 x 193 frames at 64-pixel cells. A 15-cycle gap after line 70 of the third frame sets ``ERR_GAP``. The fifth frame is checked again and a commit with ``CLEAR_ERRORS`` clears the error.
@@ -173,3 +173,16 @@ Three mutants of the sign-off's default draw (0, 7 and 107) survive every run, i
      - The row register feeds the grid-store write 8 cycles after the column leaves stage 6. The row it copies changes only when ``m6_valid`` is 1, and two columns are at least 8 cycles apart, so the mutant holds the right row at every write. Over the twelve runs ``out_row_q`` differed in 3 to 63 cycles a run, at no write.
 
 The first two can differ only after input that breaks the frame rules, such as a row job cut short by a new frame or raw sums left by an earlier configuration, and the chroma is then unspecified. The third cannot differ under any input.
+
+Two mutants of another draw (``--seed 2``, run on the RTL of R08 with ``signoff run --only mutants``) also survive every run. They were not run by hand. The reasons below come from reading the RTL, and neither mutant can change an output under any input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no output changes
+   * - ``cnr_filter`` ``job_use_down_q`` stuck at 1 in the second tail job
+     - The second tail job takes ``job_mid_q`` from ``job_down_q`` and leaves ``job_down_q`` as it was, so its row below names the centre slot. A read of that slot at the same address returns the centre words, which is exactly the edge replication that ``job_use_down_q`` at 0 selects. Any other job sets ``job_use_down_q`` to 1 anyway.
+   * - ``cnr_filter`` lane 5 ``div_step`` stuck at 1
+     - The dividers load at ``div_stage_q[0]``, and a load wins over a step. The six steps fall in stages 1 to 6, and the output register takes the quotient at ``div_stage_q[7]``, on the edge before any extra step acts. Extra steps after that change only a quotient that the next load replaces.

@@ -43,7 +43,7 @@ R08 whole sign-off run, passed
    scan chain check: PASS, shift simulation of all 12 chains passed
    reset: 6 passed, 0 failed (RTL and synthesized netlist)
 
-The deck ran on 98 of the die's 486 windows, the sample that the command draws by default, and found no marker beyond a stock block's. 81,576 markers lie in 19 rules that stock blocks also break, and are not judged. Every figure other than DRC equals R07's to within rounding.
+The deck ran on 98 of the die's 486 windows, the sample that the command draws by default, and found no marker beyond a stock block's. 81,576 markers lie in 19 rules that stock blocks also break, and are not judged. Three more draws of 98 windows each (``signoff run --only drc --seed N`` with N of 2, 3 and 4, on the same layout) also found no marker beyond a stock block's. The draws may overlap, so together they cover at most 392 of the 486 windows, and the rest of the die was not checked. Every figure other than DRC equals R07's to within rounding.
 
 The sign-off rests on estimates where the command says so: the two SRAM macros have typical timing views only, and their power (2.5 and 2.0 mW each) is stated, not modelled, so the power and IR drop figures are estimates. The macros are black boxes in DRC and LVS, taken as their LEF pins, and the kit has no LVS deck, so LVS traced metal and vias to the cells' pins without extracting devices.
 
