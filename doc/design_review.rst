@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each looking for one class of fault (normal operation; limits, errors and mode changes; budgets), and once more with no class given. Every finding below came with a failing case. The plan was fixed before the RTL. A second review of the plan, made after RTL freeze, gave DR-11 to DR-16, and each was run on the frozen RTL first. DR-13 and DR-16 failed there and were fixed in the RTL, and the others held. Each row names the testbench run (``+test=NAME``) or flow run that covers it. Run records (R01 to R04) are in ``runs/``.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each looking for one class of fault (normal operation; limits, errors and mode changes; budgets), and once more with no class given. Every finding below came with a failing case. The plan was fixed before the RTL. A second review of the plan, made after RTL freeze, gave DR-11 to DR-16, and each was run on the frozen RTL first. DR-13 and DR-16 failed there and were fixed in the RTL, and the others held. The plan was then revised so that lines and frames can follow each other with no idle cycle, as the requirements' sustained rate of one pixel per clock implies. The revision was written into the specification and the reference model before the RTL, and checked for faults at line ends, frame ends, configuration changes, oversize, short and tall frames and each reset. DR-17 to DR-23 are what that check found, and DR-18 was found by the ``pix_reset`` run on the first version of the RTL change. Each row names the testbench run (``+test=NAME``) or flow run that covers it. Run records (R01 to R04) are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +45,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - DR-7
      - The schedule depended on horizontal and vertical blanking that the requirements never state.
      - medium
-     - Rolling slots remove the need for vertical blanking. The filter copies column 0 of the next slot in the blanking after every line. The minimum horizontal blanking (16 cycles) is stated in the interface, and a shorter gap sets ``ERR_GAP``.
-     - ``workload`` and ``frames`` (16-cycle blanking, no vertical blanking), ``gap`` (a 15-cycle gap sets the error)
+     - Rolling slots remove the need for vertical blanking. The filter copies column 0 of the next slot at the end of every line. Horizontal blanking of 16 cycles was first required for that copy, with an error bit for a shorter gap. DR-17 removes it.
+     - ``workload`` (no idle cycle at all), ``frames``, ``gap``
    * - DR-8
      - One row of 14 macros along the south edge left pin channels of at most 8 um, whose rows get no taps, while each channel had to hold up to five hold buffers for each macro input.
      - high
@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - DR-11
      - At a start of frame the new row 0 goes into the slot of the old frame's raw row ``H - 3``, whose column 0 the old frame's first tail job still has to read. The start-of-frame pixel is itself in column 0, so a read started by it comes too late, and the new pixels would be added to the old sums.
      - high
-     - The filter copies column 0 of the next slot in the 16-cycle blanking after every line, the last line of a frame included, and ``row_start`` clears that column's valid bits before the first accumulate. The tail job takes column 0 from the copy. The rule was in the specification before the RTL.
+     - The filter copies column 0 of the next slot at the end of every line, the last line of a frame included, and ``row_start`` clears that column's valid bits before the first accumulate. The tail job takes column 0 from the copy. The rule was in the specification before the RTL. DR-17 moves the copy out of the blanking.
      - ``frames`` (bands of chroma that swap sides from frame to frame at minimum blanking, four frames checked against the model)
    * - DR-12
      - If completing a frame's grid set the grid-valid flag, the last two rows written at a start of frame would set it again after a change of bins had cleared it, and the rest of that frame would be sliced against bins of the wrong width.
@@ -81,7 +81,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - DR-14
      - A corner cache reloaded in the blanking before a line would hold the bottom of the picture when a frame's first pixel arrives, because the end of a frame is not known until then.
      - high
-     - The cache is loaded from the line's first pixel in stage 0, rows 0 and 1 at a start of frame, and needs no blanking. The 16-cycle blanking stays, because the column 0 copy of DR-11 uses it. The rule was in the specification before the RTL.
+     - The cache is loaded from the line's first pixel in stage 0, rows 0 and 1 at a start of frame, and needs no blanking. The rule was in the specification before the RTL.
      - ``frames`` (the first line of each frame checked against the model after a frame whose bottom rows have other chroma)
    * - DR-15
      - A frame found too large at line ``32 * CS`` has already accumulated and filtered rows, so it cannot be kept out of the sums. Its last raw rows stay in the slots, and the next frame, at another cell size, would add to them (a 24-bit Cb sum of 900 over 20,480 pixels wraps).
@@ -93,6 +93,41 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - Lines in cell rows that the stored grid does not have pass through, in the RTL and the reference model.
      - ``frames`` (a 130 x 520 frame after a 130 x 260 frame: lines from 320 on must equal their input)
+   * - DR-17
+     - With no idle cycle after a line, the next row's first pixel reaches the accumulator in the cycle after the line's last pixel, and clears and overwrites column 0 of the slot that the column 0 copy has not read yet. On the R08 RTL, which needs 16 idle cycles, gapless lines set ``ERR_GAP`` and the chroma of the grid rows built from them was wrong.
+     - high
+     - The accumulator works 8 cycles behind stage 1 through a delay line outside the output latency, so the copy's eight reads come before the new row reaches column 0. ``ERR_GAP`` is removed and ``STATUS`` bit 4 reads 0.
+     - ``workload`` (no idle cycle at all), every run with gapless lines and frames, ``gap`` (gaps of 0 to 40 cycles)
+   * - DR-18
+     - A row job that starts with the new row's first accumulate can read a column of the row that just ended before that row's last pixels are written, because the accumulate pipeline writes two cycles after the accumulate and the row's last column can hold a single pixel. In a gapless 129 x 385 frame at 128-pixel cells, the job of grid row 1 read column 0 of raw row 2 before its last pixels landed, and 4 cells of bins 0 and 1 were wrong by up to a fifth of their confidence (``pix_reset``, first version of the change).
+     - high
+     - Row jobs and tail jobs start 11 cycles behind stage 1, three cycles after the new row's first pixel reaches the accumulator.
+     - ``pix_reset``, ``sizes`` and ``frames`` with frames one pixel wider than a whole number of cells, gapless
+   * - DR-19
+     - The blend read the active strength in stage 9. A start of frame right behind the last pixel changed it while that frame's last eight pixels were still in stages 2 to 8, so they were blended with the next frame's strength.
+     - high
+     - The strength goes down the pipeline with its pixel from stage 2 to stage 9.
+     - ``gap`` (a start of frame right after the last pixel together with a committed change of strength, cell size and bins), ``random``
+   * - DR-20
+     - A start of frame right after the last pixel changes the grid descriptor, the bins and grid use. Any stage after stage 1 that read them would mix two frames.
+     - medium
+     - Checked and found sound: the descriptor and the bins are used only in stage 1, and grid use enters the pass-through flag there, which goes with the pixel. The slice cache takes rows 0 and 1 at a start of frame whatever the descriptor says.
+     - ``gap`` (a start of frame right after the last pixel with a committed change of cell size and bins), ``frames``
+   * - DR-21
+     - With no idle cycle, a line start can meet the previous line's last column shift or pending column read in the slice cache, and the grid store's write buffer can wait behind three consecutive slice reads.
+     - medium
+     - Checked and found sound: the line start wins, the shift still serves the previous line's last pixel, and the dropped read was for a column that line no longer reaches. The write buffer waits at most four cycles, and the filter sends a column at most every 8 cycles.
+     - every run with gapless lines
+   * - DR-22
+     - At the end of a frame the tail jobs must not start before the last line's writes, and oversize, short and tall frames must keep their rules when the next frame follows at once. A frame below the legal size can end before the delayed job of its own start of frame begins, and the job then takes the next frame's build fields.
+     - medium
+     - Tail jobs start 11 cycles behind stage 1, as in DR-18. Oversize and tall frames are unchanged, since they act in stage 1. After a frame below the legal size the next frame's chroma stays unspecified, as before, and the frame after that is checked again.
+     - ``tall``, ``sizes``, ``frames`` (gapless starts of frame), ``random``
+   * - DR-23
+     - A reset in the first or last cycle of a line could leave pixels in the new delay lines or a half-done column 0 copy.
+     - medium
+     - The delay lines' valid bits are reset with the pixel domain, like the copy and the jobs. A ring reset does not touch the pixel pipeline.
+     - ``gap`` (a pixel reset and a ring reset asserted in the first and in the last cycle of a line), ``pix_reset``, ``ring_reset``
 
 The budgets pass also found the accumulate loop's slack nearer 120 to 180 ps than the 250 ps first stated, because of the six-way macro select. The plan's figure was corrected, and the loop's placed slack is reported in the run records.
 

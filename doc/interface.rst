@@ -94,10 +94,10 @@ A pixel is transferred on a rising edge of ``pix_clk`` at which ``pix_in_valid``
 
 A frame starts with a pixel that has ``pix_in_sof`` set. Its pixels arrive in raster order, and every line ends with a pixel that has ``pix_in_eol`` set. The frame width is the number of pixels in its first line, and every line of the frame must have that width. The frame height is the number of lines before the next start of frame. Neither is configured. A pixel that arrives while no frame has started since reset is dropped, and so is its output: ``pix_out_valid`` stays 0 for it.
 
-Horizontal blanking
-~~~~~~~~~~~~~~~~~~~
+Blanking
+~~~~~~~~
 
-After every pixel with ``pix_in_eol`` at least 16 cycles must pass with ``pix_in_valid`` at 0 before the next pixel, whether that pixel starts a line or a frame. The accumulator needs them to read column 0 of its oldest row slot before the next line starts (see the specification, grid build). A shorter gap sets the sticky error ``ERR_GAP``. The frame that contains the short gap and the frame after it then have unspecified output chroma, and the gap does not change luma, flags or latency. No vertical blanking is needed: a start of frame may follow the last line's blanking at once.
+No blanking is needed. A line may start in the cycle after the previous line's last pixel, and a start of frame in the cycle after the previous frame's last pixel. Idle cycles with ``pix_in_valid`` at 0 may come anywhere, in any number, inside a line or between lines and frames. They do not change the output, which keeps its fixed latency.
 
 Frame size
 ~~~~~~~~~~
@@ -192,7 +192,7 @@ Addresses are six bits wide. Fields not listed read 0 and ignore writes. A write
    * - 0x08
      - ``STATUS``
      - R
-     - [0] ``GRID_VALID``, [1] ``PIX_IN_RESET``, [2] ``COMMIT_PENDING``, [3] ``ERR_SIZE``, [4] ``ERR_GAP``, [31:16] ``FRAME_COUNT``
+     - [0] ``GRID_VALID``, [1] ``PIX_IN_RESET``, [2] ``COMMIT_PENDING``, [3] ``ERR_SIZE``, [31:16] ``FRAME_COUNT``, other bits 0
      - see text
      - state of the pixel domain, seen through synchronizers
 
@@ -203,14 +203,14 @@ Configuration commit
 
 Staged registers are written on the ring into staging registers, which reads return. A commit copies all of them into the pixel domain's shadow, and the shadow becomes active at the next start of frame. The commit is a four-phase handshake: the ring side raises a request, the pixel domain copies staging into shadow and raises an acknowledge, the ring side drops the request when it sees the acknowledge, and the pixel side then drops the acknowledge. ``COMMIT_PENDING`` is 1 from the write that starts a commit until the ring side has seen the acknowledge fall. While it is 1, every write to a staged register or to ``CTRL`` with ``COMMIT`` at 1 is refused. Reads are always done.
 
-A commit with ``CLEAR_ERRORS`` also clears ``ERR_SIZE`` and ``ERR_GAP`` when the pixel domain takes it.
+A commit with ``CLEAR_ERRORS`` also clears ``ERR_SIZE`` when the pixel domain takes it.
 
 The active configuration of a frame is the shadow at its start-of-frame pixel. When the shadow is written in the same cycle as a start of frame is accepted, that frame uses the old shadow. The filter makes the last two grid rows of a frame with that frame's own configuration, even when the next frame has a new one.
 
 Status
 ~~~~~~
 
-``FRAME_COUNT`` counts accepted start-of-frame pixels since the pixel domain's reset, modulo 65536. ``GRID_VALID`` is 1 while a complete grid is stored (next section). ``ERR_SIZE`` and ``ERR_GAP`` are sticky. Status is sampled in the pixel domain and reaches ``STATUS`` within 8 ``ring_clk`` cycles, so a read can return a value up to that old.
+``FRAME_COUNT`` counts accepted start-of-frame pixels since the pixel domain's reset, modulo 65536. ``GRID_VALID`` is 1 while a complete grid is stored (next section). ``ERR_SIZE`` is sticky. Bit 4 held an error for short line blanking in earlier versions of the block, and now reads 0. Status is sampled in the pixel domain and reaches ``STATUS`` within 8 ``ring_clk`` cycles, so a read can return a value up to that old.
 
 Grid validity
 ~~~~~~~~~~~~~

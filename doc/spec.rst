@@ -123,7 +123,7 @@ The input register is stage 0 and the output register stage 12, so a pixel takes
    * - 12
      - output register
 
-Frame-level state (active configuration, grid descriptor, ``GRID_VALID``) changes only when a start of frame enters stage 1. The 16-cycle minimum blanking after each line is longer than the pipeline, so no pixel of the previous frame is still in it then.
+Lines and frames may follow each other with no idle cycle, so a start of frame can enter stage 1 one cycle after the previous frame's last pixel. Frame-level state (active configuration, grid descriptor, ``GRID_VALID``) changes when a start of frame enters stage 1, and every stage after it uses the state of its own pixel's frame. The grid descriptor and the bins are used only in stage 1, where they enter the slice coordinates, and grid use enters the pass-through flag there. The blend strength, used in stage 9, goes down the pipeline with its pixel from stage 2. The build configuration (filter taps, confidence shift, lanes) is taken into each row job when the job is set up, from the frame whose rows it filters.
 
 Grid build
 ~~~~~~~~~~
@@ -132,7 +132,9 @@ The accumulator keeps three rolling raw rows in six two-port macros. The slot in
 
 The accumulate loop (read data, select among the six macros, forwarding mux, 24-bit add) closes in one cycle, with the cell-address compare and the macro select decoded a stage early. Back-to-back pixels in one cell forward the newest sum from the two writes still in flight, so the result is the same for any run length.
 
-A raw row is complete at the end of its last line. The last row of a frame is known to be complete only at the next start of frame, because the height is not configured. When raw row ``k`` completes, the filter makes grid row ``k - 1`` from raw rows ``k - 2``, ``k - 1`` and ``k`` (edges replicated) during the first line of row ``k + 1``, which accumulates into the slot of row ``k - 2``. The filter reads column ``c + 1`` of the three slots from the macros of the other column parity while the accumulator works in column ``c``, and clears the valid bits of the oldest slot's words as it reads them. Column 0 must be read before the next row starts: because any line may turn out to be the last of its row or of the frame, the filter copies column 0 of the next slot into a buffer in the blanking after every line, and keeps the copy only when a new row does start. This is the 16-cycle minimum blanking. At a start of frame the filter makes the previous frame's last two grid rows in the same way, the second right after the first, with the previous frame's configuration.
+A raw row is complete at the end of its last line. The last row of a frame is known to be complete only at the next start of frame, because the height is not configured. When raw row ``k`` completes, the filter makes grid row ``k - 1`` from raw rows ``k - 2``, ``k - 1`` and ``k`` (edges replicated) during the first line of row ``k + 1``, which accumulates into the slot of row ``k - 2``. The filter reads column ``c + 1`` of the three slots from the macros of the other column parity while the accumulator works in column ``c``, and clears the valid bits of the oldest slot's words as it reads them. Column 0 must be read before the next row starts: because any line may turn out to be the last of its row or of the frame, the filter copies column 0 of the next slot into a buffer at the end of every line, and keeps the copy only when a new row does start. The copy takes eight reads, one for each bin, in the eight cycles after the line's last pixel leaves stage 1. So that the next line can follow at once, the accumulator works 8 cycles behind stage 1: its pixel, cell, bin, slot and row start pass through an 8-stage delay line, and the new row's clear of column 0 and its first accumulate come after the copy's last read (7 cycles is the least that works, and the eighth is margin). The copy is never refused the port, because in those cycles the accumulator only works in the slot of the line that ended. A row job starts 11 cycles behind stage 1, 3 cycles after the new row's first pixel reaches the accumulator, because the row that just ended may still have a pixel in the accumulate pipeline whose write lands two cycles after that row's last accumulate, and its last column can be a single pixel wide, so any column of that row can still be pending. The delay lies outside the output latency, because only the grid build uses it.
+
+At a start of frame the filter makes the previous frame's last two grid rows in the same way, the second right after the first, with the previous frame's configuration.
 
 Each bin has a filter lane with a clock gate, so the lanes of bins that the configuration does not reach, and all lanes between rows, are stopped.
 

@@ -33,10 +33,6 @@ The shadow configuration is sampled into a register on the edge that takes a sta
      - 1
      - first pixel at column or line ``32 * CS``
      - rest of the frame passes through and is not summed
-   * - ``gap_q``, ``eol_seen_q``
-     - 5, 1
-     - each cycle after an accepted end of line
-     - idle cycles since that end of line, saturating at 16
    * - ``act_*``
      - 33
      - start of frame
@@ -46,7 +42,9 @@ The shadow configuration is sampled into a register on the edge that takes a sta
      - start of frame
      - stored grid descriptor and ``GRID_VALID``
 
-``ERR_GAP`` is set by an accepted pixel that arrives after an accepted end of line with fewer than 16 idle cycles between them. ``ERR_SIZE`` is set by the first too-large pixel of a frame only. When ``clear_errors`` and a new error fall in the same cycle, the error is kept.
+``ERR_SIZE`` is set by the first too-large pixel of a frame only. When ``clear_errors`` and a new error fall in the same cycle, the error is kept.
+
+The accumulator's inputs (``acc_valid``, ``acc_slot``, ``acc_col``, ``acc_bin``, ``acc_cb``, ``acc_cr`` and ``row_start``) leave ``cnr_input`` through an 8-stage delay line, and ``build_valid`` through an 11-stage one. Only the valid bits of the delay lines are reset. The filter's ``line_end`` and ``line_slot`` are not delayed, so the column 0 copy starts at the end of the line in stage 1. The build fields (``build_row``, ``build_slot`` and the rest) are registered at the row start in stage 1 and read 11 cycles later, which is safe because the next row start comes at least 64 lines later in a frame of legal size.
 
 A pixel is summed when it is accepted, the frame is not too large, and it lies in the first line or in a cell column below ``frame_cols_q``. Pixels of a line longer than the first are therefore dropped from the sums, so they cannot leave words in the slots that no filter pass clears.
 
@@ -200,7 +198,7 @@ A column's filtered cells thus leave 15 cycles after the last read of the next c
 Column 0 copy
 ~~~~~~~~~~~~~
 
-On ``line_end`` the filter reads column 0 of slot ``acc_slot + 1`` (eight words from one macro, valid bits applied) into an 8-word buffer. The copy takes the filter port ahead of any job. It is done 10 cycles after the end of line, before the 16-cycle blanking ends, and the accumulator never uses that slot in the line that just ended. When the next line starts a raw row or a frame, that slot is the one the new row overwrites, and the job that starts with it takes column 0 of its row above from the buffer. Otherwise the buffer is simply overwritten after the next line.
+On ``line_end`` the filter reads column 0 of slot ``line_slot + 1`` (eight words from one macro, valid bits applied) into an 8-word buffer. The copy takes the filter port ahead of any job. Its last read is 8 cycles after the end of line in stage 1, and the next row's ``row_start`` reaches the accumulator 9 cycles after it, so the copy reads the column before the new row clears and overwrites it. In the copy's cycles the accumulator only works in the slot of the line that ended, so the port is never refused. When the next line starts a raw row or a frame, that slot is the one the new row overwrites, and the job that starts with it takes column 0 of its row above from the buffer. Otherwise the buffer is simply overwritten after the next line.
 
 Lanes and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -178,7 +178,7 @@ Every crossing goes either through a ``cnr_sync`` (two flip-flops, ``meta_q`` fe
      - pixel to ring
      - two-flop synchronizer of a level
      - ``u_config.u_pix_reset_sync`` (``PIX_IN_RESET``)
-   * - ``status_grid_valid``, ``status_err_size``, ``status_err_gap``
+   * - ``status_grid_valid``, ``status_err_size``
      - pixel to ring
      - two-flop synchronizer of each level
      - ``u_config.u_status_sync``
@@ -200,7 +200,7 @@ The staging registers cannot change while the request is up, because every stage
 Status path
 -----------
 
-``GRID_VALID``, ``ERR_SIZE`` and ``ERR_GAP`` are synchronized as levels, so a change is visible to a read two to three ``ring_clk`` cycles later.
+``GRID_VALID`` and ``ERR_SIZE`` are synchronized as levels, so a change is visible to a read two to three ``ring_clk`` cycles later.
 
 ``FRAME_COUNT`` crosses as a 16-bit word in ``count_hold_q``. A toggle pair runs all the time: the pixel side sets ``count_req_q`` to the inverse of the synchronized ``count_seen_q`` and loads ``count_hold_q`` whenever the two are equal, and the ring side sets ``count_seen_q`` to the synchronized ``count_req_q`` and captures ``count_hold_q`` into ``frame_count_q`` whenever they differ. Because the pixel side loads only after the ring side has taken the previous word, the word is stable for at least two ``ring_clk`` periods when it is captured. One transfer takes three ``ring_clk`` cycles. A word is loaded about three ``pix_clk`` cycles after a capture, captured three ``ring_clk`` cycles later and replaced three cycles after that, so a read returns a count that is under six ``ring_clk`` cycles old, plus a few ``pix_clk`` cycles. The directed test measured at most six cycles for the count and two for the levels, which is within the eight that the interface allows.
 

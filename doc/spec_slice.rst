@@ -36,7 +36,7 @@ Arbitration and write buffer
 
 The slice owns every bank in the cycles in which it reads it and is never refused. A filtered column is first taken into a one-entry write buffer (``held_*``). The buffer is written in the first cycle in which the slice reads neither of its two banks, and in that cycle the two banks get ``ce`` and ``we`` with the buffer's address and data. The other six banks may be read in the same cycle.
 
-The slice reads the store in bursts of at most two consecutive cycles: a line start takes all eight banks for one cycle and the four banks of the even column parity in the next. Other reads take four banks for one cycle at a column change. Column changes are at least 64 pixels apart, and a line start follows the previous line's last read by at least 16 cycles, so every burst is followed by at least 14 free cycles. A column that enters the buffer is thus written within three cycles, while the filter sends at most one column every 8 cycles. One entry is therefore enough. The testbench would see a lost column as wrong chroma in the next frame. An assertion on the overflow was tried during unit testing and removed, because it fired on random start-up states before the reset synchronizer had acted.
+A line start takes all eight banks for one cycle and the four banks of the even column parity in the next. Other reads take four banks for one cycle at a column change. When a line follows the previous one with no idle cycle, the previous line's last column read can come in the cycle just before the line start, so the slice reads for at most three consecutive cycles. Column changes are at least 64 pixels apart, so every such burst is followed by at least 60 free cycles. A column that enters the buffer is thus written within four cycles, while the filter sends at most one column every 8 cycles. One entry is therefore enough. The testbench would see a lost column as wrong chroma in the next frame. An assertion on the overflow was tried during unit testing and removed, because it fired on random start-up states before the reset synchronizer had acted.
 
 The rows that are written are not read at the same time on legal input. Grid row ``r`` is written during the first line of cell row ``r + 2``, while every line of that cell row reads rows ``r + 1`` and ``r + 2`` (section Corner cache). The last line that reads row ``r`` lies in cell row ``r + 1``.
 
@@ -94,7 +94,7 @@ Line start and start of frame
      - none
      - ``prefetch`` from the read of ``t + 1``
 
-The first pixel enters stage 2 at the end of ``t + 1``, together with the cache, so its corner select in cycle ``t + 2`` already sees the new line. The read in cycle ``t`` is combinational from ``s0_line_start``, and its row addresses come from registers: ``next_line_y`` is the line of the last pixel plus one, and the third axis instance turns it into the next line's ``j0`` during the blanking (``next_row_q``). At a start of frame (``s0_sof``) the rows are 0 and 1 and the columns 0 to 2, whatever the grid descriptor says. This is why a start of frame needs no stall although the new frame's descriptor only appears when its first pixel enters stage 1. A stored grid of legal size has at least four rows and two columns, so rows 0 and 1 and columns 0 and 1 are always inside it.
+The first pixel enters stage 2 at the end of ``t + 1``, together with the cache, so its corner select in cycle ``t + 2`` already sees the new line. The read in cycle ``t`` is combinational from ``s0_line_start``, and its row addresses come from registers: ``next_line_y`` is the line of the pixel in stage 1 plus one, and the third axis instance turns it into the next line's ``j0`` in ``next_row_q``. Both are loaded while the line is still running, so ``next_row_q`` is ready when the next line follows with no idle cycle, because a line has at least 65 pixels. At a start of frame (``s0_sof``) the rows are 0 and 1 and the columns 0 to 2, whatever the grid descriptor says. This is why a start of frame needs no stall although the new frame's descriptor only appears when its first pixel enters stage 1. A stored grid of legal size has at least four rows and two columns, so rows 0 and 1 and columns 0 and 1 are always inside it.
 
 Column change
 ~~~~~~~~~~~~~
@@ -116,7 +116,7 @@ The one-dimensional weights are ``128 - f`` and ``f``. Stage 3 forms the four ``
 Blend
 -----
 
-``cnr_blend`` carries valid, start of frame, end of line, the pass-through flag, luma and input chroma from stage 1 to stage 11, and only the valid bits are reset. ``frame_strength`` is read directly in stage 9, because it changes only when a start of frame enters stage 1, at least 16 cycles after the previous frame's last pixel has passed stage 9. ``alpha`` is ``256`` when bit 15 of ``confs * STRENGTH`` is set and bits 14 to 7 otherwise. Stage 10 multiplies ``alpha`` (unsigned, 9 bits) by ``d`` (signed, 13 bits). The output register is cleared in every cycle without a valid pixel and in reset, and takes the input chroma when the pass-through flag is set.
+``cnr_blend`` carries valid, start of frame, end of line, the pass-through flag, luma and input chroma from stage 1 to stage 11, and only the valid bits are reset. ``frame_strength`` is taken with the pixel into stage 2 and goes with it to stage 9 (``strength_q``), because the next frame's start can follow the last pixel at once and change the active strength while that pixel is still in the pipeline. ``alpha`` is ``256`` when bit 15 of ``confs * STRENGTH`` is set and bits 14 to 7 otherwise. Stage 10 multiplies ``alpha`` (unsigned, 9 bits) by ``d`` (signed, 13 bits). The output register is cleared in every cycle without a valid pixel and in reset, and takes the input chroma when the pass-through flag is set.
 
 Pipeline
 --------
@@ -188,6 +188,6 @@ Special cases
 
 A frame taller than the stored grid passes through from cell row ``Hg`` on. ``cnr_input`` sets the pass-through flag for those pixels, and the slice still computes them, clamped to row ``Hg - 1``, which the filter may have rewritten. A frame wider than the stored grid clamps to column ``Wg - 1`` and stops shifting the cache there.
 
-With a blanking gap shorter than 16 cycles (``ERR_GAP``) a line start can meet a pending shift or column read. The line start wins, and the output chroma of that frame is then unspecified, as :doc:`interface` allows. The cache is reloaded at every line start, so the next legal line is correct again.
+When a line follows the previous one with no idle cycle, its line start can meet the previous line's last shift or a pending column read. The line start wins. The shift in that cycle still serves the previous line's last pixel, which enters stage 2 one cycle ahead of the square read's data, and the dropped column read was for a column that the previous line no longer reaches.
 
 After a pixel reset the cache holds stale data until the first line start, which is always a start of frame.

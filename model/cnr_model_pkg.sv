@@ -6,7 +6,6 @@ package cnr_model_pkg;
   localparam int GRID_MAX    = 32;
   localparam int BINS_MAX    = 8;
   localparam int LATENCY     = 12;
-  localparam int MIN_BLANK   = 16;
   localparam int STATUS_AGE  = 8;
 
   // register map
@@ -62,7 +61,6 @@ package cnr_model_pkg;
     bit          grid_valid;
     bit          in_reset;
     bit          err_size;
-    bit          err_gap;
     int unsigned frame_count;
   } cnr_status_t;
 
@@ -207,7 +205,6 @@ package cnr_model_pkg;
     int       x;
     int       y;
     bit       too_large;
-    bit       gap_error;
     bit       pass_through;
     bit       chroma_open;
     longint   sum_cb [];
@@ -222,7 +219,6 @@ package cnr_model_pkg;
       x              = 0;
       y              = 0;
       too_large      = 0;
-      gap_error      = 0;
       pass_through   = 0;
       chroma_open    = 0;
       sum_cb         = new[GRID_MAX * GRID_MAX * BINS_MAX];
@@ -334,13 +330,9 @@ package cnr_model_pkg;
     cnr_grid     grid;
     bit          grid_valid;
     bit          err_size;
-    bit          err_gap;
     bit          in_reset;
     int unsigned frame_count;
     bit          next_open;
-    bit          after_eol;
-    int          idle_cycles;
-    bit          gap_event;
 
     // commit handshake as seen by the pixel side
     bit          commit_request;
@@ -366,7 +358,6 @@ package cnr_model_pkg;
       s.grid_valid  = grid_valid;
       s.in_reset    = in_reset;
       s.err_size    = err_size;
-      s.err_gap     = err_gap;
       s.frame_count = frame_count;
       return s;
     endfunction
@@ -377,7 +368,7 @@ package cnr_model_pkg;
       if (history.size() > 0) begin
         last = history[$];
         if (last.grid_valid == s.grid_valid && last.in_reset == s.in_reset &&
-            last.err_size == s.err_size && last.err_gap == s.err_gap &&
+            last.err_size == s.err_size &&
             last.frame_count == s.frame_count) return;
       end
       history.push_back(s);
@@ -391,12 +382,8 @@ package cnr_model_pkg;
       grid         = null;
       grid_valid   = 0;
       err_size     = 0;
-      err_gap      = 0;
       frame_count  = 0;
       next_open    = 0;
-      after_eol    = 0;
-      idle_cycles  = 0;
-      gap_event    = 0;
       commit_taken = 0;
       in_reset     = 1;
       record(now);
@@ -419,7 +406,7 @@ package cnr_model_pkg;
           grid       = finished.build_grid();
           grid_valid = 1;
         end
-        next_open = finished.too_small() || finished.gap_error;
+        next_open = finished.too_small();
       end
       frame = new(shadow, bin_count);
       if (grid_valid && (grid.cfg.cell_size != shadow.cell_size ||
@@ -443,7 +430,6 @@ package cnr_model_pkg;
 
       out = '0;
       out.chroma_known = 1;
-      gap_event = 0;
 
       if (domain_reset) begin
         reset(now);
@@ -451,18 +437,10 @@ package cnr_model_pkg;
       end
       in_reset = 0;
 
-      if (!in.valid) begin
-        idle_cycles++;
-      end else begin
+      if (in.valid) begin
         if (in.sof) start_frame();
 
         if (frame != null) begin
-          if (after_eol && idle_cycles < MIN_BLANK) begin
-            err_gap         = 1;
-            gap_event       = 1;
-            frame.gap_error = 1;
-          end
-
           cell_pixels = 1 << cell_log2(frame.cfg);
           if (frame.x >= 32 * cell_pixels || frame.y >= 32 * cell_pixels) begin
             frame.too_large = 1;
@@ -480,7 +458,7 @@ package cnr_model_pkg;
             out.sliced = 1;
             out.pix.cb = cb[9:0];
             out.pix.cr = cr[9:0];
-            if (frame.chroma_open || frame.gap_error) out.chroma_known = 0;
+            if (frame.chroma_open) out.chroma_known = 0;
           end
 
           if (in.eol) begin
@@ -491,8 +469,6 @@ package cnr_model_pkg;
           end else begin
             frame.x++;
           end
-          after_eol   = in.eol;
-          idle_cycles = 0;
         end
       end
 
@@ -503,10 +479,7 @@ package cnr_model_pkg;
         shadow       = commit_cfg;
         commit_taken = 1;
         taken_time   = now;
-        if (commit_clear) begin
-          err_size = 0;
-          err_gap  = 0;
-        end
+        if (commit_clear) err_size = 0;
       end
 
       record(now);
@@ -605,11 +578,11 @@ package cnr_model_pkg;
 
     // every status field must show a value it held within the age of the read
     function bit status_matches(logic [31:0] data, realtime sampled, bit pending_open);
-      bit ok_grid, ok_reset, ok_size, ok_gap, ok_count, ok_pending;
+      bit ok_grid, ok_reset, ok_size, ok_count, ok_pending;
       realtime start;
       cnr_status_t s;
       start = sampled - (STATUS_AGE + 1) * period_ns;
-      ok_grid = 0; ok_reset = 0; ok_size = 0; ok_gap = 0; ok_count = 0;
+      ok_grid = 0; ok_reset = 0; ok_size = 0; ok_count = 0;
       for (int i = 0; i < pixel.history.size(); i++) begin
         if (i + 1 < pixel.history.size() && pixel.history[i + 1].time_ns <= start) continue;
         s = pixel.history[i];
@@ -617,13 +590,12 @@ package cnr_model_pkg;
         if (data[0] == s.grid_valid) ok_grid = 1;
         if (data[1] == s.in_reset) ok_reset = 1;
         if (data[3] == s.err_size) ok_size = 1;
-        if (data[4] == s.err_gap) ok_gap = 1;
         if (data[31:16] == s.frame_count[15:0]) ok_count = 1;
       end
       ok_pending = pending_open || data[2] == 1'b0 ||
                    pending_end > start;
-      return ok_grid && ok_reset && ok_size && ok_gap && ok_count && ok_pending &&
-             data[15:5] == '0;
+      return ok_grid && ok_reset && ok_size && ok_count && ok_pending &&
+             data[15:4] == '0;
     endfunction
 
     function string status_window(realtime sampled);
@@ -634,10 +606,9 @@ package cnr_model_pkg;
       for (int i = 0; i < pixel.history.size(); i++) begin
         if (i + 1 < pixel.history.size() && pixel.history[i + 1].time_ns <= start) continue;
         if (pixel.history[i].time_ns > sampled + period_ns) break;
-        text = {text, $sformatf(" {grid %0d reset %0d size %0d gap %0d count %0d}",
+        text = {text, $sformatf(" {grid %0d reset %0d size %0d count %0d}",
                                 pixel.history[i].grid_valid, pixel.history[i].in_reset,
-                                pixel.history[i].err_size, pixel.history[i].err_gap,
-                                pixel.history[i].frame_count)};
+                                pixel.history[i].err_size, pixel.history[i].frame_count)};
       end
       return text;
     endfunction
