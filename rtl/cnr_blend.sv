@@ -53,13 +53,23 @@ module cnr_blend (
       pixel_q[s] <= pixel_q[s - 1];
   end
 
+  // The strength goes down the pipeline with its pixel, because a start of frame can
+  // follow the last pixel of the previous frame at once.
+  logic [7:0] strength_q [2:8];
+
+  always_ff @(posedge clk) begin
+    strength_q[2] <= frame_strength;
+    for (int s = 3; s <= 8; s++)
+      strength_q[s] <= strength_q[s - 1];
+  end
+
   // stage 9: alpha and differences
   logic [15:0]        alpha_product;
   logic [8:0]         alpha_q;
   logic signed [12:0] cb_diff_q;
   logic signed [12:0] cr_diff_q;
 
-  assign alpha_product = slice_conf * frame_strength;
+  assign alpha_product = slice_conf * strength_q[8];
 
   always_ff @(posedge clk) begin
     alpha_q <= alpha_product[15] ? 9'd256 : {1'b0, alpha_product[14:7]};

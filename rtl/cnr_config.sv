@@ -23,7 +23,6 @@ module cnr_config #(
 
   input  logic        status_grid_valid,
   input  logic        status_err_size,
-  input  logic        status_err_gap,
   input  logic [15:0] status_frame_count
 );
 
@@ -68,7 +67,7 @@ module cnr_config #(
   // status crossings
   logic        pix_rst_n_ring;
   logic        pix_in_reset;
-  logic [2:0]  status_ring;
+  logic [1:0]  status_ring;
   logic        count_req_q;
   logic [15:0] count_hold_q;
   logic        count_ack_pix;
@@ -92,10 +91,10 @@ module cnr_config #(
     .q     (pix_rst_n_ring)
   );
 
-  cnr_sync #(.WIDTH(3), .RESET_VALUE(3'b000)) u_status_sync (
+  cnr_sync #(.WIDTH(2), .RESET_VALUE(2'b00)) u_status_sync (
     .clk   (ring_clk),
     .rst_n (1'b1),
-    .d     ({status_err_gap, status_err_size, status_grid_valid}),
+    .d     ({status_err_size, status_grid_valid}),
     .q     (status_ring)
   );
 
@@ -169,8 +168,8 @@ module cnr_config #(
       ADDR_FILTER: reg_rdata = reg_write ? {19'd0, reg_wdata[12:8], 5'd0, reg_wdata[2:0]}
                                          : {19'd0, stage_conf_shift_q, 5'd0, stage_tap_side_q};
       ADDR_BLEND:  reg_rdata = reg_write ? {24'd0, reg_wdata[7:0]} : {24'd0, stage_strength_q};
-      ADDR_STATUS: reg_rdata = {frame_count_q, 11'd0, status_ring[2], status_ring[1],
-                                commit_pending, pix_in_reset, status_ring[0]};
+      ADDR_STATUS: reg_rdata = {frame_count_q, 12'd0, status_ring[1], commit_pending, pix_in_reset,
+                                status_ring[0]};
       default:     reg_rdata = 32'd0;
     endcase
   end

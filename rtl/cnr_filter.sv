@@ -6,7 +6,7 @@ module cnr_filter #(
   input  logic             scan_en,
 
   input  logic             line_end,
-  input  logic [1:0]       acc_slot,
+  input  logic [1:0]       line_slot,
 
   input  logic             build_valid,
   input  logic             build_tail,
@@ -62,7 +62,7 @@ module cnr_filter #(
     return 36'(spread) + {centre[31:0], 4'd0};
   endfunction
 
-  // column 0 copy, taken in the blanking after every line
+  // column 0 copy, taken at the end of every line
   logic            copy_active_q;
   logic [1:0]      copy_slot_q;
   logic [2:0]      copy_bin_q;
@@ -90,7 +90,7 @@ module cnr_filter #(
 
   always_ff @(posedge clk) begin
     if (line_end) begin
-      copy_slot_q <= next_slot(acc_slot);
+      copy_slot_q <= next_slot(line_slot);
       copy_bin_q  <= 3'd0;
     end else if (copy_step) begin
       copy_bin_q <= copy_bin_q + 3'd1;

@@ -21,7 +21,6 @@ module cnr_input #(
 
   output logic        status_grid_valid,
   output logic        status_err_size,
-  output logic        status_err_gap,
   output logic [15:0] status_frame_count,
 
   output logic        s0_valid,
@@ -49,8 +48,11 @@ module cnr_input #(
   output logic [1:0]  acc_slot,
   output logic [4:0]  acc_col,
   output logic [2:0]  acc_bin,
+  output logic [9:0]  acc_cb,
+  output logic [9:0]  acc_cr,
   output logic        row_start,
   output logic        line_end,
+  output logic [1:0]  line_slot,
 
   output logic        build_valid,
   output logic        build_tail,
@@ -119,8 +121,6 @@ module cnr_input #(
   logic [5:0]  frame_cols_q;
   logic [4:0]  cur_row_q;
   logic [1:0]  slot_q;
-  logic        eol_seen_q;
-  logic [4:0]  gap_q;
 
   logic [2:0]  act_cs_log2_q;
   logic [9:0]  act_bin_offset_q;
@@ -132,7 +132,6 @@ module cnr_input #(
   logic        grid_valid_q;
   logic        frame_pass_q;
   logic        err_size_q;
-  logic        err_gap_q;
   logic [15:0] frame_count_q;
 
   // acceptance and line starts
@@ -237,8 +236,6 @@ module cnr_input #(
       line_pending_q <= 1'b0;
       first_line_q   <= 1'b0;
       too_large_q    <= 1'b0;
-      eol_seen_q     <= 1'b0;
-      gap_q          <= 5'd0;
       slot_q         <= 2'd0;
       cur_row_q      <= 5'd0;
       frame_cols_q   <= 6'd0;
@@ -248,10 +245,6 @@ module cnr_input #(
         line_pending_q <= in_eol_q;
         first_line_q   <= first_line_next;
         too_large_q    <= too_large_next;
-        eol_seen_q     <= in_eol_q;
-        gap_q          <= 5'd0;
-      end else if (!in_valid_q && !gap_q[4]) begin
-        gap_q <= gap_q + 5'd1;
       end
       if (new_row) begin
         slot_q    <= slot_next;
@@ -310,17 +303,14 @@ module cnr_input #(
 
   // status
   logic size_error;
-  logic gap_error;
 
   assign size_error = accept && too_large_here && !(too_large_q && !in_sof_q);
-  assign gap_error  = accept && eol_seen_q && !gap_q[4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grid_valid_q  <= 1'b0;
       frame_pass_q  <= 1'b1;
       err_size_q    <= 1'b0;
-      err_gap_q     <= 1'b0;
       frame_count_q <= 16'd0;
     end else begin
       if (sof) begin
@@ -331,33 +321,37 @@ module cnr_input #(
         grid_valid_q <= 1'b0;
       end
       err_size_q <= (err_size_q && !clear_errors) || size_error;
-      err_gap_q  <= (err_gap_q && !clear_errors) || gap_error;
     end
   end
 
   assign status_grid_valid  = grid_valid_q;
   assign status_err_size    = err_size_q;
-  assign status_err_gap     = err_gap_q;
   assign status_frame_count = frame_count_q;
 
   // stage 1 register
+  logic       s1_acc_valid;
+  logic       s1_row_start;
+  logic       s1_build_valid;
+  logic [4:0] s1_acc_col;
+  logic [2:0] s1_acc_bin;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s1_valid    <= 1'b0;
-      s1_sof      <= 1'b0;
-      s1_eol      <= 1'b0;
-      acc_valid   <= 1'b0;
-      row_start   <= 1'b0;
-      line_end    <= 1'b0;
-      build_valid <= 1'b0;
+      s1_valid       <= 1'b0;
+      s1_sof         <= 1'b0;
+      s1_eol         <= 1'b0;
+      s1_acc_valid   <= 1'b0;
+      s1_row_start   <= 1'b0;
+      line_end       <= 1'b0;
+      s1_build_valid <= 1'b0;
     end else begin
-      s1_valid    <= accept;
-      s1_sof      <= sof;
-      s1_eol      <= accept && in_eol_q;
-      acc_valid   <= acc_ok;
-      row_start   <= new_row;
-      line_end    <= accept && in_eol_q;
-      build_valid <= (sof && in_frame_q) || (new_row && !in_sof_q && (row_full[4:1] != 4'd0));
+      s1_valid       <= accept;
+      s1_sof         <= sof;
+      s1_eol         <= accept && in_eol_q;
+      s1_acc_valid   <= acc_ok;
+      s1_row_start   <= new_row;
+      line_end       <= accept && in_eol_q;
+      s1_build_valid <= (sof && in_frame_q) || (new_row && !in_sof_q && (row_full[4:1] != 4'd0));
     end
   end
 
@@ -375,12 +369,57 @@ module cnr_input #(
       s1_luma <= in_luma_q;
       s1_cb   <= in_cb_q;
       s1_cr   <= in_cr_q;
-      acc_col <= col_full[4:0];
-      acc_bin <= bin;
+      s1_acc_col <= col_full[4:0];
+      s1_acc_bin <= bin;
     end
   end
 
-  assign acc_slot = slot_q;
+  assign line_slot = slot_q;
+
+  // The accumulator runs ACC_DELAY cycles behind stage 1, so that the filter's copy of
+  // column 0, started at the end of a line, finishes before the next line's first pixel
+  // reaches the accumulator. A row job starts JOB_DELAY cycles behind stage 1, once the
+  // accumulator has written the last pixel of the row that just ended.
+  localparam int ACC_DELAY = 8;
+  localparam int JOB_DELAY = ACC_DELAY + 3;
+
+  logic [ACC_DELAY:1]       delay_acc_valid;
+  logic [ACC_DELAY:1]       delay_row_start;
+  logic [JOB_DELAY:1]       delay_build_valid;
+  logic [ACC_DELAY:1][1:0]  delay_slot;
+  logic [ACC_DELAY:1][4:0]  delay_col;
+  logic [ACC_DELAY:1][2:0]  delay_bin;
+  logic [ACC_DELAY:1][9:0]  delay_cb;
+  logic [ACC_DELAY:1][9:0]  delay_cr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delay_acc_valid   <= '0;
+      delay_row_start   <= '0;
+      delay_build_valid <= '0;
+    end else begin
+      delay_acc_valid   <= {delay_acc_valid[ACC_DELAY-1:1], s1_acc_valid};
+      delay_row_start   <= {delay_row_start[ACC_DELAY-1:1], s1_row_start};
+      delay_build_valid <= {delay_build_valid[JOB_DELAY-1:1], s1_build_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delay_slot <= {delay_slot[ACC_DELAY-1:1], slot_q};
+    delay_col  <= {delay_col[ACC_DELAY-1:1], s1_acc_col};
+    delay_bin  <= {delay_bin[ACC_DELAY-1:1], s1_acc_bin};
+    delay_cb   <= {delay_cb[ACC_DELAY-1:1], s1_cb};
+    delay_cr   <= {delay_cr[ACC_DELAY-1:1], s1_cr};
+  end
+
+  assign acc_valid   = delay_acc_valid[ACC_DELAY];
+  assign row_start   = delay_row_start[ACC_DELAY];
+  assign build_valid = delay_build_valid[JOB_DELAY];
+  assign acc_slot    = delay_slot[ACC_DELAY];
+  assign acc_col     = delay_col[ACC_DELAY];
+  assign acc_bin     = delay_bin[ACC_DELAY];
+  assign acc_cb      = delay_cb[ACC_DELAY];
+  assign acc_cr      = delay_cr[ACC_DELAY];
 
   // Lanes above the highest reachable bin plus one only ever see zero, so they stay off.
   logic [9:0] reach;

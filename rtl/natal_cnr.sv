@@ -74,7 +74,6 @@ module natal_cnr #(
   logic        clear_errors;
   logic        status_grid_valid;
   logic        status_err_size;
-  logic        status_err_gap;
   logic [15:0] status_frame_count;
 
   cnr_ring u_ring (
@@ -118,7 +117,6 @@ module natal_cnr #(
     .clear_errors       (clear_errors),
     .status_grid_valid  (status_grid_valid),
     .status_err_size    (status_err_size),
-    .status_err_gap     (status_err_gap),
     .status_frame_count (status_frame_count)
   );
 
@@ -145,8 +143,11 @@ module natal_cnr #(
   logic [1:0]  acc_slot;
   logic [4:0]  acc_col;
   logic [2:0]  acc_bin;
+  logic [9:0]  acc_cb;
+  logic [9:0]  acc_cr;
   logic        row_start;
   logic        line_end;
+  logic [1:0]  line_slot;
   logic        build_valid;
   logic        build_tail;
   logic [4:0]  build_row;
@@ -175,7 +176,6 @@ module natal_cnr #(
     .clear_errors       (clear_errors),
     .status_grid_valid  (status_grid_valid),
     .status_err_size    (status_err_size),
-    .status_err_gap     (status_err_gap),
     .status_frame_count (status_frame_count),
     .s0_valid           (s0_valid),
     .s0_sof             (s0_sof),
@@ -199,8 +199,11 @@ module natal_cnr #(
     .acc_slot           (acc_slot),
     .acc_col            (acc_col),
     .acc_bin            (acc_bin),
+    .acc_cb             (acc_cb),
+    .acc_cr             (acc_cr),
     .row_start          (row_start),
     .line_end           (line_end),
+    .line_slot          (line_slot),
     .build_valid        (build_valid),
     .build_tail         (build_tail),
     .build_row          (build_row),
@@ -224,7 +227,6 @@ module natal_cnr #(
   logic [4:0]       flt_wr_row;
   logic [8*32-1:0]  flt_wr_cells;
 
-  // the accumulator takes the chroma of the stage 1 register that acc_valid qualifies
   cnr_splat u_splat (
     .clk       (pix_clk),
     .rst_n     (pix_rst_n_sync),
@@ -233,8 +235,8 @@ module natal_cnr #(
     .acc_slot  (acc_slot),
     .acc_col   (acc_col),
     .acc_bin   (acc_bin),
-    .acc_cb    (s1_cb),
-    .acc_cr    (s1_cr),
+    .acc_cb    (acc_cb),
+    .acc_cr    (acc_cr),
     .row_start (row_start),
     .rd_req    (acc_rd_req),
     .rd_clear  (acc_rd_clear),
@@ -249,7 +251,7 @@ module natal_cnr #(
     .rst_n            (pix_rst_n_sync),
     .scan_en          (scan_en),
     .line_end         (line_end),
-    .acc_slot         (acc_slot),
+    .line_slot        (line_slot),
     .build_valid      (build_valid),
     .build_tail       (build_tail),
     .build_row        (build_row),

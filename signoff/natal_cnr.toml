@@ -57,7 +57,7 @@ reason = "reset ports are asserted asynchronously and each enters through its ow
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config.commit_ack_q", "u_config.commit_req_q", "u_config.count_req_q", "u_config.count_seen_q", "u_input.err_gap_q", "u_input.err_size_q", "u_input.grid_valid_q", "u_pix_rst_sync.sync_q"]
+from = ["u_config.commit_ack_q", "u_config.commit_req_q", "u_config.count_req_q", "u_config.count_seen_q", "u_input.err_size_q", "u_input.grid_valid_q", "u_pix_rst_sync.sync_q"]
 modes = ["func"]
 reason = "commit request and acknowledge, frame-count request and acknowledge, status levels and the pixel domain's reset state, each a level into a two-flop cnr_sync of the other domain"
 
