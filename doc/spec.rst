@@ -150,6 +150,8 @@ Floorplan
 
 The block is one flat level on a 1.6:1 core with its long side east-west, sized at the first synthesis of the six-bin RTL for 54% utilization of standard cells, scan flops and macros. The core was then fixed.
 
+The planned size is about 76,000 synthesized cells with ``LUMA_BINS`` at 6, the bottom of its range. The first plan gave about 50,000. The filter's six lanes came out at about 42,000 cells against the 16,000 planned for them (R01), because each lane keeps its own column blur and two dividers. Sharing those between lanes would recover area, and is left for after the release. The sign-off's cell limit of 100,000 is a ceiling, not this estimate.
+
 .. list-table:: Core size
    :header-rows: 1
 

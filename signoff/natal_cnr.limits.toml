@@ -99,3 +99,8 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# outline fixed at RTL freeze: 269.784 x 170.370 um die, 54% starting utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 45963.2
