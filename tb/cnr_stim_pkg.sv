@@ -13,7 +13,8 @@ package cnr_stim_pkg;
     PATTERN_BANDS,
     PATTERN_FLAT,
     PATTERN_GREY_DARK,
-    PATTERN_GREY_LIT
+    PATTERN_GREY_LIT,
+    PATTERN_DARK_SEAMS
   } pattern_t;
 
   typedef struct {
@@ -21,22 +22,24 @@ package cnr_stim_pkg;
     int       height;
     pattern_t pattern;
     int       blank;
+    int       blank_max;
     int       idle_one_in;
-    int       short_gap_line;
-    int       short_gap;
     int       stop_line;
+    int       mark_line;
+    int       mark_x;
   } frame_spec_t;
 
   function automatic frame_spec_t frame_spec(int width, int height, pattern_t pattern);
     frame_spec_t spec;
-    spec.width          = width;
-    spec.height         = height;
-    spec.pattern        = pattern;
-    spec.blank          = MIN_BLANK;
-    spec.idle_one_in    = 0;
-    spec.short_gap_line = -1;
-    spec.short_gap      = MIN_BLANK;
-    spec.stop_line      = -1;
+    spec.width       = width;
+    spec.height      = height;
+    spec.pattern     = pattern;
+    spec.blank       = 0;
+    spec.blank_max   = 0;
+    spec.idle_one_in = 0;
+    spec.stop_line   = -1;
+    spec.mark_line   = -1;
+    spec.mark_x      = 0;
     return spec;
   endfunction
 
@@ -147,6 +150,19 @@ package cnr_stim_pkg;
         luma = 512;
         cb   = 512;
         cr   = 512;
+      end
+      // a scene above luma 160, with a dark seam of its own chroma in the last column of
+      // every 64 pixels
+      PATTERN_DARK_SEAMS: begin
+        region = ((x / 37) + (y / 29) + frame) % 4;
+        luma   = 160 + 200 * region + (x % 64) + int'(noise % 24);
+        cb     = 260 + 120 * region + int'(noise[15:8] % 61) - 30;
+        cr     = 780 - 150 * region + int'(noise[23:16] % 81) - 40;
+        if (x % 64 == 63) begin
+          luma = int'(noise[3:0]);
+          cb   = 900;
+          cr   = 120;
+        end
       end
       default: begin
         luma = noise[0] ? 1023 : 0;

@@ -10,7 +10,6 @@ module natal_cnr_tb;
   localparam real RING_PERIOD  = 20.0;
   localparam real RING_PHASE   = 3.217;
   localparam int  REPORT_LIMIT = 20;
-  localparam int  STOP_LIMIT   = 200;
 
   string test_name;
   int    seed;
@@ -83,13 +82,14 @@ module natal_cnr_tb;
   cnr_ring_model  ring_model;
   cnr_random      random;
   cnr_random      filler;
-  int             errors = 0;
+  int             errors     = 0;
+  int             stop_limit = 200;
 
   // a broken design stops early, which keeps mutant runs short
   function automatic void fail(string text);
     errors++;
     if (errors <= REPORT_LIMIT) $display("MISMATCH %s", text);
-    if (errors >= STOP_LIMIT) begin
+    if (errors >= stop_limit) begin
       $display("BENCH FAIL %0d mismatches, stopped", errors);
       $finish;
     end
@@ -121,6 +121,11 @@ module natal_cnr_tb;
   longint checked_pixels  = 0;
   longint filtered_pixels = 0;
   longint open_pixels     = 0;
+
+  // lines and frames whose first pixel came in the cycle after an end of line
+  bit     eol_last_edge   = 0;
+  longint gapless_lines   = 0;
+  longint gapless_frames  = 0;
 
   // directed checks that do not rest on the model: output chroma equal to the input from a
   // line of a frame on, or within 2 below one value in a whole frame
@@ -177,6 +182,12 @@ module natal_cnr_tb;
       if (first_in_edge < 0 && in.valid && in.sof && !domain_reset) first_in_edge = pix_edge;
     end
 
+    if (!domain_reset && in.valid && eol_last_edge) begin
+      if (in.sof) gapless_frames++;
+      else gapless_lines++;
+    end
+    eol_last_edge = !domain_reset && in.valid && in.eol;
+
     slot.prediction   = pixel_model.step(in, domain_reset, $realtime);
     slot.in       = in;
     slot.filtered = slot.prediction.sliced;
@@ -184,10 +195,6 @@ module natal_cnr_tb;
     slot.x       = drive_x;
     slot.y       = drive_y;
     slot.sampled = pix_edge;
-
-    // chroma in the pipeline is open once a short gap is seen
-    if (pixel_model.gap_event && slot.filtered)
-      foreach (pix_line[i]) pix_line[i].prediction.chroma_known = 0;
 
     pix_line[pix_edge % (LATENCY + 1)] = slot;
     pix_due = pix_line[(pix_edge + 1) % (LATENCY + 1)];
@@ -428,6 +435,7 @@ module natal_cnr_tb;
 
   bit    sof_ungated = 0;
   int    frames_sent = 0;
+  event  pixel_mark;
 
   // inputs return to an idle cycle after every edge unless a task drives them again
   always @(posedge pix_clk)
@@ -471,12 +479,16 @@ module natal_cnr_tb;
         drive(pixel);
         drive_x = x;
         drive_y = y;
+        if (y == spec.mark_line && x == spec.mark_x) -> pixel_mark;
         if (y == spec.stop_line && x == stop_x) begin
           frames_sent++;
           return;
         end
       end
-      blank = (y == spec.short_gap_line) ? spec.short_gap : spec.blank;
+      // a third of the gaps of a mix are left at the minimum
+      blank = spec.blank;
+      if (spec.blank_max > spec.blank && !random.one_in(3))
+        blank = random.range(spec.blank + 1, spec.blank_max);
       drive_idle(blank);
     end
     frames_sent++;
@@ -530,15 +542,25 @@ module natal_cnr_tb;
     longint window_in;
     longint window_out;
     longint index;
+    longint idle;
+    longint run_idle;
     latency    = first_out_edge - first_in_edge;
     window_in  = 0;
     window_out = 0;
+    idle       = 0;
+    run_idle   = 0;
     for (int i = 0; i < in_history.size(); i++)
       if (in_history[i]) begin
         window_in++;
+        idle += run_idle;
+        run_idle = 0;
         index = in_base + i + latency - out_base;
         if (index >= 0 && index < out_history.size() && out_history[index]) window_out++;
+      end else if (window_in > 0) begin
+        run_idle++;
       end
+    $display("stream of %0d pixels with %0d idle cycles", window_in, idle);
+    if (idle != 0) fail($sformatf("%0d idle cycles in a stream that must have none", idle));
     $display("FIGURE latency_cycles %0d", latency);
     $display("FIGURE pixels_per_kcycle %0d", window_in > 0 ? (window_out * 1000) / window_in : 0);
     if (latency != LATENCY) fail($sformatf("latency %0d cycles, expected %0d", latency, LATENCY));
@@ -965,41 +987,104 @@ module natal_cnr_tb;
     send_frame(frame_spec(130, 260, PATTERN_SCENE));
   endtask
 
+  // A ring reset from the pixel cycle of the marked pixel. Reads follow the release, so a
+  // flit meets the first accepted ring edge.
+  task automatic ring_reset_at_mark(int hold);
+    cnr_flit_t   got;
+    bit          dropped;
+    int          tags [$];
+    logic [31:0] status;
+    @(pixel_mark);
+    ring_rst_n = 0;
+    repeat (hold) @(negedge ring_clk);
+    for (int i = 0; i < 6; i++) tags.push_back(ring_push(CMD_READ, 4'h0, i[0] ? ADDR_STATUS : ADDR_CELL, 32'h0));
+    ring_rst_n      = 1;
+    ring_first_edge = 1;
+    foreach (tags[i]) ring_wait(tags[i], got, dropped);
+    if (dropped) fail("no flit was accepted right after the ring reset");
+    read_status(status);
+    expect_status(status, 4, 0, "bit 4");
+  endtask
+
+  function automatic frame_spec_t gap_mix(int width, int height, pattern_t pattern);
+    frame_spec_t spec;
+    spec = frame_spec(width, height, pattern);
+    spec.blank_max = 40;
+    return spec;
+  endfunction
+
+  // Without gaps, lines one pixel wider than a cell bring the accumulator's write of the
+  // last column 0 pixel of a row into the cycle of the next row job's first read, and
+  // dark seams put that pixel into bin 0, the word that read takes.
   task automatic test_gap();
+    cnr_cfg_t    small_cells, large_cells, new_bins;
     frame_spec_t spec;
     logic [31:0] status;
-    commit_now(config_with(64, 0, 7, 4, 14, 200));
-    send_frame(frame_spec(81, 193, PATTERN_SCENE));
-    send_frame(frame_spec(81, 193, PATTERN_SCENE));
+    small_cells = config_with(64, 0, 7, 4, 14, 200);
+    large_cells = config_with(128, 37, 6, 3, 13, 180);
+    new_bins    = config_with(64, 100, 6, 4, 12, 230);
+    commit_now(small_cells);
+
+    // gaps of 0 to 40 cycles, and ring resets in the first and the last cycle of a line
+    send_frame(frame_spec(65, 193, PATTERN_DARK_SEAMS));
+    spec = gap_mix(65, 193, PATTERN_DARK_SEAMS);
+    spec.mark_line = 70;
     fork
-      begin
-        spec = frame_spec(81, 193, PATTERN_SCENE);
-        spec.short_gap_line = 70;
-        spec.short_gap      = MIN_BLANK - 1;
-        send_frame(spec);
-      end
+      send_frame(spec);
+      ring_reset_at_mark(3);
       begin
         ring_idle(30);
         read_status(status);
-        expect_status(status, 4, 0, "ERR_GAP");
-        while (drive_y != 75) @(negedge pix_clk);
-        ring_idle(10);
-        read_status(status);
-        expect_status(status, 4, 1, "ERR_GAP");
+        expect_status(status, 4, 0, "bit 4");
         expect_status(status, 3, 0, "ERR_SIZE");
+        expect_status(status, 0, 1, "GRID_VALID");
       end
     join
-    send_frame(frame_spec(81, 193, PATTERN_SCENE));
+    spec = gap_mix(65, 193, PATTERN_SWEEP);
+    spec.mark_line = 120;
+    spec.mark_x    = 64;
     fork
-      send_frame(frame_spec(81, 193, PATTERN_SWEEP));
+      send_frame(spec);
+      ring_reset_at_mark(5);
+    join
+
+    // Each change of cell size and bins is committed during a frame without gaps, and the
+    // start of frame that takes it follows that frame's last pixel at once.
+    fork
+      send_frame(frame_spec(65, 193, PATTERN_SCENE));
+      commit_now(large_cells);
+    join
+    fork
+      send_frame(frame_spec(129, 385, PATTERN_DARK_SEAMS));
       begin
-        commit_now(config_with(64, 0, 7, 4, 14, 200), 1);
-        ring_idle(10);
+        ring_idle(40);
         read_status(status);
-        expect_status(status, 4, 0, "ERR_GAP");
+        expect_status(status, 0, 0, "GRID_VALID");
+        expect_status(status, 4, 0, "bit 4");
       end
     join
-    send_frame(frame_spec(81, 50, PATTERN_SCENE));
+    fork
+      send_frame(frame_spec(129, 385, PATTERN_DARK_SEAMS));
+      commit_now(new_bins);
+    join
+    send_frame(gap_mix(81, 193, PATTERN_SCENE));
+
+    // a pixel reset from the first pixel of a line, then the default 128-pixel cells
+    spec = gap_mix(81, 193, PATTERN_SWEEP);
+    spec.stop_line = 100;
+    send_frame(spec, 0);
+    pixel_reset(6, 1, 100);
+    send_frame(gap_mix(129, 385, PATTERN_SCENE));
+
+    // a pixel reset from the end of a line, with the next line right behind it
+    spec = frame_spec(129, 385, PATTERN_SCENE);
+    spec.stop_line = 200;
+    send_frame(spec, 128);
+    pixel_reset(9, 129, 200);
+    send_frame(gap_mix(129, 385, PATTERN_SWEEP));
+    send_frame(frame_spec(129, 200, PATTERN_SCENE));
+    read_status(status);
+    expect_status(status, 4, 0, "bit 4");
   endtask
 
   task automatic random_config(ref cnr_cfg_t cfg);
@@ -1032,7 +1117,7 @@ module natal_cnr_tb;
       begin
         for (int f = 0; f < frames; f++) begin
           spec = frame_spec(0, 0, pattern_t'(random.range(0, 3)));
-          spec.blank       = random.range(MIN_BLANK, MIN_BLANK + 8);
+          spec.blank_max   = random.one_in(2) ? 24 : 0;
           spec.idle_one_in = random.one_in(2) ? random.range(4, 40) : 0;
           send_frame(spec);
         end
@@ -1067,11 +1152,38 @@ module natal_cnr_tb;
     join
   endtask
 
+  // Whole camera frames against the model, outside the sign-off runs. Every change is
+  // committed during the frame before, so the stream has no idle cycle.
+  task automatic test_full();
+    logic [31:0] status;
+    stop_limit = 1;
+    commit_now(config_with(128, 0, 7, 4, 15, 200));
+    send_frame(frame_spec(3840, 2160, PATTERN_SCENE));
+    send_frame(frame_spec(3840, 2160, PATTERN_SWEEP));
+    fork
+      send_frame(frame_spec(3840, 2160, PATTERN_SCENE));
+      commit_now(config_with(64, 0, 7, 4, 13, 200));
+    join
+    send_frame(frame_spec(1920, 1080, PATTERN_SWEEP));
+    send_frame(frame_spec(1920, 1080, PATTERN_SCENE));
+    send_frame(frame_spec(1920, 1080, PATTERN_SWEEP));
+    fork
+      send_frame(frame_spec(3840, 2160, PATTERN_SCENE));
+      begin
+        while (drive_y != 100) @(negedge pix_clk);
+        read_status(status);
+        expect_status(status, 3, 1, "ERR_SIZE");
+        expect_status(status, 0, 0, "GRID_VALID");
+      end
+    join
+  endtask
+
   // watchdog and sequence
 
   task automatic watchdog();
     real limit_us;
     limit_us = (test_name inside {"wide", "tall"}) ? 1500 : 900;
+    if (test_name == "full") limit_us = 40000;
     #(limit_us * 1000.0);
     $display("BENCH FAIL watchdog: test %s still running after %0.0f us", test_name, limit_us);
     $finish;
@@ -1112,6 +1224,7 @@ module natal_cnr_tb;
       "frames":     test_frames();
       "gap":        test_gap();
       "random":     test_random();
+      "full":       test_full();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     drive_idle(LATENCY + 8);
@@ -1120,6 +1233,8 @@ module natal_cnr_tb;
     $display("checked %0d pixels (%0d filtered, %0d with open chroma), %0d flits, %0d commits, %0d frames",
              checked_pixels, filtered_pixels, open_pixels, checked_flits, commits_done,
              frames_sent);
+    $display("%0d pix_clk cycles, %0d lines and %0d frames started right after an end of line",
+             pix_edge, gapless_lines, gapless_frames);
     if (checked_pixels == 0) fail("no pixel was checked");
     if (filtered_pixels == 0 && test_name != "ring") fail("no filtered pixel was checked");
     if ((pass_from_line.size() > 0 || neutral_value.size() > 0) && directed_pixels == 0)
