@@ -35,7 +35,7 @@ BENCH_RUN_LOOP = while IFS= read -r plusargs; do \
 	printf '%-24s %7.2f s  %s\n' "$$name" "$$seconds" "$$verdict" | tee -a $(BENCH_DIR)/logs/$(1)/summary.txt; \
 	done < $(BENCH_RUN_LIST)
 
-.PHONY: bench bench-build bench-4state bench-random-start
+.PHONY: bench bench-build bench-4state bench-random-start bench-full
 
 $(BENCH_RUN_LIST): design.json
 	@mkdir -p $(BENCH_DIR)
@@ -74,3 +74,15 @@ bench-random-start: $(BENCH_VERILATOR_SOURCES) $(BENCH_RUN_LIST)
 		echo "start: +verilator+rand+reset+$$fill"; \
 		$(call BENCH_RUN_LOOP,start,$(BENCH_DIR)/xobj/$(BENCH_TOP) +verilator+rand+reset+$$fill); \
 		done; exit $$failed
+
+# whole camera frames against the model, outside the sign-off runs; the run stops at the first mismatch
+BENCH_FULL_LOG := $(BENCH_DIR)/logs/full.log
+
+bench-full: $(BENCH_BIN)
+	@mkdir -p $(BENCH_DIR)/logs
+	@start=$$(date +%s); \
+	$(BENCH_BIN) +test=full +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_FULL_LOG) 2>&1; code=$$?; \
+	grep -E '^(MISMATCH|checked|directed|BENCH)|cycles' $(BENCH_FULL_LOG); \
+	echo "full: $$(( $$(date +%s) - start )) s, log in $(BENCH_FULL_LOG)"; \
+	last=$$(grep -v '^- ' $(BENCH_FULL_LOG) | tail -n 1); \
+	[ "$$last" = "BENCH PASS" ] && [ $$code -eq 0 ] && ! grep -q 'BENCH FAIL' $(BENCH_FULL_LOG)
