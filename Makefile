@@ -304,6 +304,11 @@ clean-flow:
 # scan shift and reset benches
 include tests/scan/scan.mk
 
+# whole camera frames against the reference model, outside the sign-off runs
+.PHONY: bench-full
+bench-full:
+	@$(MAKE) --no-print-directory -f tools/bench.mk BENCH_DIR=$(BUILD)/tb BENCH_THREADS=$(THREADS) bench-full
+
 # whole sign-off: the layout from a clean checkout, the sign-off command and the project's own checks
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
