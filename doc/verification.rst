@@ -13,15 +13,15 @@ Structure
    * - File
      - Contents
    * - ``model/cnr_model_pkg.sv``
-     - Reference model. ``cnr_frame`` accumulates a frame and builds its grid (blur with edge replication, division, confidence). ``cnr_grid`` holds a stored grid with its descriptor and slices and blends a pixel. ``cnr_pixel_model`` keeps the frame state, ``GRID_VALID``, the sticky errors, ``FRAME_COUNT``, the shadow configuration and a time-stamped history of the status fields. ``cnr_ring_model`` is the ring node and register file, with staging and the ring side of the commit.
+     - Reference model. ``cnr_frame`` accumulates a frame and builds its grid (blur with edge replication, division, confidence). ``cnr_grid`` holds a stored grid with its descriptor and slices and blends a pixel. ``cnr_pixel_model`` keeps the frame state, ``GRID_VALID``, the sticky ``ERR_SIZE``, ``FRAME_COUNT``, the shadow configuration and a time-stamped history of the status fields. ``cnr_ring_model`` is the ring node and register file, with staging and the ring side of the commit.
    * - ``tb/cnr_stim_pkg.sv``
-     - Stimulus: a seeded generator that every simulator draws alike, frame descriptions and pixel patterns (scene, bin-edge sweep, noise, extremes).
+     - Stimulus: a seeded generator that every simulator draws alike, frame descriptions with their gaps, and pixel patterns (scene, bin-edge sweep, noise, extremes, dark seams).
    * - ``tb/natal_cnr_tb.sv``
      - Clocks, resets, pixel and ring drivers, the two monitors and checkers, the figures and the runs.
    * - ``tb/ICGx4_ASAP7_75t_R.sv``
      - Behavioural clock gate for the two-state simulator, which cannot run the kit's model. The four-state run uses the kit's own model, and the sign-off brings its own.
    * - ``tools/bench.mk``
-     - Build and run commands, and the four-state and random-start variants.
+     - Build and run commands, the four-state and random-start variants, and the full-size run.
 
 ``pix_clk`` runs at ``+period_ns`` (0.909 ns) and ``ring_clk`` at 20 ns, with a phase offset of 3.217 ns, so the two clocks drift slowly against each other. Inputs are driven at falling edges and outputs are compared at the next falling edge. After every rising edge the pixel inputs fall back to an idle cycle with random content on the data and flag inputs, which the block must ignore. Idle ring cycles carry random content with ``ring_in_valid`` at 0 in the same way.
 
@@ -36,11 +36,11 @@ Every ring output is compared right after the edge that sampled the flit. An idl
 
 * ``COMMIT_PENDING`` is 1 until the pixel domain has taken the commit and two ring cycles more, then it may read either value. The first answer that shows it clear (a read of 0, or a done write to a staged register) is taken as the moment it cleared, and it must clear within 40 ring cycles.
 * A commit write is expected refused when the pixel domain was in reset through the whole status window below, and done when it was out of reset through it. Otherwise either answer is accepted, and a done commit is then followed.
-* Each ``STATUS`` field must show a value that the pixel domain held between 9 ring cycles before and 1 ring cycle after the read, which is the 8-cycle age of the interface with one cycle for the synchronizer edges.
+* Each ``STATUS`` field must show a value that the pixel domain held between 9 ring cycles before and 1 ring cycle after the read, which is the 8-cycle age of the interface with one cycle for the synchronizer edges. Bits 4 to 15 must read 0.
 
-The bench also fails when a start of frame after a pixel reset misses the first accepted edge, when no flit is sampled at the first accepted ring edge, when no filtered pixel was compared, on an unknown value of a control output after reset, and on its watchdog (900 us of simulated time, 1500 us for ``wide`` and ``tall``). A run stops after 200 mismatches and prints the first 20 with the edge, the expected and the received value, and the frame, column and line of the pixel.
+The bench also fails when a start of frame after a pixel reset misses the first accepted edge, when no flit is sampled at the first accepted ring edge, when no filtered pixel was compared, on an unknown value of a control output after reset, and on its watchdog (900 us of simulated time, 1500 us for ``wide`` and ``tall``, 40,000 us for ``full``). A run stops after 200 mismatches (``full`` after the first) and prints the first 20 with the edge, the expected and the received value, and the frame, column and line of the pixel.
 
-The workload run prints ``FIGURE latency_cycles`` (from the first accepted start of frame to the first valid output) and ``FIGURE pixels_per_kcycle`` (valid outputs in the slots that the measured latency gives for the back-to-back input, per 1000 input pixels).
+The workload run prints ``FIGURE latency_cycles`` (from the first accepted start of frame to the first valid output) and ``FIGURE pixels_per_kcycle`` (valid outputs in the slots that the measured latency gives for the input, per 1000 input pixels). Its input is one stream with no idle cycle from the first pixel to the last, and the run fails if the stream holds one. Every run prints how many lines and frames started in the cycle after an end of line.
 
 Running
 -------
@@ -59,6 +59,8 @@ Running
      - every run in the four-state simulator with the kit's cell models, which also fails on an unknown value in any compared output
    * - ``bench-random-start``
      - every run with all variables of design and bench filled at random (two seeds) and then with all ones, as the gate-level runs start
+   * - ``bench-full``
+     - the ``full`` run in the two-state simulator, which is not one of the sign-off's runs (see below), also as ``make bench-full``
 
 Logs are written to ``build/tb/logs/``, one for each run, with a summary of run times.
 
@@ -69,17 +71,18 @@ Where the interface can be read in more than one way, the bench takes the readin
 
 * A node registers each flit once. A flit sampled on a ``ring_clk`` edge is on ``ring_out_*`` right after that edge, so that every node adds exactly one cycle to the ring.
 * A write to ``ID`` or ``STATUS`` may be refused or done with the register's value. The current RTL refuses both, and the ``ring`` run prints the answer it saw.
-* A frame that starts while ``GRID_VALID`` is 0 is checked as a pass-through frame, also after a frame that was too small or had a short gap.
-* A short gap makes the chroma open from the pixel after the gap to the end of the next frame, including the pixels still in the pipeline. A short gap before a start of frame is counted in the new frame.
+* A frame that starts while ``GRID_VALID`` is 0 is checked as a pass-through frame, also after a frame that was too small.
+* A line or a frame that follows the last pixel of the previous one at once is driven at the rising edge right after the edge that took that pixel. Gaps are counted in idle cycles between the two edges.
+* A reset asserted in the cycle of a line's first or last pixel goes low at the falling edge that puts that pixel on the port. That pixel and the next are accepted, and the domain is in reset from the second rising edge. A ring reset asserted there meets ``ring_clk`` at whatever phase the two clocks have then.
 * The first frame after a pixel reset uses the default configuration. A commit that is pending across the reset is taken no earlier than the first accepted edge, and a shadow written together with a start of frame is not used by that frame.
 * After a too-large frame the next frame passes through, and the frame after that is checked against the grid of the frame between them.
 
-The bench never lets a commit race a start of frame. It holds the next start of frame from the commit write until ``COMMIT_PENDING`` reads 0, except for the start of frame at the first accepted edge after a pixel reset.
+The bench never lets a commit race a start of frame. It holds the next start of frame from the commit write until ``COMMIT_PENDING`` reads 0, except for the start of frame at the first accepted edge after a pixel reset. A change for the next frame is therefore committed during the frame before, and the start of frame that takes it can still follow that frame's last pixel at once.
 
 Runs
 ----
 
-Each run is one plusargs entry. Frames follow each other with 16 idle cycles after every line and no vertical blanking, unless the table says otherwise. The first frame after a reset passes through.
+Each run is one plusargs entry. Lines and frames follow each other with no idle cycle, unless the table says otherwise. The first frame after a reset passes through. Pixel cycles are the ``pix_clk`` cycles of the run at commit ``bfd02d1``.
 
 .. list-table::
    :header-rows: 1
@@ -90,60 +93,223 @@ Each run is one plusargs entry. Frames follow each other with 16 idle cycles aft
      - Pixel cycles
      - Review rows
    * - ``+test=workload``
-     - Four 320 x 200 frames at 64-pixel cells, one pixel a cycle. Gives the figures and the activity for power.
-     - 270,000
-     - DR-1, DR-7
+     - Four 320 x 200 frames at 64-pixel cells as one stream of 256,000 pixels with no idle cycle. Gives the figures and the activity for power.
+     - 257,000
+     - DR-1, DR-7, DR-17
    * - ``+test=cells``
      - 160 x 385 and 160 x 130 at 128-pixel cells, then 96 x 200 frames at 64-pixel cells with bins from offset 100 and width 64, then bins from offset 37 and width 32, then bins from offset 640 and width 512, which leave every luma in bin 0, then 130 x 100 back at 128-pixel cells. The sweep pattern puts luma at 0, 1, 2, 1021 to 1023, at every bin edge, one either side of it and at each bin centre. Each change of cell size or bins is followed by a pass-through frame.
-     - 241,000
+     - 212,000
      - DR-10
    * - ``+test=pix_reset``
      - 129-pixel frames at 128-pixel cells. A pixel reset in mid-line with a commit launched just before it, after one and after two earlier commits, the second with ``CLEAR_ERRORS``. The start of frame comes at the first accepted edge, and the frame after it is checked with the committed configuration. Then a commit during a long pixel reset, which must be refused, and ``PIX_IN_RESET`` and ``FRAME_COUNT`` read back.
-     - 243,000
-     - DR-3, DR-5
+     - 217,000
+     - DR-3, DR-5, DR-18
    * - ``+test=ring_reset``
      - 81 x 193 frames at 64-pixel cells. A ring reset on the edge after a commit write, with a read in every cycle around it, after one and after four earlier commits. The shadow must keep the commit and staging must read its defaults.
-     - 81,000
+     - 68,000
      - DR-3
    * - ``+test=ring``
      - Requests and responses of every hop count, reads and writes of all 64 addresses, refused values and the edges of allowed ones, writes while a commit is pending, and 600 random flits with status reads, over 81 x 193 frames.
-     - 61,000
+     - 50,000
      - DR-3, DR-6
    * - ``+test=sizes``
      - A 3840 x 3 frame sliced against a 160-pixel grid at 128-pixel cells, then at 64-pixel cells a 3840 x 2 frame that is too large from column 2048, the pass-through frame after it, a checked frame and ``CLEAR_ERRORS``.
-     - 162,000
-     - DR-2
+     - 145,000
+     - DR-2, DR-22
    * - ``+test=wide``
      - 2048 x 193 and 2048 x 100 at 64-pixel cells (32 cell columns), both with the bin-edge sweep.
-     - 605,000
+     - 601,000
      - DR-2
    * - ``+test=tall``
      - 65 x 2048 (32 cell rows) and 65 x 2049 of Cb 900, which is too large from line 2048, at 64-pixel cells. Then two 256 x 520 frames at 128-pixel cells, the first of Cb 900, which start in the slots of the too-large frame's last raw rows.
-     - 610,000
-     - DR-1, DR-2, DR-15
+     - 533,000
+     - DR-1, DR-2, DR-15, DR-22
    * - ``+test=frames``
      - Frames of 65 x 193, 100 x 250, 130 x 300 and 97 x 257 at 64-pixel cells, with idle cycles inside lines, whose heights are not multiples of the cell size. Then 130 x 260 frames at 64-pixel cells whose 64-line bands of chroma swap sides from frame to frame, then a change of ``BIN_LOG2`` whose frame must pass whole while ``GRID_VALID`` reads 0, grey at luma 512 sliced against grey below luma 384 (every output within 2 of 512), and a 130 x 520 frame after a 130 x 260 one, whose lines from 320 on must equal their input. The last three checks do not rest on the model.
-     - 589,000
-     - DR-1, DR-7, DR-11 to DR-14, DR-16
+     - 523,000
+     - DR-1, DR-7, DR-11 to DR-14, DR-16, DR-20, DR-22
    * - ``+test=gap``
-     - 81 x 193 frames at 64-pixel cells. A 15-cycle gap after line 70 of the third frame sets ``ERR_GAP``. The fifth frame is checked again and a commit with ``CLEAR_ERRORS`` clears the error.
-     - 99,000
-     - DR-7
+     - Frames of 65 x 193 and 81 x 193 at 64-pixel cells and of 129 x 385 at 128-pixel cells. Half of the frames have gaps of 0 to 40 cycles after their lines, a third of them 0. A ring reset asserted in the first cycle of a line and another in the last. Two changes of cell size, bins and strength, each committed during a frame without gaps and taken by a start of frame right after its last pixel. A pixel reset asserted in the first cycle of a line, and another in the last cycle of a line with the next line right behind it. ``STATUS`` bit 4 is read as 0 five times. The frames whose grids are used first have a dark seam in the last column of every 64 pixels, so that the accumulator's write of a row's last column 0 pixel lands on the first word that the next row job reads (DR-18).
+     - 344,000
+     - DR-17 to DR-20, DR-23
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
-     - Six frames of random size for the active cell size, random patterns, blanking of 16 to 24 cycles and idle cycles inside lines, with random commits (cell size and bins now and then), random foreign flits and status reads.
-     - 198,000 and 277,000
-     - DR-1, DR-10
+     - Six frames of random size for the active cell size and random patterns. Half of the frames have gaps of 0 to 24 cycles after their lines, and half have idle cycles inside lines, drawn apart. Random commits (cell size and bins now and then), random foreign flits and status reads.
+     - 162,000 and 193,000
+     - DR-1, DR-10, DR-19, DR-22
 
-All twelve runs take about 40 s together in the two-state simulator on the shared build machine, and the same in the four-state simulator.
+All twelve runs together are 3.31 million pixel cycles, against 3.44 million before the blanking was dropped. They took 56 s in the two-state simulator on the shared build machine at a load average of about 11. The sign-off's bench check, run right after, passed and noted 68 s against its guide of 40 s.
 
-Reduced sizes
-~~~~~~~~~~~~~
+Full-size frames
+~~~~~~~~~~~~~~~~
 
-Whole frames at the sizes of the camera would take minutes, so these were shrunk:
+The sign-off runs keep to a time budget, so they shrink the camera's sizes:
 
 * The 1920 x 1080 class at 64-pixel cells is run as 2048 x 193 followed by 2048 x 100, which fills all 32 cell columns but only four cell rows. The 32 cell rows are run separately in ``tall`` with 65-pixel lines.
-* A full-width frame of 3840 pixels at 128-pixel cells is only sliced (against a narrower grid). A grid built from 3840-pixel lines would need a frame of 385 lines (1.5 million cycles), and is not checked.
+* A full-width frame of 3840 pixels at 128-pixel cells is only sliced (against a narrower grid), and a grid built from 3840-pixel lines is not checked.
 * Frames are a few cells high, so a grid is at most 5 cell rows except in ``tall``.
+
+``make bench-full`` runs the camera's sizes whole in ``+test=full``, which is not a sign-off run: three 3840 x 2160 frames at 128-pixel cells, three 1920 x 1080 frames at 64-pixel cells and one 3840 x 2160 frame at 64-pixel cells, as one stream with no idle cycle. Each change of cell size is committed during the frame before. The last frame is too large from column 2048 of its first line, so it passes through from there, and ``STATUS`` must show ``ERR_SIZE`` at 1 and ``GRID_VALID`` at 0 at its line 100. Every output pixel is compared with the model, and the run stops at the first mismatch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 14 16
+
+   * - Design
+     - Pixels
+     - Time
+     - Result
+   * - RTL of ``754fcfc``, bench of ``bfd02d1``
+     - 39,398,400 checked (20,738,048 sliced) in 39.4 million cycles, with 11,873 lines and 6 frames started in the cycle after an end of line
+     - 620 s on one thread, load average about 11
+     - ``BENCH PASS``
+   * - RTL of ``b3feba6``, same bench
+     - stopped at the first mismatch, edge 8544468, frame 1, x 24, y 65: Cr 742 for 741
+     - 129 s
+     - ``BENCH FAIL``, target exits with an error
+
+The run takes about ten minutes on one thread, which is longer than the sign-off's bench budget allows, so it stays a separate target.
+
+RTL before the change
+~~~~~~~~~~~~~~~~~~~~~
+
+The twelve runs were built against the RTL of commit ``b3feba6`` (R08), which needs 16 idle cycles after every line, with the bench of ``bfd02d1``. Every run fails. The counts below come from a copy of that bench that does not stop at 200 mismatches, and a pixel counts once however many of its outputs differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 12 50
+
+   * - Run
+     - Pixels wrong, of checked
+     - Flits wrong
+     - First mismatch
+   * - ``workload``
+     - 101,278 of 256,000
+     - 0
+     - edge 75007, frame 1, x 3, y 33: Cr 449 for 450
+   * - ``cells``
+     - 27,147 of 210,600
+     - 0
+     - edge 72136, frame 1, x 0, y 65: Cb 233 for 234
+   * - ``pix_reset``
+     - 33,057 of 214,793
+     - 1
+     - edge 58494, frame 1, x 0, y 65: Cr 385 for 386
+   * - ``ring_reset``
+     - 39,914 of 67,392
+     - 0
+     - edge 18750, frame 1, x 0, y 33: Cr 485 for 484
+   * - ``ring``
+     - 13,576 of 50,139
+     - 41
+     - ring edge 101: ``STATUS`` reads ``0x00010010``, bit 4 set
+   * - ``sizes``
+     - 16,377 of 144,160
+     - 3
+     - ring edge 4585: ``STATUS`` reads ``0x00050018``, bit 4 set
+   * - ``wide``
+     - 19,985 of 600,064
+     - 0
+     - edge 463308, frame 1, x 16, y 33: Cb 193 for 194
+   * - ``tall``
+     - 142,046 of 532,545
+     - 1
+     - edge 135715, frame 1, x 6, y 33: Cb 417 for 413
+   * - ``frames``
+     - 148,981 of 517,474
+     - 2
+     - edge 16948, frame 1, x 0, y 33: Cb 543 for 545
+   * - ``gap``
+     - 47,718 of 324,291
+     - 9
+     - ring edge 620: ``STATUS`` reads ``0x00020011``, bit 4 set, and the gap run's own reads of bit 4 fail 5 times
+   * - ``random`` seed 1
+     - 18,850 of 144,569
+     - 9
+     - ring edge 750: ``STATUS`` reads ``0x00010010``, bit 4 set
+   * - ``random`` seed 2
+     - 17,618 of 174,275
+     - 12
+     - edge 24296, frame 1, x 7, y 33: Cr 566 for 564
+
+The wrong flits are all ``STATUS`` reads that show ``ERR_GAP``. The wrong pixels start in the first sliced frame, at the first line that takes weight from grid row 1 (line 33 at 64-pixel cells, line 65 at 128). Row 1 is the first grid row whose job takes column 0 from the copy, which the next row had already cleared and overwritten (DR-17).
+
+Faults of the change
+~~~~~~~~~~~~~~~~~~~~
+
+Two faults of the change were inserted by hand in a copy of the RTL of ``754fcfc`` and run through the twelve runs of ``bfd02d1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Fault
+     - Runs that fail
+     - First mismatch
+   * - Row jobs 8 cycles behind stage 1, like the accumulator, as in the first version of the change (DR-18)
+     - ``gap`` and ``pix_reset``, 200 mismatches each
+     - ``gap``, edge 15682, frame 1, x 63, y 34: Cb 767 for 768. A row job read a word in the cycle that the accumulator wrote it, which the macro model answers with an unknown value (0 in two states).
+   * - Stage 9 takes the strength of the active configuration, as before the change (DR-19)
+     - ``gap`` (8), ``random`` seed 1 (7), seed 2 (14), ``ring_reset`` (14)
+     - ``gap``, edge 55802, frame 3, x 58, y 192: Cb 517 and Cr 546 for 516 and 557, a pixel of the last line blended with the next frame's strength
+
+The other runs pass with each fault. For the first fault these include ``sizes`` and ``frames``, which the design review names for DR-18.
+
+Coverage and mutants
+--------------------
+
+The figures below come from ``signoff run`` with ``--only coverage`` and ``--only mutants`` (``-j 4``) at commit ``bfd02d1``, whose RTL is that of ``754fcfc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Check
+     - Result
+     - Before the change (R08)
+   * - Lines
+     - 98.7% (868 of 879)
+     - 98.7%
+   * - Branches
+     - 98.3% (298 of 303)
+     - 98.3%
+   * - Mutants, default draw
+     - 27 of 30 caught (2 more proved equivalent, 1 set aside by rule), 18 of 20 in control logic (1 more proved equivalent)
+     - 28 of 30, 19 of 20
+   * - Mutants, ``--seed 2``
+     - 29 of 30 caught (2 more proved equivalent, 1 set aside), 19 of 20 in control logic (4 more proved equivalent)
+     - the same two survivors
+
+The lines and branches not reached are the blend's clamps of Cb and Cr below 0 and above 1023, which the arithmetic never reaches because the sliced value is at most 4092, and the branch of ``cnr_config`` that raises the request again when a pixel reset comes in the last phase of a commit.
+
+Mutants that change no output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five mutants of the default draw (0, 8, 24, 105 and 109) and two of the second draw (30 and 91) survive every run. Mutants 0, 8 and 109 are the survivors 0, 7 and 107 of R05 to R08 under new numbers, and 30 and 91 are the two survivors of the second draw on the R08 RTL. None of them can change an output under input that keeps the frame rules of :doc:`interface`. Each was inserted by hand in a copy of the RTL of ``754fcfc`` and run through the twelve runs of ``bfd02d1`` next to the unchanged design. Both copies kept a running hash of every accumulator write (cycle, word key and sum) and of every filtered column written to the grid store (cycle, row, column and the eight cells).
+
+Every run passed with each of the seven mutants, and both hashes equalled those of the unchanged design in all twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no output changes
+   * - 0: ``cnr_splat`` valid-bit clear, bit 2 of the word key inverted for slot 0, column 31, bin 3
+     - The word's valid bit is cleared by the filter's read of bin 7 of the same column instead of bin 3. That read is four grants later in the same pass, and the accumulator reaches a column only after the filter has read all of it, so the word is neither read nor written while the two bits differ.
+   * - 8: ``cnr_filter`` ``job_lanes_q[2]`` held at 1 between loads
+     - Lane 2 is clocked when only bin 0 is reachable. Its inputs are the raw bins 1 to 3, which no pixel reaches, so it computes ``N = 0`` and writes the zero cell that the output register writes for a lane left off.
+   * - 24: ``cnr_input`` ``build_tap_side[1]`` inverted at the register's output, which also feeds its hold path
+     - The build fields are loaded at a row start or a start of frame, and the filter reads them only at ``build_valid``, 11 cycles later. With the output inverted and fed back, the stored bit flips in every cycle without a load, and after 11 cycles, an odd number, it reads as loaded. A second load inside those cycles needs a row start or a start of frame within 11 pixels, which only a frame far below the legal size gives, and the chroma after such a frame is unspecified.
+   * - 105: ``cnr_input`` ``s1_acc_bin`` loaded in every cycle, not only with an accepted pixel
+     - The bin then differs only in cycles without an accepted pixel, and it goes down the delay line with ``acc_valid`` at 0. Every reader of the accumulator's key qualifies it by the valid of its own stage (the macro read and the forwarding compares by the older entry's valid, the write and the valid bit by ``a4_valid``), so a key without a pixel is never used. This holds under any input.
+   * - 109: ``cnr_filter`` ``out_row_q`` loaded while ``m6_valid`` is 0
+     - The row register feeds the grid-store write 8 cycles after the column leaves stage 6. The row it copies changes only when ``m6_valid`` is 1, and two columns are at least 8 cycles apart, so the mutant holds the right row at every write. This holds under any input.
+   * - 30 (``--seed 2``): ``cnr_filter`` ``job_use_down_q`` at 1 in the second tail job
+     - The second tail job takes ``job_mid_q`` from ``job_down_q`` and leaves ``job_down_q`` as it was, so its row below names the centre slot. A read of that slot at the same address returns the centre words, which is exactly the edge replication that ``job_use_down_q`` at 0 selects. Any other job sets ``job_use_down_q`` to 1 anyway.
+   * - 91 (``--seed 2``): ``cnr_filter`` lane 5 ``div_step`` stuck at 1
+     - The dividers load at ``div_stage_q[0]``, and a load wins over a step. The six steps fall in stages 1 to 6, and the output register takes the quotient at ``div_stage_q[7]``, on the edge before any extra step acts. Extra steps after that change only a quotient that the next load replaces.
+
+Mutants 0 and 8 can differ only after input that breaks the frame rules, such as a row job cut short by a new frame or raw sums left by an earlier configuration, and the chroma is then unspecified. Mutant 24 rests on the 11-cycle job delay being odd.
 
 Not covered
 -----------
@@ -153,36 +319,3 @@ Not covered
 * The status age is checked only against its bound, and ``COMMIT_PENDING`` only against the bounds above.
 * ``LUMA_BINS`` other than 6, since the bench must use the default parameters.
 * Outputs before the first reset has acted.
-
-Mutants that change no output
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Three mutants of the sign-off's default draw (0, 7 and 107) survive every run, in R05 and again in R06 to R08 after the review changes, and none of them can change an output under input that keeps the frame rules of :doc:`interface`. Each was inserted by hand in a copy of the RTL and run through the twelve runs of that time next to the unchanged design. Every run passed, and every filtered column written to the grid store (valid, column, row and the eight cells) was the same in both, in the same cycle.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Mutant
-     - Why no output changes
-   * - ``cnr_splat`` valid-bit clear, bit 2 of the word key inverted for slot 0, column 31, bin 3
-     - The word's valid bit is cleared by the filter's read of bin 7 of the same column instead of bin 3. That read is four grants later in the same pass, and the accumulator reaches a column only after the filter has read all of it, so the word is neither read nor written while the two bits differ. In ``wide`` the bits differed for 4 cycles and the word was used 606 times, never in those cycles.
-   * - ``cnr_filter`` ``job_lanes_q[2]`` stuck at 1
-     - Lane 2 is clocked when only bin 0 is reachable. Its inputs are the raw bins 1 to 3, which no pixel reaches, so it computes ``N = 0`` and writes the zero cell that the output register writes for a lane left off. In ``cells`` the configuration with offset 640 forced lane 2 on in 6 jobs and 16 written columns, and every lane 2 cell was 0.
-   * - ``cnr_filter`` ``out_row_q`` loaded while ``m6_valid`` is 0
-     - The row register feeds the grid-store write 8 cycles after the column leaves stage 6. The row it copies changes only when ``m6_valid`` is 1, and two columns are at least 8 cycles apart, so the mutant holds the right row at every write. Over the twelve runs ``out_row_q`` differed in 3 to 63 cycles a run, at no write.
-
-The first two can differ only after input that breaks the frame rules, such as a row job cut short by a new frame or raw sums left by an earlier configuration, and the chroma is then unspecified. The third cannot differ under any input.
-
-Two mutants of another draw (``--seed 2``, run on the RTL of R08 with ``signoff run --only mutants``) also survive every run. They were not run by hand. The reasons below come from reading the RTL, and neither mutant can change an output under any input.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Mutant
-     - Why no output changes
-   * - ``cnr_filter`` ``job_use_down_q`` stuck at 1 in the second tail job
-     - The second tail job takes ``job_mid_q`` from ``job_down_q`` and leaves ``job_down_q`` as it was, so its row below names the centre slot. A read of that slot at the same address returns the centre words, which is exactly the edge replication that ``job_use_down_q`` at 0 selects. Any other job sets ``job_use_down_q`` to 1 anyway.
-   * - ``cnr_filter`` lane 5 ``div_step`` stuck at 1
-     - The dividers load at ``div_stage_q[0]``, and a load wins over a step. The six steps fall in stages 1 to 6, and the output register takes the quotient at ``div_stage_q[7]``, on the edge before any extra step acts. Extra steps after that change only a quotient that the next load replaces.
