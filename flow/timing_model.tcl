@@ -12,4 +12,34 @@ proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 source $::env(VIEW_SDC)
 
-write_timing_model -library_name natal_cnr_$::env(CORNER_NAME) $::env(VIEW_DIR)/natal_cnr_$::env(CORNER_NAME).lib
+# the arcs count from the clock ports, so the tree's insertion delay must be in them
+set_propagated_clock [all_clocks]
+
+set model $::env(VIEW_DIR)/natal_cnr_$::env(CORNER_NAME).lib
+write_timing_model -library_name natal_cnr_$::env(CORNER_NAME) $model.raw
+
+# the first line names the program that wrote the file, and is replaced by the project's own
+set channel [open $model.raw]
+set text [read $channel]
+close $channel
+set text [regsub {^/\*[^\n]*\*/\n} $text ""]
+set text [string map {"/* Early times stand in the groups with an sdf_cond. */"
+  "/* the timing groups with an sdf_cond hold the early (min) delays */"} $text]
+
+# every clock must carry its insertion delay
+foreach clock {pix_clk ring_clk} {
+  set start [string first "pin(\"$clock\")" $text]
+  set end [string first "    pin(" $text [expr {$start + 1}]]
+  set group [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {$start < 0 || [string first "timing_type : $kind" $group] < 0} {
+      error "$model has no $kind on $clock"
+    }
+  }
+}
+
+set header "/* natal_cnr at $::env(CORNER_NAME), written by make views (flow/timing_model.tcl) from the routed layout */\n"
+set channel [open $model w]
+puts -nonewline $channel $header$text
+close $channel
+file delete $model.raw
