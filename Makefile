@@ -318,21 +318,36 @@ signoff: final
 
 own-checks: $(OWN_CHECKS)
 
-# hand-off views: GDS, LEF, Liberty for each corner, routed netlist, SPEF and SDC
+# hand-off views: GDS, LEF, Liberty for each corner, routed netlists, SPEF, SDC, scan chains and the pin table
 VIEW_DIR := $(FLOW_BUILD)/views
+VIEW_CORNERS := SS_aged TT FF
+VIEW_LIBS_SS_aged = $(abspath $(SLOW_CELL_LIBS))
+VIEW_LIBS_TT = $(TYPICAL_CELL_LIBS)
+VIEW_LIBS_FF = $(FAST_CELL_LIBS)
+COMMITTED_VIEWS := views
 timing_model = FINAL_ODB=$(abspath $(RESULTS)/6_final.odb) FINAL_SPEF=$(abspath $(RESULTS)/6_final.spef) \
 	VIEW_SDC=$(abspath constraints/$(DESIGN_NAME)_func.sdc) VIEW_DIR=$(abspath $(VIEW_DIR)) CORNER_NAME=$(1) \
-	CORNER_LIBS="$(2) $(MACRO_LIBS)" $(PNR_COMMAND) flow/timing_model.tcl > $(VIEW_DIR)/timing_model_$(1).log 2>&1 \
+	CORNER_LIBS="$(VIEW_LIBS_$(1)) $(MACRO_LIBS)" $(PNR_COMMAND) flow/timing_model.tcl > $(VIEW_DIR)/timing_model_$(1).log 2>&1 \
 	|| { tail $(VIEW_DIR)/timing_model_$(1).log; exit 1; }
 
-.PHONY: views
+.PHONY: views views-update
 views: final
+	@rm -rf $(VIEW_DIR)
 	@mkdir -p $(VIEW_DIR)
 	FINAL_ODB=$(abspath $(RESULTS)/6_final.odb) FINAL_SPEF=$(abspath $(RESULTS)/6_final.spef) VIEW_DIR=$(abspath $(VIEW_DIR)) \
 		$(PNR_COMMAND) flow/handoff_views.tcl > $(VIEW_DIR)/views.log 2>&1 || { tail $(VIEW_DIR)/views.log; exit 1; }
-	$(call timing_model,SS_aged,$(abspath $(SLOW_CELL_LIBS)))
-	$(call timing_model,TT,$(TYPICAL_CELL_LIBS))
-	$(call timing_model,FF,$(FAST_CELL_LIBS))
+	$(call timing_model,SS_aged)
+	$(call timing_model,TT)
+	$(call timing_model,FF)
 	cp $(FINAL_GDS) $(VIEW_DIR)/
-	cp constraints/$(DESIGN_NAME)_*.sdc $(VIEW_DIR)/
+	cp $(addprefix constraints/$(DESIGN_NAME)_,func.sdc func_common.sdc shift.sdc electrical.sdc) $(VIEW_DIR)/
+	$(PYTHON) scripts/write_scan_view.py --chains $(RESULTS)/scan_chains.json \
+		--json $(VIEW_DIR)/$(DESIGN_NAME)_scan.json --stil $(VIEW_DIR)/$(DESIGN_NAME)_scan.stil
+	$(PYTHON) scripts/write_pin_table.py --lef $(VIEW_DIR)/$(DESIGN_NAME).lef --out $(VIEW_DIR)/$(DESIGN_NAME)_pins.rst
 	@ls $(VIEW_DIR)
+
+# the abstract, the Liberty models and the pin table are kept in the project, and the sign-off compares them
+views-update: views
+	@mkdir -p $(COMMITTED_VIEWS)
+	cp $(VIEW_DIR)/$(DESIGN_NAME).lef $(VIEW_DIR)/$(DESIGN_NAME)_pins.rst \
+		$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib) $(COMMITTED_VIEWS)/
