@@ -74,3 +74,66 @@ from = ["u_config.count_hold_q"]
 to = ["u_config.frame_count_q"]
 modes = ["func"]
 reason = "the frame count is held while its request is up; the ring side loads it when the synchronized request is first seen"
+
+[[rebuilt]]
+committed = "views/natal_cnr.lef"
+built = "$build/flow/views/natal_cnr.lef"
+
+[[rebuilt]]
+committed = "views/natal_cnr_*.lib"
+built = "$build/flow/views/natal_cnr_*.lib"
+
+[[fault]]
+name = "floorplan_bad"
+build = "cp tests/cases/floorplan_bad.def build/flow/natal_cnr_floorplan.def && cp tests/cases/floorplan_bad.def build/flow/natal_cnr_placed.def"
+command = "make -o place check-floorplan THREADS=2"
+says = "FAIL  macro count"
+needs = ["build/flow/natal_cnr_floorplan.def", "build/flow/natal_cnr_placed.def"]
+
+[[fault]]
+name = "vt_share_slvt"
+build = "cp tests/cases/vt_share_slvt.def build/flow/final/natal_cnr.def"
+command = "make -o final check-vt-share THREADS=2"
+says = "FAIL  SLVT is 57.1%"
+needs = ["build/flow/final/natal_cnr.def"]
+
+[[fault]]
+name = "clock_trunk_low"
+build = "cp tests/cases/clock_trunk_low_two_clocks.def build/flow/final/natal_cnr.def"
+command = "make -o final check-clock-trunks THREADS=2"
+says = "FAIL  trunk wire on M5 to M7"
+needs = ["build/flow/final/natal_cnr.def"]
+
+[[fault]]
+name = "scan_chain_bypassed"
+build = "make build/scan/natal_cnr_6_final.v THREADS=2 && python3 tests/scan/break_chain.py build/scan/natal_cnr_6_final.v build/flow/orfs/results/asap7/natal_cnr/base/scan_chains.json build/scan/natal_cnr_6_final.v 5"
+command = "make scan-check THREADS=2"
+says = "scan chain check: FAIL"
+needs = ["build/flow/orfs/results/asap7/natal_cnr/base/6_final.odb", "build/flow/orfs/results/asap7/natal_cnr/base/scan_chains.json"]
+
+[[fault]]
+name = "scan_shift_bypassed"
+build = "make build/scan/natal_cnr_6_final.v THREADS=2 && python3 tests/scan/break_chain.py build/scan/natal_cnr_6_final.v build/flow/orfs/results/asap7/natal_cnr/base/scan_chains.json build/scan/natal_cnr_6_final.v 5"
+command = "make scan-sim THREADS=2 SIM_THREADS=2"
+says = "shift: 11 passed, 1 failed"
+needs = ["build/flow/orfs/results/asap7/natal_cnr/base/6_final.odb", "build/flow/orfs/results/asap7/natal_cnr/base/scan_chains.json"]
+
+[[fault]]
+name = "pixel_reset_cut"
+build = "python3 tests/scan/drop_reset.py rtl rtl/natal_cnr.sv"
+command = "make reset-sim SIM_THREADS=2"
+says = "unknown, FAIL"
+
+[[fault]]
+name = "model_arc_longer"
+build = "python3 tests/cases/model_arc_changed.py build/flow/views/natal_cnr_SS_aged.lib build/flow/views/natal_cnr_SS_aged.lib"
+command = "make views-check THREADS=2"
+says = "model check: FAIL"
+needs = ["build/flow/orfs/results/asap7/natal_cnr/base/6_final.odb", "build/flow/views/natal_cnr.spef", "build/flow/views/natal_cnr_SS_aged.lib", "build/flow/views/natal_cnr_TT.lib", "build/flow/views/natal_cnr_FF.lib"]
+
+[[fault]]
+name = "netlist_pixel_reset_cut"
+build = "python3 tests/cases/netlist_reset_cut.py build/flow/synth/netlist.v"
+command = "make reset-sim-netlist SIM_THREADS=2"
+says = "unknown, FAIL"
+needs = ["build/flow/synth/netlist.v"]
