@@ -129,7 +129,7 @@ name = "model_arc_longer"
 build = "python3 tests/cases/model_arc_changed.py build/flow/views/natal_cnr_SS_aged.lib build/flow/views/natal_cnr_SS_aged.lib"
 command = "make views-check THREADS=2"
 says = "model check: FAIL"
-needs = ["build/flow/orfs/results/asap7/natal_cnr/base/6_final.odb", "build/flow/views/natal_cnr.spef", "build/flow/views/natal_cnr_SS_aged.lib", "build/flow/views/natal_cnr_TT.lib", "build/flow/views/natal_cnr_FF.lib"]
+needs = ["build/aged/*.lib*", "build/flow/orfs/results/asap7/natal_cnr/base/6_final.odb", "build/flow/views/natal_cnr.spef", "build/flow/views/natal_cnr_*.lib"]
 
 [[fault]]
 name = "netlist_pixel_reset_cut"
