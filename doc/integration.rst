@@ -1,33 +1,304 @@
 Integration notes
 =================
 
-Natal-CNR is one flat hard block, ``natal_cnr``, delivered as a GDS with its LEF, Liberty timing views, routed netlist, SPEF and SDC. The SoC places it twice, once for each ISP pipe, from the same GDS. Both copies are identical, so nothing in the block tells them apart.
+Natal-CNR is one flat hard block, ``natal_cnr``, 269.784 x 170.370 um, hardened on ASAP7 at the aged slow corner. The SoC places it twice, once for each ISP pipe, from the same GDS, so both copies are identical and nothing in the block tells them apart. This page gives what the top level needs to place, supply, time, configure and test the two copies.
 
-Placement and pins
-------------------
+Figures marked R08 come from the whole sign-off run R08 at commit ``bfef612``. Figures marked V1 come from the views run on the layout of commit ``b3feba6``, which keeps R08's RTL, constraints and flow, and are provisional until the final sign-off of the next layout. The RTL change now being made (no line blanking) and the flow changes that come with it will move the V1 figures, and this page is refreshed then.
 
-The pixel input and its flags enter on the west edge and the filtered pixel leaves on the east edge, so the block sits in the pipe with its long side along the data flow. The ring, both clocks, both resets and the scan ports are on the north edge, with the ring and reset pins at its west end and ``pix_clk`` at its middle. The block's signals route on M1 to M7. Its supply straps are on M8 and M9, and the top-level grid joins them on M9.
+Views
+-----
 
-Pixel interface
----------------
+``make views`` writes every view from the routed layout into ``build/flow/views``, and ``make views-update`` copies the abstract, the timing models and the pin table into ``views/``, where the sign-off compares them with the ones it would build.
 
-The west neighbour drives ``pix_in_*`` with 364 ps of input delay and the east neighbour samples ``pix_out_*`` with 455 ps of output delay, because it sits across a channel. Both budgets count from the mean clock arrival at the block's port registers. The upstream block must leave at least 16 cycles of blanking after every line and must not send a frame with more than 32 cells in either direction at the configured cell size. Vertical blanking is not needed. Every pixel leaves exactly 12 cycles after it is sampled, so the downstream sync timing can rely on a fixed offset.
+.. list-table::
+   :header-rows: 1
 
-Configuration ring
-------------------
+   * - File
+     - Content
+   * - ``natal_cnr.gds``
+     - the layout, with the SRAM macros as cells of their own names, empty where the kit has no layout for them
+   * - ``natal_cnr.lef``
+     - abstract with the signal pins, VDD and VSS pins on M8 and M9, and obstructions on M1 to M7 over the whole block and on M8 under the M9 straps
+   * - ``natal_cnr_SS_aged.lib``, ``natal_cnr_TT.lib``, ``natal_cnr_FF.lib``
+     - Liberty timing models, one corner each
+   * - ``natal_cnr.v``, ``natal_cnr_physical.v``
+     - routed netlist without physical cells, and with taps, fillers and decaps and their VDD and VSS connections
+   * - ``natal_cnr.spef``
+     - parasitics of the routed block
+   * - ``natal_cnr_func.sdc`` (with ``natal_cnr_func_common.sdc`` and ``natal_cnr_electrical.sdc``), ``natal_cnr_shift.sdc``
+     - constraints of the functional and the shift mode, as the block was signed off
+   * - ``natal_cnr_scan.json``, ``natal_cnr_scan.stil``
+     - scan chains, as a summary and as STIL scan structures
+   * - ``natal_cnr_pins.rst``
+     - the pin table below
 
-The two copies sit on the configuration ring in series with the ISP's other nodes. A request reaches the node for which its hop count has counted down to 0, so the first copy downstream of the ring master is addressed with hop ``h`` and the second with ``h + 1``. Each node adds one ``ring_clk`` cycle. Responses pass every node unchanged back to the master. The ring's ports have 9 ns of budget on ``ring_clk`` in and out.
+The kit has one set of extraction rules with one RC model, so one SPEF serves the slow, typical and fast corners. The SDC files source the sign-off's port budget helper, and they time the block alone, because their port budgets count from the block's own clock tree (see Port budgets).
 
-The usual configuration sequence is: write the staged registers of both copies, write ``CTRL`` with ``COMMIT`` to each, and poll ``STATUS`` until ``COMMIT_PENDING`` is 0. The new values take effect at each copy's next start of frame. A commit changes the grid's cell size or bins only with the loss of one frame's filtering, because the stored grid no longer matches. In the same way, when a frame is taller than the one before it, its lines below the stored grid pass through unfiltered, so a change of frame height costs the extra lines of one frame.
+Timing models
+~~~~~~~~~~~~~
 
-Clocks and resets
------------------
+Each model is written in a session of its own with one corner's libraries loaded, from the routed database and its SPEF, with the clocks propagated through the built tree and with no driving cell on the ports. It holds, for every input, setup and hold tables against its clock by clock and data transition, for every output, the latest and the earliest clock-to-output delay by load, and for each clock its minimum and maximum insertion delay (``min_clock_tree_path``, ``max_clock_tree_path``). The early delays are the timing groups that have an ``sdf_cond``.
 
-``pix_clk`` runs at 1.1 GHz and ``ring_clk`` at 50 MHz, asynchronous to each other. Every crossing is inside the block and is synchronized there, and the two clocks need no relation at the top. The tree's root is at the middle of the north edge, and the block's timing views give its insertion delay. In scan shift both clocks run at 100 MHz in phase, with ``scan_en`` at 1.
+The models are of the functional mode. ``scan_en`` is held at 0 there and has no arc. The resets have a setup arc only, since the block has no hold check on them. The check arcs contain the block's on-chip variation (5% on cells and wires, 10% on the SRAM macros). The clock-to-output arcs do not, and take the top's cell derate as flat cells would, and the insertion arcs are nominal. The top must therefore apply its usual 5% cell derate to the model, and no check derate. The models do not cover shift, which the top times flat.
 
-``pix_rst_n`` and ``ring_rst_n`` can be asserted and released at any time. Each is synchronized inside the block, so a domain enters and leaves reset two cycles of its own clock after its port changes. The two domains can be reset separately: a pixel reset drops the frame in progress and the grid, and keeps the staged configuration, and a ring reset drops the flit in flight and the staged values and keeps the configuration in use. The integration must hold ``pix_rst_n`` low until ``pix_clk`` runs.
+``make views-check`` compares the models with flat timing of the routed block and its SPEF, one corner a session. Both sides take a 15 ps transition at every input, the block's output loads (4 fF, 10 fF on ``pix_out_*``) and a delay of 0 at every port against its clock. The check compares the setup and hold slack from every input, the latest and earliest arrival at every output, and the earliest and latest insertion delay of each clock edge, 370 figures per corner. A difference over the tolerance is a fault of ``flow/timing_model.tcl``. The tolerance is 2 ps, a tenth of the block's worst hold slack and 0.2% of the ``pix_clk`` period. ``make views-check-test`` shows the check failing on a model whose setup arc at ``pix_in_valid`` is 20 ps longer.
+
+.. list-table:: Model check, V1 (``b3feba6``, provisional)
+   :header-rows: 1
+
+   * - Corner
+     - Largest difference
+     - Where
+   * - ``SS_aged``
+     - 0.88 ps
+     - earliest arrival at ``scan_out[2]``
+   * - ``TT``
+     - 0.40 ps
+     - latest arrival at ``scan_out[1]``
+   * - ``FF``
+     - 0.36 ps
+     - latest arrival at ``scan_out[2]``
+
+Placement
+---------
+
+Both copies are placed in orientation R0 (``N``). The pixel input enters on the west edge and the filtered pixel leaves on the east edge, so the block sits in its pipe with the data flowing west to east. The ring, both clocks, both resets and the scan ports are on the north edge, which must face the top's ring and clock distribution. The other orientations are not allowed, for these reasons:
+
+- MY and R180 reverse the pixel flow. A copy mirrored about the vertical axis also cannot keep its north pins on the top's M5 tracks and its M9 straps on the top's 10 um grid at once, and the nearest position is 8 nm off track.
+- MX and R180 turn the north pins to the south edge, away from the ring and the clocks.
+- R90 and R270 turn the M8 straps vertical and the M9 straps horizontal, across the directions of the top's grid.
+
+A copy is on track and on the strap pitch when its origin lies on the grid below, counted from the top's origin, with the top's tracks at the platform's offsets and its straps at the offsets of the next section.
+
+.. list-table:: Placement grid
+   :header-rows: 1
+
+   * - Axis
+     - Pitches that the origin must keep
+     - Grid
+   * - x
+     - M5 tracks of the north pins (48 nm), M9 strap pitch of each net (10 um)
+     - 30 um
+   * - y
+     - M6 tracks of the west and east pins (64 nm), M8 strap pitch (13.5 um), row height (270 nm)
+     - 216 um
+
+Where the top joins the block's M8 straps on M9 only, the y grid shrinks to the M6 tracks and the rows, 8.64 um.
+
+Supply
+------
+
+The block's VDD and VSS straps are its supply pins. The M9 straps run over the whole core, and the M8 straps run to the block's west and east edges, where the top's M8 straps can abut them. The top's grid must continue them at the same pitch and offset, and must join every M9 strap, because the block's drop was computed with the supply fed along each of them.
+
+.. list-table:: Supply pins, from the block's lower left corner
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Width
+     - Centres
+     - Extent
+   * - VSS
+     - M9
+     - 0.6 um
+     - x = 3.16 + 10 k um, 27 straps
+     - y 2.151 to 168.25 um
+   * - VDD
+     - M9
+     - 0.6 um
+     - x = 8.16 + 10 k um, 26 straps
+     - y 2.151 to 168.25 um
+   * - VSS
+     - M8
+     - 0.08 um
+     - y = 2.295 + 13.5 k um, 13 straps
+     - west to east edge, cut around the macros
+   * - VDD
+     - M8
+     - 0.08 um
+     - y = 9.045 + 13.5 k um, 12 straps
+     - west to east edge, cut around the macros
+
+Keep-outs
+~~~~~~~~~
+
+No top-level signal may route over the block on M1 to M8, and M9 over the block carries only the top's supply straps, on the block's own. The block keeps its cells 2.16 um inside its edge, so top-level cells may abut the outline. Along the pin groups of the west, east and north edges, top-level cells should stay 5 um away, so that every pin keeps a free escape on its own layer.
+
+Pins
+----
+
+Pixel pins are on M6 and centred on the west and east edges, over the macro rows. The ring, reset and clock pins are on M5 at the west end of the north edge, ``pix_clk`` is at its middle, and the scan pins lie east of it. Pins stand four tracks apart. Within a bus the bits are not in index order along the edge, and the LEF gives each bit's place.
+
+.. include:: ../views/natal_cnr_pins.rst
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, min and max
+     - Output delay, min and max
+   * - ``pix_in_*``
+     - ``pix_clk``
+     - 0 and 364 ps
+     -
+   * - ``pix_out_*``
+     - ``pix_clk``
+     -
+     - 0 and 455 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 0 and 9 ns
+     - 0 and 9 ns
+   * - ``scan_in*``, ``scan_out*`` in functional mode
+     - ``pix_clk``
+     - 0 and 227 ps
+     - 0 and 227 ps
+   * - every data port in shift mode
+     - both clocks
+     - 0 and 2.5 ns
+     - 0 and 2.5 ns
+
+Every budget counts from the mean clock arrival at the block's registers, not from its clock pin. At the top, that is the clock's arrival at the copy's clock pin plus the mean insertion below. The block was signed off with a ``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output (10 fF on ``pix_out_*``). Both resets are asynchronous and bounded by one period of their own clock.
+
+Clocks
+------
+
+``pix_clk`` runs at 1.1 GHz and ``ring_clk`` at 50 MHz, asynchronous to each other. Every crossing is inside the block and synchronized there. In scan shift both clocks run at 100 MHz in phase, with ``scan_en`` at 1. Each tree's root buffer stands beside its pin. The block was signed off with a ``BUFx2_ASAP7_75t_R`` driving each clock pin, which keeps the root's input edge within the 50 ps clock transition limit, so the top must drive the pins no weaker, over a short wire.
+
+.. list-table:: Insertion delay from the clock pin, without derates, at 15 ps input transition, V1 (``b3feba6``, provisional)
+   :header-rows: 1
+
+   * - Corner
+     - ``pix_clk`` min to max (mean)
+     - ``ring_clk`` min to max (mean)
+   * - ``SS_aged``
+     - 278.4 to 341.4 ps (329.3)
+     - 97.5 to 119.8 ps (136.2)
+   * - ``TT``
+     - 181.0 to 224.0 ps (214.1)
+     - 64.8 to 77.3 ps (85.4)
+   * - ``FF``
+     - 139.4 to 176.4 ps (165.3)
+     - 50.3 to 59.0 ps (63.8)
+
+The range spans the rising and falling edge at every register and macro clock pin. The mean is the register mean that the port budgets count from, with the ``BUFx2`` driver and the derates of the block's sign-off, so it can lie above the range.
+
+The copies share no ``pix_clk`` path, so each is balanced only against its own pipe's neighbours. On the ring, where one copy's ``ring_out_*`` feeds the other's ``ring_in_*``, the downstream copy's ``ring_clk`` may arrive at most 70 ps later than the upstream copy's at ``FF``, plus the delay of the top's wires between them. The earliest ``ring_out_*`` leaves 107.5 ps after its clock pin, ``ring_in_data[12]`` needs its data 27.4 ps after its own, and 8 ps go to hold uncertainty (V1). Where the top chains one copy's ``scan_out`` into the other's ``scan_in``, the same bound is 110 ps. Setup between the copies has more than 9 ns to spare.
+
+The block's worst hold slack is +17.7 ps at ``FF`` (R08), on ``pix_in_cr[2]``, and flat timing at the top may not take more than that from it. The top must be timed flat with ``natal_cnr.v`` and ``natal_cnr.spef`` of each copy before its own sign-off, because the edge that the top's tree delivers at the clock pin differs from the ``BUFx2`` edge of the block's sign-off and moves hold inside the block.
+
+Resets
+------
+
+Each reset port is sampled by a two-flop synchronizer in its own domain, and the registers are reset synchronously, so a reset acts only while its clock runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Least assertion
+     - Notes
+   * - ``ring_rst_n``
+     - 2 ``ring_clk`` periods (40 ns)
+     - the port must be seen low at two rising edges
+   * - ``pix_rst_n``
+     - 2 ``ring_clk`` periods (40 ns, 44 ``pix_clk`` cycles)
+     - the ring domain must see it through its own synchronizer, and ``FRAME_COUNT`` is known only after it has
+
+Either reset may be asserted and released at any time, and no release order is required. The usual order releases ``ring_rst_n`` first, so that the staged registers can be written, and ``pix_rst_n`` after ``pix_clk`` runs. ``pix_rst_n`` must be held low until ``pix_clk`` runs. A commit is refused while ``PIX_IN_RESET`` reads 1.
+
+A pixel reset shorter than about one ``ring_clk`` period can be missed by the ring side. When such a reset, or one that starts in the last two or three ``ring_clk`` cycles of a commit, falls while the commit is finishing, the shadow returns to its defaults although ``COMMIT_PENDING`` read 1 when the reset began, and the commit is lost. To avoid it, hold every pixel reset for at least 40 ns, and write ``CTRL`` with ``COMMIT`` again after each pixel reset, once ``PIX_IN_RESET`` reads 0. The staged registers keep their values through a pixel reset.
+
+Frames
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell size ``CS``
+     - Largest frame
+     - Smallest frame
+     - Grid of a 1920 x 1080 frame
+     - Grid of a 3840 x 2160 frame
+   * - 128 pixels
+     - 4096 x 4096
+     - 129 x 385
+     - 15 x 9 cells
+     - 30 x 17 cells
+   * - 64 pixels
+     - 2048 x 2048
+     - 65 x 193
+     - 30 x 17 cells
+     - too large
+
+A frame is at most 32 cells wide and high, and at least 2 cells wide and 4 high. No blanking is needed, so lines and frames may follow each other with no idle cycle, and within a line the rate is one pixel a cycle. The 16-cycle line gap and its error flag ``ERR_GAP`` are gone, and ``STATUS`` bit 4 reads 0. This change is being made on the main branch, and the V1 layout still has the gap rule. Every pixel leaves exactly 12 cycles after it is sampled.
+
+A frame that is too large passes the rest of its chroma through and sets ``ERR_SIZE``. When a frame is taller than the one before it, its lines below the stored grid pass through unfiltered.
+
+Configuration
+-------------
+
+The two copies sit on the configuration ring in series with the ISP's other nodes. A request reaches the node at which its hop count has counted down to 0, so the first copy downstream of the ring master is addressed with hop ``h`` and the second with ``h + 1``. Each node adds one ``ring_clk`` cycle, and responses pass every node unchanged back to the master.
+
+The configuration sequence is:
+
+1. Release both resets as above, and wait until ``STATUS`` of each copy reads ``PIX_IN_RESET`` 0.
+2. Write the staged registers of both copies (``CELL``, ``BINS``, ``FILTER``, ``BLEND``).
+3. Write ``CTRL`` with ``COMMIT`` to each copy.
+4. Poll ``STATUS`` until ``COMMIT_PENDING`` is 0.
+
+The new values take effect at each copy's next start of frame. A change of cell size or bins costs one frame's filtering, because the stored grid no longer matches.
 
 Scan
 ----
 
-Twelve scan chains run from ``scan_in[i]`` to ``scan_out[i]``, balanced in length within 5%. The flip-flops' scan outputs are inverting, so each chain inverts the pattern an odd or even number of times, as the chain's description in the test files gives. Clock gates are transparent while ``scan_en`` is 1.
+Twelve chains run from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop gives only ``QN``, so each flop inverts the shifted bit, and a chain of odd length inverts the pattern. The ``ring_clk`` flops fill the start of chain 10, which passes to ``pix_clk`` behind the lock-up latch ``scan_lockup_10`` (``DLLx1_ASAP7_75t_R``), transparent while ``ring_clk`` is low. The latch adds no shift cycle. The ten first stages of the synchronizers are plain flops and are in no chain. Clock gates pass the clock while ``scan_en`` is 1.
+
+.. list-table:: Chains, V1 (``b3feba6``, provisional)
+   :header-rows: 1
+
+   * - Chains
+     - Length (flops)
+     - Inversion
+     - Clock
+   * - 0 to 8, 11
+     - 915
+     - 1
+     - ``pix_clk``
+   * - 9
+     - 914
+     - 0
+     - ``pix_clk``
+   * - 10
+     - 915 (104, latch, 811)
+     - 1
+     - ``ring_clk``, then ``pix_clk``
+
+Shift runs both clocks in phase at 100 MHz with ``scan_en`` at 1, and ``scan_in`` changes on the falling edge. One load or unload takes 915 cycles, 9.15 us. ``natal_cnr_scan.stil`` gives each chain's ports, length, inversion, clocks and enable as STIL scan structures, and ``natal_cnr_scan.json`` adds each clock part's first and last flop, the latch and the unstitched flops.
+
+Power and drop
+--------------
+
+On the sign-off workload the block draws 115.1 mW, 93.0 mW of it the SRAM macros' stated power (R08). The static drop at that power is 2.06% (14.4 mV) on VDD and 1.34% on VSS, against a limit of 3%, with the supply fed along every M9 strap (R08). The drop of the top's grid down to those straps comes on top of it.
+
+Estimates
+---------
+
+These figures rest on estimates rather than on models of the block:
+
+- The SRAM macros (``fakeram_256x128`` and ``fakeregfile_128x64``) have typical timing views only. Every corner times them with that view under a 10% derate, and their paths in the models carry it.
+- The macros' power is stated (2.5 mW for each ``fakeram_256x128`` and 2.0 mW for each ``fakeregfile_128x64``), not modelled, so the power and the drop above are estimates.
+- The aged corner is the kit's SS corner with its delays and transitions scaled by 1.08 (next section).
+
+Aged libraries
+~~~~~~~~~~~~~~
+
+``make aged-libs`` runs ``scripts/make_aged_libs.py --out build/aged``, which writes the ``SS_aged`` copies of the kit's SS libraries of the AO, INVBUF, OA, SEQ and SIMPLE cells in RVT, LVT and SLVT, fifteen files. ``--platform`` names another ASAP7 platform folder (default ``$FLOW_HOME/platforms/asap7``), ``--lib`` ages the named files only, ``--threads`` sets the worker count, and ``--force`` writes them although ``inputs.sha256`` shows them up to date.
+
+Every ``cell_rise``, ``cell_fall``, ``rise_transition`` and ``fall_transition`` table is multiplied by 1.08. The file and library names take ``SS_aged`` in place of ``SS``. Everything else is left as the kit has it: the setup, hold, recovery, removal and pulse width tables, the capacitances, the power and leakage, the table indices and the limits. The SRAM macros' views are not aged.
+
+The script stops with an error on any table that it cannot read whole, and then writes no stamp. After writing, it counts the scaled tables against the source, times an ``INVx1`` in OpenSTA on the stock and the aged library and requires a ratio of 1.08 within 0.002, and loads every aged library. ``make aged-libs-test`` runs it on a library whose table holds a broken number, and passes only when the script fails there. On ``b3feba6`` it did, with ``aging_SS_unparsed.lib:8 cell_rise: not a number in a scaled table: '1 3.5'``.
