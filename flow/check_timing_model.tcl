@@ -1,5 +1,3 @@
-# Times the port paths of the block at one corner, either flat (routed netlist and SPEF) or through
-# its Liberty model inside a wrapper, under the same clocks, slews, loads and port delays.
 set side $::env(CHECK_SIDE)
 
 if {$side eq "flat"} {

@@ -85,7 +85,7 @@ foreach supply {VDD VSS} {
   }
 }
 
-# netlists: logic only, and every cell with its supplies
+# netlists without and with physical cells
 set physical {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]

@@ -18,13 +18,12 @@ set_propagated_clock [all_clocks]
 set model $::env(VIEW_DIR)/natal_cnr_$::env(CORNER_NAME).lib
 write_timing_model -library_name natal_cnr_$::env(CORNER_NAME) $model.raw
 
-# the first line names the program that wrote the file, and is replaced by the project's own
+# the writer's own comments give way to the project's
 set channel [open $model.raw]
 set text [read $channel]
 close $channel
-set text [regsub {^/\*[^\n]*\*/\n} $text ""]
-set text [string map {"/* Early times stand in the groups with an sdf_cond. */"
-  "/* the timing groups with an sdf_cond hold the early (min) delays */"} $text]
+set text [regsub -all -line {^\s*/\*.*\*/\n} $text ""]
+set text [regsub -line {^library \(.*\{$} $text "&\n  /* the timing groups with an sdf_cond hold the early (min) delays */"]
 
 # every clock must carry its insertion delay
 foreach clock {pix_clk ring_clk} {
