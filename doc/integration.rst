@@ -32,7 +32,7 @@ Views
    * - ``natal_cnr_pins.rst``
      - the pin table below
 
-The kit has one set of extraction rules with one RC model, so one SPEF serves the slow, typical and fast corners. The SDC files source the sign-off's port budget helper, and they time the block alone, because their port budgets count from the block's own clock tree (see Port budgets).
+The kit has one set of extraction rules with one RC model, so one SPEF serves the slow, typical and fast corners. The SDC files source the sign-off's port budget procedures, and they time the block alone, because their port budgets count from the block's own clock tree (see Port budgets).
 
 Timing models
 ~~~~~~~~~~~~~
