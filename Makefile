@@ -354,36 +354,39 @@ views-update: views
 
 # the Liberty models against flat timing of the routed block with its SPEF, one corner a session
 MODEL_CHECK := $(VIEW_DIR)/check
-MODEL_CHECK_SLEW := 15
+MODEL_CHECK_SLEWS := 15 40
 MODEL_CHECK_TOLERANCE := 2.0
-# $(call model_check,CORNER,SIDE,MODEL,FOLDER) times the port paths flat or through MODEL
+# $(call model_check,CORNER,SIDE,MODEL,FOLDER,SLEW) times the port paths flat or through MODEL
 model_check = CHECK_SIDE=$(2) CORNER_LIBS="$(VIEW_LIBS_$(1)) $(MACRO_LIBS)" MODEL_LIB=$(abspath $(3)) \
 	FINAL_ODB=$(abspath $(RESULTS)/6_final.odb) FINAL_SPEF=$(abspath $(VIEW_DIR)/$(DESIGN_NAME).spef) \
-	ELECTRICAL_SDC=$(abspath constraints/$(DESIGN_NAME)_electrical.sdc) CHECK_SLEW=$(MODEL_CHECK_SLEW) \
-	CHECK_DIR=$(abspath $(4)) CHECK_REPORT=$(abspath $(4))/$(2)_$(1).tsv $(PNR_COMMAND) flow/check_timing_model.tcl \
-	> $(4)/$(2)_$(1).log 2>&1 || { tail $(4)/$(2)_$(1).log; exit 1; }
+	ELECTRICAL_SDC=$(abspath constraints/$(DESIGN_NAME)_electrical.sdc) CHECK_SLEW=$(5) CHECK_DIR=$(abspath $(4)) \
+	CHECK_REPORT=$(abspath $(4))/$(2)_$(1)_$(5).tsv $(PNR_COMMAND) flow/check_timing_model.tcl \
+	> $(4)/$(2)_$(1)_$(5).log 2>&1 || { tail $(4)/$(2)_$(1)_$(5).log; exit 1; }
+
+# $(call check_corner,CORNER,SLEW) times one corner at one input transition both ways
+define check_corner
+@$(call model_check,$(1),flat,,$(MODEL_CHECK),$(2))
+@$(call model_check,$(1),model,$(VIEW_DIR)/$(DESIGN_NAME)_$(1).lib,$(MODEL_CHECK),$(2))
+
+endef
 
 views-check:
 	@for corner in $(VIEW_CORNERS); do test -f $(VIEW_DIR)/$(DESIGN_NAME)_$$corner.lib || { echo "no model at $$corner: make views"; exit 1; }; done
 	@mkdir -p $(MODEL_CHECK)
-	@$(call model_check,SS_aged,flat,,$(MODEL_CHECK))
-	@$(call model_check,SS_aged,model,$(VIEW_DIR)/$(DESIGN_NAME)_SS_aged.lib,$(MODEL_CHECK))
-	@$(call model_check,TT,flat,,$(MODEL_CHECK))
-	@$(call model_check,TT,model,$(VIEW_DIR)/$(DESIGN_NAME)_TT.lib,$(MODEL_CHECK))
-	@$(call model_check,FF,flat,,$(MODEL_CHECK))
-	@$(call model_check,FF,model,$(VIEW_DIR)/$(DESIGN_NAME)_FF.lib,$(MODEL_CHECK))
+	$(foreach corner,$(VIEW_CORNERS),$(foreach slew,$(MODEL_CHECK_SLEWS),$(call check_corner,$(corner),$(slew))))
 	@$(PYTHON) scripts/compare_timing_models.py --tolerance $(MODEL_CHECK_TOLERANCE) --summary $(MODEL_CHECK)/summary.tsv \
-		$(foreach corner,$(VIEW_CORNERS),--corner $(corner):$(MODEL_CHECK)/flat_$(corner).tsv:$(MODEL_CHECK)/model_$(corner).tsv)
+		$(foreach corner,$(VIEW_CORNERS),$(foreach slew,$(MODEL_CHECK_SLEWS),\
+		--corner $(corner)@$(slew)ps:$(MODEL_CHECK)/flat_$(corner)_$(slew).tsv:$(MODEL_CHECK)/model_$(corner)_$(slew).tsv))
 
 # the check must fail on a model whose setup arc at pix_in_valid is 20 ps longer
 views-check-test:
 	@test -f $(VIEW_DIR)/$(DESIGN_NAME)_SS_aged.lib || { echo "no model at SS_aged: make views"; exit 1; }
 	@mkdir -p $(MODEL_CHECK)/test
 	@$(PYTHON) tests/cases/model_arc_changed.py $(VIEW_DIR)/$(DESIGN_NAME)_SS_aged.lib $(MODEL_CHECK)/test/$(DESIGN_NAME)_SS_aged.lib
-	@$(call model_check,SS_aged,flat,,$(MODEL_CHECK)/test)
-	@$(call model_check,SS_aged,model,$(MODEL_CHECK)/test/$(DESIGN_NAME)_SS_aged.lib,$(MODEL_CHECK)/test)
+	@$(call model_check,SS_aged,flat,,$(MODEL_CHECK)/test,15)
+	@$(call model_check,SS_aged,model,$(MODEL_CHECK)/test/$(DESIGN_NAME)_SS_aged.lib,$(MODEL_CHECK)/test,15)
 	@if $(PYTHON) scripts/compare_timing_models.py --tolerance $(MODEL_CHECK_TOLERANCE) \
-		--corner SS_aged:$(MODEL_CHECK)/test/flat_SS_aged.tsv:$(MODEL_CHECK)/test/model_SS_aged.tsv > $(MODEL_CHECK)/test/compare.log; then \
+		--corner SS_aged:$(MODEL_CHECK)/test/flat_SS_aged_15.tsv:$(MODEL_CHECK)/test/model_SS_aged_15.tsv > $(MODEL_CHECK)/test/compare.log; then \
 		echo "tests/cases/model_arc_changed.py: the model check passed, but it must fail"; exit 1; \
 	else \
 		grep "^FAIL" $(MODEL_CHECK)/test/compare.log | sed "s|^|tests/cases/model_arc_changed.py: |"; \

@@ -41,7 +41,7 @@ Each model is written in a session of its own with one corner's libraries loaded
 
 The models are of the functional mode. ``scan_en`` is held at 0 there and has no arc. The resets have a setup arc only, since the block has no hold check on them. The check arcs contain the block's on-chip variation (5% on cells and wires, 10% on the SRAM macros). The clock-to-output arcs do not, and take the top's cell derate as flat cells would, and the insertion arcs are nominal. The top must therefore apply its usual 5% cell derate to the model, and no check derate. The models do not cover shift, which the top times flat.
 
-``make views-check`` compares the models with flat timing of the routed block and its SPEF, one corner a session. Both sides take a 15 ps transition at every input, the block's output loads (4 fF, 10 fF on ``pix_out_*``) and a delay of 0 at every port against its clock. The check compares the setup and hold slack from every input, the latest and earliest arrival at every output, and the earliest and latest insertion delay of each clock edge, 370 figures per corner. A difference over the tolerance is a fault of ``flow/timing_model.tcl``. The tolerance is 2 ps, a tenth of the block's worst hold slack and 0.2% of the ``pix_clk`` period. ``make views-check-test`` shows the check failing on a model whose setup arc at ``pix_in_valid`` is 20 ps longer.
+``make views-check`` compares the models with flat timing of the routed block and its SPEF, one corner a session. Both sides take the block's output loads (4 fF, 10 fF on ``pix_out_*``), a delay of 0 at every port against its clock, and the same transition at every input, once 15 ps and once 40 ps. The check compares the setup and hold slack from every input, the latest and earliest arrival at every output, and the earliest and latest insertion delay of each clock edge, 370 figures per corner and transition. A difference over the tolerance is a fault of ``flow/timing_model.tcl``. The tolerance is 2 ps, a ninth of the block's worst hold slack and 0.2% of the ``pix_clk`` period. ``make views-check-test`` shows the check failing on a model whose setup arc at ``pix_in_valid`` is 20 ps longer.
 
 .. list-table:: Model check, V1 (``b3feba6``, provisional)
    :header-rows: 1
@@ -51,13 +51,13 @@ The models are of the functional mode. ``scan_en`` is held at 0 there and has no
      - Where
    * - ``SS_aged``
      - 0.88 ps
-     - earliest arrival at ``scan_out[2]``
+     - earliest arrival at ``scan_out[2]``, 15 ps transition
    * - ``TT``
-     - 0.40 ps
-     - latest arrival at ``scan_out[1]``
+     - 0.45 ps
+     - latest arrival at ``scan_out[1]``, 40 ps transition
    * - ``FF``
-     - 0.36 ps
-     - latest arrival at ``scan_out[2]``
+     - 0.51 ps
+     - latest arrival at ``scan_out[2]``, 40 ps transition
 
 Placement
 ---------
