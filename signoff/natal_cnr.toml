@@ -137,3 +137,9 @@ build = "python3 tests/cases/netlist_reset_cut.py build/flow/synth/netlist.v"
 command = "make reset-sim-netlist SIM_THREADS=2"
 says = "unknown, FAIL"
 needs = ["build/flow/synth/netlist.v"]
+
+[[fault]]
+name = "aging_table_unparsed"
+build = "cp tests/cases/aging_SS_unparsed.lib tests/cases/aging_SS_small.lib"
+command = "python3 scripts/make_aged_libs.py --out build/aged-fault --force --lib tests/cases/aging_SS_small.lib"
+says = "not a number in a scaled table"
