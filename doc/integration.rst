@@ -8,7 +8,7 @@ Figures marked R08 come from the whole sign-off run R08 at commit ``bfef612``. F
 Views
 -----
 
-``make views`` writes every view from the routed layout into ``build/flow/views``, and ``make views-update`` copies the abstract, the timing models and the pin table into ``views/``, where the sign-off compares them with the ones it would build.
+``make views`` writes every view from the routed layout into ``build/flow/views``, and ``make views-update`` copies the abstract, the timing models and the pin table into ``views/``, where the sign-off compares them with those of the build.
 
 .. list-table::
    :header-rows: 1
@@ -37,9 +37,9 @@ The kit has one set of extraction rules with one RC model, so one SPEF serves th
 Timing models
 ~~~~~~~~~~~~~
 
-Each model is written in a session of its own with one corner's libraries loaded, from the routed database and its SPEF, with the clocks propagated through the built tree and with no driving cell on the ports. It holds, for every input, setup and hold tables against its clock by clock and data transition, for every output, the latest and the earliest clock-to-output delay by load, and for each clock its minimum and maximum insertion delay (``min_clock_tree_path``, ``max_clock_tree_path``). The early delays are the timing groups that have an ``sdf_cond``.
+Each model is written in a session of its own with one corner's libraries loaded, from the routed database and its SPEF, with the clocks propagated through the built tree and with no driving cell on the ports. Every input has setup and hold tables against its clock, by clock and data transition. Every output has its latest and its earliest clock-to-output delay by load, and the early delays are the timing groups that have an ``sdf_cond``. Each clock has its minimum and maximum insertion delay (``min_clock_tree_path``, ``max_clock_tree_path``).
 
-The models are of the functional mode. ``scan_en`` is held at 0 there and has no arc. The resets have a setup arc only, since the block has no hold check on them. The check arcs contain the block's on-chip variation (5% on cells and wires, 10% on the SRAM macros). The clock-to-output arcs do not, and take the top's cell derate as flat cells would, and the insertion arcs are nominal. The top must therefore apply its usual 5% cell derate to the model, and no check derate. The models do not cover shift, which the top times flat.
+The models are of the functional mode. ``scan_en`` is held at 0 there and has no arc. The resets have a setup arc only, since the block has no hold check on them. The check arcs contain the block's on-chip variation (5% on cells and wires, 10% on the SRAM macros). The clock-to-output arcs do not, and take the top's cell derate as flat cells would. The insertion arcs are nominal. The top must therefore apply its usual 5% cell derate to the model, and no check derate. The models do not cover shift, which the top times flat.
 
 ``make views-check`` compares the models with flat timing of the routed block and its SPEF, one corner a session. Both sides take the block's output loads (4 fF, 10 fF on ``pix_out_*``), a delay of 0 at every port against its clock, and the same transition at every input, once 15 ps and once 40 ps. The check compares the setup and hold slack from every input, the latest and earliest arrival at every output, and the earliest and latest insertion delay of each clock edge, 370 figures per corner and transition. A difference over the tolerance is a fault of ``flow/timing_model.tcl``. The tolerance is 2 ps, a ninth of the block's worst hold slack and 0.2% of the ``pix_clk`` period. ``make views-check-test`` shows the check failing on a model whose setup arc at ``pix_in_valid`` is 20 ps longer.
 
@@ -88,7 +88,7 @@ Where the top joins the block's M8 straps on M9 only, the y grid shrinks to the 
 Supply
 ------
 
-The block's VDD and VSS straps are its supply pins. The M9 straps run over the whole core, and the M8 straps run to the block's west and east edges, where the top's M8 straps can abut them. The top's grid must continue them at the same pitch and offset, and must join every M9 strap, because the block's drop was computed with the supply fed along each of them.
+The block's VDD and VSS straps are its supply pins. The M9 straps run over the whole core. The M8 straps above the macros run to the block's west and east edges, where the top's M8 straps can abut them, and those beside the macros end there. The top's grid must continue them at the same pitch and offset, and must join every M9 strap, because the block's drop was computed with the supply fed along each of them.
 
 .. list-table:: Supply pins, from the block's lower left corner
    :header-rows: 1
@@ -112,12 +112,12 @@ The block's VDD and VSS straps are its supply pins. The M9 straps run over the w
      - M8
      - 0.08 um
      - y = 2.295 + 13.5 k um, 13 straps
-     - west to east edge, cut around the macros
+     - both edges from y = 110.295 um up, the east edge also at 96.795 um
    * - VDD
      - M8
      - 0.08 um
      - y = 9.045 + 13.5 k um, 12 straps
-     - west to east edge, cut around the macros
+     - both edges from y = 117.045 um up, the east edge also at 90.045 and 103.545 um
 
 Keep-outs
 ~~~~~~~~~
@@ -256,7 +256,7 @@ The new values take effect at each copy's next start of frame. A change of cell 
 Scan
 ----
 
-Twelve chains run from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop gives only ``QN``, so each flop inverts the shifted bit, and a chain of odd length inverts the pattern. The ``ring_clk`` flops fill the start of chain 10, which passes to ``pix_clk`` behind the lock-up latch ``scan_lockup_10`` (``DLLx1_ASAP7_75t_R``), transparent while ``ring_clk`` is low. The latch adds no shift cycle. The ten first stages of the synchronizers are plain flops and are in no chain. Clock gates pass the clock while ``scan_en`` is 1.
+Twelve chains run from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop gives only ``QN``, so each flop inverts the shifted bit, and a chain of odd length inverts the pattern. The 104 ``ring_clk`` flops fill the start of chain 10, which passes to ``pix_clk`` behind the lock-up latch ``scan_lockup_10`` (``DLLx1_ASAP7_75t_R``), transparent while ``ring_clk`` is low. The latch adds no shift cycle. The ten first stages of the synchronizers are plain flops and are in no chain. Clock gates pass the clock while ``scan_en`` is 1.
 
 .. list-table:: Chains, V1 (``b3feba6``, provisional)
    :header-rows: 1
@@ -297,8 +297,8 @@ These figures rest on estimates rather than on models of the block:
 Aged libraries
 ~~~~~~~~~~~~~~
 
-``make aged-libs`` runs ``scripts/make_aged_libs.py --out build/aged``, which writes the ``SS_aged`` copies of the kit's SS libraries of the AO, INVBUF, OA, SEQ and SIMPLE cells in RVT, LVT and SLVT, fifteen files. ``--platform`` names another ASAP7 platform folder (default ``$FLOW_HOME/platforms/asap7``), ``--lib`` ages the named files only, ``--threads`` sets the worker count, and ``--force`` writes them although ``inputs.sha256`` shows them up to date.
+``make aged-libs`` runs ``scripts/make_aged_libs.py --out build/aged``, which writes the ``SS_aged`` copies of the kit's SS libraries of the AO, INVBUF, OA, SEQ and SIMPLE cells in RVT, LVT and SLVT, fifteen files. ``--platform`` names another ASAP7 platform folder (default ``$FLOW_HOME/platforms/asap7``), ``--lib`` ages the named files only and leaves out the OpenSTA check below, ``--threads`` sets the worker count, and ``--force`` writes them although ``inputs.sha256`` shows them up to date.
 
 Every ``cell_rise``, ``cell_fall``, ``rise_transition`` and ``fall_transition`` table is multiplied by 1.08. The file and library names take ``SS_aged`` in place of ``SS``. Everything else is left as the kit has it: the setup, hold, recovery, removal and pulse width tables, the capacitances, the power and leakage, the table indices and the limits. The SRAM macros' views are not aged.
 
-The script stops with an error on any table that it cannot read whole, and then writes no stamp. After writing, it counts the scaled tables against the source, times an ``INVx1`` in OpenSTA on the stock and the aged library and requires a ratio of 1.08 within 0.002, and loads every aged library. ``make aged-libs-test`` runs it on a library whose table holds a broken number, and passes only when the script fails there. On ``b3feba6`` it did, with ``aging_SS_unparsed.lib:8 cell_rise: not a number in a scaled table: '1 3.5'``.
+The script stops with an error on any table that it cannot read whole, and then writes no stamp. After writing, it counts the scaled tables against the source, times an ``INVx1`` in OpenSTA on the stock and the aged library and requires a ratio of 1.08 within 0.002, and loads every aged library. ``make aged-libs-test`` runs it on a library whose table holds a broken number, and passes only when the script fails there, and the sign-off's faults check plants the same library in place of a good one. On ``b3feba6`` the script failed as it must, with ``aging_SS_unparsed.lib:8 cell_rise: not a number in a scaled table: '1 3.5'``.
