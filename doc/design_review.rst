@@ -102,7 +102,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A row job that starts with the new row's first accumulate can read a column of the row that just ended before that row's last pixels are written, because the accumulate pipeline writes two cycles after the accumulate and the row's last column can hold a single pixel. In a gapless 129 x 385 frame at 128-pixel cells, the job of grid row 1 read column 0 of raw row 2 before its last pixels landed, and 4 cells of bins 0 and 1 were wrong by up to a fifth of their confidence (``pix_reset``, first version of the change).
      - high
      - Row jobs and tail jobs start 11 cycles behind stage 1, three cycles after the new row's first pixel reaches the accumulator.
-     - ``pix_reset``, ``sizes`` and ``frames`` with frames one pixel wider than a whole number of cells, gapless
+     - ``gap`` and ``pix_reset``, which both fail with jobs started 8 cycles behind stage 1 (gapless 129-pixel lines at 128-pixel cells); ``sizes`` and ``frames`` pass with that fault
    * - DR-19
      - The blend read the active strength in stage 9. A start of frame right behind the last pixel changed it while that frame's last eight pixels were still in stages 2 to 8, so they were blended with the next frame's strength.
      - high
