@@ -156,9 +156,10 @@ FAST_CELL_LIBS = $(foreach vt,$(VT_TAGS),$(addprefix $(PLATFORM_DIR)/lib/NLDM/as
 	INVBUF_$(vt)VT_FF_nldm_220122.lib.gz OA_$(vt)VT_FF_nldm_211120.lib.gz SEQ_$(vt)VT_FF_nldm_220123.lib \
 	SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz))
 
-# $(call stage_timing,DB,PARASITICS,REPORT) times a stage at both corners with propagated clocks
-stage_timing = NATAL_SDC=$(abspath $(FLOW_SDC)) DB=$(1) PARASITICS=$(2) REPORT=$(3) LAYER_RC=$(abspath flow/layer_rc.tcl) \
-	PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+# $(call stage_timing,DB,PARASITICS,REPORT[,SDC]) times a stage at both corners with propagated clocks,
+# on estimated wires or on the final SPEF
+stage_timing = NATAL_SDC=$(abspath $(if $(4),$(4),$(FLOW_SDC))) DB=$(1) PARASITICS=$(2) REPORT=$(3) \
+	LAYER_RC=$(abspath flow/layer_rc.tcl) SPEF=$(abspath $(RESULTS)/6_final.spef) \
 	SLOW_LIBS="$(abspath $(SLOW_CELL_LIBS)) $(MACRO_LIBS)" FAST_LIBS="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
 	$(PNR_COMMAND) flow/stage_timing.tcl > $(basename $(3)).log 2>&1 || { tail $(basename $(3)).log; exit 1; }
 
@@ -184,6 +185,8 @@ do-route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # the final database is written as DEF by the last stage, and the GDS is streamed from that DEF
+FINAL_MODES := flow:$(FLOW_SDC) func:constraints/$(DESIGN_NAME)_func.sdc shift:constraints/$(DESIGN_NAME)_shift.sdc
+
 final: route
 	$(call stage,final,$(RESULTS)/5_route.odb $(ROUTE_FILES) flow/stage_timing.tcl,$(DONT_USE_CELLS),do-final,$(FINAL_GDS))
 
@@ -192,8 +195,11 @@ do-final:
 	@mkdir -p $(FINAL_DIR)
 	cp $(RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
-	@$(call stage_timing,$(RESULTS)/6_final.odb,routed,$(FLOW_BUILD)/final_timing.rpt)
-	@head -3 $(FLOW_BUILD)/final_timing.rpt
+	@for entry in $(FINAL_MODES); do \
+		mode=$${entry%%:*}; sdc=$${entry#*:}; \
+		$(call stage_timing,$(RESULTS)/6_final.odb,routed,$(FLOW_BUILD)/final_timing_$$mode.rpt,$$sdc); \
+		head -3 $(FLOW_BUILD)/final_timing_$$mode.rpt; \
+	done
 
 check-clock-trunks: final
 	@$(PYTHON) scripts/check_clock_trunks.py --def $(FINAL_DEF) --clock pix_clk --clock ring_clk \

@@ -7,19 +7,27 @@ foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $::env(DB)
-set ::clock_tree_built 1
-read_sdc $::env(NATAL_SDC)
-set_propagated_clock [all_clocks]
 source $::env(LAYER_RC)
+set ::clock_tree_built 1
 
+# The constraints are read once the wires are known, because port budgets count from the register
+# nearest the mean clock arrival and that register is chosen when they are read. Extraction reaches
+# the timer only through a SPEF file, read for each corner.
 switch $::env(PARASITICS) {
-  placement { estimate_parasitics -placement }
+  placement {
+    read_sdc $::env(NATAL_SDC)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+  }
   routed {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(SPEF)
+    }
   }
   default { error "unknown parasitics $::env(PARASITICS)" }
 }
+read_sdc $::env(NATAL_SDC)
+set_propagated_clock [all_clocks]
 
 proc worst_slack {corner side} {
   with_output_to_variable text { report_checks -path_delay $side -corner $corner -group_path_count 1 -format end }
@@ -33,7 +41,7 @@ proc worst_slack {corner side} {
 }
 
 set report [open $::env(REPORT) w]
-puts $report "[file tail $::env(DB)] with $::env(PARASITICS) parasitics"
+puts $report "[file tail $::env(DB)] with $::env(PARASITICS) parasitics, [file tail $::env(NATAL_SDC)]"
 foreach corner {slow fast} {
   puts $report [format "%-5s setup %8s ps   hold %8s ps" $corner [worst_slack $corner max] [worst_slack $corner min]]
 }
