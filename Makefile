@@ -239,6 +239,23 @@ routed-picture: final
 		|| { tail $(FLOW_BUILD)/routed_picture.log; exit 1; }
 	@echo "$(ROUTED_PICTURE)"
 
+# cells by stage and kind, from a census of each stage's database
+GROWTH_DIR := $(FLOW_BUILD)/growth
+GROWTH_STAGES := synthesis:1_synth floorplan:2_floorplan global-placement:3_3_place_gp placement-repair:3_place \
+	clock-tree:4_cts global-route:5_1_grt detailed-route:5_route
+GROWTH_RUN ?= $(shell git rev-parse --short HEAD)
+
+.PHONY: cell-growth
+cell-growth:
+	@mkdir -p $(GROWTH_DIR)
+	@for entry in $(GROWTH_STAGES); do \
+		db=$${entry#*:}; \
+		DB=$(RESULTS)/$$db.odb CENSUS=$(GROWTH_DIR)/$$db.tsv $(PNR_COMMAND) flow/cell_census.tcl \
+			> $(GROWTH_DIR)/$$db.log 2>&1 || { tail $(GROWTH_DIR)/$$db.log; exit 1; }; \
+	done
+	@$(PYTHON) scripts/cell_growth.py --run "$(GROWTH_RUN)" --out $(GROWTH_DIR)/cell_growth.rst \
+		$(foreach entry,$(GROWTH_STAGES),--stage "$(subst -, ,$(firstword $(subst :, ,$(entry))))="$(GROWTH_DIR)/$(lastword $(subst :, ,$(entry))).tsv)
+
 comma := ,
 space := $(subst ,, )
 
