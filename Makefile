@@ -85,7 +85,7 @@ define stage
 endef
 
 .PHONY: all aged-libs aged-libs-test synth core-size floorplan place-gpl place ir early check-floorplan check-floorplan-test picture \
-	do-synth do-floorplan do-place-gpl do-place clean-flow cts groute route final do-cts do-groute do-route do-final \
+	do-synth do-floorplan do-place-gpl do-place clean-flow cts groute route eco final do-cts do-groute do-route do-eco do-final \
 	check-clock-trunks check-clock-trunks-test check-vt-share check-vt-share-test quick-signoff layout-signoff routed-picture
 
 all: place check-floorplan picture
@@ -179,15 +179,38 @@ do-groute:
 	@grep -E "^(Total|M[0-9])|overflow" $(ORFS_WORK)/logs/asap7/$(DESIGN_NAME)/base/5_1_grt.log | tail -12
 
 route: groute
-	$(call stage,route,$(RESULTS)/5_1_grt.odb $(ROUTE_FILES),$(DONT_USE_CELLS),do-route,$(RESULTS)/5_route.odb)
+	$(call stage,route,$(RESULTS)/5_1_grt.odb $(ROUTE_FILES),$(DONT_USE_CELLS),do-route,$(RESULTS)/5_3_fillcell.odb)
 
 do-route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# the routed database is repaired on extracted wires, and the result takes the place of 5_route.odb
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 4
+FILL_MASTERS := $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
+ECO_HOLD_OPTIONS ?=
+ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS) $(DONT_USE_CELLS)
+
+eco: route
+	$(call stage,eco,$(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/layer_rc.tcl flow/pre_global_route.tcl $(SDC_FILES),\
+		$(ECO_SETTINGS),do-eco,$(RESULTS)/5_route.odb)
+
+do-eco:
+	@echo "repair on extracted wires, log in $(FLOW_BUILD)/eco.log"
+	@NATAL_SDC=$(abspath $(FLOW_SDC)) ROUTED_DB=$(abspath $(RESULTS)/5_3_fillcell.odb) ECO_DB=$(abspath $(RESULTS)/5_route.odb) \
+	ECO_SPEF_BEFORE=$(abspath $(FLOW_BUILD)/eco_before.spef) ECO_SPEF=$(abspath $(FLOW_BUILD)/eco.spef) ECO_REPORT=$(abspath $(FLOW_BUILD)/eco.rpt) \
+	ECO_DRC_REPORT=$(abspath $(FLOW_BUILD)/eco_drc.rpt) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_OPTIONS='$(ECO_HOLD_OPTIONS)' \
+	LAYER_RC=$(abspath flow/layer_rc.tcl) PRE_GLOBAL_ROUTE_TCL=$(abspath flow/pre_global_route.tcl) \
+	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DONT_USE_CELLS='$(DONT_USE_CELLS)' FILL_CELLS="$(FILL_MASTERS)" \
+	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M5 MAX_ROUTING_LAYER=M7 \
+	SLOW_LIBS="$(abspath $(SLOW_CELL_LIBS)) $(MACRO_LIBS)" FAST_LIBS="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
+	$(PNR_COMMAND) flow/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco.log; exit 1; }
+	@cat $(FLOW_BUILD)/eco.rpt
+
 # the final database is written as DEF by the last stage, and the GDS is streamed from that DEF
 FINAL_MODES := flow:$(FLOW_SDC) func:constraints/$(DESIGN_NAME)_func.sdc shift:constraints/$(DESIGN_NAME)_shift.sdc
 
-final: route
+final: eco
 	$(call stage,final,$(RESULTS)/5_route.odb $(ROUTE_FILES) flow/stage_timing.tcl,$(DONT_USE_CELLS),do-final,$(FINAL_GDS))
 
 do-final:
@@ -242,7 +265,7 @@ routed-picture: final
 # cells by stage and kind, from a census of each stage's database
 GROWTH_DIR := $(FLOW_BUILD)/growth
 GROWTH_STAGES := synthesis:1_synth floorplan:2_floorplan global-placement:3_3_place_gp placement-repair:3_place \
-	clock-tree:4_cts global-route:5_1_grt detailed-route:5_route
+	clock-tree:4_cts global-route:5_1_grt detailed-route:5_3_fillcell ECO:5_route
 GROWTH_RUN ?= $(shell git rev-parse --short HEAD)
 
 .PHONY: cell-growth
