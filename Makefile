@@ -60,7 +60,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 PLACE_CONFIG := $(STAMPS)/config-place.mk
 CTS_CONFIG := $(STAMPS)/config-cts.mk
 PLACE_FILES = $(PLACE_CONFIG) flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/post_pdn.tcl flow/place_repair.tcl \
-	flow/post_global_place.tcl flow/scan_stitch.tcl flow/layer_rc.tcl flow/upper_layer_rc.tcl flow/write_def.tcl $(SDC_FILES)
+	flow/post_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/layer_rc.tcl flow/upper_layer_rc.tcl flow/write_def.tcl $(SDC_FILES)
 CTS_FILES = $(CTS_CONFIG) flow/post_cts.tcl flow/layer_rc.tcl flow/stage_timing.tcl $(SDC_FILES)
 ROUTE_FILES = flow/config.mk flow/layer_rc.tcl $(wildcard flow/*_route.tcl) $(SDC_FILES)
 
@@ -278,6 +278,14 @@ cell-growth:
 	done
 	@$(PYTHON) scripts/cell_growth.py --run "$(GROWTH_RUN)" --out $(GROWTH_DIR)/cell_growth.rst \
 		$(foreach entry,$(GROWTH_STAGES),--stage "$(subst -, ,$(firstword $(subst :, ,$(entry))))="$(GROWTH_DIR)/$(lastword $(subst :, ,$(entry))).tsv)
+
+# table of the spare-cell groups for the floorplan section of the specification
+SPARE_TABLE := runs/spare_cells.rst
+SPARE_RUN ?= $(shell git rev-parse --short HEAD)
+
+.PHONY: spare-table
+spare-table: final
+	@$(PYTHON) scripts/spare_cells.py --def $(FINAL_DEF) --run "$(SPARE_RUN)" --out $(SPARE_TABLE)
 
 comma := ,
 space := $(subst ,, )

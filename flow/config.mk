@@ -42,8 +42,11 @@ export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 export NATAL_M9_PITCH = 10.0
 
 # placement
-# the chains are stitched by location once the first global placement is known
+# the chains are stitched by location once the first global placement is known, and the spare
+# groups then go on a grid over the core
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export NATAL_SPARE_COLUMNS = 21
+export NATAL_SPARE_ROWS = 13
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1

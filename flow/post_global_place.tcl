@@ -1,3 +1,4 @@
-# scan chains by location, then supply pins for the cells that the stitching added
+# scan chains by location, spare cells, then supply pins for the cells that both added
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 global_connect
