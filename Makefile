@@ -287,6 +287,32 @@ SPARE_RUN ?= $(shell git rev-parse --short HEAD)
 spare-table: final
 	@$(PYTHON) scripts/spare_cells.py --def $(FINAL_DEF) --run "$(SPARE_RUN)" --out $(SPARE_TABLE)
 
+# endpoint slacks of the routed layout before the ECO on estimated wires against its extraction, and
+# of the final layout on the flow's extraction against another SPEF (COMPARE_SPEF, such as the sign-off's)
+SLACK_DIR := $(FLOW_BUILD)/slacks
+COMPARE_SPEF ?=
+endpoint_slacks = NATAL_SDC=$(abspath $(FLOW_SDC)) DB=$(1) PARASITICS=$(2) SPEF=$(3) SLACKS=$(4) \
+	LAYER_RC=$(abspath flow/layer_rc.tcl) SLOW_LIBS="$(abspath $(SLOW_CELL_LIBS)) $(MACRO_LIBS)" \
+	FAST_LIBS="$(FAST_CELL_LIBS) $(MACRO_LIBS)" $(PNR_COMMAND) flow/endpoint_slacks.tcl > $(basename $(4)).log 2>&1 \
+	|| { tail $(basename $(4)).log; exit 1; }
+
+.PHONY: slack-compare
+slack-compare:
+	@mkdir -p $(SLACK_DIR)
+	@$(call endpoint_slacks,$(RESULTS)/5_3_fillcell.odb,spef,$(abspath $(FLOW_BUILD)/eco_before.spef),$(SLACK_DIR)/routed.tsv)
+	@$(call endpoint_slacks,$(RESULTS)/5_3_fillcell.odb,placement,,$(SLACK_DIR)/placement.tsv)
+	@$(call endpoint_slacks,$(RESULTS)/5_1_grt.odb,global_routing,,$(SLACK_DIR)/global_routing.tsv)
+	@for trial in placement global_routing; do \
+		echo "$$trial estimate against extraction, before the ECO"; \
+		$(PYTHON) scripts/compare_slacks.py --reference $(SLACK_DIR)/routed.tsv --trial $(SLACK_DIR)/$$trial.tsv; \
+	done
+	@if [ -n "$(COMPARE_SPEF)" ]; then \
+		$(call endpoint_slacks,$(RESULTS)/6_final.odb,spef,$(abspath $(RESULTS)/6_final.spef),$(SLACK_DIR)/final.tsv); \
+		$(call endpoint_slacks,$(RESULTS)/6_final.odb,spef,$(abspath $(COMPARE_SPEF)),$(SLACK_DIR)/compared.tsv); \
+		echo "final layout, the flow's extraction against $(COMPARE_SPEF)"; \
+		$(PYTHON) scripts/compare_slacks.py --reference $(SLACK_DIR)/compared.tsv --trial $(SLACK_DIR)/final.tsv; \
+	fi
+
 comma := ,
 space := $(subst ,, )
 
