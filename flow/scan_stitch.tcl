@@ -443,7 +443,8 @@ foreach net [dict keys $old_nets] {
   }
 }
 
-set enable_fanout 12
+# each enable buffer drives up to 20 pins, under the fanout limit of 24 with room for the repair
+set enable_fanout 20
 set nodes $enable_pins
 set level 0
 set tree_buffers 0
