@@ -443,8 +443,7 @@ foreach net [dict keys $old_nets] {
   }
 }
 
-# each enable buffer drives up to 20 pins, under the fanout limit of 24 with room for the repair
-set enable_fanout 20
+set enable_fanout 12
 set nodes $enable_pins
 set level 0
 set tree_buffers 0
