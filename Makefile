@@ -186,7 +186,7 @@ do-route:
 
 # the routed database is repaired on extracted wires, and the result takes the place of 5_route.odb.
 # The margins cover the most by which the flow's extraction read an endpoint better than the sign-off's
-# on R09, 3.8 ps of setup and 3.2 ps of hold.
+# on the R09 layouts (204745c and 5d96b37), 3.8 ps of setup and 3.6 ps of hold.
 ECO_SETUP_MARGIN ?= 4
 ECO_HOLD_MARGIN ?= 4
 FILL_MASTERS := $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
