@@ -87,3 +87,12 @@ Each row is one run of the flow or of synthesis that decided something. Slack is
      - 2 single tracks
      - 0
      - 44,080 core
+   * - :doc:`r09_closure`
+     - ``754fcfc``, ``5d96b37``
+     - GDS, eight sign-off groups
+     - +6.98 (flow), +14.6 (sign-off)
+     - 0
+     - +4.13 (flow, FF), +3.6 (sign-off, FF)
+     - 6 single tracks
+     - 0 router violations
+     - 44,080 core
