@@ -239,8 +239,13 @@ The sign-off ran the groups below with ``--only`` (``-D build=`` a copy of each 
      - design, structure, lvs
      - 3 passed
      -
+   * - ``so_flow_6``
+     - R09
+     - placement, grid, macros
+     - 3 passed
+     -
 
-The spare cells pass the design, structure, lvs and electrical groups with no entry in the sign-off's configuration. The worst hold at ``FF`` on R09 is +3.6 ps (``u_splat.word_valid[67]``, a scan input, in func and shift), against +4.13 ps in the flow's own timing, within the 4 ps that the ECO keeps. Setup at ``SS_aged`` is +14.6 ps in func, against +6.98 ps in the flow's own timing.
+The spare cells pass the design, structure, lvs, electrical, placement and grid groups with no entry in the sign-off's configuration. The CI checks on the placed design (``make ci-checks``) also passed on R09. The worst hold at ``FF`` on R09 is +3.6 ps (``u_splat.word_valid[67]``, a scan input, in func and shift), against +4.13 ps in the flow's own timing, within the 4 ps that the ECO keeps. Setup at ``SS_aged`` is +14.6 ps in func, against +6.98 ps in the flow's own timing.
 
 The project's own checks on R09 passed: floorplan targets, SLVT at 10.5% of 122,206 cells, trunk wire on M5 to M7 at 98.7% of 2,264.0 um, the scan chain check and the shift simulation of all 12 chains of 941 to 942 flops, and the reset benches (6 passed on the RTL and on the synthesized netlist). The equivalence of the placed netlist, spare cells included, with the RTL (``make equiv``) was proved.
 
@@ -252,5 +257,5 @@ Failed and open
 - The flow's extraction reads about 9% more signal capacitance than the sign-off's with the same rules. The ECO margins rest on the two R09 layouts and must be checked again after a larger change.
 - Timing-driven placement and placement repair still account for 46,724 of R09's final cells, spare cells left out. That the rules need them rests on the placer trial alone. R09 has 57.6% more cells than synthesis without the spare cells, against 63.1% in R08.
 - The scan-enable network ends with 1,710 repeaters in 19 levels, since placement repair buffers the nets of the enable tree. A tree planned against the slew limit is open.
-- The spare cells were checked by the sign-off's design, structure, lvs and electrical groups and by the flop and tie connections above. A metal-only change that uses them has not been tried.
+- A metal-only change that uses the spare cells has not been tried.
 - Power recovery at global routing (``RECOVER_POWER``) stops in the stock script when two corners are loaded, and was left out.
