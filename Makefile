@@ -60,7 +60,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 PLACE_CONFIG := $(STAMPS)/config-place.mk
 CTS_CONFIG := $(STAMPS)/config-cts.mk
 PLACE_FILES = $(PLACE_CONFIG) flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/post_pdn.tcl flow/place_repair.tcl \
-	flow/post_global_place.tcl flow/scan_stitch.tcl flow/layer_rc.tcl flow/upper_layer_rc.tcl flow/write_def.tcl $(SDC_FILES)
+	flow/post_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/layer_rc.tcl flow/upper_layer_rc.tcl flow/write_def.tcl $(SDC_FILES)
 CTS_FILES = $(CTS_CONFIG) flow/post_cts.tcl flow/layer_rc.tcl flow/stage_timing.tcl $(SDC_FILES)
 ROUTE_FILES = flow/config.mk flow/layer_rc.tcl $(wildcard flow/*_route.tcl) $(SDC_FILES)
 
@@ -85,7 +85,7 @@ define stage
 endef
 
 .PHONY: all aged-libs aged-libs-test synth core-size floorplan place-gpl place ir early check-floorplan check-floorplan-test picture \
-	do-synth do-floorplan do-place-gpl do-place clean-flow cts groute route final do-cts do-groute do-route do-final \
+	do-synth do-floorplan do-place-gpl do-place clean-flow cts groute route eco final do-cts do-groute do-route do-eco do-final \
 	check-clock-trunks check-clock-trunks-test check-vt-share check-vt-share-test quick-signoff layout-signoff routed-picture
 
 all: place check-floorplan picture
@@ -156,9 +156,10 @@ FAST_CELL_LIBS = $(foreach vt,$(VT_TAGS),$(addprefix $(PLATFORM_DIR)/lib/NLDM/as
 	INVBUF_$(vt)VT_FF_nldm_220122.lib.gz OA_$(vt)VT_FF_nldm_211120.lib.gz SEQ_$(vt)VT_FF_nldm_220123.lib \
 	SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz))
 
-# $(call stage_timing,DB,PARASITICS,REPORT) times a stage at both corners with propagated clocks
-stage_timing = NATAL_SDC=$(abspath $(FLOW_SDC)) DB=$(1) PARASITICS=$(2) REPORT=$(3) LAYER_RC=$(abspath flow/layer_rc.tcl) \
-	PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+# $(call stage_timing,DB,PARASITICS,REPORT[,SDC]) times a stage at both corners with propagated clocks,
+# on estimated wires or on the final SPEF
+stage_timing = NATAL_SDC=$(abspath $(if $(4),$(4),$(FLOW_SDC))) DB=$(1) PARASITICS=$(2) REPORT=$(3) \
+	LAYER_RC=$(abspath flow/layer_rc.tcl) SPEF=$(abspath $(RESULTS)/6_final.spef) \
 	SLOW_LIBS="$(abspath $(SLOW_CELL_LIBS)) $(MACRO_LIBS)" FAST_LIBS="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
 	$(PNR_COMMAND) flow/stage_timing.tcl > $(basename $(3)).log 2>&1 || { tail $(basename $(3)).log; exit 1; }
 
@@ -178,13 +179,40 @@ do-groute:
 	@grep -E "^(Total|M[0-9])|overflow" $(ORFS_WORK)/logs/asap7/$(DESIGN_NAME)/base/5_1_grt.log | tail -12
 
 route: groute
-	$(call stage,route,$(RESULTS)/5_1_grt.odb $(ROUTE_FILES),$(DONT_USE_CELLS),do-route,$(RESULTS)/5_route.odb)
+	$(call stage,route,$(RESULTS)/5_1_grt.odb $(ROUTE_FILES),$(DONT_USE_CELLS),do-route,$(RESULTS)/5_3_fillcell.odb)
 
 do-route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# the routed database is repaired on extracted wires, and the result takes the place of 5_route.odb.
+# The margins cover the most by which the flow's extraction read an endpoint better than the sign-off's
+# on the R09 layouts (204745c and 5d96b37), 3.8 ps of setup and 3.6 ps of hold.
+ECO_SETUP_MARGIN ?= 4
+ECO_HOLD_MARGIN ?= 4
+FILL_MASTERS := $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
+ECO_HOLD_OPTIONS ?=
+ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS) $(DONT_USE_CELLS)
+
+eco: route
+	$(call stage,eco,$(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/layer_rc.tcl flow/pre_global_route.tcl $(SDC_FILES),\
+		$(ECO_SETTINGS),do-eco,$(RESULTS)/5_route.odb)
+
+do-eco:
+	@echo "repair on extracted wires, log in $(FLOW_BUILD)/eco.log"
+	@NATAL_SDC=$(abspath $(FLOW_SDC)) ROUTED_DB=$(abspath $(RESULTS)/5_3_fillcell.odb) ECO_DB=$(abspath $(RESULTS)/5_route.odb) \
+	ECO_SPEF_BEFORE=$(abspath $(FLOW_BUILD)/eco_before.spef) ECO_SPEF=$(abspath $(FLOW_BUILD)/eco.spef) ECO_REPORT=$(abspath $(FLOW_BUILD)/eco.rpt) \
+	ECO_DRC_REPORT=$(abspath $(FLOW_BUILD)/eco_drc.rpt) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_OPTIONS='$(ECO_HOLD_OPTIONS)' \
+	LAYER_RC=$(abspath flow/layer_rc.tcl) PRE_GLOBAL_ROUTE_TCL=$(abspath flow/pre_global_route.tcl) \
+	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DONT_USE_CELLS='$(DONT_USE_CELLS)' FILL_CELLS="$(FILL_MASTERS)" \
+	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M5 MAX_ROUTING_LAYER=M7 \
+	SLOW_LIBS="$(abspath $(SLOW_CELL_LIBS)) $(MACRO_LIBS)" FAST_LIBS="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
+	$(PNR_COMMAND) flow/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco.log; exit 1; }
+	@cat $(FLOW_BUILD)/eco.rpt
+
 # the final database is written as DEF by the last stage, and the GDS is streamed from that DEF
-final: route
+FINAL_MODES := flow:$(FLOW_SDC) func:constraints/$(DESIGN_NAME)_func.sdc shift:constraints/$(DESIGN_NAME)_shift.sdc
+
+final: eco
 	$(call stage,final,$(RESULTS)/5_route.odb $(ROUTE_FILES) flow/stage_timing.tcl,$(DONT_USE_CELLS),do-final,$(FINAL_GDS))
 
 do-final:
@@ -192,8 +220,11 @@ do-final:
 	@mkdir -p $(FINAL_DIR)
 	cp $(RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
-	@$(call stage_timing,$(RESULTS)/6_final.odb,routed,$(FLOW_BUILD)/final_timing.rpt)
-	@head -3 $(FLOW_BUILD)/final_timing.rpt
+	@for entry in $(FINAL_MODES); do \
+		mode=$${entry%%:*}; sdc=$${entry#*:}; \
+		$(call stage_timing,$(RESULTS)/6_final.odb,routed,$(FLOW_BUILD)/final_timing_$$mode.rpt,$$sdc); \
+		head -3 $(FLOW_BUILD)/final_timing_$$mode.rpt; \
+	done
 
 check-clock-trunks: final
 	@$(PYTHON) scripts/check_clock_trunks.py --def $(FINAL_DEF) --clock pix_clk --clock ring_clk \
@@ -232,6 +263,57 @@ routed-picture: final
 		LEFS="$(TECH_LEFS) $(MACRO_LEFS)" openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1 \
 		|| { tail $(FLOW_BUILD)/routed_picture.log; exit 1; }
 	@echo "$(ROUTED_PICTURE)"
+
+# cells by stage and kind, from a census of each stage's database
+GROWTH_DIR := $(FLOW_BUILD)/growth
+GROWTH_STAGES := synthesis:1_synth floorplan:2_floorplan global-placement:3_3_place_gp placement-repair:3_place \
+	clock-tree:4_cts global-route:5_1_grt detailed-route:5_3_fillcell ECO:5_route
+GROWTH_RUN ?= $(shell git rev-parse --short HEAD)
+
+.PHONY: cell-growth
+cell-growth:
+	@mkdir -p $(GROWTH_DIR)
+	@for entry in $(GROWTH_STAGES); do \
+		db=$${entry#*:}; \
+		DB=$(RESULTS)/$$db.odb CENSUS=$(GROWTH_DIR)/$$db.tsv $(PNR_COMMAND) flow/cell_census.tcl \
+			> $(GROWTH_DIR)/$$db.log 2>&1 || { tail $(GROWTH_DIR)/$$db.log; exit 1; }; \
+	done
+	@$(PYTHON) scripts/cell_growth.py --run "$(GROWTH_RUN)" --out $(GROWTH_DIR)/cell_growth.rst \
+		$(foreach entry,$(GROWTH_STAGES),--stage "$(subst -, ,$(firstword $(subst :, ,$(entry))))="$(GROWTH_DIR)/$(lastword $(subst :, ,$(entry))).tsv)
+
+# table of the spare-cell groups for the floorplan section of the specification
+SPARE_TABLE := runs/spare_cells.rst
+SPARE_RUN ?= $(shell git rev-parse --short HEAD)
+
+.PHONY: spare-table
+spare-table: final
+	@$(PYTHON) scripts/spare_cells.py --def $(FINAL_DEF) --run "$(SPARE_RUN)" --out $(SPARE_TABLE)
+
+# endpoint slacks of the routed layout before the ECO on estimated wires against its extraction, and
+# of the final layout on the flow's extraction against another SPEF (COMPARE_SPEF, such as the sign-off's)
+SLACK_DIR := $(FLOW_BUILD)/slacks
+COMPARE_SPEF ?=
+endpoint_slacks = NATAL_SDC=$(abspath $(FLOW_SDC)) DB=$(1) PARASITICS=$(2) SPEF=$(3) SLACKS=$(4) \
+	LAYER_RC=$(abspath flow/layer_rc.tcl) SLOW_LIBS="$(abspath $(SLOW_CELL_LIBS)) $(MACRO_LIBS)" \
+	FAST_LIBS="$(FAST_CELL_LIBS) $(MACRO_LIBS)" $(PNR_COMMAND) flow/endpoint_slacks.tcl > $(basename $(4)).log 2>&1 \
+	|| { tail $(basename $(4)).log; exit 1; }
+
+.PHONY: slack-compare
+slack-compare:
+	@mkdir -p $(SLACK_DIR)
+	@$(call endpoint_slacks,$(RESULTS)/5_3_fillcell.odb,spef,$(abspath $(FLOW_BUILD)/eco_before.spef),$(SLACK_DIR)/routed.tsv)
+	@$(call endpoint_slacks,$(RESULTS)/5_3_fillcell.odb,placement,,$(SLACK_DIR)/placement.tsv)
+	@$(call endpoint_slacks,$(RESULTS)/5_1_grt.odb,global_routing,,$(SLACK_DIR)/global_routing.tsv)
+	@for trial in placement global_routing; do \
+		echo "$$trial estimate against extraction, before the ECO"; \
+		$(PYTHON) scripts/compare_slacks.py --reference $(SLACK_DIR)/routed.tsv --trial $(SLACK_DIR)/$$trial.tsv; \
+	done
+	@if [ -n "$(COMPARE_SPEF)" ]; then \
+		$(call endpoint_slacks,$(RESULTS)/6_final.odb,spef,$(abspath $(RESULTS)/6_final.spef),$(SLACK_DIR)/final.tsv); \
+		$(call endpoint_slacks,$(RESULTS)/6_final.odb,spef,$(abspath $(COMPARE_SPEF)),$(SLACK_DIR)/compared.tsv); \
+		echo "final layout, the flow's extraction against $(COMPARE_SPEF)"; \
+		$(PYTHON) scripts/compare_slacks.py --reference $(SLACK_DIR)/compared.tsv --trial $(SLACK_DIR)/final.tsv; \
+	fi
 
 comma := ,
 space := $(subst ,, )
