@@ -186,9 +186,10 @@ do-route:
 
 # the routed database is repaired on extracted wires, and the result takes the place of 5_route.odb.
 # The margins cover the most by which the flow's extraction read an endpoint better than the sign-off's
-# on the R09 layouts (204745c and 5d96b37), 3.8 ps of setup and 3.6 ps of hold.
+# on the R09 layouts (204745c and 5d96b37), 3.8 ps of setup and 3.6 ps of hold. Hold also keeps the 6 ps
+# that flat timing at the top can take inside the block.
 ECO_SETUP_MARGIN ?= 4
-ECO_HOLD_MARGIN ?= 4
+ECO_HOLD_MARGIN ?= 10
 FILL_MASTERS := $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 ECO_HOLD_OPTIONS ?=
 ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS) $(DONT_USE_CELLS)

@@ -60,10 +60,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 	-root_buf BUFx6f_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-# Hold is repaired to just under zero on estimated wires, because a margin above zero also pads the ends
-# that meet it narrowly, against crosstalk that the sign-off does not judge (433 buffers at global routing).
-# The estimates read fast-corner hold up to 5 ps better than extraction, and make eco mends those ends.
-export HOLD_SLACK_MARGIN = -0.1
+# Hold keeps 6 ps on estimated wires for flat timing at the top, which can take 4 to 6 ps of hold inside a
+# block on this kit. The estimates read fast-corner hold up to 5 ps better than extraction, and make eco
+# mends those ends.
+export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0
 
 # routing and reports
