@@ -3,7 +3,7 @@ Integration notes
 
 Natal-CNR is one flat hard block, ``natal_cnr``, 269.784 x 170.370 um, hardened on ASAP7 at the aged slow corner. The SoC places it twice, once for each ISP pipe, from the same GDS, so both copies are identical and nothing in the block tells them apart. This page gives what the top level needs to place, supply, time, configure and test the two copies.
 
-Figures marked R08 come from the whole sign-off run R08 at commit ``bfef612``. Figures marked V1 come from the views run on the layout of commit ``b3feba6``, which keeps R08's RTL, constraints and flow, and are provisional until the final sign-off of the next layout. The RTL change now being made (no line blanking) and the flow changes that come with it will move the V1 figures, and this page is refreshed then.
+Every figure on this page comes from the R10 layout, built at commit ``1105b4c`` from the RTL of ``754fcfc`` (lines and frames with no idle cycle) with the closure flow (ECO stage, spare cells, 6 ps of hold kept for flat timing at the top). The model check, the insertion range, the port arrivals behind the bounds between the copies and the scan chains come from ``make views`` and ``make views-check`` on that layout. The worst hold slack, the mean clock arrival, the power and the drop come from the whole sign-off run R10 of the same commit, which passed.
 
 Views
 -----
@@ -41,23 +41,23 @@ Each model is written in a session of its own with one corner's libraries loaded
 
 The models are of the functional mode. ``scan_en`` is held at 0 there and has no arc. The resets have a setup arc only, since the block has no hold check on them. The check arcs contain the block's on-chip variation (5% on cells and wires, 10% on the SRAM macros). The clock-to-output arcs do not, and take the top's cell derate as flat cells would. The insertion arcs are nominal. The top must therefore apply its usual 5% cell derate to the model, and no check derate. The models do not cover shift, which the top times flat.
 
-``make views-check`` compares the models with flat timing of the routed block and its SPEF, one corner a session. Both sides take the block's output loads (4 fF, 10 fF on ``pix_out_*``), a delay of 0 at every port against its clock, and the same transition at every input, once 15 ps and once 40 ps. The check compares the setup and hold slack from every input, the latest and earliest arrival at every output, and the earliest and latest insertion delay of each clock edge, 370 figures per corner and transition. A difference over the tolerance is a fault of ``flow/timing_model.tcl``. The tolerance is 2 ps, a ninth of the block's worst hold slack and 0.2% of the ``pix_clk`` period. ``make views-check-test`` shows the check failing on a model whose setup arc at ``pix_in_valid`` is 20 ps longer.
+``make views-check`` compares the models with flat timing of the routed block and its SPEF, one corner a session. Both sides take the block's output loads (4 fF, 10 fF on ``pix_out_*``), a delay of 0 at every port against its clock, and the same transition at every input, once 15 ps and once 40 ps. The check compares the setup and hold slack from every input, the latest and earliest arrival at every output, and the earliest and latest insertion delay of each clock edge, 370 figures per corner and transition. A difference over the tolerance is a fault of ``flow/timing_model.tcl``. The tolerance is 2 ps, about a fifth of the block's worst hold slack at ``FF`` (+9.6 ps, R10) and 0.2% of the ``pix_clk`` period. ``make views-check-test`` shows the check failing on a model whose setup arc at ``pix_in_valid`` is 20 ps longer.
 
-.. list-table:: Model check, V1 (``b3feba6``, provisional)
+.. list-table:: Model check, R10 layout (``1105b4c``)
    :header-rows: 1
 
    * - Corner
      - Largest difference
      - Where
    * - ``SS_aged``
-     - 0.88 ps
-     - earliest arrival at ``scan_out[2]``, 15 ps transition
+     - 0.96 ps
+     - latest arrival at ``scan_out[10]``, 40 ps transition
    * - ``TT``
-     - 0.45 ps
-     - latest arrival at ``scan_out[1]``, 40 ps transition
-   * - ``FF``
      - 0.51 ps
      - latest arrival at ``scan_out[2]``, 40 ps transition
+   * - ``FF``
+     - 0.56 ps
+     - latest arrival at ``pix_out_y[2]``, 40 ps transition
 
 Placement
 ---------
@@ -102,7 +102,7 @@ The block's VDD and VSS straps are its supply pins. The M9 straps run over the w
      - M9
      - 0.6 um
      - x = 3.16 + 10 k um, 27 straps
-     - y 2.151 to 168.25 um
+     - y 2.151 to 168.219 um, nine of them from 2.12 um
    * - VDD
      - M9
      - 0.6 um
@@ -169,27 +169,27 @@ Clocks
 
 ``pix_clk`` runs at 1.1 GHz and ``ring_clk`` at 50 MHz, asynchronous to each other. Every crossing is inside the block and synchronized there. In scan shift both clocks run at 100 MHz in phase, with ``scan_en`` at 1. Each tree's root buffer stands beside its pin. The block was signed off with a ``BUFx2_ASAP7_75t_R`` driving each clock pin, which keeps the root's input edge within the 50 ps clock transition limit, so the top must drive the pins no weaker, over a short wire.
 
-.. list-table:: Insertion delay from the clock pin, without derates, at 15 ps input transition, V1 (``b3feba6``, provisional)
+.. list-table:: Insertion delay from the clock pin, R10 layout (``1105b4c``)
    :header-rows: 1
 
    * - Corner
      - ``pix_clk`` min to max (mean)
      - ``ring_clk`` min to max (mean)
    * - ``SS_aged``
-     - 278.4 to 341.4 ps (329.3)
-     - 97.5 to 119.8 ps (136.2)
+     - 286.2 to 330.8 ps (345.4)
+     - 78.5 to 94.2 ps (117.1)
    * - ``TT``
-     - 181.0 to 224.0 ps (214.1)
-     - 64.8 to 77.3 ps (85.4)
+     - 185.3 to 217.8 ps (220.7)
+     - 51.9 to 61.0 ps (71.7)
    * - ``FF``
-     - 139.4 to 176.4 ps (165.3)
-     - 50.3 to 59.0 ps (63.8)
+     - 142.8 to 171.1 ps (168.4)
+     - 40.2 to 46.8 ps (52.6)
 
-The range spans the rising and falling edge at every register and macro clock pin. The mean is the register mean that the port budgets count from, with the ``BUFx2`` driver and the derates of the block's sign-off, so it can lie above the range.
+The range is that of ``make views-check``, without derates and at 15 ps input transition, and spans the rising and falling edge at every register and macro clock pin. The mean is the register mean that the port budgets count from, with the ``BUFx2`` driver and the derates of the block's sign-off, so it can lie above the range. It is the clock arrival figure of the R10 sign-off's report, which leaves out the SRAM macros and is the same in the functional and the shift mode.
 
-The copies share no ``pix_clk`` path, so each is balanced only against its own pipe's neighbours. On the ring, where one copy's ``ring_out_*`` feeds the other's ``ring_in_*``, the downstream copy's ``ring_clk`` may arrive at most 70 ps later than the upstream copy's at ``FF``, plus the delay of the top's wires between them. The earliest ``ring_out_*`` leaves 107.5 ps after its clock pin, ``ring_in_data[12]`` needs its data 27.4 ps after its own, and 8 ps go to hold uncertainty (V1). Where the top chains one copy's ``scan_out`` into the other's ``scan_in``, the same bound is 110 ps. Setup between the copies has more than 9 ns to spare.
+The copies share no ``pix_clk`` path, so each is balanced only against its own pipe's neighbours. On the ring, where one copy's ``ring_out_*`` feeds the other's ``ring_in_*``, the downstream copy's ``ring_clk`` may arrive at most 65 ps later than the upstream copy's at ``FF``, plus the delay of the top's wires between them. The earliest ``ring_out_*`` (``ring_out_data[14]``) leaves 98.4 ps after its clock pin, ``ring_in_data[29]`` needs its data 23.0 ps after its own, and 8 ps go to hold uncertainty, which leaves 67.4 ps. Where the top chains one copy's ``scan_out`` into the other's ``scan_in``, the same bound is 105 ps, since the earliest ``scan_out`` (``scan_out[6]``) leaves 237.0 ps after ``pix_clk`` and ``scan_in[4]`` needs its data 123.2 ps after its own. These arrivals are the flat timing of ``make views-check`` on the R10 layout at 15 ps input transition, with the block's derates, and at 40 ps both bounds are looser. The bound does not cover ``scan_in[10]``, whose chain starts on ``ring_clk`` and which the check times against ``pix_clk`` only. Setup between the copies has more than 9 ns to spare.
 
-The block's worst hold slack is +17.7 ps at ``FF`` (R08), on ``pix_in_cr[2]``, and flat timing at the top may not take more than that from it. The top must be timed flat with ``natal_cnr.v`` and ``natal_cnr.spef`` of each copy before its own sign-off, because the edge that the top's tree delivers at the clock pin differs from the ``BUFx2`` edge of the block's sign-off and moves hold inside the block.
+The block's worst hold slack is +9.6 ps at ``FF`` (R10), from ``u_filter.m2_down[48]`` into the scan input of ``u_filter.m2_up[40]``, the same path in the functional and the shift mode. The flow keeps 6 ps of hold for flat timing at the top, which can take 4 to 6 ps inside a block on this kit. Hold repair before routing keeps 6 ps on estimated wires, and the ECO keeps 10 ps on extracted wires, 4 ps of which cover the flow's extraction against the sign-off's. Flat timing at the top may take at most 9.6 ps of hold from the block. The top must be timed flat with ``natal_cnr.v`` and ``natal_cnr.spef`` of each copy before its own sign-off, because the edge that the top's tree delivers at the clock pin differs from the ``BUFx2`` edge of the block's sign-off and moves hold inside the block.
 
 Resets
 ------
@@ -235,7 +235,7 @@ Frames
      - 30 x 17 cells
      - too large
 
-A frame is at most 32 cells wide and high, and at least 2 cells wide and 4 high. No blanking is needed, so lines and frames may follow each other with no idle cycle, and within a line the rate is one pixel a cycle. The 16-cycle line gap and its error flag ``ERR_GAP`` are gone, and ``STATUS`` bit 4 reads 0. This change is being made on the main branch, and the V1 layout still has the gap rule. Every pixel leaves exactly 12 cycles after it is sampled.
+A frame is at most 32 cells wide and high, and at least 2 cells wide and 4 high. No blanking is needed, so lines and frames may follow each other with no idle cycle, and within a line the rate is one pixel a cycle. The 16-cycle line gap and its error flag ``ERR_GAP`` are gone since ``754fcfc``, and ``STATUS`` bit 4 reads 0. Every pixel leaves exactly 12 cycles after it is sampled.
 
 A frame that is too large passes the rest of its chroma through and sets ``ERR_SIZE``. When a frame is taller than the one before it, its lines below the stored grid pass through unfiltered.
 
@@ -256,34 +256,34 @@ The new values take effect at each copy's next start of frame. A change of cell 
 Scan
 ----
 
-Twelve chains run from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop gives only ``QN``, so each flop inverts the shifted bit, and a chain of odd length inverts the pattern. The 104 ``ring_clk`` flops fill the start of chain 10, which passes to ``pix_clk`` behind the lock-up latch ``scan_lockup_10`` (``DLLx1_ASAP7_75t_R``), transparent while ``ring_clk`` is low. The latch adds no shift cycle. The ten first stages of the synchronizers are plain flops and are in no chain. Clock gates pass the clock while ``scan_en`` is 1.
+Twelve chains run from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop gives only ``QN``, so each flop inverts the shifted bit, and a chain of odd length inverts the pattern. The 103 ``ring_clk`` flops fill the start of chain 10, which passes to ``pix_clk`` behind the lock-up latch ``scan_lockup_10`` (``DLLx1_ASAP7_75t_R``), transparent while ``ring_clk`` is low. The latch adds no shift cycle. The nine first stages of the synchronizers are plain flops and are in no chain. Clock gates pass the clock while ``scan_en`` is 1.
 
-.. list-table:: Chains, V1 (``b3feba6``, provisional)
+.. list-table:: Chains, R10 layout (``1105b4c``)
    :header-rows: 1
 
    * - Chains
      - Length (flops)
      - Inversion
      - Clock
-   * - 0 to 8, 11
-     - 915
+   * - 0 to 9
+     - 941
      - 1
-     - ``pix_clk``
-   * - 9
-     - 914
-     - 0
      - ``pix_clk``
    * - 10
-     - 915 (104, latch, 811)
-     - 1
+     - 942 (103, latch, 839)
+     - 0
      - ``ring_clk``, then ``pix_clk``
+   * - 11
+     - 942
+     - 0
+     - ``pix_clk``
 
-Shift runs both clocks in phase at 100 MHz with ``scan_en`` at 1, and ``scan_in`` changes on the falling edge. One load or unload takes 915 cycles, 9.15 us. ``natal_cnr_scan.stil`` gives each chain's ports, length, inversion, clocks and enable as STIL scan structures, and ``natal_cnr_scan.json`` adds each clock part's first and last flop, the latch and the unstitched flops.
+Shift runs both clocks in phase at 100 MHz with ``scan_en`` at 1, and ``scan_in`` changes on the falling edge. One load or unload takes 942 cycles, 9.42 us. ``natal_cnr_scan.stil`` gives each chain's ports, length, inversion, clocks and enable as STIL scan structures, and ``natal_cnr_scan.json`` adds each clock part's first and last flop, the latch and the unstitched flops.
 
 Power and drop
 --------------
 
-On the sign-off workload the block draws 115.1 mW, 93.0 mW of it the SRAM macros' stated power (R08). The static drop at that power is 2.06% (14.4 mV) on VDD and 1.34% on VSS, against a limit of 3%, with the supply fed along every M9 strap (R08). The drop of the top's grid down to those straps comes on top of it.
+On the sign-off workload the block draws 116.0 mW at ``TT``, 93.0 mW of it the SRAM macros' stated power (R10). The static drop at that power is 2.39% (16.7 mV) on VDD and 1.34% (9.4 mV) on VSS, against a limit of 3%, with the supply fed along every M9 strap (R10). The drop of the top's grid down to those straps comes on top of it.
 
 Estimates
 ---------
@@ -301,4 +301,4 @@ Aged libraries
 
 Every ``cell_rise``, ``cell_fall``, ``rise_transition`` and ``fall_transition`` table is multiplied by 1.08. The file and library names take ``SS_aged`` in place of ``SS``. Everything else is left as the kit has it: the setup, hold, recovery, removal and pulse width tables, the capacitances, the power and leakage, the table indices and the limits. The SRAM macros' views are not aged.
 
-The script stops with an error on any table that it cannot read whole, and then writes no stamp. After writing, it counts the scaled tables against the source, times an ``INVx1`` in OpenSTA on the stock and the aged library and requires a ratio of 1.08 within 0.002, and loads every aged library. ``make aged-libs-test`` runs it on a library whose table holds a broken number, and passes only when the script fails there, and the sign-off's faults check plants the same library in place of a good one. On ``b3feba6`` the script failed as it must, with ``aging_SS_unparsed.lib:8 cell_rise: not a number in a scaled table: '1 3.5'``.
+The script stops with an error on any table that it cannot read whole, and then writes no stamp. After writing, it counts the scaled tables against the source, times an ``INVx1`` in OpenSTA on the stock and the aged library and requires a ratio of 1.08 within 0.002, and loads every aged library. ``make aged-libs-test`` runs it on a library whose table holds a broken number, and passes only when the script fails there, and the sign-off's faults check plants the same library in place of a good one. On ``1105b4c`` the script failed as it must, with ``aging_SS_unparsed.lib:8 cell_rise: not a number in a scaled table: '1 3.5'``.
