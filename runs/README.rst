@@ -96,3 +96,12 @@ Each row is one run of the flow or of synthesis that decided something. Slack is
      - 6 single tracks
      - 0 router violations
      - 44,080 core
+   * - :doc:`r10_signoff`
+     - ``754fcfc``, ``1105b4c``
+     - whole sign-off run, ``SIGNOFF PASS``
+     - +20.9
+     - 0
+     - +9.6 (``FF``)
+     - 6 single tracks
+     - 0
+     - 44,080 core
