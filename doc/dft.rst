@@ -39,23 +39,23 @@ The flops of each domain are divided into compact regions of the chain sizes by 
 
 The first stage of a synchronizer must not end a chain or feed a scan input, because its output can be metastable. The stitching leaves every ``meta_q`` flop out of the chains and returns it to the plain flop of its drive (``SDFHx4`` becomes ``DFFHQNx3``), so its ``D`` pin is its only data input. The chain description lists these flops as unstitched.
 
-.. list-table:: Chain sizes at ``LUMA_BINS`` = 8, from the placed layout
+.. list-table:: Chain sizes of the R10 layout (``1105b4c``, six bins)
    :header-rows: 1
 
    * - Figure
      - Value
    * - scan flops
-     - 12,109 (104 on ``ring_clk``)
+     - 11,294 (103 on ``ring_clk``)
    * - chain length
-     - 1,009 or 1,010 flops
+     - 941 or 942 flops
    * - chains crossing to ``pix_clk``
      - 1 (``scan_in[10]``, behind ``scan_lockup_10``)
    * - synchronizer first stages left plain
-     - 10
+     - 9
    * - ``SE`` pins on ``scan_en``
-     - 12,118 (12,109 flops and 9 clock gates)
+     - 11,301 (11,294 flops and 7 clock gates)
    * - one full load or unload at 100 MHz
-     - 1,010 cycles, 10.1 us
+     - 942 cycles, 9.42 us
 
 Each ``scan_out[i]`` is driven by ``scan_out_driver_<i>``, placed beside the last flop of the chain, so the long wire to the port does not load the functional net of that flop. The router's repair sizes this buffer and buffers the wire.
 

@@ -75,6 +75,18 @@ The new ``faults`` check ran the project's own checks on their bad inputs (nine 
 
 The five surviving mutants (0, 8, 24, 105, 109) are analysed in the verification page, where each was inserted by hand and run through the twelve runs with the same accumulator and grid-store writes as the unchanged design. The flow's own final timing read +6.1 ps of setup at ``SS_aged`` and +10.1 ps of hold at ``FF`` on its extraction, so the sign-off's extraction read setup 14.8 ps better and hold 0.5 ps worse.
 
+ECO stage
+---------
+
+The ECO (``make eco``) read the routed database with its extraction at the slow and the fast corner, and repaired against 4 ps of setup and 10 ps of hold. The setup margin covers the most by which the flow's extraction read an endpoint better than the sign-off's on the R09 layouts (3.8 ps). The hold margin adds to that the 6 ps left for flat timing at the top.
+
+.. code-block:: text
+
+   before setup 6.11/254.44 ps  hold 27.74/7.90 ps (slow/fast)  buffers 17502  inverters 44788  cell area 14229.6 um2  leakage 2.710 mW
+   after  setup 6.11/254.44 ps  hold 30.04/10.07 ps (slow/fast)  buffers 17512  inverters 44788  cell area 14230.3 um2  leakage 2.710 mW
+
+The flow's own final timing then read no violation in the flow, functional and shift constraints at either corner (worst setup +6.1 ps at ``SS_aged``, worst hold +10.1 ps at ``FF``), and the sign-off none in either mode at any corner.
+
 Worst paths
 -----------
 
