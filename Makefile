@@ -392,13 +392,13 @@ include tests/scan/scan.mk
 bench-full:
 	@$(MAKE) --no-print-directory -f tools/bench.mk BENCH_DIR=$(BUILD)/tb BENCH_THREADS=$(THREADS) bench-full
 
-# whole sign-off: the layout from a clean checkout, the sign-off command and the project's own checks
+# whole sign-off: the layout and its views from a clean checkout, the project's own checks and the sign-off command
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-floorplan check-vt-share check-clock-trunks scan-check scan-sim reset-sim reset-sim-netlist
 
 .PHONY: signoff own-checks
-signoff: final
+signoff: final views
 	@status=0; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
