@@ -105,3 +105,12 @@ Each row is one run of the flow or of synthesis that decided something. Slack is
      - 6 single tracks
      - 0
      - 44,080 core
+   * - :doc:`r11_release`
+     - ``754fcfc``, ``77d3981``
+     - release run from a clean checkout, ``SIGNOFF PASS``
+     - +20.9
+     - 0
+     - +9.6 (``FF``)
+     - 6 single tracks
+     - 0
+     - 44,080 core
