@@ -137,7 +137,7 @@ Each run is one plusargs entry. Lines and frames follow each other with no idle 
      - 162,000 and 193,000
      - DR-1, DR-10, DR-19, DR-22
 
-All twelve runs together are 3.31 million pixel cycles, against 3.44 million before the blanking was dropped. They took 56 s in the two-state simulator on the shared build machine at a load average of about 11. The sign-off's bench check, run right after, passed and noted 68 s against its guide of 40 s. Every run also passed in ``bench-4state`` and in the three starts of ``bench-random-start``.
+All twelve runs together are 3.31 million pixel cycles, against 3.44 million before the blanking was dropped. They took 56 s in the two-state simulator on the build machine at a load average of about 11. The sign-off's bench check, run right after, passed and noted 68 s against its guide of 40 s. Every run also passed in ``bench-4state`` and in the three starts of ``bench-random-start``.
 
 Full-size frames
 ~~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 R10 whole sign-off run, passed
 ==============================
 
-``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` ran at commit ``1105b4c``. Its layout is the first of the RTL without line blanking (``754fcfc``) built from synthesis with the closure flow of R09 (final timing on extraction, fitted wire values, ECO stage, spare cells), and with one change from R09: hold keeps 6 ps on estimated wires and 10 ps in the ECO (``92e6762``). R09 had met hold at ``FF`` by 3.6 ps at sign-off, while flat timing of a block inside its top can take 4 to 6 ps of hold on this kit, so 6 ps are left for the top. The run took 58 minutes, with the project's own checks first, while three further DRC draws shared the machine, and ended in ``SIGNOFF PASS``. Its figures are in ``runs/signoff.csv``.
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` ran at commit ``1105b4c``. Its layout is the first of the RTL without line blanking (``754fcfc``) built from synthesis with the closure flow of R09 (final timing on extraction, fitted wire values, ECO stage, spare cells), and with one change from R09: hold keeps 6 ps on estimated wires and 10 ps in the ECO (``92e6762``). R09 had met hold at ``FF`` by 3.6 ps at sign-off, while flat timing of a block inside its top can take 4 to 6 ps of hold on this kit, so 6 ps are left for the top. The run took about an hour, with the project's own checks first, while three further DRC draws ran beside it, and ended in ``SIGNOFF PASS``. Its figures are in ``runs/signoff.csv``.
 
 .. code-block:: text
 
