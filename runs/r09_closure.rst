@@ -259,3 +259,7 @@ Failed and open
 - The scan-enable network ends with 1,710 repeaters in 19 levels, since placement repair buffers the nets of the enable tree. A tree planned against the slew limit is open.
 - A metal-only change that uses the spare cells has not been tried.
 - Power recovery at global routing (``RECOVER_POWER``) stops in the stock script when two corners are loaded, and was left out.
+
+The routed R09 layout (flow at ``5d96b37``), drawn by ``flow/picture.tcl`` from its final DEF:
+
+.. image:: img/r09_routed.png

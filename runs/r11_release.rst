@@ -44,3 +44,7 @@ Release 1.0 is commit ``77d3981``. In a fresh clone of it, with an empty build f
 The layout equals R10's. The flow's final timing, the ECO's figures, the cell counts and the own checks' figures repeated R10's exactly (setup +6.11 ps and hold +10.07 ps in the flow's timing, 122,745 cells, SLVT 11.3%, trunk share 98.6%), and the sign-off's figures equal those of ``runs/signoff.csv`` (the ``record`` check compared 17 figures and passed).
 
 A first release run at ``8f6e483``, in a clone outside the project's work area, was stopped after its ``rebuilt`` check failed: ``make signoff`` did not build the views that the check compares with ``views/``, and R10 had found them only because ``make views`` had been run by hand before it. ``77d3981`` makes ``make signoff`` build them first. That clone also had no lock to compare, so its ``lock`` check was not applicable. The run above was made where the lock is found, and its ``lock`` check passed.
+
+The layout is that of R10:
+
+.. image:: img/r10_routed.png
