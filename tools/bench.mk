@@ -86,3 +86,21 @@ bench-full: $(BENCH_BIN)
 	echo "full: $$(( $$(date +%s) - start )) s, log in $(BENCH_FULL_LOG)"; \
 	last=$$(grep -v '^- ' $(BENCH_FULL_LOG) | tail -n 1); \
 	[ "$$last" = "BENCH PASS" ] && [ $$code -eq 0 ] && ! grep -q 'BENCH FAIL' $(BENCH_FULL_LOG)
+
+# every width from CS + 1 to 2 * CS after a 32-cell-wide frame, in parts run side by side
+BENCH_NARROW_PARTS ?= 64:65:96 64:97:128 128:129:144 128:145:160 128:161:176 128:177:192 \
+	128:193:208 128:209:224 128:225:240 128:241:256
+BENCH_NARROW_JOBS ?= 4
+
+.PHONY: bench-narrow
+bench-narrow: $(BENCH_BIN)
+	@rm -rf $(BENCH_DIR)/logs/narrow && mkdir -p $(BENCH_DIR)/logs/narrow
+	@start=$$(date +%s); \
+	printf '%s\n' $(BENCH_NARROW_PARTS) | xargs -P $(BENCH_NARROW_JOBS) -I{} sh -c \
+		'part={}; set -- $$(echo $$part | tr : " "); log=$(BENCH_DIR)/logs/narrow/cell$$1_$$2_$$3.log; \
+		$(BENCH_BIN) +test=narrow_sweep +cell=$$1 +first=$$2 +last=$$3 +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		code=$$?; last=$$(grep -v "^- " $$log | tail -n 1); \
+		if [ "$$last" = "BENCH PASS" ] && [ $$code -eq 0 ]; then verdict=pass; else verdict=FAIL; fi; \
+		echo "cell $$1 widths $$2 to $$3: $$verdict, $$(grep -h "^checked" $$log)"'; \
+	echo "narrow: $$(( $$(date +%s) - start )) s, logs in $(BENCH_DIR)/logs/narrow"; \
+	! grep -L 'BENCH PASS' $(BENCH_DIR)/logs/narrow/*.log | grep -q .
