@@ -392,6 +392,10 @@ include tests/scan/scan.mk
 bench-full:
 	@$(MAKE) --no-print-directory -f tools/bench.mk BENCH_DIR=$(BUILD)/tb BENCH_THREADS=$(THREADS) bench-full
 
+.PHONY: bench-narrow
+bench-narrow:
+	@$(MAKE) --no-print-directory -f tools/bench.mk BENCH_DIR=$(BUILD)/tb BENCH_THREADS=$(THREADS) bench-narrow
+
 # whole sign-off: the layout and its views from a clean checkout, the project's own checks and the sign-off command
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=

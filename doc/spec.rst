@@ -76,7 +76,7 @@ Structure
    * - ``cnr_input``
      - input register (stage 0), pixel and line counters, frame state (active configuration, measured size, grid descriptor, ``GRID_VALID``, sticky errors, frame count), grid assignment, row-slot index, row-complete and frame-complete events, stage 1 register
    * - ``cnr_splat``
-     - read-modify-write of the sums into six ``cnr_tp_ram``, two-deep forwarding, 768 valid bits, clock gate on the accumulator pipeline
+     - read-modify-write of the sums into six ``cnr_tp_ram``, two-deep forwarding, an eight-entry column cache, 768 valid bits, clock gate on the accumulator pipeline
    * - ``cnr_filter``
      - one lane a bin: blur along rows, columns and bins, dividers for Cb and Cr, confidence; clock gate on each lane
    * - ``cnr_grid_store``
@@ -130,7 +130,7 @@ Grid build
 
 The accumulator keeps three rolling raw rows in six two-port macros. The slot index advances by one for every raw row and keeps rolling across frames, so a new frame's row 0 goes into the slot that is freed first. Each slot is two macros split by column parity, with word address ``(column / 2) * 8 + bin`` and a 64-bit word ``{count[14:0], cr_sum[23:0], cb_sum[23:0]}`` in bits 62 to 0 (bit 63 is 0). Each word has a valid bit in flip-flops (768 in all). A word whose bit is clear reads as zero, a pixel reset clears all bits in one cycle, and the filter clears a row's bits as it reads them, so the macros are never swept and the first start of frame after reset is accepted at once.
 
-The accumulate loop (read data, select among the six macros, forwarding mux, 24-bit add) closes in one cycle, with the cell-address compare and the macro select decoded a stage early. Back-to-back pixels in one cell forward the newest sum from the two writes still in flight, so the result is the same for any run length.
+The accumulate loop (read data, select among the six macros, forwarding mux, 24-bit add) closes in one cycle, with the cell-address compare and the macro select decoded a stage early. Back-to-back pixels in one cell forward the newest sum from the two writes still in flight, so the result is the same for any run length. A column cache of one sum for each bin keeps the macro's read port free for the filter while a line stays in one column.
 
 A raw row is complete at the end of its last line. The last row of a frame is known to be complete only at the next start of frame, because the height is not configured. When raw row ``k`` completes, the filter makes grid row ``k - 1`` from raw rows ``k - 2``, ``k - 1`` and ``k`` (edges replicated) during the first line of row ``k + 1``, which accumulates into the slot of row ``k - 2``. The filter reads column ``c + 1`` of the three slots from the macros of the other column parity while the accumulator works in column ``c``, and clears the valid bits of the oldest slot's words as it reads them. Column 0 must be read before the next row starts: because any line may turn out to be the last of its row or of the frame, the filter copies column 0 of the next slot into a buffer at the end of every line, and keeps the copy only when a new row does start. The copy takes eight reads, one for each bin, in the eight cycles after the line's last pixel leaves stage 1. So that the next line can follow at once, the accumulator works 8 cycles behind stage 1: its pixel, cell, bin, slot and row start pass through an 8-stage delay line, and the new row's clear of column 0 and its first accumulate come after the copy's last read (7 cycles is the least that works, and the eighth is margin). The copy is never refused the port, because in those cycles the accumulator only works in the slot of the line that ended. A row job starts 11 cycles behind stage 1, 3 cycles after the new row's first pixel reaches the accumulator, because the row that just ended may still have a pixel in the accumulate pipeline whose write lands two cycles after that row's last accumulate, and its last column can be a single pixel wide, so any column of that row can still be pending. The delay lies outside the output latency, because only the grid build uses it.
 

@@ -102,15 +102,22 @@ Each of the six ``cnr_tp_ram`` holds one slot and one column parity. A word is a
    * - Stage
      - Work
    * - 2
-     - macro one-hot, key, compare of the key with the words in stages 2 and 3 (the forwarding selects), read presented
+     - macro one-hot, key, compare of the key with the words in stages 2 and 3 (the forwarding selects) and with the column cache (the cache hit), read presented unless a forwarding select or the hit is set
    * - 3
-     - valid bit and forwarding fold into one select: macro data, the stage 4 sum or the stage 5 sum; three adds (24, 24 and 15 bits)
+     - valid bit, forwarding and hit fold into one select: macro data, the stage 4 sum, the stage 5 sum or the cache entry; three adds (24, 24 and 15 bits)
    * - 4
-     - write presented, valid bit set
+     - write presented, valid bit set, cache entry written
    * - 5
      - copy of the stage 4 sum
 
 The loop closes in stage 3, from the macro read data or a sum register back to the stage 4 sum. A pixel whose word is being summed one cycle ahead takes the stage 4 sum. One whose word is written in the cycle of its own read, which returns unknown data, takes the stage 5 sum. The newer of the two wins, so runs of any length in one cell and alternations between two cells are exact. The compares are made while the pixel enters stage 2, so stage 3 sees only registered selects.
+
+Column cache
+~~~~~~~~~~~~
+
+The column cache holds one sum for each bin, tagged with the upper seven bits of its key ``{slot, column parity, column / 2}``. Every stage 4 write also writes the entry of its bin, so an entry always equals its word in the macro. An entry's valid bit is set by that write and cleared with the word's own valid bit, by ``row_start`` or by the filter's clear, and by reset. A pixel that enters stage 2 hits when the entry of its bin will still hold its key in stage 3: the stage 4 write of the same bin in that cycle must carry its key, the pixel in stage 2 must not be a write of the same bin to another key, and the word must not be cleared in that cycle. A hit, like a forwarding select, leaves the macro unread, and stage 3 takes the entry if the word's valid bit is still set in stage 2.
+
+The cache exists for the filter's sake. Without it the accumulator reads its macro for every pixel, and a line that stays in one column holds one macro of its slot in every cycle. A frame one pixel wider than a cell after a 32-cell-wide frame kept column 0 on the even macro in 64 of every 65 cycles, the macro that the frame's first tail job reads at every even column, and the job got about one read a line. With the cache the accumulator reads a macro only for the first pixel of each bin in a column visit, at most 8 reads in the 64 or more cycles that a column lasts, and about 2 a line in that frame.
 
 The clock gate of the pipeline is enabled while a pixel is in stage 1 to 4 or the domain is in reset, which leaves every stage valid bit at 0 when the clock stops.
 
@@ -122,7 +129,7 @@ The 768 valid bits are flip-flops indexed by the key. A word whose bit is clear 
 Filter read port
 ~~~~~~~~~~~~~~~~
 
-The filter reads the slots through one port with one address for up to three slots at once (``rd_req``, ``rd_parity``, ``rd_addr``), and asks to clear the same words (``rd_clear``). The accumulator always has its macro. The filter's request is granted in a cycle only when none of the macros it names is read by stage 2, and a refused request waits. Read data returns the next cycle, already zeroed by the valid bits sampled at the grant.
+The filter reads the slots through one port with one address for up to three slots at once (``rd_req``, ``rd_parity``, ``rd_addr``), and asks to clear the same words (``rd_clear``). The accumulator always has its macro when it needs a read. The filter's request is granted in a cycle only when none of the macros it names is read by stage 2, and a refused request waits. Read data returns the next cycle, already zeroed by the valid bits sampled at the grant.
 
 Filter
 ------
@@ -163,7 +170,7 @@ Schedule
 
 A job steps through columns 0 to ``Wc - 1`` and then one flush column, and in every column through bins 0 to 7, one granted read each. The flush column reads nothing and stands for the column past the grid edge. A column therefore takes at least 8 cycles, so at most one filtered column leaves every 8 cycles. Bins at and above ``LUMA_BINS`` are read and dropped.
 
-The accumulator moves on at most one column every 64 cycles, while the filter reads a column in 8. A job that starts with the new raw row reads column ``c + 1`` while the accumulator works in column ``c``, since it may read only the other parity of the overwritten slot. The grant rule alone gives this order, and it holds the filter ahead of every first write of the new row. Reads of the other two slots are never refused on legal input.
+The accumulator moves on at most one column every 64 cycles, while the filter reads a column in 8. A job that starts with the new raw row reads column ``c + 1`` while the accumulator works in column ``c``, since it may read only the other parity of the overwritten slot. The grant rule alone gives this order, and it holds the filter ahead of every first write of the new row. Reads of the other two slots are never refused on legal input. Reads of the overwritten slot are refused only while stage 2 reads the same macro, which the column cache limits to 8 of the at least 64 cycles of a column visit, so a job ends well within the cell row it has, also when the new frame is one pixel over one cell wide.
 
 With ``t`` the cycle in which bin 7 of a column is granted, one column goes through these stages.
 

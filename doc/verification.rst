@@ -15,7 +15,7 @@ Structure
    * - ``model/cnr_model_pkg.sv``
      - Reference model. ``cnr_frame`` accumulates a frame and builds its grid (blur with edge replication, division, confidence). ``cnr_grid`` holds a stored grid with its descriptor and slices and blends a pixel. ``cnr_pixel_model`` keeps the frame state, ``GRID_VALID``, the sticky ``ERR_SIZE``, ``FRAME_COUNT``, the shadow configuration and a time-stamped history of the status fields. ``cnr_ring_model`` is the ring node and register file, with staging and the ring side of the commit.
    * - ``tb/cnr_stim_pkg.sv``
-     - Stimulus: a seeded generator that every simulator draws alike, frame descriptions with their gaps, and pixel patterns (scene, bin-edge sweep, noise, extremes, dark seams).
+     - Stimulus: a seeded generator that every simulator draws alike, frame descriptions with their gaps, and pixel patterns (scene, bin-edge sweep, noise, extremes, dark seams, column-edge bins).
    * - ``tb/natal_cnr_tb.sv``
      - Clocks, resets, pixel and ring drivers, the two monitors and checkers, the figures and the runs.
    * - ``tb/ICGx4_ASAP7_75t_R.sv``
@@ -38,7 +38,7 @@ Every ring output is compared right after the edge that sampled the flit. An idl
 * A commit write is expected refused when the pixel domain was in reset through the whole status window below, and done when it was out of reset through it. Otherwise either answer is accepted, and a done commit is then followed.
 * Each ``STATUS`` field must show a value that the pixel domain held between 9 ring cycles before and 1 ring cycle after the read, which is the 8-cycle age of the interface with one cycle for the synchronizer edges. Bits 4 to 15 must read 0.
 
-The bench also fails when a start of frame after a pixel reset misses the first accepted edge, when no flit is sampled at the first accepted ring edge, when no filtered pixel was compared, on an unknown value of a control output after reset, and on its watchdog (900 us of simulated time, 1500 us for ``wide`` and ``tall``, 40,000 us for ``full``). A run stops after 200 mismatches (``full`` after the first) and prints the first 20 with the edge, the expected and the received value, and the frame, column and line of the pixel.
+The bench also fails when a start of frame after a pixel reset misses the first accepted edge, when no flit is sampled at the first accepted ring edge, when no filtered pixel was compared, on an unknown value of a control output after reset, and on its watchdog (900 us of simulated time, 1500 us for ``wide`` and ``tall``, 40,000 us for ``full`` and 250,000 us for ``narrow_sweep``). A run stops after 200 mismatches (``full`` after the first) and prints the first 20 with the edge, the expected and the received value, and the frame, column and line of the pixel.
 
 The workload run prints ``FIGURE latency_cycles`` (from the first accepted start of frame to the first valid output) and ``FIGURE pixels_per_kcycle`` (valid outputs in the slots that the measured latency gives for the input, per 1000 input pixels). Its input is one stream with no idle cycle from the first pixel to the last, and the run fails if the stream holds one. Every run prints how many lines and frames started in the cycle after an end of line.
 
@@ -117,9 +117,9 @@ Each run is one plusargs entry. Lines and frames follow each other with no idle 
      - 145,000
      - DR-2, DR-22
    * - ``+test=wide``
-     - 2048 x 193 and 2048 x 100 at 64-pixel cells (32 cell columns), both with the bin-edge sweep.
-     - 601,000
-     - DR-2
+     - 2048 x 193 and 2048 x 100 at 64-pixel cells (32 cell columns), both with the bin-edge sweep. Then 2048 x 193 followed by 65 x 193 with column-edge bins (below), which fails on the release 1.0 RTL.
+     - 1,009,000
+     - DR-2, DR-24
    * - ``+test=tall``
      - 65 x 2048 (32 cell rows) and 65 x 2049 of Cb 900, which is too large from line 2048, at 64-pixel cells. Then two 256 x 520 frames at 128-pixel cells, the first of Cb 900, which start in the slots of the too-large frame's last raw rows.
      - 533,000

@@ -32,6 +32,7 @@ module cnr_splat (
   logic [9:0]  a2_cr;
   logic        a2_fwd1;
   logic        a2_fwd2;
+  logic        a2_hit;
 
   logic        a3_valid;
   logic [9:0]  a3_key;
@@ -40,6 +41,7 @@ module cnr_splat (
   logic [5:0]  a3_mem_sel;
   logic        a3_fwd1;
   logic        a3_fwd2;
+  logic        a3_hit;
 
   logic        a4_valid;
   logic [9:0]  a4_key;
@@ -56,6 +58,12 @@ module cnr_splat (
     endcase
   endfunction
   logic [5:0][63:0] macro_rdata;
+
+  // Sums of the column in work, one entry per bin, so that a line whose pixels stay in one
+  // column leaves that macro's read port to the filter after the first pixel of each bin.
+  logic [7:0]       cache_valid;
+  logic [7:0][6:0]  cache_tag;
+  logic [7:0][62:0] cache_sum;
 
   // accumulator clock
   assign acc_enable = acc_valid || a2_valid || a3_valid || a4_valid || !rst_n;
@@ -90,6 +98,29 @@ module cnr_splat (
     end
   end
 
+  // The cache entry that stage 3 will read is the one held now, updated by the stage 4
+  // write of this cycle and the next. A clear of this cycle is seen by the valid bit at
+  // stage 2, as the macro path sees it.
+  logic in_clear;
+  logic in_hit;
+
+  always_comb begin
+    in_clear = row_start && (in_key[9:8] == acc_slot) && (in_key[7:3] == 5'd0);
+    for (int s = 0; s < 3; s++) begin
+      if (rd_grant && rd_clear[s] && (in_key == {2'(s), rd_parity, rd_addr})) begin
+        in_clear = 1'b1;
+      end
+    end
+    if (a4_valid && (a4_key[2:0] == in_key[2:0])) begin
+      in_hit = (a4_key[9:3] == in_key[9:3]);
+    end else begin
+      in_hit = cache_valid[in_key[2:0]] && (cache_tag[in_key[2:0]] == in_key[9:3]) && !in_clear;
+    end
+    if (a3_valid && (a3_key[2:0] == in_key[2:0]) && (a3_key[9:3] != in_key[9:3])) begin
+      in_hit = 1'b0;
+    end
+  end
+
   always_ff @(posedge acc_clk) begin
     a2_key   <= in_key;
     a2_macro <= in_macro;
@@ -97,13 +128,14 @@ module cnr_splat (
     a2_cr    <= acc_cr;
     a2_fwd1  <= a2_valid && (in_key == a2_key);
     a2_fwd2  <= a3_valid && (in_key == a3_key);
+    a2_hit   <= in_hit;
   end
 
   // stage 2 reads its word and looks up the valid bit
   logic [5:0] acc_read;
   logic       acc_word_valid;
 
-  assign acc_read       = a2_valid ? a2_macro : 6'd0;
+  assign acc_read       = (a2_valid && !a2_fwd1 && !a2_fwd2 && !a2_hit) ? a2_macro : 6'd0;
   assign acc_word_valid = valid_bit(word_valid, a2_key);
 
   always_ff @(posedge acc_clk) begin
@@ -112,7 +144,8 @@ module cnr_splat (
     a3_cr      <= a2_cr;
     a3_fwd1    <= a2_fwd1;
     a3_fwd2    <= a2_fwd2 && !a2_fwd1;
-    a3_mem_sel <= (acc_word_valid && !a2_fwd1 && !a2_fwd2) ? a2_macro : 6'd0;
+    a3_hit     <= a2_hit && acc_word_valid && !a2_fwd1 && !a2_fwd2;
+    a3_mem_sel <= (acc_word_valid && !a2_fwd1 && !a2_fwd2 && !a2_hit) ? a2_macro : 6'd0;
   end
 
   // stage 3: read-modify-write, newest sum first
@@ -124,7 +157,8 @@ module cnr_splat (
     for (int m = 0; m < 6; m++) begin
       operand = operand | (macro_rdata[m][62:0] & {63{a3_mem_sel[m]}});
     end
-    operand = operand | (a4_sum & {63{a3_fwd1}}) | (a5_sum & {63{a3_fwd2}});
+    operand = operand | (a4_sum & {63{a3_fwd1}}) | (a5_sum & {63{a3_fwd2}})
+            | (cache_sum[a3_key[2:0]] & {63{a3_hit}});
     sum_next[62:48] = operand[62:48] + 15'd1;
     sum_next[47:24] = operand[47:24] + {14'd0, a3_cr};
     sum_next[23:0]  = operand[23:0] + {14'd0, a3_cb};
@@ -134,6 +168,14 @@ module cnr_splat (
     a4_key <= a3_key;
     a4_sum <= sum_next;
     a5_sum <= a4_sum;
+  end
+
+  // column cache, written with the macro
+  always_ff @(posedge acc_clk) begin
+    if (a4_valid) begin
+      cache_tag[a4_key[2:0]] <= a4_key[9:3];
+      cache_sum[a4_key[2:0]] <= a4_sum;
+    end
   end
 
   // filter port, granted when the accumulator leaves its macros alone
@@ -190,6 +232,34 @@ module cnr_splat (
       word_valid <= 768'd0;
     end else begin
       word_valid <= word_set | (word_valid & ~word_clear);
+    end
+  end
+
+  // a cache entry drops out with its word's valid bit
+  logic [7:0] cache_clear;
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      cache_clear[e] = row_start && (cache_tag[e][6:5] == acc_slot) && (cache_tag[e][4:0] == 5'd0);
+      for (int s = 0; s < 3; s++) begin
+        if (rd_grant && rd_clear[s] && ({2'(s), rd_parity, rd_addr} == {cache_tag[e], 3'(e)})) begin
+          cache_clear[e] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cache_valid <= 8'd0;
+    end else begin
+      for (int e = 0; e < 8; e++) begin
+        if (a4_valid && (a4_key[2:0] == 3'(e))) begin
+          cache_valid[e] <= 1'b1;
+        end else if (cache_clear[e]) begin
+          cache_valid[e] <= 1'b0;
+        end
+      end
     end
   end
 

@@ -14,7 +14,8 @@ package cnr_stim_pkg;
     PATTERN_FLAT,
     PATTERN_GREY_DARK,
     PATTERN_GREY_LIT,
-    PATTERN_DARK_SEAMS
+    PATTERN_DARK_SEAMS,
+    PATTERN_COLUMN_EDGES
   } pattern_t;
 
   typedef struct {
@@ -104,6 +105,7 @@ package cnr_stim_pkg;
     cnr_pixel_t pixel;
     int unsigned noise;
     int luma, cb, cr, region;
+    int cell_pixels, bin, pair_bin;
 
     noise = hash(seed, frame, x, y);
     case (pattern)
@@ -163,6 +165,23 @@ package cnr_stim_pkg;
           cb   = 900;
           cr   = 120;
         end
+      end
+      // Bins chosen at column ends for the accumulator's column cache: the first pixel of a
+      // column takes the bin of the second or third last pixel of the column before, which
+      // is written there while the cache still holds the line before's entry for that bin.
+      // Bin 7 is used only by the first pixel of every third cell row, so its entry lasts
+      // until the row_start that reuses the slot.
+      PATTERN_COLUMN_EDGES: begin
+        cell_pixels = int'(cfg.cell_size);
+        pair_bin    = ((y / 2) % 2 == 1) ? 6 : 5;
+        bin         = int'(noise % 5);
+        if (x >= cell_pixels && x % cell_pixels == 0) bin = pair_bin;
+        else if (x % cell_pixels == cell_pixels - 3 && pair_bin == 6) bin = 6;
+        else if (x % cell_pixels == cell_pixels - 2 && pair_bin == 5) bin = 5;
+        if (x == 0 && y % cell_pixels == 0 && (y / cell_pixels) % 3 == 0) bin = 7;
+        luma = int'(cfg.bin_offset) + (bin << cfg.bin_log2) + int'(noise[30:20] % (1 << cfg.bin_log2));
+        cb   = int'(noise[9:0]);
+        cr   = int'(noise[19:10]);
       end
       default: begin
         luma = noise[0] ? 1023 : 0;

@@ -913,11 +913,14 @@ module natal_cnr_tb;
     send_frame(frame_spec(96, 60, PATTERN_SCENE));
   endtask
 
-  // 32 cell columns, the widest grid at 64-pixel cells
+  // 32 cell columns, the widest grid at 64-pixel cells, then a frame one pixel over one cell
+  // wide after it
   task automatic test_wide();
     commit_now(config_with(64, 0, 6, 4, 14, 255));
     send_frame(frame_spec(2048, 193, PATTERN_SWEEP));
     send_frame(frame_spec(2048, 100, PATTERN_SWEEP));
+    commit_now(config_with(64, 0, 7, 4, 13, 255));
+    narrow_pair(64, 65);
   endtask
 
   // 32 cell rows, then a frame that reaches line 2048 and is too large from there. Its raw
@@ -985,6 +988,26 @@ module natal_cnr_tb;
     pass_from_line[frames_sent] = 320;
     send_frame(frame_spec(130, 520, PATTERN_SCENE));
     send_frame(frame_spec(130, 260, PATTERN_SCENE));
+  endtask
+
+  // A frame just over one cell wide keeps the accumulator on one macro of its slot for all
+  // but one pixel of a line, the macro that the first tail job of a 32-cell-wide frame
+  // reads at every even column. The pair fails if that job cannot end before the narrow
+  // frame's first row job, because the narrow frame is sliced against the rows it writes.
+  task automatic narrow_pair(int cell_pixels, int width);
+    send_frame(frame_spec(32 * cell_pixels, 3 * cell_pixels + 1, PATTERN_SCENE));
+    send_frame(frame_spec(width, 3 * cell_pixels + 1, PATTERN_COLUMN_EDGES));
+  endtask
+
+  // every width from CS + 1 to 2 * CS after a 32-cell-wide frame, a share of it per run
+  task automatic test_narrow_sweep();
+    int cell_pixels, first, last;
+    if (!$value$plusargs("cell=%d", cell_pixels)) cell_pixels = 64;
+    if (!$value$plusargs("first=%d", first)) first = cell_pixels + 1;
+    if (!$value$plusargs("last=%d", last)) last = 2 * cell_pixels;
+    commit_now(config_with(cell_pixels, 0, 7, 4, (cell_pixels == 64) ? 13 : 15, 255));
+    for (int width = first; width <= last; width++) narrow_pair(cell_pixels, width);
+    send_frame(frame_spec(cell_pixels + 1, 3 * cell_pixels + 1, PATTERN_SCENE));
   endtask
 
   // A ring reset from the pixel cycle of the marked pixel. Reads follow the release, so a
@@ -1183,6 +1206,7 @@ module natal_cnr_tb;
   task automatic watchdog();
     real limit_us;
     limit_us = (test_name inside {"wide", "tall"}) ? 1500 : 900;
+    if (test_name == "narrow_sweep") limit_us = 250000;
     if (test_name == "full") limit_us = 40000;
     #(limit_us * 1000.0);
     $display("BENCH FAIL watchdog: test %s still running after %0.0f us", test_name, limit_us);
@@ -1223,6 +1247,7 @@ module natal_cnr_tb;
       "tall":       test_tall();
       "frames":     test_frames();
       "gap":        test_gap();
+      "narrow_sweep": test_narrow_sweep();
       "random":     test_random();
       "full":       test_full();
       default:      fail($sformatf("unknown test %s", test_name));
