@@ -115,7 +115,7 @@ The loop closes in stage 3, from the macro read data or a sum register back to t
 Column cache
 ~~~~~~~~~~~~
 
-The column cache holds one sum for each bin, tagged with the upper seven bits of its key ``{slot, column parity, column / 2}``. Every stage 4 write also writes the entry of its bin, so an entry always equals its word in the macro. An entry's valid bit is set by that write and cleared with the word's own valid bit, by ``row_start`` or by the filter's clear, and by reset. A pixel that enters stage 2 hits when the entry of its bin will still hold its key in stage 3: the stage 4 write of the same bin in that cycle must carry its key, the pixel in stage 2 must not be a write of the same bin to another key, and the word must not be cleared in that cycle. A hit, like a forwarding select, leaves the macro unread, and stage 3 takes the entry if the word's valid bit is still set in stage 2.
+The column cache holds one sum for each bin, tagged with the upper seven bits of its key ``{slot, column parity, column / 2}``. Every stage 4 write also writes the entry of its bin, so an entry always equals its word in the macro. An entry's valid bit is cleared by reset and set by the entry's first write. A pixel that enters stage 2 hits when the entry of its bin will still hold its key in stage 3: the stage 4 write of the same bin in that cycle must carry its key, and the pixel in stage 2 must not be a write of the same bin to another key. A hit, like a forwarding select, leaves the macro unread, and stage 3 takes the entry only if the word's valid bit is set in stage 2, as it takes the macro data. A word cleared by ``row_start`` or by the filter therefore reads as zero from the cache too, and the cache needs no clear of its own, because only the accumulator's write sets a word again and that write also writes the entry.
 
 The cache exists for the filter's sake. Without it the accumulator reads its macro for every pixel, and a line that stays in one column holds one macro of its slot in every cycle. A frame one pixel wider than a cell after a 32-cell-wide frame kept column 0 on the even macro in 64 of every 65 cycles, the macro that the frame's first tail job reads at every even column, and the job got about one read a line. With the cache the accumulator reads a macro only for the first pixel of each bin in a column visit, at most 8 reads in the 64 or more cycles that a column lasts, and about 2 a line in that frame.
 

@@ -99,22 +99,15 @@ module cnr_splat (
   end
 
   // The cache entry that stage 3 will read is the one held now, updated by the stage 4
-  // write of this cycle and the next. A clear of this cycle is seen by the valid bit at
-  // stage 2, as the macro path sees it.
-  logic in_clear;
+  // write of this cycle and the next. A word cleared since its entry was written needs no
+  // check here, because stage 3 takes the entry only while the word's valid bit is set.
   logic in_hit;
 
   always_comb begin
-    in_clear = row_start && (in_key[9:8] == acc_slot) && (in_key[7:3] == 5'd0);
-    for (int s = 0; s < 3; s++) begin
-      if (rd_grant && rd_clear[s] && (in_key == {2'(s), rd_parity, rd_addr})) begin
-        in_clear = 1'b1;
-      end
-    end
     if (a4_valid && (a4_key[2:0] == in_key[2:0])) begin
       in_hit = (a4_key[9:3] == in_key[9:3]);
     end else begin
-      in_hit = cache_valid[in_key[2:0]] && (cache_tag[in_key[2:0]] == in_key[9:3]) && !in_clear;
+      in_hit = cache_valid[in_key[2:0]] && (cache_tag[in_key[2:0]] == in_key[9:3]);
     end
     if (a3_valid && (a3_key[2:0] == in_key[2:0]) && (a3_key[9:3] != in_key[9:3])) begin
       in_hit = 1'b0;
@@ -235,20 +228,7 @@ module cnr_splat (
     end
   end
 
-  // a cache entry drops out with its word's valid bit
-  logic [7:0] cache_clear;
-
-  always_comb begin
-    for (int e = 0; e < 8; e++) begin
-      cache_clear[e] = row_start && (cache_tag[e][6:5] == acc_slot) && (cache_tag[e][4:0] == 5'd0);
-      for (int s = 0; s < 3; s++) begin
-        if (rd_grant && rd_clear[s] && ({2'(s), rd_parity, rd_addr} == {cache_tag[e], 3'(e)})) begin
-          cache_clear[e] = 1'b1;
-        end
-      end
-    end
-  end
-
+  // entries hold a tag from their first write after reset on
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cache_valid <= 8'd0;
@@ -256,8 +236,6 @@ module cnr_splat (
       for (int e = 0; e < 8; e++) begin
         if (a4_valid && (a4_key[2:0] == 3'(e))) begin
           cache_valid[e] <= 1'b1;
-        end else if (cache_clear[e]) begin
-          cache_valid[e] <= 1'b0;
         end
       end
     end
