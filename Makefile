@@ -290,31 +290,42 @@ SPARE_RUN ?= $(shell git rev-parse --short HEAD)
 spare-table: final
 	@$(PYTHON) scripts/spare_cells.py --def $(FINAL_DEF) --run "$(SPARE_RUN)" --out $(SPARE_TABLE)
 
-# endpoint slacks of the routed layout before the ECO on estimated wires against its extraction, and
-# of the final layout on the flow's extraction against another SPEF (COMPARE_SPEF, such as the sign-off's)
+# endpoint slacks of the routed layout before the ECO on estimated wires against its extraction
 SLACK_DIR := $(FLOW_BUILD)/slacks
-COMPARE_SPEF ?=
-endpoint_slacks = NATAL_SDC=$(abspath $(FLOW_SDC)) DB=$(1) PARASITICS=$(2) SPEF=$(3) SLACKS=$(4) \
+endpoint_slacks = NATAL_SDC=$(abspath $(FLOW_SDC)) DB=$(1) PARASITICS=$(2) SPEF=$(3) FAST_SPEF=$(or $(5),$(3)) SLACKS=$(4) \
 	LAYER_RC=$(abspath flow/layer_rc.tcl) SLOW_LIBS="$(abspath $(SLOW_CELL_LIBS)) $(MACRO_LIBS)" \
 	FAST_LIBS="$(FAST_CELL_LIBS) $(MACRO_LIBS)" $(PNR_COMMAND) flow/endpoint_slacks.tcl > $(basename $(4)).log 2>&1 \
 	|| { tail $(basename $(4)).log; exit 1; }
 
-.PHONY: slack-compare
+.PHONY: slack-compare slack-margin
 slack-compare:
 	@mkdir -p $(SLACK_DIR)
 	@$(call endpoint_slacks,$(RESULTS)/5_3_fillcell.odb,spef,$(abspath $(FLOW_BUILD)/eco_before.spef),$(SLACK_DIR)/routed.tsv)
 	@$(call endpoint_slacks,$(RESULTS)/5_3_fillcell.odb,placement,,$(SLACK_DIR)/placement.tsv)
 	@$(call endpoint_slacks,$(RESULTS)/5_1_grt.odb,global_routing,,$(SLACK_DIR)/global_routing.tsv)
-	@for trial in placement global_routing; do \
-		echo "$$trial estimate against extraction, before the ECO"; \
-		$(PYTHON) scripts/compare_slacks.py --reference $(SLACK_DIR)/routed.tsv --trial $(SLACK_DIR)/$$trial.tsv; \
-	done
-	@if [ -n "$(COMPARE_SPEF)" ]; then \
-		$(call endpoint_slacks,$(RESULTS)/6_final.odb,spef,$(abspath $(RESULTS)/6_final.spef),$(SLACK_DIR)/final.tsv); \
-		$(call endpoint_slacks,$(RESULTS)/6_final.odb,spef,$(abspath $(COMPARE_SPEF)),$(SLACK_DIR)/compared.tsv); \
-		echo "final layout, the flow's extraction against $(COMPARE_SPEF)"; \
-		$(PYTHON) scripts/compare_slacks.py --reference $(SLACK_DIR)/compared.tsv --trial $(SLACK_DIR)/final.tsv; \
-	fi
+	@$(PYTHON) scripts/compare_slacks.py \
+		--pair "placement estimate against extraction, before the ECO=$(SLACK_DIR)/placement.tsv:$(SLACK_DIR)/routed.tsv" \
+		--pair "global-route estimate against extraction, before the ECO=$(SLACK_DIR)/global_routing.tsv:$(SLACK_DIR)/routed.tsv"
+	@if [ -n "$(SIGNOFF_OUT)" ]; then $(MAKE) --no-print-directory slack-margin; fi
+
+# The final layout on the flow's extraction against a sign-off run of the same layout with
+# --only parasitics,slack into SIGNOFF_OUT, first its SPEF on the flow's timer, then its own slacks.
+# The sign-off extracts a SPEF for each corner, and each is read for its own corner.
+SIGNOFF_OUT ?=
+MARGIN_RUN ?= $(shell git rev-parse --short HEAD)
+MARGIN_TABLE ?= $(SLACK_DIR)/margin.rst
+SIGNOFF_SLACK_FILES := parasitics/SS_aged.spef parasitics/FF.spef timing/func/SS_aged/sta.tsv timing/func/FF/sta.tsv
+
+slack-margin:
+	@test -n "$(SIGNOFF_OUT)" || { echo "SIGNOFF_OUT must name a sign-off run with --only parasitics,slack"; exit 1; }
+	@for file in $(SIGNOFF_SLACK_FILES); do test -f $(SIGNOFF_OUT)/$$file || { echo "$(SIGNOFF_OUT)/$$file is missing"; exit 1; }; done
+	@mkdir -p $(SLACK_DIR)
+	@$(call endpoint_slacks,$(RESULTS)/6_final.odb,spef,$(abspath $(RESULTS)/6_final.spef),$(SLACK_DIR)/final.tsv)
+	@$(call endpoint_slacks,$(RESULTS)/6_final.odb,spef,$(abspath $(SIGNOFF_OUT)/parasitics/SS_aged.spef),$(SLACK_DIR)/signoff_spef.tsv,$(abspath $(SIGNOFF_OUT)/parasitics/FF.spef))
+	@$(PYTHON) scripts/compare_slacks.py --all --run "$(MARGIN_RUN)" --table $(MARGIN_TABLE) \
+		--pair "The flow's extraction against the sign-off's=$(SLACK_DIR)/final.tsv:$(SLACK_DIR)/signoff_spef.tsv" \
+		--pair "The flow's timer against the sign-off's, both on its SPEF=$(SLACK_DIR)/signoff_spef.tsv:$(SIGNOFF_OUT)/timing/func" \
+		--pair "The flow's timing against the sign-off's=$(SLACK_DIR)/final.tsv:$(SIGNOFF_OUT)/timing/func"
 
 comma := ,
 space := $(subst ,, )
