@@ -32,15 +32,18 @@ proc worst_slack {corner side} {
       set worst $slack
     }
   }
+  if {$worst eq ""} {
+    error "report_checks gave no $side slack at the $corner corner"
+  }
   return $worst
 }
 
 proc leakage {corner} {
   with_output_to_variable text { report_power -corner $corner }
-  if {[regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)} $text -> internal switching leak]} {
-    return [format %.3f [expr {$leak * 1e3}]]
+  if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)} $text -> internal switching leak] || ![string is double -strict $leak]} {
+    error "report_power gave no total leakage at the $corner corner"
   }
-  return ?
+  return [format %.3f [expr {$leak * 1e3}]]
 }
 
 # buffers and inverters off the clock tree, standard cell area and leakage in mW

@@ -37,6 +37,9 @@ proc worst_slack {corner side} {
       set worst $slack
     }
   }
+  if {$worst eq ""} {
+    error "report_checks gave no $side slack at the $corner corner"
+  }
   return $worst
 }
 

@@ -27,7 +27,7 @@ PIN_SIDES = [
 class Def:
     def __init__(self, path):
         self.path = path
-        self.units = 1000
+        self.units = None
         self.die = None
         self.components = {}
         self.pins = {}
@@ -38,8 +38,9 @@ class Def:
 
     def parse(self, text):
         match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
-        if match:
-            self.units = int(match.group(1))
+        if not match:
+            raise ValueError("%s: no UNITS DISTANCE MICRONS" % self.path)
+        self.units = int(match.group(1))
         match = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
         if not match:
             raise ValueError("%s: no DIEAREA" % self.path)

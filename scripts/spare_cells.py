@@ -10,25 +10,28 @@ SPARE = re.compile(r"^spare_(\d+)_(\w+?)_(\d+|gates|flop)$")
 
 
 def read_spares(path):
-    units = 1000
+    units = None
     groups = {}
     in_components = False
     with open(path) as handle:
-        for line in handle:
+        for number, line in enumerate(handle, start=1):
             if line.startswith("UNITS DISTANCE MICRONS"):
                 units = int(line.split()[3])
             elif line.startswith("COMPONENTS"):
+                if units is None:
+                    raise ValueError(f"{path}: no UNITS DISTANCE MICRONS ahead of the components")
                 in_components = True
             elif line.startswith("END COMPONENTS"):
                 break
             elif in_components:
+                words = line.split()
+                if len(words) < 2 or words[0] != "-" or not SPARE.match(words[1].replace("\\", "")):
+                    continue
                 match = COMPONENT.match(line)
                 if not match:
-                    continue
+                    raise ValueError(f"{path}:{number}: spare cell {words[1]} has no placement on its line")
                 name, master, x, y = match.groups()
                 spare = SPARE.match(name.replace("\\", ""))
-                if not spare:
-                    continue
                 group = int(spare.group(1))
                 groups.setdefault(group, []).append((master, int(x) / units, int(y) / units))
     return groups
@@ -41,7 +44,11 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    groups = read_spares(args.def_file)
+    try:
+        groups = read_spares(args.def_file)
+    except (OSError, ValueError) as error:
+        print(f"FAIL {error}")
+        return 1
     if not groups:
         print(f"{args.def_file}: no spare cells")
         return 1
