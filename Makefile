@@ -185,11 +185,11 @@ do-route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # the routed database is repaired on extracted wires, and the result takes the place of 5_route.odb.
-# The margins cover the most by which the flow's extraction read an endpoint better than the sign-off's
-# on the R09 layouts (204745c and 5d96b37), 3.8 ps of setup and 3.6 ps of hold. Hold also keeps the 6 ps
-# that flat timing at the top can take inside the block.
+# The margins cover the most by which the flow's extraction read an endpoint under 40 ps better than
+# the sign-off's, 3.8 ps of setup on R09c (204745c) and 4.9 ps of hold on R10 (1105b4c, make slack-margin).
+# Hold also keeps the 6 ps that flat timing at the top can take inside the block.
 ECO_SETUP_MARGIN ?= 4
-ECO_HOLD_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 11
 FILL_MASTERS := $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 ECO_HOLD_OPTIONS ?=
 ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS) $(DONT_USE_CELLS)
