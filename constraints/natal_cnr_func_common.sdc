@@ -33,16 +33,6 @@ set_input_delay {*}$outside -min 0 [get_ports ring_in_*]
 set_output_delay {*}$outside -max 9000 [get_ports ring_out_*]
 set_output_delay {*}$outside -min 0 [get_ports ring_out_*]
 
-# clock domain crossings
-# ring_clk to pix_clk passes only through synchronizers, so it is bounded by one pix_clk period
-set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks pix_clk]
-# pix_clk to ring_clk passes only through synchronizers, so it is bounded by one ring_clk period
-set_max_delay 20000 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks ring_clk]
-# the clocks are asynchronous, so hold between them has no meaning
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks pix_clk]
-# the clocks are asynchronous, so hold between them has no meaning
-set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks ring_clk]
-
 # asynchronous resets
 # pix_rst_n is asserted asynchronously and enters through u_pix_rst_sync, so it is bounded by one pix_clk period
 set_max_delay 909 -ignore_clock_latency -from [get_ports pix_rst_n]
