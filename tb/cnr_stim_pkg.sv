@@ -169,16 +169,16 @@ package cnr_stim_pkg;
       // Bins chosen at column ends for the accumulator's column cache: the first pixel of a
       // column takes the bin of the second or third last pixel of the column before, which
       // is written there while the cache still holds the line before's entry for that bin.
-      // Bin 7 is used only by the first pixel of every third cell row, so its entry lasts
-      // until the row_start that reuses the slot.
+      // The last bin is used only in column 0 of every third cell row, so its entry lasts
+      // until the slot comes round again and its word has been cleared.
       PATTERN_COLUMN_EDGES: begin
         cell_pixels = int'(cfg.cell_size);
-        pair_bin    = ((y / 2) % 2 == 1) ? 6 : 5;
-        bin         = int'(noise % 5);
+        pair_bin    = ((y / 2) % 2 == 1) ? 4 : 3;
+        bin         = int'(noise % 3);
         if (x >= cell_pixels && x % cell_pixels == 0) bin = pair_bin;
-        else if (x % cell_pixels == cell_pixels - 3 && pair_bin == 6) bin = 6;
-        else if (x % cell_pixels == cell_pixels - 2 && pair_bin == 5) bin = 5;
-        if (x == 0 && y % cell_pixels == 0 && (y / cell_pixels) % 3 == 0) bin = 7;
+        else if (x % cell_pixels == cell_pixels - 3 && pair_bin == 4) bin = 4;
+        else if (x % cell_pixels == cell_pixels - 2 && pair_bin == 3) bin = 3;
+        if (x < cell_pixels && bin < 3 && (y / cell_pixels) % 3 == 0) bin = 5;
         luma = int'(cfg.bin_offset) + (bin << cfg.bin_log2) + int'(noise[30:20] % (1 << cfg.bin_log2));
         cb   = int'(noise[9:0]);
         cr   = int'(noise[19:10]);

@@ -914,13 +914,14 @@ module natal_cnr_tb;
   endtask
 
   // 32 cell columns, the widest grid at 64-pixel cells, then a frame one pixel over one cell
-  // wide after it
+  // wide after it, and a frame sliced against that one's grid
   task automatic test_wide();
     commit_now(config_with(64, 0, 6, 4, 14, 255));
     send_frame(frame_spec(2048, 193, PATTERN_SWEEP));
     send_frame(frame_spec(2048, 100, PATTERN_SWEEP));
     commit_now(config_with(64, 0, 7, 4, 13, 255));
     narrow_pair(64, 65);
+    send_frame(frame_spec(65, 193, PATTERN_SCENE));
   endtask
 
   // 32 cell rows, then a frame that reaches line 2048 and is too large from there. Its raw
