@@ -413,10 +413,14 @@ VIEW_LIBS_SS_aged = $(abspath $(SLOW_CELL_LIBS))
 VIEW_LIBS_TT = $(TYPICAL_CELL_LIBS)
 VIEW_LIBS_FF = $(FAST_CELL_LIBS)
 COMMITTED_VIEWS := views
+SHIFT_MODEL_CORNERS := SS_aged FF
+# $(call timing_model,CORNER,MODE,NAME) writes the Liberty model NAME of one mode at one corner
 timing_model = FINAL_ODB=$(abspath $(RESULTS)/6_final.odb) FINAL_SPEF=$(abspath $(RESULTS)/6_final.spef) \
-	VIEW_SDC=$(abspath constraints/$(DESIGN_NAME)_func.sdc) VIEW_DIR=$(abspath $(VIEW_DIR)) CORNER_NAME=$(1) \
-	CORNER_LIBS="$(VIEW_LIBS_$(1)) $(MACRO_LIBS)" $(PNR_COMMAND) flow/timing_model.tcl > $(VIEW_DIR)/timing_model_$(1).log 2>&1 \
-	|| { tail $(VIEW_DIR)/timing_model_$(1).log; exit 1; }
+	VIEW_SDC=$(abspath constraints/$(DESIGN_NAME)_$(2).sdc) VIEW_DIR=$(abspath $(VIEW_DIR)) CORNER_NAME=$(1) \
+	MODE_NAME=$(2) MODEL_NAME=$(3) CORNER_LIBS="$(VIEW_LIBS_$(1)) $(MACRO_LIBS)" $(PNR_COMMAND) flow/timing_model.tcl \
+	> $(VIEW_DIR)/timing_model_$(3).log 2>&1 || { tail $(VIEW_DIR)/timing_model_$(3).log; exit 1; }
+MODEL_NAMES := $(foreach corner,$(VIEW_CORNERS),$(DESIGN_NAME)_$(corner)) \
+	$(foreach corner,$(SHIFT_MODEL_CORNERS),$(DESIGN_NAME)_shift_$(corner))
 
 .PHONY: views views-update views-check views-check-test
 views: final
@@ -424,9 +428,11 @@ views: final
 	@mkdir -p $(VIEW_DIR)
 	FINAL_ODB=$(abspath $(RESULTS)/6_final.odb) FINAL_SPEF=$(abspath $(RESULTS)/6_final.spef) VIEW_DIR=$(abspath $(VIEW_DIR)) \
 		$(PNR_COMMAND) flow/handoff_views.tcl > $(VIEW_DIR)/views.log 2>&1 || { tail $(VIEW_DIR)/views.log; exit 1; }
-	$(call timing_model,SS_aged)
-	$(call timing_model,TT)
-	$(call timing_model,FF)
+	$(call timing_model,SS_aged,func,$(DESIGN_NAME)_SS_aged)
+	$(call timing_model,TT,func,$(DESIGN_NAME)_TT)
+	$(call timing_model,FF,func,$(DESIGN_NAME)_FF)
+	$(call timing_model,SS_aged,shift,$(DESIGN_NAME)_shift_SS_aged)
+	$(call timing_model,FF,shift,$(DESIGN_NAME)_shift_FF)
 	cp $(FINAL_GDS) $(VIEW_DIR)/
 	cp $(addprefix constraints/$(DESIGN_NAME)_,func.sdc func_common.sdc shift.sdc electrical.sdc) $(VIEW_DIR)/
 	$(PYTHON) scripts/write_scan_view.py --chains $(RESULTS)/scan_chains.json \
@@ -438,41 +444,51 @@ views: final
 views-update: views
 	@mkdir -p $(COMMITTED_VIEWS)
 	cp $(VIEW_DIR)/$(DESIGN_NAME).lef $(VIEW_DIR)/$(DESIGN_NAME)_pins.rst \
-		$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib) $(COMMITTED_VIEWS)/
+		$(addprefix $(VIEW_DIR)/,$(addsuffix .lib,$(MODEL_NAMES))) $(COMMITTED_VIEWS)/
 
 # the Liberty models against flat timing of the routed block with its SPEF, one corner a session
 MODEL_CHECK := $(VIEW_DIR)/check
 MODEL_CHECK_SLEWS := 15 40
 MODEL_CHECK_TOLERANCE := 2.0
-# $(call model_check,CORNER,SIDE,MODEL,FOLDER,SLEW) times the port paths flat or through MODEL
+# a mode's models and check reports are named by the corner, with the mode in front unless it is func
+model_tag = $(if $(filter func,$(2)),$(1),$(2)_$(1))
+
+# $(call model_check,CORNER,SIDE,MODEL,FOLDER,SLEW,MODE) times the port paths of MODE flat or through MODEL
 model_check = CHECK_SIDE=$(2) CORNER_LIBS="$(VIEW_LIBS_$(1)) $(MACRO_LIBS)" MODEL_LIB=$(abspath $(3)) \
 	FINAL_ODB=$(abspath $(RESULTS)/6_final.odb) FINAL_SPEF=$(abspath $(VIEW_DIR)/$(DESIGN_NAME).spef) \
 	ELECTRICAL_SDC=$(abspath constraints/$(DESIGN_NAME)_electrical.sdc) CHECK_SLEW=$(5) CHECK_DIR=$(abspath $(4)) \
-	CHECK_REPORT=$(abspath $(4))/$(2)_$(1)_$(5).tsv $(PNR_COMMAND) flow/check_timing_model.tcl \
-	> $(4)/$(2)_$(1)_$(5).log 2>&1 || { tail $(4)/$(2)_$(1)_$(5).log; exit 1; }
+	CHECK_MODE=$(6) CHECK_SDC=$(abspath constraints/$(DESIGN_NAME)_$(6).sdc) \
+	CHECK_REPORT=$(abspath $(4))/$(2)_$(call model_tag,$(1),$(6))_$(5).tsv $(PNR_COMMAND) flow/check_timing_model.tcl \
+	> $(4)/$(2)_$(call model_tag,$(1),$(6))_$(5).log 2>&1 || { tail $(4)/$(2)_$(call model_tag,$(1),$(6))_$(5).log; exit 1; }
 
-# $(call check_corner,CORNER,SLEW) times one corner at one input transition both ways
+# $(call check_corner,CORNER,SLEW,MODE) times one corner of a mode at one input transition both ways
 define check_corner
-@$(call model_check,$(1),flat,,$(MODEL_CHECK),$(2))
-@$(call model_check,$(1),model,$(VIEW_DIR)/$(DESIGN_NAME)_$(1).lib,$(MODEL_CHECK),$(2))
+@$(call model_check,$(1),flat,,$(MODEL_CHECK),$(2),$(3))
+@$(call model_check,$(1),model,$(VIEW_DIR)/$(DESIGN_NAME)_$(call model_tag,$(1),$(3)).lib,$(MODEL_CHECK),$(2),$(3))
 
 endef
 
+MODEL_CHECKS := $(foreach corner,$(VIEW_CORNERS),func:$(corner)) $(foreach corner,$(SHIFT_MODEL_CORNERS),shift:$(corner))
+check_mode = $(firstword $(subst :, ,$(1)))
+check_corner_name = $(lastword $(subst :, ,$(1)))
+model_pair = --corner $(1)@$(2)ps:$(MODEL_CHECK)/flat_$(1)_$(2).tsv:$(MODEL_CHECK)/model_$(1)_$(2).tsv
+
 views-check:
-	@for corner in $(VIEW_CORNERS); do test -f $(VIEW_DIR)/$(DESIGN_NAME)_$$corner.lib || { echo "no model at $$corner: make views"; exit 1; }; done
+	@for name in $(MODEL_NAMES); do test -f $(VIEW_DIR)/$$name.lib || { echo "no model $$name.lib: make views"; exit 1; }; done
 	@mkdir -p $(MODEL_CHECK)
-	$(foreach corner,$(VIEW_CORNERS),$(foreach slew,$(MODEL_CHECK_SLEWS),$(call check_corner,$(corner),$(slew))))
+	$(foreach entry,$(MODEL_CHECKS),$(foreach slew,$(MODEL_CHECK_SLEWS),\
+		$(call check_corner,$(call check_corner_name,$(entry)),$(slew),$(call check_mode,$(entry)))))
 	@$(PYTHON) scripts/compare_timing_models.py --tolerance $(MODEL_CHECK_TOLERANCE) --summary $(MODEL_CHECK)/summary.tsv \
-		$(foreach corner,$(VIEW_CORNERS),$(foreach slew,$(MODEL_CHECK_SLEWS),\
-		--corner $(corner)@$(slew)ps:$(MODEL_CHECK)/flat_$(corner)_$(slew).tsv:$(MODEL_CHECK)/model_$(corner)_$(slew).tsv))
+		$(foreach entry,$(MODEL_CHECKS),$(foreach slew,$(MODEL_CHECK_SLEWS),\
+		$(call model_pair,$(call model_tag,$(call check_corner_name,$(entry)),$(call check_mode,$(entry))),$(slew))))
 
 # the check must fail on a model whose setup arc at pix_in_valid is 20 ps longer
 views-check-test:
 	@test -f $(VIEW_DIR)/$(DESIGN_NAME)_SS_aged.lib || { echo "no model at SS_aged: make views"; exit 1; }
 	@mkdir -p $(MODEL_CHECK)/test
 	@$(PYTHON) tests/cases/model_arc_changed.py $(VIEW_DIR)/$(DESIGN_NAME)_SS_aged.lib $(MODEL_CHECK)/test/$(DESIGN_NAME)_SS_aged.lib
-	@$(call model_check,SS_aged,flat,,$(MODEL_CHECK)/test,15)
-	@$(call model_check,SS_aged,model,$(MODEL_CHECK)/test/$(DESIGN_NAME)_SS_aged.lib,$(MODEL_CHECK)/test,15)
+	@$(call model_check,SS_aged,flat,,$(MODEL_CHECK)/test,15,func)
+	@$(call model_check,SS_aged,model,$(MODEL_CHECK)/test/$(DESIGN_NAME)_SS_aged.lib,$(MODEL_CHECK)/test,15,func)
 	@if $(PYTHON) scripts/compare_timing_models.py --tolerance $(MODEL_CHECK_TOLERANCE) \
 		--corner SS_aged:$(MODEL_CHECK)/test/flat_SS_aged_15.tsv:$(MODEL_CHECK)/test/model_SS_aged_15.tsv > $(MODEL_CHECK)/test/compare.log; then \
 		echo "tests/cases/model_arc_changed.py: the model check passed, but it must fail"; exit 1; \

@@ -54,31 +54,50 @@ if {$side eq "model"} {
   rename get_lib_cells get_lib_cells_of_macros
   proc get_lib_cells {args} {}
 }
-source $::env(ELECTRICAL_SDC)
+if {$::env(CHECK_MODE) eq "func"} {
+  source $::env(ELECTRICAL_SDC)
 
-create_clock -name pix_clk -period 909 [get_ports pix_clk]
-create_clock -name ring_clk -period 20000 [get_ports ring_clk]
-set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports scan_en]
-set_input_transition $::env(CHECK_SLEW) [all_inputs]
+  create_clock -name pix_clk -period 909 [get_ports pix_clk]
+  create_clock -name ring_clk -period 20000 [get_ports ring_clk]
+  set_propagated_clock [all_clocks]
+  set_case_analysis 0 [get_ports scan_en]
+  set_input_transition $::env(CHECK_SLEW) [all_inputs]
 
-set pix_inputs [get_ports {pix_in_* scan_in* pix_rst_n}]
-set ring_inputs [get_ports {ring_in_* ring_rst_n}]
-set pix_outputs [get_ports {pix_out_* scan_out*}]
-set ring_outputs [get_ports ring_out_*]
-set_input_delay 0 -clock pix_clk $pix_inputs
-set_input_delay 0 -clock ring_clk $ring_inputs
-set_output_delay 0 -clock pix_clk $pix_outputs
-set_output_delay 0 -clock ring_clk $ring_outputs
+  set pix_inputs [get_ports {pix_in_* scan_in* pix_rst_n}]
+  set ring_inputs [get_ports {ring_in_* ring_rst_n}]
+  set pix_outputs [get_ports {pix_out_* scan_out*}]
+  set ring_outputs [get_ports ring_out_*]
+  set_input_delay 0 -clock pix_clk $pix_inputs
+  set_input_delay 0 -clock ring_clk $ring_inputs
+  set_output_delay 0 -clock pix_clk $pix_outputs
+  set_output_delay 0 -clock ring_clk $ring_outputs
 
-# The resets keep their missing hold check, but are timed as plain inputs. The block bounds them by
-# a maximum delay that ignores the clock latency, which the model's arcs count from the clock port.
-set_false_path -hold -from [get_ports {pix_rst_n ring_rst_n}]
+  # The resets keep their missing hold check, but are timed as plain inputs. The block bounds them by
+  # a maximum delay that ignores the clock latency, which the model's arcs count from the clock port.
+  set_false_path -hold -from [get_ports {pix_rst_n ring_rst_n}]
+
+  set inputs [concat $pix_inputs $ring_inputs]
+  set outputs [concat $pix_outputs $ring_outputs]
+  set clocks {pix_clk ring_clk}
+} else {
+  # Other modes take clocks, case analysis, port delays and exceptions from their own SDC, with the port
+  # delays against the ideal clock edge on both sides. Maximum delays are left out, because they ignore
+  # the clock latency that the model's arcs count from the clock port.
+  rename set_max_delay set_max_delay_of_mode
+  proc set_max_delay {args} {}
+  source $::env(CHECK_SDC)
+  set_propagated_clock [all_clocks]
+  set_input_transition $::env(CHECK_SLEW) [all_inputs]
+
+  set inputs [all_inputs -no_clocks]
+  set outputs [all_outputs]
+  set clocks [lmap clock [all_clocks] { get_name $clock }]
+}
 
 set report [open $::env(CHECK_REPORT) w]
 
 # setup and hold slack from every input
-foreach port [concat $pix_inputs $ring_inputs] {
+foreach port $inputs {
   set name [get_name $port]
   foreach {kind delay} {setup max hold min} {
     set paths [find_timing_paths -from $port -path_delay $delay -group_path_count 1]
@@ -89,7 +108,7 @@ foreach port [concat $pix_inputs $ring_inputs] {
 }
 
 # latest and earliest arrival at every output
-foreach port [concat $pix_outputs $ring_outputs] {
+foreach port $outputs {
   set name [get_name $port]
   foreach {kind delay} {output_max max output_min min} {
     set paths [find_timing_paths -to $port -path_delay $delay -group_path_count 1]
@@ -102,7 +121,7 @@ foreach port [concat $pix_outputs $ring_outputs] {
 # insertion delay without derates, as the model's clock tree arcs give it: the flat tree's
 # registers and macros, or those arcs
 unset_timing_derate
-foreach clock {pix_clk ring_clk} {
+foreach clock $clocks {
   with_output_to_variable text { report_clock_latency -clock $clock -include_internal_latency -digits 3 }
   set found [regexp -all -inline -line {^\s*(-?[\d.]+)\s+(-?[\d.]+) latency$} $text]
   if {[llength $found] != 6} {

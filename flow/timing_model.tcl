@@ -15,8 +15,9 @@ source $::env(VIEW_SDC)
 # the arcs count from the clock ports, so the tree's insertion delay must be in them
 set_propagated_clock [all_clocks]
 
-set model $::env(VIEW_DIR)/natal_cnr_$::env(CORNER_NAME).lib
-write_timing_model -library_name natal_cnr_$::env(CORNER_NAME) $model.raw
+set name $::env(MODEL_NAME)
+set model $::env(VIEW_DIR)/$name.lib
+write_timing_model -library_name $name $model.raw
 
 # the writer's own comments give way to the project's
 set channel [open $model.raw]
@@ -37,7 +38,11 @@ foreach clock {pix_clk ring_clk} {
   }
 }
 
-set header "/* natal_cnr at $::env(CORNER_NAME), written by make views (flow/timing_model.tcl) from the routed layout */\n"
+set title "natal_cnr at $::env(CORNER_NAME)"
+if {$::env(MODE_NAME) ne "func"} {
+  set title "natal_cnr $::env(MODE_NAME) mode at $::env(CORNER_NAME)"
+}
+set header "/* $title, written by make views (flow/timing_model.tcl) from the routed layout */\n"
 set channel [open $model w]
 puts -nonewline $channel $header$text
 close $channel

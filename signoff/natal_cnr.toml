@@ -83,6 +83,10 @@ built = "$build/flow/views/natal_cnr.lef"
 committed = "views/natal_cnr_*.lib"
 built = "$build/flow/views/natal_cnr_*.lib"
 
+[[rebuilt]]
+committed = "views/natal_cnr_shift_*.lib"
+built = "$build/flow/views/natal_cnr_shift_*.lib"
+
 [[fault]]
 name = "floorplan_bad"
 build = "cp tests/cases/floorplan_bad.def build/flow/natal_cnr_floorplan.def && cp tests/cases/floorplan_bad.def build/flow/natal_cnr_placed.def"
