@@ -53,6 +53,12 @@ if {$side eq "model"} {
   }
   rename get_lib_cells get_lib_cells_of_macros
   proc get_lib_cells {args} {}
+
+  # arcs that a mode disables inside the block are left out of the model's tables already
+  rename set_disable_timing set_disable_timing_inside
+  proc set_disable_timing {args} {}
+  rename get_cells get_cells_inside
+  proc get_cells {args} {}
 }
 if {$::env(CHECK_MODE) eq "func"} {
   source $::env(ELECTRICAL_SDC)
