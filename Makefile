@@ -406,7 +406,7 @@ signoff: final views
 
 own-checks: $(OWN_CHECKS)
 
-# hand-off views: GDS, LEF, Liberty for each corner, routed netlists, SPEF, SDC, scan chains and the pin table
+# hand-off views: GDS, LEF, Liberty and SDC for each mode and corner, routed netlists, SPEF, scan chains and the pin table
 VIEW_DIR := $(FLOW_BUILD)/views
 VIEW_CORNERS := SS_aged TT FF
 VIEW_LIBS_SS_aged = $(abspath $(SLOW_CELL_LIBS))
@@ -422,6 +422,67 @@ timing_model = FINAL_ODB=$(abspath $(RESULTS)/6_final.odb) FINAL_SPEF=$(abspath 
 MODEL_NAMES := $(foreach corner,$(VIEW_CORNERS),$(DESIGN_NAME)_$(corner)) \
 	$(foreach corner,$(SHIFT_MODEL_CORNERS),$(DESIGN_NAME)_shift_$(corner))
 
+# Hand-off SDC of each mode at each corner, for the top: every figure is resolved and nothing is sourced.
+# The port delays count from the mean clock arrival at the registers, which differs by corner and moves
+# with the layout. Each is written by sta on the routed netlist and SPEF, one session a mode and corner,
+# and the session also writes the timing figures of the project's own SDC for the check below.
+HANDOFF_MODES := func shift
+HANDOFF_CASES ?= $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+HANDOFF_SDCS := $(foreach case,$(HANDOFF_CASES),$(VIEW_DIR)/$(DESIGN_NAME)_$(case).sdc)
+HANDOFF_CHECK := $(VIEW_DIR)/handoff
+HANDOFF_JOBS := $(THREADS)
+HANDOFF_TOLERANCE := 0.5
+STA_EXE ?= sta
+handoff_mode = $(firstword $(subst _, ,$(1)))
+handoff_corner = $(patsubst $(call handoff_mode,$(1))_%,%,$(1))
+
+# the check below must never delete a hand-off SDC as an intermediate file of its figures
+.PRECIOUS: $(VIEW_DIR)/$(DESIGN_NAME)_%.sdc
+$(VIEW_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEW_DIR)/$(DESIGN_NAME).v $(VIEW_DIR)/$(DESIGN_NAME).spef flow/handoff_sdc.tcl flow/timing_figures.tcl $(SDC_FILES)
+	@mkdir -p $(HANDOFF_CHECK)
+	@CORNER_LIBS="$(VIEW_LIBS_$(call handoff_corner,$*)) $(MACRO_LIBS)" VIEW_NETLIST=$(abspath $(VIEW_DIR)/$(DESIGN_NAME).v) \
+	VIEW_SPEF=$(abspath $(VIEW_DIR)/$(DESIGN_NAME).spef) MODE_NAME=$(call handoff_mode,$*) CORNER_NAME=$(call handoff_corner,$*) \
+	MODE_SDC=$(abspath constraints/$(DESIGN_NAME)_$(call handoff_mode,$*).sdc) HANDOFF_SDC=$(abspath $@).part \
+	FIGURES=$(abspath $(HANDOFF_CHECK))/project_$*.tsv $(STA_EXE) -threads 1 -no_splash -exit flow/handoff_sdc.tcl \
+	> $(HANDOFF_CHECK)/project_$*.log 2>&1 || { tail $(HANDOFF_CHECK)/project_$*.log; exit 1; }
+	@mv $@.part $@
+	@echo "$@"
+
+# $(call handoff_timing,CORNER,SDC,FIGURES) reads a hand-off SDC in sta on the routed netlist and SPEF
+handoff_timing = CORNER_LIBS="$(VIEW_LIBS_$(1)) $(MACRO_LIBS)" VIEW_NETLIST=$(abspath $(VIEW_DIR)/$(DESIGN_NAME).v) \
+	VIEW_SPEF=$(abspath $(VIEW_DIR)/$(DESIGN_NAME).spef) HANDOFF_SDC=$(abspath $(2)) FIGURES=$(abspath $(3)).part \
+	$(STA_EXE) -threads 1 -no_splash -exit flow/check_handoff_sdc.tcl > $(basename $(3)).log 2>&1 \
+	|| { tail $(basename $(3)).log; exit 1; }; mv $(3).part $(3)
+
+$(HANDOFF_CHECK)/handoff_%.tsv: $(VIEW_DIR)/$(DESIGN_NAME)_%.sdc
+	@$(call handoff_timing,$(call handoff_corner,$*),$<,$@)
+
+handoff_case = --case $(1):$(2)/project_$(1).tsv:$(2)/handoff_$(1).tsv:$(2)/handoff_$(1).log:$(abspath $(3))
+
+.PHONY: handoff-sdc-check handoff-sdc-check-test
+handoff-sdc-check:
+	@for case in $(HANDOFF_CASES); do test -f $(HANDOFF_CHECK)/project_$$case.tsv || { echo "no figures of the project's SDC for $$case: make views"; exit 1; }; done
+	@rm -f $(foreach case,$(HANDOFF_CASES),$(HANDOFF_CHECK)/handoff_$(case).tsv)
+	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(foreach case,$(HANDOFF_CASES),$(HANDOFF_CHECK)/handoff_$(case).tsv \
+		-o $(VIEW_DIR)/$(DESIGN_NAME)_$(case).sdc)
+	@$(PYTHON) scripts/compare_handoff_sdc.py --tolerance $(HANDOFF_TOLERANCE) --summary $(HANDOFF_CHECK)/summary.tsv \
+		$(foreach case,$(HANDOFF_CASES),$(call handoff_case,$(case),$(HANDOFF_CHECK),$(VIEW_DIR)/$(DESIGN_NAME)_$(case).sdc))
+
+# the check must fail on a hand-off SDC whose input delay at pix_in_* is 20 ps longer
+HANDOFF_TEST := $(HANDOFF_CHECK)/test
+handoff-sdc-check-test:
+	@test -f $(HANDOFF_CHECK)/project_func_SS_aged.tsv || { echo "no figures of the project's SDC for func_SS_aged: make views"; exit 1; }
+	@mkdir -p $(HANDOFF_TEST)
+	@$(PYTHON) tests/cases/handoff_delay_changed.py $(VIEW_DIR)/$(DESIGN_NAME)_func_SS_aged.sdc $(HANDOFF_TEST)/$(DESIGN_NAME)_func_SS_aged.sdc
+	@cp $(HANDOFF_CHECK)/project_func_SS_aged.tsv $(HANDOFF_TEST)/
+	@$(call handoff_timing,SS_aged,$(HANDOFF_TEST)/$(DESIGN_NAME)_func_SS_aged.sdc,$(HANDOFF_TEST)/handoff_func_SS_aged.tsv)
+	@if $(PYTHON) scripts/compare_handoff_sdc.py --tolerance $(HANDOFF_TOLERANCE) \
+		$(call handoff_case,func_SS_aged,$(HANDOFF_TEST),$(HANDOFF_TEST)/$(DESIGN_NAME)_func_SS_aged.sdc) > $(HANDOFF_TEST)/compare.log; then \
+		echo "tests/cases/handoff_delay_changed.py: the hand-off SDC check passed, but it must fail"; exit 1; \
+	else \
+		grep "^FAIL" $(HANDOFF_TEST)/compare.log | sed "s|^|tests/cases/handoff_delay_changed.py: |"; \
+	fi
+
 .PHONY: views views-update views-check views-check-test
 views: final
 	@rm -rf $(VIEW_DIR)
@@ -434,17 +495,18 @@ views: final
 	$(call timing_model,SS_aged,shift,$(DESIGN_NAME)_shift_SS_aged)
 	$(call timing_model,FF,shift,$(DESIGN_NAME)_shift_FF)
 	cp $(FINAL_GDS) $(VIEW_DIR)/
-	cp $(addprefix constraints/$(DESIGN_NAME)_,func.sdc func_common.sdc shift.sdc electrical.sdc) $(VIEW_DIR)/
+	@mkdir -p $(HANDOFF_CHECK)
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(HANDOFF_SDCS)
 	$(PYTHON) scripts/write_scan_view.py --chains $(RESULTS)/scan_chains.json \
 		--json $(VIEW_DIR)/$(DESIGN_NAME)_scan.json --stil $(VIEW_DIR)/$(DESIGN_NAME)_scan.stil
 	$(PYTHON) scripts/write_pin_table.py --lef $(VIEW_DIR)/$(DESIGN_NAME).lef --out $(VIEW_DIR)/$(DESIGN_NAME)_pins.rst
 	@ls $(VIEW_DIR)
 
-# the abstract, the Liberty models and the pin table are kept in the project, and the sign-off compares them
+# the abstract, the Liberty models, the hand-off SDCs and the pin table are kept in the project, and the sign-off compares them
 views-update: views
 	@mkdir -p $(COMMITTED_VIEWS)
 	cp $(VIEW_DIR)/$(DESIGN_NAME).lef $(VIEW_DIR)/$(DESIGN_NAME)_pins.rst \
-		$(addprefix $(VIEW_DIR)/,$(addsuffix .lib,$(MODEL_NAMES))) $(COMMITTED_VIEWS)/
+		$(addprefix $(VIEW_DIR)/,$(addsuffix .lib,$(MODEL_NAMES))) $(HANDOFF_SDCS) $(COMMITTED_VIEWS)/
 
 # the Liberty models against flat timing of the routed block with its SPEF, one corner a session
 MODEL_CHECK := $(VIEW_DIR)/check

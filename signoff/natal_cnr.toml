@@ -87,6 +87,14 @@ built = "$build/flow/views/natal_cnr_*.lib"
 committed = "views/natal_cnr_shift_*.lib"
 built = "$build/flow/views/natal_cnr_shift_*.lib"
 
+[[rebuilt]]
+committed = "views/natal_cnr_func_*.sdc"
+built = "$build/flow/views/natal_cnr_func_*.sdc"
+
+[[rebuilt]]
+committed = "views/natal_cnr_shift_*.sdc"
+built = "$build/flow/views/natal_cnr_shift_*.sdc"
+
 [[fault]]
 name = "floorplan_bad"
 build = "cp tests/cases/floorplan_bad.def build/flow/natal_cnr_floorplan.def && cp tests/cases/floorplan_bad.def build/flow/natal_cnr_placed.def"
@@ -134,6 +142,13 @@ build = "python3 tests/cases/model_arc_changed.py build/flow/views/natal_cnr_SS_
 command = "make views-check THREADS=2"
 says = "model check: FAIL"
 needs = ["build/aged/*.lib*", "build/flow/orfs/results/asap7/natal_cnr/base/6_final.odb", "build/flow/views/natal_cnr.spef", "build/flow/views/natal_cnr_*.lib"]
+
+[[fault]]
+name = "handoff_delay_longer"
+build = "python3 tests/cases/handoff_delay_changed.py build/flow/views/natal_cnr_func_SS_aged.sdc build/flow/views/natal_cnr_func_SS_aged.sdc"
+command = "make handoff-sdc-check HANDOFF_CASES=func_SS_aged THREADS=2"
+says = "hand-off SDC check: FAIL"
+needs = ["build/aged/*.lib*", "build/flow/views/natal_cnr.v", "build/flow/views/natal_cnr.spef", "build/flow/views/natal_cnr_func_SS_aged.sdc", "build/flow/views/handoff/project_func_SS_aged.tsv"]
 
 [[fault]]
 name = "netlist_pixel_reset_cut"

@@ -1,0 +1,59 @@
+# natal_cnr shift mode at TT, written by make views (flow/handoff_sdc.tcl) from the routed layout
+# pix_clk: port delays count from its arrival at u_slice.u_cache.prefetch[1][70]$_DFFE_PP_/CLK, 236.386 ps late (-max) and 199.848 ps early (-min)
+# ring_clk: port delays count from its arrival at u_ring.ring_out_data[17]$_SDFF_PP0_/CLK, 77.269 ps late (-max) and 65.504 ps early (-min)
+
+# scan_en is held high while the chains shift
+set_case_analysis 1 [get_ports scan_en]
+
+# tester clock
+# One tester clock drives both clock ports in phase at 100 MHz, so the two clocks are timed as
+# synchronous. The chain that passes from ring_clk to pix_clk is checked against both trees.
+create_clock -name pix_clk -period 10000 [get_ports pix_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 300 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_inputs]
+set_load 4 [all_outputs]
+set_load 10 [get_ports pix_out_*]
+
+# design rules
+set_max_transition 80 [current_design]
+set_max_transition 50 -clock_path [all_clocks]
+set_max_fanout 24 [current_design]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAM macros have a typical view only, so they carry a wider derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+
+# ports against pix_clk
+# The scan ports count from pix_clk alone, whose registers end every chain and start all but one. The
+# ring_clk registers are about 230 ps ahead of them at SS_aged, so a budget counted from ring_clk would
+# take that much hold from every chain head.
+set_input_delay -clock pix_clk -max 2736.386 [get_ports {scan_en scan_in* pix_in_* pix_rst_n}]
+set_input_delay -clock pix_clk -min 199.848 [get_ports {scan_en scan_in* pix_in_* pix_rst_n}]
+set_output_delay -clock pix_clk -max 2263.614 [get_ports {scan_out* pix_out_*}]
+set_output_delay -clock pix_clk -min -199.848 [get_ports {scan_out* pix_out_*}]
+
+# ports against ring_clk
+set_input_delay -clock ring_clk -max 2577.269 [get_ports {ring_in_* ring_rst_n}]
+set_input_delay -clock ring_clk -min 65.504 [get_ports {ring_in_* ring_rst_n}]
+set_output_delay -clock ring_clk -max 2422.731 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -min -65.504 [get_ports ring_out_*]
+
+# registers that load across the clocks
+# These scan flops take SI in shift, but the kit's Liberty gives their D pin a check arc with no condition,
+# which the case analysis of scan_en does not turn off. Their D checks are disabled here, so that the
+# timer does not compare a ring_clk launch with a pix_clk capture on an input that shift never samples.
+set_disable_timing -from CLK -to D [get_cells {u_config.shadow_* u_config.clear_errors_q* u_config.frame_count_q*}]
+
+# clock trees of the routed block
+set_propagated_clock [all_clocks]
