@@ -1,5 +1,7 @@
 # scan_en is held high while the chains shift
 set_case_analysis 1 [get_ports scan_en]
+# both resets are held inactive while the chains shift
+set_case_analysis 1 [get_ports {pix_rst_n ring_rst_n}]
 
 # tester clock
 # One tester clock drives both clock ports in phase at 100 MHz, so the two clocks are timed as
