@@ -466,6 +466,43 @@ views-check:
 		$(foreach corner,$(VIEW_CORNERS),$(foreach slew,$(MODEL_CHECK_SLEWS),\
 		--corner $(corner)@$(slew)ps:$(MODEL_CHECK)/flat_$(corner)_$(slew).tsv:$(MODEL_CHECK)/model_$(corner)_$(slew).tsv))
 
+# setup and hold at the lock-up latches in shift, one corner a session and three sessions at once
+SHIFT_SDC := constraints/$(DESIGN_NAME)_shift.sdc
+SHIFT_PATH_DIR := $(FLOW_BUILD)/shift_paths
+SHIFT_PATH_RUN ?= $(shell git rev-parse --short HEAD)
+# $(call shift_paths,CORNER,FOLDER,SDC) times the chain crossings of the routed layout at one corner
+shift_paths = CORNER_NAME=$(1) CORNER_LIBS="$(VIEW_LIBS_$(1)) $(MACRO_LIBS)" FINAL_ODB=$(abspath $(RESULTS)/6_final.odb) \
+	FINAL_SPEF=$(abspath $(RESULTS)/6_final.spef) SHIFT_SDC=$(abspath $(3)) SHIFT_PATH_TSV=$(abspath $(2))/$(1).tsv \
+	SHIFT_OTHER_TSV=$(abspath $(2))/$(1)_other.tsv SHIFT_PATH_REPORT=$(abspath $(2))/$(1).rpt \
+	$(PNR_EXE) -threads 1 -no_splash -exit flow/shift_paths.tcl > $(2)/$(1).log 2>&1
+
+# $(call shift_path_corners,FOLDER,SDC) runs every corner side by side and fails if any of them fails
+define shift_path_corners
+	@mkdir -p $(1)
+	@rm -f $(1)/*.tsv
+	@pids=""; \
+	$(foreach corner,$(VIEW_CORNERS),$(call shift_paths,$(corner),$(1),$(2)) & pids="$$pids $$!"; ) \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(VIEW_CORNERS); do tail -1 $(1)/$$corner.log; done; exit $$status
+endef
+
+.PHONY: shift-paths shift-paths-test
+shift-paths: final
+	$(call shift_path_corners,$(SHIFT_PATH_DIR),$(SHIFT_SDC))
+	@$(PYTHON) scripts/shift_path_table.py --run "$(SHIFT_PATH_RUN)" --chains $(SCAN_CHAINS) --out $(SHIFT_PATH_DIR)/shift_paths.rst \
+		$(foreach corner,$(VIEW_CORNERS),--corner $(corner)=$(SHIFT_PATH_DIR)/$(corner).tsv:$(SHIFT_PATH_DIR)/$(corner)_other.tsv)
+
+# the run must fail on constraints that give the ring_clk port another clock name
+shift-paths-test:
+	@mkdir -p $(SHIFT_PATH_DIR)/test
+	@sed -e 's/-name ring_clk/-name tester_clk/' -e 's/at_mean_arrival ring_clk/at_mean_arrival tester_clk/' \
+		-e 's|\[file dirname \[info script\]\]|$(abspath constraints)|' $(SHIFT_SDC) > $(SHIFT_PATH_DIR)/test/renamed_clock.sdc
+	@if $(call shift_paths,SS_aged,$(SHIFT_PATH_DIR)/test,$(SHIFT_PATH_DIR)/test/renamed_clock.sdc); then \
+		echo "renamed_clock.sdc: the shift path run passed, but it must fail"; exit 1; \
+	else \
+		grep -m 1 -E "^(Error|\[ERROR)" $(SHIFT_PATH_DIR)/test/SS_aged.log | sed "s|^|renamed_clock.sdc: |"; \
+	fi
+
 # the check must fail on a model whose setup arc at pix_in_valid is 20 ps longer
 views-check-test:
 	@test -f $(VIEW_DIR)/$(DESIGN_NAME)_SS_aged.lib || { echo "no model at SS_aged: make views"; exit 1; }
