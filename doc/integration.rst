@@ -8,7 +8,7 @@ Every figure on this page comes from the R10 layout, built at commit ``1105b4c``
 Views
 -----
 
-``make views`` writes every view from the routed layout into ``build/flow/views``, and ``make views-update`` copies the abstract, the timing models and the pin table into ``views/``, where the sign-off compares them with those of the build.
+``make views`` writes every view from the routed layout into ``build/flow/views``, and ``make views-update`` copies the abstract, the timing models, the hand-off constraints and the pin table into ``views/``, where the sign-off compares them with those of the build.
 
 .. list-table::
    :header-rows: 1
@@ -20,44 +20,136 @@ Views
    * - ``natal_cnr.lef``
      - abstract with the signal pins, VDD and VSS pins on M8 and M9, and obstructions on M1 to M7 over the whole block and on M8 under the M9 straps
    * - ``natal_cnr_SS_aged.lib``, ``natal_cnr_TT.lib``, ``natal_cnr_FF.lib``
-     - Liberty timing models, one corner each
+     - Liberty timing models of the functional mode, one corner each
+   * - ``natal_cnr_shift_SS_aged.lib``, ``natal_cnr_shift_FF.lib``
+     - Liberty timing models of the shift mode
    * - ``natal_cnr.v``, ``natal_cnr_physical.v``
      - routed netlist without physical cells, and with taps, fillers and decaps and their VDD and VSS connections
    * - ``natal_cnr.spef``
      - parasitics of the routed block
-   * - ``natal_cnr_func.sdc`` (with ``natal_cnr_func_common.sdc`` and ``natal_cnr_electrical.sdc``), ``natal_cnr_shift.sdc``
-     - constraints of the functional and the shift mode, as the block was signed off
+   * - ``natal_cnr_func_SS_aged.sdc``, ``natal_cnr_func_TT.sdc``, ``natal_cnr_func_FF.sdc``, ``natal_cnr_shift_SS_aged.sdc``, ``natal_cnr_shift_TT.sdc``, ``natal_cnr_shift_FF.sdc``
+     - hand-off constraints of the functional and the shift mode, one corner each
    * - ``natal_cnr_scan.json``, ``natal_cnr_scan.stil``
      - scan chains, as a summary and as STIL scan structures
    * - ``natal_cnr_pins.rst``
      - the pin table below
 
-The kit has one set of extraction rules with one RC model, so one SPEF serves the slow, typical and fast corners. The SDC files source the sign-off's port budget procedures, and they time the block alone, because their port budgets count from the block's own clock tree (see Port budgets).
+The kit has one set of extraction rules with one RC model, so one SPEF serves the slow, typical and fast corners.
 
 Timing models
 ~~~~~~~~~~~~~
 
 Each model is written in a session of its own with one corner's libraries loaded, from the routed database and its SPEF, with the clocks propagated through the built tree and with no driving cell on the ports. Every input has setup and hold tables against its clock, by clock and data transition. Every output has its latest and its earliest clock-to-output delay by load, and the early delays are the timing groups that have an ``sdf_cond``. Each clock has its minimum and maximum insertion delay (``min_clock_tree_path``, ``max_clock_tree_path``).
 
-The models are of the functional mode. ``scan_en`` is held at 0 there and has no arc. The resets have a setup arc only, since the block has no hold check on them. The check arcs contain the block's on-chip variation (5% on cells and wires, 10% on the SRAM macros). The clock-to-output arcs do not, and take the top's cell derate as flat cells would. The insertion arcs are nominal. The top must therefore apply its usual 5% cell derate to the model, and no check derate. The models do not cover shift, which the top times flat.
+The functional models hold ``scan_en`` at 0, so it has no arc. The resets have a setup arc only, since the block has no hold check on them. The check arcs contain the block's on-chip variation (5% on cells and wires, 10% on the SRAM macros). The clock-to-output arcs do not, and take the top's cell derate as flat cells would. The insertion arcs are nominal. The top must therefore apply its usual 5% cell derate to the model, and no check derate.
+
+The shift models, at ``SS_aged`` and ``FF``, are written in the same way from the shift constraints, with ``scan_en`` held at 1 and the clocks of scan shift, so the top can time shift through them instead of flat. In shift both resets have a hold arc as well, since the shift constraints time them as inputs of their clocks. The other port arcs and the insertion arcs equal those of the functional models on the R10 layout, because the scan multiplexer is inside each flop and ``scan_en`` has no arc in either mode, and the clock pins differ only in their minimum period and pulse width.
 
 ``make views-check`` compares the models with flat timing of the routed block and its SPEF, one corner a session. Both sides take the block's output loads (4 fF, 10 fF on ``pix_out_*``), a delay of 0 at every port against its clock, and the same transition at every input, once 15 ps and once 40 ps. The check compares the setup and hold slack from every input, the latest and earliest arrival at every output, and the earliest and latest insertion delay of each clock edge, 370 figures per corner and transition. A difference over the tolerance is a fault of ``flow/timing_model.tcl``. The tolerance is 2 ps, about a fifth of the block's worst hold slack at ``FF`` (+9.6 ps, R10) and 0.2% of the ``pix_clk`` period. ``make views-check-test`` shows the check failing on a model whose setup arc at ``pix_in_valid`` is 20 ps longer.
+
+The shift models are checked in the same way at both their corners, 372 figures per corner and transition, and the shift rows below come from ``make views-check`` at ``242d9bf`` on the R10 layout. There both sides take the clocks, case analysis, port delays and exceptions of the shift constraints, with the port delays counted from the ideal clock edge. Maximum delays are left out on both sides, because they ignore the clock latency that the model's arcs count from the clock pin. Arcs that the shift constraints disable inside the block are missing from the model's tables already, so only the flat side disables them.
 
 .. list-table:: Model check, R10 layout (``1105b4c``)
    :header-rows: 1
 
-   * - Corner
+   * - Mode, corner
      - Largest difference
      - Where
-   * - ``SS_aged``
+   * - func, ``SS_aged``
      - 0.96 ps
      - latest arrival at ``scan_out[10]``, 40 ps transition
-   * - ``TT``
+   * - func, ``TT``
      - 0.51 ps
      - latest arrival at ``scan_out[2]``, 40 ps transition
-   * - ``FF``
+   * - func, ``FF``
      - 0.56 ps
      - latest arrival at ``pix_out_y[2]``, 40 ps transition
+   * - shift, ``SS_aged``
+     - 0.96 ps
+     - latest arrival at ``scan_out[10]``, 40 ps transition
+   * - shift, ``FF``
+     - 0.56 ps
+     - latest arrival at ``pix_out_y[2]``, 40 ps transition
+
+Constraints
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraints
+     - Use
+   * - hand-off SDC, ``views/natal_cnr_<mode>_<corner>.sdc``
+     - the top's timing of the block, alone or flat, in any SDC reader
+   * - the project's SDC, ``constraints/natal_cnr_*.sdc``
+     - the project's flow and sign-off, where the sign-off is installed
+   * - none beside the Liberty models
+     - the models carry the block's checks, so a top that times the block through them constrains only its own clocks and ports
+
+A hand-off SDC holds the clocks, uncertainties, case analysis, drivers, loads, design rules, derates, port delays and exceptions of its mode, each exception with its reason, and sources nothing. The project's SDC sources the sign-off's port budget procedures from the sign-off's install folder, and counts each port budget from the register whose clock arrives nearest the mean arrival at the block's registers. In the hand-off SDC that arrival is a number, added to each input delay and taken from each output delay, the late arrival for a ``-max`` delay and the early arrival for a ``-min`` delay, as OpenSTA counts from a reference pin. The arrival differs by corner, so each corner has its own file, and the first lines of each file give the arrivals and the register. A top that times a mode at several corners reads each corner's file in that corner's session. The models were written from the project's SDC of their mode without its driving cells, and need no SDC of their own.
+
+The hand-off SDCs follow the layout. ``make views`` writes them with ``flow/handoff_sdc.tcl`` in OpenSTA (``sta``) on ``natal_cnr.v`` and ``natal_cnr.spef``, one session a mode and corner: the session reads the project's SDC command by command and writes each command with its figures resolved. After a layout change the sign-off's rebuilt check fails on the committed files until ``make views-update`` copies the new ones into ``views/``.
+
+.. list-table:: Clock arrivals in the hand-off SDCs, R10 layout (``1105b4c``), ``make views`` at ``65f1ba0``
+   :header-rows: 1
+
+   * - Mode, corner
+     - ``pix_clk`` early and late
+     - ``ring_clk`` early and late
+   * - func, ``SS_aged``
+     - 312.5 and 369.8 ps
+     - 106.6 and 126.4 ps
+   * - func, ``TT``
+     - 199.4 and 235.8 ps
+     - 65.5 and 77.3 ps
+   * - func, ``FF``
+     - 151.7 and 179.9 ps
+     - 48.2 and 56.5 ps
+   * - shift, ``SS_aged``
+     - 312.9 and 370.2 ps
+     - 106.6 and 126.4 ps
+   * - shift, ``TT``
+     - 199.8 and 236.4 ps
+     - 65.5 and 77.3 ps
+   * - shift, ``FF``
+     - 152.6 and 179.9 ps
+     - 48.2 and 56.5 ps
+
+``make handoff-sdc-check`` reads each hand-off SDC in ``sta`` with the same netlist and SPEF, one session a mode and corner, and compares its timing with that of the project's SDC, which the session of ``make views`` records. The check fails on any warning or error printed while the file is read, and on any difference over 0.5 ps in the worst setup and hold slack, or in the worst setup and hold slack from an input or to an output. ``make handoff-sdc-check-test`` shows it failing on a copy whose maximum input delay on the pixel inputs is 20 ps longer. The slacks are those of the flow's SPEF, so they differ from the sign-off's own extraction.
+
+.. list-table:: Hand-off SDC check, R10 layout (``1105b4c``), ``make handoff-sdc-check`` at ``65f1ba0``
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup, project and hand-off
+     - Worst hold, project and hand-off
+     - Largest difference
+   * - func, ``SS_aged``
+     - +7.1 and +7.1 ps
+     - +30.1 and +30.1 ps
+     - 0.002 ps
+   * - func, ``TT``
+     - +224.8 and +224.8 ps
+     - +16.1 and +16.1 ps
+     - 0.001 ps
+   * - func, ``FF``
+     - +275.3 and +275.3 ps
+     - +10.1 and +10.1 ps
+     - 0.002 ps
+   * - shift, ``SS_aged``
+     - +4582.0 and +4582.0 ps
+     - -185.5 and -185.5 ps
+     - 0.001 ps
+   * - shift, ``TT``
+     - +4628.0 and +4628.0 ps
+     - -125.6 and -125.6 ps
+     - 0.001 ps
+   * - shift, ``FF``
+     - +4648.2 and +4648.2 ps
+     - -103.5 and -103.5 ps
+     - 0.001 ps
+
+The shift constraints time both clocks as one tester clock since ``c1699ed``, and under them the R10 layout misses hold in shift by up to 185.5 ps at ``SS_aged`` on the flow's SPEF. The misses are at the first stages of ``u_config.u_count_ack_sync`` and ``u_config.u_req_sync``, launched by ``ring_clk`` registers, and of ``u_pix_rst_sync`` (43.5 ps), from ``pix_rst_n``. These flops are in no chain, and the layout has not been rebuilt or signed off with these constraints.
 
 Placement
 ---------
@@ -157,12 +249,16 @@ Port budgets
      - ``pix_clk``
      - 0 and 227 ps
      - 0 and 227 ps
-   * - every data port in shift mode
-     - both clocks
+   * - ``scan_*``, ``pix_in_*``, ``pix_out_*`` and ``pix_rst_n`` in shift mode
+     - ``pix_clk``
+     - 0 and 2.5 ns
+     - 0 and 2.5 ns
+   * - ``ring_in_*``, ``ring_out_*`` and ``ring_rst_n`` in shift mode
+     - ``ring_clk``
      - 0 and 2.5 ns
      - 0 and 2.5 ns
 
-Every budget counts from the mean clock arrival at the block's registers, not from its clock pin. At the top, that is the clock's arrival at the copy's clock pin plus the mean insertion below. The block was signed off with a ``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output (10 fF on ``pix_out_*``). Both resets are asynchronous and bounded by one period of their own clock.
+Every budget counts from the mean clock arrival at the block's registers, not from its clock pin. At the top, that is the clock's arrival at the copy's clock pin plus the mean insertion below. The block was signed off with a ``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output (10 fF on ``pix_out_*``). In the functional mode both resets are asynchronous and bounded by one period of their own clock. The hand-off SDCs give each budget with the clock arrival of its corner counted in (see Constraints).
 
 Clocks
 ------
