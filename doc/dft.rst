@@ -64,6 +64,15 @@ Lock-up latch
 
 The latch is clocked from the clock net of the last ``ring_clk`` flop in front of it and is transparent while ``ring_clk`` is low. The ``ring_clk`` flop launches a new bit at the rising edge, and the latch holds the previous bit until the falling edge. The ``pix_clk`` flop behind the latch therefore captures the previous bit even if its clock arrives up to half a period (5 ns in shift) after ``ring_clk``, while the new bit still has half a period to reach it. The two clock trees are not balanced against each other, and without the latch this hold check would depend on their skew. The latch adds no shift cycle. It is marked ``dont_touch`` after stitching.
 
+Shift timing
+~~~~~~~~~~~~
+
+In shift one tester clock drives both clock ports in phase, so the shift constraints (``constraints/natal_cnr_shift.sdc``) give ``pix_clk`` and ``ring_clk`` the same 10 ns period and waveform and set no bound or false path between them. With propagated clocks the path from the last ``ring_clk`` flop into the latch and the path from the latch to the first ``pix_clk`` flop are then checked against the insertion delay of both trees, as are all other paths between the clocks. The scan ports count from the mean arrival of ``pix_clk``, whose registers end every chain and start all but the crossing one. Both resets are held inactive in shift, as the shift bench holds them. The scan flops that load from the other clock (``u_config.shadow_*``, ``u_config.clear_errors_q``, ``u_config.frame_count_q``) have their ``D`` checks disabled in shift, because the kit's Liberty keeps a check on ``D`` that the case analysis of ``scan_en`` does not turn off, while shift never samples ``D``.
+
+``make shift-paths`` times the latch paths of the routed layout at ``SS_aged``, ``TT`` and ``FF``, one corner a session with the layout's SPEF, and writes the table of setup and hold with the launch and capture clock arrivals to ``build/flow/shift_paths/shift_paths.rst``. It also lists every other path between the clocks in ``<corner>_other.tsv``. It fails when a report that it needs is empty or cannot be read, or when the latch is not clocked by ``ring_clk`` and its load by ``pix_clk``. ``make shift-paths-test`` shows it failing on constraints that give the ``ring_clk`` port another clock name. The figures of the R10 layout are in the record of R12.
+
+The first stages of the synchronizers are plain flops, so ``scan_en`` does not switch off their functional input, and in shift they sample a register of the other clock. Their output reaches only the ``D`` pin of the second stage, which takes ``SI`` in shift, so the shifted data is not affected. Two of them (``u_config.u_req_sync.meta_q`` and ``u_config.u_count_ack_sync.meta_q``) miss hold in shift on the R10 layout, because the ``ring_clk`` registers are clocked about 230 ps before the ``pix_clk`` registers at ``SS_aged``. The value they hold when the first capture follows a load is therefore not predictable.
+
 Sign-off must list the latches as intended:
 
 .. code-block:: toml

@@ -157,17 +157,21 @@ Port budgets
      - ``pix_clk``
      - 0 and 227 ps
      - 0 and 227 ps
-   * - every data port in shift mode
-     - both clocks
+   * - ``scan_*``, ``pix_in_*``, ``pix_out_*`` in shift mode
+     - ``pix_clk``
+     - 0 and 2.5 ns
+     - 0 and 2.5 ns
+   * - ``ring_in_*``, ``ring_out_*`` in shift mode
+     - ``ring_clk``
      - 0 and 2.5 ns
      - 0 and 2.5 ns
 
-Every budget counts from the mean clock arrival at the block's registers, not from its clock pin. At the top, that is the clock's arrival at the copy's clock pin plus the mean insertion below. The block was signed off with a ``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output (10 fF on ``pix_out_*``). Both resets are asynchronous and bounded by one period of their own clock.
+Every budget counts from the mean clock arrival at the block's registers, not from its clock pin. At the top, that is the clock's arrival at the copy's clock pin plus the mean insertion below. The block was signed off with a ``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output (10 fF on ``pix_out_*``). In the functional mode both resets are asynchronous and bounded by one period of their own clock. In shift both must be held inactive, and the shift constraints hold them at 1.
 
 Clocks
 ------
 
-``pix_clk`` runs at 1.1 GHz and ``ring_clk`` at 50 MHz, asynchronous to each other. Every crossing is inside the block and synchronized there. In scan shift both clocks run at 100 MHz in phase, with ``scan_en`` at 1. Each tree's root buffer stands beside its pin. The block was signed off with a ``BUFx2_ASAP7_75t_R`` driving each clock pin, which keeps the root's input edge within the 50 ps clock transition limit, so the top must drive the pins no weaker, over a short wire.
+``pix_clk`` runs at 1.1 GHz and ``ring_clk`` at 50 MHz, asynchronous to each other. Every crossing is inside the block and synchronized there. In scan shift both clocks run at 100 MHz in phase, with ``scan_en`` at 1, and the block is timed with both as one clock, with their insertion delays and no exception between them. The top must therefore drive both clock pins from the same tester clock in shift, and time them as one clock when it times shift flat. Each tree's root buffer stands beside its pin. The block was signed off with a ``BUFx2_ASAP7_75t_R`` driving each clock pin, which keeps the root's input edge within the 50 ps clock transition limit, so the top must drive the pins no weaker, over a short wire.
 
 .. list-table:: Insertion delay from the clock pin, R10 layout (``1105b4c``)
    :header-rows: 1
@@ -189,7 +193,7 @@ The range is that of ``make views-check``, without derates and at 15 ps input tr
 
 The copies share no ``pix_clk`` path, so each is balanced only against its own pipe's neighbours. On the ring, where one copy's ``ring_out_*`` feeds the other's ``ring_in_*``, the downstream copy's ``ring_clk`` may arrive at most 65 ps later than the upstream copy's at ``FF``, plus the delay of the top's wires between them. The earliest ``ring_out_*`` (``ring_out_data[14]``) leaves 98.4 ps after its clock pin, ``ring_in_data[29]`` needs its data 23.0 ps after its own, and 8 ps go to hold uncertainty, which leaves 67.4 ps. Where the top chains one copy's ``scan_out`` into the other's ``scan_in``, the same bound is 105 ps, since the earliest ``scan_out`` (``scan_out[6]``) leaves 237.0 ps after ``pix_clk`` and ``scan_in[4]`` needs its data 123.2 ps after its own. These arrivals are the flat timing of ``make views-check`` on the R10 layout at 15 ps input transition, with the block's derates, and at 40 ps both bounds are looser. The bound does not cover ``scan_in[10]``, whose chain starts on ``ring_clk`` and which the check times against ``pix_clk`` only. Setup between the copies has more than 9 ns to spare.
 
-The block's worst hold slack is +9.6 ps at ``FF`` (R10), from ``u_filter.m2_down[48]`` into the scan input of ``u_filter.m2_up[40]``, the same path in the functional and the shift mode. The flow keeps 6 ps of hold for flat timing at the top, which can take 4 to 6 ps inside a block on this kit. Hold repair before routing keeps 6 ps on estimated wires, and the ECO keeps 10 ps on extracted wires, 4 ps of which cover the flow's extraction against the sign-off's. Flat timing at the top may take at most 9.6 ps of hold from the block. The top must be timed flat with ``natal_cnr.v`` and ``natal_cnr.spef`` of each copy before its own sign-off, because the edge that the top's tree delivers at the clock pin differs from the ``BUFx2`` edge of the block's sign-off and moves hold inside the block.
+The block's worst hold slack is +9.6 ps at ``FF`` (R10), from ``u_filter.m2_down[48]`` into the scan input of ``u_filter.m2_up[40]``, the same path in the functional and the shift mode. The flow keeps 6 ps of hold for flat timing at the top, which can take 4 to 6 ps inside a block on this kit. Hold repair before routing keeps 6 ps on estimated wires, and the ECO keeps 10 ps on extracted wires, 4 ps of which cover the flow's extraction against the sign-off's. Flat timing at the top may take at most 9.6 ps of hold from the block. Under the shift constraints that time both clocks as one, two synchronizer first stages miss hold in shift on this layout, as the design-for-test page describes under Shift timing. The top must be timed flat with ``natal_cnr.v`` and ``natal_cnr.spef`` of each copy before its own sign-off, because the edge that the top's tree delivers at the clock pin differs from the ``BUFx2`` edge of the block's sign-off and moves hold inside the block.
 
 Resets
 ------
