@@ -421,17 +421,82 @@ signoff: final views
 
 own-checks: $(OWN_CHECKS)
 
-# hand-off views: GDS, LEF, Liberty for each corner, routed netlists, SPEF, SDC, scan chains and the pin table
+# hand-off views: GDS, LEF, Liberty and SDC for each mode and corner, routed netlists, SPEF, scan chains and the pin table
 VIEW_DIR := $(FLOW_BUILD)/views
 VIEW_CORNERS := SS_aged TT FF
 VIEW_LIBS_SS_aged = $(abspath $(SLOW_CELL_LIBS))
 VIEW_LIBS_TT = $(TYPICAL_CELL_LIBS)
 VIEW_LIBS_FF = $(FAST_CELL_LIBS)
 COMMITTED_VIEWS := views
+SHIFT_MODEL_CORNERS := SS_aged FF
+# $(call timing_model,CORNER,MODE,NAME) writes the Liberty model NAME of one mode at one corner
 timing_model = FINAL_ODB=$(abspath $(RESULTS)/6_final.odb) FINAL_SPEF=$(abspath $(RESULTS)/6_final.spef) \
-	VIEW_SDC=$(abspath constraints/$(DESIGN_NAME)_func.sdc) VIEW_DIR=$(abspath $(VIEW_DIR)) CORNER_NAME=$(1) \
-	CORNER_LIBS="$(VIEW_LIBS_$(1)) $(MACRO_LIBS)" $(PNR_COMMAND) flow/timing_model.tcl > $(VIEW_DIR)/timing_model_$(1).log 2>&1 \
-	|| { tail $(VIEW_DIR)/timing_model_$(1).log; exit 1; }
+	VIEW_SDC=$(abspath constraints/$(DESIGN_NAME)_$(2).sdc) VIEW_DIR=$(abspath $(VIEW_DIR)) CORNER_NAME=$(1) \
+	MODE_NAME=$(2) MODEL_NAME=$(3) CORNER_LIBS="$(VIEW_LIBS_$(1)) $(MACRO_LIBS)" $(PNR_COMMAND) flow/timing_model.tcl \
+	> $(VIEW_DIR)/timing_model_$(3).log 2>&1 || { tail $(VIEW_DIR)/timing_model_$(3).log; exit 1; }
+MODEL_NAMES := $(foreach corner,$(VIEW_CORNERS),$(DESIGN_NAME)_$(corner)) \
+	$(foreach corner,$(SHIFT_MODEL_CORNERS),$(DESIGN_NAME)_shift_$(corner))
+
+# Hand-off SDC of each mode at each corner, for the top: every figure is resolved and nothing is sourced.
+# The port delays count from the mean clock arrival at the registers, which differs by corner and moves
+# with the layout. Each is written by sta on the routed netlist and SPEF, one session a mode and corner,
+# and the session also writes the timing figures of the project's own SDC for the check below.
+HANDOFF_MODES := func shift
+HANDOFF_CASES ?= $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+HANDOFF_SDCS := $(foreach case,$(HANDOFF_CASES),$(VIEW_DIR)/$(DESIGN_NAME)_$(case).sdc)
+HANDOFF_CHECK := $(VIEW_DIR)/handoff
+HANDOFF_JOBS := $(THREADS)
+HANDOFF_TOLERANCE := 0.5
+STA_EXE ?= sta
+handoff_mode = $(firstword $(subst _, ,$(1)))
+handoff_corner = $(patsubst $(call handoff_mode,$(1))_%,%,$(1))
+
+# the check below must never delete a hand-off SDC as an intermediate file of its figures
+.PRECIOUS: $(VIEW_DIR)/$(DESIGN_NAME)_%.sdc
+$(VIEW_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEW_DIR)/$(DESIGN_NAME).v $(VIEW_DIR)/$(DESIGN_NAME).spef flow/handoff_sdc.tcl flow/timing_figures.tcl $(SDC_FILES)
+	@mkdir -p $(HANDOFF_CHECK)
+	@CORNER_LIBS="$(VIEW_LIBS_$(call handoff_corner,$*)) $(MACRO_LIBS)" VIEW_NETLIST=$(abspath $(VIEW_DIR)/$(DESIGN_NAME).v) \
+	VIEW_SPEF=$(abspath $(VIEW_DIR)/$(DESIGN_NAME).spef) MODE_NAME=$(call handoff_mode,$*) CORNER_NAME=$(call handoff_corner,$*) \
+	MODE_SDC=$(abspath constraints/$(DESIGN_NAME)_$(call handoff_mode,$*).sdc) HANDOFF_SDC=$(abspath $@).part \
+	FIGURES=$(abspath $(HANDOFF_CHECK))/project_$*.tsv $(STA_EXE) -threads 1 -no_splash -exit flow/handoff_sdc.tcl \
+	> $(HANDOFF_CHECK)/project_$*.log 2>&1 || { tail $(HANDOFF_CHECK)/project_$*.log; exit 1; }
+	@mv $@.part $@
+	@echo "$@"
+
+# $(call handoff_timing,CORNER,SDC,FIGURES) reads a hand-off SDC in sta on the routed netlist and SPEF
+handoff_timing = CORNER_LIBS="$(VIEW_LIBS_$(1)) $(MACRO_LIBS)" VIEW_NETLIST=$(abspath $(VIEW_DIR)/$(DESIGN_NAME).v) \
+	VIEW_SPEF=$(abspath $(VIEW_DIR)/$(DESIGN_NAME).spef) HANDOFF_SDC=$(abspath $(2)) FIGURES=$(abspath $(3)).part \
+	$(STA_EXE) -threads 1 -no_splash -exit flow/check_handoff_sdc.tcl > $(basename $(3)).log 2>&1 \
+	|| { tail $(basename $(3)).log; exit 1; }; mv $(3).part $(3)
+
+$(HANDOFF_CHECK)/handoff_%.tsv: $(VIEW_DIR)/$(DESIGN_NAME)_%.sdc
+	@$(call handoff_timing,$(call handoff_corner,$*),$<,$@)
+
+handoff_case = --case $(1):$(2)/project_$(1).tsv:$(2)/handoff_$(1).tsv:$(2)/handoff_$(1).log:$(abspath $(3))
+
+.PHONY: handoff-sdc-check handoff-sdc-check-test
+handoff-sdc-check:
+	@for case in $(HANDOFF_CASES); do test -f $(HANDOFF_CHECK)/project_$$case.tsv || { echo "no figures of the project's SDC for $$case: make views"; exit 1; }; done
+	@rm -f $(foreach case,$(HANDOFF_CASES),$(HANDOFF_CHECK)/handoff_$(case).tsv)
+	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(foreach case,$(HANDOFF_CASES),$(HANDOFF_CHECK)/handoff_$(case).tsv \
+		-o $(VIEW_DIR)/$(DESIGN_NAME)_$(case).sdc)
+	@$(PYTHON) scripts/compare_handoff_sdc.py --tolerance $(HANDOFF_TOLERANCE) --summary $(HANDOFF_CHECK)/summary.tsv \
+		$(foreach case,$(HANDOFF_CASES),$(call handoff_case,$(case),$(HANDOFF_CHECK),$(VIEW_DIR)/$(DESIGN_NAME)_$(case).sdc))
+
+# the check must fail on a hand-off SDC whose input delay at pix_in_* is 20 ps longer
+HANDOFF_TEST := $(HANDOFF_CHECK)/test
+handoff-sdc-check-test:
+	@test -f $(HANDOFF_CHECK)/project_func_SS_aged.tsv || { echo "no figures of the project's SDC for func_SS_aged: make views"; exit 1; }
+	@mkdir -p $(HANDOFF_TEST)
+	@$(PYTHON) tests/cases/handoff_delay_changed.py $(VIEW_DIR)/$(DESIGN_NAME)_func_SS_aged.sdc $(HANDOFF_TEST)/$(DESIGN_NAME)_func_SS_aged.sdc
+	@cp $(HANDOFF_CHECK)/project_func_SS_aged.tsv $(HANDOFF_TEST)/
+	@$(call handoff_timing,SS_aged,$(HANDOFF_TEST)/$(DESIGN_NAME)_func_SS_aged.sdc,$(HANDOFF_TEST)/handoff_func_SS_aged.tsv)
+	@if $(PYTHON) scripts/compare_handoff_sdc.py --tolerance $(HANDOFF_TOLERANCE) \
+		$(call handoff_case,func_SS_aged,$(HANDOFF_TEST),$(HANDOFF_TEST)/$(DESIGN_NAME)_func_SS_aged.sdc) > $(HANDOFF_TEST)/compare.log; then \
+		echo "tests/cases/handoff_delay_changed.py: the hand-off SDC check passed, but it must fail"; exit 1; \
+	else \
+		grep "^FAIL" $(HANDOFF_TEST)/compare.log | sed "s|^|tests/cases/handoff_delay_changed.py: |"; \
+	fi
 
 .PHONY: views views-update views-check views-check-test
 views: final
@@ -439,55 +504,105 @@ views: final
 	@mkdir -p $(VIEW_DIR)
 	FINAL_ODB=$(abspath $(RESULTS)/6_final.odb) FINAL_SPEF=$(abspath $(RESULTS)/6_final.spef) VIEW_DIR=$(abspath $(VIEW_DIR)) \
 		$(PNR_COMMAND) flow/handoff_views.tcl > $(VIEW_DIR)/views.log 2>&1 || { tail $(VIEW_DIR)/views.log; exit 1; }
-	$(call timing_model,SS_aged)
-	$(call timing_model,TT)
-	$(call timing_model,FF)
+	$(call timing_model,SS_aged,func,$(DESIGN_NAME)_SS_aged)
+	$(call timing_model,TT,func,$(DESIGN_NAME)_TT)
+	$(call timing_model,FF,func,$(DESIGN_NAME)_FF)
+	$(call timing_model,SS_aged,shift,$(DESIGN_NAME)_shift_SS_aged)
+	$(call timing_model,FF,shift,$(DESIGN_NAME)_shift_FF)
 	cp $(FINAL_GDS) $(VIEW_DIR)/
-	cp $(addprefix constraints/$(DESIGN_NAME)_,func.sdc func_common.sdc shift.sdc electrical.sdc) $(VIEW_DIR)/
+	@mkdir -p $(HANDOFF_CHECK)
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(HANDOFF_SDCS)
 	$(PYTHON) scripts/write_scan_view.py --chains $(RESULTS)/scan_chains.json \
 		--json $(VIEW_DIR)/$(DESIGN_NAME)_scan.json --stil $(VIEW_DIR)/$(DESIGN_NAME)_scan.stil
 	$(PYTHON) scripts/write_pin_table.py --lef $(VIEW_DIR)/$(DESIGN_NAME).lef --out $(VIEW_DIR)/$(DESIGN_NAME)_pins.rst
 	@ls $(VIEW_DIR)
 
-# the abstract, the Liberty models and the pin table are kept in the project, and the sign-off compares them
+# the abstract, the Liberty models, the hand-off SDCs and the pin table are kept in the project, and the sign-off compares them
 views-update: views
 	@mkdir -p $(COMMITTED_VIEWS)
 	cp $(VIEW_DIR)/$(DESIGN_NAME).lef $(VIEW_DIR)/$(DESIGN_NAME)_pins.rst \
-		$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).lib) $(COMMITTED_VIEWS)/
+		$(addprefix $(VIEW_DIR)/,$(addsuffix .lib,$(MODEL_NAMES))) $(HANDOFF_SDCS) $(COMMITTED_VIEWS)/
 
 # the Liberty models against flat timing of the routed block with its SPEF, one corner a session
 MODEL_CHECK := $(VIEW_DIR)/check
 MODEL_CHECK_SLEWS := 15 40
 MODEL_CHECK_TOLERANCE := 2.0
-# $(call model_check,CORNER,SIDE,MODEL,FOLDER,SLEW) times the port paths flat or through MODEL
+# a mode's models and check reports are named by the corner, with the mode in front unless it is func
+model_tag = $(if $(filter func,$(2)),$(1),$(2)_$(1))
+
+# $(call model_check,CORNER,SIDE,MODEL,FOLDER,SLEW,MODE) times the port paths of MODE flat or through MODEL
 model_check = CHECK_SIDE=$(2) CORNER_LIBS="$(VIEW_LIBS_$(1)) $(MACRO_LIBS)" MODEL_LIB=$(abspath $(3)) \
 	FINAL_ODB=$(abspath $(RESULTS)/6_final.odb) FINAL_SPEF=$(abspath $(VIEW_DIR)/$(DESIGN_NAME).spef) \
 	ELECTRICAL_SDC=$(abspath constraints/$(DESIGN_NAME)_electrical.sdc) CHECK_SLEW=$(5) CHECK_DIR=$(abspath $(4)) \
-	CHECK_REPORT=$(abspath $(4))/$(2)_$(1)_$(5).tsv $(PNR_COMMAND) flow/check_timing_model.tcl \
-	> $(4)/$(2)_$(1)_$(5).log 2>&1 || { tail $(4)/$(2)_$(1)_$(5).log; exit 1; }
+	CHECK_MODE=$(6) CHECK_SDC=$(abspath constraints/$(DESIGN_NAME)_$(6).sdc) \
+	CHECK_REPORT=$(abspath $(4))/$(2)_$(call model_tag,$(1),$(6))_$(5).tsv $(PNR_COMMAND) flow/check_timing_model.tcl \
+	> $(4)/$(2)_$(call model_tag,$(1),$(6))_$(5).log 2>&1 || { tail $(4)/$(2)_$(call model_tag,$(1),$(6))_$(5).log; exit 1; }
 
-# $(call check_corner,CORNER,SLEW) times one corner at one input transition both ways
+# $(call check_corner,CORNER,SLEW,MODE) times one corner of a mode at one input transition both ways
 define check_corner
-@$(call model_check,$(1),flat,,$(MODEL_CHECK),$(2))
-@$(call model_check,$(1),model,$(VIEW_DIR)/$(DESIGN_NAME)_$(1).lib,$(MODEL_CHECK),$(2))
+@$(call model_check,$(1),flat,,$(MODEL_CHECK),$(2),$(3))
+@$(call model_check,$(1),model,$(VIEW_DIR)/$(DESIGN_NAME)_$(call model_tag,$(1),$(3)).lib,$(MODEL_CHECK),$(2),$(3))
 
 endef
 
+MODEL_CHECKS := $(foreach corner,$(VIEW_CORNERS),func:$(corner)) $(foreach corner,$(SHIFT_MODEL_CORNERS),shift:$(corner))
+check_mode = $(firstword $(subst :, ,$(1)))
+check_corner_name = $(lastword $(subst :, ,$(1)))
+model_pair = --corner $(1)@$(2)ps:$(MODEL_CHECK)/flat_$(1)_$(2).tsv:$(MODEL_CHECK)/model_$(1)_$(2).tsv
+
 views-check:
-	@for corner in $(VIEW_CORNERS); do test -f $(VIEW_DIR)/$(DESIGN_NAME)_$$corner.lib || { echo "no model at $$corner: make views"; exit 1; }; done
+	@for name in $(MODEL_NAMES); do test -f $(VIEW_DIR)/$$name.lib || { echo "no model $$name.lib: make views"; exit 1; }; done
 	@mkdir -p $(MODEL_CHECK)
-	$(foreach corner,$(VIEW_CORNERS),$(foreach slew,$(MODEL_CHECK_SLEWS),$(call check_corner,$(corner),$(slew))))
+	$(foreach entry,$(MODEL_CHECKS),$(foreach slew,$(MODEL_CHECK_SLEWS),\
+		$(call check_corner,$(call check_corner_name,$(entry)),$(slew),$(call check_mode,$(entry)))))
 	@$(PYTHON) scripts/compare_timing_models.py --tolerance $(MODEL_CHECK_TOLERANCE) --summary $(MODEL_CHECK)/summary.tsv \
-		$(foreach corner,$(VIEW_CORNERS),$(foreach slew,$(MODEL_CHECK_SLEWS),\
-		--corner $(corner)@$(slew)ps:$(MODEL_CHECK)/flat_$(corner)_$(slew).tsv:$(MODEL_CHECK)/model_$(corner)_$(slew).tsv))
+		$(foreach entry,$(MODEL_CHECKS),$(foreach slew,$(MODEL_CHECK_SLEWS),\
+		$(call model_pair,$(call model_tag,$(call check_corner_name,$(entry)),$(call check_mode,$(entry))),$(slew))))
+
+# setup and hold at the lock-up latches in shift, one corner a session and three sessions at once
+SHIFT_SDC := constraints/$(DESIGN_NAME)_shift.sdc
+SHIFT_PATH_DIR := $(FLOW_BUILD)/shift_paths
+SHIFT_PATH_RUN ?= $(shell git rev-parse --short HEAD)
+# $(call shift_paths,CORNER,FOLDER,SDC) times the chain crossings of the routed layout at one corner
+shift_paths = CORNER_NAME=$(1) CORNER_LIBS="$(VIEW_LIBS_$(1)) $(MACRO_LIBS)" FINAL_ODB=$(abspath $(RESULTS)/6_final.odb) \
+	FINAL_SPEF=$(abspath $(RESULTS)/6_final.spef) SHIFT_SDC=$(abspath $(3)) SHIFT_PATH_TSV=$(abspath $(2))/$(1).tsv \
+	SHIFT_OTHER_TSV=$(abspath $(2))/$(1)_other.tsv SHIFT_PATH_REPORT=$(abspath $(2))/$(1).rpt \
+	$(PNR_EXE) -threads 1 -no_splash -exit flow/shift_paths.tcl > $(2)/$(1).log 2>&1
+
+# $(call shift_path_corners,FOLDER,SDC) runs every corner side by side and fails if any of them fails
+define shift_path_corners
+	@mkdir -p $(1)
+	@rm -f $(1)/*.tsv
+	@pids=""; \
+	$(foreach corner,$(VIEW_CORNERS),$(call shift_paths,$(corner),$(1),$(2)) & pids="$$pids $$!"; ) \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(VIEW_CORNERS); do tail -1 $(1)/$$corner.log; done; exit $$status
+endef
+
+.PHONY: shift-paths shift-paths-test
+shift-paths: final
+	$(call shift_path_corners,$(SHIFT_PATH_DIR),$(SHIFT_SDC))
+	@$(PYTHON) scripts/shift_path_table.py --run "$(SHIFT_PATH_RUN)" --chains $(SCAN_CHAINS) --out $(SHIFT_PATH_DIR)/shift_paths.rst \
+		$(foreach corner,$(VIEW_CORNERS),--corner $(corner)=$(SHIFT_PATH_DIR)/$(corner).tsv:$(SHIFT_PATH_DIR)/$(corner)_other.tsv)
+
+# the run must fail on constraints that give the ring_clk port another clock name
+shift-paths-test:
+	@mkdir -p $(SHIFT_PATH_DIR)/test
+	@sed -e 's/-name ring_clk/-name tester_clk/' -e 's/at_mean_arrival ring_clk/at_mean_arrival tester_clk/' \
+		-e 's|\[file dirname \[info script\]\]|$(abspath constraints)|' $(SHIFT_SDC) > $(SHIFT_PATH_DIR)/test/renamed_clock.sdc
+	@if $(call shift_paths,SS_aged,$(SHIFT_PATH_DIR)/test,$(SHIFT_PATH_DIR)/test/renamed_clock.sdc); then \
+		echo "renamed_clock.sdc: the shift path run passed, but it must fail"; exit 1; \
+	else \
+		grep -m 1 -E "^(Error|\[ERROR)" $(SHIFT_PATH_DIR)/test/SS_aged.log | sed "s|^|renamed_clock.sdc: |"; \
+	fi
 
 # the check must fail on a model whose setup arc at pix_in_valid is 20 ps longer
 views-check-test:
 	@test -f $(VIEW_DIR)/$(DESIGN_NAME)_SS_aged.lib || { echo "no model at SS_aged: make views"; exit 1; }
 	@mkdir -p $(MODEL_CHECK)/test
 	@$(PYTHON) tests/cases/model_arc_changed.py $(VIEW_DIR)/$(DESIGN_NAME)_SS_aged.lib $(MODEL_CHECK)/test/$(DESIGN_NAME)_SS_aged.lib
-	@$(call model_check,SS_aged,flat,,$(MODEL_CHECK)/test,15)
-	@$(call model_check,SS_aged,model,$(MODEL_CHECK)/test/$(DESIGN_NAME)_SS_aged.lib,$(MODEL_CHECK)/test,15)
+	@$(call model_check,SS_aged,flat,,$(MODEL_CHECK)/test,15,func)
+	@$(call model_check,SS_aged,model,$(MODEL_CHECK)/test/$(DESIGN_NAME)_SS_aged.lib,$(MODEL_CHECK)/test,15,func)
 	@if $(PYTHON) scripts/compare_timing_models.py --tolerance $(MODEL_CHECK_TOLERANCE) \
 		--corner SS_aged:$(MODEL_CHECK)/test/flat_SS_aged_15.tsv:$(MODEL_CHECK)/test/model_SS_aged_15.tsv > $(MODEL_CHECK)/test/compare.log; then \
 		echo "tests/cases/model_arc_changed.py: the model check passed, but it must fail"; exit 1; \
