@@ -34,5 +34,7 @@ set_output_delay {*}$outside -min 0 [get_ports ring_out_*]
 # registers that load across the clocks
 # These scan flops take SI in shift, but the kit's Liberty gives their D pin a check arc with no condition,
 # which the case analysis of scan_en does not turn off. Their D checks are disabled here, so that the
-# timer does not compare a ring_clk launch with a pix_clk capture on an input that shift never samples.
-set_disable_timing -from CLK -to D [get_cells {u_config.shadow_* u_config.clear_errors_q* u_config.frame_count_q*}]
+# timer does not compare a launch of one clock with a capture of the other on an input that shift never
+# samples. The synchronizers' first stages are scan flops for the same reason: in shift scan_en switches
+# off their input from the other clock (a check in scripts/scan_chains.py holds the layout to that).
+set_disable_timing -from CLK -to D [get_cells {u_config.shadow_* u_config.clear_errors_q* u_config.frame_count_q* *.meta_q*}]

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each looking for one class of fault (normal operation; limits, errors and mode changes; budgets), and once more with no class given. Every finding below came with a failing case. The plan was fixed before the RTL. A second review of the plan, made after RTL freeze, gave DR-11 to DR-16, and each was run on the frozen RTL first. DR-13 and DR-16 failed there and were fixed in the RTL, and the others held. The plan was then revised so that lines and frames can follow each other with no idle cycle, as the requirements' sustained rate of one pixel per clock implies. The revision was written into the specification and the reference model before the RTL, and checked for faults at line ends, frame ends, configuration changes, oversize, short and tall frames and each reset. DR-17 to DR-23 are what that check found, and DR-18 was found by the ``pix_reset`` run on the first version of the RTL change. After release 1.0, reasoning about the filter's read port gave DR-24, which failed on the release RTL and was fixed in the RTL. Each row names the testbench run (``+test=NAME``) or flow run that covers it. Run records (R01 to R04) are in ``runs/``.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each looking for one class of fault (normal operation; limits, errors and mode changes; budgets), and once more with no class given. Every finding below came with a failing case. The plan was fixed before the RTL. A second review of the plan, made after RTL freeze, gave DR-11 to DR-16, and each was run on the frozen RTL first. DR-13 and DR-16 failed there and were fixed in the RTL, and the others held. The plan was then revised so that lines and frames can follow each other with no idle cycle, as the requirements' sustained rate of one pixel per clock implies. The revision was written into the specification and the reference model before the RTL, and checked for faults at line ends, frame ends, configuration changes, oversize, short and tall frames and each reset. DR-17 to DR-23 are what that check found, and DR-18 was found by the ``pix_reset`` run on the first version of the RTL change. After release 1.0, reasoning about the filter's read port gave DR-24, which failed on the release RTL and was fixed in the RTL, and timing shift as one tester clock gave DR-25, which was fixed in the layout's scan stitching. Each row names the testbench run (``+test=NAME``) or flow run that covers it. Run records (R01 to R04) are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +132,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - After a 32-cell-wide frame, a frame one pixel over one cell wide keeps the accumulator in column 0 for all but one pixel of each line. It read its macro for every pixel, so the even macro of its slot was busy in 64 of every 65 cycles, and the frame's first tail job, which reads that slot at every even column, got about one read a line. The job was still running when the narrow frame's first row job replaced it, and the wide frame's last two grid rows were left unfinished. On the release 1.0 RTL a 2048 x 193 frame at 64-pixel cells followed by a 65 x 193 frame gave wrong chroma from line 161 of the narrow frame, which is sliced against those rows.
      - high
      - An eight-entry column cache in the accumulator, one sum for each bin, written with the macro. A pixel whose sum is in the cache, or in flight, does not read the macro, so a column visit reads it at most 8 times and the filter has the port in the other cycles (see :doc:`spec_build`, section Column cache).
-     - ``narrow`` (that pair, and 4096 x 385 then 129 x 385 at 128-pixel cells), which fails on the release 1.0 RTL; ``make bench-narrow``, every width from ``CS + 1`` to ``2 * CS`` after a 32-cell-wide frame at both cell sizes, outside the sign-off runs
+     - ``wide`` (that pair, its narrow frame in a pattern that puts the same bins at both ends of each cell row's columns, and a 65 x 193 frame sliced against its grid), which fails on the release 1.0 RTL; ``make bench-narrow``, every width from ``CS + 1`` to ``2 * CS`` after a 32-cell-wide frame at both cell sizes, outside the sign-off runs
+   * - DR-25
+     - The first stage of each synchronizer was a plain flop outside the chains, so ``scan_en`` did not switch off its input from the other clock. In shift it kept sampling a register of the other clock, a functional path that shift does not use. Once the shift constraints timed both clocks as one tester clock, two of them (``u_config.u_req_sync.meta_q``, ``u_config.u_count_ack_sync.meta_q``) missed hold in shift by up to 190.7 ps at ``SS_aged`` on the R10 layout, because the ``ring_clk`` registers are clocked about 230 ps before the ``pix_clk`` registers.
+     - medium
+     - The layout stitches each first stage as a scan flop directly in front of its own second stage, so ``scan_en`` switches its input off in shift, and its output still reaches no flop but the second stage (see :doc:`dft`, section Chains). The RTL is unchanged.
+     - ``make scan-check`` (each first stage is a scan flop in front of its own second stage), ``make shift-paths`` (no path between the clocks in shift but the lock-up latch's), the sign-off's slack check in shift
 
 The budgets pass also found the accumulate loop's slack nearer 120 to 180 ps than the 250 ps first stated, because of the six-way macro select. The plan's figure was corrected, and the loop's placed slack is reported in the run records.
 

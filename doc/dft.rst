@@ -1,7 +1,7 @@
 Natal-CNR design for test
 =========================
 
-Every flip-flop of Natal-CNR except the first stage of each synchronizer is a scan flop, and the scan flops form twelve chains from ``scan_in[i]`` to ``scan_out[i]``. Synthesis maps the registers to plain ``DFFHQN`` flops. The layout swaps each of them for its ``SDFH`` twin of the same drive and threshold voltage after the floorplan, and stitches the chains by location after the first global placement (``flow/scan_stitch.tcl``). The RTL ties ``scan_out`` to 0, so the chains, the lock-up latch and the scan enable tree exist only in the layout. In shift mode both clocks run in phase at 100 MHz with ``scan_en`` at 1, and the clock gates pass the clock because ``scan_en`` drives their test pin.
+Every flip-flop of Natal-CNR is a scan flop, and the scan flops form twelve chains from ``scan_in[i]`` to ``scan_out[i]``. Synthesis maps the registers to plain ``DFFHQN`` flops. The layout swaps each of them for its ``SDFH`` twin of the same drive and threshold voltage after the floorplan, and stitches the chains by location after the first global placement (``flow/scan_stitch.tcl``). The RTL ties ``scan_out`` to 0, so the chains, the lock-up latch and the scan enable tree exist only in the layout. In shift mode both clocks run in phase at 100 MHz with ``scan_en`` at 1, and the clock gates pass the clock because ``scan_en`` drives their test pin.
 
 Scan cells
 ----------
@@ -15,9 +15,6 @@ Scan cells
    * - ``SDFHx1`` to ``SDFHx4``
      - every register
      - only ``QN`` is available, so each flop inverts the shifted bit
-   * - ``DFFHQNx1`` to ``DFFHQNx3``
-     - first stage (``meta_q``) of every ``cnr_sync``
-     - not stitched, left as plain flops
    * - ``DLLx1_ASAP7_75t_R``
      - lock-up latch ``scan_lockup_<i>``
      - open while ``ring_clk`` is low, at most one a chain
@@ -31,13 +28,13 @@ Scan cells
 Chains
 ------
 
-The chains hold equal numbers of scan flops. With N scan flops, N mod 12 chains hold one flop more than the others, so the lengths never differ by more than one flop. The required balance is 5%, measured as the difference between the longest and the shortest chain over the longest.
+The chains are sized for equal numbers of scan flops before the synchronizers' first stages go in: with N such flops, N mod 12 chains hold one flop more than the others. Each first stage then goes into the chain of its second stage, so a chain can hold up to as many flops more as it holds second stages (9 first stages in all). The required balance is 5%, measured as the difference between the longest and the shortest chain over the longest.
 
 The ``ring_clk`` flops fill whole chains first. The chain in which they run out continues with ``pix_clk`` flops behind a lock-up latch, so at most one chain crosses between the clocks, and it crosses once, from ``ring_clk`` to ``pix_clk``. A flop behind a clock gate belongs to the domain of the gate's clock.
 
 The flops of each domain are divided into compact regions of the chain sizes by recursive bisection of their placed positions, always across the longer side of the region. Inside a region the chain follows a serpentine through horizontal strips of equal height and is then shortened by a 2-opt pass over a window of 64 flops. The chain starts at the end of its region nearer its scan port. The ``pix_clk`` part of the crossing chain takes the flops nearest the lock-up latch. Scan ports are given to the regions from west to east, in the order of the pins on the north edge.
 
-The first stage of a synchronizer must not end a chain or feed a scan input, because its output can be metastable. The stitching leaves every ``meta_q`` flop out of the chains and returns it to the plain flop of its drive (``SDFHx4`` becomes ``DFFHQNx3``), so its ``D`` pin is its only data input. The chain description lists these flops as unstitched.
+The first stage of a synchronizer (``meta_q``) is stitched directly in front of its own second stage (``sync_q``), so its ``QN`` reaches no flop but the second stage, on ``D`` and on ``SI``, and its output, which can be metastable in the functional mode, feeds no other flop and ends no chain. In shift ``scan_en`` switches off its input from the other clock like that of every other flop. Release 1.0 left the first stages out of the chains as plain flops. They then kept sampling a register of the other clock in shift, a functional path that ``scan_en`` did not switch off, and two of them missed hold in shift on the R10 layout once the shift constraints timed both clocks as one (see Shift timing and the design review, DR-25).
 
 .. list-table:: Chain sizes of the R10 layout (``1105b4c``, six bins)
    :header-rows: 1
@@ -50,7 +47,7 @@ The first stage of a synchronizer must not end a chain or feed a scan input, bec
      - 941 or 942 flops
    * - chains crossing to ``pix_clk``
      - 1 (``scan_in[10]``, behind ``scan_lockup_10``)
-   * - synchronizer first stages left plain
+   * - synchronizer first stages (left plain in R10, stitched since release 1.0.1)
      - 9
    * - ``SE`` pins on ``scan_en``
      - 11,301 (11,294 flops and 7 clock gates)
@@ -67,11 +64,11 @@ The latch is clocked from the clock net of the last ``ring_clk`` flop in front o
 Shift timing
 ~~~~~~~~~~~~
 
-In shift one tester clock drives both clock ports in phase, so the shift constraints (``constraints/natal_cnr_shift.sdc``) give ``pix_clk`` and ``ring_clk`` the same 10 ns period and waveform and set no bound or false path between them. With propagated clocks the path from the last ``ring_clk`` flop into the latch and the path from the latch to the first ``pix_clk`` flop are then checked against the insertion delay of both trees, as are all other paths between the clocks. The scan ports count from the mean arrival of ``pix_clk``, whose registers end every chain and start all but the crossing one. Both resets are held inactive in shift, as the shift bench holds them. The scan flops that load from the other clock (``u_config.shadow_*``, ``u_config.clear_errors_q``, ``u_config.frame_count_q``) have their ``D`` checks disabled in shift, because the kit's Liberty keeps a check on ``D`` that the case analysis of ``scan_en`` does not turn off, while shift never samples ``D``.
+In shift one tester clock drives both clock ports in phase, so the shift constraints (``constraints/natal_cnr_shift.sdc``) give ``pix_clk`` and ``ring_clk`` the same 10 ns period and waveform and set no bound or false path between them. With propagated clocks the path from the last ``ring_clk`` flop into the latch and the path from the latch to the first ``pix_clk`` flop are then checked against the insertion delay of both trees, as are all other paths between the clocks. The scan ports count from the mean arrival of ``pix_clk``, whose registers end every chain and start all but the crossing one. Both resets are held inactive in shift, as the shift bench holds them. The scan flops that load from the other clock (``u_config.shadow_*``, ``u_config.clear_errors_q``, ``u_config.frame_count_q`` and the synchronizers' first stages ``*.meta_q``) have their ``D`` checks disabled in shift, because the kit's Liberty keeps a check on ``D`` that the case analysis of ``scan_en`` does not turn off, while shift never samples ``D``.
 
 ``make shift-paths`` times the latch paths of the routed layout at ``SS_aged``, ``TT`` and ``FF``, one corner a session with the layout's SPEF, and writes the table of setup and hold with the launch and capture clock arrivals to ``build/flow/shift_paths/shift_paths.rst``. It also lists every other path between the clocks in ``<corner>_other.tsv``. It fails when a report that it needs is empty or cannot be read, or when the latch is not clocked by ``ring_clk`` and its load by ``pix_clk``. ``make shift-paths-test`` shows it failing on constraints that give the ``ring_clk`` port another clock name. The figures of the R10 layout are in the record of R12.
 
-The first stages of the synchronizers are plain flops, so ``scan_en`` does not switch off their functional input, and in shift they sample a register of the other clock. Their output reaches only the ``D`` pin of the second stage, which takes ``SI`` in shift, so the shifted data is not affected. Two of them (``u_config.u_req_sync.meta_q`` and ``u_config.u_count_ack_sync.meta_q``) miss hold in shift on the R10 layout, because the ``ring_clk`` registers are clocked about 230 ps before the ``pix_clk`` registers at ``SS_aged``. The value they hold when the first capture follows a load is therefore not predictable.
+On the R10 layout, where the first stages of the synchronizers were plain flops, ``scan_en`` did not switch off their functional input, and in shift they kept sampling a register of the other clock. Two of them (``u_config.u_req_sync.meta_q`` and ``u_config.u_count_ack_sync.meta_q``) missed hold in shift, because the ``ring_clk`` registers are clocked about 230 ps before the ``pix_clk`` registers at ``SS_aged``. The first stages are now scan flops stitched in front of their second stages (see Chains), so in shift they take ``SI``, and their ``D`` checks are disabled in shift for the same reason as those of the other scan flops that load across the clocks.
 
 Sign-off must list the latches as intended:
 
@@ -107,8 +104,6 @@ The stitching runs as the post-global-placement hook (``POST_GLOBAL_PLACE_TCL``)
      - 1 if ``scan_out`` gives the bit shifted in inverted, which is the case for an odd length
    * - ``chains[].cells[]``
      - cells in shift order from ``scan_in``, each with ``name``, ``clock`` and ``kind`` (``flop`` or ``latch``)
-   * - ``unstitched``
-     - synchronizer first stages left out of the chains
 
 Checks
 ------
@@ -121,7 +116,10 @@ Checks
      - Passes when
    * - ``scan-check``
      - netlist written by the router from the layout, chain description
-     - every chain is connected as described, through buffers and inverters only, every scan flop is in exactly one chain, no ``meta_q`` flop is stitched or feeds a scan input, every clock change is one lock-up latch from ``ring_clk`` to ``pix_clk``, lengths are within 5%, the inversion matches, and every ``SE`` pin hangs on ``scan_en`` with no net driving more than 24 pins
+     - every chain is connected as described, through buffers and inverters only, every scan flop is in exactly one chain, every ``meta_q`` flop is a scan flop directly in front of its own ``sync_q`` and feeds no other scan input, every clock change is one lock-up latch from ``ring_clk`` to ``pix_clk``, lengths are within 5%, the inversion matches, and every ``SE`` pin hangs on ``scan_en`` with no net driving more than 24 pins
+   * - ``scan-check`` on a bad input (run by hand once, not registered)
+     - the R12 netlist with ``u_config.u_req_sync.meta_q`` made a plain ``DFFHQNx1``; the R12 chain description with that first stage and the flop after its second stage swapped
+     - fails with ``is a synchronizer's first stage but a DFFHQNx1_ASAP7_75t_R, so scan_en does not switch off its input``, and with ``is a synchronizer's first stage, followed by u_config.commit_ack_q$_SDFF_PP0_, not its second stage``
    * - ``scan-sim``
      - the same netlist with the PDK's cell models and the macro models in ``sim/``
      - every chain passes the shift bench

@@ -197,47 +197,49 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 
 # scan flops by clock domain
-# a synchronizer's first stage is left out of the chains and goes back to a plain flop,
-# because no flop may take its scan input from a metastable output
+# A synchronizer's first stage is stitched directly in front of its own second stage, so that
+# scan_en switches off its input from the other clock in shift, and its output still reaches
+# no flop but the second stage, on D and on SI. It is held apart here and placed in the chain
+# when its second stage is stitched.
+proc sync_key {name} {
+  if {[regexp {^(.*)(meta_q|sync_q)(\[[0-9]+\])?($|\$)} $name -> path stage bit]} {
+    return [list $stage $path$bit]
+  }
+  return {}
+}
 set domains [dict create pix_clk {} ring_clk {}]
-set unstitched {}
+set first_stages [dict create]
+set second_stages [dict create]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^SDFHx([0-9])_ASAP7_75t_(R|L|SL)$} $master_name -> drive flavour]} {
     continue
   }
   set name [plain_name [$inst getName]]
-  if {[regexp {(^|\.)meta_q(\[[0-9]+\])?($|\$)} $name]} {
-    set plain [$db findMaster DFFHQNx[expr {min($drive, 3)}]_ASAP7_75t_$flavour]
-    set nets [dict create]
-    foreach term {D CLK QN} {
-      dict set nets $term [[$inst findITerm $term] getNet]
-    }
-    set location [$inst getLocation]
-    set orientation [$inst getOrient]
-    set status [$inst getPlacementStatus]
-    set instance_name [$inst getName]
-    odb::dbInst_destroy $inst
-    set flop [odb::dbInst_create $block $plain $instance_name]
-    $flop setOrient $orientation
-    $flop setLocation {*}$location
-    $flop setPlacementStatus $status
-    dict for {term net} $nets {
-      if {$net ne "NULL"} {
-        [$flop findITerm $term] connect $net
-      }
-    }
-    lappend unstitched $name
-    continue
-  }
   set clock [clock_root [$inst findITerm CLK]]
   if {![dict exists $domains $clock]} {
     utl::error FLW 22 "$name is clocked from '$clock', neither pix_clk nor ring_clk"
   }
+  set key [sync_key $name]
+  if {[lindex $key 0] eq "meta_q"} {
+    dict set first_stages [lindex $key 1] [list $inst $clock]
+    continue
+  }
+  if {[lindex $key 0] eq "sync_q"} {
+    dict set second_stages [lindex $key 1] $clock
+  }
   dict lappend domains $clock [list [$inst getName] {*}[center_of $inst]]
 }
+dict for {key entry} $first_stages {
+  if {![dict exists $second_stages $key]} {
+    utl::error FLW 61 "[plain_name [[lindex $entry 0] getName]] is a synchronizer's first stage with no second stage ${key}"
+  }
+  if {[dict get $second_stages $key] ne [lindex $entry 1]} {
+    utl::error FLW 62 "[plain_name [[lindex $entry 0] getName]] is clocked from [lindex $entry 1], its second stage from [dict get $second_stages $key]"
+  }
+}
 
-# chain lengths within one flop of each other
+# chain lengths within one flop of each other, before the first stages go in front of their second stages
 set ring_flops [dict get $domains ring_clk]
 set pix_flops [dict get $domains pix_clk]
 set total [expr {[llength $ring_flops] + [llength $pix_flops]}]
@@ -310,6 +312,7 @@ set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set described {}
 set lockups {}
+set paired 0
 for {set position 0} {$position < $chain_count} {incr position} {
   set chain [lindex $by_x $position 0]
   set index [lindex $ports $position 0]
@@ -342,6 +345,17 @@ for {set position 0} {$position < $chain_count} {incr position} {
     }
     foreach point $part {
       set flop [$block findInst [lindex $point 0]]
+      set key [sync_key [plain_name [$flop getName]]]
+      if {[lindex $key 0] eq "sync_q" && [dict exists $first_stages [lindex $key 1]]} {
+        set first [lindex [dict get $first_stages [lindex $key 1]] 0]
+        set scan_pin [$first findITerm SI]
+        $scan_pin disconnect
+        $scan_pin connect $previous
+        set previous [output_net $first QN]
+        lappend cells [list [plain_name [$first getName]] $clock flop]
+        incr flops
+        incr paired
+      }
       set scan_pin [$flop findITerm SI]
       $scan_pin disconnect
       $scan_pin connect $previous
@@ -508,11 +522,13 @@ foreach chain $described {
     "    \}"] "\n"]
 }
 puts $out [join $chain_texts ",\n"]
-puts $out "  \],"
-puts $out "  \"unstitched\": \[[join [lmap name $unstitched {json_string $name}] {, }]\]"
+puts $out "  \]"
 puts $out "\}"
 close $out
 
+if {$paired != [dict size $first_stages]} {
+  utl::error FLW 63 "stitched $paired of [dict size $first_stages] synchronizer first stages"
+}
 set counts [lmap chain $described {dict get $chain flops}]
-utl::info FLW 24 "stitched $total scan flops into $chain_count chains of [tcl::mathfunc::min {*}$counts] to [tcl::mathfunc::max {*}$counts], [llength $lockups] lock-up latches, [llength $unstitched] synchronizer first stages left plain"
+utl::info FLW 24 "stitched [expr {$total + $paired}] scan flops into $chain_count chains of [tcl::mathfunc::min {*}$counts] to [tcl::mathfunc::max {*}$counts], [llength $lockups] lock-up latches, $paired synchronizer first stages in front of their second stages"
 utl::info FLW 25 "chain description in $chain_file"

@@ -11,8 +11,8 @@ from collections import defaultdict
 from pathlib import Path
 
 SYNC_FIRST_STAGE = re.compile(r"(^|\.)meta_q(\[\d+\])?($|\$)")
+SYNC_STAGE = re.compile(r"^(.*)(meta_q|sync_q)(\[\d+\])?($|\$)")
 SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_(R|L|SL)$")
-PLAIN_FLOP = re.compile(r"^DFFHQNx\d_ASAP7_75t_(R|L|SL)$")
 LOCKUP_LATCH = re.compile(r"^DLLx\d_ASAP7_75t_(R|L|SL)$")
 CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUFx|HB\dx)\w+_ASAP7_75t_(R|L|SL)$")
@@ -27,6 +27,12 @@ KIT_MODELS = (
     "empty.v",
 )
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][\w$]*)|(\d+'[bBhHdD][0-9a-fA-FxXzZ_]+)|(\d+)|(\S)")
+
+
+def second_stage_key(name):
+    """The synchronizer and bit that a first stage's output must reach, as its second stage names them."""
+    match = SYNC_STAGE.match(name)
+    return (match.group(1), match.group(3)) if match else None
 
 
 def kit_model_dir():
@@ -271,6 +277,7 @@ def check(arguments):
         inversions = 0
         flops = 0
         clocks = []
+        first_stage = None
         for cell in chain["cells"]:
             name = cell["name"]
             if name not in netlist.instances:
@@ -281,8 +288,10 @@ def check(arguments):
                 fail(f"{label}: {name} is also in {stitched[name]}")
             stitched[name] = label
             master = netlist.instances[name][0]
-            if SYNC_FIRST_STAGE.search(name):
-                fail(f"{label}: {name} is a synchronizer's first stage")
+            if first_stage is not None and (not SYNC_STAGE.match(name) or SYNC_STAGE.match(name).group(2) != "sync_q"
+                                            or second_stage_key(name) != second_stage_key(first_stage)):
+                fail(f"{label}: {first_stage} is a synchronizer's first stage, followed by {name}, not its second stage")
+            first_stage = name if SYNC_FIRST_STAGE.search(name) else None
             if cell["kind"] == "flop":
                 if not SCAN_FLOP.match(master):
                     fail(f"{label}: {name} is a {master}, not a scan flop")
@@ -305,6 +314,8 @@ def check(arguments):
                 fail(f"{label}: {name} is clocked from {root}, described as {cell['clock']}")
             clocks.append((cell["kind"], root))
             expected = (name, output)
+        if first_stage is not None:
+            fail(f"{label}: ends with the synchronizer's first stage {first_stage}")
         source, passed, cells = netlist.trace_net(chain["scan_out"])
         inversions += passed
         if source != expected:
@@ -338,16 +349,14 @@ def check(arguments):
     first_stages = [name for name in netlist.instances if SYNC_FIRST_STAGE.search(name)]
     for name in first_stages:
         cell = netlist.instances[name][0]
-        if not PLAIN_FLOP.match(cell):
-            fail(f"{name} is a synchronizer's first stage but a {cell}")
-    if sorted(description.get("unstitched", [])) != sorted(first_stages):
-        fail("the unstitched list differs from the synchronizer first stages in the netlist")
+        if not SCAN_FLOP.match(cell):
+            fail(f"{name} is a synchronizer's first stage but a {cell}, so scan_en does not switch off its input")
     for name, (cell, _) in netlist.instances.items():
         if SCAN_FLOP.match(cell) or LOCKUP_LATCH.match(cell):
             source, _ = netlist.trace_back(name, "SI" if SCAN_FLOP.match(cell) else "D")
             if source is not None and source[0] != "port" and SYNC_FIRST_STAGE.search(source[0]) \
-                    and name in stitched:
-                fail(f"{name} takes its scan data from the synchronizer stage {source[0]}")
+                    and second_stage_key(name) != second_stage_key(source[0]):
+                fail(f"{name} takes its scan data from the synchronizer stage {source[0]}, not being its second stage")
 
     # scan_en tree
     enable_pins = [(name, "SE") for name, (cell, _) in netlist.instances.items()
@@ -383,7 +392,7 @@ def check(arguments):
         fail("no chains")
     lockups = sum(1 for chain in chains for cell in chain["cells"] if cell["kind"] == "latch")
     print(f"chains {len(chains)}, lengths {min(lengths, default=0)} to {max(lengths, default=0)}, "
-          f"scan flops {len(scan_flops)}, lock-up latches {lockups}, plain first stages {len(first_stages)}")
+          f"scan flops {len(scan_flops)}, lock-up latches {lockups}, synchronizer first stages in front of their second stages {len(first_stages)}")
     print(f"scan_en: {len(enable_pins)} enable pins, {tree_buffers} buffers in {depth - 1} levels, "
           f"largest fanout {largest_fanout}")
     if failures:

@@ -46,7 +46,6 @@ def summary(description):
                   "capture_edge": "rising", "scan_in_changes": "on the falling edge"},
         "flop_output": "QN, so each flop inverts the shifted bit",
         "chains": chains,
-        "unstitched": sorted(description.get("unstitched", [])),
     }
 
 
