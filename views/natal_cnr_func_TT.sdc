@@ -1,6 +1,6 @@
 # natal_cnr func mode at TT, written by make views (flow/handoff_sdc.tcl) from the routed layout
-# pix_clk: port delays count from its arrival at u_slice.cr_lo_q[4][5]$_DFF_P_/CLK, 235.816 ps late (-max) and 199.429 ps early (-min)
-# ring_clk: port delays count from its arrival at u_ring.ring_out_data[17]$_SDFF_PP0_/CLK, 77.269 ps late (-max) and 65.504 ps early (-min)
+# pix_clk: port delays count from its arrival at u_input.sof_bin_log2_q[3]$_DFFE_PP_/CLK, 252.902 ps late (-max) and 218.153 ps early (-min)
+# ring_clk: port delays count from its arrival at u_config.u_pix_reset_sync.meta_q$_DFF_P_/CLK, 98.737 ps late (-max) and 84.451 ps early (-min)
 
 # scan_en is held low in functional operation
 set_case_analysis 0 [get_ports scan_en]
@@ -37,22 +37,22 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 
 # pixel interface
-set_input_delay -clock pix_clk -max 599.816 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
-set_input_delay -clock pix_clk -min 199.429 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
-set_output_delay -clock pix_clk -max 219.184 [get_ports pix_out_*]
-set_output_delay -clock pix_clk -min -199.429 [get_ports pix_out_*]
+set_input_delay -clock pix_clk -max 616.902 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
+set_input_delay -clock pix_clk -min 218.153 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
+set_output_delay -clock pix_clk -max 202.098 [get_ports pix_out_*]
+set_output_delay -clock pix_clk -min -218.153 [get_ports pix_out_*]
 
 # scan ports against pix_clk, at a quarter of the period as in shift
-set_input_delay -clock pix_clk -max 462.816 [get_ports {scan_en scan_in*}]
-set_input_delay -clock pix_clk -min 199.429 [get_ports {scan_en scan_in*}]
-set_output_delay -clock pix_clk -max -8.816 [get_ports scan_out*]
-set_output_delay -clock pix_clk -min -199.429 [get_ports scan_out*]
+set_input_delay -clock pix_clk -max 479.902 [get_ports {scan_en scan_in*}]
+set_input_delay -clock pix_clk -min 218.153 [get_ports {scan_en scan_in*}]
+set_output_delay -clock pix_clk -max -25.902 [get_ports scan_out*]
+set_output_delay -clock pix_clk -min -218.153 [get_ports scan_out*]
 
 # ring interface
-set_input_delay -clock ring_clk -max 9077.269 [get_ports ring_in_*]
-set_input_delay -clock ring_clk -min 65.504 [get_ports ring_in_*]
-set_output_delay -clock ring_clk -max 8922.731 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -min -65.504 [get_ports ring_out_*]
+set_input_delay -clock ring_clk -max 9098.737 [get_ports ring_in_*]
+set_input_delay -clock ring_clk -min 84.451 [get_ports ring_in_*]
+set_output_delay -clock ring_clk -max 8901.263 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -min -84.451 [get_ports ring_out_*]
 
 # asynchronous resets
 # pix_rst_n is asserted asynchronously and enters through u_pix_rst_sync, so it is bounded by one pix_clk period

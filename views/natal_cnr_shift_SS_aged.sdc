@@ -1,9 +1,11 @@
 # natal_cnr shift mode at SS_aged, written by make views (flow/handoff_sdc.tcl) from the routed layout
-# pix_clk: port delays count from its arrival at u_slice.cb_product_q[5][2]$_DFF_P_/CLK, 370.152 ps late (-max) and 312.929 ps early (-min)
-# ring_clk: port delays count from its arrival at u_ring.ring_out_data[12]$_SDFF_PP0_/CLK, 126.447 ps late (-max) and 106.554 ps early (-min)
+# pix_clk: port delays count from its arrival at u_slice.cb_hi_q[1][8]$_DFF_P_/CLK, 395.590 ps late (-max) and 341.105 ps early (-min)
+# ring_clk: port delays count from its arrival at u_config.stage_tap_side_q[0]$_DFFE_PP_/CLK, 158.956 ps late (-max) and 134.943 ps early (-min)
 
 # scan_en is held high while the chains shift
 set_case_analysis 1 [get_ports scan_en]
+# both resets are held inactive while the chains shift
+set_case_analysis 1 [get_ports {pix_rst_n ring_rst_n}]
 
 # tester clock
 # One tester clock drives both clock ports in phase at 100 MHz, so the two clocks are timed as
@@ -38,22 +40,24 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # The scan ports count from pix_clk alone, whose registers end every chain and start all but one. The
 # ring_clk registers are about 230 ps ahead of them at SS_aged, so a budget counted from ring_clk would
 # take that much hold from every chain head.
-set_input_delay -clock pix_clk -max 2870.152 [get_ports {scan_en scan_in* pix_in_* pix_rst_n}]
-set_input_delay -clock pix_clk -min 312.929 [get_ports {scan_en scan_in* pix_in_* pix_rst_n}]
-set_output_delay -clock pix_clk -max 2129.848 [get_ports {scan_out* pix_out_*}]
-set_output_delay -clock pix_clk -min -312.929 [get_ports {scan_out* pix_out_*}]
+set_input_delay -clock pix_clk -max 2895.590 [get_ports {scan_en scan_in* pix_in_* pix_rst_n}]
+set_input_delay -clock pix_clk -min 341.105 [get_ports {scan_en scan_in* pix_in_* pix_rst_n}]
+set_output_delay -clock pix_clk -max 2104.410 [get_ports {scan_out* pix_out_*}]
+set_output_delay -clock pix_clk -min -341.105 [get_ports {scan_out* pix_out_*}]
 
 # ports against ring_clk
-set_input_delay -clock ring_clk -max 2626.447 [get_ports {ring_in_* ring_rst_n}]
-set_input_delay -clock ring_clk -min 106.554 [get_ports {ring_in_* ring_rst_n}]
-set_output_delay -clock ring_clk -max 2373.553 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -min -106.554 [get_ports ring_out_*]
+set_input_delay -clock ring_clk -max 2658.956 [get_ports {ring_in_* ring_rst_n}]
+set_input_delay -clock ring_clk -min 134.943 [get_ports {ring_in_* ring_rst_n}]
+set_output_delay -clock ring_clk -max 2341.044 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -min -134.943 [get_ports ring_out_*]
 
 # registers that load across the clocks
 # These scan flops take SI in shift, but the kit's Liberty gives their D pin a check arc with no condition,
 # which the case analysis of scan_en does not turn off. Their D checks are disabled here, so that the
-# timer does not compare a ring_clk launch with a pix_clk capture on an input that shift never samples.
-set_disable_timing -from CLK -to D [get_cells {u_config.shadow_* u_config.clear_errors_q* u_config.frame_count_q*}]
+# timer does not compare a launch of one clock with a capture of the other on an input that shift never
+# samples. The synchronizers' first stages are scan flops for the same reason: in shift scan_en switches
+# off their input from the other clock (a check in scripts/scan_chains.py holds the layout to that).
+set_disable_timing -from CLK -to D [get_cells {u_config.shadow_* u_config.clear_errors_q* u_config.frame_count_q* *.meta_q*}]
 
 # clock trees of the routed block
 set_propagated_clock [all_clocks]
