@@ -117,8 +117,8 @@ Each run is one plusargs entry. Lines and frames follow each other with no idle 
      - 145,000
      - DR-2, DR-22
    * - ``+test=wide``
-     - 2048 x 193 and 2048 x 100 at 64-pixel cells (32 cell columns), both with the bin-edge sweep. Then 2048 x 193 followed by 65 x 193 with column-edge bins (below), which fails on the release 1.0 RTL.
-     - 1,009,000
+     - 2048 x 193 and 2048 x 100 at 64-pixel cells (32 cell columns), both with the bin-edge sweep. Then 2048 x 193 followed by 65 x 193 with column-edge bins, whose first tail job was starved on the release 1.0 RTL, and another 65 x 193 frame sliced against the narrow frame's grid.
+     - 1,020,000
      - DR-2, DR-24
    * - ``+test=tall``
      - 65 x 2048 (32 cell rows) and 65 x 2049 of Cb 900, which is too large from line 2048, at 64-pixel cells. Then two 256 x 520 frames at 128-pixel cells, the first of Cb 900, which start in the slots of the too-large frame's last raw rows.
@@ -138,6 +138,13 @@ Each run is one plusargs entry. Lines and frames follow each other with no idle 
      - DR-1, DR-10, DR-19, DR-22
 
 All twelve runs together are 3.31 million pixel cycles, against 3.44 million before the blanking was dropped. They took 56 s in the two-state simulator on the build machine at a load average of about 11. The sign-off's bench check, run right after, passed and noted 68 s against its guide of 40 s. Every run also passed in ``bench-4state`` and in the three starts of ``bench-random-start``.
+
+Frames just over one cell wide
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-narrow`` runs ``+test=narrow_sweep``, which is not a sign-off run. For each width from ``CS + 1`` to ``2 * CS`` it sends a frame of 32 cell columns and ``3 * CS + 1`` lines followed by a frame of that width and height with column-edge bins, and ends with one more narrow frame, so that every narrow frame is sliced against the wide grid before it and every wide frame against a narrow grid. Both cell sizes are run, 64 widths at 64-pixel cells and 128 at 128-pixel cells, in ten parts side by side.
+
+The column-edge bins give the first pixel of every column the bin of the second or third last pixel of the column before, so that the accumulator's column cache meets both of its in-flight hazards at every column change, and use the last bin only in column 0 of every third cell row, so that an entry outlives the clear of its word.
 
 Full-size frames
 ~~~~~~~~~~~~~~~~

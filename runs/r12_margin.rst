@@ -1,7 +1,7 @@
 ECO margins on the R10 layout
 =============================
 
-The ECO stage repairs the routed layout on the flow's own extraction, to 4 ps of setup (``ECO_SETUP_MARGIN``) and 10 ps of hold (``ECO_HOLD_MARGIN``). The setup margin and 4 ps of the hold margin stand for the most by which the flow's extraction read an endpoint better than the sign-off's. They were measured on the two R09 layouts (3.8 ps of setup, 3.6 ps of hold), and the other 6 ps of hold are left for flat timing at the top. The measurement was repeated on the R10 layout, built at ``1105b4c``, with the sign-off run ``/var/cache/natal_cnr/so_eco_1`` (``--only parasitics,slack`` on a copy of that build), which read the same worst slacks as R10 (setup +20.9 ps, hold +9.6 ps). Every figure below is of the R10 layout.
+The ECO stage repairs the routed layout on the flow's own extraction, to 4 ps of setup (``ECO_SETUP_MARGIN``) and 10 ps of hold (``ECO_HOLD_MARGIN``). The setup margin and 4 ps of the hold margin stand for the most by which the flow's extraction read an endpoint better than the sign-off's. They were measured on the two R09 layouts (3.8 ps of setup, 3.6 ps of hold), and the other 6 ps of hold are left for flat timing at the top. The measurement was repeated on the R10 layout, built at ``1105b4c``, with a sign-off run of ``--only parasitics,slack`` on a copy of that build, which read the same worst slacks as R10 (setup +20.9 ps, hold +9.6 ps). Every figure below is of the R10 layout.
 
 Method
 ------
