@@ -146,6 +146,32 @@ Frames just over one cell wide
 
 The column-edge bins give the first pixel of every column the bin of the second or third last pixel of the column before, so that the accumulator's column cache meets both of its in-flight hazards at every column change, and use the last bin only in column 0 of every third cell row, so that an entry outlives the clear of its word.
 
+.. list-table:: ``make bench-narrow`` at ``294da4e`` (RTL of ``a845e0d``), ten parts at three at a time
+   :header-rows: 1
+
+   * - Cell size
+     - Widths
+     - Pixels checked
+     - Time of the part
+   * - 64
+     - 65 to 96
+     - 13,158,161
+     - 262 s
+   * - 64
+     - 97 to 128
+     - 13,355,793
+     - 270 s
+   * - 128
+     - 129 to 144, 145 to 160, 161 to 176, 177 to 192
+     - 26,121,865, 26,220,425, 26,318,985, 26,417,545
+     - 530, 537, 545, 517 s
+   * - 128
+     - 193 to 208, 209 to 224, 225 to 240, 241 to 256
+     - 26,516,105, 26,614,665, 26,713,225, 26,811,785
+     - 456, 454, 370, 359 s
+
+Every part ended ``BENCH PASS``, with 238,248,554 pixels checked against the model in all, and the target took 1,614 s. On the release 1.0 RTL (``91e3bdc``) with the same bench, the part of widths 65 and 66 at 64-pixel cells stopped with ``BENCH FAIL 200 mismatches`` from its first narrow frame, the first at x 0, y 161 (Cb 277 for 274, Cr 749 for 758), the line from which the frame is sliced against the wide frame's unfinished rows. The ``wide`` run fails on that RTL in the same way, at frame 3, x 0, y 161.
+
 Full-size frames
 ~~~~~~~~~~~~~~~~
 
@@ -264,7 +290,7 @@ The other runs pass with each fault. For the first fault these include ``sizes``
 Coverage and mutants
 --------------------
 
-The figures below come from ``signoff run`` with ``--only coverage`` and ``--only mutants`` (``-j 4``) at commit ``bfd02d1``, whose RTL is that of ``754fcfc``.
+The figures below come from ``signoff run`` with ``--only design,bench,coverage,mutants`` (``-j 3``) at commit ``e1662b5``, whose RTL is that of ``a845e0d`` (the column cache of DR-24) and whose bench is that of ``294da4e``. The R12 sign-off run repeated them. The figures of release 1.0 are from ``bfd02d1`` on the RTL of ``754fcfc``.
 
 .. list-table::
    :header-rows: 1
@@ -272,28 +298,28 @@ The figures below come from ``signoff run`` with ``--only coverage`` and ``--onl
 
    * - Check
      - Result
-     - Before the change (R08)
+     - Release 1.0
    * - Lines
+     - 98.8%
      - 98.7% (868 of 879)
-     - 98.7%
    * - Branches
+     - 98.4%
      - 98.3% (298 of 303)
-     - 98.3%
    * - Mutants, default draw
-     - 27 of 30 caught (2 more proved equivalent, 1 set aside by rule), 18 of 20 in control logic (1 more proved equivalent)
-     - 28 of 30, 19 of 20
+     - 26 of 30 caught (2 more proved equivalent, 1 set aside by rule and redrawn), 17 of 20 in control logic (1 more proved equivalent)
+     - 27 of 30, 18 of 20
    * - Mutants, ``--seed 2``
-     - 29 of 30 caught (2 more proved equivalent, 1 set aside), 19 of 20 in control logic (4 more proved equivalent)
-     - the same two survivors
+     - not run on this RTL
+     - 29 of 30, 19 of 20
 
 The lines and branches not reached are the blend's clamps of Cb and Cr below 0 and above 1023, which the arithmetic never reaches because the sliced value is at most 4092, and the branch of ``cnr_config`` that raises the request again when a pixel reset comes in the last phase of a commit.
 
 Mutants that change no output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Five mutants of the default draw (0, 8, 24, 105 and 109) and two of the second draw (30 and 91) survive every run. Mutants 0, 8 and 109 are the survivors 0, 7 and 107 of R05 to R08 under new numbers, and 30 and 91 are the two survivors of the second draw on the R08 RTL. None of them can change an output under input that keeps the frame rules of :doc:`interface`. Each was inserted by hand in a copy of the RTL of ``754fcfc`` and run through the twelve runs of ``bfd02d1`` next to the unchanged design. Both copies kept a running hash of every accumulator write (cycle, word key and sum) and of every filtered column written to the grid store (cycle, row, column and the eight cells).
+Seven mutants of the default draw survive every run: 0, 8, 20 and 25 of the whole design, and 101, 106 and 110 of the control logic. Mutants 0, 8, 25, 106 and 110 are the survivors 0, 8, 24, 105 and 109 of release 1.0 under new numbers (the column cache added a point to the draw's list), and the table gives the reasons found for them then, which the column cache does not touch. Mutants 20 and 101 are new and lie in the column cache's read port. Neither changes the data that the accumulator or the filter computes; each changes only which cycles the filter has the read port. Release 1.0's two survivors of ``--seed 2`` (30 and 91) were not drawn again on this RTL.
 
-Every run passed with each of the seven mutants, and both hashes equalled those of the unchanged design in all twelve runs.
+For release 1.0, each survivor was inserted by hand in a copy of the RTL of ``754fcfc`` and run through the twelve runs of ``bfd02d1`` next to the unchanged design. Both copies kept a running hash of every accumulator write (cycle, word key and sum) and of every filtered column written to the grid store (cycle, row, column and the eight cells). Every run passed with each of the seven mutants, and both hashes equalled those of the unchanged design in all twelve runs. That was not repeated for 20 and 101, whose hashes must differ, since they move the filter's reads in time.
 
 .. list-table::
    :header-rows: 1
@@ -305,18 +331,18 @@ Every run passed with each of the seven mutants, and both hashes equalled those 
      - The word's valid bit is cleared by the filter's read of bin 7 of the same column instead of bin 3. That read is four grants later in the same pass, and the accumulator reaches a column only after the filter has read all of it, so the word is neither read nor written while the two bits differ.
    * - 8: ``cnr_filter`` ``job_lanes_q[2]`` held at 1 between loads
      - Lane 2 is clocked when only bin 0 is reachable. Its inputs are the raw bins 1 to 3, which no pixel reaches, so it computes ``N = 0`` and writes the zero cell that the output register writes for a lane left off.
-   * - 24: ``cnr_input`` ``build_tap_side[1]`` inverted at the register's output, which also feeds its hold path
+   * - 20: ``cnr_splat`` macro read also for a pixel whose word is in flight one stage ahead (``!a2_fwd1`` at 1 in ``acc_read``)
+     - Stage 3 takes that pixel's sum from stage 4 whatever the macro returns, so the mutant only keeps the read port in more cycles. It matters only in the case of DR-24, where the first tail job after a wide frame needs the even macro of a slot while a frame of ``CS + 1`` pixels keeps the accumulator there. The release 1.0 RTL read the macro for every pixel and left the job one cycle a line. With the mutant, column 0's first pixel follows column 1's only pixel, so its word is never one stage ahead, and column 1 is on the odd macro: the job keeps at least two cycles a line, and a wider frame leaves it more. A copy of the bench whose 65-pixel frame in ``wide`` gives every pixel of column 0 in cell row 0 one bin, so that the mutant reads the even macro in 63 of every 65 cycles for as long as the job has, passed with the mutant inserted by hand (``BENCH PASS``, 11.6 s).
+   * - 25: ``cnr_input`` ``build_tap_side[1]`` inverted at the register's output, which also feeds its hold path
      - The build fields are loaded at a row start or a start of frame, and the filter reads them only at ``build_valid``, 11 cycles later. With the output inverted and fed back, the stored bit flips in every cycle without a load, and after 11 cycles, an odd number, it reads as loaded. A second load inside those cycles needs a row start or a start of frame within 11 pixels, which only a frame far below the legal size gives, and the chroma after such a frame is unspecified.
-   * - 105: ``cnr_input`` ``s1_acc_bin`` loaded in every cycle, not only with an accepted pixel
-     - The bin then differs only in cycles without an accepted pixel, and it goes down the delay line with ``acc_valid`` at 0. Every reader of the accumulator's key qualifies it by the valid of its own stage (the macro read and the forwarding compares by the older entry's valid, the write and the valid bit by ``a4_valid``), so a key without a pixel is never used. This holds under any input.
-   * - 109: ``cnr_filter`` ``out_row_q`` loaded while ``m6_valid`` is 0
+   * - 101: ``cnr_splat`` ``flt_macro[5]`` at 1
+     - The filter's request is refused in every cycle in which the accumulator reads macro 5, not only when it reads the macro that the filter asks for, and macro 5 is read at the filter's address whenever the filter is granted. The filter takes its data by slot and parity, so the extra read reaches it only when it asked for macro 5, and is then the read it asked for. The extra refusals are cycles in which the accumulator reads macro 5, and the column cache holds those to the first pixel of each bin in a column visit: in the case of DR-24 one cycle a line (column 1's pixel, when the slot is slot 2), of the many that the job has there.
+   * - 106: ``cnr_input`` ``s1_acc_bin`` loaded in every cycle, not only with an accepted pixel
+     - The bin then differs only in cycles without an accepted pixel, and it goes down the delay line with ``acc_valid`` at 0. Every reader of the accumulator's key qualifies it by the valid of its own stage (the macro read, the cache compares and the forwarding compares by the older entry's valid, the write, the cache write and the valid bit by ``a4_valid``), so a key without a pixel is never used. This holds under any input.
+   * - 110: ``cnr_filter`` ``out_row_q`` loaded while ``m6_valid`` is 0
      - The row register feeds the grid-store write 8 cycles after the column leaves stage 6. The row it copies changes only when ``m6_valid`` is 1, and two columns are at least 8 cycles apart, so the mutant holds the right row at every write. This holds under any input.
-   * - 30 (``--seed 2``): ``cnr_filter`` ``job_use_down_q`` at 1 in the second tail job
-     - The second tail job takes ``job_mid_q`` from ``job_down_q`` and leaves ``job_down_q`` as it was, so its row below names the centre slot. A read of that slot at the same address returns the centre words, which is exactly the edge replication that ``job_use_down_q`` at 0 selects. Any other job sets ``job_use_down_q`` to 1 anyway.
-   * - 91 (``--seed 2``): ``cnr_filter`` lane 5 ``div_step`` stuck at 1
-     - The dividers load at ``div_stage_q[0]``, and a load wins over a step. The six steps fall in stages 1 to 6, and the output register takes the quotient at ``div_stage_q[7]``, on the edge before any extra step acts. Extra steps after that change only a quotient that the next load replaces.
 
-Mutants 0 and 8 can differ only after input that breaks the frame rules, such as a row job cut short by a new frame or raw sums left by an earlier configuration, and the chroma is then unspecified. Mutant 24 rests on the 11-cycle job delay being odd.
+Mutants 0 and 8 can differ only after input that breaks the frame rules, such as a row job cut short by a new frame or raw sums left by an earlier configuration, and the chroma is then unspecified. Mutant 25 rests on the 11-cycle job delay being odd. Mutants 20 and 101 rest on the filter's margin for the read port: no run, and no legal frame found by reasoning, takes the first tail job down to fewer than two cycles a line.
 
 Not covered
 -----------
