@@ -100,7 +100,10 @@ def main():
 
     lef_pins = read_lef_pins(args.lef)
     text = open(args.def_file).read()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not match:
+        raise ValueError("%s: no UNITS DISTANCE MICRONS" % args.def_file)
+    units = int(match.group(1))
 
     masters = {}
     for body in section(text, "COMPONENTS"):
@@ -146,7 +149,9 @@ def main():
                 if master not in lef_pins:
                     unknown.add(master)
                     continue
-                direction = lef_pins[master].get(pin)
+                if pin not in lef_pins[master]:
+                    raise ValueError("%s: pin %s of %s is not in the LEF" % (net, pin, master))
+                direction = lef_pins[master][pin]
                 if direction == "OUTPUT":
                     continue
                 through = tree_input(master)
