@@ -68,10 +68,14 @@ class Netlist:
     """A flat structural Verilog module, as the router writes it."""
 
     def __init__(self, path):
+        self.path = path
         self.instances = {}
         self.ports = {}
         self.aliases = {}
-        self.parse(Path(path).read_text())
+        try:
+            self.parse(Path(path).read_text())
+        except IndexError:
+            raise ValueError(f"{path}: ends inside a statement") from None
 
     @staticmethod
     def tokens(text):
@@ -93,6 +97,17 @@ class Netlist:
     def parse(self, text):
         tokens = list(self.tokens(text))
         position = 0
+        last = "the start"
+
+        def unread():
+            kind, value = tokens[position]
+            return ValueError(f"{self.path}: unread {value!r} after {last}")
+
+        def expect(symbol):
+            nonlocal position
+            if tokens[position] != ("symbol", symbol):
+                raise unread()
+            position += 1
 
         def expression():
             nonlocal position
@@ -101,13 +116,14 @@ class Netlist:
             if kind == "const":
                 return "const:" + value
             if kind != "name":
-                raise ValueError(f"unexpected {value!r} in a connection")
+                raise ValueError(f"{self.path}: unexpected {value!r} in a connection after {last}")
             if tokens[position] == ("symbol", "["):
                 index = tokens[position + 1][1]
                 position += 3
                 return f"{value}[{index}]"
             return value
 
+        ended = False
         while position < len(tokens):
             kind, value = tokens[position]
             if kind == "name" and value in ("input", "output", "inout"):
@@ -125,19 +141,24 @@ class Netlist:
                         else:
                             for bit in range(min(width), max(width) + 1):
                                 self.ports[f"{name}[{bit}]"] = value
+                        last = f"{value} {name}"
+                    elif tokens[position] != ("symbol", ","):
+                        raise unread()
                     position += 1
                 position += 1
             elif kind == "name" and value in ("module", "wire", "endmodule"):
                 while position < len(tokens) and tokens[position] != ("symbol", ";") and value != "endmodule":
                     position += 1
                 position += 1
+                ended = value == "endmodule"
             elif kind == "name" and value == "assign":
                 position += 1
                 left = expression()
-                position += 1
+                expect("=")
                 right = expression()
                 self.aliases[left] = right
-                position += 1
+                expect(";")
+                last = f"assign {left}"
             elif kind == "name" and tokens[position + 1][0] == "name" and tokens[position + 2] == ("symbol", "("):
                 cell, name = value, tokens[position + 1][1]
                 position += 3
@@ -159,12 +180,18 @@ class Netlist:
                         elif tokens[position] != ("symbol", ")"):
                             pins[pin] = expression()
                         position += 1
-                    else:
+                    elif tokens[position] == ("symbol", ","):
                         position += 1
-                position += 2
-                self.instances[name] = (cell, pins)
-            else:
+                    else:
+                        raise unread()
                 position += 1
+                expect(";")
+                self.instances[name] = (cell, pins)
+                last = f"instance {name}"
+            else:
+                raise unread()
+        if not ended:
+            raise ValueError(f"{self.path}: no endmodule after {last}")
 
     def resolve(self, net):
         seen = set()
@@ -178,6 +205,7 @@ class Netlist:
         self.driver = {}
         self.loads = defaultdict(list)
         self.unknown_cells = set()
+        self.unknown_pins = set()
         for name, direction in self.ports.items():
             if direction == "input":
                 self.driver[self.resolve(name)] = ("port", name)
@@ -190,7 +218,10 @@ class Netlist:
                 continue
             for pin, net in pins.items():
                 net = self.resolve(net)
-                if model[1].get(pin.split("[")[0]) == "output":
+                if pin.split("[")[0] not in model[1]:
+                    self.unknown_pins.add(f"{cell}/{pin}")
+                    continue
+                if model[1][pin.split("[")[0]] == "output":
                     self.driver[net] = (name, pin)
                 else:
                     self.loads[net].append((name, pin))
@@ -259,6 +290,8 @@ def check(arguments):
 
     if netlist.unknown_cells:
         fail("cells without a model: " + ", ".join(sorted(netlist.unknown_cells)[:10]))
+    if netlist.unknown_pins:
+        fail("pins that their cell's model lacks: " + ", ".join(sorted(netlist.unknown_pins)[:10]))
 
     scan_inputs = sorted(port for port in netlist.ports if port.startswith("scan_in["))
     chains = description["chains"]
@@ -391,7 +424,8 @@ def check(arguments):
     else:
         fail("no chains")
     lockups = sum(1 for chain in chains for cell in chain["cells"] if cell["kind"] == "latch")
-    print(f"chains {len(chains)}, lengths {min(lengths, default=0)} to {max(lengths, default=0)}, "
+    span = f"{min(lengths)} to {max(lengths)}" if lengths else "none"
+    print(f"chains {len(chains)}, lengths {span}, "
           f"scan flops {len(scan_flops)}, lock-up latches {lockups}, synchronizer first stages in front of their second stages {len(first_stages)}")
     print(f"scan_en: {len(enable_pins)} enable pins, {tree_buffers} buffers in {depth - 1} levels, "
           f"largest fanout {largest_fanout}")
@@ -479,7 +513,10 @@ def main():
     cells.add_argument("--out", required=True)
     arguments = parser.parse_args()
     handler = {"check": check, "bench": bench, "cells": flavours}[arguments.command]
-    sys.exit(handler(arguments))
+    try:
+        sys.exit(handler(arguments))
+    except (OSError, ValueError) as error:
+        sys.exit(f"FAIL: {error}")
 
 
 if __name__ == "__main__":
