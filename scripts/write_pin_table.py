@@ -11,16 +11,26 @@ BIT = re.compile(r"^(\w+)\[(\d+)\]$")
 
 def read_pins(text):
     size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
+    if not size:
+        raise SystemExit("FAIL: no SIZE of the block")
     width, height = float(size.group(1)), float(size.group(2))
+    declared = re.findall(r"^\s*PIN\s+(\S+)", text, re.M)
+    read = []
     pins = []
     for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", text, re.M | re.S):
         name, body = match.group(1), match.group(2)
+        read.append(name)
         use = re.search(r"USE (\w+)", body)
         if use and use.group(1) in ("POWER", "GROUND"):
             continue
-        direction = re.search(r"DIRECTION (\w+)", body).group(1).lower()
-        layer = re.search(r"LAYER (\w+)", body).group(1)
-        x1, y1, x2, y2 = map(float, re.search(r"RECT\s+([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)", body).groups())
+        direction = re.search(r"DIRECTION (\w+)", body)
+        layer = re.search(r"LAYER (\w+)", body)
+        rect = re.search(r"RECT\s+([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)", body)
+        missing = [word for word, found in (("DIRECTION", direction), ("LAYER", layer), ("RECT", rect)) if not found]
+        if missing:
+            raise SystemExit(f"FAIL: pin {name} has no {' or '.join(missing)} that can be read")
+        direction, layer = direction.group(1).lower(), layer.group(1)
+        x1, y1, x2, y2 = map(float, rect.groups())
         if x1 == 0:
             edge, position = "west", (y1 + y2) / 2
         elif x2 == width:
@@ -32,6 +42,9 @@ def read_pins(text):
         else:
             raise SystemExit(f"FAIL: {name} is not on an edge of the block")
         pins.append((name, direction, edge, layer, position))
+    unread = [name for name in declared if name not in read]
+    if unread:
+        raise SystemExit(f"FAIL: {len(unread)} of {len(declared)} pins cannot be read, {unread[0]} first")
     return width, height, pins
 
 
