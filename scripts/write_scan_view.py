@@ -10,6 +10,8 @@ from pathlib import Path
 def parts_of(chain):
     parts = []
     for cell in chain["cells"]:
+        if cell["kind"] not in ("flop", "latch"):
+            raise SystemExit(f"FAIL: {chain['scan_in']}: {cell['name']} is of kind {cell['kind']!r}, neither flop nor latch")
         if cell["kind"] != "flop":
             continue
         if not parts or parts[-1]["clock"] != cell["clock"]:
