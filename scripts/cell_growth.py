@@ -9,7 +9,10 @@ import csv
 import re
 import sys
 
+COLUMNS = ["name", "master", "type", "area", "class", "clock"]
 PLACED_TYPES = {"CORE", "CORE_TIEHIGH", "CORE_TIELOW"}
+LEFT_OUT_TYPES = {"BLOCK", "CORE_WELLTAP", "CORE_SPACER"}
+PATH_CLASSES = {"-", "scan", "functional", "port", "macro"}
 HOLD_CLASSES = {"scan": "scan shift", "functional": "functional", "port": "ports", "macro": "macro pins"}
 KINDS = [
     "synthesized logic",
@@ -32,10 +35,25 @@ KINDS = [
 def read_census(path):
     cells = {}
     with open(path, newline="") as handle:
-        for row in csv.DictReader(handle, delimiter="\t"):
-            if row["type"] in PLACED_TYPES:
+        reader = csv.DictReader(handle, delimiter="\t")
+        if reader.fieldnames != COLUMNS:
+            raise ValueError(f"{path}: columns {reader.fieldnames}, expected {COLUMNS}")
+        for line, row in enumerate(reader, start=2):
+            if None in row or None in row.values():
+                raise ValueError(f"{path}:{line}: not the {len(COLUMNS)} fields of a cell")
+            if row["type"] in LEFT_OUT_TYPES:
+                continue
+            if row["type"] not in PLACED_TYPES:
+                raise ValueError(f"{path}:{line}: {row['name']} is of type {row['type']!r}, neither counted nor left out")
+            if row["class"] not in PATH_CLASSES or row["clock"] not in ("0", "1"):
+                raise ValueError(f"{path}:{line}: {row['name']} has class {row['class']!r} and clock {row['clock']!r}")
+            try:
                 row["area"] = float(row["area"])
-                cells[row["name"]] = row
+            except ValueError:
+                raise ValueError(f"{path}:{line}: area {row['area']!r} is not a number") from None
+            cells[row["name"]] = row
+    if not cells:
+        raise ValueError(f"{path}: no standard cell")
     return cells
 
 
@@ -51,7 +69,9 @@ def kind(cell, synthesized):
     if cell["clock"] == "1" or name.startswith(("clkbuf", "clkload", "clkinv")):
         return "clock tree"
     if name.startswith("hold"):
-        return "hold, " + HOLD_CLASSES.get(cell["class"], "functional")
+        if cell["class"] not in HOLD_CLASSES:
+            raise ValueError(f"hold cell {name} has no path class")
+        return "hold, " + HOLD_CLASSES[cell["class"]]
     if name.startswith(("scan_lockup", "scan_out_driver")):
         return "scan stitching"
     if master.startswith("TIE"):
@@ -80,6 +100,8 @@ def main():
     stages = []
     for entry in args.stage:
         label, _, path = entry.partition("=")
+        if not label or not path:
+            raise ValueError(f"--stage {entry!r} is not LABEL=CENSUS")
         stages.append((label, read_census(path)))
     synthesized = set(stages[0][1])
 
@@ -186,4 +208,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except (OSError, ValueError) as error:
+        print(f"FAIL {error}")
+        sys.exit(1)
