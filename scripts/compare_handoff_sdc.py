@@ -2,6 +2,7 @@
 """Compare timing of the routed block under its hand-off SDC with timing under the project's SDC."""
 
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
@@ -13,7 +14,13 @@ def read_figures(path):
         fields = line.split("\t")
         if len(fields) != 3 or fields[0] not in ("setup", "hold"):
             raise SystemExit(f"FAIL: {path}:{number}: unreadable line {line!r}")
-        figures[(fields[0], fields[1])] = float(fields[2])
+        try:
+            value = float(fields[2])
+        except ValueError:
+            value = math.nan
+        if not math.isfinite(value):
+            raise SystemExit(f"FAIL: {path}:{number}: {fields[2]!r} is not a finite number")
+        figures[(fields[0], fields[1])] = value
     if ("setup", "worst") not in figures or ("hold", "worst") not in figures:
         raise SystemExit(f"FAIL: {path} has no worst setup and hold")
     return figures

@@ -2,6 +2,7 @@
 """Compare port timing through the block's Liberty models with flat timing of the routed block."""
 
 import argparse
+import math
 import sys
 from pathlib import Path
 
@@ -21,7 +22,13 @@ def read_report(path):
         fields = line.split("\t")
         if len(fields) != 3 or fields[0] not in KINDS:
             raise SystemExit(f"FAIL: {path}:{number}: unreadable line {line!r}")
-        values[(fields[0], fields[1])] = float(fields[2])
+        try:
+            value = float(fields[2])
+        except ValueError:
+            value = math.nan
+        if not math.isfinite(value):
+            raise SystemExit(f"FAIL: {path}:{number}: {fields[2]!r} is not a finite number")
+        values[(fields[0], fields[1])] = value
     if not values:
         raise SystemExit(f"FAIL: {path} is empty")
     return values
