@@ -4,6 +4,7 @@
 import argparse
 import csv
 import json
+import math
 import re
 import sys
 
@@ -16,20 +17,26 @@ PATH_NAMES = {"into": "last ``ring_clk`` flop to latch", "out": "latch to first 
 def read_table(path, columns):
     try:
         with open(path, newline="") as handle:
-            rows = list(csv.DictReader(handle, delimiter="\t"))
+            reader = csv.DictReader(handle, delimiter="\t")
+            header = reader.fieldnames
+            rows = list(reader)
     except OSError as error:
         sys.exit(f"FAIL  {path}: {error.strerror}")
-    if not rows:
-        return rows
-    if list(rows[0].keys()) != columns:
-        sys.exit(f"FAIL  {path}: columns {list(rows[0].keys())}, expected {columns}")
-    for row in rows:
+    if header != columns:
+        sys.exit(f"FAIL  {path}: columns {header}, expected {columns}")
+    for line, row in enumerate(rows, start=2):
+        if None in row or None in row.values():
+            sys.exit(f"FAIL  {path}:{line}: not the {len(columns)} fields of a row")
         for column in columns:
             if column.endswith("_ps"):
                 try:
                     row[column] = float(row[column])
-                except (TypeError, ValueError):
-                    sys.exit(f"FAIL  {path}: {column} is not a number in {row}")
+                except ValueError:
+                    row[column] = math.nan
+                if not math.isfinite(row[column]):
+                    sys.exit(f"FAIL  {path}:{line}: {column} is not a finite number")
+            if column == "chain" and not row[column].isdigit():
+                sys.exit(f"FAIL  {path}:{line}: chain {row[column]!r} is not a number")
     return rows
 
 
@@ -38,7 +45,10 @@ def expected_latches(chains_path):
         description = json.load(handle)
     latches = {}
     for chain in description["chains"]:
-        index = int(re.search(r"\[(\d+)\]", chain["scan_in"]).group(1))
+        match = re.search(r"\[(\d+)\]", chain["scan_in"])
+        if not match:
+            sys.exit(f"FAIL  {chains_path}: no chain number in {chain['scan_in']!r}")
+        index = int(match.group(1))
         cells = chain["cells"]
         for position, cell in enumerate(cells):
             if cell["kind"] == "latch":
