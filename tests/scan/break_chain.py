@@ -12,7 +12,9 @@ netlist, chains, out = Path(sys.argv[1]), Path(sys.argv[2]), Path(sys.argv[3])
 chain_index = int(sys.argv[4]) if len(sys.argv) > 4 else 5
 text = netlist.read_text()
 description = json.loads(chains.read_text())
-chain = next(c for c in description["chains"] if c["scan_in"] == f"scan_in[{chain_index}]")
+chain = next((c for c in description["chains"] if c["scan_in"] == f"scan_in[{chain_index}]"), None)
+if chain is None:
+    sys.exit(f"FAIL: {chains} describes no chain on scan_in[{chain_index}]")
 flops = [cell["name"] for cell in chain["cells"] if cell["kind"] == "flop"]
 position = len(flops) // 2
 
@@ -23,6 +25,8 @@ def scan_input(name):
         sys.exit(f"FAIL: {name} is not in {netlist}")
     end = text.index(";", start.end())
     pin = re.search(r"\.SI\(([^()]*)\)", text[start.end():end])
+    if pin is None:
+        sys.exit(f"FAIL: {name} has no SI connection in {netlist}")
     return start.end() + pin.start(1), start.end() + pin.end(1)
 
 
