@@ -32,11 +32,14 @@ def read_lef_pins(paths):
     return pins
 
 
-def section(text, name):
-    match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.M | re.S)
+def section(path, text, name):
+    match = re.search(r"^%s (\d+) ;(.*?)^END %s" % (name, name), text, re.M | re.S)
     if not match:
-        raise ValueError("no %s section" % name)
-    return [item.strip() for item in re.split(r";\s*\n", match.group(1)) if item.strip().startswith("-")]
+        raise ValueError("%s: no %s section" % (path, name))
+    items = [item.strip() for item in re.split(r";\s*\n", match.group(2)) if item.strip().startswith("-")]
+    if len(items) != int(match.group(1)):
+        raise ValueError("%s: read %d of the %s %s" % (path, len(items), match.group(1), name))
+    return items
 
 
 def wire_lengths(routing, units):
@@ -106,7 +109,7 @@ def main():
     units = int(match.group(1))
 
     masters = {}
-    for body in section(text, "COMPONENTS"):
+    for body in section(args.def_file, text, "COMPONENTS"):
         match = re.match(r"-\s+(\S+)\s+(\S+)", body)
         if not match:
             raise ValueError("unparsed component %r" % body[:80])
@@ -114,7 +117,7 @@ def main():
 
     nets = {}
     net_of_pin = {}
-    for body in section(text, "NETS"):
+    for body in section(args.def_file, text, "NETS"):
         match = re.match(r"-\s+(\S+)(.*)", body, re.S)
         if not match:
             raise ValueError("unparsed net %r" % body[:80])

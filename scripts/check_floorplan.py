@@ -76,6 +76,9 @@ class Def:
                 raise ValueError("%s: unparsed net %r" % (self.path, body[:80]))
             name, rest = match.groups()
             self.nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest.split("+")[0])
+            for instance, _ in self.nets[name]:
+                if instance != "PIN" and instance not in self.components:
+                    raise ValueError("%s: net %s reaches %s, which is not a component" % (self.path, name, instance))
         # via stacks leave short fill pads on the layers between; only wires count as straps
         segment = re.compile(r"(?:ROUTED|NEW)\s+(\S+)\s+\d+(?:\s+\+\s+SHAPE\s+(\S+))?\s+"
                              r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(\*|-?\d+)\s+(\*|-?\d+)\s*\)")
@@ -89,12 +92,14 @@ class Def:
                     continue
                 self.special_layers.add(layer)
 
-    @staticmethod
-    def section(text, name):
-        match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.M | re.S)
+    def section(self, text, name):
+        match = re.search(r"^%s (\d+) ;(.*?)^END %s" % (name, name), text, re.M | re.S)
         if not match:
-            return []
-        return [item.strip() for item in re.split(r";\s*\n", match.group(1)) if item.strip().startswith("-")]
+            raise ValueError("%s: no %s section" % (self.path, name))
+        items = [item.strip() for item in re.split(r";\s*\n", match.group(2)) if item.strip().startswith("-")]
+        if len(items) != int(match.group(1)):
+            raise ValueError("%s: read %d of the %s %s" % (self.path, len(items), match.group(1), name))
+        return items
 
 
 def read_lefs(paths):
@@ -319,7 +324,7 @@ def check_scan(report, design):
             outputs.setdefault(instance, {})[pin] = net
 
     def passes_on(instance):
-        master = design.components.get(instance, ("",))[0] or ""
+        master = design.components[instance][0]
         return re.match(r"(BUF|INV|HB|DLL)", master) is not None
 
     def scan_loads(net, seen):
