@@ -31,7 +31,9 @@ def read_flow_slacks(path):
                 try:
                     value = float(text)
                 except (TypeError, ValueError):
-                    raise ValueError(f"{path}:{line}: {side} {text!r} is not a number") from None
+                    value = math.nan
+                if math.isnan(value):
+                    raise ValueError(f"{path}:{line}: {side} {text!r} is not a number")
                 if math.isfinite(value) and abs(value) < 1e20:
                     slacks[side][row["pin"].replace("\\", "")] = value
     return slacks
@@ -45,14 +47,18 @@ def read_signoff_slacks(folder):
         with open(path) as handle:
             for line, text in enumerate(handle, start=1):
                 fields = text.rstrip("\n").split("\t")
-                if fields[0] != "slack" or fields[1] != delay or not fields[2].endswith(side):
+                if fields[0] != "slack":
                     continue
                 if len(fields) < 6:
                     raise ValueError(f"{path}:{line}: slack row with {len(fields)} fields")
+                if fields[1] != delay or not fields[2].endswith(side):
+                    continue
                 try:
                     value = 1000.0 * float(fields[4])
                 except ValueError:
-                    raise ValueError(f"{path}:{line}: slack {fields[4]!r} is not a number") from None
+                    value = math.nan
+                if math.isnan(value):
+                    raise ValueError(f"{path}:{line}: slack {fields[4]!r} is not a number")
                 pin = fields[5]
                 slacks[side][pin] = min(value, slacks[side].get(pin, value))
     return slacks
