@@ -84,6 +84,11 @@ define stage
 	fi
 endef
 
+# $(call expect_failure,CASE,LOG,PATTERN) shows the lines of LOG that match PATTERN and fails if there are
+# none, so that a run on a bad input counts only when it failed for the reason that the case was made for
+expect_failure = grep -E -e "$(3)" $(2) | sed "s|^|$(1): |" | grep . \
+	|| { echo "$(1): no line of $(2) matches '$(3)'"; tail $(2); exit 1; }
+
 .PHONY: all aged-libs aged-libs-test synth core-size floorplan place-gpl place ir early check-floorplan check-floorplan-test picture \
 	do-synth do-floorplan do-place-gpl do-place clean-flow cts groute route eco final do-cts do-groute do-route do-eco do-final \
 	check-clock-trunks check-clock-trunks-test check-vt-share check-vt-share-test quick-signoff layout-signoff routed-picture
@@ -100,7 +105,7 @@ aged-libs-test:
 		> $(FLOW_BUILD)/aged-test/run.log 2>&1; then \
 		echo "tests/cases/aging_SS_unparsed.lib: aged without an error, but it must fail"; exit 1; \
 	else \
-		sed "s|^|tests/cases/aging_SS_unparsed.lib: |" $(FLOW_BUILD)/aged-test/run.log; \
+		$(call expect_failure,tests/cases/aging_SS_unparsed.lib,$(FLOW_BUILD)/aged-test/run.log,^ERROR: aging_SS_unparsed\.lib:[0-9]+ .*not a number); \
 	fi
 
 synth: aged-libs
@@ -236,7 +241,7 @@ check-clock-trunks-test:
 		$(foreach lef,$(TECH_LEFS) $(MACRO_LEFS),--lef $(lef)) > $(FLOW_BUILD)/check_clock_trunks_test.log 2>&1; then \
 		echo "tests/cases/clock_trunk_low.def: passed, but it must fail"; exit 1; \
 	else \
-		grep FAIL $(FLOW_BUILD)/check_clock_trunks_test.log | sed "s|^|tests/cases/clock_trunk_low.def: |"; \
+		$(call expect_failure,tests/cases/clock_trunk_low.def,$(FLOW_BUILD)/check_clock_trunks_test.log,^FAIL  trunk wire on M5 to M7); \
 	fi
 
 check-vt-share: final
@@ -247,7 +252,7 @@ check-vt-share-test:
 		> $(FLOW_BUILD)/check_vt_share_test.log 2>&1; then \
 		echo "tests/cases/vt_share_slvt.def: passed, but it must fail"; exit 1; \
 	else \
-		grep FAIL $(FLOW_BUILD)/check_vt_share_test.log | sed "s|^|tests/cases/vt_share_slvt.def: |"; \
+		$(call expect_failure,tests/cases/vt_share_slvt.def,$(FLOW_BUILD)/check_vt_share_test.log,^FAIL  SLVT is); \
 	fi
 
 # timing and layout groups of the sign-off on the final layout
@@ -372,6 +377,9 @@ check-floorplan: place
 	@$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
 		$(foreach lef,$(TECH_LEFS) $(MACRO_LEFS),--lef $(lef))
 
+# a bad floorplan must fail its checks, not stop before them on an input that cannot be read
+FLOORPLAN_ITEMS := ^FAIL  (utilization|aspect ratio|macro|channel width|pin|routing layers|scan chains)
+
 check-floorplan-test:
 	@mkdir -p $(FLOW_BUILD)
 	@for case in tests/cases/floorplan_*.def; do \
@@ -379,7 +387,7 @@ check-floorplan-test:
 			$(foreach lef,$(TECH_LEFS) $(MACRO_LEFS),--lef $(lef)) > $(FLOW_BUILD)/check_floorplan_test.log 2>&1; then \
 			echo "$$case: passed, but it must fail"; exit 1; \
 		else \
-			grep FAIL $(FLOW_BUILD)/check_floorplan_test.log | sed "s|^|$$case: |"; \
+			$(call expect_failure,$$case,$(FLOW_BUILD)/check_floorplan_test.log,$(FLOORPLAN_ITEMS)); \
 		fi; \
 	done
 
@@ -495,7 +503,7 @@ handoff-sdc-check-test:
 		$(call handoff_case,func_SS_aged,$(HANDOFF_TEST),$(HANDOFF_TEST)/$(DESIGN_NAME)_func_SS_aged.sdc) > $(HANDOFF_TEST)/compare.log; then \
 		echo "tests/cases/handoff_delay_changed.py: the hand-off SDC check passed, but it must fail"; exit 1; \
 	else \
-		grep "^FAIL" $(HANDOFF_TEST)/compare.log | sed "s|^|tests/cases/handoff_delay_changed.py: |"; \
+		$(call expect_failure,tests/cases/handoff_delay_changed.py,$(HANDOFF_TEST)/compare.log,^FAIL: func_SS_aged: setup from pix_in_); \
 	fi
 
 .PHONY: views views-update views-check views-check-test
@@ -593,7 +601,7 @@ shift-paths-test:
 	@if $(call shift_paths,SS_aged,$(SHIFT_PATH_DIR)/test,$(SHIFT_PATH_DIR)/test/renamed_clock.sdc); then \
 		echo "renamed_clock.sdc: the shift path run passed, but it must fail"; exit 1; \
 	else \
-		grep -m 1 -E "^(Error|\[ERROR)" $(SHIFT_PATH_DIR)/test/SS_aged.log | sed "s|^|renamed_clock.sdc: |"; \
+		$(call expect_failure,renamed_clock.sdc,$(SHIFT_PATH_DIR)/test/SS_aged.log,^Error: .*runs from tester_clk); \
 	fi
 
 # the check must fail on a model whose setup arc at pix_in_valid is 20 ps longer
@@ -607,5 +615,5 @@ views-check-test:
 		--corner SS_aged:$(MODEL_CHECK)/test/flat_SS_aged_15.tsv:$(MODEL_CHECK)/test/model_SS_aged_15.tsv > $(MODEL_CHECK)/test/compare.log; then \
 		echo "tests/cases/model_arc_changed.py: the model check passed, but it must fail"; exit 1; \
 	else \
-		grep "^FAIL" $(MODEL_CHECK)/test/compare.log | sed "s|^|tests/cases/model_arc_changed.py: |"; \
+		$(call expect_failure,tests/cases/model_arc_changed.py,$(MODEL_CHECK)/test/compare.log,^FAIL: SS_aged: setup slack from input pix_in_valid); \
 	fi
