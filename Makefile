@@ -181,7 +181,8 @@ groute: cts
 
 do-groute:
 	$(ORFS) do-5_1_grt
-	@grep -E "^(Total|M[0-9])|overflow" $(ORFS_WORK)/logs/asap7/$(DESIGN_NAME)/base/5_1_grt.log | tail -12
+	@grep -E "^(Total|M[0-9])|overflow" $(ORFS_WORK)/logs/asap7/$(DESIGN_NAME)/base/5_1_grt.log | tail -12 | grep . \
+		|| { echo "no layer usage in $(ORFS_WORK)/logs/asap7/$(DESIGN_NAME)/base/5_1_grt.log"; exit 1; }
 
 route: groute
 	$(call stage,route,$(RESULTS)/5_1_grt.odb $(ROUTE_FILES),$(DONT_USE_CELLS),do-route,$(RESULTS)/5_3_fillcell.odb)
