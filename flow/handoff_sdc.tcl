@@ -43,7 +43,11 @@ proc resolve_delay {command} {
     error "cannot resolve '$command'"
   }
   set words [set ::$variable]
-  set clock [lindex $words [expr {[lsearch -exact $words -clock] + 1}]]
+  set clock_at [lsearch -exact $words -clock]
+  set clock [lindex $words [expr {$clock_at + 1}]]
+  if {$clock_at < 0 || $clock eq ""} {
+    error "\$$variable names no clock in '$command'"
+  }
   set at [lsearch -exact $words -reference_pin]
   if {$at < 0} {
     return "$name $before-clock $clock$after"
