@@ -95,12 +95,13 @@ BENCH_NARROW_JOBS ?= 4
 .PHONY: bench-narrow
 bench-narrow: $(BENCH_BIN)
 	@rm -rf $(BENCH_DIR)/logs/narrow && mkdir -p $(BENCH_DIR)/logs/narrow
-	@start=$$(date +%s); \
+	@start=$$(date +%s); status=0; \
 	printf '%s\n' $(BENCH_NARROW_PARTS) | xargs -P $(BENCH_NARROW_JOBS) -I{} sh -c \
 		'part={}; set -- $$(echo $$part | tr : " "); log=$(BENCH_DIR)/logs/narrow/cell$$1_$$2_$$3.log; \
 		$(BENCH_BIN) +test=narrow_sweep +cell=$$1 +first=$$2 +last=$$3 +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-		code=$$?; last=$$(grep -v "^- " $$log | tail -n 1); \
-		if [ "$$last" = "BENCH PASS" ] && [ $$code -eq 0 ]; then verdict=pass; else verdict=FAIL; fi; \
-		echo "cell $$1 widths $$2 to $$3: $$verdict, $$(grep -h "^checked" $$log)"'; \
+		code=$$?; last=$$(grep -v "^- " $$log | tail -n 1); checked=$$(grep -h "^checked" $$log); \
+		if [ "$$last" = "BENCH PASS" ] && [ $$code -eq 0 ] && [ -n "$$checked" ]; then verdict=pass; else verdict=FAIL; fi; \
+		echo "cell $$1 widths $$2 to $$3: $$verdict, $${checked:-no checked line}"; [ $$verdict = pass ]' \
+		|| status=1; \
 	echo "narrow: $$(( $$(date +%s) - start )) s, logs in $(BENCH_DIR)/logs/narrow"; \
-	! grep -L 'BENCH PASS' $(BENCH_DIR)/logs/narrow/*.log | grep -q .
+	exit $$status
