@@ -1,6 +1,6 @@
 .. written by make shift-paths (scripts/shift_path_table.py)
 
-.. list-table:: Lock-up latch paths in shift (R10 layout, 1105b4c)
+.. list-table:: Lock-up latch paths in shift (R12 layout)
    :header-rows: 1
 
    * - Chain
@@ -14,88 +14,88 @@
      - last ``ring_clk`` flop to latch
      - ``SS_aged``
      - setup
-     - 126.9 (``ring_clk``)
-     - 103.6 (``ring_clk``)
-     - 4578.8
+     - 159.0 (``ring_clk``)
+     - 133.8 (``ring_clk``)
+     - 4590.4
    * - 10
      - last ``ring_clk`` flop to latch
      - ``SS_aged``
      - hold
-     - 107.1 (``ring_clk``)
-     - 121.0 (``ring_clk``)
-     - 81.4
+     - 135.0 (``ring_clk``)
+     - 152.8 (``ring_clk``)
+     - 79.4
    * - 10
      - latch to first ``pix_clk`` flop
      - ``SS_aged``
      - setup
-     - 120.5 (``ring_clk``)
-     - 314.8 (``pix_clk``)
-     - 4764.0
+     - 156.0 (``ring_clk``)
+     - 339.3 (``pix_clk``)
+     - 4754.8
    * - 10
      - latch to first ``pix_clk`` flop
      - ``SS_aged``
      - hold
-     - 103.6 (``ring_clk``)
-     - 373.2 (``pix_clk``)
-     - 4809.9
+     - 133.8 (``ring_clk``)
+     - 394.0 (``pix_clk``)
+     - 4817.2
    * - 10
      - last ``ring_clk`` flop to latch
      - ``TT``
      - setup
-     - 78.0 (``ring_clk``)
-     - 63.8 (``ring_clk``)
-     - 4626.2
+     - 99.0 (``ring_clk``)
+     - 82.2 (``ring_clk``)
+     - 4631.6
    * - 10
      - last ``ring_clk`` flop to latch
      - ``TT``
      - hold
-     - 66.2 (``ring_clk``)
-     - 74.1 (``ring_clk``)
-     - 43.9
+     - 84.5 (``ring_clk``)
+     - 94.1 (``ring_clk``)
+     - 43.0
    * - 10
      - latch to first ``pix_clk`` flop
      - ``TT``
      - setup
-     - 74.2 (``ring_clk``)
-     - 203.5 (``pix_clk``)
-     - 4749.0
+     - 95.9 (``ring_clk``)
+     - 218.6 (``pix_clk``)
+     - 4743.5
    * - 10
      - latch to first ``pix_clk`` flop
      - ``TT``
      - hold
-     - 63.8 (``ring_clk``)
-     - 241.1 (``pix_clk``)
-     - 4867.7
+     - 82.2 (``ring_clk``)
+     - 253.3 (``pix_clk``)
+     - 4872.9
    * - 10
      - last ``ring_clk`` flop to latch
      - ``FF``
      - setup
-     - 57.4 (``ring_clk``)
-     - 47.2 (``ring_clk``)
-     - 4647.0
+     - 73.7 (``ring_clk``)
+     - 60.5 (``ring_clk``)
+     - 4649.8
    * - 10
      - last ``ring_clk`` flop to latch
      - ``FF``
      - hold
-     - 48.9 (``ring_clk``)
-     - 54.4 (``ring_clk``)
-     - 29.5
+     - 63.0 (``ring_clk``)
+     - 69.3 (``ring_clk``)
+     - 29.4
    * - 10
      - latch to first ``pix_clk`` flop
      - ``FF``
      - setup
-     - 54.8 (``ring_clk``)
-     - 156.7 (``pix_clk``)
-     - 4742.6
+     - 70.4 (``ring_clk``)
+     - 166.9 (``pix_clk``)
+     - 4738.1
    * - 10
      - latch to first ``pix_clk`` flop
      - ``FF``
      - hold
-     - 47.2 (``ring_clk``)
-     - 185.7 (``pix_clk``)
-     - 4888.8
+     - 60.5 (``ring_clk``)
+     - 193.0 (``pix_clk``)
+     - 4894.2
 
-.. list-table:: Other paths between the clocks in shift (R10 layout, 1105b4c)
+.. list-table:: Other paths between the clocks in shift (R12 layout)
    :header-rows: 1
 
    * - Corner
@@ -103,14 +103,14 @@
      - Worst setup (ps)
      - Worst hold (ps)
    * - ``SS_aged``
-     - 8
-     - 6646.8
-     - -185.4
+     - 1
+     - 6716.6
+     - 327.3
    * - ``TT``
-     - 8
-     - 6853.3
-     - -125.5
+     - 1
+     - 6895.7
+     - 204.0
    * - ``FF``
-     - 8
-     - 6943.6
-     - -103.5
+     - 1
+     - 6974.6
+     - 149.8
