@@ -114,3 +114,30 @@ Each row is one run of the flow or of synthesis that decided something. Slack is
      - 6 single tracks
      - 0
      - 44,080 core
+   * - :doc:`r12_margin`
+     - ``754fcfc``, ``1105b4c`` (the R10 layout)
+     - sign-off parasitics and slack on the R10 layout, endpoint slacks against the flow's
+     - +20.9
+     - 0
+     - +9.6 (``FF``)
+     - as R10
+     - not run
+     - 44,080 core
+   * - :doc:`r12_shift_paths`
+     - ``754fcfc``, ``1105b4c`` layout, shift constraints of ``c1699ed``
+     - shift timing of the R10 layout as one tester clock, sign-off slack failed
+     - +20.9 (func)
+     - 0 (func)
+     - -190.7 (shift, ``SS_aged``)
+     - as R10
+     - not run
+     - 44,080 core
+   * - :doc:`r12_signoff`
+     - ``a845e0d``, ``0f6fda0``
+     - whole sign-off run, ``SIGNOFF PASS``
+     - +14.9
+     - 0
+     - +10.8 (``FF``)
+     - 6 single tracks
+     - 0 (default draw and seeds 2 to 4, more in the record)
+     - 44,080 core

@@ -69,5 +69,5 @@ Failed and open
 
 - The flow's fast-corner timing, in the ECO, stage timing and endpoint slacks, passes by the unconditioned XOR2 and XNOR2 arcs that the sign-off times, so hold through the RVT cells can read 10 ps or more better in the flow. Timing the fast corner in a session of its own would remove the gap, and was not tried.
 - Why the sign-off's extraction brings the clock later to some SRAMs was not found.
-- The margins rest on the R10 layout and the two R09 layouts. ``make slack-margin`` must be run again on the next layout, with a sign-off run of that layout.
+- These margins rest on the R10 layout and the two R09 layouts. ``make slack-margin`` was run again on the R12 layout with the R12 sign-off run, and :doc:`r12_signoff` gives the result, which keeps both margins.
 - The table leaves out the shift mode. Its setup is timed with both clocks at 10 ns, so its setup slacks do not compare with the flow's, and taking the worst of both modes left every hold figure of the table unchanged.

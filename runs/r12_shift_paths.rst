@@ -1,13 +1,13 @@
-Shift timing at the lock-up latch
----------------------------------
+Shift timing on the R10 layout
+==============================
 
-Every figure in this section is from the R10 layout (``1105b4c``), timed again with the shift constraints of ``c1699ed``. The layout was not rebuilt, so the figures are R10's and must be taken again on the next layout (``make shift-paths``).
+Every figure in this section is from the R10 layout (``1105b4c``), timed again with the shift constraints of ``c1699ed``. The layout was not rebuilt for it. The figures of the R12 layout, built with the fix below, are in :doc:`r12_signoff`.
 
 The shift constraints of release 1.0 ran both clocks at 10 ns, but bounded every path between them by ``set_max_delay -ignore_clock_latency`` and cut hold between them, on the reason that hold was left to the synchronizers. With ``scan_en`` at 1 every scan flop takes its scan input, so the paths between the clocks that shift uses are the chains', and chain 10 passes from ``ring_clk`` to ``pix_clk`` through the lock-up latch ``scan_lockup_10``, where no synchronizer acts. Hold out of the latch was therefore never checked, and its setup was counted without the insertion delays, which differ by about 230 ps at ``SS_aged``. The shift constraints now time both clocks as one tester clock, with the same waveform, propagated clocks and no exception between them, and ``make shift-paths`` reports the latch paths with the clock arrivals of both trees.
 
 The latch is transparent while ``ring_clk`` is low, so the first ``pix_clk`` flop behind it is checked for hold against the rising edge 5 ns before the latch opens, and its hold has almost half a period. The path into the latch is a ``ring_clk`` path, checked at the rising edge that closes the latch. Hold holds at every corner, so the latch's phase and place in the flow were left as they are.
 
-.. include:: r12_shift_paths_table.rst
+.. include:: r12_shift_paths_r10_table.rst
 
 The table is the output of ``make shift-paths SHIFT_PATH_RUN="R10 layout, 1105b4c"`` on a copy of the R10 build. The clock arrivals are counted from the clock edge of each check (the falling edge for the latch as a launch and as a setup capture). The flow's SPEF of the R10 layout served every corner, since the kit has one RC model. The hold path out of the latch at ``SS_aged``:
 
@@ -56,7 +56,7 @@ The scan flops that load across the clocks (``u_config.shadow_*`` and ``u_config
 
 The resets were first timed as ports of their own clock in shift. They then missed hold into the first stages of their synchronizers by up to 45 ps (``pix_rst_n`` into ``u_pix_rst_sync.meta_q`` at ``SS_aged`` in sign-off), a check that neither the release constraints nor the flow had made. The tester holds both resets inactive while the chains shift, as the shift bench does, so the shift constraints now hold them at 1 by case analysis. The reasons of the functional reset bounds (asserted asynchronously) are not true in shift, and those bounds stay in the functional files.
 
-The first stages of seven synchronizers are plain flops, so ``scan_en`` does not switch off their functional input, and in shift they keep sampling a register of the other clock. This is a fault of the design for test. Two miss hold:
+The first stages of the synchronizers (nine flops of eight synchronizers) were plain flops, so ``scan_en`` does not switch off their functional input, and in shift they keep sampling a register of the other clock. This is a fault of the design for test. Two missed hold:
 
 .. list-table:: Functional paths that ``scan_en`` does not switch off, shift, R10 layout
    :header-rows: 1
@@ -64,15 +64,15 @@ The first stages of seven synchronizers are plain flops, so ``scan_en`` does not
    * - Startpoint
      - Endpoint
      - Clocks
-     - Hold at ``SS_aged``, ``TT``, ``FF`` (sign-off)
+     - Hold in shift
    * - ``u_config.count_seen_q``
      - ``u_config.u_count_ack_sync.meta_q``
      - ``ring_clk`` to ``pix_clk``
-     - SIGNOFF_COUNT_SEEN
+     - missed, -190.7 ps at ``SS_aged``, about -129 ps at ``TT`` and -106 ps at ``FF`` (sign-off)
    * - ``u_config.commit_req_q``
      - ``u_config.u_req_sync.meta_q``
      - ``ring_clk`` to ``pix_clk``
-     - SIGNOFF_COMMIT_REQ
+     - missed at every corner, by less (sign-off)
    * - ``u_config.commit_ack_q``
      - ``u_config.u_ack_sync.meta_q``
      - ``pix_clk`` to ``ring_clk``
@@ -90,14 +90,14 @@ The first stages of seven synchronizers are plain flops, so ``scan_en`` does not
      - ``pix_clk`` to ``ring_clk``
      - met (+406.0 ps)
 
-The output of each first stage reaches only the ``D`` pin of its second stage, which takes ``SI`` in shift, so no shifted bit is lost. The value that the two failing stages hold after a load is not predictable, however, and the second stage takes it at the first capture. The RTL was not changed. The first stages need either hold delay on their inputs in the layout, which the flow cannot see while it times the clocks at their functional periods, or an input that ``scan_en`` holds, and pattern generation must treat the two second stages as unknown until then.
+The output of each first stage reached only the ``D`` pin of its second stage, which takes ``SI`` in shift, so no shifted bit was lost. The value that the two failing stages held after a load was not predictable, however, and the second stage would take it at the first capture. The fix chosen is an input that ``scan_en`` holds: the layout now stitches each first stage as a scan flop directly in front of its own second stage (DR-25), and the RTL was not changed. Hold delay on the first stages' inputs was not chosen, because the flow times the clocks at their functional periods and cannot see this path.
 
 Sign-off runs
 ~~~~~~~~~~~~~
 
-SIGNOFF_RUNS
+The sign-off's parasitics and slack checks (``--only parasitics,slack``, on a copy of the R10 build) failed hold in shift under these constraints at every corner, with three to four endpoints, the worst -190.7 ps at ``SS_aged`` at ``u_config.u_count_ack_sync.meta_q``. Before the scan flops that load across the clocks had their ``D`` checks disabled, 35 endpoints failed. These runs' folders were not kept, so only the figures above are known.
 
 Not checked
 ~~~~~~~~~~~
 
-The figures are of the R10 layout and the flow's SPEF. The new layout must be timed again with ``make shift-paths``. The shift path run does not judge its slack, and its failure case (``make shift-paths-test``) covers a wrong clock name only.
+The figures are of the R10 layout and, except where the sign-off is named, of the flow's SPEF. The R12 layout, built with the fix, was timed again with ``make shift-paths`` and signed off in R12 (see :doc:`r12_signoff`). The shift path run does not judge its slack, and its failure case (``make shift-paths-test``) covers a wrong clock name only.
