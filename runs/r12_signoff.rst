@@ -114,7 +114,7 @@ The RTL fix and its tests are described in the design review (DR-24) and the ver
 DRC over the die
 ----------------
 
-The sign-off's DRC checks 98 of the die's 486 windows in a draw, chosen by the seed, and its report does not name the windows. Further draws ran on this layout with ``signoff run signoff/natal_cnr.toml --only drc --seed N -j 2 -D build=DIR``, where ``DIR`` holds a copy of the final DEF and GDS (GDS MD5 ``e2f62f95ca57dd7e5cdd3b6fe2613c05``), each with its own output folder, three at a time beside the other runs.
+The sign-off's DRC checks 98 of the die's 486 windows in a draw, chosen by the seed, and its report does not name the windows. Further draws ran on this layout with ``signoff run signoff/natal_cnr.toml --only drc --seed N -j 2 -D build=DIR``, where ``DIR`` holds a copy of the R12 build's final DEF and GDS, each with its own output folder, three at a time beside the other runs. The release run R13 built the same layout from a clean checkout: its final DEF has the same MD5 (``88517bef2ccee39506df439980d6fc57``), and its GDS differs only in the dates of its library and structure records, so every draw below is a draw on the release layout.
 
 .. include:: r12_drc_draws.rst
 
@@ -146,6 +146,13 @@ ECO margins on this layout
 .. include:: r12_margin_slacks_r12.rst
 
 Under 40 ps of slack, setup reads worse in the flow than at sign-off at every endpoint: by 1.9 ps at the least, 2.4 ps at the 99th percentile and 6.6 ps in the median, so the 4 ps setup margin is kept. Hold reads better in the flow by at most 4.2 ps (``u_store.g_bank[0].u_ram.u_macro/wd_in[97]``), 1.7 ps at the 99th percentile and 0.3 ps in the median, within the 5 ps of the 11 ps margin that stand for extraction, so the margin is kept too. Over every endpoint the largest differences (+9.7 ps of setup, +10.4 ps of hold) lie at endpoints with more than 40 ps of slack.
+
+Scripts that read reports
+-------------------------
+
+Every script of the project that reads a report or table was read for figures that a missed parse would turn into ``?``, a blank or a zero. ``bedc87a`` mended ``flow/eco.tcl`` (``report_power``), ``flow/stage_timing.tcl``, ``scripts/check_floorplan.py`` and ``scripts/spare_cells.py``, and the commits from ``f8c5f5a`` to ``c0a476d`` mended ``scripts/check_clock_trunks.py``, ``check_floorplan.py`` (a missing DEF section), ``scan_chains.py``, ``write_pin_table.py``, ``write_scan_view.py``, ``cell_growth.py``, ``compare_timing_models.py``, ``compare_handoff_sdc.py``, ``compare_slacks.py``, ``shift_path_table.py``, ``tests/scan/break_chain.py``, ``flow/handoff_sdc.tcl``, the Makefile's global-route summary and must-fail tests, and ``tools/bench.mk``. Each now stops with an error that names what it could not read, and each was seen to fail once on a bad input made for it (the commit messages give the input and the error). The R12 views and tables come out the same with the mended scripts.
+
+Four layout and synthesis files keep such a pattern, and were left alone because a change to them rebuilds the layout: ``flow/config.mk`` computes the die and core areas with ``bc`` and would pass empty figures if it were missing, ``flow/pins.tcl`` places no pins for a port pattern that matches nothing with only a warning, ``flow/macro_place.tcl`` would take an empty coordinate for a mirrored macro with no partner, and the synthesis script skips a netlist line that does not match its instance pattern when it counts cells by unit and threshold voltage. None of these cases arises on this design: the floorplan, pin, macro and SLVT checks passed on R12.
 
 XOR2 and XNOR2 arcs at the fast corner
 --------------------------------------
