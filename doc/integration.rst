@@ -3,7 +3,7 @@ Integration notes
 
 Natal-CNR is one flat hard block, ``natal_cnr``, 269.784 x 170.370 um, hardened on ASAP7 at the aged slow corner. The SoC places it twice, once for each ISP pipe, from the same GDS, so both copies are identical and nothing in the block tells them apart. This page gives what the top level needs to place, supply, time, configure and test the two copies.
 
-Every figure on this page comes from the R10 layout, built at commit ``1105b4c`` from the RTL of ``754fcfc`` (lines and frames with no idle cycle) with the closure flow (ECO stage, spare cells, 6 ps of hold kept for flat timing at the top). The model check, the insertion range, the port arrivals behind the bounds between the copies and the scan chains come from ``make views`` and ``make views-check`` on that layout. The worst hold slack, the mean clock arrival, the power and the drop come from the whole sign-off run R10 of the same commit, which passed.
+Every figure of the layout on this page comes from the R12 layout (``0f6fda0``), built at that commit from the RTL of ``a845e0d`` (lines and frames with no idle cycle, and the column cache of DR-24) with the closure flow (ECO stage, spare cells, 6 ps of hold kept for flat timing at the top). In this layout each synchronizer's first stage is a scan flop stitched in front of its own second stage (DR-25). The model check, the insertion range, the port arrivals behind the bounds between the copies, the hand-off SDCs and their check, and the scan chains come from ``make views``, ``make views-check`` and ``make handoff-sdc-check`` at ``0f6fda0`` on that layout, whose views are those in ``views/``. The worst hold slack, the mean clock arrival, the power and the drop come from the whole sign-off run R12 of the same commit, which passed.
 
 Views
 -----
@@ -43,33 +43,33 @@ Each model is written in a session of its own with one corner's libraries loaded
 
 The functional models hold ``scan_en`` at 0, so it has no arc. The resets have a setup arc only, since the block has no hold check on them. The check arcs contain the block's on-chip variation (5% on cells and wires, 10% on the SRAM macros). The clock-to-output arcs do not, and take the top's cell derate as flat cells would. The insertion arcs are nominal. The top must therefore apply its usual 5% cell derate to the model, and no check derate.
 
-The shift models, at ``SS_aged`` and ``FF``, are written in the same way from the shift constraints, with ``scan_en`` held at 1 and the clocks of scan shift, so the top can time shift through them instead of flat. In shift both resets have a hold arc as well, since the shift constraints time them as inputs of their clocks. The other port arcs and the insertion arcs equal those of the functional models on the R10 layout, because the scan multiplexer is inside each flop and ``scan_en`` has no arc in either mode, and the clock pins differ only in their minimum period and pulse width.
+The shift models, at ``SS_aged`` and ``FF``, are written in the same way from the shift constraints, with ``scan_en`` held at 1 and the clocks of scan shift, so the top can time shift through them instead of flat. The shift constraints hold both resets inactive, so the resets have no arc in the shift models. The other port arcs equal those of the functional models on the R12 layout, because the scan multiplexer is inside each flop and ``scan_en`` has no arc in either mode. The clock pins differ in their minimum period and pulse width, and in the earliest insertion delay of the falling edge of ``pix_clk``, which is 0.35 ps longer in shift at ``SS_aged`` and 0.08 ps longer at ``FF``. The other insertion arcs are equal.
 
-``make views-check`` compares the models with flat timing of the routed block and its SPEF, one corner a session. Both sides take the block's output loads (4 fF, 10 fF on ``pix_out_*``), a delay of 0 at every port against its clock, and the same transition at every input, once 15 ps and once 40 ps. The check compares the setup and hold slack from every input, the latest and earliest arrival at every output, and the earliest and latest insertion delay of each clock edge, 370 figures per corner and transition. A difference over the tolerance is a fault of ``flow/timing_model.tcl``. The tolerance is 2 ps, about a fifth of the block's worst hold slack at ``FF`` (+9.6 ps, R10) and 0.2% of the ``pix_clk`` period. ``make views-check-test`` shows the check failing on a model whose setup arc at ``pix_in_valid`` is 20 ps longer.
+``make views-check`` compares the models with flat timing of the routed block and its SPEF, one corner a session. Both sides take the block's output loads (4 fF, 10 fF on ``pix_out_*``), a delay of 0 at every port against its clock, and the same transition at every input, once 15 ps and once 40 ps. The check compares the setup and hold slack from every input, the latest and earliest arrival at every output, and the earliest and latest insertion delay of each clock edge, 370 figures per corner and transition. A difference over the tolerance is a fault of ``flow/timing_model.tcl``. The tolerance is 2 ps, about a fifth of the block's worst hold slack at ``FF`` (+10.8 ps, R12 sign-off) and 0.2% of the ``pix_clk`` period. ``make views-check-test`` shows the check failing on a model whose setup arc at ``pix_in_valid`` is 20 ps longer.
 
-The shift models are checked in the same way at both their corners, 372 figures per corner and transition, and the shift rows below come from ``make views-check`` at ``242d9bf`` on the R10 layout. There both sides take the clocks, case analysis, port delays and exceptions of the shift constraints, with the port delays counted from the ideal clock edge. Maximum delays are left out on both sides, because they ignore the clock latency that the model's arcs count from the clock pin. Arcs that the shift constraints disable inside the block are missing from the model's tables already, so only the flat side disables them.
+The shift models are checked in the same way at both their corners, 368 figures per corner and transition, since the resets have no arc in shift. There both sides take the clocks, case analysis, port delays and exceptions of the shift constraints, with the port delays counted from the ideal clock edge. Maximum delays are left out on both sides, because they ignore the clock latency that the model's arcs count from the clock pin. Arcs that the shift constraints disable inside the block are missing from the model's tables already, so only the flat side disables them.
 
-.. list-table:: Model check, R10 layout (``1105b4c``)
+.. list-table:: Model check, R12 layout (``0f6fda0``), ``make views-check`` at ``0f6fda0``
    :header-rows: 1
 
    * - Mode, corner
      - Largest difference
      - Where
    * - func, ``SS_aged``
-     - 0.96 ps
-     - latest arrival at ``scan_out[10]``, 40 ps transition
+     - 0.92 ps
+     - earliest arrival at ``scan_out[2]``, 15 ps transition
    * - func, ``TT``
-     - 0.51 ps
-     - latest arrival at ``scan_out[2]``, 40 ps transition
+     - 0.42 ps
+     - setup slack from ``pix_in_y[9]``, 15 ps transition
    * - func, ``FF``
-     - 0.56 ps
-     - latest arrival at ``pix_out_y[2]``, 40 ps transition
+     - 0.54 ps
+     - latest arrival at ``scan_out[4]``, 40 ps transition
    * - shift, ``SS_aged``
-     - 0.96 ps
-     - latest arrival at ``scan_out[10]``, 40 ps transition
+     - 0.92 ps
+     - earliest arrival at ``scan_out[2]``, 15 ps transition
    * - shift, ``FF``
-     - 0.56 ps
-     - latest arrival at ``pix_out_y[2]``, 40 ps transition
+     - 0.54 ps
+     - latest arrival at ``scan_out[4]``, 40 ps transition
 
 Constraints
 ~~~~~~~~~~~
@@ -90,34 +90,34 @@ A hand-off SDC holds the clocks, uncertainties, case analysis, drivers, loads, d
 
 The hand-off SDCs follow the layout. ``make views`` writes them with ``flow/handoff_sdc.tcl`` in OpenSTA (``sta``) on ``natal_cnr.v`` and ``natal_cnr.spef``, one session a mode and corner: the session reads the project's SDC command by command and writes each command with its figures resolved. After a layout change the sign-off's rebuilt check fails on the committed files until ``make views-update`` copies the new ones into ``views/``.
 
-.. list-table:: Clock arrivals in the hand-off SDCs, R10 layout (``1105b4c``), ``make views`` at ``65f1ba0``
+.. list-table:: Clock arrivals in the hand-off SDCs, R12 layout (``0f6fda0``), ``make views`` at ``0f6fda0``
    :header-rows: 1
 
    * - Mode, corner
      - ``pix_clk`` early and late
      - ``ring_clk`` early and late
    * - func, ``SS_aged``
-     - 312.5 and 369.8 ps
-     - 106.6 and 126.4 ps
+     - 341.7 and 393.4 ps
+     - 134.9 and 159.0 ps
    * - func, ``TT``
-     - 199.4 and 235.8 ps
-     - 65.5 and 77.3 ps
+     - 218.2 and 252.9 ps
+     - 84.5 and 98.7 ps
    * - func, ``FF``
-     - 151.7 and 179.9 ps
-     - 48.2 and 56.5 ps
+     - 165.8 and 191.9 ps
+     - 62.8 and 73.2 ps
    * - shift, ``SS_aged``
-     - 312.9 and 370.2 ps
-     - 106.6 and 126.4 ps
+     - 341.1 and 395.6 ps
+     - 134.9 and 159.0 ps
    * - shift, ``TT``
-     - 199.8 and 236.4 ps
-     - 65.5 and 77.3 ps
+     - 219.4 and 253.6 ps
+     - 84.5 and 98.7 ps
    * - shift, ``FF``
-     - 152.6 and 179.9 ps
-     - 48.2 and 56.5 ps
+     - 166.9 and 192.5 ps
+     - 62.8 and 73.2 ps
 
 ``make handoff-sdc-check`` reads each hand-off SDC in ``sta`` with the same netlist and SPEF, one session a mode and corner, and compares its timing with that of the project's SDC, which the session of ``make views`` records. The check fails on any warning or error printed while the file is read, and on any difference over 0.5 ps in the worst setup and hold slack, or in the worst setup and hold slack from an input or to an output. ``make handoff-sdc-check-test`` shows it failing on a copy whose maximum input delay on the pixel inputs is 20 ps longer. The slacks are those of the flow's SPEF, so they differ from the sign-off's own extraction.
 
-.. list-table:: Hand-off SDC check, R10 layout (``1105b4c``), ``make handoff-sdc-check`` at ``65f1ba0``
+.. list-table:: Hand-off SDC check, R12 layout (``0f6fda0``), ``make handoff-sdc-check`` at ``0f6fda0``
    :header-rows: 1
 
    * - Mode, corner
@@ -125,31 +125,31 @@ The hand-off SDCs follow the layout. ``make views`` writes them with ``flow/hand
      - Worst hold, project and hand-off
      - Largest difference
    * - func, ``SS_aged``
-     - +7.1 and +7.1 ps
-     - +30.1 and +30.1 ps
+     - +6.4 and +6.4 ps
+     - +30.0 and +30.0 ps
      - 0.002 ps
    * - func, ``TT``
-     - +224.8 and +224.8 ps
+     - +247.4 and +247.4 ps
      - +16.1 and +16.1 ps
-     - 0.001 ps
-   * - func, ``FF``
-     - +275.3 and +275.3 ps
-     - +10.1 and +10.1 ps
      - 0.002 ps
+   * - func, ``FF``
+     - +304.7 and +304.7 ps
+     - +11.2 and +11.2 ps
+     - 0.001 ps
    * - shift, ``SS_aged``
-     - +4582.0 and +4582.0 ps
-     - -185.5 and -185.5 ps
+     - +4,597.4 and +4,597.4 ps
+     - +30.0 and +30.0 ps
      - 0.001 ps
    * - shift, ``TT``
-     - +4628.0 and +4628.0 ps
-     - -125.6 and -125.6 ps
+     - +4,635.8 and +4,635.8 ps
+     - +16.1 and +16.1 ps
      - 0.001 ps
    * - shift, ``FF``
-     - +4648.2 and +4648.2 ps
-     - -103.5 and -103.5 ps
+     - +4,652.8 and +4,652.8 ps
+     - +11.2 and +11.2 ps
      - 0.001 ps
 
-The shift constraints time both clocks as one tester clock since ``c1699ed``, and under them the R10 layout misses hold in shift by up to 185.5 ps at ``SS_aged`` on the flow's SPEF. The misses are at the first stages of ``u_config.u_count_ack_sync`` and ``u_config.u_req_sync``, launched by ``ring_clk`` registers, and of ``u_pix_rst_sync`` (43.5 ps), from ``pix_rst_n``. These flops are in no chain, and the layout has not been rebuilt or signed off with these constraints.
+Under the shift constraints, which time both clocks as one tester clock, the R12 layout meets hold at every corner, and its worst hold paths in shift are those of the functional mode (+30.3, +16.1 and +10.8 ps at ``SS_aged``, ``TT`` and ``FF`` in the R12 sign-off). The synchronizers' first stages no longer sample the other clock in shift, because they are scan flops in front of their own second stages, as the design-for-test page describes under Shift timing.
 
 Placement
 ---------
@@ -265,27 +265,27 @@ Clocks
 
 ``pix_clk`` runs at 1.1 GHz and ``ring_clk`` at 50 MHz, asynchronous to each other. Every crossing is inside the block and synchronized there. In scan shift both clocks run at 100 MHz in phase, with ``scan_en`` at 1, and the block is timed with both as one clock, with their insertion delays and no exception between them. The top must therefore drive both clock pins from the same tester clock in shift, and time them as one clock when it times shift flat. Each tree's root buffer stands beside its pin. The block was signed off with a ``BUFx2_ASAP7_75t_R`` driving each clock pin, which keeps the root's input edge within the 50 ps clock transition limit, so the top must drive the pins no weaker, over a short wire.
 
-.. list-table:: Insertion delay from the clock pin, R10 layout (``1105b4c``)
+.. list-table:: Insertion delay from the clock pin, R12 layout (``0f6fda0``)
    :header-rows: 1
 
    * - Corner
      - ``pix_clk`` min to max (mean)
      - ``ring_clk`` min to max (mean)
    * - ``SS_aged``
-     - 286.2 to 330.8 ps (345.4)
-     - 78.5 to 94.2 ps (117.1)
+     - 321.0 to 383.7 ps (371.2)
+     - 106.5 to 132.2 ps (147.9)
    * - ``TT``
-     - 185.3 to 217.8 ps (220.7)
-     - 51.9 to 61.0 ps (71.7)
+     - 207.9 to 244.1 ps (238.0)
+     - 69.7 to 84.2 ps (92.1)
    * - ``FF``
-     - 142.8 to 171.1 ps (168.4)
-     - 40.2 to 46.8 ps (52.6)
+     - 158.5 to 186.7 ps (180.8)
+     - 53.5 to 63.6 ps (68.4)
 
-The range is that of ``make views-check``, without derates and at 15 ps input transition, and spans the rising and falling edge at every register and macro clock pin. The mean is the register mean that the port budgets count from, with the ``BUFx2`` driver and the derates of the block's sign-off, so it can lie above the range. It is the clock arrival figure of the R10 sign-off's report, which leaves out the SRAM macros and is the same in the functional and the shift mode.
+The range is that of ``make views-check`` at ``0f6fda0`` in the functional mode, without derates and at 15 ps input transition, and spans the rising and falling edge at every register and macro clock pin. The mean is the register mean that the port budgets count from, with the ``BUFx2`` driver and the derates of the block's sign-off, so it can lie above the range. It is the clock arrival figure of the R12 sign-off's report, which leaves out the SRAM macros and is the same in the functional and the shift mode.
 
-The copies share no ``pix_clk`` path, so each is balanced only against its own pipe's neighbours. On the ring, where one copy's ``ring_out_*`` feeds the other's ``ring_in_*``, the downstream copy's ``ring_clk`` may arrive at most 65 ps later than the upstream copy's at ``FF``, plus the delay of the top's wires between them. The earliest ``ring_out_*`` (``ring_out_data[14]``) leaves 98.4 ps after its clock pin, ``ring_in_data[29]`` needs its data 23.0 ps after its own, and 8 ps go to hold uncertainty, which leaves 67.4 ps. Where the top chains one copy's ``scan_out`` into the other's ``scan_in``, the same bound is 105 ps, since the earliest ``scan_out`` (``scan_out[6]``) leaves 237.0 ps after ``pix_clk`` and ``scan_in[4]`` needs its data 123.2 ps after its own. These arrivals are the flat timing of ``make views-check`` on the R10 layout at 15 ps input transition, with the block's derates, and at 40 ps both bounds are looser. The bound does not cover ``scan_in[10]``, whose chain starts on ``ring_clk`` and which the check times against ``pix_clk`` only. Setup between the copies has more than 9 ns to spare.
+The copies share no ``pix_clk`` path, so each is balanced only against its own pipe's neighbours. On the ring, where one copy's ``ring_out_*`` feeds the other's ``ring_in_*``, the downstream copy's ``ring_clk`` may arrive at most 65 ps later than the upstream copy's at ``FF``, plus the delay of the top's wires between them. The earliest ``ring_out_*`` (``ring_out_valid``) leaves 111.5 ps after its clock pin, ``ring_in_data[29]`` needs its data 37.9 ps after its own, and 8 ps go to hold uncertainty, which leaves 65.6 ps. Where the top chains one copy's ``scan_out`` into the other's ``scan_in``, the same bound is 103 ps, since the earliest ``scan_out`` (``scan_out[10]``) leaves 244.6 ps after ``pix_clk`` and ``scan_in[6]`` needs its data 132.6 ps after its own. These arrivals are the flat timing of ``make views-check`` at ``0f6fda0`` on the R12 layout at 15 ps input transition, with the block's derates, and at 40 ps both bounds are looser. The bound does not cover ``scan_in[10]``, whose chain starts on ``ring_clk`` and which the check times against ``pix_clk`` only. Setup between the copies has more than 9 ns to spare.
 
-The block's worst hold slack is +9.6 ps at ``FF`` (R10), from ``u_filter.m2_down[48]`` into the scan input of ``u_filter.m2_up[40]``, the same path in the functional and the shift mode. The flow keeps 6 ps of hold for flat timing at the top, which can take 4 to 6 ps inside a block on this kit. Hold repair before routing keeps 6 ps on estimated wires, and the ECO keeps 10 ps on extracted wires, 4 ps of which cover the flow's extraction against the sign-off's. Flat timing at the top may take at most 9.6 ps of hold from the block. Under the shift constraints that time both clocks as one, two synchronizer first stages miss hold in shift on this layout, as the design-for-test page describes under Shift timing. The top must be timed flat with ``natal_cnr.v`` and ``natal_cnr.spef`` of each copy before its own sign-off, because the edge that the top's tree delivers at the clock pin differs from the ``BUFx2`` edge of the block's sign-off and moves hold inside the block.
+The block's worst hold slack is +10.8 ps at ``FF`` (R12 sign-off), from ``u_slice.cr_sum_q[1][6]`` into the scan input (``SI``) of ``u_slice.cb_lo_q[7][6]``, the same path in the functional and the shift mode. The flow keeps 6 ps of hold for flat timing at the top, which can take 4 to 6 ps inside a block on this kit. Hold repair before routing keeps 6 ps on estimated wires, and the ECO keeps 11 ps on extracted wires. Of these 11 ps, 6 ps are left for flat timing at the top and 5 ps cover the flow's extraction against the sign-off's. That part was measured on the R10 layout and again on the R12 layout, where the flow read hold at most 4.2 ps better than the R12 sign-off at the endpoints under 40 ps of slack (``make slack-margin``). Flat timing at the top may take at most 10.8 ps of hold from the block. The top must be timed flat with ``natal_cnr.v`` and ``natal_cnr.spef`` of each copy before its own sign-off, because the edge that the top's tree delivers at the clock pin differs from the ``BUFx2`` edge of the block's sign-off and moves hold inside the block.
 
 Resets
 ------
@@ -352,34 +352,38 @@ The new values take effect at each copy's next start of frame. A change of cell 
 Scan
 ----
 
-Twelve chains run from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop gives only ``QN``, so each flop inverts the shifted bit, and a chain of odd length inverts the pattern. The 103 ``ring_clk`` flops fill the start of chain 10, which passes to ``pix_clk`` behind the lock-up latch ``scan_lockup_10`` (``DLLx1_ASAP7_75t_R``), transparent while ``ring_clk`` is low. The latch adds no shift cycle. The nine first stages of the synchronizers are plain flops and are in no chain. Clock gates pass the clock while ``scan_en`` is 1.
+Twelve chains run from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop gives only ``QN``, so each flop inverts the shifted bit, and a chain of odd length inverts the pattern. The 109 ``ring_clk`` flops fill the start of chain 10, which passes to ``pix_clk`` behind the lock-up latch ``scan_lockup_10`` (``DLLx1_ASAP7_75t_R``), transparent while ``ring_clk`` is low. The latch adds no shift cycle. Each of the nine synchronizer first stages is a scan flop stitched directly in front of its own second stage, and all nine lie in chain 10. Clock gates pass the clock while ``scan_en`` is 1.
 
-.. list-table:: Chains, R10 layout (``1105b4c``)
+.. list-table:: Chains, R12 layout (``0f6fda0``)
    :header-rows: 1
 
    * - Chains
      - Length (flops)
      - Inversion
      - Clock
-   * - 0 to 9
-     - 941
+   * - 0 to 5
+     - 989
      - 1
      - ``pix_clk``
+   * - 6 to 9
+     - 988
+     - 0
+     - ``pix_clk``
    * - 10
-     - 942 (103, latch, 839)
+     - 998 (109, latch, 889)
      - 0
      - ``ring_clk``, then ``pix_clk``
    * - 11
-     - 942
-     - 0
+     - 989
+     - 1
      - ``pix_clk``
 
-Shift runs both clocks in phase at 100 MHz with ``scan_en`` at 1, and ``scan_in`` changes on the falling edge. One load or unload takes 942 cycles, 9.42 us. ``natal_cnr_scan.stil`` gives each chain's ports, length, inversion, clocks and enable as STIL scan structures, and ``natal_cnr_scan.json`` adds each clock part's first and last flop, the latch and the unstitched flops.
+Shift runs both clocks in phase at 100 MHz with ``scan_en`` at 1, and ``scan_in`` changes on the falling edge. One load or unload takes 998 cycles, 9.98 us. ``natal_cnr_scan.stil`` gives each chain's ports, length, inversion, clocks and enable as STIL scan structures, and ``natal_cnr_scan.json`` adds each clock part's first and last flop and the latch.
 
 Power and drop
 --------------
 
-On the sign-off workload the block draws 116.0 mW at ``TT``, 93.0 mW of it the SRAM macros' stated power (R10). The static drop at that power is 2.39% (16.7 mV) on VDD and 1.34% (9.4 mV) on VSS, against a limit of 3%, with the supply fed along every M9 strap (R10). The drop of the top's grid down to those straps comes on top of it.
+On the sign-off workload the block draws 117.4 mW at ``TT``, 93.0 mW of it the SRAM macros' stated power (R12). The static drop at that power is 2.06% (14.4 mV) on VDD and 1.34% (9.4 mV) on VSS, against a limit of 3%, with the supply fed along every M9 strap (R12). The drop of the top's grid down to those straps comes on top of it.
 
 Estimates
 ---------
@@ -397,4 +401,4 @@ Aged libraries
 
 Every ``cell_rise``, ``cell_fall``, ``rise_transition`` and ``fall_transition`` table is multiplied by 1.08. The file and library names take ``SS_aged`` in place of ``SS``. Everything else is left as the kit has it: the setup, hold, recovery, removal and pulse width tables, the capacitances, the power and leakage, the table indices and the limits. The SRAM macros' views are not aged.
 
-The script stops with an error on any table that it cannot read whole, and then writes no stamp. After writing, it counts the scaled tables against the source, times an ``INVx1`` in OpenSTA on the stock and the aged library and requires a ratio of 1.08 within 0.002, and loads every aged library. ``make aged-libs-test`` runs it on a library whose table holds a broken number, and passes only when the script fails there, and the sign-off's faults check plants the same library in place of a good one. On ``1105b4c`` the script failed as it must, with ``aging_SS_unparsed.lib:8 cell_rise: not a number in a scaled table: '1 3.5'``.
+The script stops with an error on any table that it cannot read whole, and then writes no stamp. After writing, it counts the scaled tables against the source, times an ``INVx1`` in OpenSTA on the stock and the aged library and requires a ratio of 1.08 within 0.002, and loads every aged library. ``make aged-libs-test`` runs it on a library whose table holds a broken number, and passes only when the script fails there, and the sign-off's faults check plants the same library in place of a good one. In the R12 sign-off at ``0f6fda0`` that fault made the script exit with status 1 and print ``not a number in a scaled table``, as it must.
