@@ -141,3 +141,12 @@ Each row is one run of the flow or of synthesis that decided something. Slack is
      - 6 single tracks
      - 0 (default draw and seeds 2 to 4, more in the record)
      - 44,080 core
+   * - :doc:`r13_release`
+     - ``a845e0d``, ``d0109a9``
+     - release run from a clean checkout, ``SIGNOFF PASS``
+     - +14.9
+     - 0
+     - +10.8 (``FF``)
+     - 6 single tracks
+     - 0
+     - 44,080 core
