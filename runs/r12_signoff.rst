@@ -118,6 +118,8 @@ The sign-off's DRC checks 98 of the die's 486 windows in a draw, chosen by the s
 
 .. include:: r12_drc_draws.rst
 
+The table is written by ``scripts/drc_draw_table.py`` from the ``report.json`` of each draw (``--draw SEED=REPORT``). The draws were stopped by the time left for this release, not by a finding, so fewer than the 29 draws that would leave about one window undrawn are known.
+
 Shift at the lock-up latch
 --------------------------
 
