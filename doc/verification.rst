@@ -309,7 +309,7 @@ The figures below come from ``signoff run`` with ``--only design,bench,coverage,
      - 26 of 30 caught (2 more proved equivalent, 1 set aside by rule and redrawn), 17 of 20 in control logic (1 more proved equivalent)
      - 27 of 30, 18 of 20
    * - Mutants, ``--seed 2``
-     - not run on this RTL
+     - 28 of 30 caught (2 more proved equivalent, 1 set aside by rule and redrawn), 19 of 20 in control logic (4 more proved equivalent), ``--only mutants --seed 2 -j 3`` at ``069fd5f``
      - 29 of 30, 19 of 20
 
 The lines and branches not reached are the blend's clamps of Cb and Cr below 0 and above 1023, which the arithmetic never reaches because the sliced value is at most 4092, and the branch of ``cnr_config`` that raises the request again when a pixel reset comes in the last phase of a commit.
@@ -317,7 +317,7 @@ The lines and branches not reached are the blend's clamps of Cb and Cr below 0 a
 Mutants that change no output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Seven mutants of the default draw survive every run: 0, 8, 20 and 25 of the whole design, and 101, 106 and 110 of the control logic. Mutants 0, 8, 25, 106 and 110 are the survivors 0, 8, 24, 105 and 109 of release 1.0 under new numbers (the column cache added a point to the draw's list), and the table gives the reasons found for them then, which the column cache does not touch. Mutants 20 and 101 are new and lie in the column cache's read port. Neither changes the data that the accumulator or the filter computes; each changes only which cycles the filter has the read port. Release 1.0's two survivors of ``--seed 2`` (30 and 91) were not drawn again on this RTL.
+Seven mutants of the default draw survive every run: 0, 8, 20 and 25 of the whole design, and 101, 106 and 110 of the control logic. Mutants 0, 8, 25, 106 and 110 are the survivors 0, 8, 24, 105 and 109 of release 1.0 under new numbers (the column cache added a point to the draw's list), and the table gives the reasons found for them then, which the column cache does not touch. Mutants 20 and 101 are new and lie in the column cache's read port. Neither changes the data that the accumulator or the filter computes; each changes only which cycles the filter has the read port. The draw of ``--seed 2`` leaves three survivors: 31 and 91, which are release 1.0's survivors 30 and 91 of that draw, and 23, which is new and lies in the column cache's tags.
 
 For release 1.0, each survivor was inserted by hand in a copy of the RTL of ``754fcfc`` and run through the twelve runs of ``bfd02d1`` next to the unchanged design. Both copies kept a running hash of every accumulator write (cycle, word key and sum) and of every filtered column written to the grid store (cycle, row, column and the eight cells). Every run passed with each of the seven mutants, and both hashes equalled those of the unchanged design in all twelve runs. That was not repeated for 20 and 101, whose hashes must differ, since they move the filter's reads in time.
 
@@ -341,8 +341,14 @@ For release 1.0, each survivor was inserted by hand in a copy of the RTL of ``75
      - The bin then differs only in cycles without an accepted pixel, and it goes down the delay line with ``acc_valid`` at 0. Every reader of the accumulator's key qualifies it by the valid of its own stage (the macro read, the cache compares and the forwarding compares by the older entry's valid, the write, the cache write and the valid bit by ``a4_valid``), so a key without a pixel is never used. This holds under any input.
    * - 110: ``cnr_filter`` ``out_row_q`` loaded while ``m6_valid`` is 0
      - The row register feeds the grid-store write 8 cycles after the column leaves stage 6. The row it copies changes only when ``m6_valid`` is 1, and two columns are at least 8 cycles apart, so the mutant holds the right row at every write. This holds under any input.
+   * - 23 (``--seed 2``): ``cnr_splat`` bit 5 of the tag of cache entry 1 (bin 1) written as 1
+     - Tag bit 5 is the low bit of the word's slot, so an entry that slot 0 wrote for bin 1 reads as slot 1's, and an entry of slot 2 names no slot. The first can give a false hit for the same column and bin in slot 1. The accumulator reaches a word of a new cell row only after the filter has read and cleared it, so at the first touch of that word in slot 1 its valid bit is 0 and stage 3 does not take the entry, and that touch writes the entry with slot 1's key. A wrong entry is therefore never taken while its word is valid, the rule that made the cache's own clears redundant (see :doc:`spec_build`, section Column cache). This holds under input that keeps the frame rules.
+   * - 31 (``--seed 2``, 30 in release 1.0): ``cnr_filter`` ``job_use_down_q`` at 1 in the second tail job
+     - The second tail job takes ``job_mid_q`` from ``job_down_q`` and leaves ``job_down_q`` as it was, so its row below names the centre slot. A read of that slot at the same address returns the centre words, which is exactly the edge replication that ``job_use_down_q`` at 0 selects. Any other job sets ``job_use_down_q`` to 1 anyway.
+   * - 91 (``--seed 2``): ``cnr_filter`` lane 5 ``div_step`` stuck at 1
+     - The dividers load at ``div_stage_q[0]``, and a load wins over a step. The six steps fall in stages 1 to 6, and the output register takes the quotient at ``div_stage_q[7]``, on the edge before any extra step acts. Extra steps after that change only a quotient that the next load replaces.
 
-Mutants 0 and 8 can differ only after input that breaks the frame rules, such as a row job cut short by a new frame or raw sums left by an earlier configuration, and the chroma is then unspecified. Mutant 25 rests on the 11-cycle job delay being odd. Mutants 20 and 101 rest on the filter's margin for the read port: no run, and no legal frame found by reasoning, takes the first tail job down to fewer than two cycles a line.
+Mutants 0 and 8 can differ only after input that breaks the frame rules, such as a row job cut short by a new frame or raw sums left by an earlier configuration, and the chroma is then unspecified. Mutant 25 rests on the 11-cycle job delay being odd. Mutant 23 rests on the same rule as the cache's valid-bit check. Mutants 20 and 101 rest on the filter's margin for the read port: no run, and no legal frame found by reasoning, takes the first tail job down to fewer than two cycles a line.
 
 Not covered
 -----------
