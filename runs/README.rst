@@ -139,7 +139,7 @@ Each row is one run of the flow or of synthesis that decided something. Slack is
      - 0
      - +10.8 (``FF``)
      - 6 single tracks
-     - 0 (default draw and seeds 2 to 4, more in the record)
+     - 0 (14 draws)
      - 44,080 core
    * - :doc:`r13_release`
      - ``a845e0d``, ``d0109a9``

@@ -23,6 +23,7 @@ The sign-off run took 76 minutes after the views and the project's own checks, w
    PASS  gatesim      24 of 24 items passed, 3782 s
    PASS  drc          3 of 3 items passed, 3834 s
            note: the deck ran on 98 of the die's 486 windows; --seed draws others
+           note: 81612 markers lie in 19 rules that stock blocks break too, and are not judged
    PASS  mutants      2 of 2 items passed, 4174 s
    PASS  faults       10 of 10 items passed, 374 s
    N/A   record       15 figures were written to runs/signoff.csv, not compared
@@ -118,7 +119,7 @@ The sign-off's DRC checks 98 of the die's 486 windows in a draw, chosen by the s
 
 .. include:: r12_drc_draws.rst
 
-The table is written by ``scripts/drc_draw_table.py`` from the ``report.json`` of each draw (``--draw SEED=REPORT``). The draws were stopped by the time left for this release, not by a finding, so fewer than the 29 draws that would leave about one window undrawn are known.
+The table is written by ``scripts/drc_draw_table.py`` from the ``report.json`` of each draw (``--draw SEED=REPORT``). The draws were stopped by the time left for this release, not by a finding, so 14 draws are known instead of the 29 that would leave about one window undrawn. Each took about an hour at two threads.
 
 Shift at the lock-up latch
 --------------------------
