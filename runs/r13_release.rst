@@ -26,3 +26,8 @@ Release 1.0.1 is commit ``d0109a9``. In a fresh clone of it, with an empty build
    SIGNOFF PASS natal_cnr: 31 passed; not applicable: frozen, antenna, levels
 
 The project's own checks passed first (floorplan, SLVT share 12.7%, trunk share 98.7%, scan chains of 988 to 998 flops and their shift simulation, and the four-state reset on the RTL and the netlist). The ``record`` check compared the run's figures with those that R12 wrote to ``runs/signoff.csv``. Of the 94 figures of the two reports, all but the bench's simulation time (85.9 s in R12, 78.9 s here) are equal, so every figure of R12 holds for the release. The final DEF equals R12's byte for byte, and the GDS differs only in the dates of its library and structure records. The commits after ``d0109a9`` change only documents, run records and ``scripts/drc_draw_table.py``, which writes the DRC table of the R12 record.
+
+.. image:: img/r12_routed.png
+   :width: 480
+
+The picture is that of R12, since the release layout is the same.
