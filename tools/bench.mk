@@ -105,3 +105,43 @@ bench-narrow: $(BENCH_BIN)
 		|| status=1; \
 	echo "narrow: $$(( $$(date +%s) - start )) s, logs in $(BENCH_DIR)/logs/narrow"; \
 	exit $$status
+
+# Builds with monitors and checkers bound into the design (tests/bench/), outside the sign-off bench.
+# One build is named by its folder, its RTL files and its bound files, and its runs are the plusargs
+# entries of BENCH_CHECK_RUNS, BENCH_CHECK_JOBS side by side. A run writes its log to logs/NAME.log,
+# its exit code to logs/NAME.rc and its grid-store writes to streams/NAME.txt (+grid_stream). The
+# verdicts are left to scripts/compare_grid_streams.py and scripts/schedule_report.py; the line
+# printed here gives the bench's own verdict, read past the bound files' closing "CHECK" lines.
+BENCH_CHECK_DIR ?= $(BENCH_DIR)/check
+BENCH_CHECK_RTL ?= $(BENCH_RTL)
+BENCH_CHECK_BINDS ?=
+BENCH_CHECK_RUNS ?= $(BENCH_RUN_LIST)
+BENCH_CHECK_JOBS ?= $(BENCH_THREADS)
+BENCH_CHECK_SOURCES = $(filter %_pkg.sv,$(BENCH_TB)) $(BENCH_MODELS) tb/ICGx4_ASAP7_75t_R.sv \
+	$(BENCH_CHECK_RTL) $(BENCH_CHECK_BINDS) $(filter-out %_pkg.sv,$(BENCH_TB))
+BENCH_CHECK_BIN = $(BENCH_CHECK_DIR)/obj/$(BENCH_TOP)
+
+.PHONY: bench-check-build bench-check-run
+
+$(BENCH_CHECK_BIN): $(BENCH_CHECK_SOURCES) design.json
+	@mkdir -p $(BENCH_CHECK_DIR)/obj
+	@echo "building $(BENCH_CHECK_DIR) (log in $(BENCH_CHECK_DIR)/build.log)"
+	@verilator $(BENCH_FLAGS) --Mdir $(BENCH_CHECK_DIR)/obj -o $(BENCH_TOP) $(BENCH_CHECK_SOURCES) \
+		> $(BENCH_CHECK_DIR)/build.log 2>&1 || (tail -n 40 $(BENCH_CHECK_DIR)/build.log; exit 1)
+
+bench-check-build: $(BENCH_CHECK_BIN)
+
+bench-check-run: $(BENCH_CHECK_BIN) $(BENCH_CHECK_RUNS)
+	@rm -rf $(BENCH_CHECK_DIR)/logs $(BENCH_CHECK_DIR)/streams
+	@mkdir -p $(BENCH_CHECK_DIR)/logs $(BENCH_CHECK_DIR)/streams
+	@tr '\n' '\0' < $(BENCH_CHECK_RUNS) | xargs -0 -P $(BENCH_CHECK_JOBS) -I{} sh -c \
+		'plusargs="{}"; [ -n "$$plusargs" ] || exit 0; name=$$(echo "$$plusargs" | sed "s/^+//; s/ +/,/g"); \
+		log=$(BENCH_CHECK_DIR)/logs/$$name.log; start=$$(date +%s.%N); \
+		$(BENCH_CHECK_BIN) $$plusargs +period_ns=$(BENCH_PERIOD_NS) \
+			+grid_stream=$(BENCH_CHECK_DIR)/streams/$$name.txt > $$log 2>&1; code=$$?; \
+		echo $$code > $(BENCH_CHECK_DIR)/logs/$$name.rc; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		last=$$(grep -v -e "^- " -e "^CHECK " $$log | tail -n 1); \
+		if [ "$$last" = "BENCH PASS" ] && [ $$code -eq 0 ] && ! grep -q "BENCH FAIL" $$log; \
+		then verdict=pass; else verdict=FAIL; fi; \
+		printf "%-24s %7.2f s  bench %s\n" "$$name" "$$seconds" "$$verdict"'
