@@ -416,6 +416,89 @@ bench-full:
 bench-narrow:
 	@$(MAKE) --no-print-directory -f tools/bench.mk BENCH_DIR=$(BUILD)/tb BENCH_THREADS=$(THREADS) bench-narrow
 
+# Checks bound into the design (tests/bench/), outside the sign-off: they read internal RTL signals, so
+# they are not in design.json's bench, whose runs also take the netlists (doc/verification.rst, section
+# Bound checks). Every run of the bench is run once on the release RTL, taken from git into the build
+# folder, with the grid write-stream monitor, and once on this RTL with the monitor and the R1.1-A
+# schedule checker; each build is made once and rebuilt only when a source changes.
+BENCH_CHECK := $(BUILD)/bench_check
+BENCH_CHECK_RUNS := $(BENCH_CHECK)/runs.txt
+RELEASE_COMMIT := d0109a9
+RELEASE_SRC := $(BENCH_CHECK)/release/src
+RELEASE_RTL = $(addprefix $(RELEASE_SRC)/,$(shell git show $(RELEASE_COMMIT):design.json \
+	| $(PYTHON) -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'))
+STREAM_MONITOR := tests/bench/cnr_grid_stream_mon.sv
+SCHEDULE_CHECKER := tests/bench/cnr_schedule_check.sv
+# $(call bench_check,TARGET,NAME,RTL,BOUND FILES,RUNS) builds or runs one build of tools/bench.mk
+bench_check = $(MAKE) --no-print-directory -f tools/bench.mk BENCH_DIR=$(BUILD)/tb BENCH_THREADS=$(THREADS) \
+	BENCH_CHECK_DIR=$(BENCH_CHECK)/$(2) BENCH_CHECK_RTL="$(3)" BENCH_CHECK_BINDS="$(4)" BENCH_CHECK_RUNS=$(5) $(1)
+
+$(BENCH_CHECK_RUNS): design.json
+	@mkdir -p $(BENCH_CHECK)
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+
+# git archive keeps the commit's times, so the release build is not remade by a new copy
+$(RELEASE_SRC)/.extracted:
+	@rm -rf $(RELEASE_SRC) && mkdir -p $(RELEASE_SRC)
+	@git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_SRC)
+	@touch $@
+
+.PHONY: bench-check-release-runs bench-check-work-runs bench-stream bench-schedule bench-stream-test bench-schedule-test
+bench-check-release-runs: $(RELEASE_SRC)/.extracted $(BENCH_CHECK_RUNS)
+	@echo "release $(RELEASE_COMMIT) RTL with the stream monitor, logs in $(BENCH_CHECK)/release/logs"
+	@$(call bench_check,bench-check-run,release,$(RELEASE_RTL),$(STREAM_MONITOR),$(BENCH_CHECK_RUNS))
+
+bench-check-work-runs: $(BENCH_CHECK_RUNS)
+	@echo "this RTL with the stream monitor and the schedule checker, logs in $(BENCH_CHECK)/work/logs"
+	@$(call bench_check,bench-check-run,work,$(RTL_SOURCES),$(STREAM_MONITOR) $(SCHEDULE_CHECKER),$(BENCH_CHECK_RUNS))
+
+# for every (row, column) the ordered cells written to the grid store equal the release's, and the counts
+bench-stream: bench-check-release-runs bench-check-work-runs
+	@$(PYTHON) scripts/compare_grid_streams.py --runs $(BENCH_CHECK_RUNS) --release $(BENCH_CHECK)/release \
+		--work $(BENCH_CHECK)/work --summary $(BENCH_CHECK)/streams.tsv
+
+# no filter read of a word after the accumulator's first write to it in the raw row being accumulated
+bench-schedule: bench-check-work-runs
+	@$(PYTHON) scripts/schedule_report.py --runs $(BENCH_CHECK_RUNS) --dir $(BENCH_CHECK)/work \
+		--summary $(BENCH_CHECK)/schedule.tsv
+
+# the comparison must fail on a copy of a release stream with one cell changed, and with one write left out
+STREAM_TEST := $(BENCH_CHECK)/stream_test
+STREAM_TEST_RUN := test=gap
+bench-stream-test:
+	@test -f $(BENCH_CHECK)/release/streams/$(STREAM_TEST_RUN).txt || { echo "no release stream of $(STREAM_TEST_RUN): make bench-stream"; exit 1; }
+	@for case in cell:'bin 1 is' drop:'is missing'; do \
+		mode=$${case%%:*}; reason=$${case#*:}; folder=$(STREAM_TEST)/$$mode; \
+		rm -rf $$folder && mkdir -p $$folder/logs $$folder/streams; \
+		echo "+$(STREAM_TEST_RUN)" > $$folder/runs.txt; \
+		cp $(BENCH_CHECK)/release/logs/$(STREAM_TEST_RUN).log $$folder/logs/; \
+		$(PYTHON) tests/cases/grid_stream_changed.py --$$mode $(BENCH_CHECK)/release/streams/$(STREAM_TEST_RUN).txt \
+			$$folder/streams/$(STREAM_TEST_RUN).txt || exit 1; \
+		if $(PYTHON) scripts/compare_grid_streams.py --runs $$folder/runs.txt --release $(BENCH_CHECK)/release \
+			--work $$folder > $$folder/compare.log; then \
+			echo "tests/cases/grid_stream_changed.py --$$mode: the comparison passed, but it must fail"; exit 1; \
+		else \
+			$(call expect_failure,tests/cases/grid_stream_changed.py --$$mode,$$folder/compare.log,^FAIL: $(STREAM_TEST_RUN): row [0-9]+ column [0-9]+.*$$reason); \
+		fi; \
+	done
+
+# the schedule check must fail on a copy of this RTL whose row jobs start 400 cycles late
+SCHEDULE_TEST := $(BENCH_CHECK)/late_job
+SCHEDULE_TEST_RUN := +test=gap
+SCHEDULE_TEST_RTL = $(patsubst rtl/%,$(SCHEDULE_TEST)/src/rtl/%,$(RTL_SOURCES))
+bench-schedule-test:
+	@mkdir -p $(SCHEDULE_TEST)/src/rtl
+	@for file in $(filter-out rtl/cnr_input.sv,$(RTL_SOURCES)); do \
+		cmp -s $$file $(SCHEDULE_TEST)/src/$$file || cp -p $$file $(SCHEDULE_TEST)/src/$$file; done
+	@$(PYTHON) tests/cases/schedule_late_job.py rtl/cnr_input.sv $(SCHEDULE_TEST)/src/rtl/cnr_input.sv
+	@echo "$(SCHEDULE_TEST_RUN)" > $(SCHEDULE_TEST)/runs.txt
+	@$(call bench_check,bench-check-run,late_job,$(SCHEDULE_TEST_RTL),$(SCHEDULE_CHECKER),$(SCHEDULE_TEST)/runs.txt)
+	@if $(PYTHON) scripts/schedule_report.py --runs $(SCHEDULE_TEST)/runs.txt --dir $(SCHEDULE_TEST) > $(SCHEDULE_TEST)/report.log; then \
+		echo "tests/cases/schedule_late_job.py: the schedule check passed, but it must fail"; exit 1; \
+	else \
+		$(call expect_failure,tests/cases/schedule_late_job.py,$(SCHEDULE_TEST)/report.log,^FAIL: test=gap: .*R1.1-A: filter read of slot); \
+	fi
+
 # whole sign-off: the layout and its views from a clean checkout, the project's own checks and the sign-off command
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
