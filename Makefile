@@ -288,6 +288,59 @@ cell-growth:
 	@$(PYTHON) scripts/cell_growth.py --run "$(GROWTH_RUN)" --out $(GROWTH_DIR)/cell_growth.rst \
 		$(foreach entry,$(GROWTH_STAGES),--stage "$(subst -, ,$(firstword $(subst :, ,$(entry))))="$(GROWTH_DIR)/$(lastword $(subst :, ,$(entry))).tsv)
 
+# Figures of a release for comparison with the next by the same scripts: synthesized cells by unit,
+# placed cells by kind, area, leakage by corner, power, clock tree, slack, IR drop and utilization.
+# BUILD is read only; the census and leakage of its routed database go to FIGURES_DIR.
+# SIGNOFF_OUT names the output folder of a whole sign-off run of the same layout (its report.json).
+FIGURES_DIR ?= $(FLOW_BUILD)/figures
+FIGURES_RUN ?= $(shell git rev-parse --short HEAD)
+FIGURES_OUT ?= $(FIGURES_DIR)/figures.rst
+FIGURES_CSV ?= $(FIGURES_DIR)/figures.csv
+FIGURES_DB := $(RESULTS)/6_final.odb
+FIGURE_CORNERS := SS_aged TT FF
+FIGURE_INPUTS := $(SYNTH_DIR)/units.rpt $(SYNTH_DIR)/results.rpt $(NETLIST) $(FIGURES_DB) $(FINAL_DEF)
+# $(call corner_leakage,CORNER,FOLDER) writes the leakage of every instance of the routed database at CORNER
+corner_leakage = CORNER_LIBS="$(VIEW_LIBS_$(1)) $(MACRO_LIBS)" DB=$(abspath $(FIGURES_DB)) LEAKAGE=$(abspath $(2))/leakage_$(1).tsv \
+	BLOCK_FIGURES=$(if $(filter SS_aged,$(1)),$(abspath $(2))/block.tsv) $(PNR_COMMAND) flow/release_figures.tcl \
+	> $(2)/leakage_$(1).log 2>&1 || { tail $(2)/leakage_$(1).log; exit 1; }
+# $(call release_figures,SIGNOFF_OUT,FOLDER,RST,CSV) tabulates the figures from the build and a sign-off run
+release_figures = $(PYTHON) scripts/release_figures.py --run "$(FIGURES_RUN)" --build $(BUILD) \
+	--units $(SYNTH_DIR)/units.rpt --synth-results $(SYNTH_DIR)/results.rpt --netlist $(NETLIST) --rtl-top rtl/$(DESIGN_NAME).sv \
+	--census $(2)/census.tsv --database $(FIGURES_DB) --block-figures $(2)/block.tsv \
+	$(foreach corner,$(FIGURE_CORNERS),--leakage $(corner)=$(2)/leakage_$(corner).tsv) \
+	--def $(FINAL_DEF) --signoff $(1) --macro-power signoff/$(DESIGN_NAME).limits.toml --out $(3) --csv $(4)
+
+.PHONY: release-figures release-figures-data release-figures-test
+release-figures-data:
+	@for file in $(FIGURE_INPUTS); do test -f $$file || { echo "$$file is missing: BUILD must name a built layout"; exit 1; }; done
+	@mkdir -p $(FIGURES_DIR)
+	@DB=$(abspath $(FIGURES_DB)) CENSUS=$(abspath $(FIGURES_DIR))/census.tsv $(PNR_COMMAND) flow/cell_census.tcl \
+		> $(FIGURES_DIR)/census.log 2>&1 || { tail $(FIGURES_DIR)/census.log; exit 1; }
+	@$(foreach corner,$(FIGURE_CORNERS),$(call corner_leakage,$(corner),$(FIGURES_DIR)); )
+
+release-figures:
+	@test -n "$(SIGNOFF_OUT)" || { echo "SIGNOFF_OUT must name the output folder of a whole sign-off run of this layout"; exit 1; }
+	@test -f $(SIGNOFF_OUT)/report.json || { echo "$(SIGNOFF_OUT)/report.json is missing"; exit 1; }
+	@$(MAKE) --no-print-directory release-figures-data
+	@$(call release_figures,$(SIGNOFF_OUT),$(FIGURES_DIR),$(FIGURES_OUT),$(FIGURES_CSV))
+
+# the figures must fail on a sign-off report with the IR drop of VSS taken out
+FIGURES_TEST := $(FIGURES_DIR)/test
+release-figures-test:
+	@test -n "$(SIGNOFF_OUT)" || { echo "SIGNOFF_OUT must name the output folder of a whole sign-off run of this layout"; exit 1; }
+	@test -f $(FIGURES_DIR)/census.tsv || { echo "no census in $(FIGURES_DIR): make release-figures"; exit 1; }
+	@mkdir -p $(FIGURES_TEST)/signoff/power
+	@rm -f $(FIGURES_TEST)/figures.rst $(FIGURES_TEST)/figures.csv
+	@$(PYTHON) tests/cases/report_item_removed.py $(SIGNOFF_OUT)/report.json ir drop/VSS $(FIGURES_TEST)/signoff/report.json
+	@cp $(SIGNOFF_OUT)/power/instances.tsv $(FIGURES_TEST)/signoff/power/
+	@if $(call release_figures,$(FIGURES_TEST)/signoff,$(FIGURES_DIR),$(FIGURES_TEST)/figures.rst,$(FIGURES_TEST)/figures.csv) \
+		> $(FIGURES_TEST)/figures.log 2>&1; then \
+		echo "tests/cases/report_item_removed.py: the figures were written, but they must fail"; exit 1; \
+	else \
+		$(call expect_failure,tests/cases/report_item_removed.py,$(FIGURES_TEST)/figures.log,^FAIL .*check ir has no item drop/VSS); \
+	fi
+	@test ! -f $(FIGURES_TEST)/figures.rst || { echo "$(FIGURES_TEST)/figures.rst was written on a bad input"; exit 1; }
+
 # table of the spare-cell groups for the floorplan section of the specification
 SPARE_TABLE := runs/spare_cells.rst
 SPARE_RUN ?= $(shell git rev-parse --short HEAD)
