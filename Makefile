@@ -288,10 +288,8 @@ cell-growth:
 	@$(PYTHON) scripts/cell_growth.py --run "$(GROWTH_RUN)" --out $(GROWTH_DIR)/cell_growth.rst \
 		$(foreach entry,$(GROWTH_STAGES),--stage "$(subst -, ,$(firstword $(subst :, ,$(entry))))="$(GROWTH_DIR)/$(lastword $(subst :, ,$(entry))).tsv)
 
-# Figures of a release for comparison with the next by the same scripts: synthesized cells by unit,
-# placed cells by kind, area, leakage by corner, power, clock tree, slack, IR drop and utilization.
-# BUILD is read only; the census and leakage of its routed database go to FIGURES_DIR.
-# SIGNOFF_OUT names the output folder of a whole sign-off run of the same layout (its report.json).
+# figures of a release for comparison with the next, from a build folder and a whole sign-off run of its
+# layout in SIGNOFF_OUT. Nothing is written into BUILD except by the default FIGURES_DIR.
 FIGURES_DIR ?= $(FLOW_BUILD)/figures
 FIGURES_RUN ?= $(shell git rev-parse --short HEAD)
 FIGURES_OUT ?= $(FIGURES_DIR)/figures.rst
@@ -299,11 +297,11 @@ FIGURES_CSV ?= $(FIGURES_DIR)/figures.csv
 FIGURES_DB := $(RESULTS)/6_final.odb
 FIGURE_CORNERS := SS_aged TT FF
 FIGURE_INPUTS := $(SYNTH_DIR)/units.rpt $(SYNTH_DIR)/results.rpt $(NETLIST) $(FIGURES_DB) $(FINAL_DEF)
-# $(call corner_leakage,CORNER,FOLDER) writes the leakage of every instance of the routed database at CORNER
+# $(call corner_leakage,CORNER,FOLDER) writes the leakage of every routed instance at one corner
 corner_leakage = CORNER_LIBS="$(VIEW_LIBS_$(1)) $(MACRO_LIBS)" DB=$(abspath $(FIGURES_DB)) LEAKAGE=$(abspath $(2))/leakage_$(1).tsv \
 	BLOCK_FIGURES=$(if $(filter SS_aged,$(1)),$(abspath $(2))/block.tsv) $(PNR_COMMAND) flow/release_figures.tcl \
 	> $(2)/leakage_$(1).log 2>&1 || { tail $(2)/leakage_$(1).log; exit 1; }
-# $(call release_figures,SIGNOFF_OUT,FOLDER,RST,CSV) tabulates the figures from the build and a sign-off run
+# $(call release_figures,SIGNOFF_OUT,FOLDER,RST,CSV) writes the tables
 release_figures = $(PYTHON) scripts/release_figures.py --run "$(FIGURES_RUN)" --build $(BUILD) \
 	--units $(SYNTH_DIR)/units.rpt --synth-results $(SYNTH_DIR)/results.rpt --netlist $(NETLIST) --rtl-top rtl/$(DESIGN_NAME).sv \
 	--census $(2)/census.tsv --database $(FIGURES_DB) --block-figures $(2)/block.tsv \
@@ -324,7 +322,7 @@ release-figures:
 	@$(MAKE) --no-print-directory release-figures-data
 	@$(call release_figures,$(SIGNOFF_OUT),$(FIGURES_DIR),$(FIGURES_OUT),$(FIGURES_CSV))
 
-# the figures must fail on a sign-off report with the IR drop of VSS taken out
+# the figures must fail on a sign-off report without the IR drop of VSS
 FIGURES_TEST := $(FIGURES_DIR)/test
 release-figures-test:
 	@test -n "$(SIGNOFF_OUT)" || { echo "SIGNOFF_OUT must name the output folder of a whole sign-off run of this layout"; exit 1; }

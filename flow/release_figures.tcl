@@ -1,9 +1,3 @@
-# Leakage of every instance of a routed database at one corner, for scripts/release_figures.py.
-# One corner a session: the libraries of CORNER_LIBS, the database DB. Leakage needs no activity, so no
-# constraints are read; state-dependent leakage is taken at the timer's default input states.
-# Writes LEAKAGE (name, master, area in um2 unrounded, leakage in W or "-" for a master with no
-# Liberty cell) and, if
-# BLOCK_FIGURES is set, the core and die areas of the database.
 foreach lib $::env(CORNER_LIBS) {
   read_liberty $lib
 }
@@ -12,20 +6,24 @@ set block [ord::get_db_block]
 if {$block eq "NULL"} {
   error "$::env(DB) holds no block"
 }
+set dbu [$block getDbUnitsPerMicron]
 
+# leakage needs no activity, so no constraints are read and state-dependent
+# leakage is taken at the timer's default input states
 set scene [sta::cmd_scene]
 set out [open $::env(LEAKAGE).part w]
 puts $out "name\tmaster\tarea_um2\tleakage_w"
-set dbu [$block getDbUnitsPerMicron]
 set count 0
 set priced 0
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set area [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set sta_inst [sta::db_inst_to_sta $inst]
   if {$sta_inst eq "NULL"} {
-    error "[$inst getName] ($master) is not in the timer's network"
+    error "[$inst getName] ([$master getName]) is not in the timing network"
   }
+
+  # taps and fill have no liberty cell
   if {[$sta_inst liberty_cell] eq "NULL"} {
     set leakage -
   } else {
@@ -39,15 +37,16 @@ foreach inst [$block getInsts] {
     }
     incr priced
   }
-  puts $out [format "%s\t%s\t%.10f\t%s" [$inst getName] $master $area $leakage]
+  puts $out [format "%s\t%s\t%.10f\t%s" [$inst getName] [$master getName] $area $leakage]
   incr count
 }
 close $out
 if {$count == 0 || $priced == 0} {
-  error "$::env(DB): $count instances, $priced with a Liberty cell"
+  error "$::env(DB): $count instances, $priced with a liberty cell"
 }
 file rename -force $::env(LEAKAGE).part $::env(LEAKAGE)
 
+# core and die
 if {[info exists ::env(BLOCK_FIGURES)] && $::env(BLOCK_FIGURES) ne ""} {
   set out [open $::env(BLOCK_FIGURES).part w]
   puts $out "figure\tvalue"
@@ -61,4 +60,4 @@ if {[info exists ::env(BLOCK_FIGURES)] && $::env(BLOCK_FIGURES) ne ""} {
   close $out
   file rename -force $::env(BLOCK_FIGURES).part $::env(BLOCK_FIGURES)
 }
-puts "leakage of $count instances ($priced with a Liberty cell) in $::env(LEAKAGE)"
+puts "leakage of $count instances, $priced with a liberty cell, in $::env(LEAKAGE)"

@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Figures of one release, for comparison with the next one by the same script (make release-figures).
-
-Reads one build folder (the synthesis reports and netlist, a census of the routed database by
-flow/cell_census.tcl, the leakage of each of its instances at each corner by flow/release_figures.tcl,
-and the final DEF) and one whole sign-off run of the same layout (its report.json and power table).
-Every figure is read from a named report or database and checked against a second source where the
-two must agree; a figure that cannot be read, or two sources that disagree, stop the script with an
-error that names the file, and nothing is written.
-"""
+"""Tabulate the figures of one release from its build folder and a whole sign-off run of its layout."""
 
 import argparse
 import csv
@@ -21,29 +13,27 @@ import tomllib
 
 CENSUS_COLUMNS = ["name", "master", "type", "area", "class", "clock"]
 LEAKAGE_COLUMNS = ["name", "master", "area_um2", "leakage_w"]
-# the census writes areas to four decimals
+POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 CENSUS_AREA_ROUNDING = 0.00005
 STANDARD_TYPES = {"CORE", "CORE_TIEHIGH", "CORE_TIELOW", "CORE_WELLTAP", "CORE_SPACER"}
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 MODES = ["func", "shift"]
 CORNERS = ["SS_aged", "TT", "FF"]
 RAILS = ["VDD", "VSS"]
-# units in the order of the pixel path, then the others in the order of their names
 UNIT_ORDER = ["u_input", "u_splat", "u_filter", "u_store", "u_slice", "u_blend", "u_ring", "u_config"]
-# kinds of placed instance, in the order of the table; taps, fill and spares are left out of "placed"
 KINDS = [
-    ("logic", "logic", "combinational cells that are not a buffer, inverter or tie cell"),
-    ("flops", "flops", "flip-flops (scan flops after the scan swap)"),
-    ("latches", "latches", "latches (the lock-up latch of the scan chains)"),
+    ("logic", "logic", "combinational cells other than repeaters and tie cells"),
+    ("flops", "flops", "flip-flops"),
+    ("latches", "latches", "the lock-up latch of the scan chains"),
     ("clock_gates", "clock gates", "integrated clock gates"),
-    ("buffers", "buffers", "data-path buffers: repair, scan-enable tree, port buffers"),
-    ("inverters", "inverters", "data-path inverters"),
+    ("buffers", "buffers", "data buffers, including the scan-enable tree and port buffers"),
+    ("inverters", "inverters", "data inverters"),
     ("clock_tree", "clock buffers", "repeaters that drive a clock net"),
-    ("hold", "hold buffers", "repeaters added for hold (named hold*)"),
+    ("hold", "hold buffers", "repeaters inserted for hold"),
     ("tie", "tie cells", "TIEHI and TIELO"),
-    ("spares", "spares", "spare cells (named spare_*)"),
-    ("taps", "taps", "well taps (CORE WELLTAP)"),
-    ("fill", "fill", "filler and decap cells (CORE SPACER)"),
+    ("spares", "spares", "spare cells"),
+    ("taps", "taps", "well taps"),
+    ("fill", "fill", "filler and decap cells"),
 ]
 LEFT_OUT = {"taps", "fill", "spares"}
 
@@ -66,6 +56,10 @@ def number(text, where):
     return value
 
 
+def agree(first, second, tolerance, what):
+    need(abs(first - second) <= tolerance, f"{what}: {first} against {second}, more than {tolerance} apart")
+
+
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as handle:
@@ -74,28 +68,28 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def agree(a, b, tolerance, what):
-    need(abs(a - b) <= tolerance, f"{what}: {a} against {b}, more than {tolerance} apart")
+def read_table(path, columns):
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle, delimiter="\t")
+        need(reader.fieldnames == columns, f"{path}: columns {reader.fieldnames}, expected {columns}")
+        for line, row in enumerate(reader, start=2):
+            need(None not in row and None not in row.values(), f"{path}:{line}: not {len(columns)} fields")
+            yield line, row
 
-
-# synthesis --------------------------------------------------------------------------------------
 
 def read_units(path):
-    """units.rpt of tools/synth.tcl: a header, one line a unit, a total, then the threshold voltages."""
     with open(path) as handle:
         lines = handle.read().splitlines()
     need(lines and lines[0].split() == ["unit", "cells"], f"{path}: no 'unit cells' header")
     units = {}
     total = None
-    for number_, line in enumerate(lines[1:], start=2):
-        if not line.strip():
-            break
+    for line_number, line in enumerate(lines[1:], start=2):
         fields = line.split()
-        need(len(fields) == 2 and fields[1].isdigit(), f"{path}:{number_}: {line!r} is not a unit and a count")
+        need(len(fields) == 2 and fields[1].isdigit(), f"{path}:{line_number}: {line!r} is not a unit and a count")
         if fields[0] == "total":
             total = int(fields[1])
             break
-        need(fields[0] not in units, f"{path}:{number_}: unit {fields[0]} is given twice")
+        need(fields[0] not in units, f"{path}:{line_number}: unit {fields[0]} is given twice")
         units[fields[0]] = int(fields[1])
     need(total is not None, f"{path}: no total line")
     need(units, f"{path}: no unit")
@@ -104,7 +98,7 @@ def read_units(path):
 
 
 def read_netlist(path):
-    """Every instance of the flat netlist, by statement rather than by line, with its cell and unit."""
+    # statements rather than lines, so that an instance written on one line is counted too
     with open(path) as handle:
         text = handle.read()
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
@@ -118,8 +112,7 @@ def read_netlist(path):
             statement = statement[len("endmodule"):].strip()
         if not statement:
             continue
-        keyword = statement.split()[0]
-        if keyword in ("module", "input", "output", "inout", "wire", "assign", "supply0", "supply1", "tri"):
+        if statement.split()[0] in ("module", "input", "output", "inout", "wire", "assign", "supply0", "supply1", "tri"):
             continue
         match = re.match(r"([A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*\(", statement, flags=re.S)
         need(match is not None, f"{path}: statement {statement[:80]!r} is neither a declaration nor an instance")
@@ -143,23 +136,19 @@ def read_results(path):
 
 
 def read_unit_modules(path):
-    """The module of each unit instance in the RTL top."""
     with open(path) as handle:
         text = handle.read()
-    modules = {}
-    for module, unit in re.findall(r"^\s*([A-Za-z_]\w*)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(u_\w+)\s*\(", text, flags=re.M):
-        modules[unit] = module
+    pattern = r"^\s*([A-Za-z_]\w*)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(u_\w+)\s*\("
+    modules = {unit: module for module, unit in re.findall(pattern, text, flags=re.M)}
     need(modules, f"{path}: no unit instance")
     return modules
 
 
-# layout -----------------------------------------------------------------------------------------
-
 def kind(row):
-    name, master, type_ = row["name"], row["master"], row["type"]
-    if type_ == "CORE_WELLTAP":
+    name, master, cell_type = row["name"], row["master"], row["type"]
+    if cell_type == "CORE_WELLTAP":
         return "taps"
-    if type_ == "CORE_SPACER":
+    if cell_type == "CORE_SPACER":
         return "fill"
     if name.startswith("spare_"):
         return "spares"
@@ -185,54 +174,46 @@ def kind(row):
 def read_census(path):
     cells = {}
     macros = {}
-    with open(path, newline="") as handle:
-        reader = csv.DictReader(handle, delimiter="\t")
-        need(reader.fieldnames == CENSUS_COLUMNS, f"{path}: columns {reader.fieldnames}, expected {CENSUS_COLUMNS}")
-        for line, row in enumerate(reader, start=2):
-            need(None not in row and None not in row.values(), f"{path}:{line}: not the {len(CENSUS_COLUMNS)} fields of an instance")
-            row["area"] = number(row["area"], f"{path}:{line}: area of {row['name']}")
-            need(row["clock"] in ("0", "1"), f"{path}:{line}: {row['name']} has clock {row['clock']!r}")
-            need(row["name"] not in cells and row["name"] not in macros, f"{path}:{line}: {row['name']} is given twice")
-            if row["type"] == "BLOCK":
-                macros[row["name"]] = row
-                continue
-            need(row["type"] in STANDARD_TYPES, f"{path}:{line}: {row['name']} is of type {row['type']!r}, neither counted nor left out")
-            row["kind"] = kind(row)
-            cells[row["name"]] = row
+    for line, row in read_table(path, CENSUS_COLUMNS):
+        row["area"] = number(row["area"], f"{path}:{line}: area of {row['name']}")
+        need(row["clock"] in ("0", "1"), f"{path}:{line}: {row['name']} has clock {row['clock']!r}")
+        need(row["name"] not in cells and row["name"] not in macros, f"{path}:{line}: {row['name']} is given twice")
+        if row["type"] == "BLOCK":
+            macros[row["name"]] = row
+            continue
+        need(row["type"] in STANDARD_TYPES, f"{path}:{line}: {row['name']} is of type {row['type']!r}, neither counted nor left out")
+        row["kind"] = kind(row)
+        cells[row["name"]] = row
     need(cells, f"{path}: no standard cell")
     return cells, macros
 
 
-def read_leakage(path, census, macros):
-    """Leakage in W and unrounded area of every instance; taps and fill may have no Liberty cell, nothing else may."""
+def read_leakage(path, cells, macros):
+    # taps and fill have no Liberty cell, and every other instance must have one
     seen = set()
     areas = {}
-    standard = {k: 0.0 for k, _, _ in KINDS}
+    standard = {key: 0.0 for key, _, _ in KINDS}
     macro = 0.0
-    with open(path, newline="") as handle:
-        reader = csv.DictReader(handle, delimiter="\t")
-        need(reader.fieldnames == LEAKAGE_COLUMNS, f"{path}: columns {reader.fieldnames}, expected {LEAKAGE_COLUMNS}")
-        for line, row in enumerate(reader, start=2):
-            need(None not in row and None not in row.values(), f"{path}:{line}: not the {len(LEAKAGE_COLUMNS)} fields of an instance")
-            name = row["name"]
-            entry = census.get(name) or macros.get(name)
-            need(entry is not None, f"{path}:{line}: {name} is not in the census")
-            need(entry["master"] == row["master"], f"{path}:{line}: {name} is {row['master']} here and {entry['master']} in the census")
-            need(name not in seen, f"{path}:{line}: {name} is given twice")
-            seen.add(name)
-            areas[name] = number(row["area_um2"], f"{path}:{line}: area of {name}")
-            need(abs(areas[name] - entry["area"]) <= CENSUS_AREA_ROUNDING + 1e-9,
-                 f"{path}:{line}: {name} has {areas[name]} um2 here and {entry['area']} in the census")
-            if row["leakage_w"] == "-":
-                need(name in census and census[name]["kind"] in ("taps", "fill"),
-                     f"{path}:{line}: {name} ({row['master']}) has no Liberty cell, so no leakage")
-                continue
-            value = number(row["leakage_w"], f"{path}:{line}: leakage of {name}")
-            if name in macros:
-                macro += value
-            else:
-                standard[census[name]["kind"]] += value
-    missing = (census.keys() | macros.keys()) - seen
+    for line, row in read_table(path, LEAKAGE_COLUMNS):
+        name = row["name"]
+        entry = cells.get(name) or macros.get(name)
+        need(entry is not None, f"{path}:{line}: {name} is not in the census")
+        need(entry["master"] == row["master"], f"{path}:{line}: {name} is {row['master']} here and {entry['master']} in the census")
+        need(name not in seen, f"{path}:{line}: {name} is given twice")
+        seen.add(name)
+        areas[name] = number(row["area_um2"], f"{path}:{line}: area of {name}")
+        need(abs(areas[name] - entry["area"]) <= CENSUS_AREA_ROUNDING + 1e-9,
+             f"{path}:{line}: {name} has {areas[name]} um2 here and {entry['area']} in the census")
+        if row["leakage_w"] == "-":
+            need(name in cells and cells[name]["kind"] in ("taps", "fill"),
+                 f"{path}:{line}: {name} ({row['master']}) has no Liberty cell, so no leakage")
+            continue
+        value = number(row["leakage_w"], f"{path}:{line}: leakage of {name}")
+        if name in macros:
+            macro += value
+        else:
+            standard[cells[name]["kind"]] += value
+    missing = (cells.keys() | macros.keys()) - seen
     if missing:
         raise FigureError(f"{path}: {len(missing)} instances of the census have no line, {sorted(missing)[0]} first")
     return standard, macro, areas
@@ -240,12 +221,9 @@ def read_leakage(path, census, macros):
 
 def read_block_figures(path):
     figures = {}
-    with open(path, newline="") as handle:
-        reader = csv.DictReader(handle, delimiter="\t")
-        need(reader.fieldnames == ["figure", "value"], f"{path}: columns {reader.fieldnames}, expected ['figure', 'value']")
-        for line, row in enumerate(reader, start=2):
-            figures[row["figure"]] = number(row["value"], f"{path}:{line}: {row['figure']}")
-    for name in ("core_area_um2", "die_area_um2", "core_width_um", "core_height_um"):
+    for line, row in read_table(path, ["figure", "value"]):
+        figures[row["figure"]] = number(row["value"], f"{path}:{line}: {row['figure']}")
+    for name in ("core_area_um2", "die_area_um2"):
         need(name in figures, f"{path}: no {name}")
     return figures
 
@@ -259,12 +237,9 @@ def def_components(path):
     raise FigureError(f"{path}: no COMPONENTS section")
 
 
-# sign-off ---------------------------------------------------------------------------------------
-
 class Signoff:
     def __init__(self, folder):
         self.path = f"{folder}/report.json"
-        self.folder = folder
         try:
             with open(self.path) as handle:
                 self.report = json.load(handle)
@@ -306,6 +281,7 @@ class Signoff:
 def slack_item(text, where):
     match = re.match(r"(-?[0-9.]+(?:e-?\d+)?) ns \(at least [^)]*\), (.+)$", text)
     need(match is not None, f"{where}: {text!r} is not a slack and a path")
+    need("`" not in match.group(2), f"{where}: the path {match.group(2)!r} holds a backquote")
     return number(match.group(1), where), match.group(2)
 
 
@@ -320,23 +296,15 @@ def read_macro_power(path):
 
 
 def read_power_table(path):
-    """power/instances.tsv of the sign-off: the power of every instance on the workload, in W."""
-    totals = {"all": 0.0}
+    total = 0.0
     cells = {}
-    with open(path, newline="") as handle:
-        reader = csv.DictReader(handle, delimiter="\t")
-        columns = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
-        need(reader.fieldnames == columns, f"{path}: columns {reader.fieldnames}, expected {columns}")
-        for line, row in enumerate(reader, start=2):
-            need(None not in row and None not in row.values(), f"{path}:{line}: not the {len(columns)} fields of an instance")
-            value = number(row["total_w"], f"{path}:{line}: total of {row['instance']}")
-            totals["all"] += value
-            cells[row["instance"]] = (row["cell"], value)
+    for line, row in read_table(path, POWER_COLUMNS):
+        value = number(row["total_w"], f"{path}:{line}: power of {row['instance']}")
+        total += value
+        cells[row["instance"]] = (row["cell"], value)
     need(cells, f"{path}: no instance")
-    return totals["all"], cells
+    return total, cells
 
-
-# tables -----------------------------------------------------------------------------------------
 
 def table(lines, caption, header, rows):
     lines.append(f".. list-table:: {caption}")
@@ -344,8 +312,8 @@ def table(lines, caption, header, rows):
     lines.append("")
     for row in [header] + rows:
         for index, cell in enumerate(row):
-            text = str(cell)
-            need(text.strip() and text.strip() not in ("?", "nan", "None"), f"empty figure in the table {caption!r}: {row}")
+            text = str(cell).strip()
+            need(text and text not in ("?", "nan", "None"), f"an empty figure in the table {caption!r}: {row}")
             lines.append(f"   {'*' if index == 0 else ' '} - {text}")
     lines.append("")
 
@@ -353,39 +321,39 @@ def table(lines, caption, header, rows):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True, help="run and commit named in the captions")
-    parser.add_argument("--build", required=True, help="the build folder, as named in the note")
+    parser.add_argument("--build", required=True, help="the build folder")
     parser.add_argument("--units", required=True, help="units.rpt of the synthesis")
     parser.add_argument("--netlist", required=True, help="the synthesized netlist")
     parser.add_argument("--synth-results", required=True, help="results.rpt of the synthesis")
-    parser.add_argument("--rtl-top", required=True, help="the RTL top, for the module of each unit")
+    parser.add_argument("--rtl-top", required=True, help="the top of the RTL")
     parser.add_argument("--census", required=True, help="census of the routed database by flow/cell_census.tcl")
-    parser.add_argument("--database", required=True, help="the routed database the census and leakage read, as named in the note")
-    parser.add_argument("--block-figures", required=True, help="core and die of the routed database by flow/release_figures.tcl")
+    parser.add_argument("--database", required=True, help="the routed database of the census and leakage")
+    parser.add_argument("--block-figures", required=True, help="core and die of the routed database")
     parser.add_argument("--leakage", action="append", required=True, metavar="CORNER=TSV")
-    parser.add_argument("--def", dest="def_file", required=True, help="the final DEF that the sign-off read")
+    parser.add_argument("--def", dest="def_file", required=True, help="the final DEF")
     parser.add_argument("--signoff", required=True, help="output folder of a whole sign-off run of the layout")
-    parser.add_argument("--macro-power", required=True, help="the sign-off configuration with [power] macro_mw")
-    parser.add_argument("--out", required=True, help="the .rst table")
-    parser.add_argument("--csv", required=True, help="the figures, one a line")
+    parser.add_argument("--macro-power", required=True, help="sign-off settings with [power] macro_mw")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--csv", required=True)
     args = parser.parse_args()
 
-    csv_rows = []
+    figures = []
 
     def keep(key, value, unit, source):
         need(isinstance(value, (int, float)) and math.isfinite(value), f"{key} from {source} is {value!r}")
-        csv_rows.append((key, value, unit, source))
+        figures.append((key, value, unit, source))
         return value
 
     signoff = Signoff(args.signoff)
     report = signoff.path
 
-    # the sign-off run must be of this build's layout and netlist
+    # same layout and netlist as the sign-off run
     def_key, def_hash = signoff.input_hash("flow/final/" + os.path.basename(args.def_file))
-    netlist_key, netlist_hash = signoff.input_hash("flow/synth/netlist.v")
+    netlist_key, netlist_hash = signoff.input_hash("flow/synth/" + os.path.basename(args.netlist))
     need(sha256(args.def_file) == def_hash, f"{args.def_file} is not the DEF that {report} read ({def_key})")
     need(sha256(args.netlist) == netlist_hash, f"{args.netlist} is not the netlist that {report} read ({netlist_key})")
 
-    # synthesized cells by unit: units.rpt, checked against the netlist statement by statement
+    # synthesized cells by unit
     units, unit_total = read_units(args.units)
     instances = read_netlist(args.netlist)
     results_total = read_results(args.synth_results)
@@ -406,25 +374,27 @@ def main():
     synth_cells = unit_total - macro_total
     agree(synth_cells, signoff.figure("synth_cells"), 0, f"standard cells of {args.netlist} against synth_cells of {report}")
 
-    ordered = [u for u in UNIT_ORDER if u in units] + sorted(u for u in units if u not in UNIT_ORDER and u != "(top)")
-    ordered += [u for u in units if u == "(top)"]
+    ordered = [unit for unit in UNIT_ORDER if unit in units]
+    ordered += sorted(unit for unit in units if unit not in UNIT_ORDER and unit != "(top)")
+    ordered += [unit for unit in units if unit == "(top)"]
     unit_rows = []
     for unit in ordered:
         standard = units[unit] - macros_by_unit.get(unit, 0)
         keep(f"synth_cells_{unit.strip('()')}", standard, "cells", "units.rpt less macros")
-        module = "natal_cnr (top-level cells)" if unit == "(top)" else f"``{modules[unit]}``"
+        module = "top-level cells" if unit == "(top)" else f"``{modules[unit]}``"
         unit_rows.append([f"``{unit}``", module, f"{standard:,}", f"{macros_by_unit.get(unit, 0):,}",
                           f"{100.0 * standard / synth_cells:.1f}%"])
     keep("synth_cells", synth_cells, "cells", "units.rpt less macros")
     unit_rows.append(["all", "``natal_cnr``", f"{synth_cells:,}", f"{macro_total:,}", "100.0%"])
 
-    # placed cells by kind: the census of the routed database
+    # census of the routed database
     cells, macros = read_census(args.census)
     need(len(macros) == macro_total, f"{args.census}: {len(macros)} macros, but {args.netlist} has {macro_total}")
     components = def_components(args.def_file)
     need(components == len(cells) + len(macros),
          f"{args.def_file} has {components} components, but {args.census} has {len(cells) + len(macros)} instances")
-    # leakage at each corner, and the unrounded area, of every instance of the routed database
+
+    # leakage by corner
     leakage = {}
     for entry in args.leakage:
         corner, _, path = entry.partition("=")
@@ -432,23 +402,26 @@ def main():
         need(corner not in leakage, f"--leakage gives {corner} twice")
         leakage[corner] = read_leakage(path, cells, macros)
     need(set(leakage) == set(CORNERS), f"--leakage gives {sorted(leakage)}, not {CORNERS}")
+
+    # the census rounds areas to four decimals, which adds up to about 1.5 um2 over the block
     for name, value in leakage[CORNERS[0]][2].items():
         (cells.get(name) or macros[name])["area"] = value
 
-    count = {k: 0 for k, _, _ in KINDS}
-    area = {k: 0.0 for k, _, _ in KINDS}
+    # placed cells by kind
+    count = {key: 0 for key, _, _ in KINDS}
+    area = {key: 0.0 for key, _, _ in KINDS}
     for cell in cells.values():
         count[cell["kind"]] += 1
         area[cell["kind"]] += cell["area"]
     all_count, all_area = sum(count.values()), sum(area.values())
-    no_tap_count = all_count - count["taps"] - count["fill"]
-    no_tap_area = all_area - area["taps"] - area["fill"]
-    placed_count = no_tap_count - count["spares"]
-    placed_area = no_tap_area - area["spares"]
-    macro_area = sum(m["area"] for m in macros.values())
-    agree(no_tap_count, signoff.figure("placed_cells"), 0, f"cells without taps and fill of {args.census} against placed_cells of {report}")
-    agree(no_tap_area, signoff.figure("cell_area_um2"), 0.05, f"cell area without taps and fill of {args.census} against cell_area_um2 of {report}")
-    agree(macro_area, signoff.figure("macro_area_um2"), 0.05, f"macro area of {args.census} against macro_area_um2 of {report}")
+    rowed_count = all_count - count["taps"] - count["fill"]
+    rowed_area = all_area - area["taps"] - area["fill"]
+    placed_count = rowed_count - count["spares"]
+    placed_area = rowed_area - area["spares"]
+    macro_area = sum(macro["area"] for macro in macros.values())
+    agree(rowed_count, signoff.figure("placed_cells"), 0, f"cells without taps and fill of {args.census} against placed_cells of {report}")
+    agree(rowed_area, signoff.figure("cell_area_um2"), 0.01, f"cell area without taps and fill against cell_area_um2 of {report}")
+    agree(macro_area, signoff.figure("macro_area_um2"), 0.01, f"macro area of {args.census} against macro_area_um2 of {report}")
 
     kind_rows = []
     for key, label, meaning in KINDS:
@@ -456,39 +429,38 @@ def main():
         keep(f"placed_{key}_area_um2", area[key], "um2", "census")
         kind_rows.append([label, meaning, f"{count[key]:,}", f"{area[key]:,.1f}"])
     kind_rows.append(["all standard cells", "every kind above", f"{all_count:,}", f"{all_area:,.1f}"])
-    kind_rows.append(["without taps and fill", "as the sign-off's ``placed_cells`` and ``cell_area_um2``",
-                      f"{no_tap_count:,}", f"{no_tap_area:,.1f}"])
+    kind_rows.append(["without taps and fill", "the sign-off's placed cells and cell area", f"{rowed_count:,}", f"{rowed_area:,.1f}"])
     kind_rows.append(["**placed**", "without taps, fill and spares", f"**{placed_count:,}**", f"**{placed_area:,.1f}**"])
-    kind_rows.append(["macros", "SRAM macros, not standard cells", f"{len(macros):,}", f"{macro_area:,.1f}"])
+    kind_rows.append(["macros", "SRAM macros", f"{len(macros):,}", f"{macro_area:,.1f}"])
     keep("placed_all_cells", all_count, "cells", "census")
-    keep("placed_cells_without_taps_fill", no_tap_count, "cells", "census")
+    keep("placed_cells_without_taps_fill", rowed_count, "cells", "census")
     keep("placed_cells", placed_count, "cells", "census")
-    keep("std_cell_area_um2", no_tap_area, "um2", "census")
+    keep("std_cell_area_um2", rowed_area, "um2", "census")
     keep("placed_cell_area_um2", placed_area, "um2", "census")
     ratio = keep("placed_to_synthesized", placed_count / synth_cells, "", "census / units.rpt")
 
-    leak_rows = []
+    leakage_rows = []
     for corner in CORNERS:
         standard, macro, _ = leakage[corner]
-        std = sum(standard.values())
-        placed = std - sum(standard[k] for k in LEFT_OUT)
-        keep(f"leakage_std_{corner}_mw", std * 1e3, "mW", "routed database")
+        standard_total = sum(standard.values())
+        placed = standard_total - sum(standard[key] for key in LEFT_OUT)
+        keep(f"leakage_std_{corner}_mw", standard_total * 1e3, "mW", "routed database")
         keep(f"leakage_placed_{corner}_mw", placed * 1e3, "mW", "routed database")
         keep(f"leakage_macros_{corner}_mw", macro * 1e3, "mW", "routed database")
-        leak_rows.append([f"``{corner}``", f"{std * 1e3:.3f}", f"{placed * 1e3:.3f}", f"{macro * 1e3:.3f}"])
+        leakage_rows.append([f"``{corner}``", f"{standard_total * 1e3:.3f}", f"{placed * 1e3:.3f}", f"{macro * 1e3:.3f}"])
 
-    # block figures of the routed database, against the sign-off's
+    # utilization
     block = read_block_figures(args.block_figures)
     agree(block["core_area_um2"], signoff.figure("core_area_um2"), 0.01, f"core area of {args.block_figures} against {report}")
     agree(block["die_area_um2"], signoff.figure("die_area_um2"), 0.01, f"die area of {args.block_figures} against {report}")
-    core_util = 100.0 * (no_tap_area + area["taps"] + macro_area) / block["core_area_um2"]
-    agree(core_util, signoff.figure("utilisation_pct"), 0.01, f"core utilization from {args.census} against utilisation_pct of {report}")
-    std_util = 100.0 * (no_tap_area + area["taps"]) / (block["core_area_um2"] - macro_area)
+    core_utilization = 100.0 * (rowed_area + area["taps"] + macro_area) / block["core_area_um2"]
+    agree(core_utilization, signoff.figure("utilisation_pct"), 0.01, f"core utilization against utilisation_pct of {report}")
+    cell_utilization = 100.0 * (rowed_area + area["taps"]) / (block["core_area_um2"] - macro_area)
     keep("core_area_um2", block["core_area_um2"], "um2", "routed database")
-    keep("core_utilization_pct", core_util, "%", "census, routed database")
-    keep("std_cell_utilization_pct", std_util, "%", "census, routed database")
+    keep("core_utilization_pct", core_utilization, "%", "census, routed database")
+    keep("std_cell_utilization_pct", cell_utilization, "%", "census, routed database")
 
-    # power on the workload, from the sign-off; the macros' share is their Liberty power and the stated power
+    # power on the workload
     total_text = signoff.item("power", "total")
     match = re.match(r"([0-9.]+) mW on the run (\S+), mode (\S+), corner (\S+)$", total_text)
     need(match is not None, f"{report}: power total {total_text!r} is not 'P mW on the run R, mode M, corner C'")
@@ -498,39 +470,39 @@ def main():
     macro_power = signoff.figure("macro_power_mw")
     clock_power = signoff.figure("clock_power_mw")
     leakage_power = signoff.figure("leakage_power_mw")
-    table_path = f"{args.signoff}/power/instances.tsv"
-    table_total, table_cells = read_power_table(table_path)
+
+    # the sign-off adds the stated macro power to what the macros' Liberty views give
+    power_path = os.path.join(os.path.dirname(report), "power", "instances.tsv")
+    table_total, table_cells = read_power_table(power_path)
     stated = read_macro_power(args.macro_power)
     macro_liberty = 0.0
     stated_total = 0.0
     macro_counts = {}
     for name in macros:
-        # the database escapes the brackets of a flat name, and the sign-off's table does not
         plain = name.replace("\\", "")
-        need(plain in table_cells, f"{table_path}: no line for the macro {plain}")
+        need(plain in table_cells, f"{power_path}: no line for the macro {plain}")
         cell, value = table_cells[plain]
         need(cell in stated, f"{args.macro_power}: no macro_mw for {cell}")
         macro_liberty += value * 1e3
         stated_total += stated[cell]
         macro_counts[cell] = macro_counts.get(cell, 0) + 1
-    agree(macro_liberty + stated_total, macro_power, 0.01,
-          f"macro power of {table_path} and {args.macro_power} against macro_power_mw of {report}")
-    agree(table_total * 1e3 + stated_total, power, 0.01, f"{table_path} with the stated macro power against power_mw of {report}")
+    agree(macro_liberty + stated_total, macro_power, 0.01, f"macro power of {power_path} and {args.macro_power} against macro_power_mw of {report}")
+    agree(table_total * 1e3 + stated_total, power, 0.01, f"{power_path} with the stated macro power against power_mw of {report}")
+    stated_text = " and ".join(f"{macro_counts[cell]} at {stated[cell]:g} mW"
+                               for cell in sorted(macro_counts, key=lambda cell: -stated[cell]))
     keep("power_mw", power, "mW", "report.json power_mw")
     keep("macro_power_mw", macro_power, "mW", "report.json macro_power_mw")
     keep("macro_power_liberty_mw", macro_liberty, "mW", "power/instances.tsv")
     keep("macro_power_stated_mw", stated_total, "mW", "power.macro_mw")
-    keep("power_without_macros_mw", power - macro_power, "mW", "report.json power_mw - macro_power_mw")
+    keep("power_without_macros_mw", power - macro_power, "mW", "report.json power_mw less macro_power_mw")
     keep("clock_power_mw", clock_power, "mW", "report.json clock_power_mw")
     keep("workload_leakage_power_mw", leakage_power, "mW", "report.json leakage_power_mw")
-    stated_text = " and ".join(f"{n} at {stated[c]:g} mW" for c, n in sorted(macro_counts.items(), key=lambda x: -stated[x[0]]))
 
-    # clock tree from the census
     keep("clock_tree_cells", count["clock_tree"], "cells", "census")
     keep("clock_tree_area_um2", area["clock_tree"], "um2", "census")
     keep("clock_gates", count["clock_gates"], "cells", "census")
 
-    # worst slack by mode and corner: the figures, with the worst path from the check's items
+    # worst slack, with the path of the register or output check that sets it
     slack_rows = []
     for mode in MODES:
         for corner in CORNERS:
@@ -544,88 +516,90 @@ def main():
                 worst, path = min(paths)
                 agree(worst, value, 0.0005 + 1e-4 * abs(value), f"{report}: worst {side} item of {mode} {corner} against its figure")
                 keep(f"{side}_slack_{mode}_{corner}_ps", value * 1e3, "ps", f"report.json {side}_slack_{mode}_{corner}_ns")
-                need("`" not in path, f"{report}: slack {side}/{mode}/{corner} names a path with a backquote")
                 row.append(f"{value * 1e3:+,.1f} ps, ``{path}``")
             slack_rows.append(row)
 
-    # IR drop per rail
+    # ir drop
     ir_rows = []
     drops = []
     for rail in RAILS:
         text = signoff.item("ir", f"drop/{rail}")
         match = re.match(r"([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV at (.+)$", text)
         need(match is not None, f"{report}: ir drop/{rail} {text!r} is not 'P % (at most L), V mV at WHERE'")
-        pct = keep(f"ir_drop_{rail}_pct", number(match.group(1), f"{report}: ir {rail}"), "%", f"report.json ir drop/{rail}")
-        mv = keep(f"ir_drop_{rail}_mv", number(match.group(3), f"{report}: ir {rail}"), "mV", f"report.json ir drop/{rail}")
-        drops.append(pct)
-        ir_rows.append([rail, f"{pct:.2f}%", f"{match.group(3)} mV", f"{match.group(2)}%", f"``{match.group(4)}``"])
+        percent = keep(f"ir_drop_{rail}_pct", number(match.group(1), f"{report}: ir {rail}"), "%", f"report.json ir drop/{rail}")
+        keep(f"ir_drop_{rail}_mv", number(match.group(3), f"{report}: ir {rail}"), "mV", f"report.json ir drop/{rail}")
+        drops.append(percent)
+        ir_rows.append([rail, f"{percent:.2f}%", f"{match.group(3)} mV", f"{match.group(2)}%", f"``{match.group(4)}``"])
     agree(max(drops), signoff.figure("ir_drop_pct"), 0.001, f"{report}: worst rail against ir_drop_pct")
 
-    # the tables
     def shown(path):
         build = args.build.rstrip("/") + "/"
         return f"``{path[len(build):]}``" if path.startswith(build) else f"``{path}``"
 
-    verdict = f"verdict {signoff.report['verdict']}, {'with' if signoff.report.get('release') else 'without'} the release bars"
+    release_bars = "with" if signoff.report.get("release") else "without"
     title = f"Release figures, {args.run}"
     lines = [
-        ".. Generated by scripts/release_figures.py (make release-figures); do not edit, run it again.",
+        ".. generated by scripts/release_figures.py (make release-figures), not edited by hand",
         "",
         title,
         "=" * len(title),
         "",
-        f"This file is generated by ``scripts/release_figures.py`` (``make release-figures``), for comparison with the "
-        f"next release by the same script. Its inputs are the build folder ``{args.build}`` "
-        f"({shown(args.units)}, {shown(args.synth_results)} and {shown(args.netlist)} of the synthesis; "
-        f"a census of {shown(args.database)} by ``flow/cell_census.tcl`` and the leakage of its instances by "
-        f"``flow/release_figures.tcl``; {shown(args.def_file)}, sha256 ``{def_hash[:16]}``), "
-        f"the whole sign-off run in ``{args.signoff}`` (``report.json``, {verdict}, and ``power/instances.tsv``), "
-        f"whose inputs name the same DEF and netlist, and ``{args.macro_power}`` for the stated macro power.",
+        f"These tables are generated by ``scripts/release_figures.py`` through ``make release-figures``, "
+        f"so that the next release can be compared with this one by the same script. "
+        f"The build folder is ``{args.build}``. "
+        f"The cells by unit come from {shown(args.units)} of the synthesis, checked against {shown(args.netlist)} "
+        f"and {shown(args.synth_results)}. "
+        f"The placed cells, areas and leakage come from {shown(args.database)}, read by ``flow/cell_census.tcl`` "
+        f"and ``flow/release_figures.tcl``. "
+        f"Power, slack and IR drop come from the whole sign-off run in ``{os.path.dirname(report)}`` "
+        f"({signoff.report['verdict']}, {release_bars} the release bars), whose inputs name the same netlist and "
+        f"the same DEF {shown(args.def_file)} (sha256 ``{def_hash[:16]}``). "
+        f"The stated macro power is read from ``{args.macro_power}``.",
         "",
     ]
-    table(lines, f"Synthesized cells by unit, {args.run} (``units.rpt`` of the synthesis, checked against the netlist)",
+    table(lines, f"Synthesized cells by unit, {args.run}",
           ["Unit", "Module", "Standard cells", "Macros", "Share"], unit_rows)
-    table(lines, f"Standard cells of the routed database by kind, {args.run} (census by ``flow/cell_census.tcl``)",
-          ["Kind", "What", "Cells", "Area (um2)"], kind_rows)
-    table(lines, f"Placed against synthesized, {args.run}",
+    table(lines, f"Standard cells of the routed database by kind, {args.run}",
+          ["Kind", "Contents", "Cells", "Area (um2)"], kind_rows)
+    table(lines, f"Placed against synthesized cells, {args.run}",
           ["Figure", "Value", "Source"],
           [["placed cells without taps, fill and spares", f"{placed_count:,}", "census of the routed database"],
            ["synthesized standard cells", f"{synth_cells:,}", "``units.rpt`` less the macros"],
-           ["placed / synthesized", f"{ratio:.3f} (+{100 * (ratio - 1):.1f}%)", "the two above"]])
-    table(lines, f"Leakage of the routed database by corner, {args.run} (at the timer's default input states, "
-          "not the workload's; the macros have typical views only, so theirs is the same at every corner)",
-          ["Corner", "Leakage, standard cells (mW)", "without taps, fill and spares (mW)", "Macros (mW)"], leak_rows)
+           ["placed over synthesized", f"{ratio:.3f} (+{100 * (ratio - 1):.1f}%)", "the two above"]])
+    table(lines, f"Leakage of the routed database by corner, {args.run}, at the timer's default input states",
+          ["Corner", "Standard cells (mW)", "Without taps, fill and spares (mW)", "Macros, typical views only (mW)"],
+          leakage_rows)
     table(lines, f"Area, utilization and clock tree, {args.run}",
           ["Figure", "Value", "Source"],
-          [["standard-cell area without taps and fill", f"{no_tap_area:,.1f} um2", "census of the routed database"],
-           ["standard-cell area, placed (without taps, fill and spares)", f"{placed_area:,.1f} um2", "census of the routed database"],
+          [["standard-cell area without taps and fill", f"{rowed_area:,.1f} um2", "census of the routed database"],
+           ["standard-cell area without taps, fill and spares", f"{placed_area:,.1f} um2", "census of the routed database"],
            ["core area", f"{block['core_area_um2']:,.1f} um2", "routed database"],
-           ["core utilization: standard cells, taps and macros over the core", f"{core_util:.1f}%",
-            "census and routed database (equals the sign-off's ``utilisation_pct``)"],
-           ["standard-cell utilization: standard cells and taps over the core less the macros", f"{std_util:.1f}%",
+           ["core utilization (standard cells, taps and macros over the core)", f"{core_utilization:.1f}%",
+            "census and routed database, equal to the sign-off's ``utilisation_pct``"],
+           ["standard-cell utilization (standard cells and taps over the core less the macros)", f"{cell_utilization:.1f}%",
             "census and routed database"],
            ["clock-tree buffers and inverters", f"{count['clock_tree']:,} cells, {area['clock_tree']:,.1f} um2",
             "census of the routed database"],
            ["clock gates", f"{count['clock_gates']:,} cells, {area['clock_gates']:,.1f} um2", "census of the routed database"],
            ["clock power on the workload", f"{clock_power:.2f} mW", "sign-off ``clock_power_mw``"]])
-    table(lines, f"Power on the workload ``{workload}``, mode {power_mode}, corner ``{power_corner}``, {args.run} (sign-off, an estimate)",
+    table(lines, f"Power on the workload ``{workload}`` in {power_mode} at ``{power_corner}``, {args.run}, an estimate",
           ["Figure", "Value", "Source"],
           [["total", f"{power:.2f} mW", "sign-off ``power_mw``"],
            ["macros", f"{macro_power:.2f} mW", "sign-off ``macro_power_mw``"],
-           ["macros, part from their Liberty views", f"{macro_liberty:.2f} mW", "sign-off ``power/instances.tsv``"],
-           ["macros, part stated", f"{stated_total:.2f} mW ({stated_text})", f"``power.macro_mw`` of ``{args.macro_power}``"],
+           ["macros, from their Liberty views", f"{macro_liberty:.2f} mW", "sign-off ``power/instances.tsv``"],
+           ["macros, stated", f"{stated_total:.2f} mW ({stated_text})", f"``power.macro_mw`` in ``{args.macro_power}``"],
            ["without the macros", f"{power - macro_power:.2f} mW", "``power_mw`` less ``macro_power_mw``"],
            ["clock", f"{clock_power:.2f} mW", "sign-off ``clock_power_mw``"],
            ["leakage on the workload", f"{leakage_power:.2f} mW", "sign-off ``leakage_power_mw``"]])
-    table(lines, f"Worst slack by mode and corner, {args.run} (sign-off ``slack``, register and output checks)",
+    table(lines, f"Worst slack by mode and corner, {args.run}, register and output checks",
           ["Mode, corner", "Setup", "Hold"], slack_rows)
-    table(lines, f"Static IR drop by rail, {args.run} (sign-off ``ir``, an estimate)",
+    table(lines, f"Static IR drop by rail, {args.run}, an estimate",
           ["Rail", "Drop", "Drop", "Limit", "Where"], ir_rows)
 
     with open(args.csv, "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["figure", "value", "unit", "source"])
-        for key, value, unit, source in csv_rows:
+        for key, value, unit, source in figures:
             writer.writerow([key, f"{value:.6f}" if isinstance(value, float) else value, unit, source])
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines))
