@@ -63,7 +63,7 @@ A pixel that passes through keeps ``out = c``. It passes through when its frame 
 Timing of the grid
 ~~~~~~~~~~~~~~~~~~
 
-Frame ``N`` is sliced with the grid of frame ``N - 1``. The grid store holds one grid, so frame ``N``'s filtered rows overwrite frame ``N - 1``'s one row behind the slice: grid row ``r`` of frame ``N`` is written during the first line of cell row ``r + 2``, while the slice reads rows ``r + 1`` and ``r + 2``. The last two rows of a frame are written at the next start of frame, while the slice starts on rows 0 and 1, which is why a frame must be at least four cells high. A frame taller than the one before would clamp to the stored grid's last row ``Hg - 1`` once it is below it, and overwrites that row during the first line of its cell row ``Hg + 1``. Its lines from cell row ``Hg`` on therefore pass through.
+Frame ``N`` is sliced with the grid of frame ``N - 1``. The grid store holds one grid, so frame ``N``'s filtered rows overwrite frame ``N - 1``'s one row behind the slice: grid row ``r`` of frame ``N`` is written early in cell row ``r + 2`` (within its first two lines), while the slice reads rows ``r + 1`` and ``r + 2``. The last two rows of a frame are written at the next start of frame, while the slice starts on rows 0 and 1, which is why a frame must be at least four cells high. A frame taller than the one before would clamp to the stored grid's last row ``Hg - 1`` once it is below it, and overwrites that row early in its cell row ``Hg + 1``. Its lines from cell row ``Hg`` on therefore pass through.
 
 Structure
 ---------
@@ -78,7 +78,7 @@ Structure
    * - ``cnr_splat``
      - read-modify-write of the sums into six ``cnr_tp_ram``, two-deep forwarding, an eight-entry column cache, 768 valid bits, clock gate on the accumulator pipeline
    * - ``cnr_filter``
-     - one lane a bin: blur along rows, columns and bins, dividers for Cb and Cr, confidence; clock gate on each lane
+     - one datapath for every bin in turn: blur along rows, bins and columns, two sum buffers, one divider pair for Cb and Cr (two at seven and eight bins), confidence; clock gates on the datapath, the column state and each sum buffer
    * - ``cnr_grid_store``
      - eight ``cnr_sp_ram`` banks, slice-first arbitration, write buffer for filtered columns
    * - ``cnr_slice``
@@ -132,11 +132,11 @@ The accumulator keeps three rolling raw rows in six two-port macros. The slot in
 
 The accumulate loop (read data, select among the six macros, forwarding mux, 24-bit add) closes in one cycle, with the cell-address compare and the macro select decoded a stage early. Back-to-back pixels in one cell forward the newest sum from the two writes still in flight, so the result is the same for any run length. A column cache of one sum for each bin keeps the macro's read port free for the filter while a line stays in one column.
 
-A raw row is complete at the end of its last line. The last row of a frame is known to be complete only at the next start of frame, because the height is not configured. When raw row ``k`` completes, the filter makes grid row ``k - 1`` from raw rows ``k - 2``, ``k - 1`` and ``k`` (edges replicated) during the first line of row ``k + 1``, which accumulates into the slot of row ``k - 2``. The filter reads column ``c + 1`` of the three slots from the macros of the other column parity while the accumulator works in column ``c``, and clears the valid bits of the oldest slot's words as it reads them. Column 0 must be read before the next row starts: because any line may turn out to be the last of its row or of the frame, the filter copies column 0 of the next slot into a buffer at the end of every line, and keeps the copy only when a new row does start. The copy takes eight reads, one for each bin, in the eight cycles after the line's last pixel leaves stage 1. So that the next line can follow at once, the accumulator works 8 cycles behind stage 1: its pixel, cell, bin, slot and row start pass through an 8-stage delay line, and the new row's clear of column 0 and its first accumulate come after the copy's last read (7 cycles is the least that works, and the eighth is margin). The copy is never refused the port, because in those cycles the accumulator only works in the slot of the line that ended. A row job starts 11 cycles behind stage 1, 3 cycles after the new row's first pixel reaches the accumulator, because the row that just ended may still have a pixel in the accumulate pipeline whose write lands two cycles after that row's last accumulate, and its last column can be a single pixel wide, so any column of that row can still be pending. The delay lies outside the output latency, because only the grid build uses it.
+A raw row is complete at the end of its last line. The last row of a frame is known to be complete only at the next start of frame, because the height is not configured. When raw row ``k`` completes, the filter makes grid row ``k - 1`` from raw rows ``k - 2``, ``k - 1`` and ``k`` (edges replicated) from the first line of row ``k + 1`` on, which accumulates into the slot of row ``k - 2``. The filter reads column ``c + 1`` of the three slots from the macros of the other column parity while the accumulator works in column ``c``, and clears the valid bits of the oldest slot's words as it reads them. Column 0 must be read before the next row starts: because any line may turn out to be the last of its row or of the frame, the filter copies column 0 of the next slot into a buffer at the end of every line, and keeps the copy only when a new row does start. The copy takes one read for each bin in the cycles after the line's last pixel leaves stage 1. So that the next line can follow at once, the accumulator works 8 cycles behind stage 1: its pixel, cell, bin, slot and row start pass through an 8-stage delay line, and the new row's clear of column 0 and its first accumulate come after the copy's last read (7 cycles is the least that works, and the eighth is margin). The copy is never refused the port, because in those cycles the accumulator only works in the slot of the line that ended. A row job starts 11 cycles behind stage 1, 3 cycles after the new row's first pixel reaches the accumulator, because the row that just ended may still have a pixel in the accumulate pipeline whose write lands two cycles after that row's last accumulate, and its last column can be a single pixel wide, so any column of that row can still be pending. The delay lies outside the output latency, because only the grid build uses it.
 
 At a start of frame the filter makes the previous frame's last two grid rows in the same way, the second right after the first, with the previous frame's configuration.
 
-Each bin has a filter lane with a clock gate, so the lanes of bins that the configuration does not reach, and all lanes between rows, are stopped.
+One datapath serves every bin in turn, and only two columns of each bin and two columns of sums are kept per bin. A divider pair takes 7 cycles a bin, so one pair serves six bins in the 64 cycles that the accumulator spends in a column at 64-pixel cells, and seven or eight bins get a second pair. A job ends at its last step, and its last columns finish in the sum buffers and the dividers while the next job starts. The datapath's clocks stop between jobs.
 
 Grid store
 ~~~~~~~~~~
@@ -150,7 +150,7 @@ Floorplan
 
 The block is one flat level on a 1.6:1 core with its long side east-west, sized at the first synthesis of the six-bin RTL for 54% utilization of standard cells, scan flops and macros. The core was then fixed.
 
-The planned size is about 76,000 synthesized cells with ``LUMA_BINS`` at 6, the bottom of its range. The first plan gave about 50,000. The filter's six lanes came out at about 42,000 cells against the 16,000 planned for them (R01), because each lane keeps its own column blur and two dividers. Sharing those between lanes would recover area, and is left for after the release. The sign-off's cell limit of 100,000 is a ceiling, not this estimate.
+The planned size is about 53,000 synthesized cells with ``LUMA_BINS`` at 6, the bottom of its range: the first plan's 50,000 and the column cache's 2,200. Release 1.0 had one filter lane a bin, each with its own column blur and two dividers, and came out at about 76,000 cells, about 42,000 of them in the six lanes against the 16,000 planned (R01). Release 1.1 shares one datapath and one divider pair between the bins, for at most 16,000 cells in ``cnr_filter``. The sign-off's cell limit of 100,000 is a ceiling, not this estimate.
 
 .. list-table:: Core size
    :header-rows: 1

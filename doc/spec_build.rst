@@ -163,66 +163,101 @@ The filter works on one grid row at a time. A job names three roles for the slot
      - ``s' + 1``, ``s' + 2``, none
      - above and centre, all columns
 
-The row above is used only from grid row 1 on, and the second tail has no row below. In the first two jobs the slot above is the one that the new raw row overwrites, so its column 0 comes from the copy and its column 0 bits are cleared by ``row_start``. Between them the two tail jobs clear all three slots, so every frame starts its rows 1 and 2 on clean slots whatever came before. A new event while a job runs replaces it, which happens only on input that breaks the frame rules.
+The row above is used only from grid row 1 on, and the second tail has no row below. In the first two jobs the slot above is the one that the new raw row overwrites, so its column 0 comes from the copy and its column 0 bits are cleared by ``row_start``. Between them the two tail jobs clear all three slots, so every frame starts its rows 1 and 2 on clean slots whatever came before.
 
-Schedule
+A job ends at its last step, and the next job can start in the following cycle while the first one's last columns are still in the dividers. A new event while a job runs replaces it and drops every column of the old job still in the datapath (the stage valid bits, both sum buffers and the dividers are cleared). That happens only on input that breaks the frame rules.
+
+Datapath
 ~~~~~~~~
 
-A job steps through columns 0 to ``Wc - 1`` and then one flush column, and in every column through bins 0 to 7, one granted read each. The flush column reads nothing and stands for the column past the grid edge. A column therefore takes at least 8 cycles, so at most one filtered column leaves every 8 cycles. Bins at and above ``LUMA_BINS`` are read and dropped.
+One datapath serves every bin in turn. It blurs each word along rows as it is read, blurs along bins over the stream of one column's words, and blurs along columns against two earlier columns of the same bin. The column sums then wait in a sum buffer until a divider pair takes them. Only the column state (two columns of each bin) and the sum buffers are kept per bin.
 
-The accumulator moves on at most one column every 64 cycles, while the filter reads a column in 8. A job that starts with the new raw row reads column ``c + 1`` while the accumulator works in column ``c``, since it may read only the other parity of the overwritten slot. The grant rule alone gives this order, and it holds the filter ahead of every first write of the new row. Reads of the other two slots are never refused on legal input. Reads of the overwritten slot are refused only while stage 2 reads the same macro, which the column cache limits to 8 of the at least 64 cycles of a column visit, so a job ends well within the cell row it has, also when the new frame is one pixel over one cell wide.
+A job steps through columns 0 to ``Wc - 1`` and then one flush column, which reads nothing and stands for the column past the grid edge. Every column takes ``B + 1`` steps, where ``B`` is ``LUMA_BINS``. In a column that is read, step ``s`` below ``B`` reads bin ``s`` of the three slots at one address, and step ``B`` reads nothing. Step ``s`` brings bin ``s - 1`` of the column to the column blur, because the blur along bins needs the bin above. A read step waits while the column 0 copy has the port and while its request is refused. A step without a read never waits for the port.
 
-With ``t`` the cycle in which bin 7 of a column is granted, one column goes through these stages.
-
-.. list-table:: Filter pipeline
+.. list-table:: Filter pipeline, for a step in cycle ``t``
    :header-rows: 1
 
    * - Cycle
      - Work
-   * - ``t - 7`` to ``t``
-     - reads of bins 0 to 7, one a cycle or later when refused
-   * - read + 1
-     - rows above and below replaced at the grid edge or by the copy, registered
-   * - read + 2
-     - blur along rows (shared by the lanes)
-   * - read + 3
-     - side term ``s * V`` and middle term ``(16 - 2 * s) * V`` of the bin
-   * - read + 4
-     - lanes ``b - 1``, ``b`` and ``b + 1`` add the terms, lane ``b`` is complete after bin ``b + 1``
+   * - ``t``
+     - read request granted, or a step without a read
+   * - ``t + 1``
+     - read data, rows above and below replaced at the grid edge or by the copy, registered
+   * - ``t + 2``
+     - blur along rows, registered
+   * - ``t + 3``
+     - blur along bins of bin ``s - 1`` from the held bins ``s - 2`` and ``s - 1`` and the arriving bin ``s``
+   * - ``t + 4``
+     - column state of bin ``s - 1``: ``left + right - 2 * centre``, state moved on by one column
    * - ``t + 5``
-     - ``left + right - 2 * centre`` of the previous column, for each lane
-   * - ``t + 6``
-     - times ``s``, plus ``16 * centre``
-   * - ``t + 7``
-     - dividers load, ``3 * N`` formed
-   * - ``t + 8`` to ``t + 13``
-     - six radix-4 steps
-   * - ``t + 14``
-     - output register loaded, ``flt_wr_valid`` high in cycle ``t + 15``
+     - times ``s``, plus ``16 * centre``, shifted into the sum buffer
 
-A column's filtered cells thus leave 15 cycles after the last read of the next column (or of the flush column). Lanes 0 and ``LUMA_BINS - 1`` add their own side term once more to repeat the edge bin. The column blur keeps the bin-blurred values of three columns, left, centre and right. At column 0 all three are set to the new value, and the flush column shifts with the right value repeated.
+The blur along bins holds the two bins below the arriving one. At step 0 both are set to bin 0, and step ``B`` takes the held bin ``B - 1`` again as the bin above, which repeats the edge bins. The column state holds, for each bin, the bin-blurred values of the two columns before the arriving one (left and centre). It is a ring of ``B`` entries that turns by one place at every step, so its head always holds the bin that arrives and needs no address. At column 0 both values are set to the arriving one. At the flush column the centre stands in for the missing right column. A column after column 0 therefore gives the sums of the column before it.
+
+Sum buffers
+~~~~~~~~~~~
+
+There are two sum buffers of ``B`` entries (Cb and Cr sums of 36 bits and a count of 27 bits). Each is a shift register that a column fills in bin order and the dividers empty a round at a time, so neither needs an address. A column after column 0, and the flush column, takes a free buffer at its first step and waits for one if neither is free. The buffer is full once its last bin is in, 6 cycles after the column's step ``B``, and becomes free when the dividers load its last round. The buffer carries the column's grid row and column, its write flag, confidence shift and ``build_lanes`` to the output, so that two jobs with different settings can share the datapath.
+
+Dividers
+~~~~~~~~
+
+A divider pair divides the Cb and Cr sums of one bin by its count. ``LUMA_BINS`` of 6 has one pair, 7 and 8 have two, and the pairs take the bins of a column in ``R = ceil(B / pairs)`` rounds. A pair loads in one cycle and steps in the next six. Its quotients are taken into the output register in the cycle after the sixth step, which is also the next round's load, so a round takes 7 cycles and a column ``7 * R`` (42 cycles at six bins, 28 at seven or eight). The output register writes the column to the grid store in the cycle after its last round is taken, with 0 for every bin outside ``build_lanes`` and above ``B - 1``.
+
+``cb = floor(4 * CB / N)`` is computed by a radix-4 restoring divider. Because every raw Cb sum is at most 1023 times its count and the blur weights are not negative, ``CB <= 1023 * N``. The quotient therefore has 12 bits, and the first partial remainder ``CB >> 10`` is below ``N``. Each step shifts in two dividend bits, compares the 29-bit partial remainder with ``N``, ``2 * N`` and ``3 * N`` in parallel, and keeps one of four remainders. ``3 * N`` is formed in the load cycle. A zero ``N`` gives a zero cell. ``conf`` is taken from ``N`` in the output cycle. The exact bounds are ``CB, CR < 2 ** 36`` and ``N <= 2 ** 26``.
+
+Schedule
+~~~~~~~~
+
+A job of six bins whose first step comes in cycle ``J`` and that is not held steps through column 0 in cycles ``J`` to ``J + 6``, column 1 in ``J + 7`` to ``J + 13`` (first buffer) and column 2 in ``J + 14`` to ``J + 20`` (second buffer). The first buffer is full at ``J + 19`` and loaded in rounds at ``J + 19`` to ``J + 54``, so it is free again from ``J + 55``, and column 1's cells reach the grid store at ``J + 62``. From then on a column opens each time the dividers free a buffer, so a long job moves one column every ``7 * R`` cycles with its reads up to two columns ahead of the dividers.
+
+The budget is set per column by the accumulator, which spends at least 64 cycles in a column of the new row (64-pixel cells). A job that reads the slot being overwritten must read every word of column ``c`` before the accumulator's first write to it. The job starts 3 cycles after the new row's first pixel reaches the accumulator and reads column 1 at once, so the lead at column 1 is about 50 cycles. Column ``c`` from 3 on is read by about ``7 * R * c - 60`` cycles after the row start and first written at ``64 * c + 2``, so the lead grows by ``64 - 7 * R`` cycles a column (22 at six bins, 36 at seven or eight). The column 0 copy takes the port for ``B`` cycles after each line end, ahead of the job, but in the first line of the new row, the only line with first writes, it comes only after the last pixel. Reads of the overwritten slot are refused only while stage 2 reads the same macro, which the column cache limits to ``B`` cycles of a column visit.
+
+.. list-table:: Worst cases at six bins (cycles counted from the job's first step ``J``)
+   :header-rows: 1
+
+   * - Case
+     - Schedule
+     - Margin
+   * - 64-pixel cells, gapless lines, 2,048 or 1,985 pixels wide
+     - columns 0 to 2 read by ``J + 20``, then one column every 42 cycles; the last column (31, one pixel wide at 1,985) is read by about ``J + 1,240``, and the accumulator enters it at ``J + 1,981``
+     - lead of about 50 cycles at column 1, growing by 22 cycles a column
+   * - both tail jobs at a start of frame, with the column 0 copy
+     - the first tail starts 11 cycles after the start of frame in stage 1 and reads its columns 0 to 2 as a row job does; the second starts in the cycle after the first one's last step. Both together take at most ``2 * 33 * 42`` cycles plus about 120, about 2,900 cycles, and the second tail's slots are overwritten from line ``CS`` of the new frame, at least ``64 * 65 = 4,160`` cycles later
+     - about 1,250 cycles for the second tail; the first tail's lead as for a row job
+   * - one-line last row, then the next frame (65 x 193 back to back)
+     - the row job of grid row 1 starts with the one-line row 3. With two columns it steps through columns 0, 1 and the flush column by ``J + 20`` and ends there, the flush column taking the second buffer. The first tail starts at ``J + 65`` and finds the first buffer free (``J + 55``) for its column 1
+     - 45 cycles between the row job's end and the first tail's start; lead of about 50 cycles for the first tail
+   * - a frame one pixel over one cell wide after a 32-column frame (DR-24)
+     - the wide frame's last row job ended long before the start of frame, so the first tail reads columns 0 to 2 at once. The narrow frame writes only columns 0 and 1 of the overwritten slot, and the column cache leaves the tail the port in all but two cycles of each 65-cycle line
+     - lead of about 50 cycles; both tails end about 1,250 cycles before the narrow frame's row 1
+   * - a configuration change at a frame boundary
+     - each step carries its job's filter taps and each buffer its column's confidence shift and lanes, so the tails of the old frame and the first row job of the new one compute with their own settings while they share the datapath
+     - not a timing case
+   * - a pixel reset in the middle of a job
+     - the job, the copy, every stage valid bit, both buffers and the dividers return to idle in one cycle. The next event comes after the next start of frame, and a tail only when a frame was under way. A ring reset does not reach the filter
+     - not a timing case
+
+The grid store's write buffer takes one column and is written within four cycles (section Arbitration and write buffer of :doc:`spec_slice`). The filter sends at most one column every ``7 * R`` cycles, 28 or more, so the buffer never holds a column when the next one arrives.
+
+The figures above come from the RTL's own schedule and are measured on every run of the testbench by the bound checks (:doc:`verification`, section Bound checks): the smallest lead of a job's read over the accumulator's first write, and the smallest number of cycles between a job's last step and the next event.
 
 Column 0 copy
 ~~~~~~~~~~~~~
 
-On ``line_end`` the filter reads column 0 of slot ``line_slot + 1`` (eight words from one macro, valid bits applied) into an 8-word buffer. The copy takes the filter port ahead of any job. Its last read is 8 cycles after the end of line in stage 1, and the next row's ``row_start`` reaches the accumulator 9 cycles after it, so the copy reads the column before the new row clears and overwrites it. In the copy's cycles the accumulator only works in the slot of the line that ended, so the port is never refused. When the next line starts a raw row or a frame, that slot is the one the new row overwrites, and the job that starts with it takes column 0 of its row above from the buffer. Otherwise the buffer is simply overwritten after the next line.
+On ``line_end`` the filter reads column 0 of slot ``line_slot + 1`` (``B`` words from one macro, valid bits applied) into a ``B``-word buffer. The copy takes the filter port ahead of any job. Its last read is ``B`` cycles after the end of line in stage 1, and the next row's ``row_start`` reaches the accumulator 9 cycles after it, so the copy reads the column before the new row clears and overwrites it. In the copy's cycles the accumulator only works in the slot of the line that ended, so the port is never refused. When the next line starts a raw row or a frame, that slot is the one the new row overwrites, and the job that starts with it takes column 0 of its row above from the buffer. Otherwise the buffer is simply overwritten after the next line.
 
-Lanes and clock gating
-~~~~~~~~~~~~~~~~~~~~~~
+Clock gating
+~~~~~~~~~~~~
 
-There is one lane for each bin below ``LUMA_BINS``. It holds the partial bin blur, the three columns, the column sums and two dividers, all on the output of its own ``cnr_clock_gate``. A lane's clock runs while a job is active and for 15 cycles after, and only when the lane is in ``build_lanes``.
+The job, the copy, the stage valid bits, the buffer states, the divider count and ``flt_wr_valid`` run on ``pix_clk``. The datapath runs behind four ``cnr_clock_gate``: the stage registers, the dividers and the output register on one gate that is enabled while a job is active or anything is in flight (a stage valid bit, a buffer that is taken or full, a divider counting); the column state ring on one enabled by a step in cycle ``t + 4``; and each sum buffer on one enabled when the buffer is written or loaded. Between jobs the filter's datapath clocks stop.
 
-A bin is out of reach when no luma maps to it, which is the case above ``min(LUMA_BINS - 1, (1023 - BIN_OFFSET) >> BIN_LOG2)``. Its cells hold zero, and so do those of every bin two or more above the highest reachable one. ``build_lanes`` has lanes 0 to that bin plus one, and the output register writes 0 for the others, which is the exact result.
-
-Divider
-~~~~~~~
-
-``cb = floor(4 * CB / N)`` is computed by a radix-4 restoring divider. Because every raw Cb sum is at most 1023 times its count and the blur weights are not negative, ``CB <= 1023 * N``. The quotient therefore has 12 bits, and the first partial remainder ``CB >> 10`` is below ``N``. Each step shifts in two dividend bits, compares the 29-bit partial remainder with ``N``, ``2 * N`` and ``3 * N`` in parallel, and keeps one of four remainders. ``3 * N`` is formed in the load cycle. A zero ``N`` gives a zero cell. ``conf`` is taken from ``N`` in the output cycle. The exact bounds are ``CB, CR < 2 ** 36`` and ``N <= 2 ** 26``.
+A bin is out of reach when no luma maps to it, which is the case above ``min(LUMA_BINS - 1, (1023 - BIN_OFFSET) >> BIN_LOG2)``. Its cells hold zero, and so do those of every bin two or more above the highest reachable one. ``build_lanes`` has bins 0 to that bin plus one, and the output register writes 0 for the others, which is the exact result.
 
 Sizes
 -----
 
-.. list-table:: Flip-flops
+.. list-table:: Flip-flops at six bins
    :header-rows: 1
 
    * - Part
@@ -232,15 +267,17 @@ Sizes
    * - accumulator pipeline (stages 2 to 5)
      - 219
    * - column 0 copy
-     - 8 x 63 = 504
-   * - filter row words and shared terms
-     - 189 + 75 + 174 = 438
-   * - one lane: partial sum, three columns, column sums, count and ``3 * N``, two dividers
-     - 87 + 261 + 111 + 56 + 78 = 593
-   * - eight lanes
-     - 4,744
+     - 6 x 63 = 378
+   * - filter stages: row words, row blur, held bins, bin blur, column blur
+     - 189 + 75 + 150 + 87 + 185 = 686
+   * - column state ring: left and centre of every bin
+     - 6 x 174 = 1,044
+   * - sum buffers
+     - 2 x 6 x 99 = 1,188
+   * - divider pair: two remainders and quotients, ``N`` and ``3 * N``
+     - 78 + 56 = 134
    * - filter output register
-     - 267
+     - 6 x 32 + 10 = 202
    * - input stage and frame state
      - about 300
 
@@ -253,4 +290,4 @@ These points are not settled by :doc:`spec` or :doc:`interface` and are fixed he
 - After a too-large frame both tail jobs run without writing, to clear the slots. Grid rows written before the frame was found too large stay in the store with ``GRID_VALID`` at 0.
 - ``grid_w`` and ``grid_h`` keep their last value when a frame ends that is not stored, and are 0 after reset.
 - ``s1_sof`` and ``s1_eol`` are 0 when ``s1_valid`` is 0, while ``s1_x``, ``s1_y`` and the pixel data hold.
-- Pixels past the first line's width, errors meeting a clear, and the lanes left off are as described above.
+- Pixels past the first line's width, errors meeting a clear, and the bins left off are as described above.

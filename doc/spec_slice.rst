@@ -36,9 +36,9 @@ Arbitration and write buffer
 
 The slice owns every bank in the cycles in which it reads it and is never refused. A filtered column is first taken into a one-entry write buffer (``held_*``). The buffer is written in the first cycle in which the slice reads neither of its two banks, and in that cycle the two banks get ``ce`` and ``we`` with the buffer's address and data. The other six banks may be read in the same cycle.
 
-A line start takes all eight banks for one cycle and the four banks of the even column parity in the next. Other reads take four banks for one cycle at a column change. When a line follows the previous one with no idle cycle, the previous line's last column read can come in the cycle just before the line start, so the slice reads for at most three consecutive cycles. Column changes are at least 64 pixels apart, so every such burst is followed by at least 60 free cycles. A column that enters the buffer is thus written within four cycles, while the filter sends at most one column every 8 cycles. One entry is therefore enough. The testbench would see a lost column as wrong chroma in the next frame. An assertion on the overflow was tried during unit testing and removed, because it fired on random start-up states before the reset synchronizer had acted.
+A line start takes all eight banks for one cycle and the four banks of the even column parity in the next. Other reads take four banks for one cycle at a column change. When a line follows the previous one with no idle cycle, the previous line's last column read can come in the cycle just before the line start, so the slice reads for at most three consecutive cycles. Column changes are at least 64 pixels apart, so every such burst is followed by at least 60 free cycles. A column that enters the buffer is thus written within four cycles, while the filter sends at most one column every 28 cycles. One entry is therefore enough. The testbench would see a lost column as wrong chroma in the next frame. An assertion on the overflow was tried during unit testing and removed, because it fired on random start-up states before the reset synchronizer had acted.
 
-The rows that are written are not read at the same time on legal input. Grid row ``r`` is written during the first line of cell row ``r + 2``, while every line of that cell row reads rows ``r + 1`` and ``r + 2`` (section Corner cache). The last line that reads row ``r`` lies in cell row ``r + 1``.
+The rows that are written are not read at the same time on legal input. Grid row ``r`` is written early in cell row ``r + 2``, while every line of that cell row reads rows ``r + 1`` and ``r + 2`` (section Corner cache). The last line that reads row ``r`` lies in cell row ``r + 1``.
 
 Slice
 -----
