@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each looking for one class of fault (normal operation; limits, errors and mode changes; budgets), and once more with no class given. Every finding below came with a failing case. The plan was fixed before the RTL. A second review of the plan, made after RTL freeze, gave DR-11 to DR-16, and each was run on the frozen RTL first. DR-13 and DR-16 failed there and were fixed in the RTL, and the others held. The plan was then revised so that lines and frames can follow each other with no idle cycle, as the requirements' sustained rate of one pixel per clock implies. The revision was written into the specification and the reference model before the RTL, and checked for faults at line ends, frame ends, configuration changes, oversize, short and tall frames and each reset. DR-17 to DR-23 are what that check found, and DR-18 was found by the ``pix_reset`` run on the first version of the RTL change. After release 1.0, reasoning about the filter's read port gave DR-24, which failed on the release RTL and was fixed in the RTL, and timing shift as one tester clock gave DR-25, which was fixed in the layout's scan stitching. Each row names the testbench run (``+test=NAME``) or flow run that covers it. Run records (R01 to R04) are in ``runs/``.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each looking for one class of fault (normal operation; limits, errors and mode changes; budgets), and once more with no class given. Every finding below came with a failing case. The plan was fixed before the RTL. A second review of the plan, made after RTL freeze, gave DR-11 to DR-16, and each was run on the frozen RTL first. DR-13 and DR-16 failed there and were fixed in the RTL, and the others held. The plan was then revised so that lines and frames can follow each other with no idle cycle, as the requirements' sustained rate of one pixel per clock implies. The revision was written into the specification and the reference model before the RTL, and checked for faults at line ends, frame ends, configuration changes, oversize, short and tall frames and each reset. DR-17 to DR-23 are what that check found, and DR-18 was found by the ``pix_reset`` run on the first version of the RTL change. After release 1.0, reasoning about the filter's read port gave DR-24, which failed on the release RTL and was fixed in the RTL, and timing shift as one tester clock gave DR-25, which was fixed in the layout's scan stitching. For release 1.1 the filter shares one datapath between the bins. The plan's revision was reviewed for schedule and budget faults (R1.1-A to R1.1-C), and the shared filter was written into :doc:`spec_build` with its schedule in the worst cases and checked there for faults at those cases before the RTL. R1.1-D to R1.1-F are what that check found. Each row names the testbench run (``+test=NAME``) or flow run that covers it. Run records (R01 to R04) are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - DR-21
      - With no idle cycle, a line start can meet the previous line's last column shift or pending column read in the slice cache, and the grid store's write buffer can wait behind three consecutive slice reads.
      - medium
-     - Checked and found sound: the line start wins, the shift still serves the previous line's last pixel, and the dropped read was for a column that line no longer reaches. The write buffer waits at most four cycles, and the filter sends a column at most every 8 cycles.
+     - Checked and found sound: the line start wins, the shift still serves the previous line's last pixel, and the dropped read was for a column that line no longer reaches. The write buffer waits at most four cycles, and the filter sends a column at most every 8 cycles (every 28 cycles from release 1.1).
      - every run with gapless lines
    * - DR-22
      - At the end of a frame the tail jobs must not start before the last line's writes, and oversize, short and tall frames must keep their rules when the next frame follows at once. A frame below the legal size can end before the delayed job of its own start of frame begins, and the job then takes the next frame's build fields.
@@ -138,7 +138,39 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - The layout stitches each first stage as a scan flop directly in front of its own second stage, so ``scan_en`` switches its input off in shift, and its output still reaches no flop but the second stage (see :doc:`dft`, section Chains). The RTL is unchanged.
      - ``make scan-check`` (each first stage is a scan flop in front of its own second stage), ``make shift-paths`` (no path between the clocks in shift but the lock-up latch's), the sign-off's slack check in shift
+   * - R1.1-A
+     - A job that reads the slot being overwritten can be only one column ahead of the accumulator, so the shared filter's budget is one column of all bins in the 64 cycles that the accumulator spends in a column at 64-pixel cells, not an average over the row. A frame 1,985 pixels wide at 64-pixel cells and eight bins, whose last column is one pixel wide, leaves no margin with eight quotients of 7 cycles on one divider pair, and a radix-2 divider misses at any bin count.
+     - high
+     - Radix-4 dividers with the load overlapped, 7 cycles a bin: one pair at six bins (42 cycles a column), two at seven and eight (28). The job reads columns 0 to 2 at once, so it starts 50 cycles ahead at column 1, and gains 22 cycles a column at six bins (:doc:`spec_build`, section Schedule).
+     - ``make bench-schedule``: the bound R1.1-A check on all twelve runs, smallest lead 51 cycles (``workload`` and every run with 64-pixel cells and gapless lines, including ``wide`` at 2,048 pixels); it fails on a copy whose jobs start 400 cycles late (``make bench-schedule-test``)
+   * - R1.1-B
+     - A shared divider pair still works on a job's last column when the next job must start. The smallest legal frame (65 x 193 at 64-pixel cells) has a one-line last row, whose row job for grid row 1 starts 65 cycles before the first tail job. A tail that replaces the running job leaves grid row 1 without column 1 while ``GRID_VALID`` is set.
+     - high
+     - A job ends at its last step. Its last columns wait in a sum buffer and in the dividers while the next job starts, and the filter's datapath clock stays on until the last cell is written.
+     - ``make bench-schedule``: the bound R1.1-B check (no job replaced before its last step, every column of every written row reaches the grid store) on all twelve runs, 44 cycles at the least between a job's end and the next event (``wide``, ``frames``, ``gap``); ``gap`` and ``workload`` (65 x 193 frames back to back), ``wide`` (65 x 193 after 2,048 x 193)
+   * - R1.1-C
+     - See DR-24, found in the same review.
+     - high
+     - See DR-24.
+     - See DR-24.
+   * - R1.1-D
+     - With one sum buffer, a job's flush column waits for the dividers to take the column before it. At 65 x 193 the row job for grid row 1 then ends only 3 cycles before the first tail starts, and with a divider one cycle slower the tail replaces it: the ``wide`` run's 65 x 193 frame loses a column, and ``frames`` and ``gap`` give wrong chroma.
+     - high
+     - Two sum buffers. The flush column takes the second, so the job ends 20 cycles after its first step whatever the dividers are doing, and the first tail finds the first buffer free again.
+     - ``make bench-schedule`` (44 cycles between the row job's end and the tail); ``make bench-jobs-test``, which runs ``wide`` on a copy with one buffer and the slower divider and passes only when the R1.1-B check fails
+   * - R1.1-E
+     - A read request clears the valid bits of the words it names whenever it is granted, whether or not the filter takes the data. A column that waits for a free sum buffer with its request raised would clear its bins in every granted cycle, and read them as zero once it goes on.
+     - high
+     - The request is raised only for a step that can be taken in that cycle but for the grant: not while the copy has the port, and not while the column waits for a buffer.
+     - every run, whose cells would differ from the model's; ``make bench-stream``, every run's grid writes equal to release 1.0.1's
+   * - R1.1-F
+     - A job cut in the middle of a column, which only input that breaks the frame rules causes, would leave a buffer partly filled and the dividers waiting for a round that never comes, and every later column would be taken a round out of place, so frames after a legal one would still be wrong.
+     - medium
+     - A cut clears the stage valid bits, both buffers and the dividers. The column state ring needs no clear, because each job fills it afresh at its column 0 in whatever turn it has.
+     - ``sizes``, ``frames``, ``pix_reset`` (frames below the legal size followed by legal ones, which are checked)
 
 The budgets pass also found the accumulate loop's slack nearer 120 to 180 ps than the 250 ps first stated, because of the six-way macro select. The plan's figure was corrected, and the loop's placed slack is reported in the run records.
+
+Checked and found sound for release 1.1: 128-pixel cells (the accumulator spends at least 128 cycles in a column), the grid store's write buffer (a column at most every 28 cycles against at most three consecutive slice reads), the column 0 copy's use of the port, configuration changes at a frame boundary (each step carries its job's filter taps and each sum buffer its column's settings), and a pixel reset in the middle of a job (every control register of the filter returns to idle in one cycle).
 
 Checked and found sound: the 63-bit sums (16,384 x 1023 is below ``2 ** 24``) and the 15-bit count, memory capacity at 128-pixel cells, the parity banking of the eight corners, the one-row-behind overwrite, the 12-cycle latency split, port budgets against the mean clock arrival, pin counts on each edge, the IR drop of an M9 grid at 20 um pitch (about 0.4% per rail), scan chain lengths, and the size of the sign-off run.
