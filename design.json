@@ -10,7 +10,6 @@
     "rtl/cnr_input.sv",
     "rtl/cnr_splat.sv",
     "rtl/cnr_build_divider.sv",
-    "rtl/cnr_build_lane.sv",
     "rtl/cnr_filter.sv",
     "rtl/cnr_grid_store.sv",
     "rtl/cnr_slice_axis.sv",
