@@ -479,7 +479,7 @@ RELEASE_SRC := $(BENCH_CHECK)/release/src
 RELEASE_RTL = $(addprefix $(RELEASE_SRC)/,$(shell git show $(RELEASE_COMMIT):design.json \
 	| $(PYTHON) -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'))
 STREAM_MONITOR := tests/bench/cnr_grid_stream_mon.sv
-SCHEDULE_CHECKER := tests/bench/cnr_schedule_check.sv
+SCHEDULE_CHECKER := tests/bench/cnr_schedule_check.sv tests/bench/cnr_job_check.sv
 # $(call bench_check,TARGET,NAME,RTL,BOUND FILES,RUNS) builds or runs one build of tools/bench.mk
 bench_check = $(MAKE) --no-print-directory -f tools/bench.mk BENCH_DIR=$(BUILD)/tb BENCH_THREADS=$(THREADS) \
 	BENCH_CHECK_DIR=$(BENCH_CHECK)/$(2) BENCH_CHECK_RTL="$(3)" BENCH_CHECK_BINDS="$(4)" BENCH_CHECK_RUNS=$(5) $(1)
@@ -494,7 +494,7 @@ $(RELEASE_SRC)/.extracted:
 	@git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_SRC)
 	@touch $@
 
-.PHONY: bench-check-release-runs bench-check-work-runs bench-stream bench-schedule bench-stream-test bench-schedule-test
+.PHONY: bench-check-release-runs bench-check-work-runs bench-stream bench-schedule bench-stream-test bench-schedule-test bench-jobs-test
 bench-check-release-runs: $(RELEASE_SRC)/.extracted $(BENCH_CHECK_RUNS)
 	@echo "release $(RELEASE_COMMIT) RTL with the stream monitor, logs in $(BENCH_CHECK)/release/logs"
 	@$(call bench_check,bench-check-run,release,$(RELEASE_RTL),$(STREAM_MONITOR),$(BENCH_CHECK_RUNS))
@@ -510,7 +510,7 @@ bench-stream: bench-check-release-runs bench-check-work-runs
 
 # no filter read of a word after the accumulator's first write to it in the raw row being accumulated
 bench-schedule: bench-check-work-runs
-	@$(PYTHON) scripts/schedule_report.py --runs $(BENCH_CHECK_RUNS) --dir $(BENCH_CHECK)/work \
+	@$(PYTHON) scripts/schedule_report.py --jobs --runs $(BENCH_CHECK_RUNS) --dir $(BENCH_CHECK)/work \
 		--summary $(BENCH_CHECK)/schedule.tsv
 
 # the comparison must fail on a copy of a release stream with one cell changed, and with one write left out
@@ -548,6 +548,23 @@ bench-schedule-test:
 		echo "tests/cases/schedule_late_job.py: the schedule check passed, but it must fail"; exit 1; \
 	else \
 		$(call expect_failure,tests/cases/schedule_late_job.py,$(SCHEDULE_TEST)/report.log,^FAIL: test=gap: .*R1.1-A: filter read of slot); \
+	fi
+
+# the R1.1-B check must fail on a copy of this RTL with one sum buffer and a divider one cycle slower
+JOBS_TEST := $(BENCH_CHECK)/one_buffer_slow_divider
+JOBS_TEST_RUN := +test=wide
+JOBS_TEST_RTL = $(patsubst rtl/%,$(JOBS_TEST)/src/rtl/%,$(RTL_SOURCES))
+bench-jobs-test:
+	@mkdir -p $(JOBS_TEST)/src/rtl
+	@for file in $(filter-out rtl/cnr_filter.sv,$(RTL_SOURCES)); do \
+		cmp -s $$file $(JOBS_TEST)/src/$$file || cp -p $$file $(JOBS_TEST)/src/$$file; done
+	@$(PYTHON) tests/cases/filter_schedule_changed.py --one-buffer --slow-divider rtl/cnr_filter.sv $(JOBS_TEST)/src/rtl/cnr_filter.sv
+	@echo "$(JOBS_TEST_RUN)" > $(JOBS_TEST)/runs.txt
+	@$(call bench_check,bench-check-run,one_buffer_slow_divider,$(JOBS_TEST_RTL),$(SCHEDULE_CHECKER),$(JOBS_TEST)/runs.txt)
+	@if $(PYTHON) scripts/schedule_report.py --jobs --runs $(JOBS_TEST)/runs.txt --dir $(JOBS_TEST) > $(JOBS_TEST)/report.log; then \
+		echo "tests/cases/filter_schedule_changed.py: the job check passed, but it must fail"; exit 1; \
+	else \
+		$(call expect_failure,tests/cases/filter_schedule_changed.py,$(JOBS_TEST)/report.log,^FAIL: test=wide: .*R1.1-B: the job started at cycle [0-9]+ was replaced); \
 	fi
 
 # whole sign-off: the layout and its views from a clean checkout, the project's own checks and the sign-off command

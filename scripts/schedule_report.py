@@ -15,6 +15,8 @@ from pathlib import Path
 CHECK = re.compile(r"^CHECK schedule: (\d+) reads checked, (\d+) of the slot being accumulated, (\d+) rows, "
                    r"(\d+) violations; lead (.*); lead from a read before the row start (.*)$")
 LEAD = re.compile(r"^(\d+) cycles smallest of (\d+) \(cycle (\d+), (.*)\)$")
+JOBS = re.compile(r"^CHECK jobs: (\d+) jobs and (\d+) cells checked, (\d+) jobs cut, (\d+) excused after a small frame, "
+                  r"(\d+) failures, (\d+) writes of no job; spare (.*)$")
 
 
 def run_names(path):
@@ -39,6 +41,7 @@ def main():
     parser.add_argument("--runs", required=True, help="plusargs entries, one a line, as the bench runs them")
     parser.add_argument("--dir", required=True, type=Path, help="folder of the build's runs")
     parser.add_argument("--summary", type=Path, help="file for the table of the figures")
+    parser.add_argument("--jobs", action="store_true", help="also require the R1.1-B job check's closing line")
     arguments = parser.parse_args()
 
     failed = 0
@@ -55,7 +58,7 @@ def main():
         lines = log.read_text(errors="replace").splitlines()
         rc_file = arguments.dir / "logs" / f"{name}.rc"
         code = rc_file.read_text().strip() if rc_file.is_file() else "?"
-        errors = [line for line in lines if "%Error" in line or "R1.1-A" in line]
+        errors = [line for line in lines if "%Error" in line or "R1.1-A" in line or "R1.1-B" in line]
         bench_lines = [line for line in lines if not line.startswith(("- ", "CHECK "))]
         bench_pass = (bool(bench_lines) and bench_lines[-1] == "BENCH PASS" and code == "0"
                       and not any("BENCH FAIL" in line for line in lines))
@@ -79,6 +82,21 @@ def main():
             if reads == 0:
                 problems.append("no filter read was checked")
             figures = (reads, reads_slot, rows, job, copy)
+        check_text = ""
+        if arguments.jobs:
+            job_checks = [JOBS.match(line) for line in lines if line.startswith("CHECK jobs:")]
+            if not job_checks or not job_checks[-1]:
+                problems.append("no readable 'CHECK jobs' line: the run stopped before its end")
+            else:
+                jobs, cells, cuts, excused, job_failures, unmatched = (int(job_checks[-1].group(i)) for i in range(1, 7))
+                if job_failures:
+                    problems.append(f"{job_failures} R1.1-B failures")
+                if unmatched:
+                    problems.append(f"{unmatched} grid writes belong to no job")
+                if jobs == 0:
+                    problems.append("no written job was checked")
+                check_text = (f"; R1.1-B: {jobs} jobs and {cells} cells checked, {cuts} cut, {excused} excused, "
+                              f"spare before the next event {job_checks[-1].group(7)}")
         if not bench_pass:
             problems.append(f"the bench failed (exit {code}, see {log})")
         if figures:
@@ -98,10 +116,10 @@ def main():
             text = "no figures"
             table.append(f"{name}\t\t\t\t\t\t\t{'pass' if bench_pass else 'FAIL'}\tFAIL")
         if problems:
-            print(f"FAIL: {name}: {'; '.join(problems)}; {text}")
+            print(f"FAIL: {name}: {'; '.join(problems)}; {text}{check_text}")
             failed += 1
         else:
-            print(f"{name}: pass, {text}")
+            print(f"{name}: pass, {text}{check_text}")
     if arguments.summary:
         arguments.summary.write_text("\n".join(table) + "\n")
     runs = len(run_names(arguments.runs))
