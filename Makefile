@@ -550,6 +550,31 @@ bench-schedule-test:
 		$(call expect_failure,tests/cases/schedule_late_job.py,$(SCHEDULE_TEST)/report.log,^FAIL: test=gap: .*R1.1-A: filter read of slot); \
 	fi
 
+# Seven and eight bins against release 1.0.1 at the same setting, both RTLs copied with LUMA_BINS set. The
+# bench's model has six bins, so both stop at its mismatch limit at one time, and only writes that both
+# made are compared; the shared filter writes later than the release's, so it may have made fewer.
+STREAM_BINS ?= 8
+BINS_CHECK := $(BENCH_CHECK)/bins$(STREAM_BINS)
+BINS_RELEASE_RTL = $(patsubst $(RELEASE_SRC)/%,$(BINS_CHECK)/release/src/%,$(RELEASE_RTL))
+BINS_WORK_RTL = $(patsubst rtl/%,$(BINS_CHECK)/work/src/rtl/%,$(RTL_SOURCES))
+.PHONY: bench-stream-bins
+bench-stream-bins: $(RELEASE_SRC)/.extracted $(BENCH_CHECK_RUNS)
+	@for side in release work; do mkdir -p $(BINS_CHECK)/$$side/src/rtl; done
+	@for file in $(RELEASE_SRC)/rtl/*.sv; do cmp -s $$file $(BINS_CHECK)/release/src/rtl/$$(basename $$file) \
+		|| cp -p $$file $(BINS_CHECK)/release/src/rtl/; done
+	@for file in $(RTL_SOURCES); do cmp -s $$file $(BINS_CHECK)/work/src/$$file || cp -p $$file $(BINS_CHECK)/work/src/$$file; done
+	@for side in release work; do \
+		sed 's/parameter int LUMA_BINS = 6/parameter int LUMA_BINS = $(STREAM_BINS)/' $(BINS_CHECK)/$$side/src/rtl/natal_cnr.sv \
+			> $(BINS_CHECK)/$$side/natal_cnr.sv.new; \
+		grep -q 'LUMA_BINS = $(STREAM_BINS)' $(BINS_CHECK)/$$side/natal_cnr.sv.new || { echo "no LUMA_BINS default to set"; exit 1; }; \
+		cmp -s $(BINS_CHECK)/$$side/natal_cnr.sv.new $(BINS_CHECK)/$$side/src/rtl/natal_cnr.sv \
+			|| mv $(BINS_CHECK)/$$side/natal_cnr.sv.new $(BINS_CHECK)/$$side/src/rtl/natal_cnr.sv; \
+	done
+	@$(call bench_check,bench-check-run,bins$(STREAM_BINS)/release,$(BINS_RELEASE_RTL),$(STREAM_MONITOR),$(BENCH_CHECK_RUNS))
+	@$(call bench_check,bench-check-run,bins$(STREAM_BINS)/work,$(BINS_WORK_RTL),$(STREAM_MONITOR),$(BENCH_CHECK_RUNS))
+	@$(PYTHON) scripts/compare_grid_streams.py --prefix --runs $(BENCH_CHECK_RUNS) --release $(BINS_CHECK)/release \
+		--work $(BINS_CHECK)/work --summary $(BINS_CHECK)/streams.tsv
+
 # the R1.1-B check must fail on a copy of this RTL with one sum buffer and a divider one cycle slower
 JOBS_TEST := $(BENCH_CHECK)/one_buffer_slow_divider
 JOBS_TEST_RUN := +test=wide

@@ -290,110 +290,154 @@ The other runs pass with each fault. For the first fault these include ``sizes``
 Bound checks
 ------------
 
-Two checks are bound into ``natal_cnr`` with ``bind`` from ``tests/bench/``, beside the locked bench, model and stimulus, which they leave unchanged. They read internal RTL signals, so they are not in ``design.json``'s bench, whose runs also take the netlists, and the sign-off never runs them. ``make bench-stream`` and ``make bench-schedule`` run all twelve runs of ``design.json`` in the two-state simulator as ``tools/bench.mk`` does, ``THREADS`` side by side. The release 1.0.1 RTL is taken from ``d0109a9`` with ``git archive`` into ``build/bench_check/release/src`` and built with the stream monitor; this RTL is built with the monitor and the schedule checker. Each build is made once and remade only when one of its sources changes, and both targets in one ``make`` share the runs of this RTL. From an empty build folder the two targets took 3.5 minutes at ``THREADS=3``: about 90 s for each build and 25 to 30 s for each set of twelve runs. Logs, streams and the tables ``streams.tsv`` and ``schedule.tsv`` are in ``build/bench_check/``.
+Three checks are bound into ``natal_cnr`` with ``bind`` from ``tests/bench/``, beside the locked bench, model and stimulus, which they leave unchanged. They read internal RTL signals, so they are not in ``design.json``'s bench, whose runs also take the netlists, and the sign-off never runs them. ``make bench-stream`` and ``make bench-schedule`` run all twelve runs of ``design.json`` in the two-state simulator as ``tools/bench.mk`` does, ``THREADS`` side by side. The release 1.0.1 RTL is taken from ``d0109a9`` with ``git archive`` into ``build/bench_check/release/src`` and built with the stream monitor. This RTL is built with the monitor and both schedule checks. Each build is made once and remade only when one of its sources changes. From an empty build folder the two targets take about 4 minutes at ``THREADS=4``. Logs, streams and the tables ``streams.tsv`` and ``schedule.tsv`` are in ``build/bench_check/``.
 
 Grid write stream
 ~~~~~~~~~~~~~~~~~
 
 ``cnr_grid_stream_mon.sv`` writes every cycle with ``flt_wr_valid`` to a file, one line a write with the cycle, row, column and the 256-bit ``flt_wr_cells``. ``scripts/compare_grid_streams.py`` compares each run's stream with the release's: for every (row, column) address the ordered sequence of cells must be equal, and so must the count of writes, while the cycles and the order across addresses may differ. It prints one line a run and fails on any difference, naming the first address, which write of it, and the first bin that differs. ``make bench-stream-test`` changes a copy of the release stream of ``gap``, once with one bit of a bin 1 cell flipped and once with the last write to one address left out, and passes only when the comparison fails naming that address (``tests/cases/grid_stream_changed.py``).
 
+This is the proof that the shared filter of release 1.1 computes the grid of release 1.0.1: on every run its writes equal the release's cell for cell (``streams: 12 of 12 runs equal``, 1,138 writes at commit ``10bc161``).
+
 Schedule of the filter's reads (R1.1-A)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``cnr_schedule_check.sv`` fails with ``$error`` when the filter reads an accumulator word after the accumulator's first write to it in the raw row being accumulated. It keeps one bit per 10-bit key ``{slot, column parity, column / 2, bin}``, set by the accumulator's write (``u_splat``'s stage 4, ``a4_valid`` and ``a4_key``) and cleared all at once when ``row_start`` brings the first pixel of a new raw row or frame to the accumulator's input, and by reset. It keeps its own copy of stages 2 to 4, in which each pixel carries the row it belongs to, so the previous row's writes in the three cycles after ``row_start`` do not set bits of the new row; the copy must equal ``u_splat``'s stage 4 in every cycle, or the check stops with an error. A granted read (``rd_grant`` with ``rd_req``, for each slot named, at ``{slot, rd_parity, rd_addr}``) fails when its word's bit is set or the new row writes the word in the same cycle. At the end each run prints the reads checked and the smallest lead, in cycles, from a row job's read of a word (a read in the same row) to the new row's first write to it. ``make bench-schedule-test`` builds a copy of this RTL in the build folder with the row jobs started 400 cycles late (``tests/cases/schedule_late_job.py``) and passes only when the check fails on ``gap``: it stops at cycle 13345 on a read of slot 2, column 1, bin 4, 291 cycles after the first row of the next frame wrote that word.
+``cnr_schedule_check.sv`` fails with ``$error`` when the filter reads an accumulator word after the accumulator's first write to it in the raw row being accumulated. It keeps one bit per 10-bit key ``{slot, column parity, column / 2, bin}``, set by the accumulator's write (``u_splat``'s stage 4, ``a4_valid`` and ``a4_key``) and cleared all at once when ``row_start`` brings the first pixel of a new raw row or frame to the accumulator's input, and by reset. It keeps its own copy of stages 2 to 4, in which each pixel carries the row it belongs to, so the previous row's writes in the three cycles after ``row_start`` do not set bits of the new row. The copy must equal ``u_splat``'s stage 4 in every cycle, or the check stops with an error. A granted read (``rd_grant`` with ``rd_req``, for each slot named, at ``{slot, rd_parity, rd_addr}``) fails when its word's bit is set or the new row writes the word in the same cycle. At the end each run prints the reads checked and the smallest lead, in cycles, from a row job's read of a word (a read in the same row) to the new row's first write to it. ``make bench-schedule-test`` builds a copy of this RTL in the build folder with the row jobs started 400 cycles late (``tests/cases/schedule_late_job.py``) and passes only when the check fails on ``gap``.
 
-On release 1.0.1 both targets pass. The streams of this RTL equal the release's, since the RTL is the same, and the schedule check finds no violation.
+Jobs of the filter (R1.1-B)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cnr_job_check.sv`` fails when a job is replaced before its last step (``u_filter.job_cut``), or when a column of a job that writes its row never reaches the grid store. Columns leave the filter in job order, so a job is judged at the first write of a later job's row, and a job still open when the run ends is judged once it has had 64 cycles a column. A frame under two cells wide or four cells high leaves the next frame unspecified, so a miss in such a frame or in the two after it is counted as excused instead. Each run prints the jobs and cells checked, the cuts, and the fewest cycles between a job's last step and the event that starts the next job. ``make bench-jobs-test`` builds a copy with one sum buffer and a divider one cycle slower (``tests/cases/filter_schedule_changed.py``) and passes only when the check fails on ``wide`` with a replaced job.
+
+Figures of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+All three checks pass on every run at ``10bc161``. The grid writes are those of release 1.0.1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 16 16 14 18
+   :widths: 22 16 14 14 16 18
 
    * - Run
      - Grid writes (addresses)
      - Reads checked
-     - Of the slot being accumulated
      - Smallest lead
-     - Words with a lead
+     - Jobs and cells checked
+     - Fewest spare cycles
    * - ``workload``
      - 70 (20)
-     - 7,744
-     - 224
-     - 50
-     - 131
+     - 5,808
+     - 51
+     - 14, 70
+     - 2,414
    * - ``cells``
      - 60 (8)
-     - 15,592
-     - 112
-     - 50
-     - 62
+     - 11,694
+     - 51
+     - 30, 60
+     - 139
    * - ``pix_reset``
      - 28 (8)
-     - 13,768
-     - 48
-     - 115
-     - 12
+     - 10,326
+     - 116
+     - 11, 22
+     - 108
    * - ``ring_reset``
      - 32 (8)
-     - 7,232
-     - 64
-     - 50
-     - 32
+     - 5,424
+     - 51
+     - 16, 32
+     - 60
    * - ``ring``
      - 18 (8)
-     - 5,272
-     - 32
-     - 50
-     - 7
+     - 3,954
+     - 51
+     - 10, 18
+     - 60
    * - ``sizes``
      - 62 (36)
-     - 10,464
-     - 64
-     - 50
-     - 39
+     - 7,848
+     - 51
+     - 17, 62 (4 excused)
+     - 139
    * - ``wide``
      - 332 (128)
-     - 13,304
-     - 1,016
-     - 50
-     - 488
+     - 9,978
+     - 51
+     - 15, 330
+     - 44
    * - ``tall``
      - 140 (64)
-     - 43,920
-     - 520
-     - 50
-     - 142
+     - 32,940
+     - 51
+     - 70, 140
+     - 2,027
    * - ``frames``
      - 218 (27)
-     - 37,768
-     - 680
-     - 50
-     - 218
+     - 28,326
+     - 51
+     - 77, 218
+     - 44
    * - ``gap``
      - 72 (8)
-     - 25,336
-     - 144
-     - 50
-     - 43
+     - 19,002
+     - 51
+     - 34, 68
+     - 44
    * - ``random`` seed 1
      - 52 (12)
-     - 11,144
-     - 120
-     - 50
-     - 65
+     - 8,358
+     - 51
+     - 22, 52
+     - 377
    * - ``random`` seed 2
      - 54 (12)
-     - 11,152
-     - 128
-     - 51
-     - 58
+     - 8,364
+     - 52
+     - 22, 54
+     - 95
 
-The smallest lead, 50 cycles, is at column 1, bin 5, at 64-pixel cells. Counting from the cycle in which ``row_start`` reaches the accumulator, the row job's first read is at cycle 4 and column 1 starts at cycle 12, so bin 5 goes at cycle 17, and the row's first column 1 pixel is written at cycle 67. Bins 6 and 7 are never written with six bins; a bin 7 would have 48. The column 0 copy at the end of the line before reads bin 5 of column 0 six cycles before the new row first writes it, which the check keeps apart because it comes before the row start.
+The smallest lead, 51 cycles, is at column 1, bin 5, at 64-pixel cells: a job reads columns 0 to 2 at once, and the accumulator writes column 1 first 64 cycles after its row start. The fewest spare cycles, 44, fall between the row job of a one-line last row at 65 pixels and the first tail job of the next frame. No run cuts a job.
+
+The two schedule changes that R1.1-A and R1.1-B rest on, a slower divider and a single buffer, were run as copies of the RTL (``tests/cases/filter_schedule_changed.py``, ``make bench-jobs-test`` for the last):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - R1.1-A smallest lead
+     - R1.1-B fewest spare cycles
+     - Result
+   * - as built
+     - 51
+     - 44
+     - both pass, all runs
+   * - divider one cycle slower (8 cycles a bin)
+     - 51
+     - 44
+     - both pass, all runs
+   * - one sum buffer
+     - 21
+     - 3
+     - both pass, all runs
+   * - one sum buffer and the slower divider
+     - 26 where measured
+     - none
+     - R1.1-B fails on ``wide`` (a job replaced 65 cycles after it started), and ``frames`` and ``gap`` give wrong chroma
+
+Neither change alone makes a check fail, because the second buffer and the three columns read at once leave the margins above. The R1.1-A check fails on the late-job copy, and the R1.1-B check on the copy with both changes.
 
 What they do not check:
 
 * The stream is only the grid store's input. Cycles are ignored, so a filter that writes a column later, which changes what the slice reads in between, passes this check and is left to the bench's output compare. Jobs that write nothing (after a too-large frame), the clears of the slots and the read data are not compared, except through the cells of later rows. Equality is with release 1.0.1, not with the model.
-* The schedule check covers R1.1-A alone. It does not check the opposite order, that a row job reads the completed row only after the accumulator's last write to it (DR-18, checked by the ``gap`` run's output), nor that the column 0 copy reads before ``row_start`` clears the column (its lead is only measured), nor that every word is read and cleared once.
-* Both checks see only the inputs of the twelve runs at six bins, in two states on the RTL; the lead is the smallest these runs give, not a worst case found for legal input. The schedule check rests on ``u_splat``'s stage 4 timing, which its own copy of the pipeline guards.
+* The R1.1-A check does not check the opposite order, that a row job reads the completed row only after the accumulator's last write to it (DR-18, checked by the ``gap`` run's output), nor that the column 0 copy reads before ``row_start`` clears the column (its lead is only measured), nor that every word is read and cleared once.
+* No run cuts a job, so the datapath's clear after a cut (R1.1-F) is run only through the same clear at reset.
+* The checks see only the inputs of the twelve runs at six bins, in two states on the RTL. The lead and the spare cycles are the smallest these runs give, not a worst case found for legal input.
+
+Seven and eight bins
+~~~~~~~~~~~~~~~~~~~~
+
+The release keeps six bins, and the bench and model check six. ``make bench-stream-bins STREAM_BINS=N`` copies both RTLs into the build folder with ``LUMA_BINS`` set to ``N`` in ``natal_cnr`` and compares their grid streams over the twelve runs. The model then disagrees with both from the first sliced frame, so every run stops at its limit of mismatches at the same time in both, and only the writes that both made before then are compared (``--prefix``): 254 writes at seven bins and 253 at eight, all equal, at ``10bc161``. This runs the second divider pair, but it is a short check, and the cells of seven and eight bins are not compared with a model.
 
 Coverage and mutants
 --------------------

@@ -46,6 +46,14 @@ def read_stream(folder, name):
     return writes, None
 
 
+def finish_time(folder, name):
+    for line in (folder / "logs" / f"{name}.log").read_text(errors="replace").splitlines():
+        match = re.match(r"^- Verilator: \$finish at (\S+);", line)
+        if match:
+            return match.group(1)
+    return None
+
+
 def by_address(writes):
     table = OrderedDict()
     for row, column, cells in writes:
@@ -57,8 +65,9 @@ def cell(cells, bin_index):
     return (cells >> (32 * bin_index)) & 0xFFFFFFFF
 
 
-def first_difference(reference, other):
-    """First difference in the reference stream's order, then writes only the other stream has."""
+def first_difference(reference, other, prefix=False):
+    """First difference in the reference stream's order, then writes only the other stream has. With
+    prefix, a write that one stream has past the other's last write to that address is not a difference."""
     ref_table, other_table = by_address(reference), by_address(other)
     seen = {}
     for row, column, cells in reference:
@@ -67,6 +76,8 @@ def first_difference(reference, other):
         others = other_table.get((row, column), [])
         total = len(ref_table[(row, column)])
         if index >= len(others):
+            if prefix:
+                continue
             return (f"row {row} column {column}: write {index + 1} of {total} in the release is missing "
                     f"(the work stream has {len(others)} writes there)")
         if others[index] != cells:
@@ -80,7 +91,7 @@ def first_difference(reference, other):
         index = seen.get((row, column), 0)
         seen[(row, column)] = index + 1
         total = len(ref_table.get((row, column), []))
-        if index >= total:
+        if index >= total and not prefix:
             return (f"row {row} column {column}: write {index + 1} in the work stream has none in the release "
                     f"(the release has {total} writes there), bin 0 is {cell(cells, 0):08x}")
     return None
@@ -92,6 +103,8 @@ def main():
     parser.add_argument("--release", required=True, type=Path, help="folder of the reference build's runs")
     parser.add_argument("--work", required=True, type=Path, help="folder of the compared build's runs")
     parser.add_argument("--summary", type=Path, help="file for the table of writes per run")
+    parser.add_argument("--prefix", action="store_true",
+                        help="runs that both stopped at the same time before their end: compare the writes both made")
     arguments = parser.parse_args()
 
     failed = 0
@@ -105,9 +118,13 @@ def main():
             table.append(f"{name}\t\t\t\tFAIL")
             failed += 1
             continue
-        difference = first_difference(release, work)
+        difference = first_difference(release, work, arguments.prefix)
         addresses = len(by_address(release))
-        if difference is None and len(release) != len(work):
+        if arguments.prefix:
+            ends = [finish_time(folder, name) for folder in (arguments.release, arguments.work)]
+            if None in ends or ends[0] != ends[1]:
+                difference = difference or f"the runs did not stop at one time ({ends[0]} and {ends[1]})"
+        elif difference is None and len(release) != len(work):
             difference = f"{len(work)} writes for {len(release)}"
         if difference:
             print(f"FAIL: {name}: {difference}; {len(work)} writes, {len(release)} in the release")
