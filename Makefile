@@ -532,6 +532,12 @@ bench-stream-test:
 			$(call expect_failure,tests/cases/grid_stream_changed.py --$$mode,$$folder/compare.log,^FAIL: $(STREAM_TEST_RUN): row [0-9]+ column [0-9]+.*$$reason); \
 		fi; \
 	done
+	@if $(PYTHON) scripts/compare_grid_streams.py --prefix --runs $(STREAM_TEST)/cell/runs.txt --release $(BENCH_CHECK)/release \
+		--work $(STREAM_TEST)/cell > $(STREAM_TEST)/cell/compare_prefix.log; then \
+		echo "tests/cases/grid_stream_changed.py --cell: the comparison of writes made by both passed, but it must fail"; exit 1; \
+	else \
+		$(call expect_failure,tests/cases/grid_stream_changed.py --cell (--prefix),$(STREAM_TEST)/cell/compare_prefix.log,^FAIL: $(STREAM_TEST_RUN): row [0-9]+ column [0-9]+.*bin 1 is); \
+	fi
 
 # the schedule check must fail on a copy of this RTL whose row jobs start 400 cycles late
 SCHEDULE_TEST := $(BENCH_CHECK)/late_job
