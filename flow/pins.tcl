@@ -4,10 +4,15 @@ set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 
+# a pattern that matches no port stops the floorplan, instead of leaving those pins to chance
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
-    foreach port [lsort -dictionary [get_ports $pattern]] {
+    set ports [get_ports -quiet $pattern]
+    if {[llength $ports] == 0} {
+      utl::error FLW 5 "no port matches '$pattern', so its pins cannot be placed"
+    }
+    foreach port [lsort -dictionary $ports] {
       lappend names [get_name $port]
     }
   }
