@@ -96,6 +96,10 @@ foreach inst [$block getInsts] {
       set nearest $other_left
     }
   }
+  # a mirrored macro faces its channel east, so it needs an unmirrored macro across it
+  if {$nearest eq ""} {
+    utl::error FLW 17 [format "[$inst getName] (MY, x %.3f to %.3f um) has no unmirrored macro to its east across a pin channel" $left $right]
+  }
   set key [list $right $nearest]
   if {[dict exists $channels $key]} {
     lassign [dict get $channels $key] low high
