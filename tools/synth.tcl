@@ -64,6 +64,23 @@ while {[gets $netlist line] >= 0} {
 }
 close $netlist
 
+# a line of the netlist that the pattern above misses would drop a cell from the count and the SLVT share
+# without a word, so the count must equal the cells that report_results gives
+set synthesized ""
+set results [open $out_dir/results.rpt]
+while {[gets $results line] >= 0} {
+  regexp {^cells\s+([0-9]+)$} $line -> synthesized
+}
+close $results
+if {$synthesized eq ""} {
+  puts "Error: no line 'cells N' in $out_dir/results.rpt, so the count of netlist.v cannot be checked"
+  exit 1
+}
+if {$total != $synthesized} {
+  puts "Error: counted $total cells in $out_dir/netlist.v, but report_results gives $synthesized: a line of the netlist was not read"
+  exit 1
+}
+
 set report [open $out_dir/units.rpt w]
 puts $report [format "%-18s %8s" unit cells]
 foreach unit [lsort [dict keys $units]] {
