@@ -26,8 +26,10 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORE_WIDTH = 265.464
 export CORE_HEIGHT = 166.05
 export CORE_MARGIN = 2.16
-export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN)" | bc)
-export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN)" | bc)
+# die and core by bc, stopping on anything that is not a number
+natal_sum = $(if $(1),$(or $(shell echo "$(1)" | bc 2>/dev/null | grep -E '^[0-9]*\.?[0-9]+$$'),$(error flow/config.mk: bc gave no number for "$(1)": is bc installed, and are CORE_WIDTH, CORE_HEIGHT and CORE_MARGIN numbers?)))
+export DIE_AREA = 0 0 $(call natal_sum,$(CORE_WIDTH) + 2 * $(CORE_MARGIN)) $(call natal_sum,$(CORE_HEIGHT) + 2 * $(CORE_MARGIN))
+export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(call natal_sum,$(CORE_WIDTH) + $(CORE_MARGIN)) $(call natal_sum,$(CORE_HEIGHT) + $(CORE_MARGIN))
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
