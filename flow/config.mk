@@ -31,7 +31,7 @@ natal_sum = $(if $(1),$(or $(shell echo "$(1)" | bc 2>/dev/null | grep -E '^[0-9
 export DIE_AREA = 0 0 $(call natal_sum,$(CORE_WIDTH) + 2 * $(CORE_MARGIN)) $(call natal_sum,$(CORE_HEIGHT) + 2 * $(CORE_MARGIN))
 export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(call natal_sum,$(CORE_WIDTH) + $(CORE_MARGIN)) $(call natal_sum,$(CORE_HEIGHT) + $(CORE_MARGIN))
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/tools/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.5
@@ -44,6 +44,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 export NATAL_M9_PITCH = 10.0
 
 # placement
+# repairs keep INVx1 out of their choice, since they built two of them where one buffer serves (22,432
+# INVx1 from global placement on R12); synthesis still maps to INVx1
+override DONT_USE_CELLS += INVx1_ASAP7_75t_*
 # the chains are stitched by location once the first global placement is known, and the spare
 # groups then go on a grid over the core
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
@@ -51,7 +54,12 @@ export NATAL_SPARE_COLUMNS = 21
 export NATAL_SPARE_ROWS = 13
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_DENSITY = 0.62
-export GPL_TIMING_DRIVEN = 1
+# Global placement is not timing-driven. Its timing-driven repair holds every data net to 0.625 of the slew
+# limit, 50 ps against the specification's 80 ps, which no limit asks for, and it has no setting for that
+# margin. Turning only that repair off still strips synthesis' buffer trees and leaves line_row_parity on
+# 1,025 pins, which the repair after placement does not split. Slew, capacitance and fanout are repaired
+# to the limits after placement, and setup after them.
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 

@@ -374,6 +374,27 @@ for {set position 0} {$position < $chain_count} {incr position} {
     $scan_out connect $out_net
   }
   set tie [driver_of $out_net]
+  # buffers that synthesis put between the tie cell and the port go first (global placement removes them
+  # only when it is timing-driven)
+  while {$tie ne "NULL" && [string match BUF* [[[$tie getInst] getMaster] getName]]} {
+    set port_buffer [$tie getInst]
+    set buffer_input [$port_buffer findITerm A]
+    set input_net [$buffer_input getNet]
+    if {$input_net eq "NULL" || [llength [$out_net getITerms]] != 1} {
+      utl::error FLW 28 "scan_out\[$index\] is driven by the buffer [$port_buffer getName], which does not lead only from a tie cell to the port"
+    }
+    odb::dbInst_destroy $port_buffer
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        utl::error FLW 28 "scan_out\[$index\]: the net before the buffer [$input_net getName] has other loads"
+      }
+    }
+    set tie [driver_of $input_net]
+    odb::dbNet_destroy $input_net
+    if {$tie ne "NULL"} {
+      $tie connect $out_net
+    }
+  }
   if {$tie ne "NULL"} {
     set tie_inst [$tie getInst]
     if {![string match TIE* [[$tie_inst getMaster] getName]]} {
