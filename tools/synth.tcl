@@ -32,7 +32,10 @@ foreach gate [get_cells -hierarchical -quiet *u_icg] {
 
 # a higher price on leakage holds SLVT to its share of the cells
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
-synthesize -stages $out_dir/stages
+# high effort: at medium the netlist missed the clock by 35 ps by gatesyn's own estimate (FLOW-040), and
+# the setup repair after placement then rebuffered some 20,000 nets; high misses by 19 ps with 1,909 fewer
+# cells, and that repair adds 301 buffers
+synthesize -effort high -stages $out_dir/stages
 
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cell_usage.rpt
