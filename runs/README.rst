@@ -150,3 +150,12 @@ Each row is one run of the flow or of synthesis that decided something. Slack is
      - 6 single tracks
      - 0
      - 44,080 core
+   * - :doc:`r14_repair`
+     - ``a845e0d``, flow at ``36bb37e``, synthesis at ``fbf357d``
+     - placement, 102,717 placed standard cells (P2)
+     - +33.5 (placed wires)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 44,080 core
