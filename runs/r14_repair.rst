@@ -12,6 +12,8 @@ The same repair built its buffer stages from two INVx1 in series. Synthesis maps
 
 The slew repairs that remain are needed. On a placement without any repair, 6,687 of the 12,518 full-adder outputs exceed 80 ps at ``SS_aged``, and so do the x1 complex gates (AO32, AO331, AO332, NOR2) and the flop outputs with two to eight loads. Synthesis counts 14,875 nets over 80 ps in its own estimate and leaves them to layout. It writes the same netlist under a 60 ps limit, so the transition limit of the constraints does not steer it (tools notes, Placement repairs). Upsizing the x1 gates in synthesis removed none of these repairs (15,018 slew nets against 15,349).
 
+Synthesis leaves few nets for the placer to split. Besides the clocks, only ``scan_en`` (11,880 enable pins, added with the scan flops at the floorplan) has more than 100 loads, and the stitching builds its tree. The seven clock-gate enables and the synchronous resets reach at most a few dozen pins. Synthesis builds the other wide nets as buffer trees of up to 46 loads, 408 nets over the fanout of 24 by its own count, and the design repair splits what is left of them (204 fanout nets on P2). The one wide net that mattered, ``line_row_parity`` of the column cache with 1,025 pins, is split only because synthesis' tree is now kept.
+
 The setup repair after placement was the second large step. With synthesis at medium effort the netlist missed the clock by 35 ps by synthesis' own estimate, and the repair started at -404.6 ps on 2,333 endpoints and inserted 20,690 buffers (4,948 out) to end at +35.9 ps. At high effort synthesis misses by 19 ps, its buffering step does not pay and is taken back, and the repair closes by sizing and rebuilt logic with 301 buffers.
 
 Crosstalk was looked for and not found. Turning off the router's noise cures changed no cell at global placement or at the design repair, and the slew edge above did not move with them. They are turned off all the same, because no limit asks for them.
