@@ -104,6 +104,9 @@ foreach inst [$block getInsts] {
 # logic and pins stay as they are, so that the patch is sizes, buffers and threshold voltages
 remove_fillers
 global_route -start_incremental
+
+# placement repairs transitions to the limit, not below it, so routed wires can leave a load a few ps over
+repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS) -verbose
 
