@@ -147,6 +147,7 @@ Settings changed
 - The router's noise cures are off from the floorplan on.
 - Synthesis runs at high effort (its own commit, ``fbf357d``).
 - The scan-out tie of each chain may now sit behind a buffer of synthesis, which the stitching removes, because no placement step removes it any more.
+- The design repair runs once more after the repairs on the global routes, and in the ECO before setup and hold (see Result).
 
 P1 has the flow changes alone. P2 adds synthesis at high effort and is the result. P3 built the scan-enable tree at the specification's fanout of 24 instead of 12 (516 buffers instead of 1,080), but the design repair then added 860 more buffers for slew at its leaves, so P3 ended with 410 more cells than P2 and was taken back.
 
@@ -164,13 +165,53 @@ A few lines from the placement reports of P2 (``place_timing.rpt`` and the stitc
 Result
 ------
 
-P2 places 102,717 standard cells, 20,000 fewer than R12. That is 1.303 times the 78,819 cells of release 1.0.1 and 1.336 times its own synthesis of 76,910, so the target of 1.3 times is missed by 252 and 2,734 cells. Setup is met at placement with +33.5 ps. What limits it are the slew repairs at 80 ps (15,674 cells, most of them one buffer behind a full adder or a flop output) and the setup repair's rebuilt logic (7,327). Both come from the netlist: synthesis leaves 14,875 nets over the transition limit and misses the clock by 19 ps by its own estimate. Cell area did not fall with the count (27,514 against 27,536 um2 of design area at placement), since buffers replace pairs of small inverters and the setup repair upsizes, and SLVT rose from 12.2% to 14.9% of the cells.
+P2 places 102,717 standard cells, 20,000 fewer than R12. That is 1.303 times the 78,819 cells of release 1.0.1 and 1.336 times its own synthesis of 76,910, so the target of 1.3 times is missed by 252 and 2,734 cells. Setup is met at placement with +33.5 ps. What limits it are the slew repairs at 80 ps (15,674 cells, most of them one buffer behind a full adder or a flop output) and the setup repair's rebuilt logic (7,327). Both come from the netlist, since synthesis leaves 14,875 nets over the transition limit and misses the clock by 19 ps by its own estimate.
+
+P2 was taken on through the clock tree, global and detailed routing and the ECO. Two repairs were added on the way, because placement no longer leaves slews 30 ps under the limit. After the setup and hold repairs on the global routes, 44 load pins read up to 87.5 ps (R12 left 1), and the design repair now runs once more after them. On the routed layout the flow's extraction read 14 load pins up to 81.55 ps (R12's worst was 70.2 ps), and the ECO now runs the design repair before setup and hold. Both leave no slew, capacitance or fanout violation.
+
+.. list-table:: P2 through the ECO against R12
+   :header-rows: 1
+
+   * - Step
+     - Figure
+     - R12
+     - P2
+   * - clock tree
+     - standard cells, setup and hold on placed wires (ps)
+     - 123,786, +13.73, +7.04
+     - 104,710, +6.66, +6.75
+   * - global route
+     - standard cells, setup and hold on global routes (ps)
+     - 124,266, +8.05, +8.12
+     - 105,708, +10.21, +7.92
+   * - global route
+     - gcell overflow (total), wire length (um)
+     - 6, 841,360
+     - 125, 928,188
+   * - detailed route
+     - router violations, wire length (um)
+     - 0, 655,842
+     - 0, 733,582
+   * - ECO, extracted wires
+     - setup at ``SS_aged`` and hold at ``FF`` (ps)
+     - +5.69, +11.24
+     - +5.99, +11.12
+   * - ECO, extracted wires
+     - worst data transition (ps)
+     - 70.2
+     - 79.6
+   * - ECO, extracted wires
+     - cell area (um2), leakage at ``SS_aged`` (mW)
+     - 14,657.7, 2.860
+     - 14,771.4, 2.930
+
+The cell count fell by 15% through routing, but the cell area rose by 0.8% and leakage by 2.4%, so no area or power was recovered. Buffers replaced pairs of small inverters, the repairs sized cells up, and SLVT rose from 12.2% to 14.9% of the placed cells. The routed wire is 12% longer, since placement no longer weights nets by timing, and the global routes overflow in 125 gcells against 6, 76 of them on M6. The detailed router still finished with no violation.
 
 Not checked
 -----------
 
-- The clock tree, routing, ECO and sign-off of the new flow. Hold, the transitions after routing, DRC and the SLVT share of the final layout are not known.
-- The equivalence check of the placed netlist, which the 5,378 rebuilt cones make slower.
-- Power and static drop, so the power side of the recovery is not shown.
-- Other seeds of placement, and the RTL being rewritten, on which the two causes are expected to hold but were not tried.
-- Whether the noise cures insert cells at the clock tree, global routing or the ECO.
+- The sign-off of the new layout beyond the checks named below, and DRC, IR drop and the project's own checks (SLVT share, clock trunks, scan chains) on it.
+- Dynamic power. The longer wire can cost more of it than the fewer cells save.
+- The equivalence check of the placed netlist, which the 5,378 rebuilt cones make slower, and synthesis at high effort on the equivalence run in CI.
+- Other placement seeds, and the RTL being rewritten, on which the two causes are expected to hold but were not tried.
+- Whether the noise cures would have inserted cells at the clock tree, global routing or the ECO.
