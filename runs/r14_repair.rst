@@ -139,6 +139,12 @@ The design repair also counts nets that meet their limit by the estimate but clo
      - +33.5
      - +31.7
 
+The census of every stage by ``make cell-growth`` follows, for R12 and for P2 through the ECO. It counts the 1,452 spare cells with global placement, and its cell area is that of the standard cells.
+
+.. include:: r14_growth_r12.rst
+
+.. include:: r14_growth.rst
+
 Settings changed
 ----------------
 
