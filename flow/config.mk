@@ -31,6 +31,7 @@ natal_sum = $(if $(1),$(or $(shell echo "$(1)" | bc 2>/dev/null | grep -E '^[0-9
 export DIE_AREA = 0 0 $(call natal_sum,$(CORE_WIDTH) + 2 * $(CORE_MARGIN)) $(call natal_sum,$(CORE_HEIGHT) + 2 * $(CORE_MARGIN))
 export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(call natal_sum,$(CORE_WIDTH) + $(CORE_MARGIN)) $(call natal_sum,$(CORE_HEIGHT) + $(CORE_MARGIN))
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+# scan swap, with the router's crosstalk cures off: the specification sets no crosstalk or noise limit
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/tools/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 0.5
