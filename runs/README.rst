@@ -151,11 +151,11 @@ Each row is one run of the flow or of synthesis that decided something. Slack is
      - 0
      - 44,080 core
    * - :doc:`r14_repair`
-     - ``a845e0d``, flow at ``36bb37e``, synthesis at ``fbf357d``
-     - placement, 102,717 placed standard cells (P2)
-     - +33.5 (placed wires)
+     - ``a845e0d``, flow at ``f5e5b63``, synthesis at ``fbf357d``
+     - GDS and the sign-off's slack, electrical and clocks groups, 102,717 placed standard cells (P2)
+     - +13.8
      - 0
-     - not run
-     - not run
-     - not run
+     - +10.9 (``FF``)
+     - 125 gcells at global routing
+     - 0 router violations
      - 44,080 core

@@ -74,6 +74,10 @@ Counts are standard cells added by each step and reason, taps, fill and spare ce
      - setup of ``pix_clk`` at ``SS_aged``
      - 1,445 (10,507 buffers in, 8,065 out)
      - 7,327 (301 buffers, 5,378 cones rebuilt)
+   * - long wires
+     - none (the flow sets no wire length)
+     - 0
+     - 0
    * - crosstalk cures
      - none
      - 0
@@ -211,13 +215,15 @@ P2 was taken on through the clock tree, global and detailed routing and the ECO.
      - 14,657.7, 2.860
      - 14,771.4, 2.930
 
+The sign-off's timing, electrical and clock groups (``make quick-signoff``) passed on P2's final layout: slack 36 of 36, electrical 19 of 19 and clocks 16 of 16. Its worst setup at ``SS_aged`` is +13.8 ps (R12 +14.9 ps) and its worst hold +30.3 ps at ``SS_aged``, +16.0 ps at ``TT`` and +10.9 ps at ``FF`` (R12 +30.3, +16.1 and +10.8 ps), in both modes.
+
 The cell count fell by 15% through routing, but the cell area rose by 0.8% and leakage by 2.4%, so no area or power was recovered. Buffers replaced pairs of small inverters, the repairs sized cells up, and SLVT rose from 12.2% to 14.9% of the placed cells. The routed wire is 12% longer, since placement no longer weights nets by timing, and the global routes overflow in 125 gcells against 6, 76 of them on M6. The detailed router still finished with no violation.
 
 Not checked
 -----------
 
-- The sign-off of the new layout beyond the checks named below, and DRC, IR drop and the project's own checks (SLVT share, clock trunks, scan chains) on it.
+- The rest of the sign-off on the new layout (DRC, LVS, IR drop, the views and the project's own checks of SLVT share, clock trunks and scan shift). The floorplan check passed on P2's placement, and the CI checks of the placed design and the equivalence of the netlist after global placement passed.
 - Dynamic power. The longer wire can cost more of it than the fewer cells save.
-- The equivalence check of the placed netlist, which the 5,378 rebuilt cones make slower, and synthesis at high effort on the equivalence run in CI.
+- An equivalence check after the placement repairs, whose 5,378 rebuilt cones make it slower. The project's own check proves the netlist after global placement, before them.
 - Other placement seeds, and the RTL being rewritten, on which the two causes are expected to hold but were not tried.
 - Whether the noise cures would have inserted cells at the clock tree, global routing or the ECO.
