@@ -1,7 +1,7 @@
 R14 placement repair
 ====================
 
-Release 1.0.1 (R12) placed 122,707 standard cells from 78,819 synthesized ones, taps, fill and spare cells left out, which is 1.56 times as many. R14 takes that growth apart by the reason for which each buffer and inverter was inserted, on the RTL of release 1.0.1 (``LUMA_BINS=6``), and removes what no limit of the specification asks for. The reference is the database of each placement step of the R12 build, whose final DEF equals that of the R12 layout. Every stage was rerun from those databases with one limit or setting changed at a time, and the cells were counted after each step. Runs P1 to P3 are ``make place`` in a clean build folder.
+Release 1.0.1 (R12) placed 122,707 standard cells from 78,819 synthesized ones, taps, fill and spare cells left out, which is 1.56 times as many. R14 takes that growth apart by the reason for which each buffer and inverter was inserted, on the RTL of release 1.0.1 (``LUMA_BINS=6``), and removes what no limit of the specification asks for. The reference is the database of each placement step of the R12 build, whose final DEF equals that of the R12 layout. Every stage was rerun from those databases with one limit or setting changed at a time, and the cells were counted after each step. Runs P1 to P3 are ``make place`` from synthesis on.
 
 Cause
 -----
@@ -10,7 +10,7 @@ Global placement ran timing-driven, and in that mode the router removes synthesi
 
 The same repair built its buffer stages from two INVx1 in series. Synthesis maps adders to FAx1, whose outputs are inverted, and registers to flops that have only an inverted output, so the netlist already holds 17,677 inverters for 6,259 full adders and 11,873 flops. Global placement added 22,432 INVx1 on top. At 4,481 full-adder outputs with a single load it put two inverters in series where one buffer serves, and at 2,711 more such outputs with several loads. That is why inverters outnumbered buffers about two to one.
 
-The slew repairs that remain are needed. On a placement without any repair, 6,687 of the 12,518 full-adder outputs exceed 80 ps at ``SS_aged``, and so do the x1 complex gates (AO32, AO331, AO332, NOR2) and the flop outputs with two to eight loads. Synthesis counts 14,875 nets over 80 ps in its own estimate and leaves them to layout. It writes the same netlist under a 60 ps limit, so the transition limit of the constraints does not steer it (tools notes, Placement repairs). Upsizing the x1 gates in synthesis removed none of these repairs (15,018 slew nets against 15,349).
+The slew repairs that remain are needed. On a placement without any repair, 6,687 of the 12,518 full-adder outputs exceed 80 ps at ``SS_aged``, and so do the x1 complex gates (AO32, AO331, AO332, NOR2) and the flop outputs with two to eight loads. Synthesis counts 14,875 nets over 80 ps in its own estimate and leaves them to layout. It writes the same netlist under a 60 ps limit, so the transition limit of the constraints does not steer it (tools notes, Placement repairs). Barring the x1 complex gates in synthesis removed few of these repairs (15,018 slew nets against 15,349 on the same flow), so it was not kept.
 
 Synthesis leaves few nets for the placer to split. Besides the clocks, only ``scan_en`` (11,880 enable pins, added with the scan flops at the floorplan) has more than 100 loads, and the stitching builds its tree. The seven clock-gate enables and the synchronous resets reach at most a few dozen pins. Synthesis builds the other wide nets as buffer trees of up to 46 loads, 408 nets over the fanout of 24 by its own count, and the design repair splits what is left of them (204 fanout nets on P2). The one wide net that mattered, ``line_row_parity`` of the column cache with 1,025 pins, is split only because synthesis' tree is now kept.
 
