@@ -26,10 +26,13 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORE_WIDTH = 265.464
 export CORE_HEIGHT = 166.05
 export CORE_MARGIN = 2.16
-export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN)" | bc)
-export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN)" | bc)
+# die and core by bc, stopping on anything that is not a number
+natal_sum = $(if $(1),$(or $(shell echo "$(1)" | bc 2>/dev/null | grep -E '^[0-9]*\.?[0-9]+$$'),$(error flow/config.mk: bc gave no number for "$(1)": is bc installed, and are CORE_WIDTH, CORE_HEIGHT and CORE_MARGIN numbers?)))
+export DIE_AREA = 0 0 $(call natal_sum,$(CORE_WIDTH) + 2 * $(CORE_MARGIN)) $(call natal_sum,$(CORE_HEIGHT) + 2 * $(CORE_MARGIN))
+export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(call natal_sum,$(CORE_WIDTH) + $(CORE_MARGIN)) $(call natal_sum,$(CORE_HEIGHT) + $(CORE_MARGIN))
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+# scan swap, with the router's crosstalk cures off: the specification sets no crosstalk or noise limit
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/tools/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.5
@@ -42,6 +45,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 export NATAL_M9_PITCH = 10.0
 
 # placement
+# repairs keep INVx1 out of their choice, since they built two of them where one buffer serves (22,432
+# INVx1 from global placement on R12); synthesis still maps to INVx1
+override DONT_USE_CELLS += INVx1_ASAP7_75t_*
 # the chains are stitched by location once the first global placement is known, and the spare
 # groups then go on a grid over the core
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
@@ -49,7 +55,12 @@ export NATAL_SPARE_COLUMNS = 21
 export NATAL_SPARE_ROWS = 13
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_DENSITY = 0.62
-export GPL_TIMING_DRIVEN = 1
+# Global placement is not timing-driven. Its timing-driven repair holds every data net to 0.625 of the slew
+# limit, 50 ps against the specification's 80 ps, which no limit asks for, and it has no setting for that
+# margin. Turning only that repair off still strips synthesis' buffer trees and leaves line_row_parity on
+# 1,025 pins, which the repair after placement does not split. Slew, capacitance and fanout are repaired
+# to the limits after placement, and setup after them.
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
@@ -71,3 +82,4 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl

@@ -32,7 +32,10 @@ foreach gate [get_cells -hierarchical -quiet *u_icg] {
 
 # a higher price on leakage holds SLVT to its share of the cells
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
-synthesize -stages $out_dir/stages
+# high effort: at medium the netlist missed the clock by 35 ps by gatesyn's own estimate (FLOW-040), and
+# the setup repair after placement then rebuffered some 20,000 nets; high misses by 19 ps with 1,909 fewer
+# cells, and that repair adds 301 buffers
+synthesize -effort high -stages $out_dir/stages
 
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cell_usage.rpt
@@ -63,6 +66,23 @@ while {[gets $netlist line] >= 0} {
   incr total
 }
 close $netlist
+
+# a line of the netlist that the pattern above misses would drop a cell from the count and the SLVT share
+# without a word, so the count must equal the cells that report_results gives
+set synthesized ""
+set results [open $out_dir/results.rpt]
+while {[gets $results line] >= 0} {
+  regexp {^cells\s+([0-9]+)$} $line -> synthesized
+}
+close $results
+if {$synthesized eq ""} {
+  puts "Error: no line 'cells N' in $out_dir/results.rpt, so the count of netlist.v cannot be checked"
+  exit 1
+}
+if {$total != $synthesized} {
+  puts "Error: counted $total cells in $out_dir/netlist.v, but report_results gives $synthesized: a line of the netlist was not read"
+  exit 1
+}
 
 set report [open $out_dir/units.rpt w]
 puts $report [format "%-18s %8s" unit cells]
