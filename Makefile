@@ -598,6 +598,33 @@ bench-jobs-test:
 		$(call expect_failure,tests/cases/filter_schedule_changed.py,$(JOBS_TEST)/report.log,^FAIL: test=wide: .*R1.1-B: the job started at cycle [0-9]+ was replaced); \
 	fi
 
+# Directed bench with its own top: frames below the legal size cut running filter jobs, and the legal
+# frames after them are compared with the model, with the R1.1-B job check bound in. CUT_BURST replaces
+# the bench's burst of small frames (WIDTH:LINES items separated by commas).
+CUT_BENCH := $(BENCH_CHECK)/cut
+CUT_BURST ?=
+# $(call bench_cut,NAME,RTL) builds and runs one build of the cut bench
+bench_cut = $(MAKE) --no-print-directory -f tools/bench.mk BENCH_DIR=$(BUILD)/tb BENCH_THREADS=$(THREADS) \
+	BENCH_CUT_DIR=$(CUT_BENCH)/$(1) BENCH_CUT_RTL="$(2)" BENCH_CUT_ARGS="$(if $(CUT_BURST),+burst=$(CUT_BURST))" bench-cut-run
+
+.PHONY: bench-cut bench-cut-test
+bench-cut:
+	@$(call bench_cut,work,$(RTL_SOURCES))
+
+# the cut bench must fail on a copy of this RTL whose datapath is not cleared when a job is cut
+CUT_TEST := $(CUT_BENCH)/keep_on_cut
+CUT_TEST_RTL = $(patsubst rtl/%,$(CUT_TEST)/src/rtl/%,$(RTL_SOURCES))
+bench-cut-test:
+	@mkdir -p $(CUT_TEST)/src/rtl
+	@for file in $(filter-out rtl/cnr_filter.sv,$(RTL_SOURCES)); do \
+		cmp -s $$file $(CUT_TEST)/src/$$file || cp -p $$file $(CUT_TEST)/src/$$file; done
+	@$(PYTHON) tests/cases/filter_schedule_changed.py --keep-on-cut rtl/cnr_filter.sv $(CUT_TEST)/src/rtl/cnr_filter.sv
+	@if $(call bench_cut,keep_on_cut,$(CUT_TEST_RTL)); then \
+		echo "tests/cases/filter_schedule_changed.py --keep-on-cut: the cut bench passed, but it must fail"; exit 1; \
+	else \
+		$(call expect_failure,tests/cases/filter_schedule_changed.py --keep-on-cut,$(CUT_TEST)/run.log,MISMATCH .*after the cuts); \
+	fi
+
 # whole sign-off: the layout and its views from a clean checkout, the project's own checks and the sign-off command
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=

@@ -4,6 +4,8 @@
 --slow-divider  each quotient takes 8 cycles instead of 7 (an idle count after the sixth step)
 --one-buffer    only the first of the two sum buffers is used, so a job's last column waits for
                 the dividers to take the column before it
+--keep-on-cut   a job cut by a new event leaves the stage valid bits, the sum buffers and the
+                dividers as they were
 The copy goes to the build folder, never to rtl/."""
 
 import argparse
@@ -19,10 +21,11 @@ def replace(text, old, new, source):
 parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
 parser.add_argument("--slow-divider", action="store_true")
 parser.add_argument("--one-buffer", action="store_true")
+parser.add_argument("--keep-on-cut", action="store_true")
 parser.add_argument("source", type=Path)
 parser.add_argument("target", type=Path)
 arguments = parser.parse_args()
-if not (arguments.slow_divider or arguments.one_buffer):
+if not (arguments.slow_divider or arguments.one_buffer or arguments.keep_on_cut):
     raise SystemExit("name at least one change")
 
 text = arguments.source.read_text()
@@ -37,8 +40,11 @@ if arguments.one_buffer:
     text = replace(text, "buf_put_q             <= !buf_put_q;", "buf_put_q             <= 1'b0;", arguments.source)
     text = replace(text, "buf_drain_q             <= !buf_drain_q;", "buf_drain_q             <= 1'b0;",
                    arguments.source)
+if arguments.keep_on_cut:
+    text = replace(text, "assign flow_clear = !rst_n || job_cut;", "assign flow_clear = !rst_n;", arguments.source)
 arguments.target.parent.mkdir(parents=True, exist_ok=True)
 if not arguments.target.is_file() or arguments.target.read_text() != text:
     arguments.target.write_text(text)
 print(f"{arguments.target}: {'slower divider ' if arguments.slow_divider else ''}"
-      f"{'one sum buffer' if arguments.one_buffer else ''}".strip())
+      f"{'one sum buffer ' if arguments.one_buffer else ''}"
+      f"{'datapath kept on a cut' if arguments.keep_on_cut else ''}".strip())
