@@ -431,13 +431,60 @@ What they do not check:
 
 * The stream is only the grid store's input. Cycles are ignored, so a filter that writes a column later, which changes what the slice reads in between, passes this check and is left to the bench's output compare. Jobs that write nothing (after a too-large frame), the clears of the slots and the read data are not compared, except through the cells of later rows. Equality is with release 1.0.1, not with the model.
 * The R1.1-A check does not check the opposite order, that a row job reads the completed row only after the accumulator's last write to it (DR-18, checked by the ``gap`` run's output), nor that the column 0 copy reads before ``row_start`` clears the column (its lead is only measured), nor that every word is read and cleared once.
-* No run cuts a job, so the datapath's clear after a cut (R1.1-F) is run only through the same clear at reset.
+* None of the twelve runs cuts a job. The datapath's clear after a cut (R1.1-F) is run by the directed bench of section Jobs cut by small frames below.
 * The checks see only the inputs of the twelve runs at six bins, in two states on the RTL. The lead and the spare cycles are the smallest these runs give, not a worst case found for legal input.
 
 Seven and eight bins
 ~~~~~~~~~~~~~~~~~~~~
 
 The release keeps six bins, and the bench and model check six. ``make bench-stream-bins STREAM_BINS=N`` copies both RTLs into the build folder with ``LUMA_BINS`` set to ``N`` in ``natal_cnr`` and compares their grid streams over the twelve runs. The model then disagrees with both from the first sliced frame, so every run stops at its limit of mismatches at the same time in both, and only the writes that both made before then are compared (``--prefix``): 254 writes at seven bins and 253 at eight, all equal, at ``10bc161``. This runs the second divider pair, but it is a short check, and the cells of seven and eight bins are not compared with a model.
+
+Jobs cut by small frames
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-cut`` runs ``tests/bench/cnr_cut_tb.sv``, a directed bench with a top of its own, ``cnr_cut_tb``. It instantiates ``natal_cnr`` as ``dut`` with the R1.1-B check bound in, uses the model and stimulus packages of the locked bench, keeps the default configuration (128-pixel cells, six bins) and leaves the ring idle. It sends two legal frames of 512 x 385, a burst of ten frames below the legal size, and four more legal frames of 512 x 385, with no idle cycle between lines or frames. The burst is a list of width and lines, which ``CUT_BURST`` can replace:
+
+``512:1,18:1,512:1,60:1,512:1,40:1,12:1,20:1,12:257,512:2``
+
+A one-line frame of 60 pixels or fewer ends before the job raised by its own start of frame has reached its last step, so the next start of frame cuts that job. The 12-pixel last line of the 12 x 257 frame cuts the row job that its first pixel started. The last frame of the burst is as wide as the legal frames, so that its tail jobs clear every column that the next frame uses (see the finding below).
+
+Every output pixel is compared with the model as in the locked bench, and the first mismatch stops the run with ``$error``. The chroma of the first legal frame after the burst is open, and the three after it are compared exactly. The bench counts the cuts from ``u_filter.job_cut`` and sorts them by job and by the state of the sum buffers and dividers. It fails when no job is cut, when no cut falls inside a column, and when none falls inside a column while a buffer is full and the dividers are busy. From the first row job of the first legal frame after the burst it counts the grid-store writes at every row and column, which must be exactly one for each column of each grid row of those frames, except the last frame's two last rows, which wait for a start of frame that never comes. It also fails when the R1.1-B check fails or counts other cuts than the bench does, and on a watchdog of 3,000 us. ``make bench-cut-test`` builds a copy of this RTL in the build folder in which only reset clears the datapath (``tests/cases/filter_schedule_changed.py --keep-on-cut``), and passes only when the bench fails on it with a mismatch in a frame after the burst.
+
+.. list-table:: ``make bench-cut`` and ``make bench-cut-test`` at ``2504d51`` (RTL of ``10bc161``), ``THREADS=3``
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Figure
+     - This RTL
+     - Copy cleared only by reset
+   * - Cuts
+     - 6: one row job, four first and one second tail jobs. 5 inside a column, 2 with a buffer being filled, 2 with a buffer full and the dividers busy, 1 of these inside a column (column 3, step 4)
+     - 11 until the run stopped, from the second on with both buffers taken and neither full
+   * - Pixels compared
+     - 1,188,514, of which 69,270 with open chroma. Sliced and exact: 197,119 before the burst, 513 in it and 591,360 after it
+     - up to the first pixel of the second legal frame after the burst
+   * - Grid writes after the burst
+     - 56, one for each column of each row written
+     - none
+   * - R1.1-B check
+     - 27 jobs judged, 6 cuts, 12 excused, no failure
+     - not reached
+   * - Time
+     - 1,189,149 ``pix_clk`` cycles in 19 s. The target took 57 s from an empty build folder.
+     - 11 s, and 49 s for the target
+   * - Result
+     - ``BENCH PASS``
+     - ``MISMATCH`` at the first pixel of the second legal frame after the burst (frame 13), Cb 259 and Cr 798 for 316 and 706
+
+Without the clear, the first cut leaves column 1's sum buffer taken with four of its six bins, and the next job's column fills it out of turn. After the second cut both buffers are taken and neither can fill, so every later job waits at column 1 for a buffer until the next event cuts it. The first legal frame after the burst writes no grid row, and the next frame is sliced against an older grid.
+
+A cut job leaves the words that it had not yet read in the slots, and the tail jobs of the next frame clear only that frame's own columns. When the last frame of a burst is narrower than the legal frame after it, that legal frame adds its first three raw rows to those words, and the frame after it, whose chroma the interface specifies, is sliced against a wrong grid. This RTL fails the bench with ``CUT_BURST=20:1`` at the first pixel of the second legal frame after the burst (frame 4, Cb 291 and Cr 738 for 303 and 723). A temporary probe of the accumulator's valid bits in that run found, 4,000 cycles into the first legal frame, six valid words in columns 2 and 3 of two of the three slots, and in column 1 of one of them. With ``CUT_BURST=512:1,60:1,300:1`` it fails in the same frame (frame 6, x 215, y 0, Cb 379 for 378). A narrow frame that cuts no job (``CUT_BURST=20:400``) leaves every later frame exact. The default burst therefore ends with a frame as wide as the legal ones. Either a cut must also clear the words that the cut job had not read, or the interface must leave two frames unspecified after a frame that cuts a job. Which of the two is wanted is open.
+
+The cut bench does not check:
+
+* Cells of 64 pixels, other bins and filter settings, a configuration change or a pixel reset during the burst, and a burst other than the one above.
+* The chroma of the burst and of the first legal frame after it, and the R1.1-B misses of those frames, which the check counts as excused.
+* Four states or netlists. The bench runs in the two-state simulator on the RTL, and neither the sign-off nor CI runs it.
 
 Coverage and mutants
 --------------------
