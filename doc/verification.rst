@@ -476,7 +476,7 @@ Every output pixel is compared with the model as in the locked bench, and the fi
      - ``BENCH PASS``
      - ``MISMATCH`` at the first pixel of the second legal frame after the burst (frame 13), Cb 259 and Cr 798 for 316 and 706
 
-Without the clear, the first cut leaves column 1's sum buffer taken with four of its six bins, and the next job's column fills it out of turn. After the second cut both buffers are taken and neither can fill, so every later job waits at column 1 for a buffer until the next event cuts it. The first legal frame after the burst writes no grid row, and the next frame is sliced against an older grid.
+Without the clear, the first cut leaves column 1's sum buffer taken with four of its six bins, and the next job's column fills it out of turn. After the second cut both buffers are taken and neither can fill, so every later job waits at column 1 for a buffer until the next event cuts it. The first legal frame after the burst writes no grid row, and the next frame is sliced against an older grid. Let run past its first mismatch, the copy also fails the count of grid writes (none after the burst) and the R1.1-B check (10 failures, with jobs of the legal frames cut).
 
 A cut job leaves the words that it had not yet read in the slots, and the tail jobs of the next frame clear only that frame's own columns. When the last frame of a burst is narrower than the legal frame after it, that legal frame adds its first three raw rows to those words, and the frame after it, whose chroma the interface specifies, is sliced against a wrong grid. This RTL fails the bench with ``CUT_BURST=20:1`` at the first pixel of the second legal frame after the burst (frame 4, Cb 291 and Cr 738 for 303 and 723). A temporary probe of the accumulator's valid bits in that run found, 4,000 cycles into the first legal frame, six valid words in columns 2 and 3 of two of the three slots, and in column 1 of one of them. With ``CUT_BURST=512:1,60:1,300:1`` it fails in the same frame (frame 6, x 215, y 0, Cb 379 for 378). A narrow frame that cuts no job (``CUT_BURST=20:400``) leaves every later frame exact. The default burst therefore ends with a frame as wide as the legal ones. Either a cut must also clear the words that the cut job had not read, or the interface must leave two frames unspecified after a frame that cuts a job. Which of the two is wanted is open.
 
@@ -484,7 +484,7 @@ The cut bench does not check:
 
 * Cells of 64 pixels, other bins and filter settings, a configuration change or a pixel reset during the burst, and a burst other than the one above.
 * The chroma of the burst and of the first legal frame after it, and the R1.1-B misses of those frames, which the check counts as excused.
-* Four states or netlists. The bench runs in the two-state simulator on the RTL, and neither the sign-off nor CI runs it.
+* Netlists. The target runs the bench in the two-state simulator on the RTL. One run outside the target in the four-state simulator, with the kit's cell models, gave the same figures and ``BENCH PASS``. Neither the sign-off nor CI runs the bench.
 
 Coverage and mutants
 --------------------
