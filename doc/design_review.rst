@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each looking for one class of fault (normal operation; limits, errors and mode changes; budgets), and once more with no class given. Every finding below came with a failing case. The plan was fixed before the RTL. A second review of the plan, made after RTL freeze, gave DR-11 to DR-16, and each was run on the frozen RTL first. DR-13 and DR-16 failed there and were fixed in the RTL, and the others held. The plan was then revised so that lines and frames can follow each other with no idle cycle, as the requirements' sustained rate of one pixel per clock implies. The revision was written into the specification and the reference model before the RTL, and checked for faults at line ends, frame ends, configuration changes, oversize, short and tall frames and each reset. DR-17 to DR-23 are what that check found, and DR-18 was found by the ``pix_reset`` run on the first version of the RTL change. After release 1.0, reasoning about the filter's read port gave DR-24, which failed on the release RTL and was fixed in the RTL, and timing shift as one tester clock gave DR-25, which was fixed in the layout's scan stitching. For release 1.1 the filter shares one datapath between the bins. The plan's revision was reviewed for schedule and budget faults (R1.1-A to R1.1-C), and the shared filter was written into :doc:`spec_build` with its schedule in the worst cases and checked there for faults at those cases before the RTL. R1.1-D to R1.1-F are what that check found. Each row names the testbench run (``+test=NAME``) or flow run that covers it. Run records (R01 to R04) are in ``runs/``.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each looking for one class of fault (normal operation; limits, errors and mode changes; budgets), and once more with no class given. Every finding below came with a failing case. The plan was fixed before the RTL. A second review of the plan, made after RTL freeze, gave DR-11 to DR-16, and each was run on the frozen RTL first. DR-13 and DR-16 failed there and were fixed in the RTL, and the others held. The plan was then revised so that lines and frames can follow each other with no idle cycle, as the requirements' sustained rate of one pixel per clock implies. The revision was written into the specification and the reference model before the RTL, and checked for faults at line ends, frame ends, configuration changes, oversize, short and tall frames and each reset. DR-17 to DR-23 are what that check found, and DR-18 was found by the ``pix_reset`` run on the first version of the RTL change. After release 1.0, reasoning about the filter's read port gave DR-24, which failed on the release RTL and was fixed in the RTL, and timing shift as one tester clock gave DR-25, which was fixed in the layout's scan stitching. For release 1.1 the filter shares one datapath between the bins. The plan's revision was reviewed for schedule and budget faults (R1.1-A to R1.1-C), and the shared filter was written into :doc:`spec_build` with its schedule in the worst cases and checked there for faults at those cases before the RTL. R1.1-D to R1.1-F are what that check found, and R1.1-G was found by a directed bench that cuts running jobs with frames below the legal size. Each row names the testbench run (``+test=NAME``) or flow run that covers it. Run records (R01 to R04) are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +168,11 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - A cut clears the stage valid bits, both buffers and the dividers. The column state ring needs no clear, because each job fills it afresh at its column 0 in whatever turn it has.
      - ``sizes``, ``frames``, ``pix_reset`` (frames below the legal size followed by legal ones, which are checked)
+   * - R1.1-G
+     - A job cut by a frame below the legal size leaves the words that it had not yet read in the slots, and the next frame's tail jobs clear only that frame's own columns. When the last small frame is narrower than the legal frame after it, that legal frame adds its first raw rows to the old words, and the frame after it, whose chroma the interface specifies, is sliced against a wrong grid. A 512 x 385 frame at 128-pixel cells, a 20 x 1 frame, then 512 x 385 frames: the second legal frame after the small one is wrong from its first pixel (Cb 291 and Cr 738 for 303 and 723). Found by the directed cut bench of release 1.1. Release 1.0.1's RTL gives the same mismatch, so the fault is older than the shared filter.
+     - low
+     - Open. The tail jobs would have to clear every column that any earlier raw row wrote, or a cut would have to clear the words its job left. Only input that breaks the frame rules reaches it.
+     - ``make bench-cut CUT_BURST=20:1`` fails; ``make bench-cut`` (a burst whose last frame is as wide as the legal frames) passes
 
 The budgets pass also found the accumulate loop's slack nearer 120 to 180 ps than the 250 ps first stated, because of the six-way macro select. The plan's figure was corrected, and the loop's placed slack is reported in the run records.
 
