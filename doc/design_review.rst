@@ -167,7 +167,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A job cut in the middle of a column, which only input that breaks the frame rules causes, would leave a buffer partly filled and the dividers waiting for a round that never comes, and every later column would be taken a round out of place, so frames after a legal one would still be wrong.
      - medium
      - A cut clears the stage valid bits, both buffers and the dividers. The column state ring needs no clear, because each job fills it afresh at its column 0 in whatever turn it has.
-     - ``sizes``, ``frames``, ``pix_reset`` (frames below the legal size followed by legal ones, which are checked)
+     - ``make bench-cut``: six jobs cut by small frames, one in a column with a buffer full and the dividers busy, and the legal frames after them exact; ``make bench-cut-test`` fails on a copy without the clear. No run of the locked bench cuts a job.
    * - R1.1-G
      - A job cut by a frame below the legal size leaves the words that it had not yet read in the slots, and the next frame's tail jobs clear only that frame's own columns. When the last small frame is narrower than the legal frame after it, that legal frame adds its first raw rows to the old words, and the frame after it, whose chroma the interface specifies, is sliced against a wrong grid. A 512 x 385 frame at 128-pixel cells, a 20 x 1 frame, then 512 x 385 frames: the second legal frame after the small one is wrong from its first pixel (Cb 291 and Cr 738 for 303 and 723). Found by the directed cut bench of release 1.1. Release 1.0.1's RTL gives the same mismatch, so the fault is older than the shared filter.
      - low
