@@ -1,6 +1,6 @@
 # natal_cnr func mode at FF, written by make views (flow/handoff_sdc.tcl) from the routed layout
-# pix_clk: port delays count from its arrival at u_filter.g_lane[4].u_lane.centre_cb[31]$_DFFE_PP_/CLK, 191.886 ps late (-max) and 165.802 ps early (-min)
-# ring_clk: port delays count from its arrival at u_config.frame_count_q[5]$_SDFFE_PP0P_/CLK, 73.217 ps late (-max) and 62.782 ps early (-min)
+# pix_clk: port delays count from its arrival at u_filter.out_cells_q[19]$_DFFE_PP_/CLK, 188.160 ps late (-max) and 159.659 ps early (-min)
+# ring_clk: port delays count from its arrival at u_config.stage_bin_log2_q[3]$_DFFE_PP_/CLK, 68.473 ps late (-max) and 58.509 ps early (-min)
 
 # scan_en is held low in functional operation
 set_case_analysis 0 [get_ports scan_en]
@@ -37,22 +37,22 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 
 # pixel interface
-set_input_delay -clock pix_clk -max 555.886 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
-set_input_delay -clock pix_clk -min 165.802 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
-set_output_delay -clock pix_clk -max 263.114 [get_ports pix_out_*]
-set_output_delay -clock pix_clk -min -165.802 [get_ports pix_out_*]
+set_input_delay -clock pix_clk -max 552.160 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
+set_input_delay -clock pix_clk -min 159.659 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
+set_output_delay -clock pix_clk -max 266.840 [get_ports pix_out_*]
+set_output_delay -clock pix_clk -min -159.659 [get_ports pix_out_*]
 
 # scan ports against pix_clk, at a quarter of the period as in shift
-set_input_delay -clock pix_clk -max 418.886 [get_ports {scan_en scan_in*}]
-set_input_delay -clock pix_clk -min 165.802 [get_ports {scan_en scan_in*}]
-set_output_delay -clock pix_clk -max 35.114 [get_ports scan_out*]
-set_output_delay -clock pix_clk -min -165.802 [get_ports scan_out*]
+set_input_delay -clock pix_clk -max 415.160 [get_ports {scan_en scan_in*}]
+set_input_delay -clock pix_clk -min 159.659 [get_ports {scan_en scan_in*}]
+set_output_delay -clock pix_clk -max 38.840 [get_ports scan_out*]
+set_output_delay -clock pix_clk -min -159.659 [get_ports scan_out*]
 
 # ring interface
-set_input_delay -clock ring_clk -max 9073.217 [get_ports ring_in_*]
-set_input_delay -clock ring_clk -min 62.782 [get_ports ring_in_*]
-set_output_delay -clock ring_clk -max 8926.783 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -min -62.782 [get_ports ring_out_*]
+set_input_delay -clock ring_clk -max 9068.473 [get_ports ring_in_*]
+set_input_delay -clock ring_clk -min 58.509 [get_ports ring_in_*]
+set_output_delay -clock ring_clk -max 8931.527 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -min -58.509 [get_ports ring_out_*]
 
 # asynchronous resets
 # pix_rst_n is asserted asynchronously and enters through u_pix_rst_sync, so it is bounded by one pix_clk period
