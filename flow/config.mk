@@ -55,12 +55,14 @@ export NATAL_SPARE_COLUMNS = 21
 export NATAL_SPARE_ROWS = 13
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_DENSITY = 0.62
-# Global placement is not timing-driven. Its timing-driven repair holds every data net to 0.625 of the slew
-# limit, 50 ps against the specification's 80 ps, which no limit asks for, and it has no setting for that
-# margin. Turning only that repair off still strips synthesis' buffer trees and leaves line_row_parity on
-# 1,025 pins, which the repair after placement does not split. Slew, capacitance and fanout are repaired
-# to the limits after placement, and setup after them.
-export GPL_TIMING_DRIVEN = 0
+# Global placement weights nets by timing but keeps none of its own repairs. Those hold every data net to
+# 0.625 of the slew limit, 50 ps against the specification's 80 ps, which no limit asks for. Placed without
+# the weights, the shared filter's layout left the grid store's read data 491 ps short at the corner cache,
+# and the setup repair inserted 11,170 buffers (R15); with them it starts at -702 ps on fewer ends and
+# inserts 155 (R16). Slew, capacitance and fanout are repaired to the limits after placement, and setup
+# after them.
+export GPL_TIMING_DRIVEN = 1
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
