@@ -1,6 +1,6 @@
 # natal_cnr func mode at TT, written by make views (flow/handoff_sdc.tcl) from the routed layout
-# pix_clk: port delays count from its arrival at u_filter.f4_cb[6]$_DFF_P_/CLK, 246.019 ps late (-max) and 208.511 ps early (-min)
-# ring_clk: port delays count from its arrival at u_config.stage_bin_log2_q[3]$_DFFE_PP_/CLK, 92.142 ps late (-max) and 78.478 ps early (-min)
+# pix_clk: port delays count from its arrival at u_filter.f2_up[57]$_DFF_P_/CLK, 228.480 ps late (-max) and 191.262 ps early (-min)
+# ring_clk: port delays count from its arrival at u_config.frame_count_q[9]$_DFFE_PP_/CLK, 76.408 ps late (-max) and 64.749 ps early (-min)
 
 # scan_en is held low in functional operation
 set_case_analysis 0 [get_ports scan_en]
@@ -37,22 +37,22 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 
 # pixel interface
-set_input_delay -clock pix_clk -max 610.019 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
-set_input_delay -clock pix_clk -min 208.511 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
-set_output_delay -clock pix_clk -max 208.981 [get_ports pix_out_*]
-set_output_delay -clock pix_clk -min -208.511 [get_ports pix_out_*]
+set_input_delay -clock pix_clk -max 592.480 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
+set_input_delay -clock pix_clk -min 191.262 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
+set_output_delay -clock pix_clk -max 226.520 [get_ports pix_out_*]
+set_output_delay -clock pix_clk -min -191.262 [get_ports pix_out_*]
 
 # scan ports against pix_clk, at a quarter of the period as in shift
-set_input_delay -clock pix_clk -max 473.019 [get_ports {scan_en scan_in*}]
-set_input_delay -clock pix_clk -min 208.511 [get_ports {scan_en scan_in*}]
-set_output_delay -clock pix_clk -max -19.019 [get_ports scan_out*]
-set_output_delay -clock pix_clk -min -208.511 [get_ports scan_out*]
+set_input_delay -clock pix_clk -max 455.480 [get_ports {scan_en scan_in*}]
+set_input_delay -clock pix_clk -min 191.262 [get_ports {scan_en scan_in*}]
+set_output_delay -clock pix_clk -max -1.480 [get_ports scan_out*]
+set_output_delay -clock pix_clk -min -191.262 [get_ports scan_out*]
 
 # ring interface
-set_input_delay -clock ring_clk -max 9092.142 [get_ports ring_in_*]
-set_input_delay -clock ring_clk -min 78.478 [get_ports ring_in_*]
-set_output_delay -clock ring_clk -max 8907.858 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -min -78.478 [get_ports ring_out_*]
+set_input_delay -clock ring_clk -max 9076.408 [get_ports ring_in_*]
+set_input_delay -clock ring_clk -min 64.749 [get_ports ring_in_*]
+set_output_delay -clock ring_clk -max 8923.592 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -min -64.749 [get_ports ring_out_*]
 
 # asynchronous resets
 # pix_rst_n is asserted asynchronously and enters through u_pix_rst_sync, so it is bounded by one pix_clk period
