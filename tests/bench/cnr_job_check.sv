@@ -98,12 +98,14 @@ module cnr_job_check (
       load_pending = 0;
     end else begin
       in_reset = 0;
-      // columns leave in job order, so a write of a later job's row closes every job before it
+      // Columns leave in job order, so a write of a later job's row closes every job before it.
+      // A job that writes nothing owns no write: the second tail job of a too-wide frame has row 0,
+      // like the first row job of the frame after next.
       if (wr_valid) begin
         int owner;
         owner = -1;
         foreach (jobs[j]) begin
-          if (owner < 0 && jobs[j].row == wr_row) owner = j;
+          if (owner < 0 && jobs[j].write && jobs[j].row == wr_row) owner = j;
         end
         if (owner < 0) begin
           unmatched++;
