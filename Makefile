@@ -625,6 +625,28 @@ bench-cut-test:
 		$(call expect_failure,tests/cases/filter_schedule_changed.py --keep-on-cut,$(CUT_TEST)/run.log,MISMATCH .*after the cuts); \
 	fi
 
+# Survivors of the sign-off's mutant draws that no legal input reaches. Each is inserted by hand in a
+# copy of this RTL in the build folder and run through every run of the bench with the stream monitor
+# and both schedule checks bound in. Every run must pass its checks and write the grid store exactly as
+# this RTL does.
+MUTANT_CHECK := $(BENCH_CHECK)/mutants
+EQUIVALENT_MUTANTS ?= default-0 default-8 default-21 default-23 default-28 default-96 default-101 \
+	seed2-20 seed2-29 seed2-91 seed2-93
+
+.PHONY: bench-mutant-streams
+bench-mutant-streams: bench-check-work-runs
+	@failed=""; for mutant in $(EQUIVALENT_MUTANTS); do \
+		folder=$(MUTANT_CHECK)/$$mutant; \
+		$(PYTHON) tests/cases/mutant_inserted.py --mutant $$mutant . $$folder/src || exit 1; \
+		$(call bench_check,bench-check-run,mutants/$$mutant,$(addprefix $(MUTANT_CHECK)/$$mutant/src/,$(RTL_SOURCES)),$(STREAM_MONITOR) $(SCHEDULE_CHECKER),$(BENCH_CHECK_RUNS)) || exit 1; \
+		$(PYTHON) scripts/schedule_report.py --jobs --runs $(BENCH_CHECK_RUNS) --dir $$folder > $$folder/schedule.log; schedule=$$?; \
+		$(PYTHON) scripts/compare_grid_streams.py --runs $(BENCH_CHECK_RUNS) --release $(BENCH_CHECK)/work --work $$folder \
+			> $$folder/streams.log; streams=$$?; \
+		echo "$$mutant: $$(tail -n 1 $$folder/streams.log), checks $$([ $$schedule -eq 0 ] && echo pass || echo FAIL)"; \
+		[ $$schedule -eq 0 ] && [ $$streams -eq 0 ] || { failed="$$failed $$mutant"; grep -h "^FAIL" $$folder/schedule.log $$folder/streams.log; }; \
+	done; \
+	[ -z "$$failed" ] || { echo "mutants that changed a run:$$failed"; exit 1; }
+
 # whole sign-off: the layout and its views from a clean checkout, the project's own checks and the sign-off command
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
