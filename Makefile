@@ -625,6 +625,37 @@ bench-cut-test:
 		$(call expect_failure,tests/cases/filter_schedule_changed.py --keep-on-cut,$(CUT_TEST)/run.log,MISMATCH .*after the cuts); \
 	fi
 
+# Directed tests, in a bench with a top of its own and the R1.1-B job check bound in, of the survivors of
+# the sign-off's mutant draws that legal input can reach (one test a run, +test=NAME). Each passes on
+# this RTL and must fail with a mismatch on a copy of it with its survivor inserted by hand.
+DIRECTED := $(BENCH_CHECK)/directed
+DIRECTED_TESTS := edge_column copy_window too_wide reset_in_job
+DIRECTED_CASES := default-1-s0:edge_column default-1-s1:edge_column default-1-s2:edge_column \
+	default-99:copy_window default-110:too_wide seed2-23:reset_in_job
+# $(call bench_directed,NAME,RTL,TEST) builds the directed bench in folder NAME and runs one test
+bench_directed = $(MAKE) --no-print-directory -f tools/bench.mk BENCH_DIR=$(BUILD)/tb BENCH_THREADS=$(THREADS) \
+	BENCH_CUT_TOP=cnr_directed_tb BENCH_CUT_DIR=$(DIRECTED)/$(1) BENCH_CUT_RTL="$(2)" BENCH_CUT_ARGS=+test=$(3) bench-cut-run
+
+.PHONY: bench-directed bench-directed-test
+bench-directed:
+	@failed=""; for test in $(DIRECTED_TESTS); do \
+		echo "+test=$$test:"; \
+		$(call bench_directed,work,$(RTL_SOURCES),$$test) || failed="$$failed $$test"; \
+		cp $(DIRECTED)/work/run.log $(DIRECTED)/work/$$test.log; \
+	done; \
+	[ -z "$$failed" ] || { echo "directed tests that failed:$$failed"; exit 1; }
+
+bench-directed-test:
+	@for case in $(DIRECTED_CASES); do \
+		mutant=$${case%%:*}; test=$${case#*:}; folder=$(DIRECTED)/$$mutant; \
+		$(PYTHON) tests/cases/mutant_inserted.py --mutant $$mutant . $$folder/src || exit 1; \
+		if $(call bench_directed,$$mutant,$(addprefix $(DIRECTED)/$$mutant/src/,$(RTL_SOURCES)),$$test); then \
+			echo "tests/cases/mutant_inserted.py --mutant $$mutant: +test=$$test passed, but it must fail"; exit 1; \
+		else \
+			$(call expect_failure,tests/cases/mutant_inserted.py --mutant $$mutant,$$folder/run.log,MISMATCH ); \
+		fi; \
+	done
+
 # Survivors of the sign-off's mutant draws that no legal input reaches. Each is inserted by hand in a
 # copy of this RTL in the build folder and run through every run of the bench with the stream monitor
 # and both schedule checks bound in. Every run must pass its checks and write the grid store exactly as

@@ -43,9 +43,12 @@ MUTANTS = {
     "seed2-20": ("rtl/cnr_splat.sv",
                  "    if (a4_valid) begin\n      cache_tag[a4_key[2:0]] <= a4_key[9:3];\n",
                  "    cache_tag[1][5] <= 1'b1;\n    if (a4_valid) begin\n      cache_tag[a4_key[2:0]] <= a4_key[9:3];\n"),
+    # With every register at 0 from the start both sum buffers read as taken, and the first sliced
+    # frame fails before any reset of the run. The copy starts them free, at their reset value, so
+    # that only the resets of the run are without the clear.
     "seed2-23": ("rtl/cnr_filter.sv",
                  "assign flow_clear = !rst_n || job_cut;",
-                 "assign flow_clear = job_cut;"),
+                 "assign flow_clear = job_cut;\n\n  initial buf_free_q = 2'b11;"),
     "seed2-29": ("rtl/cnr_filter.sv",
                  "      job_use_down_q  <= 1'b0;\n",
                  "      job_use_down_q  <= 1'b1;\n"),
