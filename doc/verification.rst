@@ -307,7 +307,7 @@ Schedule of the filter's reads (R1.1-A)
 Jobs of the filter (R1.1-B)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``cnr_job_check.sv`` fails when a job is replaced before its last step (``u_filter.job_cut``), or when a column of a job that writes its row never reaches the grid store. Columns leave the filter in job order, so a job is judged at the first write of a later job's row, and a job still open when the run ends is judged once it has had 64 cycles a column. A frame under two cells wide or four cells high leaves the next frame unspecified, so a miss in such a frame or in the two after it is counted as excused instead. Each run prints the jobs and cells checked, the cuts, and the fewest cycles between a job's last step and the event that starts the next job. ``make bench-jobs-test`` builds a copy with one sum buffer and a divider one cycle slower (``tests/cases/filter_schedule_changed.py``) and passes only when the check fails on ``wide`` with a replaced job.
+``cnr_job_check.sv`` fails when a job is replaced before its last step (``u_filter.job_cut``), or when a column of a job that writes its row never reaches the grid store. Columns leave the filter in job order, so a job is judged at the first write of a later job's row, and a job still open when the run ends is judged once it has had 64 cycles a column. A write belongs to the first open job that writes and has the row written, because the second tail job of a frame too wide from its first line has row 0 and writes nothing. A frame under two cells wide or four cells high leaves the next frame unspecified, so a miss in such a frame or in the two after it is counted as excused instead. Each run prints the jobs and cells checked, the cuts, and the fewest cycles between a job's last step and the event that starts the next job. ``make bench-jobs-test`` builds a copy with one sum buffer and a divider one cycle slower (``tests/cases/filter_schedule_changed.py``) and passes only when the check fails on ``wide`` with a replaced job.
 
 Figures of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -489,65 +489,132 @@ The cut bench does not check:
 Coverage and mutants
 --------------------
 
-The figures below come from ``signoff run`` with ``--only design,bench,coverage,mutants`` (``-j 3``) at commit ``e1662b5``, whose RTL is that of ``a845e0d`` (the column cache of DR-24) and whose bench is that of ``294da4e``. The R12 sign-off run repeated them. The figures of release 1.0 are from ``bfd02d1`` on the RTL of ``754fcfc``.
+The figures of release 1.1 come from the sign-off at commit ``10bc161``. The mutant check was run with ``--only mutants``, once with the default draw and once with ``--seed 2``. The figures of R12 (release 1.0.1) come from ``signoff run`` with ``--only design,bench,coverage,mutants`` at ``e1662b5``, whose RTL is that of ``a845e0d``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 46 24
+   :widths: 24 46 30
 
    * - Check
-     - Result
-     - Release 1.0
+     - Release 1.1, ``10bc161``
+     - R12
    * - Lines
      - 98.8%
-     - 98.7% (868 of 879)
+     - 98.8%
    * - Branches
+     - 98.5%
      - 98.4%
-     - 98.3% (298 of 303)
    * - Mutants, default draw
-     - 26 of 30 caught (2 more proved equivalent, 1 set aside by rule and redrawn), 17 of 20 in control logic (1 more proved equivalent)
-     - 27 of 30, 18 of 20
+     - 24 of 30 caught (2 more proved equivalent, 1 set aside by rule and redrawn), 16 of 20 in control logic
+     - 26 of 30, 17 of 20
    * - Mutants, ``--seed 2``
-     - 28 of 30 caught (2 more proved equivalent, 1 set aside by rule and redrawn), 19 of 20 in control logic (4 more proved equivalent), ``--only mutants --seed 2 -j 3`` at ``069fd5f``
-     - 29 of 30, 19 of 20
+     - 28 of 30 caught, 18 of 20 in control logic
+     - 28 of 30, 19 of 20
 
-The lines and branches not reached are the blend's clamps of Cb and Cr below 0 and above 1023, which the arithmetic never reaches because the sliced value is at most 4092, and the branch of ``cnr_config`` that raises the request again when a pixel reset comes in the last phase of a commit.
+The default draw misses the sign-off's bar of 26 of 30 on the locked bench, so the mutant check fails at ``10bc161``. The draw of ``--seed 2`` passes. Four survivors of the two draws change the output under legal input that the twelve runs do not send, and each now has a directed test in a new file (below). A release is judged only on the twelve runs of ``design.json``, which the sign-off runs, so these tests do not count there and do not change the figures above. Neither the design nor the draws were changed to remove a survivor.
 
-Mutants that change no output
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+At R12 the lines and branches not reached were the blend's clamps of Cb and Cr below 0 and above 1023, which the arithmetic never reaches because the sliced value is at most 4092, and the branch of ``cnr_config`` that raises the request again when a pixel reset comes in the last phase of a commit. That list was not made again for release 1.1.
 
-Seven mutants of the default draw survive every run: 0, 8, 20 and 25 of the whole design, and 101, 106 and 110 of the control logic. Mutants 0, 8, 25, 106 and 110 are the survivors 0, 8, 24, 105 and 109 of release 1.0 under new numbers (the column cache added a point to the draw's list), and the table gives the reasons found for them then, which the column cache does not touch. Mutants 20 and 101 are new and lie in the column cache's read port. Neither changes the data that the accumulator or the filter computes; each changes only which cycles the filter has the read port. The draw of ``--seed 2`` leaves three survivors: 31 and 91, which are release 1.0's survivors 30 and 91 of that draw, and 23, which is new and lies in the column cache's tags.
+Survivors of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-For release 1.0, each survivor was inserted by hand in a copy of the RTL of ``754fcfc`` and run through the twelve runs of ``bfd02d1`` next to the unchanged design. Both copies kept a running hash of every accumulator write (cycle, word key and sum) and of every filtered column written to the grid store (cycle, row, column and the eight cells). Every run passed with each of the seven mutants, and both hashes equalled those of the unchanged design in all twelve runs. That was not repeated for 20 and 101, whose hashes must differ, since they move the filter's reads in time.
+Every survivor of both draws was inserted by hand in a copy of the RTL in the build folder by ``tests/cases/mutant_inserted.py``, which names it by draw and number (``default-110``, ``seed2-23``). A survivor that legal input reaches has a directed test, which passes on this RTL and fails with a mismatch on the copy. Every other survivor was run through the twelve runs of the bench with the grid stream monitor and both schedule checks bound in, by ``make bench-mutant-streams``. There every run passed the bench and both checks, and its grid writes equalled those of this RTL at every address, except for mutant 91 of ``--seed 2`` (see its row).
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Mutant
-     - Why no output changes
-   * - 0: ``cnr_splat`` valid-bit clear, bit 2 of the word key inverted for slot 0, column 31, bin 3
-     - The word's valid bit is cleared by the filter's read of bin 7 of the same column instead of bin 3. That read is four grants later in the same pass, and the accumulator reaches a column only after the filter has read all of it, so the word is neither read nor written while the two bits differ.
-   * - 8: ``cnr_filter`` ``job_lanes_q[2]`` held at 1 between loads
-     - Lane 2 is clocked when only bin 0 is reachable. Its inputs are the raw bins 1 to 3, which no pixel reaches, so it computes ``N = 0`` and writes the zero cell that the output register writes for a lane left off.
-   * - 20: ``cnr_splat`` macro read also for a pixel whose word is in flight one stage ahead (``!a2_fwd1`` at 1 in ``acc_read``)
-     - Stage 3 takes that pixel's sum from stage 4 whatever the macro returns, so the mutant only keeps the read port in more cycles. It matters only in the case of DR-24, where the first tail job after a wide frame needs the even macro of a slot while a frame of ``CS + 1`` pixels keeps the accumulator there. The release 1.0 RTL read the macro for every pixel and left the job one cycle a line. With the mutant, column 0's first pixel follows column 1's only pixel, so its word is never one stage ahead, and column 1 is on the odd macro: the job keeps at least two cycles a line, and a wider frame leaves it more. A copy of the bench whose 65-pixel frame in ``wide`` gives every pixel of column 0 in cell row 0 one bin, so that the mutant reads the even macro in 63 of every 65 cycles for as long as the job has, passed with the mutant inserted by hand (``BENCH PASS``, 11.6 s).
-   * - 25: ``cnr_input`` ``build_tap_side[1]`` inverted at the register's output, which also feeds its hold path
-     - The build fields are loaded at a row start or a start of frame, and the filter reads them only at ``build_valid``, 11 cycles later. With the output inverted and fed back, the stored bit flips in every cycle without a load, and after 11 cycles, an odd number, it reads as loaded. A second load inside those cycles needs a row start or a start of frame within 11 pixels, which only a frame far below the legal size gives, and the chroma after such a frame is unspecified.
-   * - 101: ``cnr_splat`` ``flt_macro[5]`` at 1
-     - The filter's request is refused in every cycle in which the accumulator reads macro 5, not only when it reads the macro that the filter asks for, and macro 5 is read at the filter's address whenever the filter is granted. The filter takes its data by slot and parity, so the extra read reaches it only when it asked for macro 5, and is then the read it asked for. The extra refusals are cycles in which the accumulator reads macro 5, and the column cache holds those to the first pixel of each bin in a column visit: in the case of DR-24 one cycle a line (column 1's pixel, when the slot is slot 2), of the many that the job has there.
-   * - 106: ``cnr_input`` ``s1_acc_bin`` loaded in every cycle, not only with an accepted pixel
-     - The bin then differs only in cycles without an accepted pixel, and it goes down the delay line with ``acc_valid`` at 0. Every reader of the accumulator's key qualifies it by the valid of its own stage (the macro read, the cache compares and the forwarding compares by the older entry's valid, the write, the cache write and the valid bit by ``a4_valid``), so a key without a pixel is never used. This holds under any input.
-   * - 110: ``cnr_filter`` ``out_row_q`` loaded while ``m6_valid`` is 0
-     - The row register feeds the grid-store write 8 cycles after the column leaves stage 6. The row it copies changes only when ``m6_valid`` is 1, and two columns are at least 8 cycles apart, so the mutant holds the right row at every write. This holds under any input.
-   * - 23 (``--seed 2``): ``cnr_splat`` bit 5 of the tag of cache entry 1 (bin 1) written as 1
-     - Tag bit 5 is the low bit of the word's slot, so an entry that slot 0 wrote for bin 1 reads as slot 1's, and an entry of slot 2 names no slot. The first can give a false hit for the same column and bin in slot 1. The accumulator reaches a word of a new cell row only after the filter has read and cleared it, so at the first touch of that word in slot 1 its valid bit is 0 and stage 3 does not take the entry, and that touch writes the entry with slot 1's key. A wrong entry is therefore never taken while its word is valid, the rule that made the cache's own clears redundant (see :doc:`spec_build`, section Column cache). This holds under input that keeps the frame rules.
-   * - 31 (``--seed 2``, 30 in release 1.0): ``cnr_filter`` ``job_use_down_q`` at 1 in the second tail job
-     - The second tail job takes ``job_mid_q`` from ``job_down_q`` and leaves ``job_down_q`` as it was, so its row below names the centre slot. A read of that slot at the same address returns the centre words, which is exactly the edge replication that ``job_use_down_q`` at 0 selects. Any other job sets ``job_use_down_q`` to 1 anyway.
-   * - 91 (``--seed 2``): ``cnr_filter`` lane 5 ``div_step`` stuck at 1
-     - The dividers load at ``div_stage_q[0]``, and a load wins over a step. The six steps fall in stages 1 to 6, and the output register takes the quotient at ``div_stage_q[7]``, on the edge before any extra step acts. Extra steps after that change only a quotient that the next load replaces.
+     - Answer
+   * - 0: ``cnr_filter`` ``done_round_q[2]`` flips on every edge of the data clock without a load
+     - Hand run, equal. The output register reads ``done_round_q`` only with ``div_done_q``, six data-clock edges after the load, and the divider steps keep that clock running through all six, so the bit has flipped an even number of times. A cut or a reset clears ``div_done_q``. This holds under any input.
+   * - 1: ``cnr_splat`` valid bit of column 31, bin 3 (one slot) cleared by the read of bin 7
+     - Caught by ``+test=edge_column``, with the word in each of the three slots. The shared filter reads bins 0 to 5 only, so the word stays valid after its read, and the next raw row in that slot adds its sums to the old ones.
+   * - 8: ``cnr_filter`` data clock gate with ``scan_en`` inverted
+     - Hand run, equal. In functional mode the data clock then runs in every cycle. The gate stops it only when no job is active and nothing is in flight, and every register on that clock either has an enable of its own (``div_load``, ``div_done_q``, ``f3_valid``) or feeds a stage that its valid bit qualifies. With ``scan_en`` at 1 the clock is gated instead of forced on, which matters only to the scan chains of a netlist, and ``scan_out`` is 0 in the RTL.
+   * - 21: ``cnr_splat`` macro read also for a pixel forwarded from one stage ahead (``!a2_fwd1`` at 1 in ``acc_read``)
+     - Hand run, equal. Stage 3 takes that pixel's sum from stage 4, so only the cycles in which the filter has the read port change. The extra reads fall in the macros of the slot being accumulated, one after each miss of the column cache, so a visit of a column reads a macro at most 12 times. A job needs 6 grants a column and the dividers take 42 cycles a column, so the port can be refused in up to 36 of every 42 cycles before a job slows. The copy of column 0, which has 9 cycles for its 6 reads, reads another slot.
+   * - 23: ``cnr_filter`` ``job_lanes_q[2]`` held at 1 between loads
+     - Hand run, equal. Lane 2 is off only when bin 0 is the only reachable bin. Its inputs are then the raw bins 1 to 3, which no pixel reaches, so it computes ``N = 0`` and writes the zero cell that a lane left off gets. This rests on the frame rules, because a cut job leaves words of an earlier frame in the slots.
+   * - 28: ``cnr_input`` ``build_tap_side[1]`` inverted at the register's output, which also feeds its hold path
+     - Hand run, equal. The stored bit flips in every cycle without a load, and the filter reads it at ``build_valid``, 11 cycles after the load, an odd number, so it reads as loaded. A second load within 11 cycles needs a row start or a start of frame within 11 pixels of another, which only a frame far below the legal size gives.
+   * - 96 (control): ``cnr_filter`` ``div_lanes_q`` loaded while ``div_round_q`` is 0, not only at a load
+     - Hand run, equal. A column then takes lane 5 from the buffer of the next column in the 7 cycles between its last load and its quotients. Columns of one frame's jobs share their lanes. Jobs of two frames meet only where the first row job of a frame follows the second tail job of the frame before, and it starts with the frame's raw row 2, at least 2 x 64 x 65 = 8,320 cycles after the tail jobs start. The tail jobs need at most 2 x 33 x 42 = 2,772 cycles, and the dividers finish within two columns of a job's last step.
+   * - 99 (control): ``cnr_splat`` ``flt_macro[5]`` at 1
+     - Caught by ``+test=copy_window``. The filter is refused in every cycle in which the accumulator reads macro 5 (slot 2, odd column), whatever it asks for. The copy of column 0 at the end of a line needs 6 grants in the 9 cycles before the next raw row's first pixel clears column 0 of its slot, and the last nine pixels of a line in slot 2 can start six bins in an odd column. The copy then loses bins 3 to 5. The reason given for this mutant at R12 (its 101) missed the copy.
+   * - 101 (control): ``cnr_input`` ``s1_acc_bin`` loaded in every cycle, not only with an accepted pixel
+     - Hand run, equal. The bin differs only in cycles without an accepted pixel, and it goes down the delay line with ``acc_valid`` at 0. Every reader of the accumulator's key qualifies it by the valid of its own stage. This holds under any input.
+   * - 110 (control): ``cnr_input`` ``frame_cols_q`` loaded also after the first line is found too large
+     - Caught by ``+test=too_wide``. ``frame_cols_q`` is the low five bits of the cell column plus one, so in a frame too wide from its first line it wraps (1 for a frame of 4097 pixels at 128-pixel cells). That frame's tail jobs then read and clear only that many columns, so the words of its first line in the other columns stay valid. A row job clears only the columns of its own frame, so these words outlive a narrower frame, and a wider frame after it that takes raw row 0 or 1 in that slot adds its sums to them. The frame after that is sliced against a wrong grid. Tail jobs longer than a frame's first rows, which the sign-off suggested, cannot arise, because ``frame_cols_q`` never exceeds 32.
+   * - 20 (``--seed 2``): ``cnr_splat`` bit 5 of the tag of cache entry 1 (bin 1) at 1 between writes
+     - Hand run, equal. Tag bit 5 is the low bit of the slot, so an entry of slot 0 reads as slot 1's and one of slot 2 names no slot. A false hit in slot 1 comes at the first touch of the word in a new raw row, when its valid bit is 0, so stage 3 does not take the entry. Entries of slots 0 and 2 never hit, which adds reads in the accumulator's own slot as for mutant 21. This rests on the frame rules and on the port margin.
+   * - 23 (``--seed 2``): ``cnr_filter`` datapath not cleared by a pixel reset (``!rst_n`` at 0 in ``flow_clear``)
+     - Caught by ``+test=reset_in_job``. A pixel reset during a row job leaves a sum buffer taken and partly filled, and the first job after the reset fills it out of turn, as the copy cleared only by reset shows for cuts in section Jobs cut by small frames.
+   * - 29 (``--seed 2``): ``cnr_filter`` ``job_use_down_q`` at 1 in the second tail job
+     - Hand run, equal. That job takes ``job_mid_q`` from ``job_down_q`` and leaves ``job_down_q`` as it was, so the row below names the centre slot, and a read of it returns the centre words, which is the edge replication that ``job_use_down_q`` at 0 selects. This holds under any input.
+   * - 91 (``--seed 2``, control): ``cnr_filter`` ``div_write_q`` loaded while ``div_round_q`` is 0
+     - Hand run. Every run passes the bench. In ``pix_reset`` and ``sizes`` the copy adds a write of grid row 31 (two in ``pix_reset`` and one in ``sizes``), which the job check counts as a write of no job. The other ten runs are equal and pass both checks. As for mutant 96, a column takes the write flag of the next column's buffer. The first tail job after a frame of one cell row has row 31 and writes nothing, and the second tail job writes row 0 right after it, so the first job's last column is written. Both runs send frames of one cell row, which the frame rules forbid, and no stored grid of one row is read at row 31. Under the frame rules only the tail jobs of a too-large frame write nothing. The job before them is a row job of that frame, which ends at least one cell row of lines before the frame does, or, in a frame too wide from its first line, the previous frame's second tail job, which ends within 2,772 cycles of that frame's start. The job after them is the next frame's first row job, which starts at that frame's raw row 2, as for mutant 96.
+   * - 93 (``--seed 2``, control): ``cnr_filter`` ``g_buffer[1]`` also writes its top entry while the dividers empty it
+     - Hand run, equal. At six bins both branches shift by one entry. The dividers read only the head, and the entry written at the top needs six shifts to reach it, the last of which comes with the last round's load. This holds under any input at six bins.
 
-Mutants 0 and 8 can differ only after input that breaks the frame rules, such as a row job cut short by a new frame or raw sums left by an earlier configuration, and the chroma is then unspecified. Mutant 25 rests on the 11-cycle job delay being odd. Mutant 23 rests on the same rule as the cache's valid-bit check. Mutants 20 and 101 rest on the filter's margin for the read port: no run, and no legal frame found by reasoning, takes the first tail job down to fewer than two cycles a line.
+No legal input reaches mutants 0, 8, 21, 23, 28, 96 and 101 of the default draw or 20, 29, 91 and 93 of ``--seed 2``. Mutants 0, 8, 29, 93 and 101 change no output under any input. Mutants 23, 28, 20 and 91 rest on the frame rules, 21 and 20 on the filter's margin for the read port, and 91 and 96 on the spacing of jobs of different frames.
+
+Directed tests
+~~~~~~~~~~~~~~
+
+``tests/bench/cnr_directed_tb.sv`` is a directed bench with a top of its own, ``cnr_directed_tb``, built like the cut bench: ``natal_cnr`` as ``dut`` with the R1.1-B check bound in, the model and stimulus packages of the locked bench, the default configuration (128-pixel cells, six bins) and an idle ring. Every output pixel is compared with the model, and the first mismatch stops the run. ``+test=NAME`` selects the test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Test
+     - Frames
+     - The run fails unless
+   * - ``edge_column``
+     - Two frames of 3969 x 641. Column 31 holds only luma of bin 3, with chroma that changes with the cell row, and the other columns stay below bin 3.
+     - the word of column 31, bin 3 is written from its cleared state at least twice in each slot
+   * - ``copy_window``
+     - Three frames of 137 x 641. Column 0 holds every bin, and the last nine pixels of every line (column 1) have bins 0 to 5 and then 5 three times.
+     - a copy of column 0 meets six reads of macro 5 by the accumulator
+   * - ``too_wide``
+     - 512 x 385, a frame of 4097 x 385 with Cb 1020 and Cr 3 in its first line, which is too large from column 4096, then 512 x 385 and two frames of 1024 x 385. The first wide frame takes raw row 1 in the slot of the too-wide frame's first line.
+     - the model sets ``ERR_SIZE``, and the first wide frame writes that slot beyond column 3
+   * - ``reset_in_job``
+     - Frames of 512 x 385. Three pixel resets, each at step 2 of column 1, 2 or 3 of the first row job of a sliced frame. Each is followed by a frame that passes through and one sliced against it.
+     - a reset reaches the filter inside a column with a buffer being filled
+
+Each test also fails when no pixel of its kind is sliced and compared (column 31 in bin 3 for ``edge_column``, column 0 from line 256 for ``copy_window``, every sliced pixel for the others) and when the job check fails. ``make bench-directed`` builds the bench once in ``build/bench_check/directed/work`` and runs the four tests one after another. ``make bench-directed-test`` builds a copy of this RTL for each caught survivor and passes only when its test stops with a mismatch.
+
+.. list-table:: ``make bench-directed`` and ``make bench-directed-test`` on the RTL of ``10bc161``, ``THREADS=1``
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Test
+     - This RTL
+     - Copy with the survivor, first mismatch
+   * - ``edge_column``
+     - ``BENCH PASS``, 5,088,258 pixels compared, 641 of them sliced in column 31 at bin 3. The word was written from its cleared state 4 times in each slot. 96 s.
+     - ``default-1-s0``: frame 1, x 3926, y 449, Cb 441 for 440. ``default-1-s1``: frame 1, x 3822, y 196, Cb 433 for 434. ``default-1-s2``: frame 1, x 3968, y 322, Cr 431 for 430.
+   * - ``copy_window``
+     - ``BENCH PASS``, 263,451 pixels compared (175,634 sliced). 768 copies met six reads of macro 5. 5 s.
+     - ``default-99``: frame 1, x 16, y 321, Cb 596 for 597
+   * - ``too_wide``
+     - ``BENCH PASS``, 2,760,065 pixels compared (792,576 sliced). The first wide frame wrote the slot beyond column 3 65,536 times. 51 s.
+     - ``default-110``: frame 4, x 340, y 0, Cr 638 for 639
+   * - ``reset_in_job``
+     - ``BENCH PASS``, 1,378,910 pixels compared (590,430 sliced). Each of the three resets reached the filter at step 4 of its column with a buffer being filled. 26 s.
+     - ``seed2-23``: frame 3, x 0, y 0, Cb 574 and Cr 384 for 575 and 383, the first sliced frame after the first reset
+
+From an all-zero start the ``seed2-23`` copy fails already at the first sliced frame (frame 1, x 0, y 0), before any reset of the test, because the start-up reset does not free the sum buffers either. The copy therefore starts them free, so that it differs from this RTL only at the resets of the run.
+
+The hand runs of ``make bench-mutant-streams`` gave, in every run, the same reads checked, smallest lead and fewest spare cycles as this RTL, and the job check counted the same jobs, cells and excused misses, apart from the two runs of mutant 91 named above. From an empty build folder the target takes about half an hour at ``THREADS=3``, most of it in the twelve builds.
+
+The directed tests and the hand runs do not check:
+
+* Cells of 64 pixels, other bins and filter settings, or the ring. Every test keeps the configuration of reset.
+* The reasons that rest on a margin. The runs show that the twelve runs give the same writes with each survivor, not that no legal frame reaches the margin.
+* Netlists and four-state runs. Every target runs the two-state simulator on the RTL, and neither the sign-off nor CI runs them.
 
 Not covered
 -----------
