@@ -658,23 +658,37 @@ bench-directed-test:
 
 # Survivors of the sign-off's mutant draws that no legal input reaches. Each is inserted by hand in a
 # copy of this RTL in the build folder and run through every run of the bench with the stream monitor
-# and both schedule checks bound in. Every run must pass its checks and write the grid store exactly as
-# this RTL does.
+# and both schedule checks bound in. Every run must pass the bench, and both checks and the grid writes
+# must equal this RTL's. seed2-91 writes grid row 31 after a frame of one cell row, below the legal
+# height, which pix_reset and sizes send, so its checks and writes are compared over the other runs.
 MUTANT_CHECK := $(BENCH_CHECK)/mutants
 EQUIVALENT_MUTANTS ?= default-0 default-8 default-21 default-23 default-28 default-96 default-101 \
 	seed2-20 seed2-29 seed2-91 seed2-93
+SMALL_FRAME_MUTANTS := seed2-91
+SMALL_FRAME_RUNS := +test=pix_reset +test=sizes
+LEGAL_FRAME_RUNS := $(MUTANT_CHECK)/legal_frame_runs.txt
+
+$(LEGAL_FRAME_RUNS): $(BENCH_CHECK_RUNS)
+	@mkdir -p $(MUTANT_CHECK)
+	@grep -v -x $(addprefix -e ,$(SMALL_FRAME_RUNS)) $< > $@
 
 .PHONY: bench-mutant-streams
-bench-mutant-streams: bench-check-work-runs
+bench-mutant-streams: bench-check-work-runs $(LEGAL_FRAME_RUNS)
 	@failed=""; for mutant in $(EQUIVALENT_MUTANTS); do \
-		folder=$(MUTANT_CHECK)/$$mutant; \
+		folder=$(MUTANT_CHECK)/$$mutant; runs=$(BENCH_CHECK_RUNS); \
+		case " $(SMALL_FRAME_MUTANTS) " in *" $$mutant "*) runs=$(LEGAL_FRAME_RUNS);; esac; \
 		$(PYTHON) tests/cases/mutant_inserted.py --mutant $$mutant . $$folder/src || exit 1; \
 		$(call bench_check,bench-check-run,mutants/$$mutant,$(addprefix $(MUTANT_CHECK)/$$mutant/src/,$(RTL_SOURCES)),$(STREAM_MONITOR) $(SCHEDULE_CHECKER),$(BENCH_CHECK_RUNS)) || exit 1; \
-		$(PYTHON) scripts/schedule_report.py --jobs --runs $(BENCH_CHECK_RUNS) --dir $$folder > $$folder/schedule.log; schedule=$$?; \
-		$(PYTHON) scripts/compare_grid_streams.py --runs $(BENCH_CHECK_RUNS) --release $(BENCH_CHECK)/work --work $$folder \
+		benches=0; for log in $$folder/logs/*.log; do \
+			[ "$$(cat $${log%.log}.rc)" = 0 ] && [ "$$(grep -v -e '^- ' -e '^CHECK ' $$log | tail -n 1)" = "BENCH PASS" ] \
+				|| { echo "FAIL: $$log"; benches=1; }; \
+		done; \
+		$(PYTHON) scripts/schedule_report.py --jobs --runs $$runs --dir $$folder > $$folder/schedule.log; schedule=$$?; \
+		$(PYTHON) scripts/compare_grid_streams.py --runs $$runs --release $(BENCH_CHECK)/work --work $$folder \
 			> $$folder/streams.log; streams=$$?; \
 		echo "$$mutant: $$(tail -n 1 $$folder/streams.log), checks $$([ $$schedule -eq 0 ] && echo pass || echo FAIL)"; \
-		[ $$schedule -eq 0 ] && [ $$streams -eq 0 ] || { failed="$$failed $$mutant"; grep -h "^FAIL" $$folder/schedule.log $$folder/streams.log; }; \
+		[ $$benches -eq 0 ] && [ $$schedule -eq 0 ] && [ $$streams -eq 0 ] \
+			|| { failed="$$failed $$mutant"; grep -h "^FAIL" $$folder/schedule.log $$folder/streams.log; }; \
 	done; \
 	[ -z "$$failed" ] || { echo "mutants that changed a run:$$failed"; exit 1; }
 
