@@ -170,17 +170,16 @@ module cnr_directed_tb;
     end
   end
 
-  // edge_column: the word of column 31, bin 3 written in two raw rows of each slot
+  // edge_column: writes of the word of column 31, bin 3 that find it cleared, for each slot
   localparam logic [7:0] EDGE_WORD = 8'b1_1111_011;
 
-  int edge_rows [3][$];
-  int raw_rows = 0;
+  int edge_first_writes [3] = '{0, 0, 0};
 
   always @(posedge pix_clk) begin : edge_word
-    if (dut.u_splat.row_start) raw_rows++;
-    if (dut.u_splat.a4_valid && dut.u_splat.a4_key[7:0] == EDGE_WORD && dut.u_splat.a4_key[9:8] < 2'd3)
-      if (edge_rows[dut.u_splat.a4_key[9:8]].size() == 0 || edge_rows[dut.u_splat.a4_key[9:8]][$] != raw_rows)
-        edge_rows[dut.u_splat.a4_key[9:8]].push_back(raw_rows);
+    logic [9:0] key;
+    key = dut.u_splat.a4_key;
+    if (dut.u_splat.a4_valid && key[7:0] == EDGE_WORD && key[9:8] < 2'd3 && !dut.u_splat.word_valid[key])
+      edge_first_writes[key[9:8]]++;
   end
 
   // copy_window: the accumulator's reads of macro 5 while the column 0 copy runs
@@ -394,8 +393,8 @@ module cnr_directed_tb;
     case (test)
       "edge_column": begin
         for (int s = 0; s < 3; s++) begin
-          $display("slot %0d: column 31, bin 3 written in %0d raw rows", s, edge_rows[s].size());
-          if (edge_rows[s].size() < 2) fail($sformatf("slot %0d does not reuse the word of column 31, bin 3", s));
+          $display("slot %0d: column 31, bin 3 written %0d times after a clear", s, edge_first_writes[s]);
+          if (edge_first_writes[s] < 2) fail($sformatf("slot %0d does not reuse the word of column 31, bin 3", s));
         end
       end
       "copy_window": begin
