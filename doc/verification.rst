@@ -312,7 +312,7 @@ Jobs of the filter (R1.1-B)
 Figures of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-All three checks pass on every run at ``10bc161``. The grid writes are those of release 1.0.1.
+All three checks pass on every run at ``10bc161``. The grid writes are those of release 1.0.1. The job check's figures are those of ``332efcf``, which gives no write to a job that writes nothing. Before that commit ``sizes`` counted 4 cells excused instead of 2, and the figures of the cut bench below are the same with both.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +358,7 @@ All three checks pass on every run at ``10bc161``. The grid writes are those of 
      - 62 (36)
      - 7,848
      - 51
-     - 17, 62 (4 excused)
+     - 17, 62 (2 excused)
      - 139
    * - ``wide``
      - 332 (128)
