@@ -594,13 +594,13 @@ Each test also fails when no pixel of its kind is sliced and compared (column 31
      - This RTL
      - Copy with the survivor, first mismatch
    * - ``edge_column``
-     - ``BENCH PASS``, 5,088,258 pixels compared, 641 of them sliced in column 31 at bin 3. The word was written from its cleared state 4 times in each slot. 96 s.
+     - ``BENCH PASS``, 5,088,258 pixels compared, 641 of them sliced in column 31 at bin 3. The word was written from its cleared state 4 times in each slot. 113 s.
      - ``default-1-s0``: frame 1, x 3926, y 449, Cb 441 for 440. ``default-1-s1``: frame 1, x 3822, y 196, Cb 433 for 434. ``default-1-s2``: frame 1, x 3968, y 322, Cr 431 for 430.
    * - ``copy_window``
-     - ``BENCH PASS``, 263,451 pixels compared (175,634 sliced). 768 copies met six reads of macro 5. 5 s.
+     - ``BENCH PASS``, 263,451 pixels compared (175,634 sliced). 768 copies met six reads of macro 5. 7 s.
      - ``default-99``: frame 1, x 16, y 321, Cb 596 for 597
    * - ``too_wide``
-     - ``BENCH PASS``, 2,760,065 pixels compared (792,576 sliced). The first wide frame wrote the slot beyond column 3 65,536 times. 51 s.
+     - ``BENCH PASS``, 2,760,065 pixels compared (792,576 sliced). The first wide frame wrote the slot beyond column 3 65,536 times. 56 s.
      - ``default-110``: frame 4, x 340, y 0, Cr 638 for 639
    * - ``reset_in_job``
      - ``BENCH PASS``, 1,378,910 pixels compared (590,430 sliced). Each of the three resets reached the filter at step 4 of its column with a buffer being filled. 26 s.
@@ -614,7 +614,7 @@ The directed tests and the hand runs do not check:
 
 * Cells of 64 pixels, other bins and filter settings, or the ring. Every test keeps the configuration of reset.
 * The reasons that rest on a margin. The runs show that the twelve runs give the same writes with each survivor, not that no legal frame reaches the margin.
-* Netlists and four-state runs. Every target runs the two-state simulator on the RTL, and neither the sign-off nor CI runs them.
+* Netlists. Every target runs the two-state simulator on the RTL, and neither the sign-off nor CI runs them. One run of each directed test outside the targets in the four-state simulator, with the kit's cell models, gave the same figures and ``BENCH PASS``. The copies with survivors were not run in four states.
 
 Not covered
 -----------
