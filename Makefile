@@ -625,6 +625,73 @@ bench-cut-test:
 		$(call expect_failure,tests/cases/filter_schedule_changed.py --keep-on-cut,$(CUT_TEST)/run.log,MISMATCH .*after the cuts); \
 	fi
 
+# Directed tests, in a bench with a top of its own and the R1.1-B job check bound in, of the survivors of
+# the sign-off's mutant draws that legal input can reach (one test a run, +test=NAME). Each passes on
+# this RTL and must fail with a mismatch on a copy of it with its survivor inserted by hand.
+DIRECTED := $(BENCH_CHECK)/directed
+DIRECTED_TESTS := edge_column copy_window too_wide reset_in_job
+DIRECTED_CASES := default-1-s0:edge_column default-1-s1:edge_column default-1-s2:edge_column \
+	default-99:copy_window default-110:too_wide seed2-23:reset_in_job
+# $(call bench_directed,NAME,RTL,TEST) builds the directed bench in folder NAME and runs one test
+bench_directed = $(MAKE) --no-print-directory -f tools/bench.mk BENCH_DIR=$(BUILD)/tb BENCH_THREADS=$(THREADS) \
+	BENCH_CUT_TOP=cnr_directed_tb BENCH_CUT_DIR=$(DIRECTED)/$(1) BENCH_CUT_RTL="$(2)" BENCH_CUT_ARGS=+test=$(3) bench-cut-run
+
+.PHONY: bench-directed bench-directed-test
+bench-directed:
+	@failed=""; for test in $(DIRECTED_TESTS); do \
+		echo "+test=$$test:"; \
+		$(call bench_directed,work,$(RTL_SOURCES),$$test) || failed="$$failed $$test"; \
+		cp $(DIRECTED)/work/run.log $(DIRECTED)/work/$$test.log; \
+	done; \
+	[ -z "$$failed" ] || { echo "directed tests that failed:$$failed"; exit 1; }
+
+bench-directed-test:
+	@for case in $(DIRECTED_CASES); do \
+		mutant=$${case%%:*}; test=$${case#*:}; folder=$(DIRECTED)/$$mutant; \
+		$(PYTHON) tests/cases/mutant_inserted.py --mutant $$mutant . $$folder/src || exit 1; \
+		if $(call bench_directed,$$mutant,$(addprefix $(DIRECTED)/$$mutant/src/,$(RTL_SOURCES)),$$test); then \
+			echo "tests/cases/mutant_inserted.py --mutant $$mutant: +test=$$test passed, but it must fail"; exit 1; \
+		else \
+			$(call expect_failure,tests/cases/mutant_inserted.py --mutant $$mutant,$$folder/run.log,MISMATCH ); \
+		fi; \
+	done
+
+# Survivors of the sign-off's mutant draws that no legal input reaches. Each is inserted by hand in a
+# copy of this RTL in the build folder and run through every run of the bench with the stream monitor
+# and both schedule checks bound in. Every run must pass the bench, and both checks and the grid writes
+# must equal this RTL's. seed2-91 writes grid row 31 after a frame of one cell row, below the legal
+# height, which pix_reset and sizes send, so its checks and writes are compared over the other runs.
+MUTANT_CHECK := $(BENCH_CHECK)/mutants
+EQUIVALENT_MUTANTS ?= default-0 default-8 default-21 default-23 default-28 default-96 default-101 \
+	seed2-20 seed2-29 seed2-91 seed2-93
+SMALL_FRAME_MUTANTS := seed2-91
+SMALL_FRAME_RUNS := +test=pix_reset +test=sizes
+LEGAL_FRAME_RUNS := $(MUTANT_CHECK)/legal_frame_runs.txt
+
+$(LEGAL_FRAME_RUNS): $(BENCH_CHECK_RUNS)
+	@mkdir -p $(MUTANT_CHECK)
+	@grep -v -x $(addprefix -e ,$(SMALL_FRAME_RUNS)) $< > $@
+
+.PHONY: bench-mutant-streams
+bench-mutant-streams: bench-check-work-runs $(LEGAL_FRAME_RUNS)
+	@failed=""; for mutant in $(EQUIVALENT_MUTANTS); do \
+		folder=$(MUTANT_CHECK)/$$mutant; runs=$(BENCH_CHECK_RUNS); \
+		case " $(SMALL_FRAME_MUTANTS) " in *" $$mutant "*) runs=$(LEGAL_FRAME_RUNS);; esac; \
+		$(PYTHON) tests/cases/mutant_inserted.py --mutant $$mutant . $$folder/src || exit 1; \
+		$(call bench_check,bench-check-run,mutants/$$mutant,$(addprefix $(MUTANT_CHECK)/$$mutant/src/,$(RTL_SOURCES)),$(STREAM_MONITOR) $(SCHEDULE_CHECKER),$(BENCH_CHECK_RUNS)) || exit 1; \
+		benches=0; for log in $$folder/logs/*.log; do \
+			[ "$$(cat $${log%.log}.rc)" = 0 ] && [ "$$(grep -v -e '^- ' -e '^CHECK ' $$log | tail -n 1)" = "BENCH PASS" ] \
+				|| { echo "FAIL: $$log"; benches=1; }; \
+		done; \
+		$(PYTHON) scripts/schedule_report.py --jobs --runs $$runs --dir $$folder > $$folder/schedule.log; schedule=$$?; \
+		$(PYTHON) scripts/compare_grid_streams.py --runs $$runs --release $(BENCH_CHECK)/work --work $$folder \
+			> $$folder/streams.log; streams=$$?; \
+		echo "$$mutant: $$(tail -n 1 $$folder/streams.log), checks $$([ $$schedule -eq 0 ] && echo pass || echo FAIL)"; \
+		[ $$benches -eq 0 ] && [ $$schedule -eq 0 ] && [ $$streams -eq 0 ] \
+			|| { failed="$$failed $$mutant"; grep -h "^FAIL" $$folder/schedule.log $$folder/streams.log; }; \
+	done; \
+	[ -z "$$failed" ] || { echo "mutants that changed a run:$$failed"; exit 1; }
+
 # whole sign-off: the layout and its views from a clean checkout, the project's own checks and the sign-off command
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
