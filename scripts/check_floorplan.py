@@ -5,8 +5,11 @@ import argparse
 import re
 import sys
 
+# The outline was sized for 54% at the first six-bin synthesis and frozen there (core 265.464 x 166.050 um).
+# A later netlist on that outline may fill less of it, as release 1.1's shared filter does, but not more.
 UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.02
+FROZEN_CORE_UM2 = 265.464 * 166.05
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
 MIN_CHANNEL_UM = 14.0
@@ -175,9 +178,11 @@ def check_utilization(report, design, masters, row_height):
         report.item("utilization", False, "no LEF size for %s" % ", ".join(sorted(unknown)[:5]))
         return
     utilization = used / core_area
-    report.item("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                "%.1f%% of %.0f um2 at the floorplan, target %.0f%% +/- %.0f%%" % (
-                    100 * utilization, core_area, 100 * UTILIZATION, 100 * UTILIZATION_TOLERANCE))
+    frozen = abs(core_area - FROZEN_CORE_UM2) <= 1.0
+    report.item("utilization", frozen and utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
+                "%.1f%% of %.0f um2 at the floorplan, at most %.0f%% on the core of %.0f um2 frozen at %.0f%%" % (
+                    100 * utilization, core_area, 100 * (UTILIZATION + UTILIZATION_TOLERANCE), FROZEN_CORE_UM2,
+                    100 * UTILIZATION))
 
 
 def check_aspect(report, design, row_height):
