@@ -36,23 +36,23 @@ The flops of each domain are divided into compact regions of the chain sizes by 
 
 The first stage of a synchronizer (``meta_q``) is stitched directly in front of its own second stage (``sync_q``), so its ``QN`` reaches no flop but the second stage, on ``D`` and on ``SI``, and its output, which can be metastable in the functional mode, feeds no other flop and ends no chain. In shift ``scan_en`` switches off its input from the other clock like that of every other flop. Release 1.0 left the first stages out of the chains as plain flops. They then kept sampling a register of the other clock in shift, a functional path that ``scan_en`` did not switch off, and two of them missed hold in shift on the R10 layout once the shift constraints timed both clocks as one (see Shift timing and the design review, DR-25).
 
-.. list-table:: Chain sizes of the R12 layout (``0f6fda0``, six bins), from its chain description and the cell list of the R12 sign-off
+.. list-table:: Chain sizes of the R16 layout (release 1.1, six bins), from its chain description
    :header-rows: 1
 
    * - Figure
      - Value
    * - scan flops
-     - 11,873 (109 on ``ring_clk``)
+     - 10,766 (109 on ``ring_clk``)
    * - chain length
-     - 988 to 998 flops
+     - 896 to 905 flops
    * - chains crossing to ``pix_clk``
-     - 1 (``scan_in[10]``, behind ``scan_lockup_10``)
+     - 1 (``scan_in[0]``, behind ``scan_lockup_0``)
    * - synchronizer first stages, stitched in front of their second stages
-     - 9 (6 on ``ring_clk``, 3 on ``pix_clk``, all in chain 10)
+     - 9 (6 on ``ring_clk``, 3 on ``pix_clk``, all in chain 0)
    * - ``SE`` pins on ``scan_en``
-     - 11,880 (11,873 flops and 7 clock gates)
+     - 10,771 (10,766 flops and 5 clock gates)
    * - one full load or unload at 100 MHz
-     - 998 cycles, 9.98 us
+     - 905 cycles, 9.05 us
 
 Each ``scan_out[i]`` is driven by ``scan_out_driver_<i>``, placed beside the last flop of the chain, so the long wire to the port does not load the functional net of that flop. The router's repair sizes this buffer and buffers the wire.
 

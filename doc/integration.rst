@@ -352,30 +352,30 @@ The new values take effect at each copy's next start of frame. A change of cell 
 Scan
 ----
 
-Twelve chains run from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop gives only ``QN``, so each flop inverts the shifted bit, and a chain of odd length inverts the pattern. The 109 ``ring_clk`` flops fill the start of chain 10, which passes to ``pix_clk`` behind the lock-up latch ``scan_lockup_10`` (``DLLx1_ASAP7_75t_R``), transparent while ``ring_clk`` is low. The latch adds no shift cycle. Each of the nine synchronizer first stages is a scan flop stitched directly in front of its own second stage, and all nine lie in chain 10. Clock gates pass the clock while ``scan_en`` is 1.
+Twelve chains run from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop gives only ``QN``, so each flop inverts the shifted bit, and a chain of odd length inverts the pattern. The 109 ``ring_clk`` flops fill the start of chain 0, which passes to ``pix_clk`` behind the lock-up latch ``scan_lockup_0`` (``DLLx1_ASAP7_75t_R``), transparent while ``ring_clk`` is low. The latch adds no shift cycle. Each of the nine synchronizer first stages is a scan flop stitched directly in front of its own second stage, and all nine lie in chain 0. Clock gates pass the clock while ``scan_en`` is 1.
 
-.. list-table:: Chains, R12 layout (``0f6fda0``)
+.. list-table:: Chains, R16 layout (release 1.1)
    :header-rows: 1
 
    * - Chains
      - Length (flops)
      - Inversion
      - Clock
-   * - 0 to 5
-     - 989
+   * - 0
+     - 905 (109, latch, 796)
+     - 1
+     - ``ring_clk``, then ``pix_clk``
+   * - 1, 2 and 11
+     - 897
      - 1
      - ``pix_clk``
-   * - 6 to 9
-     - 988
+   * - 3 to 9
+     - 896
      - 0
      - ``pix_clk``
    * - 10
-     - 998 (109, latch, 889)
+     - 898
      - 0
-     - ``ring_clk``, then ``pix_clk``
-   * - 11
-     - 989
-     - 1
      - ``pix_clk``
 
 Shift runs both clocks in phase at 100 MHz with ``scan_en`` at 1, and ``scan_in`` changes on the falling edge. One load or unload takes 998 cycles, 9.98 us. ``natal_cnr_scan.stil`` gives each chain's ports, length, inversion, clocks and enable as STIL scan structures, and ``natal_cnr_scan.json`` adds each clock part's first and last flop and the latch.
