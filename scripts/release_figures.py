@@ -246,8 +246,8 @@ class Signoff:
         except ValueError as error:
             raise FigureError(f"{self.path}: {error}") from None
         need(isinstance(self.report, dict), f"{self.path}: not a report")
-        need(self.report.get("verdict") in ("PASS", "FAIL"),
-             f"{self.path}: verdict {self.report.get('verdict')!r}, not the PASS or FAIL of a whole sign-off run")
+        need(self.report.get("verdict") in ("PASS", "OPEN", "FAIL"),
+             f"{self.path}: verdict {self.report.get('verdict')!r}, not the PASS, OPEN or FAIL of a whole sign-off run")
         need(self.report.get("not_run") == [],
              f"{self.path}: checks not run: {self.report.get('not_run')!r}, so not a whole sign-off run")
         need(isinstance(self.report.get("figures"), dict), f"{self.path}: no figures")
