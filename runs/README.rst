@@ -159,3 +159,21 @@ Each row is one run of the flow or of synthesis that decided something. Slack is
      - 125 gcells at global routing
      - 0 router violations
      - 44,080 core
+   * - :doc:`r15_shared_filter`
+     - ``10bc161``, flow of R14 (``2f096a4``)
+     - GDS, the flow's own timing; global placement by wire length alone
+     - +25.0 (flow)
+     - 0
+     - +11.7 (flow, ``FF``)
+     - 27 at global routing (total)
+     - not run
+     - 44,080 core
+   * - :doc:`r16_signoff`
+     - ``10bc161``, flow at ``e8232c1``
+     - whole sign-off run, ``SIGNOFF OPEN`` (mutants)
+     - +12.0
+     - 0
+     - +11.1 (``FF``)
+     - 86 at global routing (total), 0 router violations
+     - 0 beyond a stock block's in every draw
+     - 44,080 core
