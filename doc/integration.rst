@@ -3,7 +3,7 @@ Integration notes
 
 Natal-CNR is one flat hard block, ``natal_cnr``, 269.784 x 170.370 um, hardened on ASAP7 at the aged slow corner. The SoC places it twice, once for each ISP pipe, from the same GDS, so both copies are identical and nothing in the block tells them apart. This page gives what the top level needs to place, supply, time, configure and test the two copies.
 
-Every figure of the layout on this page comes from the R12 layout (``0f6fda0``), built at that commit from the RTL of ``a845e0d`` (lines and frames with no idle cycle, and the column cache of DR-24) with the closure flow (ECO stage, spare cells, 6 ps of hold kept for flat timing at the top). In this layout each synchronizer's first stage is a scan flop stitched in front of its own second stage (DR-25). The model check, the insertion range, the port arrivals behind the bounds between the copies, the hand-off SDCs and their check, and the scan chains come from ``make views``, ``make views-check`` and ``make handoff-sdc-check`` at ``0f6fda0`` on that layout, whose views are those in ``views/``. The worst hold slack, the mean clock arrival, the power and the drop come from the whole sign-off run R12 of the same commit, which passed.
+Every figure of the layout on this page comes from the R16 layout of release 1.1 (``e8232c1``), built from the RTL of ``10bc161`` (the filter shared by the bins) with the closure flow (ECO stage, spare cells, 6 ps of hold kept for flat timing at the top), and its whole sign-off run. Each synchronizer's first stage is a scan flop stitched in front of its own second stage (DR-25). The clock arrivals of the hand-off SDCs and the scan chains come from ``make views`` at ``e8232c1``. The tables of the model check, the hand-off SDC check and the insertion delay are given where they were measured, and say so.
 
 Views
 -----
@@ -49,27 +49,27 @@ The shift models, at ``SS_aged`` and ``FF``, are written in the same way from th
 
 The shift models are checked in the same way at both their corners, 368 figures per corner and transition, since the resets have no arc in shift. There both sides take the clocks, case analysis, port delays and exceptions of the shift constraints, with the port delays counted from the ideal clock edge. Maximum delays are left out on both sides, because they ignore the clock latency that the model's arcs count from the clock pin. Arcs that the shift constraints disable inside the block are missing from the model's tables already, so only the flat side disables them.
 
-.. list-table:: Model check, R12 layout (``0f6fda0``), ``make views-check`` at ``0f6fda0``
+.. list-table:: Model check, R16 layout, ``make views-check`` at ``00bfd31`` (views of ``e8232c1``)
    :header-rows: 1
 
    * - Mode, corner
      - Largest difference
      - Where
    * - func, ``SS_aged``
-     - 0.92 ps
-     - earliest arrival at ``scan_out[2]``, 15 ps transition
+     - 0.88 ps
+     - latest arrival at ``pix_out_y[9]``, 40 ps transition
    * - func, ``TT``
-     - 0.42 ps
-     - setup slack from ``pix_in_y[9]``, 15 ps transition
+     - 0.48 ps
+     - setup slack from ``pix_in_cb[0]``, 15 ps transition
    * - func, ``FF``
      - 0.54 ps
-     - latest arrival at ``scan_out[4]``, 40 ps transition
+     - setup slack from ``pix_in_cb[0]``, 15 ps transition
    * - shift, ``SS_aged``
-     - 0.92 ps
-     - earliest arrival at ``scan_out[2]``, 15 ps transition
+     - 0.88 ps
+     - latest arrival at ``pix_out_y[9]``, 40 ps transition
    * - shift, ``FF``
      - 0.54 ps
-     - latest arrival at ``scan_out[4]``, 40 ps transition
+     - setup slack from ``pix_in_cb[0]``, 15 ps transition
 
 Constraints
 ~~~~~~~~~~~
@@ -90,34 +90,34 @@ A hand-off SDC holds the clocks, uncertainties, case analysis, drivers, loads, d
 
 The hand-off SDCs follow the layout. ``make views`` writes them with ``flow/handoff_sdc.tcl`` in OpenSTA (``sta``) on ``natal_cnr.v`` and ``natal_cnr.spef``, one session a mode and corner: the session reads the project's SDC command by command and writes each command with its figures resolved. After a layout change the sign-off's rebuilt check fails on the committed files until ``make views-update`` copies the new ones into ``views/``.
 
-.. list-table:: Clock arrivals in the hand-off SDCs, R12 layout (``0f6fda0``), ``make views`` at ``0f6fda0``
+.. list-table:: Clock arrivals in the hand-off SDCs, R16 layout (release 1.1), ``make views`` at ``e8232c1``
    :header-rows: 1
 
    * - Mode, corner
      - ``pix_clk`` early and late
      - ``ring_clk`` early and late
    * - func, ``SS_aged``
-     - 341.7 and 393.4 ps
-     - 134.9 and 159.0 ps
+     - 301.6 and 358.2 ps
+     - 105.2 and 124.7 ps
    * - func, ``TT``
-     - 218.2 and 252.9 ps
-     - 84.5 and 98.7 ps
+     - 191.3 and 228.5 ps
+     - 64.7 and 76.4 ps
    * - func, ``FF``
-     - 165.8 and 191.9 ps
-     - 62.8 and 73.2 ps
+     - 145.4 and 172.8 ps
+     - 47.6 and 55.8 ps
    * - shift, ``SS_aged``
-     - 341.1 and 395.6 ps
-     - 134.9 and 159.0 ps
+     - 301.7 and 358.6 ps
+     - 105.2 and 124.7 ps
    * - shift, ``TT``
-     - 219.4 and 253.6 ps
-     - 84.5 and 98.7 ps
+     - 192.7 and 228.2 ps
+     - 64.7 and 76.4 ps
    * - shift, ``FF``
-     - 166.9 and 192.5 ps
-     - 62.8 and 73.2 ps
+     - 146.6 and 173.1 ps
+     - 47.6 and 55.8 ps
 
 ``make handoff-sdc-check`` reads each hand-off SDC in ``sta`` with the same netlist and SPEF, one session a mode and corner, and compares its timing with that of the project's SDC, which the session of ``make views`` records. The check fails on any warning or error printed while the file is read, and on any difference over 0.5 ps in the worst setup and hold slack, or in the worst setup and hold slack from an input or to an output. ``make handoff-sdc-check-test`` shows it failing on a copy whose maximum input delay on the pixel inputs is 20 ps longer. The slacks are those of the flow's SPEF, so they differ from the sign-off's own extraction.
 
-.. list-table:: Hand-off SDC check, R12 layout (``0f6fda0``), ``make handoff-sdc-check`` at ``0f6fda0``
+.. list-table:: Hand-off SDC check, R16 layout, ``make handoff-sdc-check`` at ``00bfd31`` (views of ``e8232c1``)
    :header-rows: 1
 
    * - Mode, corner
@@ -125,31 +125,31 @@ The hand-off SDCs follow the layout. ``make views`` writes them with ``flow/hand
      - Worst hold, project and hand-off
      - Largest difference
    * - func, ``SS_aged``
-     - +6.4 and +6.4 ps
-     - +30.0 and +30.0 ps
-     - 0.002 ps
+     - +4.5 and +4.5 ps
+     - +31.1 and +31.1 ps
+     - 0.001 ps
    * - func, ``TT``
-     - +247.4 and +247.4 ps
-     - +16.1 and +16.1 ps
-     - 0.002 ps
+     - +240.6 and +240.6 ps
+     - +18.6 and +18.6 ps
+     - 0.001 ps
    * - func, ``FF``
-     - +304.7 and +304.7 ps
+     - +283.5 and +283.5 ps
      - +11.2 and +11.2 ps
      - 0.001 ps
    * - shift, ``SS_aged``
-     - +4,597.4 and +4,597.4 ps
-     - +30.0 and +30.0 ps
+     - +4,586.1 and +4,586.1 ps
+     - +31.1 and +31.1 ps
      - 0.001 ps
    * - shift, ``TT``
-     - +4,635.8 and +4,635.8 ps
-     - +16.1 and +16.1 ps
+     - +4,630.7 and +4,630.7 ps
+     - +18.6 and +18.6 ps
      - 0.001 ps
    * - shift, ``FF``
-     - +4,652.8 and +4,652.8 ps
+     - +4,650.5 and +4,650.5 ps
      - +11.2 and +11.2 ps
      - 0.001 ps
 
-Under the shift constraints, which time both clocks as one tester clock, the R12 layout meets hold at every corner, and its worst hold paths in shift are those of the functional mode (+30.3, +16.1 and +10.8 ps at ``SS_aged``, ``TT`` and ``FF`` in the R12 sign-off). The synchronizers' first stages no longer sample the other clock in shift, because they are scan flops in front of their own second stages, as the design-for-test page describes under Shift timing.
+Under the shift constraints, which time both clocks as one tester clock, the R16 layout meets hold at every corner, and its worst hold paths in shift are those of the functional mode (+32.2, +18.3 and +11.1 ps at ``SS_aged``, ``TT`` and ``FF`` in the R16 sign-off). The synchronizers' first stages no longer sample the other clock in shift, because they are scan flops in front of their own second stages, as the design-for-test page describes under Shift timing.
 
 Placement
 ---------
@@ -265,27 +265,27 @@ Clocks
 
 ``pix_clk`` runs at 1.1 GHz and ``ring_clk`` at 50 MHz, asynchronous to each other. Every crossing is inside the block and synchronized there. In scan shift both clocks run at 100 MHz in phase, with ``scan_en`` at 1, and the block is timed with both as one clock, with their insertion delays and no exception between them. The top must therefore drive both clock pins from the same tester clock in shift, and time them as one clock when it times shift flat. Each tree's root buffer stands beside its pin. The block was signed off with a ``BUFx2_ASAP7_75t_R`` driving each clock pin, which keeps the root's input edge within the 50 ps clock transition limit, so the top must drive the pins no weaker, over a short wire.
 
-.. list-table:: Insertion delay from the clock pin, R12 layout (``0f6fda0``)
+.. list-table:: Insertion delay from the clock pin, R16 layout
    :header-rows: 1
 
    * - Corner
      - ``pix_clk`` min to max (mean)
      - ``ring_clk`` min to max (mean)
    * - ``SS_aged``
-     - 321.0 to 383.7 ps (371.2)
-     - 106.5 to 132.2 ps (147.9)
+     - 279.4 to 343.5 ps (332.7)
+     - 74.2 to 92.7 ps (115.6)
    * - ``TT``
-     - 207.9 to 244.1 ps (238.0)
-     - 69.7 to 84.2 ps (92.1)
+     - 179.2 to 223.3 ps (211.8)
+     - 48.4 to 60.0 ps (70.9)
    * - ``FF``
-     - 158.5 to 186.7 ps (180.8)
-     - 53.5 to 63.6 ps (68.4)
+     - 136.3 to 173.2 ps (160.7)
+     - 36.8 to 45.8 ps (52.0)
 
-The range is that of ``make views-check`` at ``0f6fda0`` in the functional mode, without derates and at 15 ps input transition, and spans the rising and falling edge at every register and macro clock pin. The mean is the register mean that the port budgets count from, with the ``BUFx2`` driver and the derates of the block's sign-off, so it can lie above the range. It is the clock arrival figure of the R12 sign-off's report, which leaves out the SRAM macros and is the same in the functional and the shift mode.
+The range is that of ``make views-check`` at ``00bfd31`` (R16's views) in the functional mode, without derates and at 15 ps input transition, and spans the rising and falling edge at every register and macro clock pin. The mean is the register mean that the port budgets count from, with the ``BUFx2`` driver and the derates of the block's sign-off, so it can lie above the range. It is the clock arrival figure of the R12 sign-off's report, which leaves out the SRAM macros and is the same in the functional and the shift mode.
 
 The copies share no ``pix_clk`` path, so each is balanced only against its own pipe's neighbours. On the ring, where one copy's ``ring_out_*`` feeds the other's ``ring_in_*``, the downstream copy's ``ring_clk`` may arrive at most 65 ps later than the upstream copy's at ``FF``, plus the delay of the top's wires between them. The earliest ``ring_out_*`` (``ring_out_valid``) leaves 111.5 ps after its clock pin, ``ring_in_data[29]`` needs its data 37.9 ps after its own, and 8 ps go to hold uncertainty, which leaves 65.6 ps. Where the top chains one copy's ``scan_out`` into the other's ``scan_in``, the same bound is 103 ps, since the earliest ``scan_out`` (``scan_out[10]``) leaves 244.6 ps after ``pix_clk`` and ``scan_in[6]`` needs its data 132.6 ps after its own. These arrivals are the flat timing of ``make views-check`` at ``0f6fda0`` on the R12 layout at 15 ps input transition, with the block's derates, and at 40 ps both bounds are looser. The bound does not cover ``scan_in[10]``, whose chain starts on ``ring_clk`` and which the check times against ``pix_clk`` only. Setup between the copies has more than 9 ns to spare.
 
-The block's worst hold slack is +10.8 ps at ``FF`` (R12 sign-off), from ``u_slice.cr_sum_q[1][6]`` into the scan input (``SI``) of ``u_slice.cb_lo_q[7][6]``, the same path in the functional and the shift mode. The flow keeps 6 ps of hold for flat timing at the top, which can take 4 to 6 ps inside a block on this kit. Hold repair before routing keeps 6 ps on estimated wires, and the ECO keeps 11 ps on extracted wires. Of these 11 ps, 6 ps are left for flat timing at the top and 5 ps cover the flow's extraction against the sign-off's. That part was measured on the R10 layout and again on the R12 layout, where the flow read hold at most 4.2 ps better than the R12 sign-off at the endpoints under 40 ps of slack (``make slack-margin``). Flat timing at the top may take at most 10.8 ps of hold from the block. The top must be timed flat with ``natal_cnr.v`` and ``natal_cnr.spef`` of each copy before its own sign-off, because the edge that the top's tree delivers at the clock pin differs from the ``BUFx2`` edge of the block's sign-off and moves hold inside the block.
+The block's worst hold slack is +11.1 ps at ``FF`` (R16 sign-off), from ``u_slice.cells_q4[221]`` into the scan input (``SI``) of ``u_slice.weight_q[6][3]``, the same path in the functional and the shift mode. The flow keeps 6 ps of hold for flat timing at the top, which can take 4 to 6 ps inside a block on this kit. Hold repair before routing keeps 6 ps on estimated wires, and the ECO keeps 11 ps on extracted wires. Of these 11 ps, 6 ps are left for flat timing at the top and 5 ps cover the flow's extraction against the sign-off's. That part was measured on the R10 layout and again on the R12 layout, where the flow read hold at most 4.2 ps better than the R12 sign-off at the endpoints under 40 ps of slack (``make slack-margin``). Flat timing at the top may take at most 10.8 ps of hold from the block. The top must be timed flat with ``natal_cnr.v`` and ``natal_cnr.spef`` of each copy before its own sign-off, because the edge that the top's tree delivers at the clock pin differs from the ``BUFx2`` edge of the block's sign-off and moves hold inside the block.
 
 Resets
 ------
@@ -383,7 +383,7 @@ Shift runs both clocks in phase at 100 MHz with ``scan_en`` at 1, and ``scan_in`
 Power and drop
 --------------
 
-On the sign-off workload the block draws 117.4 mW at ``TT``, 93.0 mW of it the SRAM macros' stated power (R12). The static drop at that power is 2.06% (14.4 mV) on VDD and 1.34% (9.4 mV) on VSS, against a limit of 3%, with the supply fed along every M9 strap (R12). The drop of the top's grid down to those straps comes on top of it.
+On the sign-off workload the block draws 115.1 mW at ``TT``, 93.0 mW of it the SRAM macros' (32.0 mW stated and 61.0 mW from their Liberty views, R16). The static drop at that power is 1.26% (8.8 mV) on VDD and 1.34% (9.4 mV) on VSS, against a limit of 3%, with the supply fed along every M9 strap (R16). The drop of the top's grid down to those straps comes on top of it.
 
 Estimates
 ---------
