@@ -281,11 +281,11 @@ Clocks
      - 136.3 to 173.2 ps (160.7)
      - 36.8 to 45.8 ps (52.0)
 
-The range is that of ``make views-check`` at ``00bfd31`` (R16's views) in the functional mode, without derates and at 15 ps input transition, and spans the rising and falling edge at every register and macro clock pin. The mean is the register mean that the port budgets count from, with the ``BUFx2`` driver and the derates of the block's sign-off, so it can lie above the range. It is the clock arrival figure of the R12 sign-off's report, which leaves out the SRAM macros and is the same in the functional and the shift mode.
+The range is that of ``make views-check`` at ``00bfd31`` (R16's views) in the functional mode, without derates and at 15 ps input transition, and spans the rising and falling edge at every register and macro clock pin. The mean is the register mean that the port budgets count from, with the ``BUFx2`` driver and the derates of the block's sign-off, so it can lie above the range. It is the clock arrival figure of the R16 sign-off's report, which leaves out the SRAM macros and is the same in the functional and the shift mode.
 
 The copies share no ``pix_clk`` path, so each is balanced only against its own pipe's neighbours. On the ring, where one copy's ``ring_out_*`` feeds the other's ``ring_in_*``, the downstream copy's ``ring_clk`` may arrive at most 65 ps later than the upstream copy's at ``FF``, plus the delay of the top's wires between them. The earliest ``ring_out_*`` (``ring_out_valid``) leaves 111.5 ps after its clock pin, ``ring_in_data[29]`` needs its data 37.9 ps after its own, and 8 ps go to hold uncertainty, which leaves 65.6 ps. Where the top chains one copy's ``scan_out`` into the other's ``scan_in``, the same bound is 103 ps, since the earliest ``scan_out`` (``scan_out[10]``) leaves 244.6 ps after ``pix_clk`` and ``scan_in[6]`` needs its data 132.6 ps after its own. These arrivals are the flat timing of ``make views-check`` at ``0f6fda0`` on the R12 layout at 15 ps input transition, with the block's derates, and at 40 ps both bounds are looser. The bound does not cover ``scan_in[10]``, whose chain starts on ``ring_clk`` and which the check times against ``pix_clk`` only. Setup between the copies has more than 9 ns to spare.
 
-The block's worst hold slack is +11.1 ps at ``FF`` (R16 sign-off), from ``u_slice.cells_q4[221]`` into the scan input (``SI``) of ``u_slice.weight_q[6][3]``, the same path in the functional and the shift mode. The flow keeps 6 ps of hold for flat timing at the top, which can take 4 to 6 ps inside a block on this kit. Hold repair before routing keeps 6 ps on estimated wires, and the ECO keeps 11 ps on extracted wires. Of these 11 ps, 6 ps are left for flat timing at the top and 5 ps cover the flow's extraction against the sign-off's. That part was measured on the R10 layout and again on the R12 layout, where the flow read hold at most 4.2 ps better than the R12 sign-off at the endpoints under 40 ps of slack (``make slack-margin``). Flat timing at the top may take at most 10.8 ps of hold from the block. The top must be timed flat with ``natal_cnr.v`` and ``natal_cnr.spef`` of each copy before its own sign-off, because the edge that the top's tree delivers at the clock pin differs from the ``BUFx2`` edge of the block's sign-off and moves hold inside the block.
+The block's worst hold slack is +11.1 ps at ``FF`` (R16 sign-off), from ``u_slice.cells_q4[221]`` into the scan input (``SI``) of ``u_slice.weight_q[6][3]``, the same path in the functional and the shift mode. The flow keeps 6 ps of hold for flat timing at the top, which can take 4 to 6 ps inside a block on this kit. Hold repair before routing keeps 6 ps on estimated wires, and the ECO keeps 11 ps on extracted wires. Of these 11 ps, 6 ps are left for flat timing at the top and 5 ps cover the flow's extraction against the sign-off's. That part was measured on the R10 and R12 layouts and again on the R16 layout, where the flow read hold at most 3.7 ps better than the R16 sign-off at the endpoints under 40 ps of slack (``make slack-margin``). Flat timing at the top may take at most 10.8 ps of hold from the block. The top must be timed flat with ``natal_cnr.v`` and ``natal_cnr.spef`` of each copy before its own sign-off, because the edge that the top's tree delivers at the clock pin differs from the ``BUFx2`` edge of the block's sign-off and moves hold inside the block.
 
 Resets
 ------
