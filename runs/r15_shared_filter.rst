@@ -47,7 +47,7 @@ Seven and eight bins have two divider pairs, so the filter grows by 3,442 cells 
 Function
 --------
 
-All twelve runs of the locked bench pass on ``10bc161`` in two states (49 s), in four states (44 s) and from three random starts of every register (36 runs, 176 s). ``make bench-full`` checked 39,398,400 pixels of whole camera frames in 629 s and passed. Every run's grid-store writes equal release 1.0.1's (``make bench-stream``, 1,138 writes), and the bound checks pass: the smallest lead of a job's read over the accumulator's first write is 51 cycles, and the fewest spare cycles between a job's end and the next event are 44 (``make bench-schedule``). The sign-off's function checks (``--only lock,design,bench,coverage,mutants``) gave 98.8% of lines and 98.5% of branches against R12's 98.8% and 98.4%, and the mutant check failed: 24 of the default draw's 30 were caught, where 26 are asked. :doc:`../doc/verification` gives every survivor and its answer.
+All twelve runs of the locked bench pass on ``10bc161`` in two states (49 s), in four states (44 s) and from three random starts of every register (36 runs, 176 s). ``make bench-full`` checked 39,398,400 pixels of whole camera frames in 629 s, and ``make bench-narrow`` 238,248,554 pixels of every width from ``CS + 1`` to ``2 * CS`` after a 32-cell-wide frame in 1,470 s, and both passed. Every run's grid-store writes equal release 1.0.1's (``make bench-stream``, 1,138 writes), and the bound checks pass: the smallest lead of a job's read over the accumulator's first write is 51 cycles, and the fewest spare cycles between a job's end and the next event are 44 (``make bench-schedule``). The sign-off's function checks (``--only lock,design,bench,coverage,mutants``) gave 98.8% of lines and 98.5% of branches against R12's 98.8% and 98.4%, and the mutant check failed: 24 of the default draw's 30 were caught, where 26 are asked. :doc:`../doc/verification` gives every survivor and its answer.
 
 Layout
 ------
