@@ -177,3 +177,12 @@ Each row is one run of the flow or of synthesis that decided something. Slack is
      - 86 at global routing (total), 0 router violations
      - 0 beyond a stock block's in every draw
      - 44,080 core
+   * - :doc:`r17_release`
+     - ``10bc161``, ``195466a``
+     - release run from a clean checkout, ``SIGNOFF FAIL`` (mutants only)
+     - +12.0
+     - 0
+     - +11.1 (``FF``)
+     - as R16 (same DEF)
+     - 0 beyond a stock block's
+     - 44,080 core
