@@ -102,7 +102,7 @@ No blanking is needed. A line may start in the cycle after the previous line's l
 Frame size
 ~~~~~~~~~~
 
-The grid has at most 32 cell columns and 32 cell rows. With a cell size of ``CS`` pixels (64 or 128), a frame is accepted when it is at most ``32 * CS`` pixels wide and high. Frames must also be at least 2 cells wide (width above ``CS``) and at least 4 cells high (height above ``3 * CS``), because the last two grid rows of a frame are written while the next frame's first rows are read. After a smaller frame, the next frame's output chroma is unspecified.
+The grid has at most 32 cell columns and 32 cell rows. With a cell size of ``CS`` pixels (64 or 128), a frame is accepted when it is at most ``32 * CS`` pixels wide and high. Frames must also be at least 2 cells wide (width above ``CS``) and at least 4 cells high (height above ``3 * CS``), because the last two grid rows of a frame are written while the next frame's first rows are read. After a smaller frame, the next frame's output chroma is unspecified. From the second frame of legal size after any sequence of smaller frames, whatever their sizes and however closely they follow each other, every output is exact again.
 
 A frame that reaches pixel column ``32 * CS`` or line ``32 * CS`` is too large. From that pixel to the end of the frame its chroma passes through unchanged, the sticky error ``ERR_SIZE`` is set, ``GRID_VALID`` is cleared, and the frame is not used to build a grid. The pixels of the frame before that point are filtered as usual.
 

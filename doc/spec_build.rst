@@ -124,7 +124,7 @@ The clock gate of the pipeline is enabled while a pixel is in stage 1 to 4 or th
 Valid bits
 ~~~~~~~~~~
 
-The 768 valid bits are flip-flops indexed by the key. A word whose bit is clear reads as zero in both the accumulator and the filter. Bits are set by the accumulator's write and cleared in three ways: all at once by reset, the eight column 0 bits of the new slot by ``row_start``, and one to three at a time by the filter as it reads. A set wins over a clear of the same bit in one cycle.
+The 768 valid bits are flip-flops indexed by the key. A word whose bit is clear reads as zero in both the accumulator and the filter. Bits are set by the accumulator's write and cleared in four ways: all at once by reset, the eight column 0 bits of the new slot by ``row_start``, one to three at a time by the filter as it reads, and at the start of a first tail job every bit from the job's flush column ``Wc`` up in all three slots, column 0 excepted (section Recovery after a small frame). A set wins over a clear of the same bit in one cycle.
 
 Filter read port
 ~~~~~~~~~~~~~~~~
@@ -163,9 +163,65 @@ The filter works on one grid row at a time. A job names three roles for the slot
      - ``s' + 1``, ``s' + 2``, none
      - above and centre, all columns
 
-The row above is used only from grid row 1 on, and the second tail has no row below. In the first two jobs the slot above is the one that the new raw row overwrites, so its column 0 comes from the copy and its column 0 bits are cleared by ``row_start``. Between them the two tail jobs clear all three slots, so every frame starts its rows 1 and 2 on clean slots whatever came before.
+The row above is used only from grid row 1 on, and the second tail has no row below. In the first two jobs the slot above is the one that the new raw row overwrites, so its column 0 comes from the copy and its column 0 bits are cleared by ``row_start``. Between them the two tail jobs clear all three slots, so every frame of legal size starts its rows on clean slots whatever came before (section Recovery after a small frame).
 
 A job ends at its last step, and the next job can start in the following cycle while the first one's last columns are still in the dividers. A new event while a job runs replaces it and drops every column of the old job still in the datapath (the stage valid bits, both sum buffers and the dividers are cleared). That happens only on input that breaks the frame rules.
+
+Recovery after a small frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame below the legal size (under two cells wide or four cells high) can leave words in the slots that its own tail jobs do not clear. Its tail jobs cover only its own ``Wc`` columns, and a job that an event replaces leaves every word it had not read: a first tail leaves the unread columns of its slot above and all of the two slots that the second tail would have cleared, and a second tail leaves the unread columns of its two slots. Words of an earlier, wider frame can therefore lie in any column up to 31 of any slot.
+
+Every first tail therefore also clears, in the cycle of its start event, every valid bit from its flush column ``Wc`` up in all three slots, column 0 excepted. This is a clear of the valid bits alone, which takes no read-port cycle, and the job's width, its flush column and the cells it writes stay those of its frame. A first tail and the second tail after it that run to their end leave every slot clean but for the new frame's own words:
+
+.. list-table:: Clearing by a pair of tail jobs that runs to its end
+   :header-rows: 1
+
+   * - Slot
+     - Column 0
+     - Columns 1 to ``Wc - 1``
+     - Columns ``Wc`` to 31
+   * - ``s'``
+     - ``row_start`` of the new frame's first pixel
+     - first tail, as it reads
+     - at the first tail's start
+   * - ``s' + 1``, ``s' + 2``
+     - second tail, as it reads
+     - second tail, as it reads
+     - at the first tail's start
+
+The union does not depend on the value of ``Wc``, since the reads and the clear at the start take it from the same register. The build fields of an event are registered at its start of frame in stage 1 and read 11 cycles later, so a start of frame within 11 pixels overwrites them (R1.2-A). A job that started with such fields is itself replaced within 11 cycles by the event of the frame that overwrote them.
+
+The clear takes no word that a live job must still read or that the new frame has written:
+
+- The event that starts a first tail replaces every earlier job. The first tail reads only columns below ``Wc`` of its three slots, the second tail only columns below ``Wc`` of ``s' + 1`` and ``s' + 2``, and the column 0 copy only column 0.
+- The event comes 11 cycles after its start of frame in stage 1. The new frame's first pixel reaches the accumulator 8 cycles after stage 1 and is written 3 cycles later, in the cycle of the event, so the new frame has written nothing before the clear, where a set would win anyway. Column 1 begins at pixel ``CS`` (64 or more), so the new frame writes only column 0 for many cycles after the event.
+- For the same reason a job that an event replaces can clear no word of the new frame. Its last clear is in the cycle of the event, together with the new frame's first write, and the set wins.
+- The new frame writes columns of ``s'`` from 1 up only after the first tail has read them (R1.1-A), and ``s' + 1`` and ``s' + 2`` only from line ``CS``, at least 4,160 cycles after its start of frame, when both tails have ended (section Schedule).
+
+A legal frame raises no event for at least ``2 * CS`` lines after its start of frame, longer than both tail jobs take. So the tail jobs that its start of frame raises run to their end whatever came before, its first three raw rows accumulate into clean slots, and its grid is exact. The interface leaves only the frame after a small one unspecified (:doc:`interface`, section Frame size). From the second frame of legal size after any sequence of small or cut frames, every output equals the model's. After a pixel reset the slots are clean from the reset, and the first frame raises no tail.
+
+.. list-table:: Recovery cases, as read from this specification
+   :header-rows: 1
+
+   * - Case
+     - What is left, and what clears it
+   * - 512 x 385 at 128-pixel cells, 20 x 1, 512 x 385 twice (R1.1-G)
+     - The large frame's first tail is cut in column 1 by the event of the 20 x 1 frame's end, leaving its columns 2 and 3 and both other slots. That event's first tail has ``Wc`` 1 and clears columns 1 to 31 of all three slots at its start, reads column 0, and the second tail clears column 0 of the other two slots. The first legal frame finds clean slots.
+   * - 512 x 385, 8 x 1, then 512 x 385 frames, no gaps (R1.2-A)
+     - The 8 x 1 frame's start raises the large frame's tail 11 cycles later, but the next start of frame 8 cycles later has overwritten the fields by then, so that tail starts with the legal frame's slot and the 8 x 1 frame's ``Wc``. Its clear at the start takes columns 1 up, before the legal frame's first write. The event 8 cycles later, with the same fields, replaces it and runs to its end.
+   * - bursts of 1 x 1 frames (R1.2-A)
+     - An event comes in every cycle, each job is replaced after one step, and none clears column 0 of a slot above. The event of the last 1 x 1 frame's end, raised by the legal frame's start, runs to its end.
+   * - 512 x 385, one line of 95 to 110 pixels, 512 x 385 twice (R1.2-B)
+     - The large frame's first tail (five columns with the flush column, about 100 cycles) is cut in its last columns, in the cycle of its last step, or in its second tail, depending on the width. The pending second tail is lost in the first two cases. The next event's pair clears all three slots whatever the earlier pair did, so its loss leaves nothing.
+   * - 2048 x 257 at 64-pixel cells, 20 x 1, 20 x 1, 2048 x 257 twice (R1.2-C)
+     - The large frame's 33-column first tail is cut after about 20 cycles, and the first 20 x 1 frame's tail about 20 cycles later. The second 20 x 1 frame's pair, raised by the legal frame, clears columns 1 to 31 at its start and column 0 as it reads. No record of a highest column is kept, so there is none to lose.
+   * - 2048 x 257, 640 x 1, 3,000 idle cycles, 20 x 1, 2048 x 257 twice (R1.2-C)
+     - The 640 x 1 frame's pair (``Wc`` 10) runs to its end in the idle cycles and clears every slot. The 20 x 1 frame's pair clears them again.
+   * - either R1.2-C case with a pixel reset in the gap
+     - The reset clears every valid bit, job and stage, and the first frame after it raises no tail. That frame passes through, and the one after it is sliced against its grid.
+   * - a cut in each phase of a job (R1.1-F), a too-large frame before the small one
+     - A cut clears the datapath (section Datapath), and the next pair clears the slots as above. A too-large frame's pair runs without writing and clears in the same way.
 
 Datapath
 ~~~~~~~~
