@@ -10,6 +10,8 @@ module cnr_splat (
   input  logic [9:0]       acc_cb,
   input  logic [9:0]       acc_cr,
   input  logic             row_start,
+  input  logic             tail_start,
+  input  logic [5:0]       tail_cols,
 
   input  logic [2:0]       rd_req,
   input  logic [2:0]       rd_clear,
@@ -207,11 +209,23 @@ module cnr_splat (
   // valid bits
   logic [767:0] word_set;
   logic [767:0] word_clear;
+  logic [31:0]  past_flush;
+
+  // A first tail clears every column from its flush column up in all three slots, which no job
+  // reads. Column 0 belongs to row_start, since the new frame writes it from its first pixel.
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      past_flush[c] = tail_start && (6'(c) >= tail_cols) && (c != 0);
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 768; k++) begin
       word_set[k]   = a4_valid && (a4_key == 10'(k));
       word_clear[k] = row_start && (k[9:8] == acc_slot) && (k[7:3] == 5'd0);
+      if (past_flush[{k[6:3], k[7]}]) begin
+        word_clear[k] = 1'b1;
+      end
       for (int s = 0; s < 3; s++) begin
         if (rd_grant && rd_clear[s] && (10'(k) == {2'(s), rd_parity, rd_addr})) begin
           word_clear[k] = 1'b1;

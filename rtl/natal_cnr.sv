@@ -228,22 +228,24 @@ module natal_cnr #(
   logic [8*32-1:0]  flt_wr_cells;
 
   cnr_splat u_splat (
-    .clk       (pix_clk),
-    .rst_n     (pix_rst_n_sync),
-    .scan_en   (scan_en),
-    .acc_valid (acc_valid),
-    .acc_slot  (acc_slot),
-    .acc_col   (acc_col),
-    .acc_bin   (acc_bin),
-    .acc_cb    (acc_cb),
-    .acc_cr    (acc_cr),
-    .row_start (row_start),
-    .rd_req    (acc_rd_req),
-    .rd_clear  (acc_rd_clear),
-    .rd_parity (acc_rd_parity),
-    .rd_addr   (acc_rd_addr),
-    .rd_grant  (acc_rd_grant),
-    .rd_data   (acc_rd_data)
+    .clk        (pix_clk),
+    .rst_n      (pix_rst_n_sync),
+    .scan_en    (scan_en),
+    .acc_valid  (acc_valid),
+    .acc_slot   (acc_slot),
+    .acc_col    (acc_col),
+    .acc_bin    (acc_bin),
+    .acc_cb     (acc_cb),
+    .acc_cr     (acc_cr),
+    .row_start  (row_start),
+    .tail_start (build_valid && build_tail),
+    .tail_cols  (build_cols),
+    .rd_req     (acc_rd_req),
+    .rd_clear   (acc_rd_clear),
+    .rd_parity  (acc_rd_parity),
+    .rd_addr    (acc_rd_addr),
+    .rd_grant   (acc_rd_grant),
+    .rd_data    (acc_rd_data)
   );
 
   cnr_filter #(.LUMA_BINS(LUMA_BINS)) u_filter (
