@@ -59,7 +59,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 # each stage hashes only the part of flow/config.mk that comes before the next stage's heading
 PLACE_CONFIG := $(STAMPS)/config-place.mk
 CTS_CONFIG := $(STAMPS)/config-cts.mk
-PLACE_FILES = $(PLACE_CONFIG) flow/pins.tcl tools/post_floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/post_pdn.tcl flow/place_repair.tcl \
+PLACE_FILES = $(PLACE_CONFIG) flow/pins.tcl tools/post_floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/post_pdn.tcl tools/place_repair.tcl \
 	flow/post_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/layer_rc.tcl flow/upper_layer_rc.tcl flow/write_def.tcl $(SDC_FILES)
 CTS_FILES = $(CTS_CONFIG) flow/post_cts.tcl flow/layer_rc.tcl flow/stage_timing.tcl $(SDC_FILES)
 ROUTE_FILES = flow/config.mk flow/layer_rc.tcl $(wildcard flow/*_route.tcl) $(SDC_FILES)
@@ -193,8 +193,9 @@ do-route:
 # the routed database is repaired on extracted wires, and the result takes the place of 5_route.odb.
 # The margins cover the most by which the flow's extraction read an endpoint under 40 ps better than
 # the sign-off's, 3.8 ps of setup on R09c (204745c) and 4.9 ps of hold on R10 (1105b4c, make slack-margin).
-# Hold also keeps the 6 ps that flat timing at the top can take inside the block.
-ECO_SETUP_MARGIN ?= 4
+# Setup also keeps the 10 ps that release 1.2 asks at sign-off, and hold the 6 ps that flat timing at
+# the top can take inside the block.
+ECO_SETUP_MARGIN ?= 14
 ECO_HOLD_MARGIN ?= 11
 FILL_MASTERS := $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 ECO_HOLD_OPTIONS ?=

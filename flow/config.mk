@@ -53,7 +53,7 @@ override DONT_USE_CELLS += INVx1_ASAP7_75t_*
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export NATAL_SPARE_COLUMNS = 21
 export NATAL_SPARE_ROWS = 13
-export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/tools/place_repair.tcl
 export PLACE_DENSITY = 0.62
 # Global placement weights nets by timing but keeps none of its own repairs. Those hold every data net to
 # 0.625 of the slew limit, 50 ps against the specification's 80 ps, which no limit asks for. Placed without
