@@ -186,3 +186,12 @@ Each row is one run of the flow or of synthesis that decided something. Slack is
      - as R16 (same DEF)
      - 0 beyond a stock block's
      - 44,080 core
+   * - :doc:`r18_placement_repair`
+     - ``ac3f27c``, flow at ``1261ff0``
+     - GDS, sign-off groups slack, electrical and clocks; attempts a to f of the placement repair
+     - +18.0
+     - 0
+     - +10.7 (``FF``)
+     - 32 gcell edges at global routing, all with free tracks; 0 router violations
+     - draws running
+     - 44,080 core
