@@ -192,6 +192,6 @@ Each row is one run of the flow or of synthesis that decided something. Slack is
      - +18.0
      - 0
      - +10.7 (``FF``)
-     - 32 gcell edges at global routing, all with free tracks; 0 router violations
+     - 18 gcell edges at global routing, all with free tracks; 0 router violations
      - draws running
      - 44,080 core
