@@ -207,6 +207,7 @@ package cnr_model_pkg;
     bit       too_large;
     bit       pass_through;
     bit       chroma_open;
+    bit       cut;
     longint   sum_cb [];
     longint   sum_cr [];
     longint   count  [];
@@ -221,6 +222,7 @@ package cnr_model_pkg;
       too_large      = 0;
       pass_through   = 0;
       chroma_open    = 0;
+      cut            = 0;
       sum_cb         = new[GRID_MAX * GRID_MAX * BINS_MAX];
       sum_cr         = new[GRID_MAX * GRID_MAX * BINS_MAX];
       count          = new[GRID_MAX * GRID_MAX * BINS_MAX];
@@ -243,11 +245,20 @@ package cnr_model_pkg;
       count[index]  += 1;
     endfunction
 
-    // at least 2 cells wide and 4 cells high
+    // A start of frame inside a line cuts the frame short. It is measured as far as it came,
+    // as the design does: the columns its first line reached and every line it began.
+    function void close();
+      if (x == 0) return;
+      cut = 1;
+      if (width < 0) width = x;
+      height = y + 1;
+    endfunction
+
+    // at least 2 cells wide and 4 cells high, and not cut short
     function bit too_small();
       int cell_pixels;
       cell_pixels = 1 << cell_log2(cfg);
-      return (width <= cell_pixels) || (height <= 3 * cell_pixels);
+      return cut || (width <= cell_pixels) || (height <= 3 * cell_pixels);
     endfunction
 
     // blur along rows, columns and bins with replicated edges
@@ -402,6 +413,7 @@ package cnr_model_pkg;
       finished = frame;
       next_open = 0;
       if (finished != null) begin
+        finished.close();
         if (!finished.too_large) begin
           grid       = finished.build_grid();
           grid_valid = 1;
