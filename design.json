@@ -66,7 +66,15 @@
       "+test=frames",
       "+test=gap",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=edge_column",
+      "+test=too_wide",
+      "+test=copy_window",
+      "+test=reset_in_job",
+      "+test=cut",
+      "+test=cut_narrow",
+      "+test=cut_tiny",
+      "+test=cut_idle"
     ]
   },
   "spec": "doc/spec.rst",

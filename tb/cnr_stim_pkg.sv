@@ -15,7 +15,10 @@ package cnr_stim_pkg;
     PATTERN_GREY_DARK,
     PATTERN_GREY_LIT,
     PATTERN_DARK_SEAMS,
-    PATTERN_COLUMN_EDGES
+    PATTERN_COLUMN_EDGES,
+    PATTERN_EDGE_COLUMN,
+    PATTERN_COPY_WINDOW,
+    PATTERN_FAR_CHROMA
   } pattern_t;
 
   typedef struct {
@@ -182,6 +185,38 @@ package cnr_stim_pkg;
         luma = int'(cfg.bin_offset) + (bin << cfg.bin_log2) + int'(noise[30:20] % (1 << cfg.bin_log2));
         cb   = int'(noise[9:0]);
         cr   = int'(noise[19:10]);
+      end
+      // Column 31 holds luma of bin 3 alone, with chroma that changes with the cell row and
+      // the frame, so that a word kept from an earlier row moves its cell. The other columns
+      // stay below bin 3.
+      PATTERN_EDGE_COLUMN: begin
+        cell_pixels = int'(cfg.cell_size);
+        region      = (y / cell_pixels + frame) % 4;
+        luma        = 90 + 250 * (((x / 37) + (y / 29)) % 2) + int'(noise % 40);
+        cb          = 260 + int'(noise[15:8] % 61);
+        cr          = 700 - int'(noise[23:16] % 61);
+        if (x >= 31 * cell_pixels) begin
+          luma = 384 + (x + 5 * y) % 128;
+          cb   = 100 + 250 * region;
+          cr   = 900 - 250 * region;
+        end
+      end
+      // Column 0 holds every bin, and the last nine pixels of a line, in column 1, start the
+      // six bins and then stay in bin 5, so that the accumulator reads one macro six times
+      // while the column 0 copy runs.
+      PATTERN_COPY_WINDOW: begin
+        cell_pixels = int'(cfg.cell_size);
+        region      = (y / cell_pixels) % 4;
+        if (x >= cell_pixels) luma = 64 + 128 * ((x - cell_pixels < 6) ? x - cell_pixels : 5);
+        else luma = 64 + 128 * ((x / 3) % 6) + y % 50;
+        cb = 150 + 220 * region + x % 16;
+        cr = 850 - 220 * region - y % 16;
+      end
+      // far from the chroma of every other pattern
+      PATTERN_FAR_CHROMA: begin
+        luma = 90 + 250 * ((x / 37) % 4) + int'(noise % 24);
+        cb   = 1020;
+        cr   = 3;
       end
       default: begin
         luma = noise[0] ? 1023 : 0;

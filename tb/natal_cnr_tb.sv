@@ -150,6 +150,31 @@ module natal_cnr_tb;
     end
   endfunction
 
+  // Frames that must equal the model in every output, from the second legal frame after small
+  // or cut frames on, and the sliced pixels of each run's own kind among them
+  bit     exact_frame [int];
+  longint exact_pixels  = 0;
+  longint target_pixels = 0;
+
+  function automatic bit target_pixel(pix_slot_t due);
+    case (test_name)
+      "edge_column": return due.x >= 31 * 64 && due.in.y[9:7] == 3'd3;
+      "copy_window": return due.x < 64 && due.y >= 64;
+      default:       return 1;
+    endcase
+  endfunction
+
+  function automatic void recovery_check(pix_slot_t due);
+    if (!exact_frame.exists(due.frame)) return;
+    if (!due.prediction.chroma_known)
+      fail($sformatf("frame %0d x %0d y %0d: the model leaves the chroma open in a frame that must be exact",
+                     due.frame, due.x, due.y));
+    else if (due.filtered) begin
+      exact_pixels++;
+      if (target_pixel(due)) target_pixels++;
+    end
+  endfunction
+
   // figures, from the workload
   bit     measuring      = 0;
   longint first_in_edge  = -1;
@@ -229,6 +254,7 @@ module natal_cnr_tb;
       end
       if (expected.valid) begin
         directed_check(pix_due, got);
+        recovery_check(pix_due);
         checked_pixels++;
         if (!pix_due.prediction.chroma_known) open_pixels++;
         else if (pix_due.filtered) filtered_pixels++;
@@ -1202,6 +1228,203 @@ module natal_cnr_tb;
     join
   endtask
 
+  // small frames, cuts and recovery
+
+  // A pixel reset between frames, with the next start of frame at the first accepted edge.
+  // The port goes low before the ring edge that samples the commit, as in pixel_reset.
+  task automatic idle_reset(int hold, int commit_tag);
+    realtime commit_edge;
+    while (ring_launched_tag < commit_tag) drive_idle(1);
+    commit_edge = ring_drive_time + RING_PERIOD / 2;
+    while ($realtime + pix_low + pix_period <= commit_edge) drive_idle(1);
+    pix_rst_n = 0;
+    drive_idle(hold);
+    pix_rst_n = 1;
+    drive_idle(1);
+    sof_ungated    = 1;
+    pix_first_edge = 1;
+  endtask
+
+  // A pixel reset returns the shadow to the default cell size, so a commit of the staged one
+  // is launched before it and taken after it. The frame after the reset passes through, and
+  // the next one starts with the committed configuration.
+  task automatic reset_before(frame_spec_t next);
+    cnr_flit_t got;
+    bit        dropped;
+    int        tag;
+    commit_busy = 1;
+    tag = ring_push(CMD_WRITE, 4'h0, ADDR_CTRL, 32'h1);
+    fork
+      begin
+        idle_reset(6, tag);
+        send_frame(next);
+      end
+      begin
+        ring_wait(tag, got, dropped);
+        if (got.cmd != CMD_DONE) fail("commit launched before the pixel reset was refused");
+        commits_done++;
+        wait_commit();
+      end
+    join
+  endtask
+
+  // Frames below the legal size, as WIDTH:LINES items separated by commas. IDLE:N puts N idle
+  // cycles between two frames, and RESET a pixel reset before the next frame.
+  task automatic send_burst(string burst);
+    int    width, lines, start;
+    bit    reset_next;
+    string item;
+    start      = 0;
+    reset_next = 0;
+    for (int i = 0; i <= burst.len(); i++)
+      if (i == burst.len() || burst[i] == ",") begin
+        item  = burst.substr(start, i - 1);
+        start = i + 1;
+        if (item == "reset") begin
+          reset_next = 1;
+        end else if ($sscanf(item, "idle:%d", lines) == 1) begin
+          drive_idle(lines);
+        end else if ($sscanf(item, "%d:%d", width, lines) == 2) begin
+          if (reset_next) reset_before(frame_spec(width, lines, PATTERN_NOISE));
+          else send_frame(frame_spec(width, lines, PATTERN_NOISE));
+          reset_next = 0;
+        end else begin
+          fail($sformatf("burst item '%s' is neither WIDTH:LINES, idle:N nor reset", item));
+          return;
+        end
+      end
+  endtask
+
+  // After a burst the first legal frame may carry any chroma, and the second must be exact.
+  // The second is also the legal frame before the next burst.
+  task automatic recover(int width, int height, string burst);
+    send_burst(burst);
+    send_frame(frame_spec(width, height, PATTERN_SCENE));
+    exact_frame[frames_sent] = 1;
+    send_frame(frame_spec(width, height, PATTERN_SWEEP));
+  endtask
+
+  task automatic recover_all(int cell_pixels, int width, int height, string bursts [$]);
+    commit_now(config_with(cell_pixels, 0, 7, 4, (cell_pixels == 64) ? 13 : 15, 255));
+    send_frame(frame_spec(width, height, PATTERN_SCENE));
+    foreach (bursts[i]) recover(width, height, bursts[i]);
+  endtask
+
+  // Jobs cut in each phase, with frames four cells wide: a row job by the last line of a
+  // frame two cell rows and one line high, first and second tail jobs in and between their
+  // columns, one with a buffer full and the dividers busy. The first burst ends with a frame
+  // as wide as the legal ones, the second with a wider one.
+  task automatic test_cut();
+    recover_all(64, 256, 193, '{"256:1,18:1,256:1,60:1,256:1,40:1,12:1,20:1,12:129,256:2"});
+    exact_frame[frames_sent] = 1;
+    send_frame(frame_spec(256, 193, PATTERN_SCENE));
+    recover(256, 193, "20:1,320:1");
+  endtask
+
+  // one line of a legal frame's width, too wide for 64-pixel cells, leaves words of its first
+  // line beyond the first column in one slot
+  task automatic test_too_wide();
+    logic [31:0] status;
+    commit_now(config_with(64, 0, 7, 4, 13, 255));
+    send_frame(frame_spec(2049, 1, PATTERN_FAR_CHROMA));
+    fork
+      send_frame(frame_spec(65, 64, PATTERN_SCENE));
+      begin
+        ring_idle(12);
+        read_status(status);
+        expect_status(status, 3, 1, "ERR_SIZE");
+        expect_status(status, 0, 0, "GRID_VALID");
+      end
+    join
+    send_frame(frame_spec(512, 193, PATTERN_SCENE));
+    exact_frame[frames_sent] = 1;
+    send_frame(frame_spec(512, 100, PATTERN_SWEEP));
+  endtask
+
+  // The word of column 31, bin 3 is written in each slot by three one-line frames, and again
+  // by the legal frame's raw rows 0 to 2. The frame after it reads grid rows 0 and 1.
+  task automatic test_edge_column();
+    commit_now(config_with(64, 0, 7, 4, 13, 255));
+    repeat (3) send_frame(frame_spec(2048, 1, PATTERN_EDGE_COLUMN));
+    send_frame(frame_spec(2048, 193, PATTERN_EDGE_COLUMN));
+    exact_frame[frames_sent] = 1;
+    send_frame(frame_spec(2048, 64, PATTERN_EDGE_COLUMN));
+  endtask
+
+  // the rows of one frame in every slot in turn, so that a line of column 1 in slot 2 ends
+  // each raw row once
+  task automatic test_copy_window();
+    commit_now(config_with(64, 0, 7, 4, 13, 255));
+    send_frame(frame_spec(73, 257, PATTERN_COPY_WINDOW));
+    exact_frame[frames_sent] = 1;
+    send_frame(frame_spec(73, 257, PATTERN_COPY_WINDOW));
+    exact_frame[frames_sent] = 1;
+    send_frame(frame_spec(73, 257, PATTERN_COPY_WINDOW));
+  endtask
+
+  // Pixel resets at step 2 of columns 1, 2 and 3 of the first row job of a frame at 64-pixel
+  // cells, which starts 12 cycles after the first pixel of raw row 2. The reset reaches the
+  // filter three edges after the port goes low. The frame after a reset has the default
+  // 128-pixel cells and passes through, and the next one, sliced against it, commits the
+  // 64-pixel cells for the next reset.
+  localparam int RESET_COLUMN_AT [3] = '{21, 28, 66};
+
+  task automatic test_reset_in_job();
+    cnr_cfg_t    small_cells;
+    frame_spec_t spec;
+    small_cells = config_with(64, 0, 7, 4, 13, 255);
+    spec = frame_spec(193, 193, PATTERN_SCENE);
+    spec.stop_line = 128;
+    commit_now(small_cells);
+    foreach (RESET_COLUMN_AT[i]) begin
+      send_frame(spec, RESET_COLUMN_AT[i]);
+      pixel_reset(6, RESET_COLUMN_AT[i] + 1, 128);
+      send_frame(frame_spec(129, 385, PATTERN_SWEEP));
+      exact_frame[frames_sent] = 1;
+      fork
+        send_frame(frame_spec(129, 385, PATTERN_SCENE));
+        if (i < 2) commit_now(small_cells);
+      join
+    end
+  endtask
+
+  // R1.1-G, then a one-line frame that ends as the first tail job takes its last step (R1.2-B)
+  task automatic test_cut_narrow();
+    recover_all(64, 193, 193, '{"20:1", "103:1"});
+  endtask
+
+  // frames too short for their own events to reach the filter (R1.2-A)
+  task automatic test_cut_tiny();
+    recover_all(64, 193, 193, '{"8:1", "1:1,1:1,1:1"});
+  endtask
+
+  // two cut tail jobs in a row, and a wide one-line frame whose tails end in a gap, each also
+  // with a pixel reset in the gap (R1.2-C)
+  task automatic test_cut_idle();
+    recover_all(64, 193, 193, '{"20:1,20:1", "640:1,idle:3000,20:1", "20:1,reset,20:1",
+                                "640:1,idle:1500,reset,20:1"});
+  endtask
+
+  // Recovery at any size, outside the sign-off runs: +cell, +width and +height give the legal
+  // frames, and +bursts the bursts, separated by slashes.
+  task automatic test_recovery();
+    int    cell_pixels, width, height, start;
+    string list;
+    string bursts [$];
+    if (!$value$plusargs("cell=%d", cell_pixels)) cell_pixels = 128;
+    if (!$value$plusargs("width=%d", width)) width = 512;
+    if (!$value$plusargs("height=%d", height)) height = 3 * cell_pixels + 1;
+    if (!$value$plusargs("bursts=%s", list)) list = "20:1";
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == "/") begin
+        bursts.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    $display("legal frames %0d x %0d at %0d-pixel cells, bursts %s", width, height, cell_pixels, list);
+    recover_all(cell_pixels, width, height, bursts);
+  endtask
+
   // watchdog and sequence
 
   task automatic watchdog();
@@ -1209,6 +1432,7 @@ module natal_cnr_tb;
     limit_us = (test_name inside {"wide", "tall"}) ? 1500 : 900;
     if (test_name == "narrow_sweep") limit_us = 250000;
     if (test_name == "full") limit_us = 40000;
+    if (test_name == "recovery") limit_us = 20000;
     #(limit_us * 1000.0);
     $display("BENCH FAIL watchdog: test %s still running after %0.0f us", test_name, limit_us);
     $finish;
@@ -1251,6 +1475,15 @@ module natal_cnr_tb;
       "narrow_sweep": test_narrow_sweep();
       "random":     test_random();
       "full":       test_full();
+      "edge_column":  test_edge_column();
+      "too_wide":     test_too_wide();
+      "copy_window":  test_copy_window();
+      "reset_in_job": test_reset_in_job();
+      "cut":          test_cut();
+      "cut_narrow":   test_cut_narrow();
+      "cut_tiny":     test_cut_tiny();
+      "cut_idle":     test_cut_idle();
+      "recovery":     test_recovery();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     drive_idle(LATENCY + 8);
@@ -1266,6 +1499,11 @@ module natal_cnr_tb;
     if ((pass_from_line.size() > 0 || neutral_value.size() > 0) && directed_pixels == 0)
       fail("no pixel reached a directed check");
     if (directed_pixels > 0) $display("directed checks on %0d pixels", directed_pixels);
+    if (exact_frame.size() > 0) begin
+      $display("%0d sliced pixels in %0d frames that must be exact, %0d of them of the run's kind",
+               exact_pixels, exact_frame.size(), target_pixels);
+      if (target_pixels == 0) fail("no sliced pixel of the run's kind was compared in a frame that must be exact");
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d mismatches", errors);
     $finish;
