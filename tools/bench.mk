@@ -106,6 +106,34 @@ bench-narrow: $(BENCH_BIN)
 	echo "narrow: $$(( $$(date +%s) - start )) s, logs in $(BENCH_DIR)/logs/narrow"; \
 	exit $$status
 
+# The review's recovery cases at their own sizes, side by side, each a +test=recovery run with the
+# plusargs of RECOVERY_NAME. With BENCH_RECOVERY_EXPECT=fail every case must stop with a mismatch.
+RECOVERY_G := +cell=128 +width=512 +height=385 +bursts=20:1
+RECOVERY_A := +cell=128 +width=512 +height=385 +bursts=8:1/1:1,1:1,1:1
+RECOVERY_B1 := +cell=128 +width=512 +height=385 +bursts=95:1/96:1/97:1/98:1/99:1/100:1/101:1/102:1
+RECOVERY_B2 := +cell=128 +width=512 +height=385 +bursts=103:1/104:1/105:1/106:1/107:1/108:1/109:1/110:1
+RECOVERY_C := +cell=64 +width=2048 +height=257 \
+	+bursts=20:1,20:1/640:1,idle:3000,20:1/20:1,reset,20:1/640:1,idle:1500,reset,20:1
+BENCH_RECOVERY_CASES ?= G A B1 B2 C
+BENCH_RECOVERY_BIN ?= $(BENCH_BIN)
+BENCH_RECOVERY_LOGS ?= $(BENCH_DIR)/logs/recovery
+BENCH_RECOVERY_EXPECT ?= pass
+
+.PHONY: bench-recovery
+bench-recovery: $(BENCH_RECOVERY_BIN)
+	@rm -rf $(BENCH_RECOVERY_LOGS) && mkdir -p $(BENCH_RECOVERY_LOGS)
+	@start=$$(date +%s); status=0; \
+	printf '%s\n' $(foreach case,$(BENCH_RECOVERY_CASES),"$(case) $(RECOVERY_$(case))") | xargs -P $(BENCH_THREADS) -I{} sh -c \
+		'set -- {}; name=$$1; shift; log=$(BENCH_RECOVERY_LOGS)/$$name.log; begin=$$(date +%s); \
+		$(BENCH_RECOVERY_BIN) +test=recovery "$$@" +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; code=$$?; \
+		last=$$(grep -v "^- " $$log | tail -n 1); \
+		if [ "$$last" = "BENCH PASS" ] && [ $$code -eq 0 ] && ! grep -q "BENCH FAIL" $$log; then verdict=pass; else verdict=fail; fi; \
+		echo "case $$name: $$verdict in $$(( $$(date +%s) - begin )) s, $$(grep -h -m 1 -e "^MISMATCH" -e "^checked" $$log)"; \
+		[ $$verdict = $(BENCH_RECOVERY_EXPECT) ]' \
+		|| status=1; \
+	echo "recovery: $$(( $$(date +%s) - start )) s, logs in $(BENCH_RECOVERY_LOGS)"; \
+	exit $$status
+
 # Builds with monitors and checkers bound into the design (tests/bench/), outside the sign-off bench.
 # One build is named by its folder, its RTL files and its bound files, and its runs are the plusargs
 # entries of BENCH_CHECK_RUNS, BENCH_CHECK_JOBS side by side. A run writes its log to logs/NAME.log,
