@@ -469,9 +469,9 @@ bench-narrow:
 
 # Checks bound into the design (tests/bench/), outside the sign-off: they read internal RTL signals, so
 # they are not in design.json's bench, whose runs also take the netlists (doc/verification.rst, section
-# Bound checks). Every run of the bench is run once on the release RTL, taken from git into the build
-# folder, with the grid write-stream monitor, and once on this RTL with the monitor and the R1.1-A
-# schedule checker; each build is made once and rebuilt only when a source changes.
+# Bound checks). The release's runs are run once on the release RTL, taken from git into the build
+# folder, with the grid write-stream monitor, and every run of the bench once on this RTL with the
+# monitor and the R1.1-A schedule checker; each build is made once and rebuilt only when a source changes.
 BENCH_CHECK := $(BUILD)/bench_check
 BENCH_CHECK_RUNS := $(BENCH_CHECK)/runs.txt
 RELEASE_COMMIT := d0109a9
@@ -488,6 +488,15 @@ $(BENCH_CHECK_RUNS): design.json
 	@mkdir -p $(BENCH_CHECK)
 	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
 
+# The release's own runs, which every later bench keeps: the grid writes are compared over these only,
+# since the runs added later send small frames and cut jobs, whose writes the recovery fix changed.
+RELEASE_RUNS := $(BENCH_CHECK)/release_runs.txt
+
+$(RELEASE_RUNS): design.json
+	@mkdir -p $(BENCH_CHECK)
+	@git show $(RELEASE_COMMIT):design.json \
+		| $(PYTHON) -c 'import json, sys; print("\n".join(json.load(sys.stdin)["bench"]["plusargs"]))' > $@
+
 # git archive keeps the commit's times, so the release build is not remade by a new copy
 $(RELEASE_SRC)/.extracted:
 	@rm -rf $(RELEASE_SRC) && mkdir -p $(RELEASE_SRC)
@@ -495,9 +504,9 @@ $(RELEASE_SRC)/.extracted:
 	@touch $@
 
 .PHONY: bench-check-release-runs bench-check-work-runs bench-stream bench-schedule bench-stream-test bench-schedule-test bench-jobs-test
-bench-check-release-runs: $(RELEASE_SRC)/.extracted $(BENCH_CHECK_RUNS)
+bench-check-release-runs: $(RELEASE_SRC)/.extracted $(RELEASE_RUNS)
 	@echo "release $(RELEASE_COMMIT) RTL with the stream monitor, logs in $(BENCH_CHECK)/release/logs"
-	@$(call bench_check,bench-check-run,release,$(RELEASE_RTL),$(STREAM_MONITOR),$(BENCH_CHECK_RUNS))
+	@$(call bench_check,bench-check-run,release,$(RELEASE_RTL),$(STREAM_MONITOR),$(RELEASE_RUNS))
 
 bench-check-work-runs: $(BENCH_CHECK_RUNS)
 	@echo "this RTL with the stream monitor and the schedule checker, logs in $(BENCH_CHECK)/work/logs"
@@ -505,7 +514,7 @@ bench-check-work-runs: $(BENCH_CHECK_RUNS)
 
 # for every (row, column) the ordered cells written to the grid store equal the release's, and the counts
 bench-stream: bench-check-release-runs bench-check-work-runs
-	@$(PYTHON) scripts/compare_grid_streams.py --runs $(BENCH_CHECK_RUNS) --release $(BENCH_CHECK)/release \
+	@$(PYTHON) scripts/compare_grid_streams.py --runs $(RELEASE_RUNS) --release $(BENCH_CHECK)/release \
 		--work $(BENCH_CHECK)/work --summary $(BENCH_CHECK)/streams.tsv
 
 # no filter read of a word after the accumulator's first write to it in the raw row being accumulated
@@ -564,7 +573,7 @@ BINS_CHECK := $(BENCH_CHECK)/bins$(STREAM_BINS)
 BINS_RELEASE_RTL = $(patsubst $(RELEASE_SRC)/%,$(BINS_CHECK)/release/src/%,$(RELEASE_RTL))
 BINS_WORK_RTL = $(patsubst rtl/%,$(BINS_CHECK)/work/src/rtl/%,$(RTL_SOURCES))
 .PHONY: bench-stream-bins
-bench-stream-bins: $(RELEASE_SRC)/.extracted $(BENCH_CHECK_RUNS)
+bench-stream-bins: $(RELEASE_SRC)/.extracted $(RELEASE_RUNS)
 	@for side in release work; do mkdir -p $(BINS_CHECK)/$$side/src/rtl; done
 	@for file in $(RELEASE_SRC)/rtl/*.sv; do cmp -s $$file $(BINS_CHECK)/release/src/rtl/$$(basename $$file) \
 		|| cp -p $$file $(BINS_CHECK)/release/src/rtl/; done
@@ -576,9 +585,9 @@ bench-stream-bins: $(RELEASE_SRC)/.extracted $(BENCH_CHECK_RUNS)
 		cmp -s $(BINS_CHECK)/$$side/natal_cnr.sv.new $(BINS_CHECK)/$$side/src/rtl/natal_cnr.sv \
 			|| mv $(BINS_CHECK)/$$side/natal_cnr.sv.new $(BINS_CHECK)/$$side/src/rtl/natal_cnr.sv; \
 	done
-	@$(call bench_check,bench-check-run,bins$(STREAM_BINS)/release,$(BINS_RELEASE_RTL),$(STREAM_MONITOR),$(BENCH_CHECK_RUNS))
-	@$(call bench_check,bench-check-run,bins$(STREAM_BINS)/work,$(BINS_WORK_RTL),$(STREAM_MONITOR),$(BENCH_CHECK_RUNS))
-	@$(PYTHON) scripts/compare_grid_streams.py --prefix --runs $(BENCH_CHECK_RUNS) --release $(BINS_CHECK)/release \
+	@$(call bench_check,bench-check-run,bins$(STREAM_BINS)/release,$(BINS_RELEASE_RTL),$(STREAM_MONITOR),$(RELEASE_RUNS))
+	@$(call bench_check,bench-check-run,bins$(STREAM_BINS)/work,$(BINS_WORK_RTL),$(STREAM_MONITOR),$(RELEASE_RUNS))
+	@$(PYTHON) scripts/compare_grid_streams.py --prefix --runs $(RELEASE_RUNS) --release $(BINS_CHECK)/release \
 		--work $(BINS_CHECK)/work --summary $(BINS_CHECK)/streams.tsv
 
 # the R1.1-B check must fail on a copy of this RTL with one sum buffer and a divider one cycle slower
@@ -598,63 +607,76 @@ bench-jobs-test:
 		$(call expect_failure,tests/cases/filter_schedule_changed.py,$(JOBS_TEST)/report.log,^FAIL: test=wide: .*R1.1-B: the job started at cycle [0-9]+ was replaced); \
 	fi
 
-# Directed bench with its own top: frames below the legal size cut running filter jobs, and the legal
-# frames after them are compared with the model, with the R1.1-B job check bound in. CUT_BURST replaces
-# the bench's burst of small frames (WIDTH:LINES items separated by commas).
-CUT_BENCH := $(BENCH_CHECK)/cut
-CUT_BURST ?=
-# $(call bench_cut,NAME,RTL) builds and runs one build of the cut bench
-bench_cut = $(MAKE) --no-print-directory -f tools/bench.mk BENCH_DIR=$(BUILD)/tb BENCH_THREADS=$(THREADS) \
-	BENCH_CUT_DIR=$(CUT_BENCH)/$(1) BENCH_CUT_RTL="$(2)" BENCH_CUT_ARGS="$(if $(CUT_BURST),+burst=$(CUT_BURST))" bench-cut-run
-
-.PHONY: bench-cut bench-cut-test
-bench-cut:
-	@$(call bench_cut,work,$(RTL_SOURCES))
-
-# the cut bench must fail on a copy of this RTL whose datapath is not cleared when a job is cut
-CUT_TEST := $(CUT_BENCH)/keep_on_cut
-CUT_TEST_RTL = $(patsubst rtl/%,$(CUT_TEST)/src/rtl/%,$(RTL_SOURCES))
-bench-cut-test:
-	@mkdir -p $(CUT_TEST)/src/rtl
-	@for file in $(filter-out rtl/cnr_filter.sv,$(RTL_SOURCES)); do \
-		cmp -s $$file $(CUT_TEST)/src/$$file || cp -p $$file $(CUT_TEST)/src/$$file; done
-	@$(PYTHON) tests/cases/filter_schedule_changed.py --keep-on-cut rtl/cnr_filter.sv $(CUT_TEST)/src/rtl/cnr_filter.sv
-	@if $(call bench_cut,keep_on_cut,$(CUT_TEST_RTL)); then \
-		echo "tests/cases/filter_schedule_changed.py --keep-on-cut: the cut bench passed, but it must fail"; exit 1; \
+# Runs of the bench that must fail on a copy of the RTL made for each, built in the build folder
+# with no check bound in: the directed runs on a copy with the mutant survivor they were written for
+# (tests/cases/mutant_inserted.py), cut on a copy whose datapath is not cleared when a job is cut
+# (tests/cases/filter_schedule_changed.py --keep-on-cut), and the recovery runs on release 1.1's RTL,
+# whose first tail jobs do not clear the columns past their flush column. A run passes the target
+# only when it stops with a mismatch.
+RUN_TEST := $(BENCH_CHECK)/run_test
+UNFIXED_COMMIT := 195466a
+UNFIXED_SRC := $(RUN_TEST)/unfixed/src
+UNFIXED_RTL = $(addprefix $(UNFIXED_SRC)/,$(RTL_SOURCES))
+MUTANT_RUNS := default-1-s0:edge_column default-1-s1:edge_column default-1-s2:edge_column \
+	default-99:copy_window seed2-23:reset_in_job
+# The first tail jobs of this RTL clear the columns that mutant 110 leaves, so too_wide changes no
+# output with it here, and the mutant is inserted into release 1.1's RTL instead.
+UNFIXED_MUTANT_RUNS := default-110:too_wide
+RECOVERY_RUNS := cut_narrow cut_tiny cut_idle
+# $(call run_test,NAME,RTL,TESTS) builds the copy in folder NAME and runs +test=TEST for each of TESTS
+run_test = mkdir -p $(RUN_TEST)/$(1) && printf '+test=%s\n' $(3) > $(RUN_TEST)/$(1)/runs.txt && \
+	$(call bench_check,bench-check-run,run_test/$(1),$(2),,$(RUN_TEST)/$(1)/runs.txt)
+# $(call must_fail,NAME,COPY,TEST) passes when +test=TEST stopped with a mismatch on the copy, and
+# prints the first mismatch and the verdict
+must_fail = log=$(RUN_TEST)/$(1)/logs/test=$(3).log; \
+	if [ "$$(cat $${log%.log}.rc)" = 0 ] && [ "$$(grep -v -e '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+		echo "$(2): +test=$(3) passed, but it must fail"; exit 1; \
 	else \
-		$(call expect_failure,tests/cases/filter_schedule_changed.py --keep-on-cut,$(CUT_TEST)/run.log,MISMATCH .*after the cuts); \
+		grep -m 1 -E "^MISMATCH" $$log > $$log.first || { echo "$(2): +test=$(3) failed without a mismatch"; tail $$log; exit 1; }; \
+		grep -E "^BENCH FAIL" $$log >> $$log.first; sed "s|^|$(2): +test=$(3): |" $$log.first; \
 	fi
 
-# Directed tests, in a bench with a top of its own and the R1.1-B job check bound in, of the survivors of
-# the sign-off's mutant draws that legal input can reach (one test a run, +test=NAME). Each passes on
-# this RTL and must fail with a mismatch on a copy of it with its survivor inserted by hand.
-DIRECTED := $(BENCH_CHECK)/directed
-DIRECTED_TESTS := edge_column copy_window too_wide reset_in_job
-DIRECTED_CASES := default-1-s0:edge_column default-1-s1:edge_column default-1-s2:edge_column \
-	default-99:copy_window default-110:too_wide seed2-23:reset_in_job
-# $(call bench_directed,NAME,RTL,TEST) builds the directed bench in folder NAME and runs one test
-bench_directed = $(MAKE) --no-print-directory -f tools/bench.mk BENCH_DIR=$(BUILD)/tb BENCH_THREADS=$(THREADS) \
-	BENCH_CUT_TOP=cnr_directed_tb BENCH_CUT_DIR=$(DIRECTED)/$(1) BENCH_CUT_RTL="$(2)" BENCH_CUT_ARGS=+test=$(3) bench-cut-run
+$(UNFIXED_SRC)/.extracted:
+	@rm -rf $(UNFIXED_SRC) && mkdir -p $(UNFIXED_SRC)
+	@git archive $(UNFIXED_COMMIT) design.json rtl | tar -x -C $(UNFIXED_SRC)
+	@touch $@
 
-.PHONY: bench-directed bench-directed-test
-bench-directed:
-	@failed=""; for test in $(DIRECTED_TESTS); do \
-		echo "+test=$$test:"; \
-		$(call bench_directed,work,$(RTL_SOURCES),$$test) || failed="$$failed $$test"; \
-		cp $(DIRECTED)/work/run.log $(DIRECTED)/work/$$test.log; \
-	done; \
-	[ -z "$$failed" ] || { echo "directed tests that failed:$$failed"; exit 1; }
-
-bench-directed-test:
-	@for case in $(DIRECTED_CASES); do \
-		mutant=$${case%%:*}; test=$${case#*:}; folder=$(DIRECTED)/$$mutant; \
-		$(PYTHON) tests/cases/mutant_inserted.py --mutant $$mutant . $$folder/src || exit 1; \
-		if $(call bench_directed,$$mutant,$(addprefix $(DIRECTED)/$$mutant/src/,$(RTL_SOURCES)),$$test); then \
-			echo "tests/cases/mutant_inserted.py --mutant $$mutant: +test=$$test passed, but it must fail"; exit 1; \
-		else \
-			$(call expect_failure,tests/cases/mutant_inserted.py --mutant $$mutant,$$folder/run.log,MISMATCH ); \
-		fi; \
+.PHONY: bench-runs-test
+bench-runs-test: $(UNFIXED_SRC)/.extracted
+	@for case in $(MUTANT_RUNS); do \
+		mutant=$${case%%:*}; test=$${case#*:}; \
+		$(PYTHON) tests/cases/mutant_inserted.py --mutant $$mutant . $(RUN_TEST)/$$mutant/src || exit 1; \
+		$(call run_test,$$mutant,$(addprefix $(RUN_TEST)/$$mutant/src/,$(RTL_SOURCES)),$$test) || exit 1; \
+		$(call must_fail,$$mutant,tests/cases/mutant_inserted.py --mutant $$mutant,$$test) || exit 1; \
 	done
+	@for case in $(UNFIXED_MUTANT_RUNS); do \
+		mutant=$${case%%:*}; test=$${case#*:}; \
+		$(PYTHON) tests/cases/mutant_inserted.py --mutant $$mutant $(UNFIXED_SRC) $(RUN_TEST)/unfixed-$$mutant/src || exit 1; \
+		$(call run_test,unfixed-$$mutant,$(addprefix $(RUN_TEST)/unfixed-$$mutant/src/,$(RTL_SOURCES)),$$test) || exit 1; \
+		$(call must_fail,unfixed-$$mutant,tests/cases/mutant_inserted.py --mutant $$mutant on $(UNFIXED_COMMIT),$$test) || exit 1; \
+	done
+	@mkdir -p $(RUN_TEST)/keep_on_cut/src/rtl
+	@for file in $(filter-out rtl/cnr_filter.sv,$(RTL_SOURCES)); do \
+		cmp -s $$file $(RUN_TEST)/keep_on_cut/src/$$file || cp -p $$file $(RUN_TEST)/keep_on_cut/src/$$file; done
+	@$(PYTHON) tests/cases/filter_schedule_changed.py --keep-on-cut rtl/cnr_filter.sv $(RUN_TEST)/keep_on_cut/src/rtl/cnr_filter.sv
+	@$(call run_test,keep_on_cut,$(addprefix $(RUN_TEST)/keep_on_cut/src/,$(RTL_SOURCES)),cut)
+	@$(call must_fail,keep_on_cut,tests/cases/filter_schedule_changed.py --keep-on-cut,cut)
+	@$(call run_test,unfixed,$(UNFIXED_RTL),$(RECOVERY_RUNS))
+	@for test in $(RECOVERY_RUNS); do \
+		$(call must_fail,unfixed,RTL of $(UNFIXED_COMMIT),$$test) || exit 1; \
+	done
+
+# the review's recovery cases at their own sizes, outside the sign-off runs
+.PHONY: bench-recovery bench-recovery-test
+bench-recovery:
+	@$(MAKE) --no-print-directory -f tools/bench.mk BENCH_DIR=$(BUILD)/tb BENCH_THREADS=$(THREADS) bench-recovery
+
+# every case must fail on release 1.1's RTL
+bench-recovery-test: $(UNFIXED_SRC)/.extracted
+	@$(call bench_check,bench-check-build,run_test/unfixed,$(UNFIXED_RTL),,)
+	@$(MAKE) --no-print-directory -f tools/bench.mk BENCH_DIR=$(BUILD)/tb BENCH_THREADS=$(THREADS) \
+		BENCH_RECOVERY_BIN=$(RUN_TEST)/unfixed/obj/natal_cnr_tb BENCH_RECOVERY_LOGS=$(RUN_TEST)/unfixed/recovery \
+		BENCH_RECOVERY_EXPECT=fail bench-recovery
 
 # Survivors of the sign-off's mutant draws that no legal input reaches. Each is inserted by hand in a
 # copy of this RTL in the build folder and run through every run of the bench with the stream monitor
@@ -668,17 +690,17 @@ SMALL_FRAME_MUTANTS := seed2-91
 SMALL_FRAME_RUNS := +test=pix_reset +test=sizes
 LEGAL_FRAME_RUNS := $(MUTANT_CHECK)/legal_frame_runs.txt
 
-$(LEGAL_FRAME_RUNS): $(BENCH_CHECK_RUNS)
+$(LEGAL_FRAME_RUNS): $(RELEASE_RUNS)
 	@mkdir -p $(MUTANT_CHECK)
 	@grep -v -x $(addprefix -e ,$(SMALL_FRAME_RUNS)) $< > $@
 
 .PHONY: bench-mutant-streams
-bench-mutant-streams: bench-check-work-runs $(LEGAL_FRAME_RUNS)
+bench-mutant-streams: bench-check-work-runs $(RELEASE_RUNS) $(LEGAL_FRAME_RUNS)
 	@failed=""; for mutant in $(EQUIVALENT_MUTANTS); do \
-		folder=$(MUTANT_CHECK)/$$mutant; runs=$(BENCH_CHECK_RUNS); \
+		folder=$(MUTANT_CHECK)/$$mutant; runs=$(RELEASE_RUNS); \
 		case " $(SMALL_FRAME_MUTANTS) " in *" $$mutant "*) runs=$(LEGAL_FRAME_RUNS);; esac; \
 		$(PYTHON) tests/cases/mutant_inserted.py --mutant $$mutant . $$folder/src || exit 1; \
-		$(call bench_check,bench-check-run,mutants/$$mutant,$(addprefix $(MUTANT_CHECK)/$$mutant/src/,$(RTL_SOURCES)),$(STREAM_MONITOR) $(SCHEDULE_CHECKER),$(BENCH_CHECK_RUNS)) || exit 1; \
+		$(call bench_check,bench-check-run,mutants/$$mutant,$(addprefix $(MUTANT_CHECK)/$$mutant/src/,$(RTL_SOURCES)),$(STREAM_MONITOR) $(SCHEDULE_CHECKER),$(RELEASE_RUNS)) || exit 1; \
 		benches=0; for log in $$folder/logs/*.log; do \
 			[ "$$(cat $${log%.log}.rc)" = 0 ] && [ "$$(grep -v -e '^- ' -e '^CHECK ' $$log | tail -n 1)" = "BENCH PASS" ] \
 				|| { echo "FAIL: $$log"; benches=1; }; \
