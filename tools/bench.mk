@@ -173,38 +173,3 @@ bench-check-run: $(BENCH_CHECK_BIN) $(BENCH_CHECK_RUNS)
 		if [ "$$last" = "BENCH PASS" ] && [ $$code -eq 0 ] && ! grep -q "BENCH FAIL" $$log; \
 		then verdict=pass; else verdict=FAIL; fi; \
 		printf "%-24s %7.2f s  bench %s\n" "$$name" "$$seconds" "$$verdict"'
-
-# Directed benches with a top of their own in tests/bench/ (BENCH_CUT_TOP), built with the model and
-# stimulus packages, the RTL files and the bound files of BENCH_CUT_BINDS. One run, with BENCH_CUT_ARGS,
-# writes run.log and run.rc; it passes on exit code 0 with "BENCH PASS" as its last line past the
-# simulator's own closing lines and the bound files' "CHECK" lines.
-BENCH_CUT_DIR ?= $(BENCH_DIR)/cut
-BENCH_CUT_TOP ?= cnr_cut_tb
-BENCH_CUT_RTL ?= $(BENCH_RTL)
-BENCH_CUT_BINDS ?= tests/bench/cnr_job_check.sv
-BENCH_CUT_ARGS ?=
-BENCH_CUT_SOURCES = $(filter %_pkg.sv,$(BENCH_TB)) $(BENCH_MODELS) tb/ICGx4_ASAP7_75t_R.sv \
-	$(BENCH_CUT_RTL) $(BENCH_CUT_BINDS) tests/bench/$(BENCH_CUT_TOP).sv
-BENCH_CUT_BIN = $(BENCH_CUT_DIR)/obj/$(BENCH_CUT_TOP)
-
-.PHONY: bench-cut-build bench-cut-run
-
-$(BENCH_CUT_BIN): $(BENCH_CUT_SOURCES) design.json
-	@mkdir -p $(BENCH_CUT_DIR)/obj
-	@echo "building $(BENCH_CUT_DIR) (log in $(BENCH_CUT_DIR)/build.log)"
-	@verilator --binary --timing -j $(BENCH_THREADS) --top-module $(BENCH_CUT_TOP) --timescale 1ns/1ps \
-		-Wno-fatal -Wno-lint -Wno-style --Mdir $(BENCH_CUT_DIR)/obj -o $(BENCH_CUT_TOP) $(BENCH_CUT_SOURCES) \
-		> $(BENCH_CUT_DIR)/build.log 2>&1 || (tail -n 40 $(BENCH_CUT_DIR)/build.log; exit 1)
-
-bench-cut-build: $(BENCH_CUT_BIN)
-
-bench-cut-run: $(BENCH_CUT_BIN)
-	@start=$$(date +%s.%N); \
-	$(BENCH_CUT_BIN) $(BENCH_CUT_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_CUT_DIR)/run.log 2>&1; code=$$?; \
-	echo $$code > $(BENCH_CUT_DIR)/run.rc; \
-	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	last=$$(grep -v -e "^- " -e "^CHECK " $(BENCH_CUT_DIR)/run.log | tail -n 1); \
-	if [ "$$last" = "BENCH PASS" ] && [ $$code -eq 0 ] && ! grep -q -e "BENCH FAIL" -e "%Error" $(BENCH_CUT_DIR)/run.log; \
-	then verdict=pass; else verdict=FAIL; fi; \
-	printf "%-24s %7.2f s  bench %s, log in %s\n" "$(BENCH_CUT_TOP)" "$$seconds" "$$verdict" "$(BENCH_CUT_DIR)/run.log"; \
-	[ $$verdict = pass ]
