@@ -1363,11 +1363,12 @@ module natal_cnr_tb;
   endtask
 
   // Pixel resets at step 2 of columns 1, 2 and 3 of the first row job of a frame at 64-pixel
-  // cells, which starts 12 cycles after the first pixel of raw row 2. The reset reaches the
-  // filter three edges after the port goes low. The frame after a reset has the default
-  // 128-pixel cells and passes through, and the next one, sliced against it, commits the
-  // 64-pixel cells for the next reset.
-  localparam int RESET_COLUMN_AT [3] = '{21, 28, 66};
+  // cells, given as the pixel of raw row 2 after which the port goes low. The job takes a
+  // column every 7 cycles up to column 2, and column 3 only when the dividers free a buffer,
+  // so its offset was found with a monitor of the filter. The frame after a reset has the
+  // default 128-pixel cells and passes through, and the next one, sliced against it, commits
+  // the 64-pixel cells for the next reset.
+  localparam int RESET_COLUMN_AT [3] = '{21, 28, 69};
 
   task automatic test_reset_in_job();
     cnr_cfg_t    small_cells;
