@@ -1389,9 +1389,10 @@ module natal_cnr_tb;
     end
   endtask
 
-  // R1.1-G, then a one-line frame that ends as the first tail job takes its last step (R1.2-B)
+  // R1.1-G, then a one-line frame whose end raises its event in the cycle of the first tail
+  // job's last step, which is no cut and drops the pending second tail (R1.2-B)
   task automatic test_cut_narrow();
-    recover_all(64, 193, 193, '{"20:1", "103:1"});
+    recover_all(64, 193, 193, '{"20:1", "104:1"});
   endtask
 
   // frames too short for their own events to reach the filter (R1.2-A)
