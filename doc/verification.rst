@@ -27,6 +27,38 @@ Structure
 
 The bench keeps its own copy of each reset synchronizer, so a domain is taken to be in reset at edge ``n`` when its reset port was low at edge ``n - 2``. Nothing is judged before a reset has acted, so the bench also runs from random or all-ones initial state.
 
+Changes since release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench and model of release 1.0.1 (commit ``d0109a9``) were locked until release 1.2. Every run and every check of that bench stays. The diff of ``tb/`` and ``model/`` against ``d0109a9`` removes and loosens no check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 54
+
+   * - File
+     - Added
+     - Removed
+     - Removed lines
+   * - ``model/cnr_model_pkg.sv``
+     - 14
+     - 2
+     - the comment of ``too_small()`` and its return statement, which now also counts a frame cut short by a start of frame inside a line
+   * - ``tb/cnr_stim_pkg.sv``
+     - 36
+     - 1
+     - ``PATTERN_COLUMN_EDGES``, which gains a comma because three patterns follow it, so the other patterns keep their values
+   * - ``tb/natal_cnr_tb.sv``
+     - 240
+     - 0
+     - none
+   * - ``tb/pending``
+     - 1
+     - 0
+     - none (the file is newer than the release)
+
+The model's ``too_small()`` is the only changed check. A frame cut short by a start of frame is now measured as far as it came, the columns its first line reached and every line it began, as the design measures it, and counts as below the legal size, so the chroma of the frame after it is open. No run of release 1.0.1 cuts a frame short in this way. Built with the RTL of ``ac3f27c``, the bench and model of ``d0109a9`` and those of this commit give the same pixel cycles, the same checked, sliced and open pixels and ``BENCH PASS`` on each of the twelve runs. The bench's new lines add the eight runs below, the check that the frames they name are exact, and their patterns.
+
 Checks
 ------
 
@@ -61,6 +93,8 @@ Running
      - every run with all variables of design and bench filled at random (two seeds) and then with all ones, as the gate-level runs start
    * - ``bench-full``
      - the ``full`` run in the two-state simulator, which is not one of the sign-off's runs (see below), also as ``make bench-full``
+   * - ``bench-recovery``
+     - the recovery cases of the design review at their own sizes, side by side, which are not sign-off runs (section Jobs cut by small frames), also as ``make bench-recovery``
 
 Logs are written to ``build/tb/logs/``, one for each run, with a summary of run times.
 
@@ -76,6 +110,7 @@ Where the interface can be read in more than one way, the bench takes the readin
 * A reset asserted in the cycle of a line's first or last pixel goes low at the falling edge that puts that pixel on the port. That pixel and the next are accepted, and the domain is in reset from the second rising edge. A ring reset asserted there meets ``ring_clk`` at whatever phase the two clocks have then.
 * The first frame after a pixel reset uses the default configuration. A commit that is pending across the reset is taken no earlier than the first accepted edge, and a shadow written together with a start of frame is not used by that frame.
 * After a too-large frame the next frame passes through, and the frame after that is checked against the grid of the frame between them.
+* A frame that a start of frame cuts short inside a line counts as a frame below the legal size. Its grid is measured as the design measures it, with the columns its first line reached and every line it began, which decides the lines of the next frame that pass through below the grid.
 
 The bench never lets a commit race a start of frame. It holds the next start of frame from the commit write until ``COMMIT_PENDING`` reads 0, except for the start of frame at the first accepted edge after a pixel reset. A change for the next frame is therefore committed during the frame before, and the start of frame that takes it can still follow that frame's last pixel at once.
 
@@ -136,8 +171,42 @@ Each run is one plusargs entry. Lines and frames follow each other with no idle 
      - Six frames of random size for the active cell size and random patterns. Half of the frames have gaps of 0 to 24 cycles after their lines, and half have idle cycles inside lines, drawn apart. Random commits (cell size and bins now and then), random foreign flits and status reads.
      - 162,000 and 193,000
      - DR-1, DR-10, DR-19, DR-22
+   * - ``+test=edge_column``
+     - At 64-pixel cells, three one-line frames of 2048 pixels, then 2048 x 193 and 2048 x 64. Column 31 holds only luma of bin 3 (section Directed tests).
+     - 533,000 (4.6 s)
+     - mutant 1
+   * - ``+test=too_wide``
+     - At 64-pixel cells, one line of 2049 pixels of Cb 1020 and Cr 3, too large from column 2048, then 65 x 64, 512 x 193 and 512 x 100. ``STATUS`` must show ``ERR_SIZE`` at 1 and ``GRID_VALID`` at 0 during the 65 x 64 frame.
+     - 157,000 (1.1 s)
+     - DR-15, mutant 110
+   * - ``+test=copy_window``
+     - Three frames of 73 x 257 at 64-pixel cells, whose last nine pixels of every line start the six bins in column 1.
+     - 57,000 (0.7 s)
+     - DR-11, mutant 99
+   * - ``+test=reset_in_job``
+     - Three pixel resets, at step 2 of columns 1, 2 and 3 of the first row job of a 193-pixel frame at 64-pixel cells. Each is followed by a 129 x 385 frame at the default 128-pixel cells and one sliced against it.
+     - 373,000 (2.8 s)
+     - mutant 23 of ``--seed 2``
+   * - ``+test=cut``
+     - A burst of ten frames below the legal size between 256 x 193 frames at 64-pixel cells, which cuts jobs in each phase, and a second burst whose last frame is wider than the legal ones (section Jobs cut by small frames).
+     - 300,000 (2.5 s)
+     - R1.1-F
+   * - ``+test=cut_narrow``
+     - 193 x 193 frames at 64-pixel cells, with a 20 x 1 frame and a 104 x 1 frame between them.
+     - 187,000 (1.7 s)
+     - R1.1-G, R1.2-B
+   * - ``+test=cut_tiny``
+     - 193 x 193 frames at 64-pixel cells, with an 8 x 1 frame and a burst of three 1 x 1 frames between them.
+     - 187,000, stops at 152,000 (1.2 s)
+     - R1.2-A
+   * - ``+test=cut_idle``
+     - 193 x 193 frames at 64-pixel cells, with bursts of two 20 x 1 frames and of a 640 x 1 frame, 3,000 idle cycles and a 20 x 1 frame between them, and both bursts again with a pixel reset in the gap.
+     - 342,000 (2.6 s)
+     - R1.2-C
 
 All twelve runs together are 3.31 million pixel cycles, against 3.44 million before the blanking was dropped. They took 56 s in the two-state simulator on the build machine at a load average of about 11. The sign-off's bench check, run right after, passed and noted 68 s against its guide of 40 s. Every run also passed in ``bench-4state`` and in the three starts of ``bench-random-start``.
+
+The eight runs added for release 1.2 (``edge_column`` to ``cut_idle``) are 2.14 million pixel cycles, so the twenty runs together are 5.45 million. With ``make -f tools/bench.mk BENCH_DIR=build/tb BENCH_THREADS=4 bench`` on the RTL of ``ac3f27c``, at a load average of about 5, the twenty runs took 45.3 s, of which 28.3 s for the twelve runs of release 1.0.1 and 17.0 s for the new ones, so the bench is over the sign-off's guide of 40 s by about 5 s. At a load average of about 7 the same runs took 54.8 s and 55.0 s. ``bench-4state`` gave the same verdicts, ``cut_tiny`` failing at the same pixel. No run of release 1.0.1 was shortened, since every frame of those runs carries a check of its own. The new runs are kept short instead: they use 64-pixel cells and legal frames with no more cell columns than their case needs, and the review's cases at their own sizes are left to ``make bench-recovery``. ``cut_tiny`` fails on this RTL (section Jobs cut by small frames).
 
 Frames just over one cell wide
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -290,14 +359,14 @@ The other runs pass with each fault. For the first fault these include ``sizes``
 Bound checks
 ------------
 
-Three checks are bound into ``natal_cnr`` with ``bind`` from ``tests/bench/``, beside the locked bench, model and stimulus, which they leave unchanged. They read internal RTL signals, so they are not in ``design.json``'s bench, whose runs also take the netlists, and the sign-off never runs them. ``make bench-stream`` and ``make bench-schedule`` run all twelve runs of ``design.json`` in the two-state simulator as ``tools/bench.mk`` does, ``THREADS`` side by side. The release 1.0.1 RTL is taken from ``d0109a9`` with ``git archive`` into ``build/bench_check/release/src`` and built with the stream monitor. This RTL is built with the monitor and both schedule checks. Each build is made once and remade only when one of its sources changes. From an empty build folder the two targets take about 4 minutes at ``THREADS=4``. Logs, streams and the tables ``streams.tsv`` and ``schedule.tsv`` are in ``build/bench_check/``.
+Three checks are bound into ``natal_cnr`` with ``bind`` from ``tests/bench/``, beside the bench, model and stimulus, which they leave unchanged. They read internal RTL signals, so they are not in ``design.json``'s bench, whose runs also take the netlists, and the sign-off never runs them. ``make bench-schedule`` runs every run of ``design.json`` in the two-state simulator as ``tools/bench.mk`` does, ``THREADS`` side by side. ``make bench-stream`` compares the grid writes over the twelve runs of release 1.0.1's own ``design.json`` only, read from ``d0109a9`` with ``git show``, because the runs added since send small frames and cut jobs, after which release 1.0.1 leaves words in the slots (R1.1-G). The release 1.0.1 RTL is taken from ``d0109a9`` with ``git archive`` into ``build/bench_check/release/src`` and built with the stream monitor. This RTL is built with the monitor and both schedule checks. Each build is made once and remade only when one of its sources changes. From an empty build folder the two targets take about 4 minutes at ``THREADS=4``. Logs, streams and the tables ``streams.tsv`` and ``schedule.tsv`` are in ``build/bench_check/``.
 
 Grid write stream
 ~~~~~~~~~~~~~~~~~
 
 ``cnr_grid_stream_mon.sv`` writes every cycle with ``flt_wr_valid`` to a file, one line a write with the cycle, row, column and the 256-bit ``flt_wr_cells``. ``scripts/compare_grid_streams.py`` compares each run's stream with the release's: for every (row, column) address the ordered sequence of cells must be equal, and so must the count of writes, while the cycles and the order across addresses may differ. It prints one line a run and fails on any difference, naming the first address, which write of it, and the first bin that differs. ``make bench-stream-test`` changes a copy of the release stream of ``gap``, once with one bit of a bin 1 cell flipped and once with the last write to one address left out, and passes only when the comparison fails naming that address (``tests/cases/grid_stream_changed.py``).
 
-This is the proof that the shared filter of release 1.1 computes the grid of release 1.0.1: on every run its writes equal the release's cell for cell (``streams: 12 of 12 runs equal``, 1,138 writes at commit ``10bc161``).
+This is the proof that the shared filter of release 1.1 computes the grid of release 1.0.1: on every run its writes equal the release's cell for cell (``streams: 12 of 12 runs equal``, 1,138 writes at commit ``10bc161``). The clear of the first tail jobs (section Jobs cut by small frames) leaves them equal (``streams: 12 of 12 runs equal`` with the RTL of ``ac3f27c``).
 
 Schedule of the filter's reads (R1.1-A)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -312,7 +381,7 @@ Jobs of the filter (R1.1-B)
 Figures of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-All three checks pass on every run at ``10bc161``. The grid writes are those of release 1.0.1. The job check's figures are those of ``332efcf``, which gives no write to a job that writes nothing. Before that commit ``sizes`` counted 4 cells excused instead of 2, and the figures of the cut bench below are the same with both.
+All three checks pass on every run at ``10bc161``. The grid writes are those of release 1.0.1. The job check's figures are those of ``332efcf``, which gives no write to a job that writes nothing. Before that commit ``sizes`` counted 4 cells excused instead of 2. At ``ac3f27c`` the twelve runs give the same figures. Of the eight runs added since, every one passes both checks but ``cut_tiny``, which the R1.1-A check stops (section Jobs cut by small frames). Their jobs cut by bursts are counted as excused (8 cuts in ``cut``, 3 in ``cut_idle``, 2 in ``edge_column`` and 1 in ``cut_narrow``), and ``cut`` gives the smallest lead of any run, 1 cycle, in a job that a burst cuts.
 
 .. list-table::
    :header-rows: 1
@@ -431,8 +500,8 @@ What they do not check:
 
 * The stream is only the grid store's input. Cycles are ignored, so a filter that writes a column later, which changes what the slice reads in between, passes this check and is left to the bench's output compare. Jobs that write nothing (after a too-large frame), the clears of the slots and the read data are not compared, except through the cells of later rows. Equality is with release 1.0.1, not with the model.
 * The R1.1-A check does not check the opposite order, that a row job reads the completed row only after the accumulator's last write to it (DR-18, checked by the ``gap`` run's output), nor that the column 0 copy reads before ``row_start`` clears the column (its lead is only measured), nor that every word is read and cleared once.
-* None of the twelve runs cuts a job. The datapath's clear after a cut (R1.1-F) is run by the directed bench of section Jobs cut by small frames below.
-* The checks see only the inputs of the twelve runs at six bins, in two states on the RTL. The lead and the spare cycles are the smallest these runs give, not a worst case found for legal input.
+* The twelve runs of release 1.0.1 cut no job. The runs of section Jobs cut by small frames do, and the job check counts those cuts as excused, since they fall in a small frame or the two after it. Their reads of the slots are checked like any other.
+* The checks see only the inputs of the bench's runs at six bins, in two states on the RTL. The lead and the spare cycles are the smallest these runs give, not a worst case found for legal input.
 
 Seven and eight bins
 ~~~~~~~~~~~~~~~~~~~~
@@ -442,49 +511,88 @@ The release keeps six bins, and the bench and model check six. ``make bench-stre
 Jobs cut by small frames
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make bench-cut`` runs ``tests/bench/cnr_cut_tb.sv``, a directed bench with a top of its own, ``cnr_cut_tb``. It instantiates ``natal_cnr`` as ``dut`` with the R1.1-B check bound in, uses the model and stimulus packages of the locked bench, keeps the default configuration (128-pixel cells, six bins) and leaves the ring idle. It sends two legal frames of 512 x 385, a burst of ten frames below the legal size, and four more legal frames of 512 x 385, with no idle cycle between lines or frames. The burst is a list of width and lines, which ``CUT_BURST`` can replace:
+After a frame below the legal size, or one cut short by a start of frame inside a line, the interface leaves the chroma of the next frame open, and from the second frame of legal size on every output must be exact again. Four runs of the bench check this rule. Each sends a legal frame, and then for every burst the burst itself, a legal frame whose chroma is open and a legal frame that must be exact, which is also the legal frame before the next burst. The small frames carry noise, and lines and frames follow each other with no idle cycle unless a burst says otherwise. A run fails on any output that differs from the model outside the open frames, when the model leaves chroma open in a frame that must be exact, and when no sliced pixel is compared in those frames.
 
-``512:1,18:1,512:1,60:1,512:1,40:1,12:1,20:1,12:257,512:2``
-
-A one-line frame of 60 pixels or fewer ends before the job raised by its own start of frame has reached its last step, so the next start of frame cuts that job. The 12-pixel last line of the 12 x 257 frame cuts the row job that its first pixel started. The last frame of the burst is as wide as the legal frames, so that its tail jobs clear every column that the next frame uses (see the finding below).
-
-Every output pixel is compared with the model as in the locked bench, and the first mismatch stops the run with ``$error``. The chroma of the first legal frame after the burst is open, and the three after it are compared exactly. The bench counts the cuts from ``u_filter.job_cut`` and sorts them by job and by the state of the sum buffers and dividers. It fails when no job is cut, when no cut falls inside a column, and when none falls inside a column while a buffer is full and the dividers are busy. From the first row job of the first legal frame after the burst it counts the grid-store writes at every row and column, which must be exactly one for each column of each grid row of those frames, except the last frame's two last rows, which wait for a start of frame that never comes. It also fails when the R1.1-B check fails or counts other cuts than the bench does, and on a watchdog of 3,000 us. ``make bench-cut-test`` builds a copy of this RTL in the build folder in which only reset clears the datapath (``tests/cases/filter_schedule_changed.py --keep-on-cut``), and passes only when the bench fails on it with a mismatch in a frame after the burst.
-
-.. list-table:: ``make bench-cut`` and ``make bench-cut-test`` at ``2504d51`` (RTL of ``10bc161``), ``THREADS=3``
+.. list-table::
    :header-rows: 1
-   :widths: 20 44 36
+   :widths: 16 40 44
 
-   * - Figure
+   * - Run
+     - Legal frames and bursts
+     - What the bursts do
+   * - ``cut``
+     - 256 x 193 at 64-pixel cells. ``256:1,18:1,256:1,60:1,256:1,40:1,12:1,20:1,12:129,256:2``, then one more exact frame, then ``20:1,320:1``.
+     - The one-line frames of 60 pixels or fewer end before the tail jobs raised by their own start of frame, and the 12-pixel last line of the 12 x 129 frame cuts the row job that its first pixel started. The first burst ends with a frame as wide as the legal ones, the second with a wider one.
+   * - ``cut_narrow``
+     - 193 x 193 at 64-pixel cells, four cell columns like 512 pixels at 128-pixel cells. ``20:1``, then ``104:1``.
+     - The 20 x 1 frame cuts the legal frame's first tail in column 1 and is narrower than the legal frames (R1.1-G). The event of the 104-pixel frame's end comes in the cycle of the first tail's last step, so it cuts no job, and the pending second tail is lost (R1.2-B). A line of 103 pixels cuts the first tail at step 5 of its flush column, and one of 105 the second tail at its start.
+   * - ``cut_tiny``
+     - 193 x 193 at 64-pixel cells. ``8:1``, then ``1:1,1:1,1:1``.
+     - Starts of frame within 11 pixels of each other, which overwrite the build fields before the event reads them (R1.2-A).
+   * - ``cut_idle``
+     - 193 x 193 at 64-pixel cells. ``20:1,20:1``, ``640:1,idle:3000,20:1``, ``20:1,reset,20:1`` and ``640:1,idle:1500,reset,20:1``.
+     - Two cut tail jobs in a row, and a frame wider than the legal ones whose tail jobs end in the gap, each also with a pixel reset before the last 20 x 1 frame (R1.2-C). A commit of the staged 64-pixel cells is launched right before the reset and taken after it, so the legal frames keep their cell size. The 20 x 1 frame at the first accepted edge after the reset uses the default configuration, and the first legal frame after it passes through.
+
+The review's cases are run at 64-pixel cells with 193 x 193 frames, which have the four cell columns, and so the job lengths, of 512 x 385 at 128-pixel cells in 37,249 cycles instead of 197,120. ``make bench-recovery`` runs them at their own sizes with ``+test=recovery``, which is not a sign-off run. Its cases run side by side (``THREADS`` at a time):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 20 20
+
+   * - Case
+     - Legal frames and bursts
      - This RTL
-     - Copy cleared only by reset
-   * - Cuts
-     - 6: one row job, four first and one second tail jobs. 5 inside a column, 2 with a buffer being filled, 2 with a buffer full and the dividers busy, 1 of these inside a column (column 3, step 4)
-     - 11 until the run stopped, from the second on with both buffers taken and neither full
-   * - Pixels compared
-     - 1,188,514, of which 69,270 with open chroma. Sliced and exact: 197,119 before the burst, 513 in it and 591,360 after it
-     - up to the first pixel of the second legal frame after the burst
-   * - Grid writes after the burst
-     - 56, one for each column of each row written
-     - none
-   * - R1.1-B check
-     - 27 jobs judged, 6 cuts, 12 excused, no failure
-     - not reached
-   * - Time
-     - 1,189,149 ``pix_clk`` cycles in 19 s. The target took 57 s from an empty build folder.
-     - 11 s, and 49 s for the target
-   * - Result
-     - ``BENCH PASS``
-     - ``MISMATCH`` at the first pixel of the second legal frame after the burst (frame 13), Cb 259 and Cr 798 for 316 and 706
+     - RTL of ``195466a``
+   * - G
+     - 512 x 385 at 128-pixel cells, ``20:1`` (R1.1-G)
+     - ``BENCH PASS``, 6 s
+     - frame 3, x 0, y 0: Cb 574 for 575
+   * - A
+     - 512 x 385 at 128-pixel cells, ``8:1``, then ``1:1,1:1,1:1`` (R1.2-A)
+     - fails: frame 8, x 2, y 0, Cr 382 for 383, the second legal frame after the 1 x 1 frames
+     - frame 3, x 0, y 0: Cb 574 for 575
+   * - B1, B2
+     - 512 x 385 at 128-pixel cells, one-line frames of 95 to 102 and of 103 to 110 pixels, each followed by two legal frames (R1.2-B)
+     - ``BENCH PASS``, 32 and 34 s
+     - frame 3, x 0, y 0: Cb 574 for 575, after the 95-pixel and the 103-pixel frame
+   * - C
+     - 2048 x 257 at 64-pixel cells, the four bursts of ``cut_idle`` (R1.2-C)
+     - ``BENCH PASS``, 56 s
+     - frame 4, x 19, y 0: Cb 462 for 461
 
-Without the clear, the first cut leaves column 1's sum buffer taken with four of its six bins, and the next job's column fills it out of turn. After the second cut both buffers are taken and neither can fill, so every later job waits at column 1 for a buffer until the next event cuts it. The first legal frame after the burst writes no grid row, and the next frame is sliced against an older grid. Let run past its first mismatch, the copy also fails the count of grid writes (none after the burst) and the R1.1-B check (10 failures, with jobs of the legal frames cut).
+With ``THREADS=1`` the cases took 135 s one after another. ``make bench-recovery-test`` runs them on release 1.1's RTL (``195466a``), taken from git into the build folder as the release 1.0.1 RTL is for ``make bench-stream``, and passes only when every case fails. There every case failed within 11 s, at the first pixel of the second legal frame after the first burst, but for C, whose first mismatch is the 20th pixel of that frame.
 
-A cut job leaves the words that it had not yet read in the slots, and the tail jobs of the next frame clear only that frame's own columns. When the last frame of a burst is narrower than the legal frame after it, that legal frame adds its first three raw rows to those words, and the frame after it, whose chroma the interface specifies, is sliced against a wrong grid. This RTL fails the bench with ``CUT_BURST=20:1`` at the first pixel of the second legal frame after the burst (frame 4, Cb 291 and Cr 738 for 303 and 723). A temporary probe of the accumulator's valid bits in that run found, 4,000 cycles into the first legal frame, six valid words in columns 2 and 3 of two of the three slots, and in column 1 of one of them. With ``CUT_BURST=512:1,60:1,300:1`` it fails in the same frame (frame 6, x 215, y 0, Cb 379 for 378). A narrow frame that cuts no job (``CUT_BURST=20:400``) leaves every later frame exact. The default burst therefore ends with a frame as wide as the legal ones. Either a cut must also clear the words that the cut job had not read, or the interface must leave two frames unspecified after a frame that cuts a job. Which of the two is wanted is open.
+``make bench-runs-test`` runs ``cut`` on a copy of this RTL in which only reset clears the datapath (``tests/cases/filter_schedule_changed.py --keep-on-cut``), and the three recovery runs on the RTL of ``195466a``. Each passes the target only when it stops with a mismatch:
 
-The cut bench does not check:
+.. list-table:: Runs of small and cut frames
+   :header-rows: 1
+   :widths: 14 36 50
 
-* Cells of 64 pixels, other bins and filter settings, a configuration change or a pixel reset during the burst, and a burst other than the one above.
-* The chroma of the burst and of the first legal frame after it, and the R1.1-B misses of those frames, which the check counts as excused.
-* Netlists. The target runs the bench in the two-state simulator on the RTL. One run outside the target in the four-state simulator, with the kit's cell models, gave the same figures and ``BENCH PASS``. Neither the sign-off nor CI runs the bench.
+   * - Run
+     - RTL of ``ac3f27c``
+     - Copy, first mismatch
+   * - ``cut``
+     - ``BENCH PASS``, 148,223 sliced pixels compared in the three frames that must be exact
+     - datapath kept on a cut: frame 12, x 0, y 0, Cb 228 and Cr 842 for 281 and 751, the second legal frame after the first burst
+   * - ``cut_narrow``
+     - ``BENCH PASS``, 74,497 sliced pixels compared
+     - ``195466a``: frame 3, x 0, y 0, Cb 585 and Cr 371 for 583 and 373, the second legal frame after the 20 x 1 frame
+   * - ``cut_tiny``
+     - fails: frame 8, x 2, y 0, Cr 374 for 375, the second legal frame after the 1 x 1 frames
+     - ``195466a``: frame 3, x 0, y 0, Cb 585 and Cr 371 for 583 and 373, after the 8 x 1 frame
+   * - ``cut_idle``
+     - ``BENCH PASS``, 148,993 sliced pixels compared
+     - ``195466a``: frame 4, x 0, y 0, Cr 731 for 730, after the two 20 x 1 frames
+
+A monitor of the filter, bound in once outside the committed files, counted eight cuts in ``cut``: one row job (by the 12-pixel last line of the 12 x 129 frame, at column 0), five first tail jobs and two second tail jobs. Six fall inside a column. One of them, a first tail at step 4 of column 3, comes with a buffer full and the dividers busy, one comes with a buffer being filled, and the second tail of the first legal frame is cut at its flush column with both buffers full and the dividers busy.
+
+``cut_tiny`` fails on this RTL, and so does case A of ``make bench-recovery``. The 8 x 1 frame is recovered from, but after the three 1 x 1 frames the second legal frame differs from the model from its first line, by one in Cb or Cr. At 193 x 193 a burst of four 1 x 1 frames right after the first legal frame fails too, and bursts of one, two or three there pass, so the fault depends on the slot in which the burst starts. In ``make bench-schedule`` the R1.1-A check stops ``cut_tiny`` with a filter read of slot 1, column 0, bin 0 at cycle 112191, after the accumulator's first write to that word at cycle 112007 in the raw row that started at cycle 112004, so a read that clears takes a word of the new frame. With four 1 x 1 frames the temporary monitor of the accumulator also saw ``row_start`` clear column 0 of a slot in the cycle in which the accumulator writes the same column of that slot, where the set wins. Either leaves the legal frame's first raw rows with sums that the model does not have. This is a fault of the design against :doc:`interface`, section Frame size, found by these runs, and it is open. ``cut_tiny`` stays in the list of runs and fails until it is fixed.
+
+The runs do not check:
+
+* Other bins and filter settings, or bursts other than those above. Frames at 128-pixel cells appear only in ``reset_in_job`` and ``make bench-recovery``.
+* Which phase of a job each cut falls in. The runs see only the ports, and the phases above were seen once with the temporary monitor.
+* The chroma of the burst and of the first legal frame after it, which the interface leaves open.
 
 Coverage and mutants
 --------------------
@@ -511,14 +619,14 @@ The figures of release 1.1 come from the sign-off at commit ``10bc161``. The mut
      - 28 of 30 caught, 18 of 20 in control logic
      - 28 of 30, 19 of 20
 
-The default draw misses the sign-off's bar of 26 of 30 on the locked bench, so the mutant check fails at ``10bc161``. The draw of ``--seed 2`` passes. Four survivors of the two draws change the output under legal input that the twelve runs do not send, and each now has a directed test in a new file (below). A release is judged only on the twelve runs of ``design.json``, which the sign-off runs, so these tests do not count there and do not change the figures above. Neither the design nor the draws were changed to remove a survivor.
+The default draw misses the sign-off's bar of 26 of 30 on the locked bench, so the mutant check fails at ``10bc161``. The draw of ``--seed 2`` passes. Four survivors of the two draws change the output under legal input that the twelve runs do not send, and each now has a directed run (below). These runs are in ``design.json``, so the sign-off counts them, but the figures above come from the twelve runs and were not made again. Neither the design nor the draws were changed to remove a survivor.
 
 At R12 the lines and branches not reached were the blend's clamps of Cb and Cr below 0 and above 1023, which the arithmetic never reaches because the sliced value is at most 4092, and the branch of ``cnr_config`` that raises the request again when a pixel reset comes in the last phase of a commit. That list was not made again for release 1.1.
 
 Survivors of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every survivor of both draws was inserted by hand in a copy of the RTL in the build folder by ``tests/cases/mutant_inserted.py``, which names it by draw and number (``default-110``, ``seed2-23``). A survivor that legal input reaches has a directed test, which passes on this RTL and fails with a mismatch on the copy. Every other survivor was run through the twelve runs of the bench with the grid stream monitor and both schedule checks bound in, by ``make bench-mutant-streams``. There every run passed the bench and both checks, and its grid writes equalled those of this RTL at every address, except for mutant 91 of ``--seed 2`` (see its row).
+Every survivor of both draws was inserted by hand in a copy of the RTL in the build folder by ``tests/cases/mutant_inserted.py``, which names it by draw and number (``default-110``, ``seed2-23``). A survivor that legal input reaches has a directed run of the bench, which passes on this RTL and fails with a mismatch on the copy (for mutant 110, a copy of release 1.1's RTL, section Directed tests). Every other survivor was run through the twelve runs of the bench with the grid stream monitor and both schedule checks bound in, by ``make bench-mutant-streams``. There every run passed the bench and both checks, and its grid writes equalled those of this RTL at every address, except for mutant 91 of ``--seed 2`` (see its row).
 
 .. list-table::
    :header-rows: 1
@@ -562,59 +670,59 @@ No legal input reaches mutants 0, 8, 21, 23, 28, 96 and 101 of the default draw 
 Directed tests
 ~~~~~~~~~~~~~~
 
-``tests/bench/cnr_directed_tb.sv`` is a directed bench with a top of its own, ``cnr_directed_tb``, built like the cut bench: ``natal_cnr`` as ``dut`` with the R1.1-B check bound in, the model and stimulus packages of the locked bench, the default configuration (128-pixel cells, six bins) and an idle ring. Every output pixel is compared with the model, and the first mismatch stops the run. ``+test=NAME`` selects the test.
+Four runs of the bench answer the survivors of release 1.1 that legal input reaches (``+test=edge_column``, ``too_wide``, ``copy_window`` and ``reset_in_job``). Like every run they drive and observe only the ports, so the sign-off counts them and runs them on the netlists and on every mutant. They run at 64-pixel cells, where a frame reaches column 31 at 1,985 pixels, and each names the frames whose every output must equal the model's. A run also fails when the model leaves chroma open in such a frame, and when no sliced pixel of its own kind is compared there (column 31 in bin 3 for ``edge_column``, column 0 from line 64 for ``copy_window``, every sliced pixel for the others).
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 50 32
+   :widths: 16 54 30
 
-   * - Test
+   * - Run
      - Frames
-     - The run fails unless
+     - How it reaches its survivor
    * - ``edge_column``
-     - Two frames of 3969 x 641. Column 31 holds only luma of bin 3, with chroma that changes with the cell row, and the other columns stay below bin 3.
-     - the word of column 31, bin 3 is written from its cleared state at least twice in each slot
-   * - ``copy_window``
-     - Three frames of 137 x 641. Column 0 holds every bin, and the last nine pixels of every line (column 1) have bins 0 to 5 and then 5 three times.
-     - a copy of column 0 meets six reads of macro 5 by the accumulator
+     - Three frames of 2048 x 1, then 2048 x 193 and 2048 x 64. Column 31 holds only luma of bin 3, with chroma that changes with the cell row and the frame, and the other columns stay below bin 3. The last frame must be exact.
+     - The slot rolls at every start of frame, so the one-line frames write the word of column 31, bin 3 in each of the three slots, and raw rows 0 to 2 of the 193-line frame write it again. The 64 lines of the last frame are sliced against grid rows 0 and 1, which are made from those three raw rows.
    * - ``too_wide``
-     - 512 x 385, a frame of 4097 x 385 with Cb 1020 and Cr 3 in its first line, which is too large from column 4096, then 512 x 385 and two frames of 1024 x 385. The first wide frame takes raw row 1 in the slot of the too-wide frame's first line.
-     - the model sets ``ERR_SIZE``, and the first wide frame writes that slot beyond column 3
+     - One line of 2049 pixels of Cb 1020 and Cr 3, too large from column 2048, then 65 x 64, 512 x 193 and 512 x 100. The last frame must be exact, and ``STATUS`` must show ``ERR_SIZE`` at 1 and ``GRID_VALID`` at 0 during the 65 x 64 frame.
+     - The 2049-pixel line is raw row 0 of slot ``s``, the 65 x 64 frame takes ``s + 1``, and raw row 1 of the 512 x 193 frame takes ``s`` again, in columns 2 to 7 that the 65-pixel frame never reads. The 65 x 64 frame lasts 4,160 cycles, so the tail jobs of the long line run to their end.
+   * - ``copy_window``
+     - Three frames of 73 x 257. Column 0 holds every bin, and the last nine pixels of every line (column 1) have bins 0 to 5 and then 5 three times. The last two frames must be exact.
+     - Every raw row of a frame ends with nine pixels that read macro 5 six times while the column 0 copy runs, when the row is in slot 2. Five raw rows a frame and the roll of the slot put a row in slot 2 at a row boundary in every frame.
    * - ``reset_in_job``
-     - Frames of 512 x 385. Three pixel resets, each at step 2 of column 1, 2 or 3 of the first row job of a sliced frame. Each is followed by a frame that passes through and one sliced against it.
-     - a reset reaches the filter inside a column with a buffer being filled
+     - Three pixel resets, at step 2 of columns 1, 2 and 3 of the first row job of a 193 x 193 frame, which starts with raw row 2. A reset sets the default 128-pixel cells, so each is followed by a 129 x 385 frame that passes through and one sliced against it, which must be exact and commits 64-pixel cells again for the next reset.
+     - The resets come after pixels 21, 28 and 69 of line 128, counted from the port, and were checked once with a temporary monitor of the filter (below).
 
-Each test also fails when no pixel of its kind is sliced and compared (column 31 in bin 3 for ``edge_column``, column 0 from line 256 for ``copy_window``, every sliced pixel for the others) and when the job check fails. ``make bench-directed`` builds the bench once in ``build/bench_check/directed/work`` and runs the four tests one after another. ``make bench-directed-test`` builds a copy of this RTL for each caught survivor and passes only when its test stops with a mismatch.
+``make bench-runs-test`` inserts each survivor by hand in a copy of the RTL in the build folder (``tests/cases/mutant_inserted.py``), builds the bench with it and passes only when the run stops with a mismatch. It prints the first mismatch of each:
 
-.. list-table:: ``make bench-directed`` and ``make bench-directed-test`` on the RTL of ``10bc161``, ``THREADS=1``
+.. list-table:: ``make bench-runs-test``, directed runs
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 16 24 60
 
-   * - Test
-     - This RTL
-     - Copy with the survivor, first mismatch
+   * - Run
+     - Copy
+     - First mismatch
    * - ``edge_column``
-     - ``BENCH PASS``, 5,088,258 pixels compared, 641 of them sliced in column 31 at bin 3. The word was written from its cleared state 4 times in each slot. 113 s.
-     - ``default-1-s0``: frame 1, x 3926, y 449, Cb 441 for 440. ``default-1-s1``: frame 1, x 3822, y 196, Cb 433 for 434. ``default-1-s2``: frame 1, x 3968, y 322, Cr 431 for 430.
+     - ``default-1-s0``
+     - frame 4, x 2013, y 33: Cb 590 for 589
+   * - ``edge_column``
+     - ``default-1-s1``
+     - frame 4, x 1892, y 0: Cr 664 for 663
+   * - ``edge_column``
+     - ``default-1-s2``
+     - frame 4, x 1892, y 0: Cr 664 for 663
    * - ``copy_window``
-     - ``BENCH PASS``, 263,451 pixels compared (175,634 sliced). 768 copies met six reads of macro 5. 7 s.
-     - ``default-99``: frame 1, x 16, y 321, Cb 596 for 597
+     - ``default-99``
+     - frame 1, x 9, y 161: Cr 399 for 400
    * - ``too_wide``
-     - ``BENCH PASS``, 2,760,065 pixels compared (792,576 sliced). The first wide frame wrote the slot beyond column 3 65,536 times. 56 s.
-     - ``default-110``: frame 4, x 340, y 0, Cr 638 for 639
+     - ``default-110`` in the RTL of ``195466a``
+     - frame 3, x 39, y 0: Cb 259 for 258
    * - ``reset_in_job``
-     - ``BENCH PASS``, 1,378,910 pixels compared (590,430 sliced). Each of the three resets reached the filter at step 4 of its column with a buffer being filled. 26 s.
-     - ``seed2-23``: frame 3, x 0, y 0, Cb 574 and Cr 384 for 575 and 383, the first sliced frame after the first reset
+     - ``seed2-23``
+     - frame 2, x 0, y 0: Cb 496 and Cr 572 for 479 and 700, the first frame sliced against a frame made after the first reset
 
-From an all-zero start the ``seed2-23`` copy fails already at the first sliced frame (frame 1, x 0, y 0), before any reset of the test, because the start-up reset does not free the sum buffers either. The copy therefore starts them free, so that it differs from this RTL only at the resets of the run.
+The recovery fix clears, at the start of a first tail job, every column from the job's flush column up. Mutant 110 leaves ``frame_cols_q`` at 1 after a line too large from its first pixel, so the tail jobs of that frame now clear columns 1 to 31 at their start, and ``too_wide`` gives no mismatch on this RTL with the mutant. The mutant is therefore inserted into release 1.1's RTL (``195466a``), which it was written for and on which the run fails. Whether the mutant now changes any output under legal input was not examined. A sign-off draw that picks it again may find it a survivor.
 
-The hand runs of ``make bench-mutant-streams`` gave, in every run, the same reads checked, smallest lead and fewest spare cycles as this RTL, and the job check counted the same jobs, cells and excused misses, apart from the two runs of mutant 91 named above. From an empty build folder the target takes about half an hour at ``THREADS=3``, most of it in the twelve builds.
-
-The directed tests and the hand runs do not check:
-
-* Cells of 64 pixels, other bins and filter settings, or the ring. Every test keeps the configuration of reset.
-* The reasons that rest on a margin. The runs show that the twelve runs give the same writes with each survivor, not that no legal frame reaches the margin.
-* Netlists. Every target runs the two-state simulator on the RTL, and neither the sign-off nor CI runs them. One run of each directed test outside the targets in the four-state simulator, with the kit's cell models, gave the same figures and ``BENCH PASS``. The copies with survivors were not run in four states.
+The reset times of ``reset_in_job`` are counted from the port. A monitor of the filter, bound in once outside the committed files, showed the three resets reaching the filter at step 2 of column 1 with one buffer being filled, at step 2 of column 2 with both buffers taken, and at step 2 of column 3 with one buffer full, the other being filled and the dividers busy.
 
 Not covered
 -----------
