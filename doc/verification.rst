@@ -206,7 +206,7 @@ Each run is one plusargs entry. Lines and frames follow each other with no idle 
 
 All twelve runs together are 3.31 million pixel cycles, against 3.44 million before the blanking was dropped. They took 56 s in the two-state simulator on the build machine at a load average of about 11. The sign-off's bench check, run right after, passed and noted 68 s against its guide of 40 s. Every run also passed in ``bench-4state`` and in the three starts of ``bench-random-start``.
 
-The eight runs added for release 1.2 (``edge_column`` to ``cut_idle``) are 2.14 million pixel cycles, so the twenty runs together are 5.45 million. With ``make -f tools/bench.mk BENCH_DIR=build/tb BENCH_THREADS=4 bench`` on the RTL of ``ac3f27c``, at a load average of about 5, the twenty runs took 45.3 s, of which 28.3 s for the twelve runs of release 1.0.1 and 17.0 s for the new ones, so the bench is over the sign-off's guide of 40 s by about 5 s. At a load average of about 7 the same runs took 54.8 s and 55.0 s. ``bench-4state`` gave the same verdicts, ``cut_tiny`` failing at the same pixel. No run of release 1.0.1 was shortened, since every frame of those runs carries a check of its own. The new runs are kept short instead: they use 64-pixel cells and legal frames with no more cell columns than their case needs, and the review's cases at their own sizes are left to ``make bench-recovery``. ``cut_tiny`` fails on this RTL (section Jobs cut by small frames).
+The eight runs added for release 1.2 (``edge_column`` to ``cut_idle``) are 2.14 million pixel cycles, so the twenty runs together are 5.45 million. With ``make -f tools/bench.mk BENCH_DIR=build/tb BENCH_THREADS=4 bench`` on the RTL of ``ac3f27c``, at a load average of about 5, the twenty runs took 45.3 s, of which 28.3 s for the twelve runs of release 1.0.1 and 17.0 s for the new ones, so the bench is over the sign-off's guide of 40 s by about 5 s. At a load average of about 7 the same runs took 54.8 s and 55.0 s. ``bench-4state`` gave the same verdicts, ``cut_tiny`` failing at the same pixel, and in each of the three starts of ``bench-random-start`` every run passed but ``cut_tiny``. No run of release 1.0.1 was shortened, since every frame of those runs carries a check of its own. The new runs are kept short instead: they use 64-pixel cells and legal frames with no more cell columns than their case needs, and the review's cases at their own sizes are left to ``make bench-recovery``. ``cut_tiny`` fails on this RTL (section Jobs cut by small frames).
 
 Frames just over one cell wide
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
