@@ -124,7 +124,7 @@ The clock gate of the pipeline is enabled while a pixel is in stage 1 to 4 or th
 Valid bits
 ~~~~~~~~~~
 
-The 768 valid bits are flip-flops indexed by the key. A word whose bit is clear reads as zero in both the accumulator and the filter. Bits are set by the accumulator's write and cleared in four ways: all at once by reset, the eight column 0 bits of the new slot by ``row_start``, one to three at a time by the filter as it reads, and at the start of a first tail job every bit from the job's flush column ``Wc`` up in all three slots, column 0 excepted (section Recovery after a small frame). A set wins over a clear of the same bit in one cycle.
+The 768 valid bits are flip-flops indexed by the key. A word whose bit is clear reads as zero in both the accumulator and the filter. Bits are set by the accumulator's write and cleared in four ways: all at once by reset, the eight column 0 bits of the new slot by ``row_start``, one to three at a time by the filter as it reads, and at the start of a first tail job every bit from the job's flush column ``Wc`` up in all three slots, column 0 excepted (section Recovery after a small frame). A set wins over the filter's clear of the same bit in one cycle, and ``row_start``'s clear wins over a set. A write in the cycle of a row start belongs to an earlier row, since the new row's first pixel is written three cycles after its row start, and three one-pixel frames in a row bring the same slot back within those three cycles (R1.2-D).
 
 Filter read port
 ~~~~~~~~~~~~~~~~
@@ -210,8 +210,8 @@ A legal frame raises no event for at least ``2 * CS`` lines after its start of f
      - The large frame's first tail is cut in column 1 by the event of the 20 x 1 frame's end, leaving its columns 2 and 3 and both other slots. That event's first tail has ``Wc`` 1 and clears columns 1 to 31 of all three slots at its start, reads column 0, and the second tail clears column 0 of the other two slots. The first legal frame finds clean slots.
    * - 512 x 385, 8 x 1, then 512 x 385 frames, no gaps (R1.2-A)
      - The 8 x 1 frame's start raises the large frame's tail 11 cycles later, but the next start of frame 8 cycles later has overwritten the fields by then, so that tail starts with the legal frame's slot and the 8 x 1 frame's ``Wc``. Its clear at the start takes columns 1 up, before the legal frame's first write. The event 8 cycles later, with the same fields, replaces it and runs to its end.
-   * - bursts of 1 x 1 frames (R1.2-A)
-     - An event comes in every cycle, each job is replaced after one step, and none clears column 0 of a slot above. The event of the last 1 x 1 frame's end, raised by the legal frame's start, runs to its end.
+   * - bursts of 1 x 1 frames (R1.2-A, R1.2-D)
+     - An event comes in every cycle, each job is replaced after one step, and none clears column 0 of a slot above. The event of the last 1 x 1 frame's end, raised by the legal frame's start, runs to its end. The legal frame's row start clears column 0 of its slot in the cycle in which the 1 x 1 frame three back writes its pixel there, and the clear wins.
    * - 512 x 385, one line of 95 to 110 pixels, 512 x 385 twice (R1.2-B)
      - The large frame's first tail (five columns with the flush column, about 100 cycles) is cut in its last columns, in the cycle of its last step, or in its second tail, depending on the width. The pending second tail is lost in the first two cases. The next event's pair clears all three slots whatever the earlier pair did, so its loss leaves nothing.
    * - 2048 x 257 at 64-pixel cells, 20 x 1, 20 x 1, 2048 x 257 twice (R1.2-C)
