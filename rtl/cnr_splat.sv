@@ -209,6 +209,7 @@ module cnr_splat (
   // valid bits
   logic [767:0] word_set;
   logic [767:0] word_clear;
+  logic [767:0] word_restart;
   logic [31:0]  past_flush;
 
   // A first tail clears every column from its flush column up in all three slots, which no job
@@ -221,8 +222,12 @@ module cnr_splat (
 
   always_comb begin
     for (int k = 0; k < 768; k++) begin
-      word_set[k]   = a4_valid && (a4_key == 10'(k));
-      word_clear[k] = row_start && (k[9:8] == acc_slot) && (k[7:3] == 5'd0);
+      // A write in the cycle of a row start belongs to an earlier row, since the new row's first
+      // write comes three cycles later, so the row start's clear wins. Three one-pixel frames in a
+      // row bring the same slot back within those three cycles.
+      word_restart[k] = row_start && (k[9:8] == acc_slot) && (k[7:3] == 5'd0);
+      word_set[k]     = a4_valid && (a4_key == 10'(k)) && !word_restart[k];
+      word_clear[k]   = word_restart[k];
       if (past_flush[{k[6:3], k[7]}]) begin
         word_clear[k] = 1'b1;
       end
