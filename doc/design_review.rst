@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each looking for one class of fault (normal operation; limits, errors and mode changes; budgets), and once more with no class given. Every finding below came with a failing case. The plan was fixed before the RTL. A second review of the plan, made after RTL freeze, gave DR-11 to DR-16, and each was run on the frozen RTL first. DR-13 and DR-16 failed there and were fixed in the RTL, and the others held. The plan was then revised so that lines and frames can follow each other with no idle cycle, as the requirements' sustained rate of one pixel per clock implies. The revision was written into the specification and the reference model before the RTL, and checked for faults at line ends, frame ends, configuration changes, oversize, short and tall frames and each reset. DR-17 to DR-23 are what that check found, and DR-18 was found by the ``pix_reset`` run on the first version of the RTL change. After release 1.0, reasoning about the filter's read port gave DR-24, which failed on the release RTL and was fixed in the RTL, and timing shift as one tester clock gave DR-25, which was fixed in the layout's scan stitching. For release 1.1 the filter shares one datapath between the bins. The plan's revision was reviewed for schedule and budget faults (R1.1-A to R1.1-C), and the shared filter was written into :doc:`spec_build` with its schedule in the worst cases and checked there for faults at those cases before the RTL. R1.1-D to R1.1-F are what that check found, and R1.1-G was found by a directed bench that cuts running jobs with frames below the legal size. Each row names the testbench run (``+test=NAME``) or flow run that covers it. Run records (R01 to R04) are in ``runs/``.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each looking for one class of fault (normal operation; limits, errors and mode changes; budgets), and once more with no class given. Every finding below came with a failing case. The plan was fixed before the RTL. A second review of the plan, made after RTL freeze, gave DR-11 to DR-16, and each was run on the frozen RTL first. DR-13 and DR-16 failed there and were fixed in the RTL, and the others held. The plan was then revised so that lines and frames can follow each other with no idle cycle, as the requirements' sustained rate of one pixel per clock implies. The revision was written into the specification and the reference model before the RTL, and checked for faults at line ends, frame ends, configuration changes, oversize, short and tall frames and each reset. DR-17 to DR-23 are what that check found, and DR-18 was found by the ``pix_reset`` run on the first version of the RTL change. After release 1.0, reasoning about the filter's read port gave DR-24, which failed on the release RTL and was fixed in the RTL, and timing shift as one tester clock gave DR-25, which was fixed in the layout's scan stitching. For release 1.1 the filter shares one datapath between the bins. The plan's revision was reviewed for schedule and budget faults (R1.1-A to R1.1-C), and the shared filter was written into :doc:`spec_build` with its schedule in the worst cases and checked there for faults at those cases before the RTL. R1.1-D to R1.1-F are what that check found, and R1.1-G was found by a directed bench that cuts running jobs with frames below the legal size. For release 1.2 the fix of R1.1-G was reviewed for faults at limits, errors and mode changes, in two forms (a cut that clears what its job leaves, and tail jobs that clear up to a recorded highest column), which gave R1.2-A to R1.2-C, and the ``cut_tiny`` run found R1.2-D in the RTL of the fix. The fix that was built takes neither form. It was written into :doc:`spec_build` and checked there in each case of that review before the RTL. Each row names the testbench run (``+test=NAME``) or flow run that covers it. Run records (R01 to R04) are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -167,12 +167,32 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A job cut in the middle of a column, which only input that breaks the frame rules causes, would leave a buffer partly filled and the dividers waiting for a round that never comes, and every later column would be taken a round out of place, so frames after a legal one would still be wrong.
      - medium
      - A cut clears the stage valid bits, both buffers and the dividers. The column state ring needs no clear, because each job fills it afresh at its column 0 in whatever turn it has.
-     - ``make bench-cut``: six jobs cut by small frames, one in a column with a buffer full and the dividers busy, and the legal frames after them exact; ``make bench-cut-test`` fails on a copy without the clear. No run of the locked bench cuts a job.
+     - ``+test=cut``: jobs cut by small frames in each phase, one in a column with a buffer full and the dividers busy, and the legal frames after them exact; it fails on a copy without the clear (``make bench-runs-test``).
    * - R1.1-G
      - A job cut by a frame below the legal size leaves the words that it had not yet read in the slots, and the next frame's tail jobs clear only that frame's own columns. When the last small frame is narrower than the legal frame after it, that legal frame adds its first raw rows to the old words, and the frame after it, whose chroma the interface specifies, is sliced against a wrong grid. A 512 x 385 frame at 128-pixel cells, a 20 x 1 frame, then 512 x 385 frames: the second legal frame after the small one is wrong from its first pixel (Cb 291 and Cr 738 for 303 and 723). Found by the directed cut bench of release 1.1. Release 1.0.1's RTL gives the same mismatch, so the fault is older than the shared filter.
      - low
-     - Open. The tail jobs would have to clear every column that any earlier raw row wrote, or a cut would have to clear the words its job left. Only input that breaks the frame rules reaches it.
-     - ``make bench-cut CUT_BURST=20:1`` fails; ``make bench-cut`` (a burst whose last frame is as wide as the legal frames) passes
+     - Fixed in release 1.2 (an RTL change after freeze). A first tail job clears every valid bit from its flush column up in all three slots when it starts, column 0 excepted, and the two tail jobs clear the columns below as before, so a pair of tail jobs that runs to its end leaves every slot clean whatever came before (:doc:`spec_build`, section Recovery after a small frame).
+     - ``+test=cut_narrow`` (a 20 x 1 frame between 193 x 193 frames at 64-pixel cells) and case G of ``make bench-recovery`` (the row's own sequence at 128-pixel cells), both failing on release 1.1's RTL (``make bench-recovery-test``, ``make bench-runs-test``)
+   * - R1.2-A
+     - A clear range taken from the cut job's fields is wrong for frames of 11 pixels or fewer. The build fields (slot, columns, row) are single registers written at each start of frame and read 11 cycles later with ``build_valid``, so a start of frame within 11 pixels overwrites them. 512 x 385 at 128-pixel cells, one 8 x 1 frame, then 512 x 385 frames with no gaps: a cut that clears by the fields clears the wrong slot and at most column 0, and the second legal frame is wrong as in R1.1-G.
+     - high
+     - No clear range is taken from a field that can be overwritten. The clear at a first tail's start and the job's reads take ``Wc`` from the same register, so together they cover every column whatever its value, and the job that starts with overwritten fields is itself replaced within 11 cycles by the event of the frame that overwrote them.
+     - ``+test=cut_tiny`` (an 8 x 1 frame, and a burst of three 1 x 1 frames) and case A of ``make bench-recovery`` (512 x 385, 8 x 1, then 512 x 385 frames, and 1 x 1 bursts), which fail on release 1.1's RTL
+   * - R1.2-B
+     - The pending second tail job lives only in ``last_valid_q``, which any new event overwrites, also in the cycle of the first tail's last step. The R1.1-G case still fails when a cut clears only the running first tail's range, since the large frame's rows 2 and 3 lie in the slots that only the second tail clears; and 512 x 385, a one-line frame of about 103 pixels, then 512 x 385 twice.
+     - high
+     - The clear at a first tail's start covers all three slots, the second tail's included, so losing the second tail leaves nothing that the next pair does not clear. Column 0 is never cleared by it, since ``row_start`` owns that column, and no job that an event replaces can clear a word of the new frame, whose first write comes in the cycle of the event.
+     - ``+test=cut_narrow`` (a 104 x 1 frame whose end event comes in the cycle of the first tail's last step) and cases B1 and B2 of ``make bench-recovery`` (one-line frames of 95 to 110 pixels between 512 x 385 frames), which fail on release 1.1's RTL
+   * - R1.2-C
+     - "The highest column written since the slot was last cleared" has no single moment of clearing, since a slot is cleared column by column over up to about 1,400 cycles and the job can be cut. 2048 x 257 at 64-pixel cells, 20 x 1, 20 x 1, then 2048 x 257 twice (a record reset at a row start or job start); and 2048 x 257, 640 x 1, 3,000 idle cycles, 20 x 1, then 2048 x 257 twice (a record reset when the job ends).
+     - medium
+     - No record is kept. Every valid bit from the flush column up is cleared in one cycle at each first tail's start, and the job's own width is unchanged.
+     - ``+test=cut_idle`` (two 20 x 1 frames, and a 640 x 1 frame, 3,000 idle cycles and a 20 x 1 frame, each also with a pixel reset in the gap, between 193 x 193 frames) and case C of ``make bench-recovery`` (the row's 2048 x 257 sequences), which fail on release 1.1's RTL
+   * - R1.2-D
+     - A row start clears column 0 of its slot, but a write in the same cycle won. That write belongs to an earlier row, since the new row's first pixel is written three cycles after its row start, and three one-pixel frames in a row bring the same slot back within those three cycles. The pixel of the 1 x 1 frame three back then stays in the legal frame's first raw row. 193 x 193 frames at 64-pixel cells with a burst of three 1 x 1 frames between them: the second legal frame differed from the model by one in Cb or Cr from its first line, on the RTL with the fix of R1.1-G (``ac3f27c``). Found by ``+test=cut_tiny``, which was written for R1.2-A.
+     - medium
+     - The row start's clear wins over a write in the same cycle (:doc:`spec_build`, section Valid bits).
+     - ``+test=cut_tiny`` and case A of ``make bench-recovery``, which fail on ``ac3f27c`` and pass from ``965732c`` on
 
 The budgets pass also found the accumulate loop's slack nearer 120 to 180 ps than the 250 ps first stated, because of the six-way macro select. The plan's figure was corrected, and the loop's placed slack is reported in the run records.
 
