@@ -1202,6 +1202,18 @@ module natal_cnr_tb;
     join
   endtask
 
+  // The event of a one-line frame cuts the first tail job of a wider frame in its second column,
+  // which leaves that frame's words in columns 1 to 3 of the slots. The one-line frame's own
+  // first tail has one column and must clear the rest at its start, or the first legal frame
+  // sums onto them and the second is sliced against a wrong grid.
+  task automatic test_tail_clear();
+    commit_now(config_with(64, 0, 7, 4, 13, 200));
+    send_frame(frame_spec(256, 193, PATTERN_SCENE));
+    send_frame(frame_spec(20, 1, PATTERN_SCENE));
+    send_frame(frame_spec(256, 193, PATTERN_SCENE));
+    send_frame(frame_spec(256, 193, PATTERN_SCENE));
+  endtask
+
   // watchdog and sequence
 
   task automatic watchdog();
@@ -1251,6 +1263,7 @@ module natal_cnr_tb;
       "narrow_sweep": test_narrow_sweep();
       "random":     test_random();
       "full":       test_full();
+      "tail_clear": test_tail_clear();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     drive_idle(LATENCY + 8);
