@@ -692,6 +692,39 @@ bench-mutant-streams: bench-check-work-runs $(LEGAL_FRAME_RUNS)
 	done; \
 	[ -z "$$failed" ] || { echo "mutants that changed a run:$$failed"; exit 1; }
 
+# Sequential proofs that a survivor changes no output of its unit: the unit with the survivor against
+# the unit without it, every output and every register bit but those named after the unit in every
+# cycle, from all zeros and with every input free (tests/proofs/mutant_proof.py). A proof passes only
+# when the solver ends with PASS within PROOF_SECONDS. mutant-proofs-test must find a difference for a
+# survivor that small frames reach, with the bounded engine on the same miter.
+PROOFS := $(BUILD)/proofs
+MUTANT_PROOFS := default-0:cnr_filter:done_round_q
+PROOF_SECONDS ?= 900
+PROOF_TEST := default-96:cnr_filter
+
+# $(call mutant_proof,CASE,ENGINE ARGUMENTS) writes and runs one proof and leaves its verdict in $$status
+mutant_proof = mutant=$$(echo $(1) | cut -d: -f1); unit=$$(echo $(1) | cut -d: -f2); \
+	differs=$$(echo $(1) | cut -s -d: -f3); folder=$(PROOFS)/$$mutant; \
+	$(PYTHON) tests/proofs/mutant_proof.py --mutant $$mutant --unit $$unit $${differs:+--differs $$differs} \
+		$(2) $$folder > /dev/null || exit 1; \
+	rm -rf $$folder/$$mutant; start=$$(date +%s); \
+	timeout $(PROOF_SECONDS) sby -f $$folder/$$mutant.sby > $$folder/sby.log 2>&1; \
+	status=$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $$folder/sby.log | tail -n 1); status=$${status:-TIMEOUT}; \
+	echo "$$mutant in $$unit: $$status in $$(( $$(date +%s) - start )) s, log in $$folder/sby.log"
+
+.PHONY: mutant-proofs mutant-proofs-test
+mutant-proofs:
+	@failed=""; for case in $(MUTANT_PROOFS); do \
+		$(call mutant_proof,$$case,--engine pdr); \
+		[ "$$status" = PASS ] || failed="$$failed $$mutant"; \
+	done; \
+	[ -z "$$failed" ] || { echo "proofs that did not pass:$$failed"; exit 1; }
+
+mutant-proofs-test:
+	@$(call mutant_proof,$(PROOF_TEST),--engine bmc --depth 40); \
+	if [ "$$status" = FAIL ]; then echo "$$mutant: the miter fails, as it must"; \
+	else echo "$$mutant: $$status, but the miter must fail"; exit 1; fi
+
 # whole sign-off: the layout and its views from a clean checkout, the project's own checks and the sign-off command
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
