@@ -724,6 +724,135 @@ The recovery fix clears, at the start of a first tail job, every column from the
 
 The reset times of ``reset_in_job`` are counted from the port. A monitor of the filter, bound in once outside the committed files, showed the three resets reaching the filter at step 2 of column 1 with one buffer being filled, at step 2 of column 2 with both buffers taken, and at step 2 of column 3 with one buffer full, the other being filled and the dividers busy.
 
+Survivors of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant check was run on the RTL of ``ac3f27c`` with the twelve runs of that commit, by ``signoff run signoff/natal_cnr.toml --only lock,design,bench,mutants -j 5``, once with the default draw and once with ``--seed 2``, each into its own folder. The runs of this bench took 42 s and 43 s in all, over the sign-off's guide of 40 s.
+
+.. list-table:: Mutant check on ``ac3f27c``
+   :header-rows: 1
+   :widths: 16 42 26 16
+
+   * - Draw
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+     - Time
+   * - Default
+     - 23 of 30 caught, 2 more proved equivalent, 1 set aside by rule and redrawn
+     - 16 of 20, 1 more proved equivalent
+     - 599 s
+   * - ``--seed 2``
+     - 27 of 30 caught, 3 more proved equivalent, 1 set aside
+     - 18 of 20, 2 more proved equivalent
+     - 397 s
+
+The default draw fails the bar for all modules, which the open row of ``tb/pending`` covers, and ``--seed 2`` passes both bars. The draws fall where they fell for release 1.1, apart from one new survivor, but the numbers have moved. Release 1.1's default mutants 21, 23 and 28 are now 23, 25 and 30, and its ``--seed 2`` mutants 20, 23 and 29 are now 22, 25 and 31. ``tests/cases/mutant_inserted.py`` keeps release 1.1's numbers and adds ``default-15``.
+
+``mutants.csv`` gives every survivor the verdict ``survived``. Its logs show how the check's proof ended. The proof runs under a CPU limit of 20 s and a second search for a difference under 26 s. For most survivors both were stopped at their limits with nothing decided, which is written "undecided" below. For ``--seed 2`` mutant 25 the proof found the outputs different in the first frame. For default mutant 8 the last step reported a difference on the network left after latch correspondence, with ``scan_en`` free. The second search found a difference for default mutants 15, 23, 99 and 101, which shows that the change reaches other registers. It does not show that it reaches an output.
+
+.. list-table:: Survivors of ``ac3f27c``
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Mutant
+     - Check
+     - Answer
+   * - 0: ``done_round_q[2]`` flips on every edge of the data clock without a load (``default-0``)
+     - undecided
+     - Reason of release 1.1, under any input. ``make mutant-proofs`` has not decided it (below).
+   * - 1: valid bit of column 31, bin 3 cleared by the read of bin 7
+     - undecided
+     - Caught by ``+test=edge_column``.
+   * - 8: ``scan_en`` inverted at the filter's data clock gate
+     - difference with ``scan_en`` free
+     - Reason of release 1.1. With ``scan_en`` at 0 the data clock runs in every cycle, and every register on it has an enable of its own or feeds a stage that its valid bit qualifies. Not proved.
+   * - 15: ``tail_start`` taken as ``build_valid && !build_tail`` (``default-15``), new
+     - difference in other registers
+     - Caught by ``+test=tail_clear``. The clear of the slots from the flush column up then comes at every row job and never at a first tail. The frame after a one-line frame sums its first raw rows onto words that a cut tail job left, and the frame after that is sliced against a wrong grid.
+   * - 23: ``cnr_splat`` macro read also for a pixel forwarded from one stage ahead (release 1.1's 21)
+     - undecided
+     - Reason of release 1.1, which rests on the read port's margin. Small frames add no accumulator read to a column.
+   * - 25: ``job_lanes_q[2]`` held at 1 between loads (release 1.1's 23)
+     - undecided
+     - Lane 2 is off only when no pixel reaches a bin above 0, and it then computes the zero cell. Release 1.1's reason rested on the frame rules because a cut job left words of an earlier frame in the slots. A first tail now clears them, so the first legal frame after small frames builds its grid on clean slots, and the second, the first whose output is specified, is sliced against that grid.
+   * - 30: ``build_tap_side[1]`` inverted at the register's output (release 1.1's 28)
+     - undecided
+     - The filter reads the bit 11 cycles after its load, an odd number, so it reads as loaded unless another load comes within 11 cycles. Within a frame loads are at least one cell row of lines apart. A second load within 11 cycles is therefore a start of frame, which raises an event of its own and replaces the job before it has run 11 steps. Every job has at least 14 steps (column 0 and the flush column), so the replaced job has sent nothing past column 0 to a sum buffer, and the cut clears the datapath. This holds under any input. Not proved.
+   * - 96 (control): ``div_lanes_q`` loaded while ``div_round_q`` is 0 (``default-96``)
+     - undecided
+     - Reason of release 1.1, the spacing of jobs of different frames. A cut job leaves no column in the dividers, because the cut clears them. Not examined further for sequences of small frames.
+   * - 99 (control): ``flt_macro[5]`` at 1
+     - difference in other registers
+     - Caught by ``+test=copy_window``.
+   * - 101 (control): ``s1_acc_bin`` loaded in every cycle
+     - difference in other registers
+     - Reason of release 1.1, under any input. The differences are in cycles without an accepted pixel and reach the macros' write address and data only while the write enable is 0. A proof needs the accumulator with its macros and was not written.
+   * - 110 (control): ``frame_cols_q`` loaded also after the first line is found too large
+     - undecided
+     - Open. ``+test=too_wide`` catches it only in release 1.1's RTL (section Directed tests), and whether legal input reaches it now was not examined.
+   * - 22 (``--seed 2``): tag bit 5 of cache entry 1 at 1 between writes (release 1.1's 20)
+     - undecided
+     - Reason of release 1.1. A false hit in slot 1 needs the word's valid bit, which is 0 at the first touch in a new raw row, and the slots of a specified frame are clean.
+   * - 25 (``--seed 2``): datapath not cleared by a pixel reset (release 1.1's 23)
+     - difference at the outputs
+     - Caught by ``+test=reset_in_job``.
+   * - 31 (``--seed 2``): ``job_use_down_q`` at 1 in the second tail job (release 1.1's 29)
+     - undecided
+     - Reason of release 1.1, under any input.
+   * - 91 (``--seed 2``, control): ``div_write_q`` loaded while ``div_round_q`` is 0
+     - undecided
+     - Reason of release 1.1. Not examined further for sequences of small frames.
+   * - 93 (``--seed 2``, control): ``g_buffer[1]`` also writes its top entry while the dividers empty it
+     - undecided
+     - Reason of release 1.1, under any input at six bins.
+
+``+test=tail_clear`` sets 64-pixel cells and sends 256 x 193, 20 x 1 and two more frames of 256 x 193, so that the event of the one-line frame cuts the wide frame's first tail job in its second column. On this RTL it passes in 1.6 s with 148,244 pixels compared, 16,384 of them with open chroma. On the copy with ``default-15`` it stops at frame 3, x 0, y 0 with Cb 585 and Cr 371 for 583 and 373. The run is in the bench but not yet in ``design.json``, so the sign-off does not count it.
+
+The configuration's ``patience`` was raised in copies of the configuration in the build folder, and the default draw was run again. The CPU limits of the proofs stayed at 20 s and 26 s, and the same eleven mutants survived with the same verdicts.
+
+.. list-table:: Default draw against ``patience``
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``patience``
+     - Survivors
+     - Time
+   * - 3
+     - 11
+     - 599 s
+   * - 6
+     - 11
+     - 661 s
+   * - 20
+     - 11
+     - 699 s
+
+No value of ``patience`` decides a survivor, so ``signoff/natal_cnr.toml`` keeps 3.
+
+``make mutant-proofs`` builds a sequential proof of a survivor on its own unit (``tests/proofs/mutant_proof.py``). Both copies of the unit, with and without the survivor, are read from their RTL, their clock gates are taken as the enables they latch, and one top drives both with every input free from a start of all zeros. It asserts in every cycle that every output and every register bit are equal, except the bits of the registers that the survivor lets differ. A proof passes only when the solver ends with ``PASS`` within ``PROOF_SECONDS`` (900 s). ``make mutant-proofs-test`` runs the same top with a bounded search on ``default-96`` and passes only when it fails.
+
+.. list-table:: Proofs
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Run
+     - Engine
+     - Result
+   * - ``default-0``, ``cnr_filter``, ``done_round_q`` free
+     - ``abc pdr``
+     - undecided, stopped after 420 s
+   * - ``default-0``, ``cnr_filter``, ``done_round_q`` free
+     - ``smtbmc yices``, induction over 12 steps
+     - undecided, stopped after 900 s in step 7 of the base case
+   * - ``default-0``, ``cnr_filter``, outputs only, clock toggled by the solver
+     - ``abc pdr`` after latch and signal correspondence
+     - undecided, stopped after 600 s
+   * - ``default-96``, ``cnr_filter`` (``mutant-proofs-test``)
+     - ``abc bmc3``, 40 steps
+     - fails at step 1 on bit 0 of ``div_lanes_q`` in 41 s, as it must
+
+``make mutant-proofs`` therefore fails, and no survivor is proved by it. The must-fail run shows that the top finds a difference in a register. It has not been seen to find one at an output.
+
 Not covered
 -----------
 
