@@ -768,7 +768,7 @@ The default draw fails the bar for all modules, which the open row of ``tb/pendi
      - Reason of release 1.1. With ``scan_en`` at 0 the data clock runs in every cycle, and every register on it has an enable of its own or feeds a stage that its valid bit qualifies. Not proved.
    * - 15: ``tail_start`` taken as ``build_valid && !build_tail`` (``default-15``), new
      - difference in other registers
-     - Caught by ``+test=tail_clear``. The clear of the slots from the flush column up then comes at every row job and never at a first tail. The frame after a one-line frame sums its first raw rows onto words that a cut tail job left, and the frame after that is sliced against a wrong grid.
+     - Caught by ``+test=tail_clear``, ``cut_narrow`` and ``cut_idle``. The clear of the slots from the flush column up then comes at every row job and never at a first tail. The frame after a one-line frame sums its first raw rows onto words that a cut tail job left, and the frame after that is sliced against a wrong grid.
    * - 23: ``cnr_splat`` macro read also for a pixel forwarded from one stage ahead (release 1.1's 21)
      - undecided
      - Reason of release 1.1, which rests on the read port's margin. Small frames add no accumulator read to a column.
@@ -806,7 +806,9 @@ The default draw fails the bar for all modules, which the open row of ``tb/pendi
      - undecided
      - Reason of release 1.1, under any input at six bins.
 
-``+test=tail_clear`` sets 64-pixel cells and sends 256 x 193, 20 x 1 and two more frames of 256 x 193, so that the event of the one-line frame cuts the wide frame's first tail job in its second column. On this RTL it passes in 1.6 s with 148,244 pixels compared, 16,384 of them with open chroma. On the copy with ``default-15`` it stops at frame 3, x 0, y 0 with Cb 585 and Cr 371 for 583 and 373. The run is in the bench but not yet in ``design.json``, so the sign-off does not count it.
+``+test=tail_clear`` sets 64-pixel cells and sends 256 x 193, 20 x 1 and two more frames of 256 x 193, so that the event of the one-line frame cuts the wide frame's first tail job in its second column. On this RTL it passes in 1.6 s with 148,244 pixels compared, 16,384 of them with open chroma. On the copy with ``default-15`` it stops at frame 3, x 0, y 0 with Cb 585 and Cr 371 for 583 and 373. The runs ``cut_narrow`` and ``cut_idle`` of ``design.json`` pass on this RTL and also stop with mismatches on that copy (frame 3, x 0, y 0 and frame 4, x 0, y 0), so ``tail_clear`` was not added to ``design.json`` and the sign-off does not run it.
+
+With the twenty runs of ``design.json`` the mutant check does not start. The design check finds 20 runs where at most 12 are allowed, and ``cut_tiny`` fails on this RTL (frame 8, x 2, y 0, Cr 374 for 375), so the check stops with an error before the first mutant, after 147 s. No figures exist for that bench.
 
 The configuration's ``patience`` was raised in copies of the configuration in the build folder, and the default draw was run again. The CPU limits of the proofs stayed at 20 s and 26 s, and the same eleven mutants survived with the same verdicts.
 
