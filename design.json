@@ -58,23 +58,15 @@
       "+test=workload",
       "+test=cells",
       "+test=pix_reset",
-      "+test=ring_reset",
-      "+test=ring",
+      "+test=ring_reset,ring",
       "+test=sizes",
       "+test=wide",
       "+test=tall",
       "+test=frames",
       "+test=gap",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=edge_column",
-      "+test=too_wide",
-      "+test=copy_window",
-      "+test=reset_in_job",
-      "+test=cut",
-      "+test=cut_narrow",
-      "+test=cut_tiny",
-      "+test=cut_idle"
+      "+test=random:1,random:2",
+      "+test=edge_column,too_wide,copy_window,reset_in_job",
+      "+test=cut,cut_narrow,cut_tiny,cut_idle"
     ]
   },
   "spec": "doc/spec.rst",

@@ -12,6 +12,7 @@ module natal_cnr_tb;
   localparam int  REPORT_LIMIT = 20;
 
   string test_name;
+  string part_name;
   int    seed;
   real   pix_period;
   real   pix_high;
@@ -157,7 +158,7 @@ module natal_cnr_tb;
   longint target_pixels = 0;
 
   function automatic bit target_pixel(pix_slot_t due);
-    case (test_name)
+    case (part_name)
       "edge_column": return due.x >= 31 * 64 && due.in.y[9:7] == 3'd3;
       "copy_window": return due.x < 64 && due.y >= 64;
       default:       return 1;
@@ -1439,43 +1440,33 @@ module natal_cnr_tb;
     send_frame(frame_spec(256, 193, PATTERN_SCENE));
   endtask
 
-  // watchdog and sequence
+  // A run is one test or several in turn (+test=NAME,NAME:SEED,...), each part drained before
+  // the next, since the sign-off counts at most twelve runs.
+  string parts [$];
+  int    part_seeds [$];
 
-  task automatic watchdog();
-    real limit_us;
-    limit_us = (test_name inside {"wide", "tall"}) ? 1500 : 900;
-    if (test_name == "narrow_sweep") limit_us = 250000;
-    if (test_name == "full") limit_us = 40000;
-    if (test_name == "recovery") limit_us = 20000;
-    #(limit_us * 1000.0);
-    $display("BENCH FAIL watchdog: test %s still running after %0.0f us", test_name, limit_us);
-    $finish;
+  task automatic split_parts(string list);
+    int    start, part_seed;
+    string item, name;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        item  = list.substr(start, i - 1);
+        start = i + 1;
+        part_seed = -1;
+        name = item;
+        for (int c = 0; c < item.len(); c++)
+          if (item[c] == ":") begin
+            name = item.substr(0, c - 1);
+            part_seed = item.substr(c + 1, item.len() - 1).atoi();
+          end
+        parts.push_back(name);
+        part_seeds.push_back(part_seed);
+      end
   endtask
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("period_ns=%f", pix_period)) pix_period = 0.909;
-    pix_high = $rtoi(pix_period * 500.0 + 0.5) / 1000.0;
-    pix_low  = pix_period - pix_high;
-
-    pixel_model    = new(BINS);
-    ring_model     = new(pixel_model, BINS, RING_PERIOD);
-    random         = new(seed);
-    filler         = new(seed + 1000);
-    foreach (pix_line[i]) pix_line[i] = '{default: 0};
-    pix_due  = '{default: 0};
-    ring_due = '{default: 0};
-    fork
-      pixel_clock();
-      ring_clock();
-      watchdog();
-    join_none
-
-    start_up();
-    $display("test %s seed %0d pix_clk %0.3f ns ring_clk %0.1f ns", test_name, seed,
-             pix_period, RING_PERIOD);
-    case (test_name)
+  task automatic run_part(string name);
+    case (name)
       "workload":   test_workload();
       "cells":      test_cells();
       "pix_reset":  test_pixel_reset();
@@ -1499,8 +1490,72 @@ module natal_cnr_tb;
       "cut_idle":     test_cut_idle();
       "recovery":     test_recovery();
       "tail_clear":   test_tail_clear();
-      default:      fail($sformatf("unknown test %s", test_name));
+      default:      fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // watchdog and sequence
+
+  function automatic real part_limit_us(string name);
+    if (name inside {"wide", "tall"}) return 1500;
+    if (name == "narrow_sweep") return 250000;
+    if (name == "full") return 40000;
+    if (name == "recovery") return 20000;
+    return 900;
+  endfunction
+
+  task automatic watchdog();
+    real limit_us;
+    limit_us = 0;
+    foreach (parts[i]) limit_us += part_limit_us(parts[i]);
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL watchdog: test %s still running after %0.0f us", test_name, limit_us);
+    $finish;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    split_parts(test_name);
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (part_seeds[0] >= 0) begin
+      seed = part_seeds[0];
+      part_seeds[0] = -1;
+    end
+    if (!$value$plusargs("period_ns=%f", pix_period)) pix_period = 0.909;
+    pix_high = $rtoi(pix_period * 500.0 + 0.5) / 1000.0;
+    pix_low  = pix_period - pix_high;
+
+    pixel_model    = new(BINS);
+    ring_model     = new(pixel_model, BINS, RING_PERIOD);
+    random         = new(seed);
+    filler         = new(seed + 1000);
+    foreach (pix_line[i]) pix_line[i] = '{default: 0};
+    pix_due  = '{default: 0};
+    ring_due = '{default: 0};
+    fork
+      pixel_clock();
+      ring_clock();
+      watchdog();
+    join_none
+
+    start_up();
+    $display("test %s seed %0d pix_clk %0.3f ns ring_clk %0.1f ns", test_name, seed,
+             pix_period, RING_PERIOD);
+    foreach (parts[i]) begin
+      longint targets_before;
+      int     exact_before;
+      part_name = parts[i];
+      if (part_seeds[i] >= 0) begin
+        random = new(part_seeds[i]);
+        filler = new(part_seeds[i] + 1000);
+      end
+      targets_before = target_pixels;
+      exact_before   = exact_frame.size();
+      run_part(part_name);
+      drive_idle(LATENCY + 8);
+      if (exact_frame.size() > exact_before && target_pixels == targets_before)
+        fail($sformatf("%s: no sliced pixel of its kind was compared in a frame that must be exact", part_name));
+    end
     drive_idle(LATENCY + 8);
     ring_idle(4);
 
