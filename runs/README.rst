@@ -187,11 +187,11 @@ Each row is one run of the flow or of synthesis that decided something. Slack is
      - 0 beyond a stock block's
      - 44,080 core
    * - :doc:`r18_placement_repair`
-     - ``ac3f27c``, flow at ``1261ff0``
-     - GDS, sign-off groups slack, electrical and clocks; attempts a to f of the placement repair
-     - +18.0
+     - ``965732c``, flow at ``1261ff0``
+     - GDS, sign-off groups slack, electrical and clocks; attempts a to g of the placement repair
+     - +18.9
      - 0
-     - +10.7 (``FF``)
-     - 18 gcell edges at global routing, all with free tracks; 0 router violations
-     - draws running
+     - +10.8 (``FF``)
+     - 38 gcell edges at global routing, all with free tracks; 0 router violations
+     - see R19
      - 44,080 core

@@ -1,7 +1,7 @@
 R18 layout of release 1.2, placement repair
 ============================================
 
-The RTL of release 1.2 (``ac3f27c``) adds the valid-bit clear of the recovery fix, and synthesis gives 52,784 cells against 52,129. The flow of release 1.1 (``e8232c1``) laid it out at the same outline and floorplan, and the layout came out with 80,959 placed cells (taps, fill and spares left out), 1.53 times synthesis against 1.36 on R16. ``make cell-growth`` put the difference in the setup repair after placement. It had sized the design to +4.6 ps, with 13 endpoints short of the slack that it keeps in hand for the wires to come, and then buffered the whole design for them:
+The RTL of release 1.2 adds the valid-bit clears of the recovery fix (``ac3f27c``, and ``965732c`` for R1.2-D). Synthesis of ``ac3f27c`` gave 52,784 cells against 52,129. The flow of release 1.1 (``e8232c1``) laid it out at the same outline and floorplan, and the layout came out with 80,959 placed cells (taps, fill and spares left out), 1.53 times synthesis against 1.36 on R16. ``make cell-growth`` put the difference in the setup repair after placement. It had sized the design to +4.6 ps, with 13 endpoints short of the slack that it keeps in hand for the wires to come, and then buffered the whole design for them:
 
 .. code-block:: text
 
@@ -54,63 +54,71 @@ On R16 the same step had started from -702 ps on 1,404 endpoints and rebuilt log
    * - f
      - slack beyond the target given back to area, and 14 ps of setup kept by the ECO
      - 137 buffers; the ``b`` row is taken back
-     - **68,799 (1.30)**
+     - 68,799 (1.30)
      - +12.1 ps (func), +14.1 ps (flow)
+   * - g
+     - f, on the RTL of ``965732c`` (the row start's clear wins, R1.2-D), 52,259 synthesized cells
+     - as f
+     - **66,518 (1.27)**
+     - +6.5 ps (func), +13.7 ps (flow)
 
-Attempt f is the layout of release 1.2. Its setup repair is a hook of its own (``tools/place_repair.tcl``), and ``tools/README.rst`` gives the repair's table with and without it. The ECO keeps 14 ps of setup, the 4 ps by which the flow's extraction can read an endpoint better than the sign-off's and the 10 ps that release 1.2 asks at sign-off. On this layout it resized 14 cells to take the flow's +8.7 ps to +14.1 ps. Hold is still repaired with 6 ps before routing and 11 ps in the ECO.
+Attempt g is the layout of release 1.2. Attempt f was laid out before ``cut_tiny`` found R1.2-D, and its sign-off groups below were run on it too. The setup repair of both is a hook of its own (``tools/place_repair.tcl``), and ``tools/README.rst`` gives the repair's table with and without it. The ECO keeps 14 ps of setup, the 4 ps by which the flow's extraction can read an endpoint better than the sign-off's and the 10 ps that release 1.2 asks at sign-off. On attempt f it resized 14 cells to take the flow's +8.7 ps to +14.1 ps, and on attempt g it resized 33 and added 7 buffers to take +2.9 ps to +13.7 ps. The flow's own timing of the functional constraints reads some paths worse than the sign-off does (+6.5 ps against +18.9 ps on attempt g). Hold is still repaired with 6 ps before routing and 11 ps in the ECO.
 
-.. list-table:: Cells added to synthesis by stage, R18 (``make cell-growth``)
+.. list-table:: Cells added to synthesis by stage, R18 attempts f and g (``make cell-growth``)
    :header-rows: 1
 
    * - Stage
-     - Added
-     - Removed
+     - f, added
+     - g, added
    * - floorplan (ties)
      - 186
-     - 2
+     - 368
    * - global placement (port buffers, scan-enable tree, spare cells, ties)
      - 2,844
-     - 1,010
-   * - placement repair (design repair 11,674 buffers, setup repair 137)
+     - 2,604
+   * - placement repair (design repair, setup repair)
      - 11,811
-     - 0
+     - 9,803
    * - clock tree, with its repair and hold buffers
      - 2,038
-     - 0
+     - 2,886
    * - global route, with hold buffers
      - 1,613
-     - 0
+     - 1,174
    * - ECO
      - 1
-     - 0
+     - 7
+   * - placed, without taps, fill and spares
+     - 68,799 (1.30 of 52,784)
+     - 66,518 (1.27 of 52,259)
 
-The placed count, 68,799 without taps, fill and spares, is 1.30 times the synthesized 52,784, against 70,974 and 1.36 on R16. The design repair after placement (11,674 buffers for 8,600 slew, 231 fanout and 235 capacitance violations) is still the largest addition, as on R16 (11,472), and the hold buffers come to 2,099 (1,633 of them on shift paths and 321 at the macros' pins).
+Against R16's 70,974 placed cells (1.36) the release layout has 4,456 fewer. The design repair after placement is still the largest addition, as on R16, and the hold buffers come to 2,388 on attempt g (1,770 of them on shift paths and 480 at the macros' pins).
 
-Sign-off groups ``slack``, ``electrical`` and ``clocks`` passed on this layout (``make quick-signoff`` at ``1261ff0``):
+Sign-off groups ``slack``, ``electrical`` and ``clocks`` passed on attempts f and g (``make quick-signoff``):
 
 .. code-block:: text
 
-   PASS  electrical   19 of 19 items passed
-   PASS  slack        36 of 36 items passed, 362 s
-   PASS  clocks       16 of 16 items passed, 658 s
+   PASS  electrical   19 of 19 items passed, 450 s
+   PASS  slack        36 of 36 items passed, 451 s
+   PASS  clocks       16 of 16 items passed, 1180 s
 
-.. list-table:: Quick sign-off, R18 at ``1261ff0``
+.. list-table:: Quick sign-off, R18 attempts f (``1261ff0``) and g (``965732c``)
    :header-rows: 1
 
    * - Figure
-     - ``SS_aged``
-     - ``TT``
-     - ``FF``
-   * - setup, ``func``
+     - f
+     - g
+   * - setup, ``func``, ``SS_aged``
      - +18.0 ps
-     - +235.5 ps
-     - +287.9 ps
-   * - hold, ``func`` and ``shift``
-     - +34.7 ps
-     - +18.1 ps
-     - +10.7 ps
+     - +18.9 ps
+   * - hold at ``SS_aged`` / ``TT`` / ``FF``
+     - +34.7 / +18.1 / +10.7 ps
+     - +27.9 / +15.1 / +10.8 ps
+   * - clock skew / port skew / clock slew (``TT``)
+     - 24.9 / 14.9 / 26.2 ps
+     - 17.6 / 7.0 / 24.4 ps
 
-Clock skew is 24.9 ps, port skew 14.9 ps and clock slew 26.2 ps (``TT``). The DEF's MD5 is ``6e0e7c2b30a6ffb8a94e0aa0ea1a33d8``. The whole sign-off of this layout is R19.
+The DEF of attempt g has the MD5 ``2f91dc4b25442fb9fcd089d332488d00``, and global routing left 38 gcell edges over the adjusted capacity, all with free tracks, and detailed routing no violation. The whole sign-off of this layout is R19.
 
 .. image:: img/r18_routed.png
    :width: 600
