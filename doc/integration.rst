@@ -3,7 +3,7 @@ Integration notes
 
 Natal-CNR is one flat hard block, ``natal_cnr``, 269.784 x 170.370 um, hardened on ASAP7 at the aged slow corner. The SoC places it twice, once for each ISP pipe, from the same GDS, so both copies are identical and nothing in the block tells them apart. This page gives what the top level needs to place, supply, time, configure and test the two copies.
 
-Every figure of the layout on this page comes from the R16 layout of release 1.1 (``e8232c1``), built from the RTL of ``10bc161`` (the filter shared by the bins) with the closure flow (ECO stage, spare cells, 6 ps of hold kept for flat timing at the top), and its whole sign-off run. Each synchronizer's first stage is a scan flop stitched in front of its own second stage (DR-25). The clock arrivals of the hand-off SDCs and the scan chains come from ``make views`` at ``e8232c1``. The tables of the model check, the hand-off SDC check and the insertion delay are given where they were measured, and say so.
+The figures of the layout on this page come from the R18 layout of release 1.2, built from the RTL of ``965732c`` (a row start's clear of column 0 wins, R1.2-D) with the flow of ``1261ff0`` (ECO stage, spare cells, 6 ps of hold kept for flat timing at the top, 14 ps of setup kept by the ECO). Each synchronizer's first stage is a scan flop stitched in front of its own second stage (DR-25). The clock arrivals of the hand-off SDCs and the scan chains come from ``make views`` at ``965732c``, and the slack and clock figures from ``make quick-signoff``, which runs the sign-off's slack, electrical and clocks groups on the same layout. The whole sign-off of the R18 layout (R19) has not been run yet, so the power, the drop and the hold margin of the flow's extraction are still those of the R16 layout of release 1.1 (``e8232c1``), and say so. The tables of the model check, the hand-off SDC check and the insertion delay are given where they were measured, and say so.
 
 Views
 -----
@@ -43,33 +43,33 @@ Each model is written in a session of its own with one corner's libraries loaded
 
 The functional models hold ``scan_en`` at 0, so it has no arc. The resets have a setup arc only, since the block has no hold check on them. The check arcs contain the block's on-chip variation (5% on cells and wires, 10% on the SRAM macros). The clock-to-output arcs do not, and take the top's cell derate as flat cells would. The insertion arcs are nominal. The top must therefore apply its usual 5% cell derate to the model, and no check derate.
 
-The shift models, at ``SS_aged`` and ``FF``, are written in the same way from the shift constraints, with ``scan_en`` held at 1 and the clocks of scan shift, so the top can time shift through them instead of flat. The shift constraints hold both resets inactive, so the resets have no arc in the shift models. The other port arcs equal those of the functional models on the R12 layout, because the scan multiplexer is inside each flop and ``scan_en`` has no arc in either mode. The clock pins differ in their minimum period and pulse width, and in the earliest insertion delay of the falling edge of ``pix_clk``, which is 0.35 ps longer in shift at ``SS_aged`` and 0.08 ps longer at ``FF``. The other insertion arcs are equal.
+The shift models, at ``SS_aged`` and ``FF``, are written in the same way from the shift constraints, with ``scan_en`` held at 1 and the clocks of scan shift, so the top can time shift through them instead of flat. The shift constraints hold both resets inactive, so the resets have no arc in the shift models. The other port arcs equal those of the functional models on the R18 layout, because the scan multiplexer is inside each flop and ``scan_en`` has no arc in either mode. The clock pins differ in their minimum period and pulse width, and in the earliest insertion delay of the falling edge of ``pix_clk``, which is up to 0.27 ps longer in shift at ``SS_aged`` and 0.08 ps longer at ``FF``. The other insertion arcs are equal.
 
-``make views-check`` compares the models with flat timing of the routed block and its SPEF, one corner a session. Both sides take the block's output loads (4 fF, 10 fF on ``pix_out_*``), a delay of 0 at every port against its clock, and the same transition at every input, once 15 ps and once 40 ps. The check compares the setup and hold slack from every input, the latest and earliest arrival at every output, and the earliest and latest insertion delay of each clock edge, 370 figures per corner and transition. A difference over the tolerance is a fault of ``flow/timing_model.tcl``. The tolerance is 2 ps, about a fifth of the block's worst hold slack at ``FF`` (+10.8 ps, R12 sign-off) and 0.2% of the ``pix_clk`` period. ``make views-check-test`` shows the check failing on a model whose setup arc at ``pix_in_valid`` is 20 ps longer.
+``make views-check`` compares the models with flat timing of the routed block and its SPEF, one corner a session. Both sides take the block's output loads (4 fF, 10 fF on ``pix_out_*``), a delay of 0 at every port against its clock, and the same transition at every input, once 15 ps and once 40 ps. The check compares the setup and hold slack from every input, the latest and earliest arrival at every output, and the earliest and latest insertion delay of each clock edge, 370 figures per corner and transition. A difference over the tolerance is a fault of ``flow/timing_model.tcl``. The tolerance is 2 ps, about a fifth of the block's worst hold slack at ``FF`` (+10.8 ps on the R18 layout, ``make quick-signoff``) and 0.2% of the ``pix_clk`` period. ``make views-check-test`` shows the check failing on a model whose setup arc at ``pix_in_valid`` is 20 ps longer.
 
 The shift models are checked in the same way at both their corners, 368 figures per corner and transition, since the resets have no arc in shift. There both sides take the clocks, case analysis, port delays and exceptions of the shift constraints, with the port delays counted from the ideal clock edge. Maximum delays are left out on both sides, because they ignore the clock latency that the model's arcs count from the clock pin. Arcs that the shift constraints disable inside the block are missing from the model's tables already, so only the flat side disables them.
 
-.. list-table:: Model check, R16 layout, ``make views-check`` at ``00bfd31`` (views of ``e8232c1``)
+.. list-table:: Model check, R18 layout (release 1.2), ``make views-check`` on the views of ``965732c``
    :header-rows: 1
 
    * - Mode, corner
      - Largest difference
      - Where
    * - func, ``SS_aged``
-     - 0.88 ps
-     - latest arrival at ``pix_out_y[9]``, 40 ps transition
+     - 0.85 ps
+     - latest arrival at ``pix_out_cb[0]``, 40 ps transition
    * - func, ``TT``
-     - 0.48 ps
-     - setup slack from ``pix_in_cb[0]``, 15 ps transition
+     - 0.41 ps
+     - earliest arrival at ``scan_out[8]``, 15 ps transition
    * - func, ``FF``
-     - 0.54 ps
-     - setup slack from ``pix_in_cb[0]``, 15 ps transition
+     - 0.50 ps
+     - latest arrival at ``pix_out_cb[6]``, 40 ps transition
    * - shift, ``SS_aged``
-     - 0.88 ps
-     - latest arrival at ``pix_out_y[9]``, 40 ps transition
+     - 0.85 ps
+     - latest arrival at ``pix_out_cb[0]``, 40 ps transition
    * - shift, ``FF``
-     - 0.54 ps
-     - setup slack from ``pix_in_cb[0]``, 15 ps transition
+     - 0.50 ps
+     - latest arrival at ``pix_out_cb[6]``, 40 ps transition
 
 Constraints
 ~~~~~~~~~~~
@@ -90,30 +90,30 @@ A hand-off SDC holds the clocks, uncertainties, case analysis, drivers, loads, d
 
 The hand-off SDCs follow the layout. ``make views`` writes them with ``flow/handoff_sdc.tcl`` in OpenSTA (``sta``) on ``natal_cnr.v`` and ``natal_cnr.spef``, one session a mode and corner: the session reads the project's SDC command by command and writes each command with its figures resolved. After a layout change the sign-off's rebuilt check fails on the committed files until ``make views-update`` copies the new ones into ``views/``.
 
-.. list-table:: Clock arrivals in the hand-off SDCs, R16 layout (release 1.1), ``make views`` at ``e8232c1``
+.. list-table:: Clock arrivals in the hand-off SDCs, R18 layout (release 1.2), ``make views`` at ``965732c``
    :header-rows: 1
 
    * - Mode, corner
      - ``pix_clk`` early and late
      - ``ring_clk`` early and late
    * - func, ``SS_aged``
-     - 301.6 and 358.2 ps
-     - 105.2 and 124.7 ps
+     - 300.6 and 357.8 ps
+     - 105.1 and 124.5 ps
    * - func, ``TT``
-     - 191.3 and 228.5 ps
-     - 64.7 and 76.4 ps
+     - 191.9 and 228.5 ps
+     - 64.7 and 76.3 ps
    * - func, ``FF``
-     - 145.4 and 172.8 ps
-     - 47.6 and 55.8 ps
+     - 146.2 and 173.4 ps
+     - 47.6 and 55.9 ps
    * - shift, ``SS_aged``
-     - 301.7 and 358.6 ps
-     - 105.2 and 124.7 ps
+     - 301.0 and 357.6 ps
+     - 105.1 and 124.5 ps
    * - shift, ``TT``
-     - 192.7 and 228.2 ps
-     - 64.7 and 76.4 ps
+     - 192.3 and 229.1 ps
+     - 64.7 and 76.3 ps
    * - shift, ``FF``
-     - 146.6 and 173.1 ps
-     - 47.6 and 55.8 ps
+     - 146.8 and 174.1 ps
+     - 47.6 and 55.9 ps
 
 ``make handoff-sdc-check`` reads each hand-off SDC in ``sta`` with the same netlist and SPEF, one session a mode and corner, and compares its timing with that of the project's SDC, which the session of ``make views`` records. The check fails on any warning or error printed while the file is read, and on any difference over 0.5 ps in the worst setup and hold slack, or in the worst setup and hold slack from an input or to an output. ``make handoff-sdc-check-test`` shows it failing on a copy whose maximum input delay on the pixel inputs is 20 ps longer. The slacks are those of the flow's SPEF, so they differ from the sign-off's own extraction.
 
@@ -149,7 +149,7 @@ The hand-off SDCs follow the layout. ``make views`` writes them with ``flow/hand
      - +11.2 and +11.2 ps
      - 0.001 ps
 
-Under the shift constraints, which time both clocks as one tester clock, the R16 layout meets hold at every corner, and its worst hold paths in shift are those of the functional mode (+32.2, +18.3 and +11.1 ps at ``SS_aged``, ``TT`` and ``FF`` in the R16 sign-off). The synchronizers' first stages no longer sample the other clock in shift, because they are scan flops in front of their own second stages, as the design-for-test page describes under Shift timing.
+Under the shift constraints, which time both clocks as one tester clock, the R18 layout meets hold at every corner, and its worst hold paths in shift are those of the functional mode (+27.9, +15.1 and +10.8 ps at ``SS_aged``, ``TT`` and ``FF`` in ``make quick-signoff``). The synchronizers' first stages no longer sample the other clock in shift, because they are scan flops in front of their own second stages, as the design-for-test page describes under Shift timing.
 
 Placement
 ---------
@@ -265,27 +265,27 @@ Clocks
 
 ``pix_clk`` runs at 1.1 GHz and ``ring_clk`` at 50 MHz, asynchronous to each other. Every crossing is inside the block and synchronized there. In scan shift both clocks run at 100 MHz in phase, with ``scan_en`` at 1, and the block is timed with both as one clock, with their insertion delays and no exception between them. The top must therefore drive both clock pins from the same tester clock in shift, and time them as one clock when it times shift flat. Each tree's root buffer stands beside its pin. The block was signed off with a ``BUFx2_ASAP7_75t_R`` driving each clock pin, which keeps the root's input edge within the 50 ps clock transition limit, so the top must drive the pins no weaker, over a short wire.
 
-.. list-table:: Insertion delay from the clock pin, R16 layout
+.. list-table:: Insertion delay from the clock pin, R18 layout (release 1.2)
    :header-rows: 1
 
    * - Corner
      - ``pix_clk`` min to max (mean)
      - ``ring_clk`` min to max (mean)
    * - ``SS_aged``
-     - 279.4 to 343.5 ps (332.7)
-     - 74.2 to 92.7 ps (115.6)
+     - 278.8 to 343.0 ps (331.9)
+     - 75.4 to 92.8 ps (114.8)
    * - ``TT``
-     - 179.2 to 223.3 ps (211.8)
-     - 48.4 to 60.0 ps (70.9)
+     - 181.0 to 223.3 ps (212.1)
+     - 49.8 to 60.1 ps (70.5)
    * - ``FF``
-     - 136.3 to 173.2 ps (160.7)
-     - 36.8 to 45.8 ps (52.0)
+     - 138.1 to 173.2 ps (161.4)
+     - 38.3 to 45.9 ps (51.8)
 
-The range is that of ``make views-check`` at ``00bfd31`` (R16's views) in the functional mode, without derates and at 15 ps input transition, and spans the rising and falling edge at every register and macro clock pin. The mean is the register mean that the port budgets count from, with the ``BUFx2`` driver and the derates of the block's sign-off, so it can lie above the range. It is the clock arrival figure of the R16 sign-off's report, which leaves out the SRAM macros and is the same in the functional and the shift mode.
+The range is that of ``make views-check`` on the views of ``965732c`` in the functional mode, without derates and at 15 ps input transition, and spans the rising and falling edge at every register and macro clock pin. The mean is the register mean that the port budgets count from, with the ``BUFx2`` driver and the derates of the block's sign-off, so it can lie above the range. It is the clock arrival figure of the report of ``make quick-signoff`` on the R18 layout, which leaves out the SRAM macros and is the same in the functional and the shift mode.
 
-The copies share no ``pix_clk`` path, so each is balanced only against its own pipe's neighbours. On the ring, where one copy's ``ring_out_*`` feeds the other's ``ring_in_*``, the downstream copy's ``ring_clk`` may arrive at most 65 ps later than the upstream copy's at ``FF``, plus the delay of the top's wires between them. The earliest ``ring_out_*`` (``ring_out_valid``) leaves 111.5 ps after its clock pin, ``ring_in_data[29]`` needs its data 37.9 ps after its own, and 8 ps go to hold uncertainty, which leaves 65.6 ps. Where the top chains one copy's ``scan_out`` into the other's ``scan_in``, the same bound is 103 ps, since the earliest ``scan_out`` (``scan_out[10]``) leaves 244.6 ps after ``pix_clk`` and ``scan_in[6]`` needs its data 132.6 ps after its own. These arrivals are the flat timing of ``make views-check`` at ``0f6fda0`` on the R12 layout at 15 ps input transition, with the block's derates, and at 40 ps both bounds are looser. The bound does not cover ``scan_in[10]``, whose chain starts on ``ring_clk`` and which the check times against ``pix_clk`` only. Setup between the copies has more than 9 ns to spare.
+The copies share no ``pix_clk`` path, so each is balanced only against its own pipe's neighbours. On the ring, where one copy's ``ring_out_*`` feeds the other's ``ring_in_*``, the downstream copy's ``ring_clk`` may arrive at most 68.8 ps later than the upstream copy's at ``FF``, plus the delay of the top's wires between them. The earliest ``ring_out_*`` (``ring_out_addr[2]``) leaves 99.1 ps after its clock pin, ``ring_in_data[31]`` needs its data 22.3 ps after its own, and 8 ps go to hold uncertainty, which leaves 68.8 ps. Where the top chains one copy's ``scan_out`` into the other's ``scan_in``, the same bound is 83.9 ps, since the earliest ``scan_out`` (``scan_out[4]``) leaves 216.3 ps after ``pix_clk`` and ``scan_in[2]`` needs its data 124.4 ps after its own. These arrivals are the flat timing of ``make views-check`` on the R18 layout (views of ``965732c``) at ``FF`` and 15 ps input transition, with the block's derates. At 40 ps both bounds are looser (74.6 and 90.6 ps). The bound does not cover ``scan_in[0]``, whose chain starts on ``ring_clk`` and which the check times against ``pix_clk`` only. Setup between the copies has more than 9 ns to spare.
 
-The block's worst hold slack is +11.1 ps at ``FF`` (R16 sign-off), from ``u_slice.cells_q4[221]`` into the scan input (``SI``) of ``u_slice.weight_q[6][3]``, the same path in the functional and the shift mode. The flow keeps 6 ps of hold for flat timing at the top, which can take 4 to 6 ps inside a block on this kit. Hold repair before routing keeps 6 ps on estimated wires, and the ECO keeps 11 ps on extracted wires. Of these 11 ps, 6 ps are left for flat timing at the top and 5 ps cover the flow's extraction against the sign-off's. That part was measured on the R10 and R12 layouts and again on the R16 layout, where the flow read hold at most 3.7 ps better than the R16 sign-off at the endpoints under 40 ps of slack (``make slack-margin``). Flat timing at the top may take at most 10.8 ps of hold from the block. The top must be timed flat with ``natal_cnr.v`` and ``natal_cnr.spef`` of each copy before its own sign-off, because the edge that the top's tree delivers at the clock pin differs from the ``BUFx2`` edge of the block's sign-off and moves hold inside the block.
+The block's worst hold slack is +10.8 ps at ``FF`` (``make quick-signoff`` on the R18 layout), from ``u_slice.cells_q4[63]`` into the scan input (``SI``) of ``u_slice.cells_q4[56]``, the same path in the functional and the shift mode. The flow keeps 6 ps of hold for flat timing at the top, which can take 4 to 6 ps inside a block on this kit. Hold repair before routing keeps 6 ps on estimated wires, and the ECO keeps 11 ps on extracted wires. Of these 11 ps, 6 ps are left for flat timing at the top and 5 ps cover the flow's extraction against the sign-off's. That part was measured on the R10 and R12 layouts and again on the R16 layout, where the flow read hold at most 3.7 ps better than the R16 sign-off at the endpoints under 40 ps of slack (``make slack-margin``). Flat timing at the top may take at most 10.8 ps of hold from the block. The top must be timed flat with ``natal_cnr.v`` and ``natal_cnr.spef`` of each copy before its own sign-off, because the edge that the top's tree delivers at the clock pin differs from the ``BUFx2`` edge of the block's sign-off and moves hold inside the block.
 
 Resets
 ------
@@ -354,7 +354,7 @@ Scan
 
 Twelve chains run from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop gives only ``QN``, so each flop inverts the shifted bit, and a chain of odd length inverts the pattern. The 109 ``ring_clk`` flops fill the start of chain 0, which passes to ``pix_clk`` behind the lock-up latch ``scan_lockup_0`` (``DLLx1_ASAP7_75t_R``), transparent while ``ring_clk`` is low. The latch adds no shift cycle. Each of the nine synchronizer first stages is a scan flop stitched directly in front of its own second stage, and all nine lie in chain 0. Clock gates pass the clock while ``scan_en`` is 1.
 
-.. list-table:: Chains, R16 layout (release 1.1)
+.. list-table:: Chains, R18 layout (release 1.2), ``make views`` at ``965732c``
    :header-rows: 1
 
    * - Chains
@@ -362,10 +362,10 @@ Twelve chains run from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop gives 
      - Inversion
      - Clock
    * - 0
-     - 905 (109, latch, 796)
-     - 1
+     - 906 (109, latch, 797)
+     - 0
      - ``ring_clk``, then ``pix_clk``
-   * - 1, 2 and 11
+   * - 1, 2, 10 and 11
      - 897
      - 1
      - ``pix_clk``
@@ -373,12 +373,8 @@ Twelve chains run from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop gives 
      - 896
      - 0
      - ``pix_clk``
-   * - 10
-     - 898
-     - 0
-     - ``pix_clk``
 
-Shift runs both clocks in phase at 100 MHz with ``scan_en`` at 1, and ``scan_in`` changes on the falling edge. One load or unload takes 998 cycles, 9.98 us. ``natal_cnr_scan.stil`` gives each chain's ports, length, inversion, clocks and enable as STIL scan structures, and ``natal_cnr_scan.json`` adds each clock part's first and last flop and the latch.
+Shift runs both clocks in phase at 100 MHz with ``scan_en`` at 1, and ``scan_in`` changes on the falling edge. One load or unload takes 906 cycles, 9.06 us. ``natal_cnr_scan.stil`` gives each chain's ports, length, inversion, clocks and enable as STIL scan structures, and ``natal_cnr_scan.json`` adds each clock part's first and last flop and the latch.
 
 Power and drop
 --------------
