@@ -117,7 +117,7 @@ The hand-off SDCs follow the layout. ``make views`` writes them with ``flow/hand
 
 ``make handoff-sdc-check`` reads each hand-off SDC in ``sta`` with the same netlist and SPEF, one session a mode and corner, and compares its timing with that of the project's SDC, which the session of ``make views`` records. The check fails on any warning or error printed while the file is read, and on any difference over 0.5 ps in the worst setup and hold slack, or in the worst setup and hold slack from an input or to an output. ``make handoff-sdc-check-test`` shows it failing on a copy whose maximum input delay on the pixel inputs is 20 ps longer. The slacks are those of the flow's SPEF, so they differ from the sign-off's own extraction.
 
-.. list-table:: Hand-off SDC check, R16 layout, ``make handoff-sdc-check`` at ``00bfd31`` (views of ``e8232c1``)
+.. list-table:: Hand-off SDC check, R18 layout (release 1.2), ``make handoff-sdc-check`` on the views of ``965732c``
    :header-rows: 1
 
    * - Mode, corner
@@ -125,28 +125,28 @@ The hand-off SDCs follow the layout. ``make views`` writes them with ``flow/hand
      - Worst hold, project and hand-off
      - Largest difference
    * - func, ``SS_aged``
-     - +4.5 and +4.5 ps
-     - +31.1 and +31.1 ps
-     - 0.001 ps
+     - +14.6 and +14.6 ps
+     - +28.5 and +28.5 ps
+     - 0.002 ps
    * - func, ``TT``
-     - +240.6 and +240.6 ps
-     - +18.6 and +18.6 ps
+     - +236.1 and +236.1 ps
+     - +15.6 and +15.6 ps
      - 0.001 ps
    * - func, ``FF``
-     - +283.5 and +283.5 ps
-     - +11.2 and +11.2 ps
+     - +282.0 and +282.0 ps
+     - +11.1 and +11.1 ps
      - 0.001 ps
    * - shift, ``SS_aged``
-     - +4,586.1 and +4,586.1 ps
-     - +31.1 and +31.1 ps
+     - +4,583.1 and +4,583.1 ps
+     - +28.5 and +28.5 ps
      - 0.001 ps
    * - shift, ``TT``
-     - +4,630.7 and +4,630.7 ps
-     - +18.6 and +18.6 ps
+     - +4,628.6 and +4,628.6 ps
+     - +15.6 and +15.6 ps
      - 0.001 ps
    * - shift, ``FF``
-     - +4,650.5 and +4,650.5 ps
-     - +11.2 and +11.2 ps
+     - +4,648.7 and +4,648.7 ps
+     - +11.1 and +11.1 ps
      - 0.001 ps
 
 Under the shift constraints, which time both clocks as one tester clock, the R18 layout meets hold at every corner, and its worst hold paths in shift are those of the functional mode (+27.9, +15.1 and +10.8 ps at ``SS_aged``, ``TT`` and ``FF`` in ``make quick-signoff``). The synchronizers' first stages no longer sample the other clock in shift, because they are scan flops in front of their own second stages, as the design-for-test page describes under Shift timing.
