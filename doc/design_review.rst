@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each looking for one class of fault (normal operation; limits, errors and mode changes; budgets), and once more with no class given. Every finding below came with a failing case. The plan was fixed before the RTL. A second review of the plan, made after RTL freeze, gave DR-11 to DR-16, and each was run on the frozen RTL first. DR-13 and DR-16 failed there and were fixed in the RTL, and the others held. The plan was then revised so that lines and frames can follow each other with no idle cycle, as the requirements' sustained rate of one pixel per clock implies. The revision was written into the specification and the reference model before the RTL, and checked for faults at line ends, frame ends, configuration changes, oversize, short and tall frames and each reset. DR-17 to DR-23 are what that check found, and DR-18 was found by the ``pix_reset`` run on the first version of the RTL change. After release 1.0, reasoning about the filter's read port gave DR-24, which failed on the release RTL and was fixed in the RTL, and timing shift as one tester clock gave DR-25, which was fixed in the layout's scan stitching. For release 1.1 the filter shares one datapath between the bins. The plan's revision was reviewed for schedule and budget faults (R1.1-A to R1.1-C), and the shared filter was written into :doc:`spec_build` with its schedule in the worst cases and checked there for faults at those cases before the RTL. R1.1-D to R1.1-F are what that check found, and R1.1-G was found by a directed bench that cuts running jobs with frames below the legal size. For release 1.2 the fix of R1.1-G was reviewed for faults at limits, errors and mode changes, in two forms (a cut that clears what its job leaves, and tail jobs that clear up to a recorded highest column), which gave R1.2-A to R1.2-C, and the ``cut_tiny`` run found R1.2-D in the RTL of the fix. The fix that was built takes neither form. It was written into :doc:`spec_build` and checked there in each case of that review before the RTL. Each row names the testbench run (``+test=NAME``) or flow run that covers it. Run records (R01 to R04) are in ``runs/``.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each looking for one class of fault (normal operation; limits, errors and mode changes; budgets), and once more with no class given. Every finding below came with a failing case. The plan was fixed before the RTL. A second review of the plan, made after RTL freeze, gave DR-11 to DR-16, and each was run on the frozen RTL first. DR-13 and DR-16 failed there and were fixed in the RTL, and the others held. The plan was then revised so that lines and frames can follow each other with no idle cycle, as the requirements' sustained rate of one pixel per clock implies. The revision was written into the specification and the reference model before the RTL, and checked for faults at line ends, frame ends, configuration changes, oversize, short and tall frames and each reset. DR-17 to DR-23 are what that check found, and DR-18 was found by the ``pix_reset`` run on the first version of the RTL change. After release 1.0, reasoning about the filter's read port gave DR-24, which failed on the release RTL and was fixed in the RTL, and timing shift as one tester clock gave DR-25, which was fixed in the layout's scan stitching. For release 1.1 the filter shares one datapath between the bins. The plan's revision was reviewed for schedule and budget faults (R1.1-A to R1.1-C), and the shared filter was written into :doc:`spec_build` with its schedule in the worst cases and checked there for faults at those cases before the RTL. R1.1-D to R1.1-F are what that check found, and R1.1-G was found by a directed bench that cuts running jobs with frames below the legal size. For release 1.2 the fix of R1.1-G was reviewed for faults at limits, errors and mode changes, in two forms (a cut that clears what its job leaves, and tail jobs that clear up to a recorded highest column), which gave R1.2-A to R1.2-C, and the ``cut_tiny`` run found R1.2-D in the RTL of the fix. The fix that was built takes neither form. It was written into :doc:`spec_build` and checked there in each case of that review before the RTL. Each row names the testbench test (``+test=NAME``) or flow run that covers it. The sign-off runs each test as one of the twelve runs of ``design.json``, alone or in turn with others, and the must-fail targets run it alone. Run records (R01 to R04) are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -142,12 +142,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A job that reads the slot being overwritten can be only one column ahead of the accumulator, so the shared filter's budget is one column of all bins in the 64 cycles that the accumulator spends in a column at 64-pixel cells, not an average over the row. A frame 1,985 pixels wide at 64-pixel cells and eight bins, whose last column is one pixel wide, leaves no margin with eight quotients of 7 cycles on one divider pair, and a radix-2 divider misses at any bin count.
      - high
      - Radix-4 dividers with the load overlapped, 7 cycles a bin: one pair at six bins (42 cycles a column), two at seven and eight (28). The job reads columns 0 to 2 at once, so it starts 50 cycles ahead at column 1, and gains 22 cycles a column at six bins (:doc:`spec_build`, section Schedule).
-     - ``make bench-schedule``: the bound R1.1-A check on all twelve runs, smallest lead 51 cycles (``workload`` and every run with 64-pixel cells and gapless lines, including ``wide`` at 2,048 pixels); it fails on a copy whose jobs start 400 cycles late (``make bench-schedule-test``)
+     - ``make bench-schedule``: the bound R1.1-A check on every test, smallest lead 51 cycles with legal frames (``workload`` and every test with 64-pixel cells and gapless lines, including ``wide`` at 2,048 pixels) and 1 cycle in a job that a burst of small frames cuts (``cut``), with the column 0 copy's one read behind the accumulator after three 1 x 1 frames (``cut_tiny``) counted apart; it fails on a copy whose jobs start 400 cycles late (``make bench-schedule-test``)
    * - R1.1-B
      - A shared divider pair still works on a job's last column when the next job must start. The smallest legal frame (65 x 193 at 64-pixel cells) has a one-line last row, whose row job for grid row 1 starts 65 cycles before the first tail job. A tail that replaces the running job leaves grid row 1 without column 1 while ``GRID_VALID`` is set.
      - high
      - A job ends at its last step. Its last columns wait in a sum buffer and in the dividers while the next job starts, and the filter's datapath clock stays on until the last cell is written.
-     - ``make bench-schedule``: the bound R1.1-B check (no job replaced before its last step, every column of every written row reaches the grid store) on all twelve runs, 44 cycles at the least between a job's end and the next event (``wide``, ``frames``, ``gap``); ``gap`` and ``workload`` (65 x 193 frames back to back), ``wide`` (65 x 193 after 2,048 x 193)
+     - ``make bench-schedule``: the bound R1.1-B check (no job replaced before its last step, every column of every written row reaches the grid store) on every test, with the jobs that bursts of small frames cut counted as excused, 44 cycles at the least between a job's end and the next event (``wide``, ``frames``, ``gap``); ``gap`` and ``workload`` (65 x 193 frames back to back), ``wide`` (65 x 193 after 2,048 x 193)
    * - R1.1-C
      - See DR-24, found in the same review.
      - high
@@ -162,7 +162,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - A read request clears the valid bits of the words it names whenever it is granted, whether or not the filter takes the data. A column that waits for a free sum buffer with its request raised would clear its bins in every granted cycle, and read them as zero once it goes on.
      - high
      - The request is raised only for a step that can be taken in that cycle but for the grant: not while the copy has the port, and not while the column waits for a buffer.
-     - every run, whose cells would differ from the model's; ``make bench-stream``, every run's grid writes equal to release 1.0.1's
+     - every test, whose cells would differ from the model's; ``make bench-stream``, the grid writes of every run of release 1.0.1 equal to release 1.0.1's
    * - R1.1-F
      - A job cut in the middle of a column, which only input that breaks the frame rules causes, would leave a buffer partly filled and the dividers waiting for a round that never comes, and every later column would be taken a round out of place, so frames after a legal one would still be wrong.
      - medium

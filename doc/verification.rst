@@ -30,7 +30,7 @@ The bench keeps its own copy of each reset synchronizer, so a domain is taken to
 Changes since release 1.0.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bench and model of release 1.0.1 (commit ``d0109a9``) were locked until release 1.2. Every run and every check of that bench stays. The diff of ``tb/`` and ``model/`` against ``d0109a9`` removes and loosens no check:
+The bench and model of release 1.0.1 (commit ``d0109a9``) were locked until release 1.2. Every test and every check of that bench stays, and every test of its twelve runs is still run. The diff of ``tb/`` and ``model/`` against ``d0109a9`` (``git diff --stat d0109a9 242a9ee -- tb model``) removes and loosens no check:
 
 .. list-table::
    :header-rows: 1
@@ -49,15 +49,13 @@ The bench and model of release 1.0.1 (commit ``d0109a9``) were locked until rele
      - 1
      - ``PATTERN_COLUMN_EDGES``, which gains a comma because three patterns follow it, so the other patterns keep their values
    * - ``tb/natal_cnr_tb.sv``
-     - 240
-     - 0
-     - none
-   * - ``tb/pending``
-     - 1
-     - 0
-     - none (the file is newer than the release)
+     - 327
+     - 19
+     - the three lines of the watchdog's limit, now given by ``part_limit_us()`` with the same values for each test and summed over the tests of a run, and the ``case`` that starts the test (16 lines), now in ``run_part()`` with the same entries and the same failure on an unknown name
 
-The model's ``too_small()`` is the only changed check. A frame cut short by a start of frame is now measured as far as it came, the columns its first line reached and every line it began, as the design measures it, and counts as below the legal size, so the chroma of the frame after it is open. No run of release 1.0.1 cuts a frame short in this way. Built with the RTL of ``ac3f27c``, the bench and model of ``d0109a9`` and those of this commit give the same pixel cycles, the same checked, sliced and open pixels and ``BENCH PASS`` on each of the twelve runs. The bench's new lines add the eight runs below, the check that the frames they name are exact, and their patterns.
+The model's ``too_small()`` is the only changed check. A frame cut short by a start of frame is now measured as far as it came, the columns its first line reached and every line it began, as the design measures it, and counts as below the legal size, so the chroma of the frame after it is open. No run of release 1.0.1 cuts a frame short in this way. Before the runs were joined (``081d4a1``), the bench and model of ``d0109a9`` and those of the bench then in use gave the same pixel cycles, the same checked, sliced and open pixels and ``BENCH PASS`` on each of the twelve runs of release 1.0.1, built with the RTL of ``ac3f27c``. The bench's new lines add the tests of release 1.2, the check that the frames they name are exact, their patterns, and runs of several tests in turn (section Runs).
+
+The sign-off allows at most twelve runs, so the bench joins tests into runs. Of release 1.0.1's runs, ``ring_reset`` and ``ring`` are now one run, and so are ``random +seed=1`` and ``random +seed=2``. The eight tests of release 1.2 make two runs of four. The first test of each run has the stimulus that it had as a run of its own, and a later test begins from the state that the test before it left, with no reset between them. The single tests still run alone with ``+test=NAME``, as the must-fail targets run them.
 
 Checks
 ------
@@ -117,13 +115,13 @@ The bench never lets a commit race a start of frame. It holds the next start of 
 Runs
 ----
 
-Each run is one plusargs entry. Lines and frames follow each other with no idle cycle, unless the table says otherwise. The first frame after a reset passes through. Pixel cycles are the ``pix_clk`` cycles of the run at commit ``bfd02d1``.
+Each run is one plusargs entry of ``design.json``. A run is one test or several in turn (``+test=NAME,NAME:SEED,...``), and a seed after a colon seeds the stimulus generators again before that test. After each test the bench drives ``LATENCY + 8`` idle cycles, so that its last outputs are compared before the next test starts. A test that names frames that must be exact must compare at least one sliced pixel of its own kind in them, or the run fails, and the watchdog allows the sum of the limits of the run's tests. Lines and frames follow each other with no idle cycle, unless the table says otherwise. The first frame after a reset passes through. Pixel cycles are the ``pix_clk`` cycles of the test run alone, at commit ``bfd02d1`` for the tests of release 1.0.1 and at ``49213a0`` for the others.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 58 14 12
 
-   * - Run
+   * - Test
      - Contents
      - Pixel cycles
      - Review rows
@@ -173,40 +171,139 @@ Each run is one plusargs entry. Lines and frames follow each other with no idle 
      - DR-1, DR-10, DR-19, DR-22
    * - ``+test=edge_column``
      - At 64-pixel cells, three one-line frames of 2048 pixels, then 2048 x 193 and 2048 x 64. Column 31 holds only luma of bin 3 (section Directed tests).
-     - 533,000 (4.6 s)
+     - 533,000
      - mutant 1
    * - ``+test=too_wide``
      - At 64-pixel cells, one line of 2049 pixels of Cb 1020 and Cr 3, too large from column 2048, then 65 x 64, 512 x 193 and 512 x 100. ``STATUS`` must show ``ERR_SIZE`` at 1 and ``GRID_VALID`` at 0 during the 65 x 64 frame.
-     - 157,000 (1.1 s)
+     - 157,000
      - DR-15, mutant 110
    * - ``+test=copy_window``
      - Three frames of 73 x 257 at 64-pixel cells, whose last nine pixels of every line start the six bins in column 1.
-     - 57,000 (0.7 s)
+     - 57,000
      - DR-11, mutant 99
    * - ``+test=reset_in_job``
      - Three pixel resets, at step 2 of columns 1, 2 and 3 of the first row job of a 193-pixel frame at 64-pixel cells. Each is followed by a 129 x 385 frame at the default 128-pixel cells and one sliced against it.
-     - 373,000 (2.8 s)
+     - 373,000
      - mutant 23 of ``--seed 2``
    * - ``+test=cut``
      - A burst of ten frames below the legal size between 256 x 193 frames at 64-pixel cells, which cuts jobs in each phase, and a second burst whose last frame is wider than the legal ones (section Jobs cut by small frames).
-     - 300,000 (2.5 s)
+     - 300,000
      - R1.1-F
    * - ``+test=cut_narrow``
      - 193 x 193 frames at 64-pixel cells, with a 20 x 1 frame and a 104 x 1 frame between them.
-     - 187,000 (1.7 s)
+     - 187,000
      - R1.1-G, R1.2-B
    * - ``+test=cut_tiny``
      - 193 x 193 frames at 64-pixel cells, with an 8 x 1 frame and a burst of three 1 x 1 frames between them.
-     - 187,000, stops at 152,000 (1.2 s)
-     - R1.2-A
+     - 187,000
+     - R1.2-A, R1.2-D
    * - ``+test=cut_idle``
      - 193 x 193 frames at 64-pixel cells, with bursts of two 20 x 1 frames and of a 640 x 1 frame, 3,000 idle cycles and a 20 x 1 frame between them, and both bursts again with a pixel reset in the gap.
-     - 342,000 (2.6 s)
+     - 342,000
      - R1.2-C
 
-All twelve runs together are 3.31 million pixel cycles, against 3.44 million before the blanking was dropped. They took 56 s in the two-state simulator on the build machine at a load average of about 11. The sign-off's bench check, run right after, passed and noted 68 s against its guide of 40 s. Every run also passed in ``bench-4state`` and in the three starts of ``bench-random-start``.
+The tests of release 1.0.1 together are 3.31 million pixel cycles, against 3.44 million before the blanking was dropped, and the eight tests of release 1.2 are 2.14 million. The twelve runs of ``design.json`` are:
 
-The eight runs added for release 1.2 (``edge_column`` to ``cut_idle``) are 2.14 million pixel cycles, so the twenty runs together are 5.45 million. With ``make -f tools/bench.mk BENCH_DIR=build/tb BENCH_THREADS=4 bench`` on the RTL of ``ac3f27c``, at a load average of about 5, the twenty runs took 45.3 s, of which 28.3 s for the twelve runs of release 1.0.1 and 17.0 s for the new ones, so the bench is over the sign-off's guide of 40 s by about 5 s. At a load average of about 7 the same runs took 54.8 s and 55.0 s. ``bench-4state`` gave the same verdicts, ``cut_tiny`` failing at the same pixel, and in each of the three starts of ``bench-random-start`` every run passed but ``cut_tiny``. No run of release 1.0.1 was shortened, since every frame of those runs carries a check of its own. The new runs are kept short instead: they use 64-pixel cells and legal frames with no more cell columns than their case needs, and the review's cases at their own sizes are left to ``make bench-recovery``. ``cut_tiny`` fails on this RTL (section Jobs cut by small frames).
+.. list-table:: Runs of ``design.json`` at ``081d4a1``, ``tools/bench.mk`` at a load average of about 12
+   :header-rows: 1
+   :widths: 40 24 18 18
+
+   * - Run
+     - Tests
+     - Pixel cycles
+     - Time
+   * - ``+test=workload``
+     - ``workload``
+     - 256,560
+     - 3.77 s
+   * - ``+test=cells``
+     - ``cells``
+     - 212,137
+     - 2.53 s
+   * - ``+test=pix_reset``
+     - ``pix_reset``
+     - 216,736
+     - 2.55 s
+   * - ``+test=ring_reset,ring``
+     - ``ring_reset``, ``ring``
+     - 118,100
+     - 1.66 s
+   * - ``+test=sizes``
+     - ``sizes``
+     - 144,722
+     - 1.99 s
+   * - ``+test=wide``
+     - ``wide``
+     - 1,021,268
+     - 13.62 s
+   * - ``+test=tall``
+     - ``tall``
+     - 533,413
+     - 7.45 s
+   * - ``+test=frames``
+     - ``frames``
+     - 523,204
+     - 8.05 s
+   * - ``+test=gap``
+     - ``gap``
+     - 344,480
+     - 3.67 s
+   * - ``+test=random:1,random:2``
+     - ``random`` with seed 1, then seed 2
+     - 399,090
+     - 6.25 s
+   * - ``+test=edge_column,too_wide,copy_window,reset_in_job``
+     - the four directed tests
+     - 1,118,804
+     - 17.19 s
+   * - ``+test=cut,cut_narrow,cut_tiny,cut_idle``
+     - the four tests of cut jobs
+     - 1,015,481
+     - 16.43 s
+   * - All twelve
+     -
+     - 5,903,995
+     - 85.2 s
+
+Every run ends ``BENCH PASS``. The runs that hold the tests of release 1.0.1 took 51.5 s and the two runs of the new tests 33.6 s. A joined run takes about the pixel cycles of its tests run alone (118,100 against 118,268 for ``ring_reset,ring``), except ``random:1,random:2``. ``ring_reset,ring`` checks the same 117,531 pixels and 904 flits as its two tests alone, and the two runs of release 1.2's tests compare the same 368,787 and 446,210 sliced pixels in their exact frames as their tests alone at ``49213a0``. The second part of ``random:1,random:2`` draws its frames, configurations and ring traffic from generators seeded with 2, but it starts from the state and the timing that the first part left, so its frames are not those of the separate run with ``+seed=2``. The joined run checks 354,741 pixels and 400 flits with 17 commits, where the two separate runs checked 318,844 pixels and 369 flits with 22 commits. ``bench-4state`` and ``bench-random-start`` were not run on the twelve runs of ``design.json``.
+
+Run time
+~~~~~~~~
+
+The sign-off's guide for the bench is 40 s in all, and the runs miss it by about a factor of two. This is open.
+
+.. list-table:: Times of the bench in the two-state simulator
+   :header-rows: 1
+   :widths: 36 22 14 28
+
+   * - Runs
+     - Commit of the bench
+     - Load average
+     - Time in all
+   * - twelve runs of release 1.0.1
+     - before release 1.2
+     - about 11
+     - 56 s, and 68 s in the sign-off's bench check
+   * - twenty runs, one test each
+     - ``ac3f27c``
+     - about 5
+     - 45.3 s
+   * - twenty runs, one test each
+     - ``965732c``
+     - 13 to 14
+     - 73.4 s
+   * - twelve runs of ``design.json``
+     - ``081d4a1``
+     - about 12
+     - 85.2 s
+   * - twelve runs, sign-off's bench check
+     - ``242a9ee``
+     - about 15
+     - 75 s
+
+The sign-off's bench check at ``242a9ee`` passed with 16 of 16 items and noted ``the runs took 75 s in all; over 40 s makes gatesim and mutants slow``. The check before the ``--seed 2`` mutant draw noted 81 s.
+
+Most of a run's time goes to the design and little to the bench. A profile of ``workload`` on the two-state build of ``965732c`` put about 70% of the samples in the design's valid-bit loop of ``cnr_splat``, which evaluates all 768 words at every rising edge of ``pix_clk`` whether or not a pixel is accepted. A scratch copy without the model and checks ran ``wide`` in the same 12.1 s as the bench. A bench whose checker looks up each frame's rules once a frame, instead of at every checked pixel, gained less than the spread between two runs of the same build, so it was not taken. The guide therefore needs a valid-bit update in ``cnr_splat`` that does not visit every word at every edge, which is a change of the RTL, or fewer pixel cycles. No test of release 1.0.1 was shortened, since every frame of those tests carries a check of its own. The new tests are short already: they use 64-pixel cells and legal frames with no more cell columns than their case needs, and the review's cases at their own sizes are left to ``make bench-recovery``.
 
 Frames just over one cell wide
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -373,6 +470,8 @@ Schedule of the filter's reads (R1.1-A)
 
 ``cnr_schedule_check.sv`` fails with ``$error`` when the filter reads an accumulator word after the accumulator's first write to it in the raw row being accumulated. It keeps one bit per 10-bit key ``{slot, column parity, column / 2, bin}``, set by the accumulator's write (``u_splat``'s stage 4, ``a4_valid`` and ``a4_key``) and cleared all at once when ``row_start`` brings the first pixel of a new raw row or frame to the accumulator's input, and by reset. It keeps its own copy of stages 2 to 4, in which each pixel carries the row it belongs to, so the previous row's writes in the three cycles after ``row_start`` do not set bits of the new row. The copy must equal ``u_splat``'s stage 4 in every cycle, or the check stops with an error. A granted read (``rd_grant`` with ``rd_req``, for each slot named, at ``{slot, rd_parity, rd_addr}``) fails when its word's bit is set or the new row writes the word in the same cycle. At the end each run prints the reads checked and the smallest lead, in cycles, from a row job's read of a word (a read in the same row) to the new row's first write to it. ``make bench-schedule-test`` builds a copy of this RTL in the build folder with the row jobs started 400 cycles late (``tests/cases/schedule_late_job.py``) and passes only when the check fails on ``gap``.
 
+A read by the column 0 copy (``u_filter.copy_active_q``) of a word that the current row has written is counted apart and does not fail the check. The copy reads column 0 of a slot at the end of a line, and only frames shorter than the accumulator's 8-cycle delay (three 1 x 1 frames in a row) let it read a slot whose row the accumulator is still writing. After such frames the copy's words serve only a job without a row above. Each run prints the count on a line of its own (``CHECK schedule copy``). In the twenty runs of ``49213a0`` there is one such read, in ``cut_tiny``, and every other run counts none. The late-job copy still fails the check on ``gap``.
+
 Jobs of the filter (R1.1-B)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -381,7 +480,7 @@ Jobs of the filter (R1.1-B)
 Figures of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-All three checks pass on every run at ``10bc161``. The grid writes are those of release 1.0.1. The job check's figures are those of ``332efcf``, which gives no write to a job that writes nothing. Before that commit ``sizes`` counted 4 cells excused instead of 2. At ``ac3f27c`` the twelve runs give the same figures. Of the eight runs added since, every one passes both checks but ``cut_tiny``, which the R1.1-A check stops (section Jobs cut by small frames). Their jobs cut by bursts are counted as excused (8 cuts in ``cut``, 3 in ``cut_idle``, 2 in ``edge_column`` and 1 in ``cut_narrow``), and ``cut`` gives the smallest lead of any run, 1 cycle, in a job that a burst cuts.
+All three checks pass on every run at ``10bc161``. The grid writes are those of release 1.0.1. The job check's figures are those of ``332efcf``, which gives no write to a job that writes nothing. Before that commit ``sizes`` counted 4 cells excused instead of 2. At ``ac3f27c`` the twelve runs give the same figures. At ``49213a0``, with the RTL of ``965732c`` and the twenty runs of one test each that ``design.json`` then listed, ``make bench-schedule`` passed on 20 of 20 runs with 217,233 reads checked, and the twelve runs of release 1.0.1 gave the reads, leads, jobs and spare cycles below again. The jobs that bursts cut in the eight tests of release 1.2 are counted as excused (8 cuts in ``cut``, 4 in ``cut_tiny``, 3 in ``cut_idle``, 2 in ``edge_column`` and 1 in ``cut_narrow``), and ``cut`` gives the smallest lead of any run, 1 cycle, in a job that a burst cuts. The target was not run on the twelve joined runs of ``design.json``.
 
 .. list-table::
    :header-rows: 1
@@ -499,8 +598,8 @@ Neither change alone makes a check fail, because the second buffer and the three
 What they do not check:
 
 * The stream is only the grid store's input. Cycles are ignored, so a filter that writes a column later, which changes what the slice reads in between, passes this check and is left to the bench's output compare. Jobs that write nothing (after a too-large frame), the clears of the slots and the read data are not compared, except through the cells of later rows. Equality is with release 1.0.1, not with the model.
-* The R1.1-A check does not check the opposite order, that a row job reads the completed row only after the accumulator's last write to it (DR-18, checked by the ``gap`` run's output), nor that the column 0 copy reads before ``row_start`` clears the column (its lead is only measured), nor that every word is read and cleared once.
-* The twelve runs of release 1.0.1 cut no job. The runs of section Jobs cut by small frames do, and the job check counts those cuts as excused, since they fall in a small frame or the two after it. Their reads of the slots are checked like any other.
+* The R1.1-A check does not check the opposite order, that a row job reads the completed row only after the accumulator's last write to it (DR-18, checked by the ``gap`` run's output), nor that the column 0 copy reads before ``row_start`` clears the column (its lead is only measured), nor that every word is read and cleared once. A read of the copy behind the accumulator is counted, not judged, and what the job after three 1 x 1 frames makes of such a word is left to the bench's output compare.
+* The twelve runs of release 1.0.1 cut no job. The tests of section Jobs cut by small frames do, and the job check counts those cuts as excused, since they fall in a small frame or the two after it. Their reads of the slots are checked like any other.
 * The checks see only the inputs of the bench's runs at six bins, in two states on the RTL. The lead and the spare cycles are the smallest these runs give, not a worst case found for legal input.
 
 Seven and eight bins
@@ -511,13 +610,13 @@ The release keeps six bins, and the bench and model check six. ``make bench-stre
 Jobs cut by small frames
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-After a frame below the legal size, or one cut short by a start of frame inside a line, the interface leaves the chroma of the next frame open, and from the second frame of legal size on every output must be exact again. Four runs of the bench check this rule. Each sends a legal frame, and then for every burst the burst itself, a legal frame whose chroma is open and a legal frame that must be exact, which is also the legal frame before the next burst. The small frames carry noise, and lines and frames follow each other with no idle cycle unless a burst says otherwise. A run fails on any output that differs from the model outside the open frames, when the model leaves chroma open in a frame that must be exact, and when no sliced pixel is compared in those frames.
+After a frame below the legal size, or one cut short by a start of frame inside a line, the interface leaves the chroma of the next frame open, and from the second frame of legal size on every output must be exact again. Four tests of the bench check this rule, in turn in one run of ``design.json``. Each sends a legal frame, and then for every burst the burst itself, a legal frame whose chroma is open and a legal frame that must be exact, which is also the legal frame before the next burst. The small frames carry noise, and lines and frames follow each other with no idle cycle unless a burst says otherwise. A test fails on any output that differs from the model outside the open frames, when the model leaves chroma open in a frame that must be exact, and when no sliced pixel is compared in those frames.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 40 44
 
-   * - Run
+   * - Test
      - Legal frames and bursts
      - What the bursts do
    * - ``cut``
@@ -528,7 +627,7 @@ After a frame below the legal size, or one cut short by a start of frame inside 
      - The 20 x 1 frame cuts the legal frame's first tail in column 1 and is narrower than the legal frames (R1.1-G). The event of the 104-pixel frame's end comes in the cycle of the first tail's last step, so it cuts no job, and the pending second tail is lost (R1.2-B). A line of 103 pixels cuts the first tail at step 5 of its flush column, and one of 105 the second tail at its start.
    * - ``cut_tiny``
      - 193 x 193 at 64-pixel cells. ``8:1``, then ``1:1,1:1,1:1``.
-     - Starts of frame within 11 pixels of each other, which overwrite the build fields before the event reads them (R1.2-A).
+     - Starts of frame within 11 pixels of each other, which overwrite the build fields before the event reads them (R1.2-A). The three 1 x 1 frames bring the legal frame's row start to column 0 of a slot in the cycle in which the accumulator writes the pixel of the 1 x 1 frame three back there (R1.2-D).
    * - ``cut_idle``
      - 193 x 193 at 64-pixel cells. ``20:1,20:1``, ``640:1,idle:3000,20:1``, ``20:1,reset,20:1`` and ``640:1,idle:1500,reset,20:1``.
      - Two cut tail jobs in a row, and a frame wider than the legal ones whose tail jobs end in the gap, each also with a pixel reset before the last 20 x 1 frame (R1.2-C). A commit of the staged 64-pixel cells is launched right before the reset and taken after it, so the legal frames keep their cell size. The 20 x 1 frame at the first accepted edge after the reset uses the default configuration, and the first legal frame after it passes through.
@@ -545,22 +644,22 @@ The review's cases are run at 64-pixel cells with 193 x 193 frames, which have t
      - RTL of ``195466a``
    * - G
      - 512 x 385 at 128-pixel cells, ``20:1`` (R1.1-G)
-     - ``BENCH PASS``, 6 s
+     - ``BENCH PASS``, 8 s
      - frame 3, x 0, y 0: Cb 574 for 575
    * - A
-     - 512 x 385 at 128-pixel cells, ``8:1``, then ``1:1,1:1,1:1`` (R1.2-A)
-     - fails: frame 8, x 2, y 0, Cr 382 for 383, the second legal frame after the 1 x 1 frames
+     - 512 x 385 at 128-pixel cells, ``8:1``, then ``1:1,1:1,1:1`` (R1.2-A, R1.2-D)
+     - ``BENCH PASS``, 15 s
      - frame 3, x 0, y 0: Cb 574 for 575
    * - B1, B2
      - 512 x 385 at 128-pixel cells, one-line frames of 95 to 102 and of 103 to 110 pixels, each followed by two legal frames (R1.2-B)
-     - ``BENCH PASS``, 32 and 34 s
+     - ``BENCH PASS``, 45 and 52 s
      - frame 3, x 0, y 0: Cb 574 for 575, after the 95-pixel and the 103-pixel frame
    * - C
      - 2048 x 257 at 64-pixel cells, the four bursts of ``cut_idle`` (R1.2-C)
-     - ``BENCH PASS``, 56 s
+     - ``BENCH PASS``, 66 s
      - frame 4, x 19, y 0: Cb 462 for 461
 
-With ``THREADS=1`` the cases took 135 s one after another. ``make bench-recovery-test`` runs them on release 1.1's RTL (``195466a``), taken from git into the build folder as the release 1.0.1 RTL is for ``make bench-stream``, and passes only when every case fails. There every case failed within 11 s, at the first pixel of the second legal frame after the first burst, but for C, whose first mismatch is the 20th pixel of that frame.
+The times in the column of this RTL are from ``965732c``, with the cases side by side and 120 s for the whole target on a loaded machine. On ``ac3f27c``, before the fix of R1.2-D, case A failed at frame 8, x 2, y 0 (Cr 382 for 383), the second legal frame after the 1 x 1 frames, and with ``THREADS=1`` the cases took 135 s one after another. ``make bench-recovery-test`` runs them on release 1.1's RTL (``195466a``), taken from git into the build folder as the release 1.0.1 RTL is for ``make bench-stream``, and passes only when every case fails. There every case failed within 11 s, at the first pixel of the second legal frame after the first burst, but for C, whose first mismatch is the 20th pixel of that frame.
 
 ``make bench-runs-test`` runs ``cut`` on a copy of this RTL in which only reset clears the datapath (``tests/cases/filter_schedule_changed.py --keep-on-cut``), and the three recovery runs on the RTL of ``195466a``. Each passes the target only when it stops with a mismatch:
 
@@ -568,8 +667,8 @@ With ``THREADS=1`` the cases took 135 s one after another. ``make bench-recovery
    :header-rows: 1
    :widths: 14 36 50
 
-   * - Run
-     - RTL of ``ac3f27c``
+   * - Test
+     - RTL of ``965732c``, bench of ``49213a0``
      - Copy, first mismatch
    * - ``cut``
      - ``BENCH PASS``, 148,223 sliced pixels compared in the three frames that must be exact
@@ -578,7 +677,7 @@ With ``THREADS=1`` the cases took 135 s one after another. ``make bench-recovery
      - ``BENCH PASS``, 74,497 sliced pixels compared
      - ``195466a``: frame 3, x 0, y 0, Cb 585 and Cr 371 for 583 and 373, the second legal frame after the 20 x 1 frame
    * - ``cut_tiny``
-     - fails: frame 8, x 2, y 0, Cr 374 for 375, the second legal frame after the 1 x 1 frames
+     - ``BENCH PASS``, 74,497 sliced pixels compared
      - ``195466a``: frame 3, x 0, y 0, Cb 585 and Cr 371 for 583 and 373, after the 8 x 1 frame
    * - ``cut_idle``
      - ``BENCH PASS``, 148,993 sliced pixels compared
@@ -586,12 +685,12 @@ With ``THREADS=1`` the cases took 135 s one after another. ``make bench-recovery
 
 A monitor of the filter, bound in once outside the committed files, counted eight cuts in ``cut``: one row job (by the 12-pixel last line of the 12 x 129 frame, at column 0), five first tail jobs and two second tail jobs. Six fall inside a column. One of them, a first tail at step 4 of column 3, comes with a buffer full and the dividers busy, one comes with a buffer being filled, and the second tail of the first legal frame is cut at its flush column with both buffers full and the dividers busy.
 
-``cut_tiny`` fails on this RTL, and so does case A of ``make bench-recovery``. The 8 x 1 frame is recovered from, but after the three 1 x 1 frames the second legal frame differs from the model from its first line, by one in Cb or Cr. At 193 x 193 a burst of four 1 x 1 frames right after the first legal frame fails too, and bursts of one, two or three there pass, so the fault depends on the slot in which the burst starts. In ``make bench-schedule`` the R1.1-A check stops ``cut_tiny`` with a filter read of slot 1, column 0, bin 0 at cycle 112191, after the accumulator's first write to that word at cycle 112007 in the raw row that started at cycle 112004, so a read that clears takes a word of the new frame. With four 1 x 1 frames the temporary monitor of the accumulator also saw ``row_start`` clear column 0 of a slot in the cycle in which the accumulator writes the same column of that slot, where the set wins. Either leaves the legal frame's first raw rows with sums that the model does not have. This is a fault of the design against :doc:`interface`, section Frame size, found by these runs, and it is open. ``cut_tiny`` stays in the list of runs and fails until it is fixed.
+``cut_tiny`` found a fault of the design against :doc:`interface`, section Frame size (R1.2-D). On ``ac3f27c`` the 8 x 1 frame was recovered from, but after the three 1 x 1 frames the second legal frame differed from the model from its first line, by one in Cb or Cr (frame 8, x 2, y 0, Cr 374 for 375), and case A of ``make bench-recovery`` failed in the same way. At 193 x 193 a burst of four 1 x 1 frames right after the first legal frame failed too, and bursts of one, two or three there passed, so the fault depended on the slot in which the burst started. A temporary monitor of the accumulator saw ``row_start`` clear column 0 of a slot in the cycle in which the accumulator wrote the same column of that slot, and the set won. That write belongs to the 1 x 1 frame three back, so its pixel stayed in the legal frame's first raw row. The R1.1-A check also stopped ``cut_tiny`` then, with a read of slot 1, column 0, bin 0 at cycle 112191 after the accumulator's first write to that word at cycle 112007 in the raw row that started at cycle 112004. From ``965732c`` on, the row start's clear wins over a write in the same cycle (:doc:`spec_build`, section Valid bits), and ``cut_tiny`` and case A pass. From ``49213a0`` on, the R1.1-A check counts the column 0 copy's read behind the accumulator apart (section Schedule of the filter's reads).
 
-The runs do not check:
+The tests do not check:
 
 * Other bins and filter settings, or bursts other than those above. Frames at 128-pixel cells appear only in ``reset_in_job`` and ``make bench-recovery``.
-* Which phase of a job each cut falls in. The runs see only the ports, and the phases above were seen once with the temporary monitor.
+* Which phase of a job each cut falls in. The tests see only the ports, and the phases above were seen once with the temporary monitor.
 * The chroma of the burst and of the first legal frame after it, which the interface leaves open.
 
 Coverage and mutants
