@@ -696,36 +696,41 @@ The tests do not check:
 Coverage and mutants
 --------------------
 
-The figures of release 1.1 come from the sign-off at commit ``10bc161``. The mutant check was run with ``--only mutants``, once with the default draw and once with ``--seed 2``. The figures of R12 (release 1.0.1) come from ``signoff run`` with ``--only design,bench,coverage,mutants`` at ``e1662b5``, whose RTL is that of ``a845e0d``.
+The figures of release 1.1 come from the sign-off at commit ``10bc161``. The mutant check was run with ``--only mutants``, once with the default draw and once with ``--seed 2``. The figures of R12 (release 1.0.1) come from ``signoff run`` with ``--only design,bench,coverage,mutants`` at ``e1662b5``, whose RTL is that of ``a845e0d``. The mutant figures of release 1.2 come from the runs of section Survivors of release 1.2. Its line and branch coverage will come from the whole sign-off run R19, which has not ended.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 46 30
+   :widths: 19 27 27 27
 
    * - Check
+     - Release 1.2, ``242a9ee``
      - Release 1.1, ``10bc161``
      - R12
    * - Lines
+     - R19, not yet known
      - 98.8%
      - 98.8%
    * - Branches
+     - R19, not yet known
      - 98.5%
      - 98.4%
    * - Mutants, default draw
+     - 25 of 30 caught (3 more proved equivalent, 1 set aside), 17 of 20 in control logic
      - 24 of 30 caught (2 more proved equivalent, 1 set aside by rule and redrawn), 16 of 20 in control logic
      - 26 of 30, 17 of 20
    * - Mutants, ``--seed 2``
+     - 28 of 30 caught (3 more proved equivalent, 1 set aside), 18 of 20 in control logic
      - 28 of 30 caught, 18 of 20 in control logic
      - 28 of 30, 19 of 20
 
-The default draw misses the sign-off's bar of 26 of 30 on the locked bench, so the mutant check fails at ``10bc161``. The draw of ``--seed 2`` passes. Four survivors of the two draws change the output under legal input that the twelve runs do not send, and each now has a directed run (below). These runs are in ``design.json``, so the sign-off counts them, but the figures above come from the twelve runs and were not made again. Neither the design nor the draws were changed to remove a survivor.
+The default draw misses the sign-off's bar of 26 of 30 on the locked bench, so the mutant check fails at ``10bc161``. The draw of ``--seed 2`` passes. Four survivors of the two draws change the output under legal input that the twelve runs of release 1.0.1 do not send, and each now has a directed test (below). These tests are in a run of ``design.json``, so the sign-off counts them, and the figures of release 1.2 are made with them. Neither the design nor the draws were changed to remove a survivor.
 
 At R12 the lines and branches not reached were the blend's clamps of Cb and Cr below 0 and above 1023, which the arithmetic never reaches because the sliced value is at most 4092, and the branch of ``cnr_config`` that raises the request again when a pixel reset comes in the last phase of a commit. That list was not made again for release 1.1.
 
 Survivors of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every survivor of both draws was inserted by hand in a copy of the RTL in the build folder by ``tests/cases/mutant_inserted.py``, which names it by draw and number (``default-110``, ``seed2-23``). A survivor that legal input reaches has a directed run of the bench, which passes on this RTL and fails with a mismatch on the copy (for mutant 110, a copy of release 1.1's RTL, section Directed tests). Every other survivor was run through the twelve runs of the bench with the grid stream monitor and both schedule checks bound in, by ``make bench-mutant-streams``. There every run passed the bench and both checks, and its grid writes equalled those of this RTL at every address, except for mutant 91 of ``--seed 2`` (see its row).
+Every survivor of both draws was inserted by hand in a copy of the RTL in the build folder by ``tests/cases/mutant_inserted.py``, which names it by draw and number (``default-110``, ``seed2-23``). A survivor that legal input reaches has a directed test of the bench, which passes on this RTL and fails with a mismatch on the copy (for mutant 110, a copy of release 1.1's RTL, section Directed tests). Every other survivor was run through the twelve runs of the bench with the grid stream monitor and both schedule checks bound in, by ``make bench-mutant-streams``. There every run passed the bench and both checks, and its grid writes equalled those of this RTL at every address, except for mutant 91 of ``--seed 2`` (see its row).
 
 .. list-table::
    :header-rows: 1
@@ -769,13 +774,13 @@ No legal input reaches mutants 0, 8, 21, 23, 28, 96 and 101 of the default draw 
 Directed tests
 ~~~~~~~~~~~~~~
 
-Four runs of the bench answer the survivors of release 1.1 that legal input reaches (``+test=edge_column``, ``too_wide``, ``copy_window`` and ``reset_in_job``). Like every run they drive and observe only the ports, so the sign-off counts them and runs them on the netlists and on every mutant. They run at 64-pixel cells, where a frame reaches column 31 at 1,985 pixels, and each names the frames whose every output must equal the model's. A run also fails when the model leaves chroma open in such a frame, and when no sliced pixel of its own kind is compared there (column 31 in bin 3 for ``edge_column``, column 0 from line 64 for ``copy_window``, every sliced pixel for the others).
+Four tests of the bench answer the survivors of release 1.1 that legal input reaches (``+test=edge_column``, ``too_wide``, ``copy_window`` and ``reset_in_job``), in turn in one run of ``design.json``. Like every run they drive and observe only the ports, so the sign-off counts them and runs them on the netlists and on every mutant. They run at 64-pixel cells, where a frame reaches column 31 at 1,985 pixels, and each names the frames whose every output must equal the model's. A test also fails when the model leaves chroma open in such a frame, and when no sliced pixel of its own kind is compared there (column 31 in bin 3 for ``edge_column``, column 0 from line 64 for ``copy_window``, every sliced pixel for the others).
 
 .. list-table::
    :header-rows: 1
    :widths: 16 54 30
 
-   * - Run
+   * - Test
      - Frames
      - How it reaches its survivor
    * - ``edge_column``
@@ -791,13 +796,13 @@ Four runs of the bench answer the survivors of release 1.1 that legal input reac
      - Three pixel resets, at step 2 of columns 1, 2 and 3 of the first row job of a 193 x 193 frame, which starts with raw row 2. A reset sets the default 128-pixel cells, so each is followed by a 129 x 385 frame that passes through and one sliced against it, which must be exact and commits 64-pixel cells again for the next reset.
      - The resets come after pixels 21, 28 and 69 of line 128, counted from the port, and were checked once with a temporary monitor of the filter (below).
 
-``make bench-runs-test`` inserts each survivor by hand in a copy of the RTL in the build folder (``tests/cases/mutant_inserted.py``), builds the bench with it and passes only when the run stops with a mismatch. It prints the first mismatch of each:
+``make bench-runs-test`` inserts each survivor by hand in a copy of the RTL in the build folder (``tests/cases/mutant_inserted.py``), builds the bench with it, runs the test alone and passes only when it stops with a mismatch. It prints the first mismatch of each:
 
 .. list-table:: ``make bench-runs-test``, directed runs
    :header-rows: 1
    :widths: 16 24 60
 
-   * - Run
+   * - Test
      - Copy
      - First mismatch
    * - ``edge_column``
@@ -819,99 +824,124 @@ Four runs of the bench answer the survivors of release 1.1 that legal input reac
      - ``seed2-23``
      - frame 2, x 0, y 0: Cb 496 and Cr 572 for 479 and 700, the first frame sliced against a frame made after the first reset
 
-The recovery fix clears, at the start of a first tail job, every column from the job's flush column up. Mutant 110 leaves ``frame_cols_q`` at 1 after a line too large from its first pixel, so the tail jobs of that frame now clear columns 1 to 31 at their start, and ``too_wide`` gives no mismatch on this RTL with the mutant. The mutant is therefore inserted into release 1.1's RTL (``195466a``), which it was written for and on which the run fails. Whether the mutant now changes any output under legal input was not examined. A sign-off draw that picks it again may find it a survivor.
+The recovery fix clears, at the start of a first tail job, every column from the job's flush column up. Mutant 110 leaves ``frame_cols_q`` at 1 after a line too large from its first pixel, so the tail jobs of that frame now clear columns 1 to 31 at their start, and ``too_wide`` gives no mismatch on this RTL with the mutant. The mutant is therefore inserted into release 1.1's RTL (``195466a``), which it was written for and on which the run fails. The default draws on ``ac3f27c`` and ``242a9ee`` picked it again, and it survived both (section Survivors of release 1.2).
 
 The reset times of ``reset_in_job`` are counted from the port. A monitor of the filter, bound in once outside the committed files, showed the three resets reaching the filter at step 2 of column 1 with one buffer being filled, at step 2 of column 2 with both buffers taken, and at step 2 of column 3 with one buffer full, the other being filled and the dividers busy.
 
 Survivors of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mutant check was run on the RTL of ``ac3f27c`` with the twelve runs of that commit, by ``signoff run signoff/natal_cnr.toml --only lock,design,bench,mutants -j 5``, once with the default draw and once with ``--seed 2``, each into its own folder. The runs of this bench took 42 s and 43 s in all, over the sign-off's guide of 40 s.
+The mutant check was run on the files of ``242a9ee``, the RTL of release 1.2 with the fix of R1.2-D and the twelve runs of ``design.json``, by ``signoff run signoff/natal_cnr.toml --only lock,design,bench,mutants -j 5``, once with the default draw and once with ``--seed 2``, each into its own folder. The earlier draws on ``ac3f27c`` were made with the twelve runs of release 1.0.1, because the mutant check did not start on the twenty runs that ``design.json`` listed before they were joined.
 
-.. list-table:: Mutant check on ``ac3f27c``
+.. list-table:: Mutant check, all modules (bar 26 of 30) and control logic (bar 14 of 20)
    :header-rows: 1
-   :widths: 16 42 26 16
+   :widths: 22 30 30 18
 
    * - Draw
-     - All modules (bar 26 of 30)
-     - Control logic (bar 14 of 20)
+     - All modules
+     - Control logic
      - Time
-   * - Default
-     - 23 of 30 caught, 2 more proved equivalent, 1 set aside by rule and redrawn
+   * - Default, ``242a9ee``
+     - 25 of 30 caught, 3 more proved equivalent, 1 set aside by rule and redrawn
+     - 17 of 20, 1 more proved equivalent
+     - 838 s
+   * - ``--seed 2``, ``242a9ee``
+     - 28 of 30 caught, 3 more proved equivalent, 1 set aside
+     - 18 of 20, 2 more proved equivalent
+     - 775 s
+   * - Default, ``ac3f27c``
+     - 23 of 30 caught, 2 more proved equivalent, 1 set aside
      - 16 of 20, 1 more proved equivalent
      - 599 s
-   * - ``--seed 2``
+   * - ``--seed 2``, ``ac3f27c``
      - 27 of 30 caught, 3 more proved equivalent, 1 set aside
      - 18 of 20, 2 more proved equivalent
      - 397 s
 
-The default draw fails the bar for all modules, which the open row of ``tb/pending`` covers, and ``--seed 2`` passes both bars. The draws fall where they fell for release 1.1, apart from one new survivor, but the numbers have moved. Release 1.1's default mutants 21, 23 and 28 are now 23, 25 and 30, and its ``--seed 2`` mutants 20, 23 and 29 are now 22, 25 and 31. ``tests/cases/mutant_inserted.py`` keeps release 1.1's numbers and adds ``default-15``.
+The default draw passes the bar for control logic and misses the bar for all modules by one mutant, 25 of 30 where 26 are asked (83.3% against 85%). The row of ``signoff/pending`` covers it. The draw of ``--seed 2`` passes both bars. Before it the sign-off's bench check passed again and noted 81 s for the runs. The mutants set aside by rule change only a RAM's idle pins, unused reads, the order of words or scan mode (default mutant 7 and ``--seed 2`` mutant 13, address bits of grid store macros). The check proved default mutants 12, 16 and 17 equivalent, and 98 in control logic, and ``--seed 2`` mutants 4, 22 and 24, and 106 and 108 in control logic.
 
-``mutants.csv`` gives every survivor the verdict ``survived``. Its logs show how the check's proof ended. The proof runs under a CPU limit of 20 s and a second search for a difference under 26 s. For most survivors both were stopped at their limits with nothing decided, which is written "undecided" below. For ``--seed 2`` mutant 25 the proof found the outputs different in the first frame. For default mutant 8 the last step reported a difference on the network left after latch correspondence, with ``scan_en`` free. The second search found a difference for default mutants 15, 23, 99 and 101, which shows that the change reaches other registers. It does not show that it reaches an output.
+The draws fall where they fell on ``ac3f27c``, but some numbers moved again. Matched by place and change, ``ac3f27c``'s default mutants 23, 25 and 30 are now 24, 26 and 31, which are release 1.1's 21, 23 and 28 and keep those names in ``tests/cases/mutant_inserted.py``. Its ``--seed 2`` mutants 22, 25 and 31 are now 23, 26 and 32 (release 1.1's 20, 23 and 29), and 91 and 93 of control logic keep their numbers. Mutants 1, 15 and 99 of ``ac3f27c``, which the twelve runs of release 1.0.1 missed, are caught by the tests written for them. In each run the sign-off stops at the first mismatch, and the run's frames are numbered across its tests:
 
-.. list-table:: Survivors of ``ac3f27c``
+.. list-table:: Default draw, survivors of ``ac3f27c`` now caught
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Mutant
+     - Run
+     - First mismatch
+   * - 1: valid bit of column 31, bin 3 (one slot) cleared by the read of bin 7
+     - ``edge_column,too_wide,copy_window,reset_in_job``
+     - frame 4, x 2013, y 33: Cb 590 for 589, the exact frame of ``edge_column``
+   * - 15: ``tail_start`` taken as ``build_valid && !build_tail``
+     - ``cut,cut_narrow,cut_tiny,cut_idle``
+     - frame 21, x 0, y 0: Cb 452 and Cr 536 for 453 and 534, the second legal frame after the 20 x 1 frame of ``cut_narrow``. The 18 frames of ``cut`` before it pass.
+   * - 99 (control): ``flt_macro[5]`` at 1
+     - ``edge_column,too_wide,copy_window,reset_in_job``
+     - frame 10, x 3, y 97: Cr 618 for 619, the second frame of ``copy_window``
+
+Mutant 26 of ``--seed 2`` (``ac3f27c``'s 25, ``seed2-23``), the datapath not cleared by a pixel reset, is caught by the ``reset_in_job`` part of the same run, at frame 14, x 0, y 0 (Cb 480 and Cr 579 for 478 and 700), the first frame sliced against a frame made after the first reset.
+
+``mutants.csv`` gives every survivor the verdict ``survived``. Its logs show how the check's proof ended. The proof runs under a CPU limit of 20 s and a second search for a difference under 26 s. Where both were stopped at their limits with nothing decided, the tables say "undecided". For mutant 8 the last step reported a difference on the network left after latch correspondence, with ``scan_en`` free. The second search found a difference for default mutants 24 (at step 23), 31 (at step 73) and 101 (at step 13) and for ``--seed 2`` mutant 23 (at step 21), which shows that the change reaches other registers. It does not show that it reaches an output. No proof decided any survivor, so each answer below is a reason, not a proof.
+
+.. list-table:: Survivors of the default draw on ``242a9ee``
    :header-rows: 1
    :widths: 26 14 60
 
    * - Mutant
      - Check
      - Answer
-   * - 0: ``done_round_q[2]`` flips on every edge of the data clock without a load (``default-0``)
+   * - 0: ``cnr_filter`` ``done_round_q[2]`` flips on every edge of the data clock without a load (``default-0``)
      - undecided
-     - Reason of release 1.1, under any input. ``make mutant-proofs`` has not decided it (below).
-   * - 1: valid bit of column 31, bin 3 cleared by the read of bin 7
-     - undecided
-     - Caught by ``+test=edge_column``.
-   * - 8: ``scan_en`` inverted at the filter's data clock gate
+     - The output register reads ``done_round_q`` only with ``div_done_q``, six data-clock edges after the load, and the divider steps keep that clock running through all six, so the bit has flipped an even number of times. A cut or a reset clears ``div_done_q``. This holds under any input. ``make mutant-proofs`` has not decided it (below).
+   * - 8: ``scan_en`` inverted at the filter's data clock gate (``default-8``)
      - difference with ``scan_en`` free
-     - Reason of release 1.1. With ``scan_en`` at 0 the data clock runs in every cycle, and every register on it has an enable of its own or feeds a stage that its valid bit qualifies. Not proved.
-   * - 15: ``tail_start`` taken as ``build_valid && !build_tail`` (``default-15``), new
+     - With ``scan_en`` at 0 the data clock runs in every cycle. The gate stops it only when no job is active and nothing is in flight, and every register on that clock has an enable of its own (``div_load``, ``div_done_q``, ``f3_valid``) or feeds a stage that its valid bit qualifies. With ``scan_en`` at 1 the clock is gated instead of forced on, which matters only to the scan chains of a netlist.
+   * - 24: ``cnr_splat`` macro read also for a pixel forwarded from one stage ahead (``!a2_fwd1`` at 1 in ``acc_read``, ``default-21``)
      - difference in other registers
-     - Caught by ``+test=tail_clear``, ``cut_narrow`` and ``cut_idle``. The clear of the slots from the flush column up then comes at every row job and never at a first tail. The frame after a one-line frame sums its first raw rows onto words that a cut tail job left, and the frame after that is sliced against a wrong grid.
-   * - 23: ``cnr_splat`` macro read also for a pixel forwarded from one stage ahead (release 1.1's 21)
-     - undecided
-     - Reason of release 1.1, which rests on the read port's margin. Small frames add no accumulator read to a column.
-   * - 25: ``job_lanes_q[2]`` held at 1 between loads (release 1.1's 23)
+     - Stage 3 takes that pixel's sum from stage 4, so only the cycles in which the filter has the read port change. The extra reads fall in the macros of the slot being accumulated, at most 12 in a visit of a column. A job needs 6 grants a column and the dividers take 42 cycles a column, so the port can be refused in up to 36 of every 42 cycles before a job slows. Under legal frames the copy of column 0 reads another slot. Small frames add no accumulator read to a column.
+   * - 26: ``cnr_filter`` ``job_lanes_q[2]`` held at 1 between loads (``default-23``)
      - undecided
      - Lane 2 is off only when no pixel reaches a bin above 0, and it then computes the zero cell. Release 1.1's reason rested on the frame rules because a cut job left words of an earlier frame in the slots. A first tail now clears them, so the first legal frame after small frames builds its grid on clean slots, and the second, the first whose output is specified, is sliced against that grid.
-   * - 30: ``build_tap_side[1]`` inverted at the register's output (release 1.1's 28)
-     - undecided
-     - The filter reads the bit 11 cycles after its load, an odd number, so it reads as loaded unless another load comes within 11 cycles. Within a frame loads are at least one cell row of lines apart. A second load within 11 cycles is therefore a start of frame, which raises an event of its own and replaces the job before it has run 11 steps. Every job has at least 14 steps (column 0 and the flush column), so the replaced job has sent nothing past column 0 to a sum buffer, and the cut clears the datapath. This holds under any input. Not proved.
-   * - 96 (control): ``div_lanes_q`` loaded while ``div_round_q`` is 0 (``default-96``)
-     - undecided
-     - Reason of release 1.1, the spacing of jobs of different frames. A cut job leaves no column in the dividers, because the cut clears them. Not examined further for sequences of small frames.
-   * - 99 (control): ``flt_macro[5]`` at 1
+   * - 31: ``cnr_input`` ``build_tap_side[1]`` inverted at the register's output (``default-28``)
      - difference in other registers
-     - Caught by ``+test=copy_window``.
-   * - 101 (control): ``s1_acc_bin`` loaded in every cycle
+     - The filter reads the bit 11 cycles after its load, an odd number, so it reads as loaded unless another load comes within 11 cycles. Within a frame loads are at least one cell row of lines apart. A second load within 11 cycles is therefore a start of frame, which raises an event of its own and replaces the job before it has run 11 steps. Every job has at least 14 steps (column 0 and the flush column), so the replaced job has sent nothing past column 0 to a sum buffer, and the cut clears the datapath. This holds under any input.
+   * - 96 (control): ``cnr_filter`` ``div_lanes_q`` loaded while ``div_round_q`` is 0 (``default-96``)
+     - undecided
+     - A column then takes lane 5 from the buffer of the next column in the 7 cycles between its last load and its quotients. Columns of one frame's jobs share their lanes. Jobs of two frames meet only where the first row job of a frame follows the second tail job of the frame before, which starts with the frame's raw row 2, at least 8,320 cycles after the tail jobs start, and the tail jobs need at most 2,772 cycles. A cut job leaves no column in the dividers, because the cut clears them. Sequences of small frames were not examined further.
+   * - 101 (control): ``cnr_input`` ``s1_acc_bin`` loaded in every cycle (``default-101``)
      - difference in other registers
-     - Reason of release 1.1, under any input. The differences are in cycles without an accepted pixel and reach the macros' write address and data only while the write enable is 0. A proof needs the accumulator with its macros and was not written.
-   * - 110 (control): ``frame_cols_q`` loaded also after the first line is found too large
+     - The bin differs only in cycles without an accepted pixel, and it goes down the delay line with ``acc_valid`` at 0. Every reader of the accumulator's key qualifies it by the valid of its own stage, so the differences reach the macros' write address and data only while the write enable is 0. This holds under any input.
+   * - 110 (control): ``cnr_input`` ``frame_cols_q`` loaded also after the first line is found too large (``default-110``)
      - undecided
-     - Open. ``+test=too_wide`` catches it only in release 1.1's RTL (section Directed tests), and whether legal input reaches it now was not examined.
-   * - 22 (``--seed 2``): tag bit 5 of cache entry 1 at 1 between writes (release 1.1's 20)
-     - undecided
-     - Reason of release 1.1. A false hit in slot 1 needs the word's valid bit, which is 0 at the first touch in a new raw row, and the slots of a specified frame are clean.
-   * - 25 (``--seed 2``): datapath not cleared by a pixel reset (release 1.1's 23)
-     - difference at the outputs
-     - Caught by ``+test=reset_in_job``.
-   * - 31 (``--seed 2``): ``job_use_down_q`` at 1 in the second tail job (release 1.1's 29)
-     - undecided
-     - Reason of release 1.1, under any input.
-   * - 91 (``--seed 2``, control): ``div_write_q`` loaded while ``div_round_q`` is 0
-     - undecided
-     - Reason of release 1.1. Not examined further for sequences of small frames.
-   * - 93 (``--seed 2``, control): ``g_buffer[1]`` also writes its top entry while the dividers empty it
-     - undecided
-     - Reason of release 1.1, under any input at six bins.
+     - The mutant changes only the column count of a frame too wide from its first line, whose tail jobs write nothing. On release 1.1's RTL the wrapped count left words of the long line in the slots, and ``too_wide`` caught it there (section Directed tests). A first tail now clears every column from its flush column up in all three slots at its start, and the two tail jobs clear the columns below, so with the count of 1 that ``too_wide`` gives the slots are left clean as without the mutant, and the test passes on this RTL with it. Other wrapped counts were not examined.
 
-``+test=tail_clear`` sets 64-pixel cells and sends 256 x 193, 20 x 1 and two more frames of 256 x 193, so that the event of the one-line frame cuts the wide frame's first tail job in its second column. On this RTL it passes in 1.6 s with 148,244 pixels compared, 16,384 of them with open chroma. On the copy with ``default-15`` it stops at frame 3, x 0, y 0 with Cb 585 and Cr 371 for 583 and 373. The runs ``cut_narrow`` and ``cut_idle`` of ``design.json`` pass on this RTL and also stop with mismatches on that copy (frame 3, x 0, y 0 and frame 4, x 0, y 0), so ``tail_clear`` was not added to ``design.json`` and the sign-off does not run it.
+.. list-table:: Survivors of the ``--seed 2`` draw on ``242a9ee``
+   :header-rows: 1
+   :widths: 26 14 60
 
-With the twenty runs of ``design.json`` the mutant check does not start. The design check finds 20 runs where at most 12 are allowed, and ``cut_tiny`` fails on this RTL (frame 8, x 2, y 0, Cr 374 for 375), so the check stops with an error before the first mutant, after 147 s. No figures exist for that bench.
+   * - Mutant
+     - Check
+     - Answer
+   * - 23: ``cnr_splat`` tag bit 5 of cache entry 1 at 1 between writes (``seed2-20``)
+     - difference in other registers
+     - Tag bit 5 is the low bit of the slot, so an entry of slot 0 reads as slot 1's and one of slot 2 names no slot. A false hit in slot 1 comes at the first touch of the word in a new raw row, when its valid bit is 0, so stage 3 does not take the entry. Entries of slots 0 and 2 never hit, which adds reads in the accumulator's own slot as for default mutant 24, within the read port's margin. The slots of a specified frame are clean, since a first tail clears them.
+   * - 32: ``cnr_filter`` ``job_use_down_q`` at 1 in the second tail job (``seed2-29``)
+     - undecided
+     - That job takes ``job_mid_q`` from ``job_down_q`` and leaves ``job_down_q`` as it was, so the row below names the centre slot, and a read of it returns the centre words, which is the edge replication that ``job_use_down_q`` at 0 selects. This holds under any input.
+   * - 91 (control): ``cnr_filter`` ``div_write_q`` loaded while ``div_round_q`` is 0 (``seed2-91``)
+     - undecided
+     - As for default mutant 96, a column takes the write flag of the next column's buffer. Under the frame rules only the tail jobs of a too-large frame write nothing. The job before them is a row job of that frame, which ends at least one cell row of lines before the frame does, or, in a frame too wide from its first line, the previous frame's second tail job, which ends within 2,772 cycles of that frame's start. The job after them is the next frame's first row job, which starts at that frame's raw row 2. Frames of one cell row, which the frame rules forbid, add writes of grid row 31 (section Survivors of release 1.1). Sequences of small frames were not examined further.
+   * - 93 (control): ``cnr_filter`` ``g_buffer[1]`` also writes its top entry while the dividers empty it (``seed2-93``)
+     - undecided
+     - At six bins both branches shift by one entry. The dividers read only the head, and the entry written at the top needs six shifts to reach it, the last of which comes with the last round's load. This holds under any input at six bins.
 
-The configuration's ``patience`` was raised in copies of the configuration in the build folder, and the default draw was run again. The CPU limits of the proofs stayed at 20 s and 26 s, and the same eleven mutants survived with the same verdicts.
+``+test=tail_clear`` sets 64-pixel cells and sends 256 x 193, 20 x 1 and two more frames of 256 x 193, so that the event of the one-line frame cuts the wide frame's first tail job in its second column. On the RTL of ``ac3f27c`` it passes in 1.6 s with 148,244 pixels compared, 16,384 of them with open chroma. On the copy with ``default-15`` it stops at frame 3, x 0, y 0 with Cb 585 and Cr 371 for 583 and 373. The tests ``cut_narrow`` and ``cut_idle`` pass on that RTL and also stop with mismatches on that copy (frame 3, x 0, y 0 and frame 4, x 0, y 0), so ``tail_clear`` was not added to ``design.json`` and the sign-off does not run it. In the default draw on ``242a9ee`` the ``cut_narrow`` part of its run catches mutant 15.
 
-.. list-table:: Default draw against ``patience``
+With the twenty runs of one test each that ``design.json`` listed at ``49213a0``, the mutant check did not start. The design check found 20 runs where the sign-off allows at most 12 (``The bench has twelve runs at most``), so the check stopped with an error before the first mutant, after 147 s. The tests were therefore joined into twelve runs (section Runs).
+
+On ``ac3f27c`` the configuration's ``patience`` was raised in copies of the configuration in the build folder, and the default draw was run again. The CPU limits of the proofs stayed at 20 s and 26 s, and the same eleven mutants survived with the same verdicts.
+
+.. list-table:: Default draw on ``ac3f27c`` against ``patience``
    :header-rows: 1
    :widths: 20 40 40
 
@@ -952,7 +982,7 @@ No value of ``patience`` decides a survivor, so ``signoff/natal_cnr.toml`` keeps
      - ``abc bmc3``, 40 steps
      - fails at step 1 on bit 0 of ``div_lanes_q`` in 41 s, as it must
 
-``make mutant-proofs`` therefore fails, and no survivor is proved by it. The must-fail run shows that the top finds a difference in a register. It has not been seen to find one at an output.
+``cnr_filter`` is the same in ``ac3f27c`` and ``242a9ee``, so these results stand for release 1.2. ``make mutant-proofs`` therefore fails, and no survivor is proved by it. The must-fail run shows that the top finds a difference in a register. It has not been seen to find one at an output.
 
 Not covered
 -----------
