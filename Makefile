@@ -485,9 +485,12 @@ SCHEDULE_CHECKER := tests/bench/cnr_schedule_check.sv tests/bench/cnr_job_check.
 bench_check = $(MAKE) --no-print-directory -f tools/bench.mk BENCH_DIR=$(BUILD)/tb BENCH_THREADS=$(THREADS) \
 	BENCH_CHECK_DIR=$(BENCH_CHECK)/$(2) BENCH_CHECK_RTL="$(3)" BENCH_CHECK_BINDS="$(4)" BENCH_CHECK_RUNS=$(5) $(1)
 
+# every run of design.json, and then the release's own runs that design.json joins into one
 $(BENCH_CHECK_RUNS): design.json
 	@mkdir -p $(BENCH_CHECK)
-	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+	@git show $(RELEASE_COMMIT):design.json | $(PYTHON) -c 'import json, sys; \
+		runs = json.load(open("design.json"))["bench"]["plusargs"]; release = json.load(sys.stdin)["bench"]["plusargs"]; \
+		print("\n".join(runs + [run for run in release if run not in runs]))' > $@
 
 # The release's own runs, which every later bench keeps: the grid writes are compared over these only,
 # since the runs added later send small frames and cut jobs, whose writes the recovery fix changed.

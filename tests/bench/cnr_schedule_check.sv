@@ -22,7 +22,10 @@
 //   cycle, or is written by it in the same cycle (the macro returns an unknown word then). A read of
 //   the column 0 copy (u_filter.copy_active_q) of a word that the current row has written is counted
 //   apart: only frames shorter than the accumulator's delay bring that about (three 1 x 1 frames),
-//   and the copy's words serve only a job without a row above after such frames.
+//   and the copy's words serve only a job without a row above after such frames. A job's late
+//   read fails when the job ends at its last step (u_filter.job_done), and is counted apart when an
+//   event or a reset replaces the job first (u_filter.job_cut), since the cut clears the datapath
+//   and the read reaches no cell; only frames below the legal size cut a job.
 // - Reset (pix_rst_n_sync low) forgets everything; no row is current until the next row_start.
 //
 // Figures printed at the end, on one line starting "CHECK schedule:":
@@ -44,7 +47,9 @@ module cnr_schedule_check (
   input logic       rd_parity,
   input logic [6:0] rd_addr,
   input logic       rd_grant,
-  input logic       rd_copy
+  input logic       rd_copy,
+  input logic       job_done,
+  input logic       job_cut
 );
 
   longint       cycle = 0;
@@ -71,12 +76,22 @@ module cnr_schedule_check (
   logic [9:0] lead_key = 0;
   longint copy_samples = 0;
   longint copy_behind = 0;
+  longint cut_behind = 0;
+  string  held [$];
   longint copy_min = -1;
   longint copy_cycle = 0;
   logic [9:0] copy_key = 0;
 
   function automatic string word_name(input logic [9:0] key);
     return $sformatf("slot %0d column %0d bin %0d (key %03h)", key[9:8], 2 * key[6:3] + key[7], key[2:0], key);
+  endfunction
+
+  function automatic void flush_held();
+    foreach (held[i]) begin
+      violations++;
+      $error("%s", held[i]);
+    end
+    held.delete();
   endfunction
 
   initial begin
@@ -88,6 +103,8 @@ module cnr_schedule_check (
   always @(posedge clk) begin
     logic [9:0] key;
     if (!rst_n) begin
+      cut_behind += held.size();
+      held.delete();
       row_known = 0;
       row_id++;
       written = '0;
@@ -112,16 +129,24 @@ module cnr_schedule_check (
             // serve only a job without a row above, so they are counted, not judged.
             copy_behind++;
           end else if (row_known && written[key]) begin
-            violations++;
-            $error("R1.1-A: filter read of %s at cycle %0d, after the accumulator's first write to it at cycle %0d in the raw row being accumulated (started at cycle %0d)",
-                   word_name(key), cycle, first_write[key], row_began);
+            held.push_back($sformatf("R1.1-A: filter read of %s at cycle %0d, after the accumulator's first write to it at cycle %0d in the raw row being accumulated (started at cycle %0d)",
+                                     word_name(key), cycle, first_write[key], row_began));
           end else if (row_known && p_valid[4] && p_row[4] == row_id && p_key[4] == key) begin
-            violations++;
-            $error("R1.1-A: filter read of %s at cycle %0d, in the cycle of the accumulator's first write to it in the raw row being accumulated (started at cycle %0d)",
-                   word_name(key), cycle, row_began);
+            held.push_back($sformatf("R1.1-A: filter read of %s at cycle %0d, in the cycle of the accumulator's first write to it in the raw row being accumulated (started at cycle %0d)",
+                                     word_name(key), cycle, row_began));
           end
           last_read[key] = cycle;
         end
+      end
+
+      // A late read fails once its job ends at its last step. A job that an event replaces
+      // first has its datapath cleared (R1.1-F), so its reads reach no cell, which only
+      // frames below the legal size bring about.
+      if (job_cut) begin
+        cut_behind += held.size();
+        held.delete();
+      end else if (job_done) begin
+        flush_held();
       end
 
       // the accumulator's write of this cycle, counted only for the row being accumulated
@@ -170,11 +195,13 @@ module cnr_schedule_check (
   end
 
   final begin
+    flush_held();
     $display("CHECK schedule: %0d reads checked, %0d of the slot being accumulated, %0d rows, %0d violations; lead %s; lead from a read before the row start %s",
              reads, reads_row_slot, rows, violations,
              (lead_min < 0) ? "none" : $sformatf("%0d cycles smallest of %0d (cycle %0d, %s)", lead_min, lead_samples, lead_cycle, word_name(lead_key)),
              (copy_min < 0) ? "none" : $sformatf("%0d cycles smallest of %0d (cycle %0d, %s)", copy_min, copy_samples, copy_cycle, word_name(copy_key)));
-    $display("CHECK schedule copy: %0d reads of the column 0 copy behind the accumulator", copy_behind);
+    $display("CHECK schedule apart: %0d reads of the column 0 copy behind the accumulator, %0d late reads by jobs that were then cut",
+             copy_behind, cut_behind);
   end
 
 endmodule
@@ -193,5 +220,7 @@ bind natal_cnr cnr_schedule_check u_schedule_check (
   .rd_parity (acc_rd_parity),
   .rd_addr   (acc_rd_addr),
   .rd_grant  (acc_rd_grant),
-  .rd_copy   (u_filter.copy_active_q)
+  .rd_copy   (u_filter.copy_active_q),
+  .job_done  (u_filter.job_done),
+  .job_cut   (u_filter.job_cut)
 );
