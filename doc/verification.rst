@@ -470,7 +470,7 @@ Schedule of the filter's reads (R1.1-A)
 
 ``cnr_schedule_check.sv`` fails with ``$error`` when the filter reads an accumulator word after the accumulator's first write to it in the raw row being accumulated. It keeps one bit per 10-bit key ``{slot, column parity, column / 2, bin}``, set by the accumulator's write (``u_splat``'s stage 4, ``a4_valid`` and ``a4_key``) and cleared all at once when ``row_start`` brings the first pixel of a new raw row or frame to the accumulator's input, and by reset. It keeps its own copy of stages 2 to 4, in which each pixel carries the row it belongs to, so the previous row's writes in the three cycles after ``row_start`` do not set bits of the new row. The copy must equal ``u_splat``'s stage 4 in every cycle, or the check stops with an error. A granted read (``rd_grant`` with ``rd_req``, for each slot named, at ``{slot, rd_parity, rd_addr}``) fails when its word's bit is set or the new row writes the word in the same cycle. At the end each run prints the reads checked and the smallest lead, in cycles, from a row job's read of a word (a read in the same row) to the new row's first write to it. ``make bench-schedule-test`` builds a copy of this RTL in the build folder with the row jobs started 400 cycles late (``tests/cases/schedule_late_job.py``) and passes only when the check fails on ``gap``.
 
-A read by the column 0 copy (``u_filter.copy_active_q``) of a word that the current row has written is counted apart and does not fail the check. The copy reads column 0 of a slot at the end of a line, and only frames shorter than the accumulator's 8-cycle delay (three 1 x 1 frames in a row) let it read a slot whose row the accumulator is still writing. After such frames the copy's words serve only a job without a row above. Each run prints the count on a line of its own (``CHECK schedule copy``). In the twenty runs of ``49213a0`` there is one such read, in ``cut_tiny``, and every other run counts none. The late-job copy still fails the check on ``gap``.
+A read by the column 0 copy (``u_filter.copy_active_q``) of a word that the current row has written is counted apart and does not fail the check. The copy reads column 0 of a slot at the end of a line, and only frames shorter than the accumulator's 8-cycle delay (three 1 x 1 frames in a row) let it read a slot whose row the accumulator is still writing. After such frames the copy's words serve only a job without a row above. A job's late read is held until the job ends at its last step (``u_filter.job_done``), and fails then. It is counted apart when an event or a reset replaces the job first (``u_filter.job_cut``), since the cut clears the datapath and the read reaches no cell, and only frames below the legal size cut a job. Each run prints both counts on a line of its own (``CHECK schedule apart``). In the sixteen runs of ``make bench-schedule`` at ``c17e3d6`` (the twelve of ``design.json`` and release 1.0.1's four that they join), the joined cut run counts one copy read and one late read of a cut job, and every other run counts none. That late read, a first tail's read of column 0 of the slot that the next 1 x 1 frame had begun, appeared only once the cut tests ran in one run, which changes the slot in which the burst starts. The late-job copy still fails the check on ``gap`` (``make bench-schedule-test``).
 
 Jobs of the filter (R1.1-B)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -598,7 +598,7 @@ Neither change alone makes a check fail, because the second buffer and the three
 What they do not check:
 
 * The stream is only the grid store's input. Cycles are ignored, so a filter that writes a column later, which changes what the slice reads in between, passes this check and is left to the bench's output compare. Jobs that write nothing (after a too-large frame), the clears of the slots and the read data are not compared, except through the cells of later rows. Equality is with release 1.0.1, not with the model.
-* The R1.1-A check does not check the opposite order, that a row job reads the completed row only after the accumulator's last write to it (DR-18, checked by the ``gap`` run's output), nor that the column 0 copy reads before ``row_start`` clears the column (its lead is only measured), nor that every word is read and cleared once. A read of the copy behind the accumulator is counted, not judged, and what the job after three 1 x 1 frames makes of such a word is left to the bench's output compare.
+* The R1.1-A check does not check the opposite order, that a row job reads the completed row only after the accumulator's last write to it (DR-18, checked by the ``gap`` run's output), nor that the column 0 copy reads before ``row_start`` clears the column (its lead is only measured), nor that every word is read and cleared once. A read of the copy behind the accumulator, and a late read of a job that is then cut, are counted, not judged, and what the jobs after such frames make of those words is left to the bench's output compare.
 * The twelve runs of release 1.0.1 cut no job. The tests of section Jobs cut by small frames do, and the job check counts those cuts as excused, since they fall in a small frame or the two after it. Their reads of the slots are checked like any other.
 * The checks see only the inputs of the bench's runs at six bins, in two states on the RTL. The lead and the spare cycles are the smallest these runs give, not a worst case found for legal input.
 
