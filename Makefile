@@ -340,6 +340,18 @@ release-figures-test:
 	fi
 	@test ! -f $(FIGURES_TEST)/figures.rst || { echo "$(FIGURES_TEST)/figures.rst was written on a bad input"; exit 1; }
 
+# two releases' figure tables side by side: COMPARE_BEFORE and COMPARE_AFTER are NAME=figures.csv
+COMPARE_TITLE ?= Two releases, by scripts/release_figures.py on each layout and its whole sign-off run
+COMPARE_OUT ?= $(FIGURES_DIR)/compare.rst
+COMPARE_FIGURES := scripts/release_compare_figures.txt
+
+.PHONY: release-compare
+release-compare:
+	@test -n "$(COMPARE_BEFORE)" -a -n "$(COMPARE_AFTER)" || { echo "COMPARE_BEFORE and COMPARE_AFTER must be NAME=figures.csv"; exit 1; }
+	@mkdir -p $(dir $(COMPARE_OUT))
+	@$(PYTHON) scripts/release_compare.py --before "$(COMPARE_BEFORE)" --after "$(COMPARE_AFTER)" --title "$(COMPARE_TITLE)" \
+		--out $(COMPARE_OUT) --figure-list $(COMPARE_FIGURES)
+
 # table of the spare-cell groups for the floorplan section of the specification
 SPARE_TABLE := runs/spare_cells.rst
 SPARE_RUN ?= $(shell git rev-parse --short HEAD)

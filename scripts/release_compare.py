@@ -46,6 +46,7 @@ def main():
     parser.add_argument("--before", required=True, help="NAME=figures.csv of the earlier release")
     parser.add_argument("--after", required=True, help="NAME=figures.csv of the later release")
     parser.add_argument("--figure", action="append", default=[], help="FIGURE=LABEL, in table order")
+    parser.add_argument("--figure-list", help="file of FIGURE=LABEL lines, in table order, after any --figure; # starts a comment")
     parser.add_argument("--title", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -56,6 +57,19 @@ def main():
         if not path:
             fail(f"'{option}' is not NAME=CSV")
         sides.append((name, read(path)))
+    if arguments.figure_list:
+        try:
+            with open(arguments.figure_list) as handle:
+                lines = handle.read().splitlines()
+        except OSError as error:
+            fail(f"{arguments.figure_list}: {error}")
+        for number, line in enumerate(lines, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            figure, equals, label = line.partition("=")
+            if not equals or not figure.strip() or " " in figure.strip() or not label.strip():
+                fail(f"{arguments.figure_list}:{number}: not FIGURE=LABEL: '{line}'")
+            arguments.figure.append(f"{figure.strip()}={label.strip()}")
     if not arguments.figure:
         fail("name at least one --figure")
 
