@@ -3,7 +3,7 @@ Integration notes
 
 Natal-CNR is one flat hard block, ``natal_cnr``, 269.784 x 170.370 um, hardened on ASAP7 at the aged slow corner. The SoC places it twice, once for each ISP pipe, from the same GDS, so both copies are identical and nothing in the block tells them apart. This page gives what the top level needs to place, supply, time, configure and test the two copies.
 
-The figures of the layout on this page come from the R18 layout of release 1.2, built from the RTL of ``965732c`` (a row start's clear of column 0 wins, R1.2-D) with the flow of ``1261ff0`` (ECO stage, spare cells, 6 ps of hold kept for flat timing at the top, 14 ps of setup kept by the ECO). Each synchronizer's first stage is a scan flop stitched in front of its own second stage (DR-25). The clock arrivals of the hand-off SDCs and the scan chains come from ``make views`` at ``965732c``, and the slack and clock figures from ``make quick-signoff``, which runs the sign-off's slack, electrical and clocks groups on the same layout. The whole sign-off of the R18 layout (R19) has not been run yet, so the power, the drop and the hold margin of the flow's extraction are still those of the R16 layout of release 1.1 (``e8232c1``), and say so. The tables of the model check, the hand-off SDC check and the insertion delay are given where they were measured, and say so.
+The figures of the layout on this page come from the R18 layout of release 1.2, built from the RTL of ``965732c`` (a row start's clear of column 0 wins, R1.2-D) with the flow of ``1261ff0`` (ECO stage, spare cells, 6 ps of hold kept for flat timing at the top, 14 ps of setup kept by the ECO). Each synchronizer's first stage is a scan flop stitched in front of its own second stage (DR-25). The clock arrivals of the hand-off SDCs and the scan chains come from ``make views`` at ``965732c``, and the slack and clock figures from ``make quick-signoff``, which runs the sign-off's slack, electrical and clocks groups on the same layout. The whole sign-off run R19 rebuilt the same layout from an empty build folder (the same DEF) and gives the power, the drop, the worst slacks and the hold margin of the flow's extraction. The tables of the model check, the hand-off SDC check and the insertion delay are given where they were measured, and say so.
 
 Views
 -----
@@ -285,7 +285,7 @@ The range is that of ``make views-check`` on the views of ``965732c`` in the fun
 
 The copies share no ``pix_clk`` path, so each is balanced only against its own pipe's neighbours. On the ring, where one copy's ``ring_out_*`` feeds the other's ``ring_in_*``, the downstream copy's ``ring_clk`` may arrive at most 68.8 ps later than the upstream copy's at ``FF``, plus the delay of the top's wires between them. The earliest ``ring_out_*`` (``ring_out_addr[2]``) leaves 99.1 ps after its clock pin, ``ring_in_data[31]`` needs its data 22.3 ps after its own, and 8 ps go to hold uncertainty, which leaves 68.8 ps. Where the top chains one copy's ``scan_out`` into the other's ``scan_in``, the same bound is 83.9 ps, since the earliest ``scan_out`` (``scan_out[4]``) leaves 216.3 ps after ``pix_clk`` and ``scan_in[2]`` needs its data 124.4 ps after its own. These arrivals are the flat timing of ``make views-check`` on the R18 layout (views of ``965732c``) at ``FF`` and 15 ps input transition, with the block's derates. At 40 ps both bounds are looser (74.6 and 90.6 ps). The bound does not cover ``scan_in[0]``, whose chain starts on ``ring_clk`` and which the check times against ``pix_clk`` only. Setup between the copies has more than 9 ns to spare.
 
-The block's worst hold slack is +10.8 ps at ``FF`` (``make quick-signoff`` on the R18 layout), from ``u_slice.cells_q4[63]`` into the scan input (``SI``) of ``u_slice.cells_q4[56]``, the same path in the functional and the shift mode. The flow keeps 6 ps of hold for flat timing at the top, which can take 4 to 6 ps inside a block on this kit. Hold repair before routing keeps 6 ps on estimated wires, and the ECO keeps 11 ps on extracted wires. Of these 11 ps, 6 ps are left for flat timing at the top and 5 ps cover the flow's extraction against the sign-off's. That part was measured on the R10 and R12 layouts and again on the R16 layout, where the flow read hold at most 3.7 ps better than the R16 sign-off at the endpoints under 40 ps of slack (``make slack-margin``). Flat timing at the top may take at most 10.8 ps of hold from the block. The top must be timed flat with ``natal_cnr.v`` and ``natal_cnr.spef`` of each copy before its own sign-off, because the edge that the top's tree delivers at the clock pin differs from the ``BUFx2`` edge of the block's sign-off and moves hold inside the block.
+The block's worst hold slack is +10.8 ps at ``FF`` (``make quick-signoff`` on the R18 layout and the whole sign-off R19 of the same layout), from ``u_slice.cells_q4[63]`` into the scan input (``SI``) of ``u_slice.cells_q4[56]``, the same path in the functional and the shift mode. The flow keeps 6 ps of hold for flat timing at the top, which can take 4 to 6 ps inside a block on this kit. Hold repair before routing keeps 6 ps on estimated wires, and the ECO keeps 11 ps on extracted wires. Of these 11 ps, 6 ps are left for flat timing at the top and 5 ps cover the flow's extraction against the sign-off's. That part was measured on the R10, R12 and R16 layouts and again on the release 1.2 layout, where the flow read hold at most 4.4 ps better than the R19 sign-off from extraction and 5.0 ps end to end at the endpoints under 40 ps of slack (``make slack-margin``), so the 5 ps are just enough there. Flat timing at the top may take at most 10.8 ps of hold from the block. The top must be timed flat with ``natal_cnr.v`` and ``natal_cnr.spef`` of each copy before its own sign-off, because the edge that the top's tree delivers at the clock pin differs from the ``BUFx2`` edge of the block's sign-off and moves hold inside the block.
 
 Resets
 ------
@@ -379,7 +379,7 @@ Shift runs both clocks in phase at 100 MHz with ``scan_en`` at 1, and ``scan_in`
 Power and drop
 --------------
 
-On the sign-off workload the block draws 115.1 mW at ``TT``, 93.0 mW of it the SRAM macros' (32.0 mW stated and 61.0 mW from their Liberty views, R16). The static drop at that power is 1.26% (8.8 mV) on VDD and 1.34% (9.4 mV) on VSS, against a limit of 3%, with the supply fed along every M9 strap (R16). The drop of the top's grid down to those straps comes on top of it.
+On the sign-off workload the block draws 114.8 mW at ``TT``, 93.0 mW of it the SRAM macros' (32.0 mW stated and 61.0 mW from their Liberty views, R19). The static drop at that power is 1.26% (8.8 mV) on VDD and 1.34% (9.4 mV) on VSS, against a limit of 3%, with the supply fed along every M9 strap (R19). The drop of the top's grid down to those straps comes on top of it.
 
 Estimates
 ---------
@@ -397,4 +397,4 @@ Aged libraries
 
 Every ``cell_rise``, ``cell_fall``, ``rise_transition`` and ``fall_transition`` table is multiplied by 1.08. The file and library names take ``SS_aged`` in place of ``SS``. Everything else is left as the kit has it: the setup, hold, recovery, removal and pulse width tables, the capacitances, the power and leakage, the table indices and the limits. The SRAM macros' views are not aged.
 
-The script stops with an error on any table that it cannot read whole, and then writes no stamp. After writing, it counts the scaled tables against the source, times an ``INVx1`` in OpenSTA on the stock and the aged library and requires a ratio of 1.08 within 0.002, and loads every aged library. ``make aged-libs-test`` runs it on a library whose table holds a broken number, and passes only when the script fails there, and the sign-off's faults check plants the same library in place of a good one. In the R12 sign-off at ``0f6fda0`` that fault made the script exit with status 1 and print ``not a number in a scaled table``, as it must.
+The script stops with an error on any table that it cannot read whole, and then writes no stamp. After writing, it counts the scaled tables against the source, times an ``INVx1`` in OpenSTA on the stock and the aged library and requires a ratio of 1.08 within 0.002, and loads every aged library. ``make aged-libs-test`` runs it on a library whose table holds a broken number, and passes only when the script fails there, and the sign-off's faults check plants the same library in place of a good one. In the R12 sign-off at ``0f6fda0`` and again in R19 that fault made the script exit with status 1 and print ``not a number in a scaled table``, as it must.

@@ -696,7 +696,7 @@ The tests do not check:
 Coverage and mutants
 --------------------
 
-The figures of release 1.1 come from the sign-off at commit ``10bc161``. The mutant check was run with ``--only mutants``, once with the default draw and once with ``--seed 2``. The figures of R12 (release 1.0.1) come from ``signoff run`` with ``--only design,bench,coverage,mutants`` at ``e1662b5``, whose RTL is that of ``a845e0d``. The mutant figures of release 1.2 come from the runs of section Survivors of release 1.2. Its line and branch coverage will come from the whole sign-off run R19, which has not ended.
+The figures of release 1.1 come from the sign-off at commit ``10bc161``. The mutant check was run with ``--only mutants``, once with the default draw and once with ``--seed 2``. The figures of R12 (release 1.0.1) come from ``signoff run`` with ``--only design,bench,coverage,mutants`` at ``e1662b5``, whose RTL is that of ``a845e0d``. The mutant figures of release 1.2 come from the runs of section Survivors of release 1.2. Its line and branch coverage comes from the whole sign-off run R19 (``df2f9ce``), whose default draw gave the same figures and survivors as that of ``242a9ee``.
 
 .. list-table::
    :header-rows: 1
@@ -707,11 +707,11 @@ The figures of release 1.1 come from the sign-off at commit ``10bc161``. The mut
      - Release 1.1, ``10bc161``
      - R12
    * - Lines
-     - R19, not yet known
+     - 98.8% (912 of 923, R19)
      - 98.8%
      - 98.8%
    * - Branches
-     - R19, not yet known
+     - 98.5% (329 of 334, R19)
      - 98.5%
      - 98.4%
    * - Mutants, default draw
@@ -725,7 +725,7 @@ The figures of release 1.1 come from the sign-off at commit ``10bc161``. The mut
 
 The default draw misses the sign-off's bar of 26 of 30 on the locked bench, so the mutant check fails at ``10bc161``. The draw of ``--seed 2`` passes. Four survivors of the two draws change the output under legal input that the twelve runs of release 1.0.1 do not send, and each now has a directed test (below). These tests are in a run of ``design.json``, so the sign-off counts them, and the figures of release 1.2 are made with them. Neither the design nor the draws were changed to remove a survivor.
 
-At R12 the lines and branches not reached were the blend's clamps of Cb and Cr below 0 and above 1023, which the arithmetic never reaches because the sliced value is at most 4092, and the branch of ``cnr_config`` that raises the request again when a pixel reset comes in the last phase of a commit. That list was not made again for release 1.1.
+At R12 the lines and branches not reached were the blend's clamps of Cb and Cr below 0 and above 1023, which the arithmetic never reaches because the sliced value is at most 4092, and the branch of ``cnr_config`` that raises the request again when a pixel reset comes in the last phase of a commit. That list was not made again for release 1.1. On release 1.2 (R19) the sign-off lists the same five branches not reached, and names four of the eleven lines not reached (the clamps of Cb, ``rtl/cnr_blend.sv`` lines 103 to 106). A merge of R19's coverage data by ``verilator_coverage`` finds the RTL lines that no run reached only in those clamps, in that ``cnr_config`` branch and in constant functions that the sign-off does not count (run record R19, section Coverage and mutants).
 
 Survivors of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
