@@ -300,6 +300,14 @@ The sign-off's guide for the bench is 40 s in all, and the runs miss it by about
      - ``242a9ee``
      - about 15
      - 75 s
+   * - twelve runs, sign-off's bench check of R19
+     - ``df2f9ce``
+     - about 14, beside three DRC draws
+     - 147 s
+   * - twelve runs, sign-off's bench check of R20
+     - ``5d77bf5``
+     - about 14, beside three DRC draws
+     - 170 s
 
 The sign-off's bench check at ``242a9ee`` passed with 16 of 16 items and noted ``the runs took 75 s in all; over 40 s makes gatesim and mutants slow``. The check before the ``--seed 2`` mutant draw noted 81 s.
 
