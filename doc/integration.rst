@@ -45,7 +45,7 @@ The functional models hold ``scan_en`` at 0, so it has no arc. The resets have a
 
 The shift models, at ``SS_aged`` and ``FF``, are written in the same way from the shift constraints, with ``scan_en`` held at 1 and the clocks of scan shift, so the top can time shift through them instead of flat. The shift constraints hold both resets inactive, so the resets have no arc in the shift models. The other port arcs equal those of the functional models on the R18 layout, because the scan multiplexer is inside each flop and ``scan_en`` has no arc in either mode. The clock pins differ in their minimum period and pulse width, and in the earliest insertion delay of the falling edge of ``pix_clk``, which is up to 0.27 ps longer in shift at ``SS_aged`` and 0.08 ps longer at ``FF``. The other insertion arcs are equal.
 
-``make views-check`` compares the models with flat timing of the routed block and its SPEF, one corner a session. Both sides take the block's output loads (4 fF, 10 fF on ``pix_out_*``), a delay of 0 at every port against its clock, and the same transition at every input, once 15 ps and once 40 ps. The check compares the setup and hold slack from every input, the latest and earliest arrival at every output, and the earliest and latest insertion delay of each clock edge, 370 figures per corner and transition. A difference over the tolerance is a fault of ``flow/timing_model.tcl``. The tolerance is 2 ps, about a fifth of the block's worst hold slack at ``FF`` (+10.8 ps on the R18 layout, ``make quick-signoff``) and 0.2% of the ``pix_clk`` period. ``make views-check-test`` shows the check failing on a model whose setup arc at ``pix_in_valid`` is 20 ps longer.
+``make views-check`` compares the models with flat timing of the routed block and its SPEF, one corner a session. Both sides take the block's output loads (4 fF, 10 fF on ``pix_out_*``), a delay of 0 at every port against its clock, and the same transition at every input, once 15 ps and once 40 ps. The check compares the setup and hold slack from every input, the latest and earliest arrival at every output, and the earliest and latest insertion delay of each clock edge, 370 figures per corner and transition. A difference over the tolerance is a fault of ``flow/timing_model.tcl``. The tolerance is 2 ps, about a fifth of the block's worst hold slack at ``FF`` (+10.8 ps on the R18 layout, ``make quick-signoff``) and 0.2% of the ``pix_clk`` period. ``make views-check-test`` shows the check failing on a model whose setup arc at ``pix_in_valid`` is 20 ps longer. Each model is written in a session of its own with the libraries of one corner loaded, because with several corners in one session the fast model can take the slow corner's clock-to-output and hide hold misses at the top. On the build of R19 (the same layout) ``make views-check`` passed again with every difference within 0.85 ps, and ``make handoff-sdc-check`` within 0.002 ps.
 
 The shift models are checked in the same way at both their corners, 368 figures per corner and transition, since the resets have no arc in shift. There both sides take the clocks, case analysis, port delays and exceptions of the shift constraints, with the port delays counted from the ideal clock edge. Maximum delays are left out on both sides, because they ignore the clock latency that the model's arcs count from the clock pin. Arcs that the shift constraints disable inside the block are missing from the model's tables already, so only the flat side disables them.
 
