@@ -733,12 +733,15 @@ bench-mutant-streams: bench-check-work-runs $(RELEASE_RUNS) $(LEGAL_FRAME_RUNS)
 # Sequential proofs that a survivor changes no output of its unit: the unit with the survivor against
 # the unit without it, every output and every register bit but those named after the unit in every
 # cycle, from all zeros and with every input free (tests/proofs/mutant_proof.py). A proof passes only
-# when the solver ends with PASS within PROOF_SECONDS. mutant-proofs-test must find a difference for a
-# survivor that small frames reach, with the bounded engine on the same miter.
+# when the solver ends with PASS within PROOF_SECONDS. mutant-proofs-test must find, with the bounded
+# engine, a difference in a register for a survivor that small frames reach (default-96, on the same
+# miter), and a difference at an output of the unit for a mutant that the bench catches (default-93,
+# with the unit's outputs alone asserted).
 PROOFS := $(BUILD)/proofs
 MUTANT_PROOFS := default-0:cnr_filter:done_round_q
 PROOF_SECONDS ?= 900
 PROOF_TEST := default-96:cnr_filter
+PROOF_OUTPUT_TEST := default-93:cnr_filter
 
 # $(call mutant_proof,CASE,ENGINE ARGUMENTS) writes and runs one proof and leaves its verdict in $$status
 mutant_proof = mutant=$$(echo $(1) | cut -d: -f1); unit=$$(echo $(1) | cut -d: -f2); \
@@ -762,6 +765,11 @@ mutant-proofs-test:
 	@$(call mutant_proof,$(PROOF_TEST),--engine bmc --depth 40); \
 	if [ "$$status" = FAIL ]; then echo "$$mutant: the miter fails, as it must"; \
 	else echo "$$mutant: $$status, but the miter must fail"; exit 1; fi
+	@$(call mutant_proof,$(PROOF_OUTPUT_TEST),--engine bmc --depth 30 --outputs-only); \
+	if [ "$$status" = FAIL ]; then echo "$$mutant: the miter fails at an output, as it must"; \
+		grep -o "failed assertion.*step [0-9]*" $$folder/sby.log | sed 's/.*proof_top.sv:\([0-9]*\).* step \([0-9]*\)/\1 \2/' \
+		| while read line step; do echo "  step $$step: $$(sed -n "$${line}p" $$folder/proof_top.sv | tr -s ' ')"; done; \
+	else echo "$$mutant: $$status, but the miter must fail at an output"; exit 1; fi
 
 # whole sign-off: the layout and its views from a clean checkout, the project's own checks and the sign-off command
 SIGNOFF_JOBS ?= 4

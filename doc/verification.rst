@@ -968,7 +968,7 @@ On ``ac3f27c`` the configuration's ``patience`` was raised in copies of the conf
 
 No value of ``patience`` decides a survivor, so ``signoff/natal_cnr.toml`` keeps 3.
 
-``make mutant-proofs`` builds a sequential proof of a survivor on its own unit (``tests/proofs/mutant_proof.py``). Both copies of the unit, with and without the survivor, are read from their RTL, their clock gates are taken as the enables they latch, and one top drives both with every input free from a start of all zeros. It asserts in every cycle that every output and every register bit are equal, except the bits of the registers that the survivor lets differ. A proof passes only when the solver ends with ``PASS`` within ``PROOF_SECONDS`` (900 s). ``make mutant-proofs-test`` runs the same top with a bounded search on ``default-96`` and passes only when it fails.
+``make mutant-proofs`` builds a sequential proof of a survivor on its own unit (``tests/proofs/mutant_proof.py``). Both copies of the unit, with and without the survivor, are read from their RTL, their clock gates are taken as the enables they latch, and one top drives both with every input free from a start of all zeros. It asserts in every cycle that every output and every register bit are equal, except the bits of the registers that the survivor lets differ. A proof passes only when the solver ends with ``PASS`` within ``PROOF_SECONDS`` (900 s). ``make mutant-proofs-test`` runs the same top with a bounded search twice and passes only when both fail: on ``default-96``, with every register bit asserted, and on ``default-93``, a mutant of the default draw that the bench catches (run ``sizes``), with only the unit's own outputs asserted (``--outputs-only``). ``default-93`` is inserted by hand as the draw names it: ``job_done`` at 0 in the logic of ``job_mid_q`` alone, so that the slot of a finished job's row stays where it was.
 
 .. list-table:: Proofs
    :header-rows: 1
@@ -989,8 +989,11 @@ No value of ``patience`` decides a survivor, so ``signoff/natal_cnr.toml`` keeps
    * - ``default-96``, ``cnr_filter`` (``mutant-proofs-test``)
      - ``abc bmc3``, 40 steps
      - fails at step 1 on bit 0 of ``div_lanes_q`` in 41 s, as it must
+   * - ``default-93``, ``cnr_filter``, outputs only (``mutant-proofs-test``)
+     - ``abc bmc3``, 30 steps
+     - fails at step 16 on the outputs ``rd_req`` and ``rd_clear`` in 26 s, as it must
 
-``cnr_filter`` is the same in ``ac3f27c`` and ``242a9ee``, so these results stand for release 1.2. ``make mutant-proofs`` therefore fails, and no survivor is proved by it. The must-fail run shows that the top finds a difference in a register. It has not been seen to find one at an output.
+``cnr_filter`` is the same in ``ac3f27c`` and ``242a9ee``, so these results stand for release 1.2. ``make mutant-proofs`` therefore fails, and no survivor is proved by it. The must-fail runs show that the top finds a difference in a register (``default-96``) and one at an output of the unit (``default-93``). The first output test tried, ``default-20`` (the constant of the last divider round changed), found no difference at an output within 28 steps in 900 s, since its first effect reaches the outputs only through the dividers' 42 cycles, so a mutant nearer the read port was taken. The figures in the table for both runs of ``make mutant-proofs-test`` are from the commit that adds the output test, run beside the DRC draws of the release 1.2 layout.
 
 Not covered
 -----------

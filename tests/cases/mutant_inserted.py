@@ -24,6 +24,11 @@ MUTANTS = {
     "default-15": ("rtl/natal_cnr.sv",
                    "    .tail_start (build_valid && build_tail),\n",
                    "    .tail_start (build_valid && !build_tail),\n"),
+    # caught by the bench (run sizes), so it changes an output: the proofs' must-fail run on an output
+    # (job_done at 0 in the logic of job_mid_q alone: the slot stays where a finished job left it)
+    "default-93": ("rtl/cnr_filter.sv",
+                   "      job_mid_q       <= job_down_q;\n",
+                   "      job_mid_q       <= job_mid_q;\n"),
     "default-21": ("rtl/cnr_splat.sv",
                    "(a2_valid && !a2_fwd1 && !a2_fwd2 && !a2_hit) ? a2_macro",
                    "(a2_valid && !a2_fwd2 && !a2_hit) ? a2_macro"),

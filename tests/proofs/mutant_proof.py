@@ -4,7 +4,7 @@
 The survivor is inserted by tests/cases/mutant_inserted.py into a copy of the RTL under FOLDER/src.
 FOLDER/NAME.sby reads the unit from both trees and drives both copies from one top, proof_top.sv,
 which asserts every output and every register bit equal in every cycle, but the bits of the
-registers named with --differs. Both copies start from all zeros and every input is free.
+registers named with --differs (with --outputs-only, the unit's own outputs alone). Both copies start from all zeros and every input is free.
 
 The solver has one clock, so each clock gate of the unit is replaced by the enable that it latches:
 a flop on the gated clock becomes a flop on clk that loads when ENA or SE was 1 in the cycle
@@ -124,7 +124,7 @@ def unit_ports(module):
     return [(name, port["direction"], len(port["bits"])) for name, port in module["ports"].items()]
 
 
-def proof_top(ports, holds, differs):
+def proof_top(ports, holds, differs, outputs_only):
     lines = ["module proof_top ("]
     inputs = [(name, width) for name, direction, width in ports if direction == "input"
               and name != "clk" and name not in holds]
@@ -152,6 +152,8 @@ def proof_top(ports, holds, differs):
         lines.append("")
     lines.append("  always @* begin")
     for name, direction, width in ports:
+        if outputs_only and name.startswith("state_"):
+            continue
         if direction == "output" and not any(name.startswith(f"state_{register}_") for register in differs):
             lines.append(f"    assert (gold_{name} == gate_{name});")
     lines.append("  end")
@@ -170,6 +172,8 @@ def main():
                         help="input held at a constant, as the sign-off holds scan_en")
     parser.add_argument("--differs", action="append", default=[], metavar="REGISTER",
                         help="register that the mutant lets differ, the only one whose equality is not asserted")
+    parser.add_argument("--outputs-only", action="store_true",
+                        help="assert only the unit's own outputs, not its register bits")
     parser.add_argument("folder", type=Path)
     arguments = parser.parse_args()
 
@@ -189,7 +193,7 @@ def main():
     holds = dict(item.split("=") for item in arguments.hold)
     gate_ports = {name for name, _, _ in unit_ports(gate_module)}
     ports = [port for port in ports if port[0] in gate_ports]
-    (folder / "proof_top.sv").write_text(proof_top(ports, holds, arguments.differs))
+    (folder / "proof_top.sv").write_text(proof_top(ports, holds, arguments.differs, arguments.outputs_only))
 
     script = (f"read_json {gold}\n"
               f"read_json {gate}\n"
