@@ -747,7 +747,7 @@ Every survivor of both draws was inserted by hand in a copy of the RTL in the bu
    * - Mutant
      - Answer
    * - 0: ``cnr_filter`` ``done_round_q[2]`` flips on every edge of the data clock without a load
-     - Hand run, equal. The output register reads ``done_round_q`` only with ``div_done_q``, six data-clock edges after the load, and the divider steps keep that clock running through all six, so the bit has flipped an even number of times. A cut or a reset clears ``div_done_q``. This holds under any input.
+     - Hand run, equal. The output register reads ``done_round_q`` only with ``div_done_q``, six data-clock edges after the load, and the divider steps keep that clock running through all six, so the bit has flipped an even number of times. A cut or a reset clears ``div_done_q``. By this reasoning, which is not a proof, no input reaches an output with it.
    * - 1: ``cnr_splat`` valid bit of column 31, bin 3 (one slot) cleared by the read of bin 7
      - Caught by ``+test=edge_column``, with the word in each of the three slots. The shared filter reads bins 0 to 5 only, so the word stays valid after its read, and the next raw row in that slot adds its sums to the old ones.
    * - 8: ``cnr_filter`` data clock gate with ``scan_en`` inverted
@@ -763,7 +763,7 @@ Every survivor of both draws was inserted by hand in a copy of the RTL in the bu
    * - 99 (control): ``cnr_splat`` ``flt_macro[5]`` at 1
      - Caught by ``+test=copy_window``. The filter is refused in every cycle in which the accumulator reads macro 5 (slot 2, odd column), whatever it asks for. The copy of column 0 at the end of a line needs 6 grants in the 9 cycles before the next raw row's first pixel clears column 0 of its slot, and the last nine pixels of a line in slot 2 can start six bins in an odd column. The copy then loses bins 3 to 5. The reason given for this mutant at R12 (its 101) missed the copy.
    * - 101 (control): ``cnr_input`` ``s1_acc_bin`` loaded in every cycle, not only with an accepted pixel
-     - Hand run, equal. The bin differs only in cycles without an accepted pixel, and it goes down the delay line with ``acc_valid`` at 0. Every reader of the accumulator's key qualifies it by the valid of its own stage. This holds under any input.
+     - Hand run, equal. The bin differs only in cycles without an accepted pixel, and it goes down the delay line with ``acc_valid`` at 0. Every reader of the accumulator's key qualifies it by the valid of its own stage. By this reasoning, which is not a proof, no input reaches an output with it.
    * - 110 (control): ``cnr_input`` ``frame_cols_q`` loaded also after the first line is found too large
      - Caught by ``+test=too_wide``. ``frame_cols_q`` is the low five bits of the cell column plus one, so in a frame too wide from its first line it wraps (1 for a frame of 4097 pixels at 128-pixel cells). That frame's tail jobs then read and clear only that many columns, so the words of its first line in the other columns stay valid. A row job clears only the columns of its own frame, so these words outlive a narrower frame, and a wider frame after it that takes raw row 0 or 1 in that slot adds its sums to them. The frame after that is sliced against a wrong grid. Tail jobs longer than a frame's first rows, which the sign-off suggested, cannot arise, because ``frame_cols_q`` never exceeds 32.
    * - 20 (``--seed 2``): ``cnr_splat`` bit 5 of the tag of cache entry 1 (bin 1) at 1 between writes
@@ -771,13 +771,13 @@ Every survivor of both draws was inserted by hand in a copy of the RTL in the bu
    * - 23 (``--seed 2``): ``cnr_filter`` datapath not cleared by a pixel reset (``!rst_n`` at 0 in ``flow_clear``)
      - Caught by ``+test=reset_in_job``. A pixel reset during a row job leaves a sum buffer taken and partly filled, and the first job after the reset fills it out of turn, as the copy cleared only by reset shows for cuts in section Jobs cut by small frames.
    * - 29 (``--seed 2``): ``cnr_filter`` ``job_use_down_q`` at 1 in the second tail job
-     - Hand run, equal. That job takes ``job_mid_q`` from ``job_down_q`` and leaves ``job_down_q`` as it was, so the row below names the centre slot, and a read of it returns the centre words, which is the edge replication that ``job_use_down_q`` at 0 selects. This holds under any input.
+     - Hand run, equal. That job takes ``job_mid_q`` from ``job_down_q`` and leaves ``job_down_q`` as it was, so the row below names the centre slot, and a read of it returns the centre words, which is the edge replication that ``job_use_down_q`` at 0 selects. By this reasoning, which is not a proof, no input reaches an output with it.
    * - 91 (``--seed 2``, control): ``cnr_filter`` ``div_write_q`` loaded while ``div_round_q`` is 0
      - Hand run. Every run passes the bench. In ``pix_reset`` and ``sizes`` the copy adds a write of grid row 31 (two in ``pix_reset`` and one in ``sizes``), which the job check counts as a write of no job. The other ten runs are equal and pass both checks. As for mutant 96, a column takes the write flag of the next column's buffer. The first tail job after a frame of one cell row has row 31 and writes nothing, and the second tail job writes row 0 right after it, so the first job's last column is written. Both runs send frames of one cell row, which the frame rules forbid, and no stored grid of one row is read at row 31. Under the frame rules only the tail jobs of a too-large frame write nothing. The job before them is a row job of that frame, which ends at least one cell row of lines before the frame does, or, in a frame too wide from its first line, the previous frame's second tail job, which ends within 2,772 cycles of that frame's start. The job after them is the next frame's first row job, which starts at that frame's raw row 2, as for mutant 96.
    * - 93 (``--seed 2``, control): ``cnr_filter`` ``g_buffer[1]`` also writes its top entry while the dividers empty it
-     - Hand run, equal. At six bins both branches shift by one entry. The dividers read only the head, and the entry written at the top needs six shifts to reach it, the last of which comes with the last round's load. This holds under any input at six bins.
+     - Hand run, equal. At six bins both branches shift by one entry. The dividers read only the head, and the entry written at the top needs six shifts to reach it, the last of which comes with the last round's load. By this reasoning, which is not a proof, no input at six bins reaches an output with it.
 
-No legal input reaches mutants 0, 8, 21, 23, 28, 96 and 101 of the default draw or 20, 29, 91 and 93 of ``--seed 2``. Mutants 0, 8, 29, 93 and 101 change no output under any input. Mutants 23, 28, 20 and 91 rest on the frame rules, 21 and 20 on the filter's margin for the read port, and 91 and 96 on the spacing of jobs of different frames.
+By the reasoning in the table, which is not a proof, no legal input reaches mutants 0, 8, 21, 23, 28, 96 and 101 of the default draw or 20, 29, 91 and 93 of ``--seed 2``, and mutants 0, 8, 29, 93 and 101 change no output under any input. Mutants 23, 28, 20 and 91 rest on the frame rules, 21 and 20 on the filter's margin for the read port, and 91 and 96 on the spacing of jobs of different frames.
 
 Directed tests
 ~~~~~~~~~~~~~~
@@ -900,7 +900,7 @@ Mutant 26 of ``--seed 2`` (``ac3f27c``'s 25, ``seed2-23``), the datapath not cle
      - Answer
    * - 0: ``cnr_filter`` ``done_round_q[2]`` flips on every edge of the data clock without a load (``default-0``)
      - undecided
-     - The output register reads ``done_round_q`` only with ``div_done_q``, six data-clock edges after the load, and the divider steps keep that clock running through all six, so the bit has flipped an even number of times. A cut or a reset clears ``div_done_q``. This holds under any input. ``make mutant-proofs`` has not decided it (below).
+     - The output register reads ``done_round_q`` only with ``div_done_q``, six data-clock edges after the load, and the divider steps keep that clock running through all six, so the bit has flipped an even number of times. A cut or a reset clears ``div_done_q``. By this reasoning, which is not a proof, no input reaches an output with it. ``make mutant-proofs`` has not decided it (below).
    * - 8: ``scan_en`` inverted at the filter's data clock gate (``default-8``)
      - difference with ``scan_en`` free
      - With ``scan_en`` at 0 the data clock runs in every cycle. The gate stops it only when no job is active and nothing is in flight, and every register on that clock has an enable of its own (``div_load``, ``div_done_q``, ``f3_valid``) or feeds a stage that its valid bit qualifies. With ``scan_en`` at 1 the clock is gated instead of forced on, which matters only to the scan chains of a netlist.
@@ -912,13 +912,13 @@ Mutant 26 of ``--seed 2`` (``ac3f27c``'s 25, ``seed2-23``), the datapath not cle
      - Lane 2 is off only when no pixel reaches a bin above 0, and it then computes the zero cell. Release 1.1's reason rested on the frame rules because a cut job left words of an earlier frame in the slots. A first tail now clears them, so the first legal frame after small frames builds its grid on clean slots, and the second, the first whose output is specified, is sliced against that grid.
    * - 31: ``cnr_input`` ``build_tap_side[1]`` inverted at the register's output (``default-28``)
      - difference in other registers
-     - The filter reads the bit 11 cycles after its load, an odd number, so it reads as loaded unless another load comes within 11 cycles. Within a frame loads are at least one cell row of lines apart. A second load within 11 cycles is therefore a start of frame, which raises an event of its own and replaces the job before it has run 11 steps. Every job has at least 14 steps (column 0 and the flush column), so the replaced job has sent nothing past column 0 to a sum buffer, and the cut clears the datapath. This holds under any input.
+     - The filter reads the bit 11 cycles after its load, an odd number, so it reads as loaded unless another load comes within 11 cycles. Within a frame loads are at least one cell row of lines apart. A second load within 11 cycles is therefore a start of frame, which raises an event of its own and replaces the job before it has run 11 steps. Every job has at least 14 steps (column 0 and the flush column), so the replaced job has sent nothing past column 0 to a sum buffer, and the cut clears the datapath. By this reasoning, which is not a proof, no input reaches an output with it.
    * - 96 (control): ``cnr_filter`` ``div_lanes_q`` loaded while ``div_round_q`` is 0 (``default-96``)
      - undecided
      - A column then takes lane 5 from the buffer of the next column in the 7 cycles between its last load and its quotients. Columns of one frame's jobs share their lanes. Jobs of two frames meet only where the first row job of a frame follows the second tail job of the frame before, which starts with the frame's raw row 2, at least 8,320 cycles after the tail jobs start, and the tail jobs need at most 2,772 cycles. A cut job leaves no column in the dividers, because the cut clears them. Sequences of small frames were not examined further.
    * - 101 (control): ``cnr_input`` ``s1_acc_bin`` loaded in every cycle (``default-101``)
      - difference in other registers
-     - The bin differs only in cycles without an accepted pixel, and it goes down the delay line with ``acc_valid`` at 0. Every reader of the accumulator's key qualifies it by the valid of its own stage, so the differences reach the macros' write address and data only while the write enable is 0. This holds under any input.
+     - The bin differs only in cycles without an accepted pixel, and it goes down the delay line with ``acc_valid`` at 0. Every reader of the accumulator's key qualifies it by the valid of its own stage, so the differences reach the macros' write address and data only while the write enable is 0. By this reasoning, which is not a proof, no input reaches an output with it.
    * - 110 (control): ``cnr_input`` ``frame_cols_q`` loaded also after the first line is found too large (``default-110``)
      - undecided
      - The mutant changes only the column count of a frame too wide from its first line, whose tail jobs write nothing. On release 1.1's RTL the wrapped count left words of the long line in the slots, and ``too_wide`` caught it there (section Directed tests). A first tail now clears every column from its flush column up in all three slots at its start, and the two tail jobs clear the columns below, so with the count of 1 that ``too_wide`` gives the slots are left clean as without the mutant, and the test passes on this RTL with it. Other wrapped counts were not examined.
@@ -935,13 +935,13 @@ Mutant 26 of ``--seed 2`` (``ac3f27c``'s 25, ``seed2-23``), the datapath not cle
      - Tag bit 5 is the low bit of the slot, so an entry of slot 0 reads as slot 1's and one of slot 2 names no slot. A false hit in slot 1 comes at the first touch of the word in a new raw row, when its valid bit is 0, so stage 3 does not take the entry. Entries of slots 0 and 2 never hit, which adds reads in the accumulator's own slot as for default mutant 24, within the read port's margin. The slots of a specified frame are clean, since a first tail clears them.
    * - 32: ``cnr_filter`` ``job_use_down_q`` at 1 in the second tail job (``seed2-29``)
      - undecided
-     - That job takes ``job_mid_q`` from ``job_down_q`` and leaves ``job_down_q`` as it was, so the row below names the centre slot, and a read of it returns the centre words, which is the edge replication that ``job_use_down_q`` at 0 selects. This holds under any input.
+     - That job takes ``job_mid_q`` from ``job_down_q`` and leaves ``job_down_q`` as it was, so the row below names the centre slot, and a read of it returns the centre words, which is the edge replication that ``job_use_down_q`` at 0 selects. By this reasoning, which is not a proof, no input reaches an output with it.
    * - 91 (control): ``cnr_filter`` ``div_write_q`` loaded while ``div_round_q`` is 0 (``seed2-91``)
      - undecided
      - As for default mutant 96, a column takes the write flag of the next column's buffer. Under the frame rules only the tail jobs of a too-large frame write nothing. The job before them is a row job of that frame, which ends at least one cell row of lines before the frame does, or, in a frame too wide from its first line, the previous frame's second tail job, which ends within 2,772 cycles of that frame's start. The job after them is the next frame's first row job, which starts at that frame's raw row 2. Frames of one cell row, which the frame rules forbid, add writes of grid row 31 (section Survivors of release 1.1). Sequences of small frames were not examined further.
    * - 93 (control): ``cnr_filter`` ``g_buffer[1]`` also writes its top entry while the dividers empty it (``seed2-93``)
      - undecided
-     - At six bins both branches shift by one entry. The dividers read only the head, and the entry written at the top needs six shifts to reach it, the last of which comes with the last round's load. This holds under any input at six bins.
+     - At six bins both branches shift by one entry. The dividers read only the head, and the entry written at the top needs six shifts to reach it, the last of which comes with the last round's load. By this reasoning, which is not a proof, no input at six bins reaches an output with it.
 
 ``+test=tail_clear`` sets 64-pixel cells and sends 256 x 193, 20 x 1 and two more frames of 256 x 193, so that the event of the one-line frame cuts the wide frame's first tail job in its second column. On the RTL of ``ac3f27c`` it passes in 1.6 s with 148,244 pixels compared, 16,384 of them with open chroma. On the copy with ``default-15`` it stops at frame 3, x 0, y 0 with Cb 585 and Cr 371 for 583 and 373. The tests ``cut_narrow`` and ``cut_idle`` pass on that RTL and also stop with mismatches on that copy (frame 3, x 0, y 0 and frame 4, x 0, y 0), so ``tail_clear`` was not added to ``design.json`` and the sign-off does not run it. In the default draw on ``242a9ee`` the ``cut_narrow`` part of its run catches mutant 15.
 
