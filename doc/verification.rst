@@ -968,6 +968,8 @@ On ``ac3f27c`` the configuration's ``patience`` was raised in copies of the conf
 
 No value of ``patience`` decides a survivor, so ``signoff/natal_cnr.toml`` keeps 3.
 
+The default draw was run again on the release 1.2 RTL and bench at ``af626ae`` with the sign-off's version 1.6d, once with the configuration's ``patience`` of 3 (``--only mutants -j 4``, 691 s) and once with 20 in a copy of the configuration in the build folder (``-j 1``, 2,136 s), both beside DRC draws. Both caught 25 of 30 and 17 of 20, with the survivors 0, 8, 24, 26 and 31 and 96, 101 and 110 of R19. In both the logs show the same limits: the proof of mutant 0 stops at its bound of 8 time frames with no difference found (``Reached limit on the number of timeframes (8)``), and its second search (PDR) stops at its CPU limit of 26 s. The proof of mutant 8 finds a difference at once on the network that is left after latch correspondence (``SATISFIABLE``), where the gate's enable and ``scan_en`` are free. Neither limit grows with ``patience``.
+
 ``make mutant-proofs`` builds a sequential proof of a survivor on its own unit (``tests/proofs/mutant_proof.py``). Both copies of the unit, with and without the survivor, are read from their RTL, their clock gates are taken as the enables they latch, and one top drives both with every input free from a start of all zeros. It asserts in every cycle that every output and every register bit are equal, except the bits of the registers that the survivor lets differ. A proof passes only when the solver ends with ``PASS`` within ``PROOF_SECONDS`` (900 s). ``make mutant-proofs-test`` runs the same top with a bounded search twice and passes only when both fail: on ``default-96``, with every register bit asserted, and on ``default-93``, a mutant of the default draw that the bench catches (run ``sizes``), with only the unit's own outputs asserted (``--outputs-only``). ``default-93`` is inserted by hand as the draw names it: ``job_done`` at 0 in the logic of ``job_mid_q`` alone, so that the slot of a finished job's row stays where it was.
 
 .. list-table:: Proofs

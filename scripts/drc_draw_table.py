@@ -8,7 +8,11 @@ import sys
 WINDOWS = 486
 DRAWN = 98
 NUMBERS = {4: "Four", 5: "Five", 6: "Six", 7: "Seven", 8: "Eight", 9: "Nine", 10: "Ten", 11: "Eleven",
-           12: "Twelve", 13: "Thirteen", 14: "Fourteen", 15: "Fifteen", 16: "Sixteen"}
+           12: "Twelve", 13: "Thirteen", 14: "Fourteen", 15: "Fifteen", 16: "Sixteen", 17: "Seventeen",
+           18: "Eighteen", 19: "Nineteen", 20: "Twenty"}
+NUMBERS.update({20 + n: f"Twenty-{word.lower()}" for n, word in
+                enumerate(("One", "Two", "Three", "Four", "Five", "Six", "Seven", "Eight", "Nine"), 1)})
+NUMBERS[30] = "Thirty"
 
 
 def fail(message):
