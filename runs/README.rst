@@ -193,5 +193,23 @@ Each row is one run of the flow or of synthesis that decided something. Slack is
      - 0
      - +10.8 (``FF``)
      - 38 gcell edges at global routing, all with free tracks; 0 router violations
-     - see R19
+     - see R19 (same DEF)
+     - 44,080 core
+   * - :doc:`r19_signoff`
+     - ``965732c``, flow at ``1261ff0``, run at ``df2f9ce``
+     - whole sign-off run, ``SIGNOFF OPEN`` (mutants); same DEF as R18 attempt g
+     - +18.9
+     - 0
+     - +10.8 (``FF``)
+     - as R18 (same DEF)
+     - 0 beyond a stock block's in 14 draws
+     - 44,080 core
+   * - :doc:`r20_release`
+     - ``965732c``, ``5d77bf5``
+     - release run from a clean checkout, ``SIGNOFF FAIL`` (mutants only)
+     - +18.9
+     - 0
+     - +10.8 (``FF``)
+     - as R19 (same DEF)
+     - 0 beyond a stock block's
      - 44,080 core
