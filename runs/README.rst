@@ -202,7 +202,7 @@ Each row is one run of the flow or of synthesis that decided something. Slack is
      - 0
      - +10.8 (``FF``)
      - as R18 (same DEF)
-     - 0 beyond a stock block's in 14 draws
+     - 0 beyond a stock block's in 30 draws
      - 44,080 core
    * - :doc:`r20_release`
      - ``965732c``, ``5d77bf5``
