@@ -50,7 +50,7 @@ In a fresh clone of ``5d77bf5`` with an empty build folder and an empty HOME, ``
 
 The release layout equals R19's: its final DEF has the same MD5 (``2f91dc4b25442fb9fcd089d332488d00``), so the DRC draws on R19's layout are draws on the release layout, and every figure of R19 holds for the release. The ``record`` check compared the run's 17 figures with R19's in ``runs/signoff.csv`` and passed. The default DRC draw of this run is the same draw as R19's.
 
-The ``lock`` check was not applicable in this run (``there is no ../shared/lock, so nothing was compared``), because the clone stood in a folder without the specification's lock beside it. The lock was compared by itself afterwards: ``signoff run signoff/natal_cnr.toml --only lock`` in another fresh clone of ``5d77bf5``, placed where the lock stands beside it, passed (2 of 2 items). R19 passed it too, on the same limits.
+The ``lock`` check was not applicable in this run (the check reported that it found no lock beside the checkout and compared nothing), because the clone stood in a folder without the specification's lock beside it. The lock was compared by itself afterwards: ``signoff run signoff/natal_cnr.toml --only lock`` in another fresh clone of ``5d77bf5``, placed where the lock stands beside it, passed (2 of 2 items). R19 passed it too, on the same limits.
 
 Not signed off
 --------------
