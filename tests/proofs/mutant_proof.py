@@ -4,7 +4,8 @@
 The survivor is inserted by tests/cases/mutant_inserted.py into a copy of the RTL under FOLDER/src.
 FOLDER/NAME.sby reads the unit from both trees and drives both copies from one top, proof_top.sv,
 which asserts every output and every register bit equal in every cycle, but the bits of the
-registers named with --differs (with --outputs-only, the unit's own outputs alone). Both copies start from all zeros and every input is free.
+registers named with --differs (with --outputs-only, the unit's own outputs alone). Both copies
+start from all zeros and every input is free.
 
 The solver has one clock, so each clock gate of the unit is replaced by the enable that it latches:
 a flop on the gated clock becomes a flop on clk that loads when ENA or SE was 1 in the cycle
