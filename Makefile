@@ -108,18 +108,50 @@ aged-libs-test:
 		$(call expect_failure,tests/cases/aging_SS_unparsed.lib,$(FLOW_BUILD)/aged-test/run.log,^ERROR: aging_SS_unparsed\.lib:[0-9]+ .*not a number); \
 	fi
 
-synth: aged-libs
-	$(call stage,synth,$(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl $(SLOW_CELL_LIBS),\
+# Netlist freeze: synthesis reads the RTL of SYNTH_RTL_COMMIT, from which the layout of release 1.2 was
+# built. A later change of the RTL that keeps its logic is not synthesized again: make equiv proves the
+# netlist equal to the RTL in rtl/, and make splat-equiv proves cnr_splat equal to the frozen unit. Only the
+# files in SYNTH_RTL_CHANGED may differ from the frozen ones; a change of the logic moves SYNTH_RTL_COMMIT.
+SYNTH_RTL_COMMIT := 5d77bf5
+SYNTH_RTL_CHANGED := rtl/cnr_splat.sv
+SYNTH_RTL_DIR := $(BUILD)/synth-rtl/$(SYNTH_RTL_COMMIT)
+SYNTH_RTL_SOURCES := $(addprefix $(SYNTH_RTL_DIR)/,$(RTL_SOURCES))
+
+$(SYNTH_RTL_DIR)/.extracted:
+	@rm -rf $(SYNTH_RTL_DIR) && mkdir -p $(SYNTH_RTL_DIR)
+	@git archive $(SYNTH_RTL_COMMIT) rtl | tar -x -C $(SYNTH_RTL_DIR)
+	@touch $@
+
+# $(call frozen_rtl_check,FOLDER) fails where a file of FOLDER outside SYNTH_RTL_CHANGED differs from the frozen RTL
+frozen_rtl_check = for file in $(filter-out $(SYNTH_RTL_CHANGED),$(RTL_SOURCES)); do cmp -s $(1)/$$file $(SYNTH_RTL_DIR)/$$file \
+	|| { echo "$$file differs from the frozen RTL of $(SYNTH_RTL_COMMIT): move SYNTH_RTL_COMMIT"; exit 1; }; done
+
+synth: aged-libs $(SYNTH_RTL_DIR)/.extracted
+	@$(call frozen_rtl_check,.)
+	$(call stage,synth,$(SYNTH_RTL_SOURCES) $(SDC_FILES) tools/synth.tcl $(SLOW_CELL_LIBS),\
 		$(LUMA_BINS) $(DONT_USE_CELLS) $(SYNTH_LEAK_PRICE) $(MAX_SLVT_SHARE),do-synth,$(NETLIST))
 
 do-synth:
-	@test -n "$(RTL_SOURCES)" || { echo "no RTL sources"; exit 1; }
-	@for file in $(RTL_SOURCES); do test -f $$file || { echo "$$file is missing"; exit 1; }; done
+	@test -n "$(SYNTH_RTL_SOURCES)" || { echo "no RTL sources"; exit 1; }
+	@for file in $(SYNTH_RTL_SOURCES); do test -f $$file || { echo "$$file is missing"; exit 1; }; done
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis of $(DESIGN_NAME), LUMA_BINS=$(LUMA_BINS), log in $(SYNTH_DIR)/synth.log"
 	@$(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/units.rpt
+
+# the freeze check must stop at a copy of the RTL with a line added to cnr_input
+.PHONY: synth-freeze-test
+synth-freeze-test: $(SYNTH_RTL_DIR)/.extracted
+	@rm -rf $(BUILD)/synth-freeze-test && mkdir -p $(BUILD)/synth-freeze-test && cp -r rtl $(BUILD)/synth-freeze-test/
+	@echo "// a line added" >> $(BUILD)/synth-freeze-test/rtl/cnr_input.sv
+	@if ($(call frozen_rtl_check,$(BUILD)/synth-freeze-test)) > $(BUILD)/synth-freeze-test/run.log 2>&1; then \
+		echo "the freeze check passed a changed cnr_input, but it must fail"; exit 1; \
+	else \
+		$(call expect_failure,rtl/cnr_input.sv with a line added,$(BUILD)/synth-freeze-test/run.log,^rtl/cnr_input.sv differs from the frozen RTL); \
+	fi
+	@$(call frozen_rtl_check,.)
+	@echo "the RTL in rtl/ differs from the frozen RTL only in $(SYNTH_RTL_CHANGED)"
 
 core-size: synth
 	@FLOW_LEFS="$(TECH_LEFS) $(MACRO_LEFS)" NETLIST=$(NETLIST) DESIGN_NAME=$(DESIGN_NAME) \
