@@ -803,6 +803,29 @@ mutant-proofs-test:
 		| while read line step; do echo "  step $$step: $$(sed -n "$${line}p" $$folder/proof_top.sv | tr -s ' ')"; done; \
 	else echo "$$mutant: $$status, but the miter must fail at an output"; exit 1; fi
 
+# The valid-bit update of cnr_splat was written again with whole-vector operations, so that the
+# bench runs faster. splat-equiv proves the unit equal to that of release 1.2 register for register;
+# splat-equiv-test runs the proof on a copy with the tail's column clear swapped, which must fail.
+SPLAT_GOLD_COMMIT := 5d77bf5
+SPLAT_EQUIV := $(BUILD)/splat-equiv
+# $(call splat_equiv,GATE,FOLDER) sets status to 0 where Yosys proves GATE equal to the gold unit
+splat_equiv = mkdir -p $(2) && git show $(SPLAT_GOLD_COMMIT):rtl/cnr_splat.sv > $(2)/gold.sv \
+	&& $(PYTHON) tests/proofs/unit_equiv.py --gold $(2)/gold.sv --gate $(1) $(2)/equiv.ys || exit 1; \
+	start=$$(date +%s); yosys -q -l $(2)/equiv.log $(2)/equiv.ys > /dev/null 2>&1; status=$$?; \
+	echo "$(1) against cnr_splat of $(SPLAT_GOLD_COMMIT): exit $$status in $$(( $$(date +%s) - start )) s, log in $(2)/equiv.log"
+
+.PHONY: splat-equiv splat-equiv-test
+splat-equiv:
+	@$(call splat_equiv,rtl/cnr_splat.sv,$(SPLAT_EQUIV)/rtl); \
+	grep -E "Of those cells|Equivalence successfully proven|unproven" $(SPLAT_EQUIV)/rtl/equiv.log; \
+	[ $$status -eq 0 ] && grep -q "Equivalence successfully proven" $(SPLAT_EQUIV)/rtl/equiv.log
+
+splat-equiv-test:
+	@$(PYTHON) tests/cases/splat_flush_swapped.py rtl/cnr_splat.sv $(SPLAT_EQUIV)/swapped/cnr_splat.sv || exit 1; \
+	$(call splat_equiv,$(SPLAT_EQUIV)/swapped/cnr_splat.sv,$(SPLAT_EQUIV)/swapped); \
+	if [ $$status -eq 0 ]; then echo "tests/cases/splat_flush_swapped.py: proven equal, but it must fail"; exit 1; fi; \
+	$(call expect_failure,tests/cases/splat_flush_swapped.py,$(SPLAT_EQUIV)/swapped/equiv.log,^ERROR: Found [0-9]+ unproven)
+
 # whole sign-off: the layout and its views from a clean checkout, the project's own checks and the sign-off command
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=

@@ -220,23 +220,28 @@ module cnr_splat (
     end
   end
 
+  // The words of one slot in key order: bit {parity, column[4:1], bin} of a slot's 256 follows
+  // past_flush of column {column[4:1], parity}.
+  logic [255:0] flush_slot;
+  logic [767:0] read_clear;
+
   always_comb begin
-    for (int k = 0; k < 768; k++) begin
-      // A write in the cycle of a row start belongs to an earlier row, since the new row's first
-      // write comes three cycles later, so the row start's clear wins. Three one-pixel frames in a
-      // row bring the same slot back within those three cycles.
-      word_restart[k] = row_start && (k[9:8] == acc_slot) && (k[7:3] == 5'd0);
-      word_set[k]     = a4_valid && (a4_key == 10'(k)) && !word_restart[k];
-      word_clear[k]   = word_restart[k];
-      if (past_flush[{k[6:3], k[7]}]) begin
-        word_clear[k] = 1'b1;
-      end
-      for (int s = 0; s < 3; s++) begin
-        if (rd_grant && rd_clear[s] && (10'(k) == {2'(s), rd_parity, rd_addr})) begin
-          word_clear[k] = 1'b1;
-        end
+    flush_slot = 256'd0;
+    for (int c = 0; c < 32; c++) begin
+      flush_slot[{c[0], c[4:1], 3'd0} +: 8] = {8{past_flush[c]}};
+    end
+    read_clear = 768'd0;
+    for (int s = 0; s < 3; s++) begin
+      if (rd_grant && rd_clear[s]) begin
+        read_clear = read_clear | (768'd1 << {2'(s), rd_parity, rd_addr});
       end
     end
+    // A write in the cycle of a row start belongs to an earlier row, since the new row's first
+    // write comes three cycles later, so the row start's clear wins. Three one-pixel frames in a
+    // row bring the same slot back within those three cycles.
+    word_restart = row_start ? (768'hff << {acc_slot, 8'd0}) : 768'd0;
+    word_set     = a4_valid ? ((768'd1 << a4_key) & ~word_restart) : 768'd0;
+    word_clear   = word_restart | {3{flush_slot}} | read_clear;
   end
 
   always_ff @(posedge clk) begin
