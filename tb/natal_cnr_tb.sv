@@ -677,8 +677,11 @@ module natal_cnr_tb;
     send_frame(frame_spec(130, 100, PATTERN_SWEEP));
   endtask
 
-  // a commit is launched and the pixel reset follows before the pixel domain can take it
-  task automatic reset_with_commit(int x, int y, int hold, logic [31:0] ctrl, frame_spec_t next);
+  // A commit is launched and a pixel reset follows before the pixel domain can take it: at pixel
+  // (x, y) of the frame being sent, or, with idle set, in idle cycles just before the commit
+  // reaches the pixel domain. The frame next follows the reset, and the commit must be done.
+  task automatic commit_across_reset(logic [31:0] ctrl, bit idle, int hold, int x, int y,
+                                     frame_spec_t next);
     cnr_flit_t got;
     bit        dropped;
     int        tag;
@@ -686,7 +689,8 @@ module natal_cnr_tb;
     tag = ring_push(CMD_WRITE, 4'h0, ADDR_CTRL, ctrl);
     fork
       begin
-        pixel_reset(hold, x, y, tag);
+        if (idle) idle_reset(hold, tag);
+        else pixel_reset(hold, x, y, tag);
         send_frame(next);
       end
       begin
@@ -696,6 +700,11 @@ module natal_cnr_tb;
         wait_commit();
       end
     join
+  endtask
+
+  // a commit is launched and the pixel reset follows before the pixel domain can take it
+  task automatic reset_with_commit(int x, int y, int hold, logic [31:0] ctrl, frame_spec_t next);
+    commit_across_reset(ctrl, 0, hold, x, y, next);
   endtask
 
   task automatic test_pixel_reset();
@@ -1250,23 +1259,7 @@ module natal_cnr_tb;
   // is launched before it and taken after it. The frame after the reset passes through, and
   // the next one starts with the committed configuration.
   task automatic reset_before(frame_spec_t next);
-    cnr_flit_t got;
-    bit        dropped;
-    int        tag;
-    commit_busy = 1;
-    tag = ring_push(CMD_WRITE, 4'h0, ADDR_CTRL, 32'h1);
-    fork
-      begin
-        idle_reset(6, tag);
-        send_frame(next);
-      end
-      begin
-        ring_wait(tag, got, dropped);
-        if (got.cmd != CMD_DONE) fail("commit launched before the pixel reset was refused");
-        commits_done++;
-        wait_commit();
-      end
-    join
+    commit_across_reset(32'h1, 1, 6, 0, 0, next);
   endtask
 
   // Frames below the legal size, as WIDTH:LINES items separated by commas. IDLE:N puts N idle
