@@ -793,15 +793,17 @@ mutant-proofs:
 	done; \
 	[ -z "$$failed" ] || { echo "proofs that did not pass:$$failed"; exit 1; }
 
-mutant-proofs-test:
-	@$(call mutant_proof,$(PROOF_TEST),--engine bmc --depth 40); \
-	if [ "$$status" = FAIL ]; then echo "$$mutant: the miter fails, as it must"; \
-	else echo "$$mutant: $$status, but the miter must fail"; exit 1; fi
-	@$(call mutant_proof,$(PROOF_OUTPUT_TEST),--engine bmc --depth 30 --outputs-only); \
-	if [ "$$status" = FAIL ]; then echo "$$mutant: the miter fails at an output, as it must"; \
+# $(call mutant_proof_fails,CASE,ENGINE ARGUMENTS,WHERE) passes only when the miter fails, and prints each
+# failed assertion's line of proof_top.sv with its step
+mutant_proof_fails = $(call mutant_proof,$(1),$(2)); \
+	if [ "$$status" = FAIL ]; then echo "$$mutant: the miter fails$(3), as it must"; \
 		grep -o "failed assertion.*step [0-9]*" $$folder/sby.log | sed 's/.*proof_top.sv:\([0-9]*\).* step \([0-9]*\)/\1 \2/' \
 		| while read line step; do echo "  step $$step: $$(sed -n "$${line}p" $$folder/proof_top.sv | tr -s ' ')"; done; \
-	else echo "$$mutant: $$status, but the miter must fail at an output"; exit 1; fi
+	else echo "$$mutant: $$status, but the miter must fail$(3)"; exit 1; fi
+
+mutant-proofs-test:
+	@$(call mutant_proof_fails,$(PROOF_TEST),--engine bmc --depth 40,)
+	@$(call mutant_proof_fails,$(PROOF_OUTPUT_TEST),--engine bmc --depth 30 --outputs-only, at an output)
 
 # The valid-bit update of cnr_splat was written again with whole-vector operations, so that the
 # bench runs faster. splat-equiv proves the unit equal to that of release 1.2 register for register;
