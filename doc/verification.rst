@@ -270,7 +270,7 @@ Every run ends ``BENCH PASS``. The runs that hold the tests of release 1.0.1 too
 Run time
 ~~~~~~~~
 
-The sign-off's guide for the bench is 40 s in all, and the runs miss it by about a factor of two. This is open.
+The sign-off's guide for the bench is 40 s in all. Up to release 1.2 (``5d77bf5``) the runs missed it by about a factor of two. Since ``d55e76e`` the valid bits of ``cnr_splat`` are updated in whole-vector operations, and the runs take about a third of the time (below).
 
 .. list-table:: Times of the bench in the two-state simulator
    :header-rows: 1
@@ -308,10 +308,34 @@ The sign-off's guide for the bench is 40 s in all, and the runs miss it by about
      - ``5d77bf5``
      - about 14, beside three DRC draws
      - 170 s
+   * - twelve runs, sign-off's bench check, RTL of ``5d77bf5``
+     - ``5d77bf5``
+     - about 2
+     - 75.5 s
+   * - twelve runs, sign-off's bench check, whole-vector valid bits
+     - ``d55e76e``
+     - about 2
+     - 24.7 s
+   * - twelve runs, sign-off's bench check before the mutant draw, whole-vector valid bits
+     - ``d55e76e``
+     - about 11, beside a layout run
+     - 23.1 s
+   * - twelve runs, sign-off's bench check of R21
+     - ``@R21_COMMIT@``
+     - @R21_LOAD@
+     - @R21_BENCH@
 
 The sign-off's bench check at ``242a9ee`` passed with 16 of 16 items and noted ``the runs took 75 s in all; over 40 s makes gatesim and mutants slow``. The check before the ``--seed 2`` mutant draw noted 81 s.
 
-Most of a run's time goes to the design and little to the bench. A profile of ``workload`` on the two-state build of ``965732c`` put about 70% of the samples in the design's valid-bit loop of ``cnr_splat``, which evaluates all 768 words at every rising edge of ``pix_clk`` whether or not a pixel is accepted. A scratch copy without the model and checks ran ``wide`` in the same 12.1 s as the bench. A bench whose checker looks up each frame's rules once a frame, instead of at every checked pixel, gained less than the spread between two runs of the same build, so it was not taken. The guide therefore needs a valid-bit update in ``cnr_splat`` that does not visit every word at every edge, which is a change of the RTL, or fewer pixel cycles. No test of release 1.0.1 was shortened, since every frame of those tests carries a check of its own. The new tests are short already: they use 64-pixel cells and legal frames with no more cell columns than their case needs, and the review's cases at their own sizes are left to ``make bench-recovery``.
+Most of a run's time goes to the design and little to the bench. A profile of ``workload`` on the two-state build of ``965732c`` put about 70% of the samples in the design's valid-bit loop of ``cnr_splat``, which evaluates all 768 words at every rising edge of ``pix_clk`` whether or not a pixel is accepted. A scratch copy without the model and checks ran ``wide`` in the same 12.1 s as the bench. A bench whose checker looks up each frame's rules once a frame, instead of at every checked pixel, gained less than the spread between two runs of the same build, so it was not taken. The guide therefore needed a valid-bit update in ``cnr_splat`` that does not visit every word at every edge, which is a change of the RTL, or fewer pixel cycles. No test of release 1.0.1 was shortened, since every frame of those tests carries a check of its own. The new tests are short already: they use 64-pixel cells and legal frames with no more cell columns than their case needs, and the review's cases at their own sizes are left to ``make bench-recovery``.
+
+The valid-bit update of ``d55e76e`` builds the set, the row start's clear, the first tail's clear past the flush column and the filter's read clears as 768-bit masks, by shifts of a one or of eight ones and by one spread of the 32 column flags over a slot's 256 words, where the RTL before visited the 768 words one by one. The logic is the same, shown in three ways:
+
+- ``make splat-equiv`` (``tests/proofs/unit_equiv.py``) reads ``cnr_splat`` of ``5d77bf5`` and of the working tree with the clock gate and the macro wrappers as black boxes, pairs their registers, outputs and internal nets by name, and proves every pair from the others with Yosys's ``equiv_simple``: 4,637 pairs proven, none left, in about 60 s. Equal registers give equal outputs and next states, so from reset the two units are equal in every cycle. ``make splat-equiv-test`` runs it on a copy whose tail clear swaps the two parts of the column number (``tests/cases/splat_flush_swapped.py``), and it stops with 720 pairs unproven, all bits of ``word_clear``. Both are in CI.
+- The sign-off's ``equiv`` check passed between this RTL and the netlists of R19 (synthesis and final), and ``make equiv`` proved R19's placed netlist equal to it.
+- The bench's twelve runs pass, and the mutant check's default draw on this RTL has the same five survivors, by place and change, as on ``5d77bf5`` (25 of 30).
+
+Synthesis does not read this RTL. It reads the RTL of ``5d77bf5``, extracted from the repository (``SYNTH_RTL_COMMIT`` in the Makefile), so the netlist and the layout stay those of R19: synthesis gives them again bit for bit. The synthesis tool draws its cells anew on any change of its input text, and on the new text the layout came out far from R19's (trial layouts in the R21 record). ``make synth`` stops when a file other than ``rtl/cnr_splat.sv`` differs from the frozen RTL, and ``make synth-freeze-test`` shows it stopping on a copy with one line added to ``cnr_input``. A change of the logic must move the frozen commit and lay the block out again.
 
 Frames just over one cell wide
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -990,7 +1014,7 @@ The default draw was run again on the release 1.2 RTL and bench at ``af626ae`` w
      - undecided, stopped after 600 s
    * - ``default-96``, ``cnr_filter`` (``mutant-proofs-test``)
      - ``abc bmc3``, 40 steps
-     - fails at step 1 on bit 0 of ``div_lanes_q`` in 41 s, as it must
+     - fails at step 11 on bit 0 of ``div_lanes_q`` in 41 s, as it must (the step was given as 1 here until the must-fail target printed it, at ``ef82761``, where the run took 36 s)
    * - ``default-93``, ``cnr_filter``, outputs only (``mutant-proofs-test``)
      - ``abc bmc3``, 30 steps
      - fails at step 16 on the outputs ``rd_req`` and ``rd_clear`` in 26 s, as it must
