@@ -7,12 +7,19 @@ import sys
 
 WINDOWS = 486
 DRAWN = 98
-NUMBERS = {4: "Four", 5: "Five", 6: "Six", 7: "Seven", 8: "Eight", 9: "Nine", 10: "Ten", 11: "Eleven",
-           12: "Twelve", 13: "Thirteen", 14: "Fourteen", 15: "Fifteen", 16: "Sixteen", 17: "Seventeen",
-           18: "Eighteen", 19: "Nineteen", 20: "Twenty"}
-NUMBERS.update({20 + n: f"Twenty-{word.lower()}" for n, word in
-                enumerate(("One", "Two", "Three", "Four", "Five", "Six", "Seven", "Eight", "Nine"), 1)})
-NUMBERS[30] = "Thirty"
+ONES = ("", "One", "Two", "Three", "Four", "Five", "Six", "Seven", "Eight", "Nine", "Ten", "Eleven", "Twelve",
+        "Thirteen", "Fourteen", "Fifteen", "Sixteen", "Seventeen", "Eighteen", "Nineteen")
+TENS = {2: "Twenty", 3: "Thirty", 4: "Forty"}
+
+
+def number_word(count):
+    """The count in words from two to forty-nine, else in figures."""
+    if 1 < count < 20:
+        return ONES[count]
+    tens, ones = divmod(count, 10)
+    if tens not in TENS:
+        return str(count)
+    return TENS[tens] + (f"-{ONES[ones].lower()}" if ones else "")
 
 
 def fail(message):
@@ -76,7 +83,7 @@ def main():
         lines += [f"   * - {seed}", f"     - {run}", f"     - {violations}", f"     - {stock:,}", f"     - {seconds:,} s"]
     verdict = "Every draw found no marker beyond a stock block's." if beyond == 0 else \
         f"The draws found {beyond} markers beyond a stock block's."
-    lines += ["", f"{NUMBERS.get(count, str(count))} draws are known on this layout. {verdict} If the draws are "
+    lines += ["", f"{number_word(count)} draws are known on this layout. {verdict} If the draws are "
               f"independent and uniform, the expected number of windows never drawn is {WINDOWS} x "
               f"({WINDOWS - DRAWN}/{WINDOWS})^{count}, about {undrawn:.0f}, so about {WINDOWS - undrawn:.0f} windows "
               f"({share}%) are expected to have been checked. This is an estimate: "
