@@ -213,3 +213,12 @@ Each row is one run of the flow or of synthesis that decided something. Slack is
      - as R19 (same DEF)
      - 0 beyond a stock block's
      - 44,080 core
+   * - :doc:`r21_signoff`
+     - RTL of ``d55e76e`` (netlist frozen at ``5d77bf5``), run at ``73411f7``
+     - whole sign-off run, ``SIGNOFF OPEN`` (mutants); same DEF as R19; bench 25.3 s; trial layouts T1 and T2 of the unfrozen RTL
+     - +18.9
+     - 0
+     - +10.8 (``FF``)
+     - as R19 (same DEF)
+     - as R19 (same DEF)
+     - 44,080 core
