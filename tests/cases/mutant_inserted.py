@@ -77,10 +77,10 @@ TAP_SIDE = [
     ("      build_tap_side   <= act_tap_side_q;\n", "      tap_side_register <= act_tap_side_q;\n"),
 ]
 
-# word of column 31, bin 3 cleared by the read of bin 7 of the same column
-CLEAR_KEY = ("if (rd_grant && rd_clear[s] && (10'(k) == {2'(s), rd_parity, rd_addr})) begin",
-             "if (rd_grant && rd_clear[s] && ((10'(k) ^ ((10'(k) == 10'({2'd{slot}, 8'b1_1111_011})) ? 10'd4 : 10'd0))\n"
-             "            == {2'(s), rd_parity, rd_addr})) begin")
+# word of column 31, bin 3 cleared by the read of bin 7 of the same column, instead of by its own
+CLEAR_KEY = ("        read_clear = read_clear | (768'd1 << {2'(s), rd_parity, rd_addr});\n      end\n    end\n",
+             "        read_clear = read_clear | (768'd1 << {2'(s), rd_parity, rd_addr});\n      end\n    end\n"
+             "    read_clear[10'({2'd{slot}, 8'b1_1111_011})] = read_clear[10'({2'd{slot}, 8'b1_1111_111})];\n")
 
 
 def changes(name):
