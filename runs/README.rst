@@ -222,3 +222,12 @@ Each row is one run of the flow or of synthesis that decided something. Slack is
      - as R19 (same DEF)
      - as R19 (same DEF)
      - 44,080 core
+   * - :doc:`r22_release`
+     - ``5ae2fc8`` (netlist frozen at ``5d77bf5``)
+     - release run from a clean checkout beside the lock, ``SIGNOFF FAIL`` (mutants only); lock and record passed; same DEF as R19; bench 14.7 s
+     - +18.9
+     - 0
+     - +10.8 (``FF``)
+     - as R19 (same DEF)
+     - as R19 (same DEF)
+     - 44,080 core
