@@ -806,23 +806,23 @@ mutant-proofs-test:
 	@$(call mutant_proof_fails,$(PROOF_OUTPUT_TEST),--engine bmc --depth 30 --outputs-only, at an output)
 
 # The valid-bit update of cnr_splat was written again with whole-vector operations, so that the
-# bench runs faster. splat-equiv proves the unit equal to that of release 1.2 register for register;
-# splat-equiv-test runs the proof on a copy with the tail's column clear swapped, which must fail.
-SPLAT_GOLD_COMMIT := 5d77bf5
+# bench runs faster. splat-equiv proves the unit equal to the frozen one that synthesis reads, register
+# for register; splat-equiv-test runs the proof on a copy with the tail's column clear swapped, which
+# must fail.
 SPLAT_EQUIV := $(BUILD)/splat-equiv
-# $(call splat_equiv,GATE,FOLDER) sets status to 0 where Yosys proves GATE equal to the gold unit
-splat_equiv = mkdir -p $(2) && git show $(SPLAT_GOLD_COMMIT):rtl/cnr_splat.sv > $(2)/gold.sv \
-	&& $(PYTHON) tests/proofs/unit_equiv.py --gold $(2)/gold.sv --gate $(1) $(2)/equiv.ys || exit 1; \
+# $(call splat_equiv,GATE,FOLDER) sets status to 0 where Yosys proves GATE equal to the frozen unit
+splat_equiv = mkdir -p $(2) && $(PYTHON) tests/proofs/unit_equiv.py --gold $(SYNTH_RTL_DIR)/rtl/cnr_splat.sv \
+		--gate $(1) $(2)/equiv.ys || exit 1; \
 	start=$$(date +%s); yosys -q -l $(2)/equiv.log $(2)/equiv.ys > /dev/null 2>&1; status=$$?; \
-	echo "$(1) against cnr_splat of $(SPLAT_GOLD_COMMIT): exit $$status in $$(( $$(date +%s) - start )) s, log in $(2)/equiv.log"
+	echo "$(1) against cnr_splat of $(SYNTH_RTL_COMMIT): exit $$status in $$(( $$(date +%s) - start )) s, log in $(2)/equiv.log"
 
 .PHONY: splat-equiv splat-equiv-test
-splat-equiv:
+splat-equiv: $(SYNTH_RTL_DIR)/.extracted
 	@$(call splat_equiv,rtl/cnr_splat.sv,$(SPLAT_EQUIV)/rtl); \
 	grep -E "Of those cells|Equivalence successfully proven|unproven" $(SPLAT_EQUIV)/rtl/equiv.log; \
 	[ $$status -eq 0 ] && grep -q "Equivalence successfully proven" $(SPLAT_EQUIV)/rtl/equiv.log
 
-splat-equiv-test:
+splat-equiv-test: $(SYNTH_RTL_DIR)/.extracted
 	@$(PYTHON) tests/cases/splat_flush_swapped.py rtl/cnr_splat.sv $(SPLAT_EQUIV)/swapped/cnr_splat.sv || exit 1; \
 	$(call splat_equiv,$(SPLAT_EQUIV)/swapped/cnr_splat.sv,$(SPLAT_EQUIV)/swapped); \
 	if [ $$status -eq 0 ]; then echo "tests/cases/splat_flush_swapped.py: proven equal, but it must fail"; exit 1; fi; \
