@@ -30,7 +30,7 @@ The bench keeps its own copy of each reset synchronizer, so a domain is taken to
 Changes since release 1.0.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bench and model of release 1.0.1 (commit ``d0109a9``) were locked until release 1.2. Every test and every check of that bench stays, and every test of its twelve runs is still run. The diff of ``tb/`` and ``model/`` against ``d0109a9`` (``git diff --stat d0109a9 242a9ee -- tb model``) removes and loosens no check:
+The bench and model of release 1.0.1 (commit ``d0109a9``) were locked until release 1.2. Every test and every check of that bench stays, and every test of its twelve runs is still run. The diff of ``tb/`` and ``model/`` against ``d0109a9`` (``git diff --numstat d0109a9 HEAD -- tb model``, read at ``73330c8``) removes and loosens no check:
 
 .. list-table::
    :header-rows: 1
@@ -49,9 +49,9 @@ The bench and model of release 1.0.1 (commit ``d0109a9``) were locked until rele
      - 1
      - ``PATTERN_COLUMN_EDGES``, which gains a comma because three patterns follow it, so the other patterns keep their values
    * - ``tb/natal_cnr_tb.sv``
-     - 327
-     - 19
-     - the three lines of the watchdog's limit, now given by ``part_limit_us()`` with the same values for each test and summed over the tests of a run, and the ``case`` that starts the test (16 lines), now in ``run_part()`` with the same entries and the same failure on an unknown name
+     - 323
+     - 22
+     - the three lines of the watchdog's limit, now given by ``part_limit_us()`` with the same values for each test and summed over the tests of a run; the ``case`` that starts the test (16 lines), now in ``run_part()`` with the same entries and the same failure on an unknown name; and the comment, the header and the ``pixel_reset`` call of ``reset_with_commit`` (3 lines), whose fork is now ``commit_across_reset`` (``9cd6f9d``), shared with the recovery cases and called with the same arguments, the comment and header standing again below it
 
 The model's ``too_small()`` is the only changed check. A frame cut short by a start of frame is now measured as far as it came, the columns its first line reached and every line it began, as the design measures it, and counts as below the legal size, so the chroma of the frame after it is open. No run of release 1.0.1 cuts a frame short in this way. Before the runs were joined (``081d4a1``), the bench and model of ``d0109a9`` and those of the bench then in use gave the same pixel cycles, the same checked, sliced and open pixels and ``BENCH PASS`` on each of the twelve runs of release 1.0.1, built with the RTL of ``ac3f27c``. The bench's new lines add the tests of release 1.2, the check that the frames they name are exact, their patterns, and runs of several tests in turn (section Runs).
 
