@@ -270,7 +270,7 @@ Every run ends ``BENCH PASS``. The runs that hold the tests of release 1.0.1 too
 Run time
 ~~~~~~~~
 
-The sign-off's guide for the bench is 40 s in all. Up to release 1.2 (``5d77bf5``) the runs missed it by about a factor of two. Since ``d55e76e`` the valid bits of ``cnr_splat`` are updated in whole-vector operations, and the runs take about a third of the time (below).
+The sign-off's guide for the bench is 40 s in all. Up to ``5d77bf5``, the first candidate of release 1.2, the runs missed it by about a factor of two. Since ``d55e76e`` the valid bits of ``cnr_splat`` are updated in whole-vector operations, and the runs take about a third of the time (below).
 
 .. list-table:: Times of the bench in the two-state simulator
    :header-rows: 1
