@@ -1020,6 +1020,9 @@ The default draw was run again on the release 1.2 RTL and bench at ``af626ae`` w
    * - ``default-0``, ``cnr_filter``, outputs only, clock toggled by the solver
      - ``abc pdr`` after latch and signal correspondence
      - undecided, stopped after 600 s
+   * - ``default-0``, ``cnr_filter``, ``done_round_q`` free (``make mutant-proofs PROOF_SECONDS=5400`` at ``39729fa``)
+     - ``abc pdr``
+     - undecided, stopped after 5,400 s in frame 9, with 2,772 of the miter's outputs proved and others timing out in each pass
    * - ``default-96``, ``cnr_filter`` (``mutant-proofs-test``)
      - ``abc bmc3``, 40 steps
      - fails at step 11 on bit 0 of ``div_lanes_q`` in 41 s, as it must (the step was given as 1 here until the must-fail target printed it, at ``ef82761``, where the run took 36 s)
