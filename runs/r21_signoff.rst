@@ -121,3 +121,8 @@ Before the netlist was frozen, the RTL with the new valid-bit update was laid ou
      - +14.27 ps
 
 In T1 and T2 sizing alone left the placement's worst path at -162.4 ps and -159.6 ps, where R19's left -9.8 ps, at the slice cache's word registers (``current_lo`` in T1, ``prefetch`` in T2). After T2's repair the path into ``prefetch[1][78]`` still ran from ``line_row_parity`` through 14 buffers and inverters of its select's tree. T1 ran at ``THREADS=8`` and T2 at ``THREADS=6``; the flow repeats exactly only at a fixed count, so T2 at eight threads may differ. T1 misses release 1.2's bound of 1.36 and T2 only just meets it, with 6% more cells and 2.7% more area than R19. Since the logic is the same, the frozen netlist was kept instead, and the RTL's change is proved against it (verification page, section Run time). Neither trial layout was signed off, and their pictures were not kept.
+
+.. image:: img/r18_routed.png
+   :width: 480
+
+The picture is that of R18 attempt g, drawn from the same DEF as this run's.
