@@ -84,6 +84,11 @@ define stage
 	fi
 endef
 
+# $(call extract_commit,COMMIT,PATHS,FOLDER) writes PATHS as they are in COMMIT into FOLDER, afresh, and
+# marks it with FOLDER/.extracted. git archive keeps the commit's times, so a build of the copy is not
+# remade by a new extraction.
+extract_commit = rm -rf $(3) && mkdir -p $(3) && git archive $(1) $(2) | tar -x -C $(3) && touch $(3)/.extracted
+
 # $(call expect_failure,CASE,LOG,PATTERN) shows the lines of LOG that match PATTERN and fails if there are
 # none, so that a run on a bad input counts only when it failed for the reason that the case was made for
 expect_failure = grep -E -e "$(3)" $(2) | sed "s|^|$(1): |" | grep . \
@@ -118,9 +123,7 @@ SYNTH_RTL_DIR := $(BUILD)/synth-rtl/$(SYNTH_RTL_COMMIT)
 SYNTH_RTL_SOURCES := $(addprefix $(SYNTH_RTL_DIR)/,$(RTL_SOURCES))
 
 $(SYNTH_RTL_DIR)/.extracted:
-	@rm -rf $(SYNTH_RTL_DIR) && mkdir -p $(SYNTH_RTL_DIR)
-	@git archive $(SYNTH_RTL_COMMIT) rtl | tar -x -C $(SYNTH_RTL_DIR)
-	@touch $@
+	@$(call extract_commit,$(SYNTH_RTL_COMMIT),rtl,$(SYNTH_RTL_DIR))
 
 # $(call frozen_rtl_check,FOLDER) fails where a file of FOLDER outside SYNTH_RTL_CHANGED differs from the frozen RTL
 frozen_rtl_check = for file in $(filter-out $(SYNTH_RTL_CHANGED),$(RTL_SOURCES)); do cmp -s $(1)/$$file $(SYNTH_RTL_DIR)/$$file \
@@ -545,11 +548,8 @@ $(RELEASE_RUNS): design.json
 	@git show $(RELEASE_COMMIT):design.json \
 		| $(PYTHON) -c 'import json, sys; print("\n".join(json.load(sys.stdin)["bench"]["plusargs"]))' > $@
 
-# git archive keeps the commit's times, so the release build is not remade by a new copy
 $(RELEASE_SRC)/.extracted:
-	@rm -rf $(RELEASE_SRC) && mkdir -p $(RELEASE_SRC)
-	@git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_SRC)
-	@touch $@
+	@$(call extract_commit,$(RELEASE_COMMIT),rtl,$(RELEASE_SRC))
 
 .PHONY: bench-check-release-runs bench-check-work-runs bench-stream bench-schedule bench-stream-test bench-schedule-test bench-jobs-test
 bench-check-release-runs: $(RELEASE_SRC)/.extracted $(RELEASE_RUNS)
@@ -685,9 +685,7 @@ must_fail = log=$(RUN_TEST)/$(1)/logs/test=$(3).log; \
 	fi
 
 $(UNFIXED_SRC)/.extracted:
-	@rm -rf $(UNFIXED_SRC) && mkdir -p $(UNFIXED_SRC)
-	@git archive $(UNFIXED_COMMIT) design.json rtl | tar -x -C $(UNFIXED_SRC)
-	@touch $@
+	@$(call extract_commit,$(UNFIXED_COMMIT),design.json rtl,$(UNFIXED_SRC))
 
 .PHONY: bench-runs-test
 bench-runs-test: $(UNFIXED_SRC)/.extracted
