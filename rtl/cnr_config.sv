@@ -44,10 +44,19 @@ module cnr_config #(
   logic [4:0] stage_conf_shift_q;
   logic [7:0] stage_strength_q;
 
+  // commit registers, ring domain: the staging registers as the last commit took them
+  logic       commit_cell_large_q;
+  logic [9:0] commit_bin_offset_q;
+  logic [3:0] commit_bin_log2_q;
+  logic [2:0] commit_tap_side_q;
+  logic [4:0] commit_conf_shift_q;
+  logic [7:0] commit_strength_q;
+  logic       commit_clear_q;
+
   // commit handshake
-  logic commit_req_q;
-  logic commit_tail_q;
-  logic commit_clear_q;
+  logic       commit_req_q;
+  logic       commit_tail_q;
+  logic [2:0] commit_watch_q;
   logic commit_req_pix;
   logic commit_ack_q;
   logic commit_ack_ring;
@@ -201,26 +210,50 @@ module cnr_config #(
     end
   end
 
+  // commit registers
+  // loaded only at the edge that raises the request, from staging, which no write can change
+  // while a commit is pending, and not reset, so that a ring reset cannot change them while the
+  // pixel side may still take the request
+  always_ff @(posedge ring_clk) begin
+    if (commit_start) begin
+      commit_cell_large_q <= stage_cell_large_q;
+      commit_bin_offset_q <= stage_bin_offset_q;
+      commit_bin_log2_q   <= stage_bin_log2_q;
+      commit_tap_side_q   <= stage_tap_side_q;
+      commit_conf_shift_q <= stage_conf_shift_q;
+      commit_strength_q   <= stage_strength_q;
+      commit_clear_q      <= reg_wdata[1];
+    end
+  end
+
   // commit request, ring side
-  // the tail state covers the time from dropping the request to seeing the
-  // acknowledge fall. A pixel reset seen then has cleared the shadow that was
-  // just copied, so the request is raised again and the commit applies after it.
+  // The tail state covers the time from dropping the request to seeing the acknowledge fall, and
+  // the watch the COMMIT_WATCH edges after it. PIX_IN_RESET reaches this side up to seven ring
+  // edges after a pixel reset starts, so a reset that starts before the tail ends, or up to three
+  // ring cycles after, is seen in one of them. It has cleared the shadow that was copied, so the
+  // request is raised again and the commit registers are taken after the reset.
+  localparam logic [2:0] COMMIT_WATCH = 3'd7;
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n_sync) begin
       commit_req_q   <= 1'b0;
       commit_tail_q  <= 1'b0;
-      commit_clear_q <= 1'b0;
+      commit_watch_q <= 3'd0;
     end else if (commit_start) begin
       commit_req_q   <= 1'b1;
-      commit_clear_q <= reg_wdata[1];
-    end else if (commit_tail_q && pix_in_reset) begin
-      commit_req_q  <= 1'b1;
-      commit_tail_q <= 1'b0;
+      commit_watch_q <= 3'd0;
+    end else if ((commit_tail_q || commit_watch_q != 3'd0) && pix_in_reset) begin
+      commit_req_q   <= 1'b1;
+      commit_tail_q  <= 1'b0;
+      commit_watch_q <= 3'd0;
     end else if (commit_req_q && commit_ack_ring && !pix_in_reset) begin
       commit_req_q  <= 1'b0;
       commit_tail_q <= 1'b1;
     end else if (commit_tail_q && !commit_ack_ring) begin
-      commit_tail_q <= 1'b0;
+      commit_tail_q  <= 1'b0;
+      commit_watch_q <= COMMIT_WATCH;
+    end else if (commit_watch_q != 3'd0) begin
+      commit_watch_q <= commit_watch_q - 3'd1;
     end
   end
 
@@ -241,12 +274,12 @@ module cnr_config #(
       commit_ack_q   <= commit_req_pix;
       clear_errors_q <= commit_take && commit_clear_q;
       if (commit_take) begin
-        shadow_cell_large_q <= stage_cell_large_q;
-        shadow_bin_offset_q <= stage_bin_offset_q;
-        shadow_bin_log2_q   <= stage_bin_log2_q;
-        shadow_tap_side_q   <= stage_tap_side_q;
-        shadow_conf_shift_q <= stage_conf_shift_q;
-        shadow_strength_q   <= stage_strength_q;
+        shadow_cell_large_q <= commit_cell_large_q;
+        shadow_bin_offset_q <= commit_bin_offset_q;
+        shadow_bin_log2_q   <= commit_bin_log2_q;
+        shadow_tap_side_q   <= commit_tap_side_q;
+        shadow_conf_shift_q <= commit_conf_shift_q;
+        shadow_strength_q   <= commit_strength_q;
       end
     end
   end
