@@ -113,12 +113,12 @@ aged-libs-test:
 		$(call expect_failure,tests/cases/aging_SS_unparsed.lib,$(FLOW_BUILD)/aged-test/run.log,^ERROR: aging_SS_unparsed\.lib:[0-9]+ .*not a number); \
 	fi
 
-# Netlist freeze: synthesis reads the RTL of SYNTH_RTL_COMMIT, from which the layout of release 1.2 was
-# built. A later change of the RTL that keeps its logic is not synthesized again: make equiv proves the
-# netlist equal to the RTL in rtl/, and make splat-equiv proves cnr_splat equal to the frozen unit. Only the
-# files in SYNTH_RTL_CHANGED may differ from the frozen ones; a change of the logic moves SYNTH_RTL_COMMIT.
-SYNTH_RTL_COMMIT := 5d77bf5
-SYNTH_RTL_CHANGED := rtl/cnr_splat.sv
+# Netlist freeze: synthesis reads the RTL of SYNTH_RTL_COMMIT, from which the layout was built. A later
+# change of the RTL that keeps its logic is not synthesized again: make equiv proves the netlist equal to
+# the RTL in rtl/. Only the files in SYNTH_RTL_CHANGED may differ from the frozen ones; a change of the
+# logic moves SYNTH_RTL_COMMIT and lays the block out again.
+SYNTH_RTL_COMMIT := 1bfe5bc
+SYNTH_RTL_CHANGED :=
 SYNTH_RTL_DIR := $(BUILD)/synth-rtl/$(SYNTH_RTL_COMMIT)
 SYNTH_RTL_SOURCES := $(addprefix $(SYNTH_RTL_DIR)/,$(RTL_SOURCES))
 
@@ -154,7 +154,7 @@ synth-freeze-test: $(SYNTH_RTL_DIR)/.extracted
 		$(call expect_failure,rtl/cnr_input.sv with a line added,$(BUILD)/synth-freeze-test/run.log,^rtl/cnr_input.sv differs from the frozen RTL); \
 	fi
 	@$(call frozen_rtl_check,.)
-	@echo "the RTL in rtl/ differs from the frozen RTL only in $(SYNTH_RTL_CHANGED)"
+	@echo "the RTL in rtl/ differs from the frozen RTL of $(SYNTH_RTL_COMMIT) only in: $(or $(SYNTH_RTL_CHANGED),no file)"
 
 core-size: synth
 	@FLOW_LEFS="$(TECH_LEFS) $(MACRO_LEFS)" NETLIST=$(NETLIST) DESIGN_NAME=$(DESIGN_NAME) \
@@ -804,23 +804,28 @@ mutant-proofs-test:
 	@$(call mutant_proof_fails,$(PROOF_OUTPUT_TEST),--engine bmc --depth 30 --outputs-only, at an output)
 
 # The valid-bit update of cnr_splat was written again with whole-vector operations, so that the
-# bench runs faster. splat-equiv proves the unit equal to the frozen one that synthesis reads, register
-# for register; splat-equiv-test runs the proof on a copy with the tail's column clear swapped, which
-# must fail.
+# bench runs faster. splat-equiv proves the unit equal to that of 5d77bf5, whose loop over the words
+# the rewrite replaced, register for register; splat-equiv-test runs the proof on a copy with the
+# tail's column clear swapped, which must fail.
+SPLAT_GOLD_COMMIT := 5d77bf5
+SPLAT_GOLD_DIR := $(BUILD)/splat-gold/$(SPLAT_GOLD_COMMIT)
 SPLAT_EQUIV := $(BUILD)/splat-equiv
+
+$(SPLAT_GOLD_DIR)/.extracted:
+	@$(call extract_commit,$(SPLAT_GOLD_COMMIT),rtl/cnr_splat.sv,$(SPLAT_GOLD_DIR))
 # $(call splat_equiv,GATE,FOLDER) sets status to 0 where Yosys proves GATE equal to the frozen unit
-splat_equiv = mkdir -p $(2) && $(PYTHON) tests/proofs/unit_equiv.py --gold $(SYNTH_RTL_DIR)/rtl/cnr_splat.sv \
+splat_equiv = mkdir -p $(2) && $(PYTHON) tests/proofs/unit_equiv.py --gold $(SPLAT_GOLD_DIR)/rtl/cnr_splat.sv \
 		--gate $(1) $(2)/equiv.ys || exit 1; \
 	start=$$(date +%s); yosys -q -l $(2)/equiv.log $(2)/equiv.ys > /dev/null 2>&1; status=$$?; \
-	echo "$(1) against cnr_splat of $(SYNTH_RTL_COMMIT): exit $$status in $$(( $$(date +%s) - start )) s, log in $(2)/equiv.log"
+	echo "$(1) against cnr_splat of $(SPLAT_GOLD_COMMIT): exit $$status in $$(( $$(date +%s) - start )) s, log in $(2)/equiv.log"
 
 .PHONY: splat-equiv splat-equiv-test
-splat-equiv: $(SYNTH_RTL_DIR)/.extracted
+splat-equiv: $(SPLAT_GOLD_DIR)/.extracted
 	@$(call splat_equiv,rtl/cnr_splat.sv,$(SPLAT_EQUIV)/rtl); \
 	grep -E "Of those cells|Equivalence successfully proven|unproven" $(SPLAT_EQUIV)/rtl/equiv.log; \
 	[ $$status -eq 0 ] && grep -q "Equivalence successfully proven" $(SPLAT_EQUIV)/rtl/equiv.log
 
-splat-equiv-test: $(SYNTH_RTL_DIR)/.extracted
+splat-equiv-test: $(SPLAT_GOLD_DIR)/.extracted
 	@$(PYTHON) tests/cases/splat_flush_swapped.py rtl/cnr_splat.sv $(SPLAT_EQUIV)/swapped/cnr_splat.sv || exit 1; \
 	$(call splat_equiv,$(SPLAT_EQUIV)/swapped/cnr_splat.sv,$(SPLAT_EQUIV)/swapped); \
 	if [ $$status -eq 0 ]; then echo "tests/cases/splat_flush_swapped.py: proven equal, but it must fail"; exit 1; fi; \
