@@ -145,6 +145,8 @@ BENCH_CHECK_RTL ?= $(BENCH_RTL)
 BENCH_CHECK_BINDS ?=
 BENCH_CHECK_RUNS ?= $(BENCH_RUN_LIST)
 BENCH_CHECK_JOBS ?= $(BENCH_THREADS)
+# further options of the build, such as -GBINS=8 for the bench's bin count
+BENCH_CHECK_FLAGS ?=
 BENCH_CHECK_SOURCES = $(filter %_pkg.sv,$(BENCH_TB)) $(BENCH_MODELS) tb/ICGx4_ASAP7_75t_R.sv \
 	$(BENCH_CHECK_RTL) $(BENCH_CHECK_BINDS) $(filter-out %_pkg.sv,$(BENCH_TB))
 BENCH_CHECK_BIN = $(BENCH_CHECK_DIR)/obj/$(BENCH_TOP)
@@ -154,7 +156,7 @@ BENCH_CHECK_BIN = $(BENCH_CHECK_DIR)/obj/$(BENCH_TOP)
 $(BENCH_CHECK_BIN): $(BENCH_CHECK_SOURCES) design.json
 	@mkdir -p $(BENCH_CHECK_DIR)/obj
 	@echo "building $(BENCH_CHECK_DIR) (log in $(BENCH_CHECK_DIR)/build.log)"
-	@verilator $(BENCH_FLAGS) --Mdir $(BENCH_CHECK_DIR)/obj -o $(BENCH_TOP) $(BENCH_CHECK_SOURCES) \
+	@verilator $(BENCH_FLAGS) $(BENCH_CHECK_FLAGS) --Mdir $(BENCH_CHECK_DIR)/obj -o $(BENCH_TOP) $(BENCH_CHECK_SOURCES) \
 		> $(BENCH_CHECK_DIR)/build.log 2>&1 || (tail -n 40 $(BENCH_CHECK_DIR)/build.log; exit 1)
 
 bench-check-build: $(BENCH_CHECK_BIN)
