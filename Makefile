@@ -724,6 +724,61 @@ bench-recovery-test: $(UNFIXED_SRC)/.extracted
 		BENCH_RECOVERY_BIN=$(RUN_TEST)/unfixed/obj/natal_cnr_tb BENCH_RECOVERY_LOGS=$(RUN_TEST)/unfixed/recovery \
 		BENCH_RECOVERY_EXPECT=fail bench-recovery
 
+# Commit handshake runs, outside the sign-off runs (interface, Where requests meet): late_reset, a pixel
+# reset in the last ring cycles of a commit, and ring_reset_take, a ring reset that enters as the pixel
+# domain leaves its reset with the request up, both with the commit crossing check bound in
+# (tests/bench/cnr_commit_copy_check.sv), at six and eight bins. bench-commit-test runs them on the RTL
+# of UNMENDED_COMMIT, whose shadow copies the staging registers: there late_reset must stop with a
+# mismatch and the crossing check must report a changed copy in ring_reset_take.
+COMMIT_CHECK := $(BENCH_CHECK)/commit
+COMMIT_RUNS := late_reset ring_reset_take
+COMMIT_BINS := 6 8
+COMMIT_COPY_CHECK := tests/bench/cnr_commit_copy_check.sv
+UNMENDED_COMMIT := 1b3901d
+UNMENDED_SRC := $(COMMIT_CHECK)/unmended/src
+
+$(UNMENDED_SRC)/.extracted:
+	@$(call extract_commit,$(UNMENDED_COMMIT),rtl,$(UNMENDED_SRC))
+
+# $(call commit_runs,SIDE,RTL FOLDER,BIND FILE) copies the RTL at each bin count and runs both tests
+commit_runs = for bins in $(COMMIT_BINS); do \
+	folder=$(COMMIT_CHECK)/$(1)/bins$$bins; mkdir -p $$folder/src/rtl; \
+	for file in $(RTL_SOURCES); do cmp -s $(2)/$$file $$folder/src/$$file || cp -p $(2)/$$file $$folder/src/$$file; done; \
+	sed "s/parameter int LUMA_BINS = 6/parameter int LUMA_BINS = $$bins/" $(2)/rtl/natal_cnr.sv > $$folder/natal_cnr.sv.new; \
+	grep -q "LUMA_BINS = $$bins" $$folder/natal_cnr.sv.new || { echo "no LUMA_BINS default to set"; exit 1; }; \
+	cmp -s $$folder/natal_cnr.sv.new $$folder/src/rtl/natal_cnr.sv || mv $$folder/natal_cnr.sv.new $$folder/src/rtl/natal_cnr.sv; \
+	printf '+test=%s\n' $(COMMIT_RUNS) > $$folder/runs.txt; \
+	$(MAKE) --no-print-directory -f tools/bench.mk BENCH_DIR=$(BUILD)/tb BENCH_THREADS=$(THREADS) BENCH_CHECK_DIR=$$folder \
+		BENCH_CHECK_RTL="$(addprefix $$folder/src/,$(RTL_SOURCES))" BENCH_CHECK_BINDS="$(COMMIT_COPY_CHECK) $(3)" \
+		BENCH_CHECK_RUNS=$$folder/runs.txt BENCH_CHECK_FLAGS=-GBINS=$$bins bench-check-run || exit 1; \
+	done
+# $(call commit_log,SIDE) sets log, bench (the bench's last line) and copy (the check's figures) for $$bins and $$test
+commit_log = log=$(COMMIT_CHECK)/$(1)/bins$$bins/logs/test=$$test.log; \
+	bench=$$(grep -v -e '^- ' -e '^CHECK ' $$log | tail -n 1); \
+	copy=$$(grep -E "^CHECK commit copy: [0-9]+ takes" $$log | sed 's/^CHECK commit copy: //'); \
+	[ -n "$$copy" ] || copy="no figures of the crossing check"
+
+.PHONY: bench-commit bench-commit-test
+bench-commit:
+	@$(call commit_runs,mended,.,tests/bench/cnr_commit_copy_bind.sv)
+	@failed=0; for bins in $(COMMIT_BINS); do for test in $(COMMIT_RUNS); do \
+		$(call commit_log,mended); echo "$$bins bins, $$test: $$bench; crossing check $$copy"; \
+		{ [ "$$(cat $${log%.log}.rc)" = 0 ] && [ "$$bench" = "BENCH PASS" ] \
+			&& echo "$$copy" | grep -q -E "^[1-9][0-9]* takes, 0 changed$$"; } || failed=1; \
+	done; done; exit $$failed
+
+bench-commit-test: $(UNMENDED_SRC)/.extracted
+	@$(call commit_runs,unmended,$(UNMENDED_SRC),tests/bench/cnr_commit_copy_bind_staging.sv)
+	@for bins in $(COMMIT_BINS); do \
+		test=late_reset; $(call commit_log,unmended); \
+		grep -m 1 -E "^MISMATCH" $$log | sed "s|^|RTL of $(UNMENDED_COMMIT), $$bins bins, $$test: |" | grep . \
+			|| { echo "RTL of $(UNMENDED_COMMIT), $$bins bins, $$test: no mismatch, but it must fail"; exit 1; }; \
+		test=ring_reset_take; $(call commit_log,unmended); \
+		echo "RTL of $(UNMENDED_COMMIT), $$bins bins, $$test: crossing check $$copy"; \
+		echo "$$copy" | grep -q -E "^[0-9]+ takes, [1-9][0-9]* changed$$" \
+			|| { echo "RTL of $(UNMENDED_COMMIT), $$bins bins, $$test: no changed copy, but the check must fail"; exit 1; }; \
+	done
+
 # Survivors of the sign-off's mutant draws that no legal input reaches. Each is inserted by hand in a
 # copy of this RTL in the build folder and run through every run of the bench with the stream monitor
 # and both schedule checks bound in. Every run must pass the bench, and both checks and the grid writes

@@ -352,6 +352,17 @@ package cnr_model_pkg;
     bit          commit_taken;
     realtime     taken_time;
 
+    // A pixel reset keeps the last commit when it starts while the commit's request is up and not yet
+    // taken, or by keep_until, which the ring side moves to 3 ring_clk cycles after each read that
+    // shows COMMIT_PENDING 1 (interface, Where requests meet). One that starts after free_after keeps
+    // nothing. A reset between the two is one whose outcome the interface leaves open, and the bench
+    // must not send it: reset_note says so.
+    realtime     keep_until;
+    realtime     free_after;
+    bit          retake;
+    realtime     retake_time;
+    string       reset_note;
+
     cnr_status_t history [$];
 
     function new(int bin_count);
@@ -360,6 +371,11 @@ package cnr_model_pkg;
       commit_cfg     = default_cfg();
       commit_clear   = 0;
       taken_time     = 0;
+      keep_until     = -1.0e9;
+      free_after     = -1.0e9;
+      retake         = 0;
+      retake_time    = 0;
+      reset_note     = "";
       reset(0);
     endfunction
 
@@ -398,6 +414,18 @@ package cnr_model_pkg;
       commit_taken = 0;
       in_reset     = 1;
       record(now);
+    endfunction
+
+    // the first edge of a pixel reset
+    function void reset_started(realtime now);
+      if ((commit_request && !commit_taken) || now <= keep_until) begin
+        commit_request = 1;
+        retake         = 1;
+        retake_time    = now;
+      end else if (now < free_after) begin
+        reset_note = $sformatf("pixel reset at %0.3f ns, after the keep window of the last commit (to %0.3f ns) and before %0.3f ns: the interface leaves open whether it keeps the commit",
+                               now, keep_until, free_after);
+      end
     endfunction
 
     function void ring_request(bit request, cnr_cfg_t cfg, bit clear);
@@ -444,6 +472,7 @@ package cnr_model_pkg;
       out.chroma_known = 1;
 
       if (domain_reset) begin
+        if (!in_reset) reset_started(now);
         reset(now);
         return out;
       end
@@ -491,6 +520,7 @@ package cnr_model_pkg;
         shadow       = commit_cfg;
         commit_taken = 1;
         taken_time   = now;
+        retake       = 0;
         if (commit_clear) err_size = 0;
       end
 
@@ -526,6 +556,10 @@ package cnr_model_pkg;
       if (pending) pending_end = $realtime;
       pending     = 0;
       pixel.ring_request(0, staging, 0);
+      // the ring reset drops the request and ends the watch for pixel resets
+      pixel.retake     = 0;
+      pixel.keep_until = -1.0e9;
+      pixel.free_after = $realtime;
     endfunction
 
     function logic [31:0] id_value();
@@ -565,9 +599,14 @@ package cnr_model_pkg;
       endcase
     endfunction
 
+    // ring cycles after a kept pixel reset starts in which COMMIT_PENDING may still read 0, before the
+    // ring side sees PIX_IN_RESET and raises the request again
+    localparam int RETAKE_CYCLES = 5;
+
     // 1 surely pending, 0 surely not, 2 either
     function int pending_state(realtime sampled);
       if (!pending) return 0;
+      if (pixel.retake) return (sampled <= pixel.retake_time + RETAKE_CYCLES * period_ns) ? 2 : 1;
       if (!pixel.commit_taken) return 1;
       if (sampled < pixel.taken_time + 2 * period_ns) return 1;
       return 2;
@@ -636,13 +675,17 @@ package cnr_model_pkg;
     endfunction
 
     function void start_commit(logic [31:0] data);
-      pending = 1;
+      pending          = 1;
+      pixel.free_after = 1.0e18;
       pixel.ring_request(1, staging, data[1]);
     endfunction
 
+    // a read of 0 while a kept pixel reset has not yet raised the request again ends nothing
     function void commit_seen_done();
-      pending     = 0;
-      pending_end = $realtime;
+      if (pixel.retake) return;
+      pending          = 0;
+      pending_end      = $realtime;
+      pixel.free_after = $realtime + 8 * period_ns;
       pixel.ring_request(0, staging, 0);
     endfunction
 
@@ -654,6 +697,12 @@ package cnr_model_pkg;
       bit is_done, is_refused;
 
       note = "";
+      if (pixel.retake) pending = 1;
+      if (in.valid && in.hop == 0 && got.valid === 1'b1 && got.cmd === CMD_DONE &&
+          ((in.addr == ADDR_CTRL && got.data[0] === 1'b1) ||
+           (in.addr == ADDR_STATUS && in.cmd == CMD_READ && got.data[2] === 1'b1)) &&
+          sampled + 3 * period_ns > pixel.keep_until)
+        pixel.keep_until = sampled + 3 * period_ns;
       if (!in.valid) begin
         note = "idle";
         return got == '0;

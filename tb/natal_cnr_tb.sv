@@ -6,7 +6,7 @@ module natal_cnr_tb;
   import cnr_model_pkg::*;
   import cnr_stim_pkg::*;
 
-  localparam int  BINS         = 6;
+  parameter  int  BINS         = 6;
   localparam real RING_PERIOD  = 20.0;
   localparam real RING_PHASE   = 3.217;
   localparam int  REPORT_LIMIT = 20;
@@ -215,6 +215,10 @@ module natal_cnr_tb;
     eol_last_edge = !domain_reset && in.valid && in.eol;
 
     slot.prediction   = pixel_model.step(in, domain_reset, $realtime);
+    if (pixel_model.reset_note != "") begin
+      fail(pixel_model.reset_note);
+      pixel_model.reset_note = "";
+    end
     slot.in       = in;
     slot.filtered = slot.prediction.sliced;
     slot.frame   = drive_frame;
@@ -764,6 +768,106 @@ module natal_cnr_tb;
       fail($sformatf("FRAME_COUNT %0d after the reset, expected 1", status[31:16]));
     commit_now(fourth);
     send_frame(frame_spec(129, 20, PATTERN_SCENE));
+  endtask
+
+  // Commit and pixel reset (interface, Where requests meet): a commit is written and answered done,
+  // and pix_rst_n goes low OFFSET ring periods after the ring edge that samples it, while COMMIT_PENDING
+  // reads 1, for HOLD ring periods. CTRL is read back to back meanwhile. Once the commit has been taken
+  // again, two frames must use the committed settings: the first builds the grid and the second is
+  // sliced with it.
+  task automatic late_reset(real offset, int hold, cnr_cfg_t cfg, pattern_t second);
+    cnr_flit_t got;
+    bit        dropped;
+    bit        released;
+    int        tag;
+    realtime   commit_edge;
+    stage(cfg);
+    commit_busy = 1;
+    released    = 0;
+    tag = ring_push(CMD_WRITE, 4'h0, ADDR_CTRL, 32'h1);
+    fork
+      begin
+        while (ring_launched_tag < tag) @(ring_launch);
+        commit_edge = ring_drive_time + RING_PERIOD / 2;
+        #(commit_edge + offset * RING_PERIOD - $realtime);
+        pix_rst_n = 0;
+        #(hold * RING_PERIOD);
+        pix_rst_n = 1;
+        released = 1;
+      end
+      begin
+        ring_wait(tag, got, dropped);
+        if (got.cmd != CMD_DONE) fail($sformatf("commit before the reset at %0.2f ring periods was refused", offset));
+        commits_done++;
+        while (!released) ring_access(CMD_READ, ADDR_CTRL, 32'h0, got);
+      end
+    join
+    ring_idle(8);
+    wait_commit();
+    drive_idle(40);
+    send_frame(frame_spec(129, 385, PATTERN_SCENE));
+    send_frame(frame_spec(129, 385, second));
+  endtask
+
+  task automatic test_late_reset();
+    real      offsets [6] = '{4.05, 4.40, 4.81, 5.21, 5.53, 5.91};
+    int       holds   [6] = '{2, 12, 3, 7, 2, 5};
+    cnr_cfg_t first, second;
+    first  = config_with(128, 0, 7, 0, 9, 255);
+    second = config_with(128, 0, 7, 1, 10, 200);
+    foreach (offsets[i])
+      late_reset(offsets[i], holds[i], (i % 2) ? second : first, (i % 2) ? PATTERN_SWEEP : PATTERN_SCENE);
+  endtask
+
+  // Commit and ring reset: a commit is launched and the pixel domain is put into reset before it can
+  // take it, so the request stays up. The ring reset then goes low so that the ring edge at which the
+  // ring domain enters reset falls less than one pix_clk period before the pixel domain's first edge
+  // out of reset. The bound check tests/bench/cnr_commit_copy_check.sv reports every take whose
+  // copied registers changed since the previous pix_clk edge. The shadow may hold the commit or the
+  // defaults after it, so no frame is sent until the next commit.
+  task automatic test_ring_reset_take();
+    cnr_flit_t got;
+    bit        dropped;
+    int        tag;
+    realtime   commit_edge;
+    realtime   ring_enter;
+    commit_now(config_with(64, 0, 7, 4, 14, 150));
+    send_frame(frame_spec(81, 193, PATTERN_SCENE));
+    drive_idle(LATENCY + 4);
+    for (int round = 0; round < 2; round++) begin
+      stage(config_with(64, round ? 200 : 0, 8, round ? 1 : 3, 13, round ? 60 : 240));
+      commit_busy = 1;
+      tag = ring_push(CMD_WRITE, 4'h0, ADDR_CTRL, 32'h1);
+      fork
+        begin
+          while (ring_launched_tag < tag) @(ring_launch);
+          commit_edge = ring_drive_time + RING_PERIOD / 2;
+          while ($realtime + pix_low + pix_period <= commit_edge) @(negedge pix_clk);
+          pix_rst_n = 0;
+        end
+        begin
+          ring_wait(tag, got, dropped);
+          if (got.cmd != CMD_DONE) fail("commit before the pixel reset was refused");
+          commits_done++;
+        end
+      join
+      ring_idle(10 + round);
+      @(posedge ring_clk);
+      ring_enter = $realtime + 3 * RING_PERIOD;
+      #0.05;
+      ring_rst_n = 0;
+      do @(posedge pix_clk); while ($realtime <= ring_enter - 3 * pix_period);
+      #0.05;
+      pix_rst_n = 1;
+      repeat (3) @(negedge ring_clk);
+      ring_rst_n  = 1;
+      commit_busy = 0;
+      ring_idle(30);
+      commit_now(config_with(64, 0, 7, round ? 2 : 1, 13, round ? 90 : 170));
+      send_frame(frame_spec(81, 193, PATTERN_SCENE));
+      send_frame(frame_spec(81, 193, PATTERN_SWEEP));
+      drive_idle(LATENCY + 4);
+    end
   endtask
 
   task automatic test_ring_reset();
@@ -1464,6 +1568,8 @@ module natal_cnr_tb;
       "cells":      test_cells();
       "pix_reset":  test_pixel_reset();
       "ring_reset": test_ring_reset();
+      "late_reset": test_late_reset();
+      "ring_reset_take": test_ring_reset_take();
       "ring":       test_ring();
       "sizes":      test_sizes();
       "wide":       test_wide();
@@ -1490,7 +1596,7 @@ module natal_cnr_tb;
   // watchdog and sequence
 
   function automatic real part_limit_us(string name);
-    if (name inside {"wide", "tall"}) return 1500;
+    if (name inside {"wide", "tall", "late_reset"}) return 1500;
     if (name == "narrow_sweep") return 250000;
     if (name == "full") return 40000;
     if (name == "recovery") return 20000;
