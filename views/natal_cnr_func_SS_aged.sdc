@@ -1,6 +1,6 @@
 # natal_cnr func mode at SS_aged, written by make views (flow/handoff_sdc.tcl) from the routed layout
-# pix_clk: port delays count from its arrival at u_slice.weight_q[6][5]$_DFF_P_/CLK, 357.820 ps late (-max) and 300.572 ps early (-min)
-# ring_clk: port delays count from its arrival at u_config.stage_tap_side_q[0]$_DFFE_PP_/CLK, 124.456 ps late (-max) and 105.070 ps early (-min)
+# pix_clk: port delays count from its arrival at u_splat.cache_tag[49]$_DFFE_PP_/CLK, 337.306 ps late (-max) and 277.542 ps early (-min)
+# ring_clk: port delays count from its arrival at u_ring.ring_out_data[19]$_SDFF_PP0_/CLK, 146.528 ps late (-max) and 124.923 ps early (-min)
 
 # scan_en is held low in functional operation
 set_case_analysis 0 [get_ports scan_en]
@@ -37,22 +37,22 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 
 # pixel interface
-set_input_delay -clock pix_clk -max 721.820 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
-set_input_delay -clock pix_clk -min 300.572 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
-set_output_delay -clock pix_clk -max 97.180 [get_ports pix_out_*]
-set_output_delay -clock pix_clk -min -300.572 [get_ports pix_out_*]
+set_input_delay -clock pix_clk -max 701.306 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
+set_input_delay -clock pix_clk -min 277.542 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
+set_output_delay -clock pix_clk -max 117.694 [get_ports pix_out_*]
+set_output_delay -clock pix_clk -min -277.542 [get_ports pix_out_*]
 
 # scan ports against pix_clk, at a quarter of the period as in shift
-set_input_delay -clock pix_clk -max 584.820 [get_ports {scan_en scan_in*}]
-set_input_delay -clock pix_clk -min 300.572 [get_ports {scan_en scan_in*}]
-set_output_delay -clock pix_clk -max -130.820 [get_ports scan_out*]
-set_output_delay -clock pix_clk -min -300.572 [get_ports scan_out*]
+set_input_delay -clock pix_clk -max 564.306 [get_ports {scan_en scan_in*}]
+set_input_delay -clock pix_clk -min 277.542 [get_ports {scan_en scan_in*}]
+set_output_delay -clock pix_clk -max -110.306 [get_ports scan_out*]
+set_output_delay -clock pix_clk -min -277.542 [get_ports scan_out*]
 
 # ring interface
-set_input_delay -clock ring_clk -max 9124.456 [get_ports ring_in_*]
-set_input_delay -clock ring_clk -min 105.070 [get_ports ring_in_*]
-set_output_delay -clock ring_clk -max 8875.544 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -min -105.070 [get_ports ring_out_*]
+set_input_delay -clock ring_clk -max 9146.528 [get_ports ring_in_*]
+set_input_delay -clock ring_clk -min 124.923 [get_ports ring_in_*]
+set_output_delay -clock ring_clk -max 8853.472 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -min -124.923 [get_ports ring_out_*]
 
 # asynchronous resets
 # pix_rst_n is asserted asynchronously and enters through u_pix_rst_sync, so it is bounded by one pix_clk period

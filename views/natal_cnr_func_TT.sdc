@@ -1,6 +1,6 @@
 # natal_cnr func mode at TT, written by make views (flow/handoff_sdc.tcl) from the routed layout
-# pix_clk: port delays count from its arrival at u_slice.cb_sum_q[0][14]$_DFF_P_/CLK, 228.474 ps late (-max) and 191.889 ps early (-min)
-# ring_clk: port delays count from its arrival at u_config.stage_conf_shift_q[3]$_DFFE_PP_/CLK, 76.339 ps late (-max) and 64.741 ps early (-min)
+# pix_clk: port delays count from its arrival at u_filter.centre_n[77]$_DFF_P_/CLK, 214.777 ps late (-max) and 178.067 ps early (-min)
+# ring_clk: port delays count from its arrival at u_config.stage_bin_log2_q[2]$_DFFE_PP_/CLK, 91.821 ps late (-max) and 78.380 ps early (-min)
 
 # scan_en is held low in functional operation
 set_case_analysis 0 [get_ports scan_en]
@@ -37,22 +37,22 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 
 # pixel interface
-set_input_delay -clock pix_clk -max 592.474 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
-set_input_delay -clock pix_clk -min 191.889 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
-set_output_delay -clock pix_clk -max 226.526 [get_ports pix_out_*]
-set_output_delay -clock pix_clk -min -191.889 [get_ports pix_out_*]
+set_input_delay -clock pix_clk -max 578.777 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
+set_input_delay -clock pix_clk -min 178.067 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
+set_output_delay -clock pix_clk -max 240.223 [get_ports pix_out_*]
+set_output_delay -clock pix_clk -min -178.067 [get_ports pix_out_*]
 
 # scan ports against pix_clk, at a quarter of the period as in shift
-set_input_delay -clock pix_clk -max 455.474 [get_ports {scan_en scan_in*}]
-set_input_delay -clock pix_clk -min 191.889 [get_ports {scan_en scan_in*}]
-set_output_delay -clock pix_clk -max -1.474 [get_ports scan_out*]
-set_output_delay -clock pix_clk -min -191.889 [get_ports scan_out*]
+set_input_delay -clock pix_clk -max 441.777 [get_ports {scan_en scan_in*}]
+set_input_delay -clock pix_clk -min 178.067 [get_ports {scan_en scan_in*}]
+set_output_delay -clock pix_clk -max 12.223 [get_ports scan_out*]
+set_output_delay -clock pix_clk -min -178.067 [get_ports scan_out*]
 
 # ring interface
-set_input_delay -clock ring_clk -max 9076.339 [get_ports ring_in_*]
-set_input_delay -clock ring_clk -min 64.741 [get_ports ring_in_*]
-set_output_delay -clock ring_clk -max 8923.661 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -min -64.741 [get_ports ring_out_*]
+set_input_delay -clock ring_clk -max 9091.821 [get_ports ring_in_*]
+set_input_delay -clock ring_clk -min 78.380 [get_ports ring_in_*]
+set_output_delay -clock ring_clk -max 8908.179 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -min -78.380 [get_ports ring_out_*]
 
 # asynchronous resets
 # pix_rst_n is asserted asynchronously and enters through u_pix_rst_sync, so it is bounded by one pix_clk period
