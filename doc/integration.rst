@@ -307,7 +307,7 @@ Each reset port is sampled by a two-flop synchronizer in its own domain, and the
 
 Either reset may be asserted and released at any time, and no release order is required. The usual order releases ``ring_rst_n`` first, so that the staged registers can be written, and ``pix_rst_n`` after ``pix_clk`` runs. ``pix_rst_n`` must be held low until ``pix_clk`` runs. A commit is refused while ``PIX_IN_RESET`` reads 1.
 
-A pixel reset shorter than about one ``ring_clk`` period can be missed by the ring side. When such a reset, or one that starts in the last two or three ``ring_clk`` cycles of a commit, falls while the commit is finishing, the shadow returns to its defaults although ``COMMIT_PENDING`` read 1 when the reset began, and the commit is lost. To avoid it, hold every pixel reset for at least 40 ns, and write ``CTRL`` with ``COMMIT`` again after each pixel reset, once ``PIX_IN_RESET`` reads 0. The staged registers keep their values through a pixel reset.
+A pixel reset shorter than its least assertion can be missed by the ring side, and a commit can then be lost. A pixel reset that starts while ``COMMIT_PENDING`` reads 1 keeps the commit (interface, Where requests meet). The staged registers keep their values through a pixel reset.
 
 Frames
 ------

@@ -201,7 +201,7 @@ Writes to ``CTRL`` are refused when ``COMMIT`` is 1 and a commit is pending or `
 Configuration commit
 ~~~~~~~~~~~~~~~~~~~~
 
-Staged registers are written on the ring into staging registers, which reads return. A commit copies all of them into the pixel domain's shadow, and the shadow becomes active at the next start of frame. The commit is a four-phase handshake: the ring side raises a request, the pixel domain copies staging into shadow and raises an acknowledge, the ring side drops the request when it sees the acknowledge, and the pixel side then drops the acknowledge. ``COMMIT_PENDING`` is 1 from the write that starts a commit until the ring side has seen the acknowledge fall. While it is 1, every write to a staged register or to ``CTRL`` with ``COMMIT`` at 1 is refused. Reads are always done.
+Staged registers are written on the ring into staging registers, which reads return. A commit copies all of them into the pixel domain's shadow, and the shadow becomes active at the next start of frame. The commit is a four-phase handshake: the ring side raises a request, the pixel domain copies staging into shadow and raises an acknowledge, the ring side drops the request when it sees the acknowledge, and the pixel side then drops the acknowledge. ``COMMIT_PENDING`` is 1 from the write that starts a commit until the ring side has seen the acknowledge fall, and again while a pixel reset takes the commit again (Where requests meet). While it is 1, every write to a staged register or to ``CTRL`` with ``COMMIT`` at 1 is refused. Reads are always done.
 
 A commit with ``CLEAR_ERRORS`` also clears ``ERR_SIZE`` when the pixel domain takes it.
 
@@ -258,6 +258,8 @@ Where requests meet
    * - Commit while the pixel domain is in reset
      - refused
    * - Commit pending when a pixel reset starts
-     - kept, and applied after the reset ends
+     - kept, and applied after the reset ends; also when the reset starts up to 3 ``ring_clk`` cycles after the last read that shows ``COMMIT_PENDING`` 1. ``COMMIT_PENDING`` can read 0 for up to 5 ``ring_clk`` cycles after such a reset starts, and then reads 1 until the commit has been taken again
+   * - Ring reset while the pixel domain can take a commit
+     - the shadow takes the committed values whole, or keeps its own
    * - Shadow update and start of frame in one cycle
      - the frame takes the old shadow

@@ -166,7 +166,7 @@ Every crossing goes either through a ``cnr_sync`` (two flip-flops, ``meta_q`` fe
      - ring to pixel
      - two-flop synchronizer of a level
      - ``u_config.u_req_sync``
-   * - ``u_config.stage_*_q``, ``u_config.commit_clear_q``
+   * - ``u_config.commit_*_q`` (the commit registers, with ``commit_clear_q``)
      - ring to pixel
      - held stable, qualified by ``u_req_sync``
      - ``u_config.shadow_*_q``, ``u_config.clear_errors_q``
@@ -195,7 +195,7 @@ Every crossing goes either through a ``cnr_sync`` (two flip-flops, ``meta_q`` fe
      - two-flop synchronizer of a toggle
      - ``u_config.u_count_ack_sync``
 
-The staging registers cannot change while the request is up, because every staged write is refused while ``COMMIT_PENDING`` is 1. They are at least two ``pix_clk`` periods old at the take edge. A ring reset clears staging and request at the same edge, and when the pixel domain leaves its own reset in that moment it may still take the request. It then copies the new values consistently as long as the crossing paths are short. The constraints must therefore bound every path between the two clocks with a maximum delay of one ``pix_clk`` period (0.909 ns), in both directions, with hold checks removed. The status inputs must come straight from registers in ``cnr_input``.
+The shadow copies the commit registers, which are loaded from staging only at the ring edge that raises the request and are not reset. They are at least two ``pix_clk`` periods old at the take edge, and a ring reset, which clears staging and request, leaves them as they are, so a take as the pixel domain leaves its own reset copies the committed values whole. The constraints must therefore bound every path between the two clocks with a maximum delay of one ``pix_clk`` period (0.909 ns), in both directions, with hold checks removed. The status inputs must come straight from registers in ``cnr_input``.
 
 Status path
 -----------

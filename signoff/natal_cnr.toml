@@ -63,10 +63,10 @@ reason = "commit request and acknowledge, frame-count request and acknowledge, s
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config.stage_cell_large_q", "u_config.stage_bin_offset_q", "u_config.stage_bin_log2_q", "u_config.stage_tap_side_q", "u_config.stage_conf_shift_q", "u_config.stage_strength_q", "u_config.commit_clear_q"]
+from = ["u_config.commit_cell_large_q", "u_config.commit_bin_offset_q", "u_config.commit_bin_log2_q", "u_config.commit_tap_side_q", "u_config.commit_conf_shift_q", "u_config.commit_strength_q", "u_config.commit_clear_q"]
 to = ["u_config.shadow_cell_large_q", "u_config.shadow_bin_offset_q", "u_config.shadow_bin_log2_q", "u_config.shadow_tap_side_q", "u_config.shadow_conf_shift_q", "u_config.shadow_strength_q", "u_config.clear_errors_q"]
 modes = ["func"]
-reason = "staging registers cannot change while the commit request is up; the shadow loads them when the synchronized request is first seen"
+reason = "the commit registers change only at the ring edge that raises the commit request, at least one ring_clk period after the synchronized request last read 1, and no reset clears them; the shadow loads them when the synchronized request is first seen"
 
 [[crossing]]
 scheme = "qualified"
