@@ -450,6 +450,21 @@ module natal_cnr_tb;
     wait_commit();
   endtask
 
+  // the time of the ring edge that samples flit TAG, once it has been driven
+  task automatic sample_time(int tag, output realtime at);
+    while (ring_launched_tag < tag) @(ring_launch);
+    at = ring_drive_time + RING_PERIOD / 2;
+  endtask
+
+  // the answer to a launched commit, which must be done, and then counts
+  task automatic commit_answered(int tag, string refused_text);
+    cnr_flit_t got;
+    bit        dropped;
+    ring_wait(tag, got, dropped);
+    if (got.cmd != CMD_DONE) fail(refused_text);
+    commits_done++;
+  endtask
+
   task automatic commit_now(cnr_cfg_t cfg, bit clear_errors = 0);
     bit done;
     commit(cfg, clear_errors, done);
@@ -686,8 +701,6 @@ module natal_cnr_tb;
   // reaches the pixel domain. The frame next follows the reset, and the commit must be done.
   task automatic commit_across_reset(logic [31:0] ctrl, bit idle, int hold, int x, int y,
                                      frame_spec_t next);
-    cnr_flit_t got;
-    bit        dropped;
     int        tag;
     commit_busy = 1;
     tag = ring_push(CMD_WRITE, 4'h0, ADDR_CTRL, ctrl);
@@ -698,9 +711,7 @@ module natal_cnr_tb;
         send_frame(next);
       end
       begin
-        ring_wait(tag, got, dropped);
-        if (got.cmd != CMD_DONE) fail("commit launched before the pixel reset was refused");
-        commits_done++;
+        commit_answered(tag, "commit launched before the pixel reset was refused");
         wait_commit();
       end
     join
@@ -777,7 +788,6 @@ module natal_cnr_tb;
   // sliced with it.
   task automatic late_reset(real offset, int hold, cnr_cfg_t cfg, pattern_t second);
     cnr_flit_t got;
-    bit        dropped;
     bit        released;
     int        tag;
     realtime   commit_edge;
@@ -787,8 +797,7 @@ module natal_cnr_tb;
     tag = ring_push(CMD_WRITE, 4'h0, ADDR_CTRL, 32'h1);
     fork
       begin
-        while (ring_launched_tag < tag) @(ring_launch);
-        commit_edge = ring_drive_time + RING_PERIOD / 2;
+        sample_time(tag, commit_edge);
         #(commit_edge + offset * RING_PERIOD - $realtime);
         pix_rst_n = 0;
         #(hold * RING_PERIOD);
@@ -796,9 +805,7 @@ module natal_cnr_tb;
         released = 1;
       end
       begin
-        ring_wait(tag, got, dropped);
-        if (got.cmd != CMD_DONE) fail($sformatf("commit before the reset at %0.2f ring periods was refused", offset));
-        commits_done++;
+        commit_answered(tag, $sformatf("commit before the reset at %0.2f ring periods was refused", offset));
         while (!released) ring_access(CMD_READ, ADDR_CTRL, 32'h0, got);
       end
     join
@@ -826,8 +833,6 @@ module natal_cnr_tb;
   // copied registers changed since the previous pix_clk edge. The shadow may hold the commit or the
   // defaults after it, so no frame is sent until the next commit.
   task automatic test_ring_reset_take();
-    cnr_flit_t got;
-    bit        dropped;
     int        tag;
     realtime   commit_edge;
     realtime   ring_enter;
@@ -840,16 +845,11 @@ module natal_cnr_tb;
       tag = ring_push(CMD_WRITE, 4'h0, ADDR_CTRL, 32'h1);
       fork
         begin
-          while (ring_launched_tag < tag) @(ring_launch);
-          commit_edge = ring_drive_time + RING_PERIOD / 2;
+          sample_time(tag, commit_edge);
           while ($realtime + pix_low + pix_period <= commit_edge) @(negedge pix_clk);
           pix_rst_n = 0;
         end
-        begin
-          ring_wait(tag, got, dropped);
-          if (got.cmd != CMD_DONE) fail("commit before the pixel reset was refused");
-          commits_done++;
-        end
+        commit_answered(tag, "commit before the pixel reset was refused");
       join
       ring_idle(10 + round);
       @(posedge ring_clk);
