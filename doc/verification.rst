@@ -488,7 +488,7 @@ The other runs pass with each fault. For the first fault these include ``sizes``
 Bound checks
 ------------
 
-Three checks are bound into ``natal_cnr`` with ``bind`` from ``tests/bench/``, beside the bench, model and stimulus, which they leave unchanged. They read internal RTL signals, so they are not in ``design.json``'s bench, whose runs also take the netlists, and the sign-off never runs them. ``make bench-schedule`` runs every run of ``design.json`` in the two-state simulator as ``tools/bench.mk`` does, ``THREADS`` side by side. ``make bench-stream`` compares the grid writes over the twelve runs of release 1.0.1's own ``design.json`` only, read from ``d0109a9`` with ``git show``, because the runs added since send small frames and cut jobs, after which release 1.0.1 leaves words in the slots (R1.1-G). The release 1.0.1 RTL is taken from ``d0109a9`` with ``git archive`` into ``build/bench_check/release/src`` and built with the stream monitor. This RTL is built with the monitor and both schedule checks. Each build is made once and remade only when one of its sources changes. From an empty build folder the two targets take about 4 minutes at ``THREADS=4``. Logs, streams and the tables ``streams.tsv`` and ``schedule.tsv`` are in ``build/bench_check/``.
+Four checks are bound into ``natal_cnr`` with ``bind`` from ``tests/bench/``, beside the bench, model and stimulus, which they leave unchanged. They read internal RTL signals, so they are not in ``design.json``'s bench, whose runs also take the netlists, and the sign-off never runs them. ``make bench-schedule`` runs every run of ``design.json`` in the two-state simulator as ``tools/bench.mk`` does, ``THREADS`` side by side. ``make bench-stream`` compares the grid writes over the twelve runs of release 1.0.1's own ``design.json`` only, read from ``d0109a9`` with ``git show``, because the runs added since send small frames and cut jobs, after which release 1.0.1 leaves words in the slots (R1.1-G). The release 1.0.1 RTL is taken from ``d0109a9`` with ``git archive`` into ``build/bench_check/release/src`` and built with the stream monitor. This RTL is built with the monitor and both schedule checks. Each build is made once and remade only when one of its sources changes. From an empty build folder the two targets take about 4 minutes at ``THREADS=4``. Logs, streams and the tables ``streams.tsv`` and ``schedule.tsv`` are in ``build/bench_check/``.
 
 Grid write stream
 ~~~~~~~~~~~~~~~~~
@@ -507,7 +507,21 @@ A read by the column 0 copy (``u_filter.copy_active_q``) of a word that the curr
 Jobs of the filter (R1.1-B)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``cnr_job_check.sv`` fails when a job is replaced before its last step (``u_filter.job_cut``), or when a column of a job that writes its row never reaches the grid store. Columns leave the filter in job order, so a job is judged at the first write of a later job's row, and a job still open when the run ends is judged once it has had 64 cycles a column. A write belongs to the first open job that writes and has the row written, because the second tail job of a frame too wide from its first line has row 0 and writes nothing. A frame under two cells wide or four cells high leaves the next frame unspecified, so a miss in such a frame or in the two after it is counted as excused instead. Each run prints the jobs and cells checked, the cuts, and the fewest cycles between a job's last step and the event that starts the next job. ``make bench-jobs-test`` builds a copy with one sum buffer and a divider one cycle slower (``tests/cases/filter_schedule_changed.py``) and passes only when the check fails on ``wide`` with a replaced job.
+``cnr_job_check.sv`` fails when a job is replaced before its last step (``u_filter.job_cut``), or when a column of a job that writes its row never reaches the grid store. Columns leave the filter in job order, so a job is judged at the first write of a later job's row, and a job still open when the run ends is judged once it has had 64 cycles a column. A write belongs to the first open job that writes and has the row written, because the second tail job of a frame too wide from its first line has row 0 and writes nothing. The output of a frame under two cells wide or four cells high, and of the next frame, is unspecified, so a miss in such a frame or in the two after it is counted as excused instead. Each run prints the jobs and cells checked, the cuts, and the fewest cycles between a job's last step and the event that starts the next job. ``make bench-jobs-test`` builds a copy with one sum buffer and a divider one cycle slower (``tests/cases/filter_schedule_changed.py``) and passes only when the check fails on ``wide`` with a replaced job.
+
+Commit crossing and late pixel resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cnr_commit_copy_check.sv`` checks the rule of the commit crossing (:doc:`spec_control`, section Clock-domain crossings): at every ``pix_clk`` edge at which the pixel domain takes a commit, the registers that the shadow copies must equal their value at the previous ``pix_clk`` edge. A two-state, zero-delay simulation copies whatever they hold at the take, so the outputs cannot show a mixed copy. ``cnr_commit_copy_bind.sv`` names the commit registers of this RTL, and ``cnr_commit_copy_bind_staging.sv`` the staging registers that the RTL before ``1bfe5bc`` copied. Each run prints ``CHECK commit copy: N takes, M changed``.
+
+Two tests of the bench drive the commit handshake, outside ``design.json``'s runs:
+
+- ``late_reset``: six commits, each followed by a pixel reset that starts 4.05, 4.40, 4.81, 5.21, 5.53 or 5.91 ring periods after the ring edge that samples the commit, while ``COMMIT_PENDING`` still reads 1, held for 2 to 12 ring periods, with ``CTRL`` read back to back meanwhile. Two 129 x 385 frames follow each, and both must use the committed settings.
+- ``ring_reset_take``: a commit is kept up through a pixel reset, and ``ring_rst_n`` falls so that the ring edge at which the ring domain enters reset lies less than one ``pix_clk`` period before the pixel domain's first edge out of its own reset. The crossing check must count no changed take.
+
+The model keeps a commit through a pixel reset that starts while the request is up, or within 3 ``ring_clk`` cycles of a read that shows ``COMMIT_PENDING`` 1 (interface, Where requests meet), and takes it again at the first pixel edge after the reset. For 5 ring periods from the start of such a reset it accepts ``COMMIT_PENDING`` 0 or 1 and ends nothing on a read of 0, since the ring side raises the request again only once ``PIX_IN_RESET`` has crossed its synchronizers, while the model has by then often taken the commit.
+
+``make bench-commit`` builds this RTL at six and eight bins with the check and runs both tests, and passes only when every run prints ``BENCH PASS`` and the check counts at least one take and none changed. ``make bench-commit-test`` runs the same on the RTL of ``1b3901d``, taken from git, and passes only when ``late_reset`` stops with a mismatch and ``ring_reset_take``'s check counts a changed take, at both bin counts. Both are steps of CI.
 
 Figures of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -374,7 +374,7 @@ package cnr_model_pkg;
       keep_until     = -1.0e9;
       free_after     = -1.0e9;
       retake         = 0;
-      retake_time    = 0;
+      retake_time    = -1.0e9;
       reset_note     = "";
       reset(0);
     endfunction
@@ -557,7 +557,8 @@ package cnr_model_pkg;
       pending     = 0;
       pixel.ring_request(0, staging, 0);
       // the ring reset drops the request and ends the watch for pixel resets
-      pixel.retake     = 0;
+      pixel.retake      = 0;
+      pixel.retake_time = -1.0e9;
       pixel.keep_until = -1.0e9;
       pixel.free_after = $realtime;
     endfunction
@@ -600,13 +601,19 @@ package cnr_model_pkg;
     endfunction
 
     // ring cycles after a kept pixel reset starts in which COMMIT_PENDING may still read 0, before the
-    // ring side sees PIX_IN_RESET and raises the request again
+    // ring side sees PIX_IN_RESET and raises the request again. The model takes the kept commit at
+    // the first edge after the reset, which can fall inside these cycles, well before the block does.
     localparam int RETAKE_CYCLES = 5;
+
+    function bit in_retake_window(realtime sampled);
+      return sampled <= pixel.retake_time + RETAKE_CYCLES * period_ns;
+    endfunction
 
     // 1 surely pending, 0 surely not, 2 either
     function int pending_state(realtime sampled);
       if (!pending) return 0;
-      if (pixel.retake) return (sampled <= pixel.retake_time + RETAKE_CYCLES * period_ns) ? 2 : 1;
+      if (in_retake_window(sampled)) return 2;
+      if (pixel.retake) return 1;
       if (!pixel.commit_taken) return 1;
       if (sampled < pixel.taken_time + 2 * period_ns) return 1;
       return 2;
@@ -681,8 +688,8 @@ package cnr_model_pkg;
     endfunction
 
     // a read of 0 while a kept pixel reset has not yet raised the request again ends nothing
-    function void commit_seen_done();
-      if (pixel.retake) return;
+    function void commit_seen_done(realtime sampled);
+      if (pixel.retake || in_retake_window(sampled)) return;
       pending          = 0;
       pending_end      = $realtime;
       pixel.free_after = $realtime + 8 * period_ns;
@@ -742,7 +749,7 @@ package cnr_model_pkg;
               note = {note, " or data 0"};
               if (got == done) return 1;
               done.data = 32'h0;
-              if (got == done) begin commit_seen_done(); return 1; end
+              if (got == done) begin commit_seen_done(sampled); return 1; end
               return 0;
             end
             return got == done;
@@ -776,7 +783,7 @@ package cnr_model_pkg;
               note = {note, " or data 0"};
               if (got == done) return 1;
               done.data = 32'h0;
-              if (got == done) begin commit_seen_done(); return 1; end
+              if (got == done) begin commit_seen_done(sampled); return 1; end
               return 0;
             end
             return got == done;
@@ -826,7 +833,7 @@ package cnr_model_pkg;
           note = flit_text(done);
           if (pend == 2) note = {note, " or refused"};
           if (got == done) begin
-            if (pend == 2) commit_seen_done();
+            if (pend == 2) commit_seen_done(sampled);
             write_staged(in.addr, in.data);
             return 1;
           end
