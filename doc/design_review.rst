@@ -121,7 +121,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - DR-22
      - At the end of a frame the tail jobs must not start before the last line's writes, and oversize, short and tall frames must keep their rules when the next frame follows at once. A frame below the legal size can end before the delayed job of its own start of frame begins, and the job then takes the next frame's build fields.
      - medium
-     - Tail jobs start 11 cycles behind stage 1, as in DR-18. Oversize and tall frames are unchanged, since they act in stage 1. After a frame below the legal size the next frame's chroma stays unspecified, as before, and the frame after that is checked again.
+     - Tail jobs start 11 cycles behind stage 1, as in DR-18. Oversize and tall frames are unchanged, since they act in stage 1. The output chroma of a frame below the legal size, and of the next frame, stays unspecified, and the frame after that is checked again.
      - ``tall``, ``sizes``, ``frames`` (gapless starts of frame), ``random``
    * - DR-23
      - A reset in the first or last cycle of a line could leave pixels in the new delay lines or a half-done column 0 copy.

@@ -305,7 +305,7 @@ Each reset port is sampled by a two-flop synchronizer in its own domain, and the
      - 2 ``ring_clk`` periods (40 ns, 44 ``pix_clk`` cycles)
      - the ring domain must see it through its own synchronizer, and ``FRAME_COUNT`` is known only after it has
 
-Either reset may be asserted and released at any time, and no release order is required. The usual order releases ``ring_rst_n`` first, so that the staged registers can be written, and ``pix_rst_n`` after ``pix_clk`` runs. ``pix_rst_n`` must be held low until ``pix_clk`` runs. A commit is refused while ``PIX_IN_RESET`` reads 1.
+Either reset may be asserted and released at any time, and no release order is required. The usual order starts ``pix_clk`` with ``pix_rst_n`` low, releases ``ring_rst_n`` and writes the staged registers, and then releases ``pix_rst_n``. ``pix_rst_n`` must be held low until ``pix_clk`` runs. A commit is refused while ``PIX_IN_RESET`` reads 1.
 
 A pixel reset shorter than its least assertion can be missed by the ring side, and a commit can then be lost. A pixel reset that starts while ``COMMIT_PENDING`` reads 1 keeps the commit (interface, Where requests meet). The staged registers keep their values through a pixel reset.
 

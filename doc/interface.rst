@@ -102,7 +102,7 @@ No blanking is needed. A line may start in the cycle after the previous line's l
 Frame size
 ~~~~~~~~~~
 
-The grid has at most 32 cell columns and 32 cell rows. With a cell size of ``CS`` pixels (64 or 128), a frame is accepted when it is at most ``32 * CS`` pixels wide and high. Frames must also be at least 2 cells wide (width above ``CS``) and at least 4 cells high (height above ``3 * CS``), because the last two grid rows of a frame are written while the next frame's first rows are read. After a smaller frame, the next frame's output chroma is unspecified. From the second frame of legal size after any sequence of smaller frames, whatever their sizes and however closely they follow each other, every output is exact again.
+The grid has at most 32 cell columns and 32 cell rows. With a cell size of ``CS`` pixels (64 or 128), a frame is accepted when it is at most ``32 * CS`` pixels wide and high. Frames must also be at least 2 cells wide (width above ``CS``) and at least 4 cells high (height above ``3 * CS``), because the last two grid rows of a frame are written while the next frame's first rows are read. The output chroma of a smaller frame, and of the frame after it, is unspecified. From the second frame of legal size after any sequence of smaller frames, whatever their sizes and however closely they follow each other, every output is exact again.
 
 A frame that reaches pixel column ``32 * CS`` or line ``32 * CS`` is too large. From that pixel to the end of the frame its chroma passes through unchanged, the sticky error ``ERR_SIZE`` is set, ``GRID_VALID`` is cleared, and the frame is not used to build a grid. The pixels of the frame before that point are filtered as usual.
 
@@ -137,7 +137,7 @@ Every ``ring_clk`` edge with ``ring_in_valid`` at 1 carries one flit. A flit sam
      - response, refused
      - sent on unchanged
 
-A taken request is performed on the register file and replaced by its response in the same slot: ``cmd`` 2 or 3, ``hop`` 0, the request's ``addr``, and in ``data`` the register's value after the access (reads and done writes) or 0 (refused requests). Both copies of the block are the same, so a node is addressed only by its position on the ring through ``hop``.
+A taken request is performed on the register file and replaced by its response in the same slot: ``cmd`` 2 or 3, ``hop`` 0, the request's ``addr``, and in ``data``, for reads and done writes, the register's value after the access (for ``CTRL``, ``COMMIT_PENDING`` after the access), or 0 for refused requests. Both copies of the block are the same, so a node is addressed only by its position on the ring through ``hop``.
 
 Registers
 ---------
@@ -210,7 +210,7 @@ The active configuration of a frame is the shadow at its start-of-frame pixel. W
 Status
 ~~~~~~
 
-``FRAME_COUNT`` counts accepted start-of-frame pixels since the pixel domain's reset, modulo 65536. ``GRID_VALID`` is 1 while a complete grid is stored (next section). ``ERR_SIZE`` is sticky. Bit 4 held an error for short line blanking in earlier versions of the block, and now reads 0. Status is sampled in the pixel domain and reaches ``STATUS`` within 8 ``ring_clk`` cycles, so a read can return a value up to that old.
+``FRAME_COUNT`` counts accepted start-of-frame pixels since the pixel domain's reset, modulo 65536. ``GRID_VALID`` is 1 while a complete grid is stored (next section). ``ERR_SIZE`` is sticky. Bit 4 held an error for short line blanking in earlier versions of the block, and now reads 0. Status is sampled in the pixel domain and reaches ``STATUS`` within 8 ``ring_clk`` cycles, so a read can return a value up to that old. While ``PIX_IN_RESET`` reads 1, ``FRAME_COUNT`` reads 0, except in the first ``ring_clk`` cycle, whose read can still show the count from before the reset.
 
 Grid validity
 ~~~~~~~~~~~~~
@@ -220,7 +220,7 @@ At each accepted start of frame the frame that just ended becomes the stored gri
 Resets
 ------
 
-Each reset port is synchronized in its own domain by two flip-flops. When ``pix_rst_n`` (or ``ring_rst_n``) is low at a rising edge of its clock, the domain is held in reset from the second rising edge after that one. When the port is high before rising edge ``n`` and stays high, the domain leaves reset so that edge ``n + 2`` is the first at which its inputs are accepted. The testbench drives the first pixel or flit after a reset at exactly that edge.
+Each reset port is synchronized in its own domain by two flip-flops. When ``pix_rst_n`` (or ``ring_rst_n``) is low at a rising edge of its clock, the domain is held in reset from the second rising edge after that one. When the port is high before rising edge ``n`` and stays high, the domain leaves reset so that edge ``n + 2`` is the first at which its inputs are accepted. The testbench drives the first pixel or flit after a reset at exactly that edge. Until ``pix_clk`` has run for four ``ring_clk`` periods with ``pix_rst_n`` low, ``STATUS`` and the refusal of writes to the staged registers and ``CTRL`` depend on the pixel domain's power-up state.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +258,7 @@ Where requests meet
    * - Commit while the pixel domain is in reset
      - refused
    * - Commit pending when a pixel reset starts
-     - kept, and applied after the reset ends; also when the reset starts up to 3 ``ring_clk`` cycles after the last read that shows ``COMMIT_PENDING`` 1. ``COMMIT_PENDING`` can read 0 for up to 5 ``ring_clk`` cycles after such a reset starts, and then reads 1 until the commit has been taken again
+     - kept, and applied after the reset ends; also when the reset starts up to 3 ``ring_clk`` cycles after the last read that shows ``COMMIT_PENDING`` 1. A reset that starts later, up to 5 ``ring_clk`` cycles after ``COMMIT_PENDING`` falls, can keep the commit or not, and one that starts after that returns the shadow to its defaults. ``COMMIT_PENDING`` can read 0 for up to 5 ``ring_clk`` cycles after such a reset starts, and then reads 1 until the commit has been taken again
    * - Ring reset while the pixel domain can take a commit
      - the shadow takes the committed values whole, or keeps its own
    * - Shadow update and start of frame in one cycle

@@ -199,7 +199,7 @@ The clear takes no word that a live job must still read or that the new frame ha
 - For the same reason a job that an event replaces can clear no word of the new frame. Its last clear is in the cycle of the event, together with the new frame's first write, and the set wins.
 - The new frame writes columns of ``s'`` from 1 up only after the first tail has read them (R1.1-A), and ``s' + 1`` and ``s' + 2`` only from line ``CS``, at least 4,160 cycles after its start of frame, when both tails have ended (section Schedule).
 
-A legal frame raises no event for at least ``2 * CS`` lines after its start of frame, longer than both tail jobs take. So the tail jobs that its start of frame raises run to their end whatever came before, its first three raw rows accumulate into clean slots, and its grid is exact. The interface leaves only the frame after a small one unspecified (:doc:`interface`, section Frame size). From the second frame of legal size after any sequence of small or cut frames, every output equals the model's. After a pixel reset the slots are clean from the reset, and the first frame raises no tail.
+A legal frame raises no event for at least ``2 * CS`` lines after its start of frame, longer than both tail jobs take. So the tail jobs that its start of frame raises run to their end whatever came before, its first three raw rows accumulate into clean slots, and its grid is exact. The interface leaves the output chroma of a small frame, and of the frame after it, unspecified (:doc:`interface`, section Frame size). From the second frame of legal size after any sequence of small or cut frames, every output equals the model's. After a pixel reset the slots are clean from the reset, and the first frame raises no tail.
 
 .. list-table:: Recovery cases, as read from this specification
    :header-rows: 1

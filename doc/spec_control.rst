@@ -45,7 +45,7 @@ The decode path runs from the ``ring_in_*`` ports through the refusal logic into
 Register file
 -------------
 
-``reg_done`` and ``reg_rdata`` depend only on the address, the write flag, the write data and the state, never on ``reg_valid``. For a write that is done, the value after the access is formed from ``reg_wdata`` with the unlisted bits cleared, so no register is read back through the write. A write to ``ID`` or ``STATUS`` is refused, as is every access to an unlisted address. ``CELL_SIZE`` is stored as one bit (1 for 128) and reads back as 64 or 128.
+``reg_done`` and ``reg_rdata`` depend only on the address, the write flag, the write data and the state, never on ``reg_valid``. For a done write to a staged register, the value after the access is formed from ``reg_wdata`` with the unlisted bits cleared, so no register is read back through the write. A write to ``ID`` or ``STATUS`` is refused, as is every access to an unlisted address. ``CELL_SIZE`` is stored as one bit (1 for 128) and reads back as 64 or 128.
 
 .. list-table:: Refusal rules
    :header-rows: 1
@@ -204,7 +204,7 @@ Status path
 
 ``FRAME_COUNT`` crosses as a 16-bit word in ``count_hold_q``. A toggle pair runs all the time: the pixel side sets ``count_req_q`` to the inverse of the synchronized ``count_seen_q`` and loads ``count_hold_q`` whenever the two are equal, and the ring side sets ``count_seen_q`` to the synchronized ``count_req_q`` and captures ``count_hold_q`` into ``frame_count_q`` whenever they differ. Because the pixel side loads only after the ring side has taken the previous word, the word is stable for at least two ``ring_clk`` periods when it is captured. One transfer takes three ``ring_clk`` cycles. A word is loaded about three ``pix_clk`` cycles after a capture, captured three ``ring_clk`` cycles later and replaced three cycles after that, so a read returns a count that is under six ``ring_clk`` cycles old, plus a few ``pix_clk`` cycles. The directed test measured at most six cycles for the count and two for the levels, which is within the eight that the interface allows.
 
-The pixel-side toggle and hold registers have no reset, so that a pixel reset cannot change ``count_hold_q`` while it is being captured. While ``PIX_IN_RESET`` is 1 the ring side reads ``FRAME_COUNT`` as 0 and holds ``count_seen_q`` at 0. In the cycle after ``PIX_IN_RESET`` falls, the pending word is dropped without a capture, because it may have been loaded before the reset. Holding ``count_seen_q`` also gives the loop a known state after power-up. In a four-state simulation ``FRAME_COUNT`` is therefore unknown until the ring domain has seen the first pixel reset, which must last at least two ``ring_clk`` periods.
+The pixel-side toggle and hold registers have no reset, so that a pixel reset cannot change ``count_hold_q`` while it is being captured. The ring side clears ``frame_count_q`` at each ring edge at which ``PIX_IN_RESET`` is 1, so ``FRAME_COUNT`` reads 0 from the second ``ring_clk`` cycle of ``PIX_IN_RESET`` on, as the interface's section Status gives, and it holds ``count_seen_q`` at 0 meanwhile. In the cycle after ``PIX_IN_RESET`` falls, the pending word is dropped without a capture, because it may have been loaded before the reset. Holding ``count_seen_q`` also gives the loop a known state after power-up. In a four-state simulation ``FRAME_COUNT`` is therefore unknown until the ring domain has seen the first pixel reset, which must last at least two ``ring_clk`` periods.
 
 Reset of one domain
 -------------------
@@ -215,11 +215,11 @@ Reset of one domain
    * - Reset alone
      - Effect on control
    * - ``ring_rst_n``
-     - Staging, ``commit_req_q``, ``commit_tail_q``, ``commit_clear_q`` and the flit register return to their defaults. A commit that the pixel domain has taken stays in the shadow, and its acknowledge falls when the pixel side sees the request low. ``COMMIT_PENDING`` stays 1 until then. The status crossings and ``frame_count_q`` are not touched, so ``STATUS`` stays current.
+     - Staging, ``commit_req_q``, ``commit_tail_q``, ``commit_watch_q`` and the flit register return to their defaults, and the commit registers keep their values. A commit that the pixel domain has taken stays in the shadow, and its acknowledge falls when the pixel side sees the request low. ``COMMIT_PENDING`` stays 1 until then. The status crossings and ``frame_count_q`` are not touched, so ``STATUS`` stays current.
    * - ``pix_rst_n``
-     - The shadow, ``commit_ack_q`` and ``clear_errors_q`` return to their defaults. A request that is up when the reset ends is taken at once. When ``PIX_IN_RESET`` is seen in the tail state, the request is raised again, so a commit that was taken just before the reset is applied once more after it. ``FRAME_COUNT`` reads 0 while ``PIX_IN_RESET`` is 1.
+     - The shadow, ``commit_ack_q`` and ``clear_errors_q`` return to their defaults. A request that is up when the reset ends is taken at once. When ``PIX_IN_RESET`` is seen in the tail state or in the watch after it, the request is raised again, so a commit that was taken just before the reset is applied once more after it. ``FRAME_COUNT`` reads as the interface's section Status gives.
 
-A pixel reset shorter than about one ``ring_clk`` period may be missed by ``u_pix_reset_sync``. If such a reset falls in the tail state, the shadow keeps its defaults although ``COMMIT_PENDING`` was 1 when the reset began. A pixel reset that starts in the last two or three cycles of the tail gives the same result, because ``PIX_IN_RESET`` arrives after the tail has ended.
+A pixel reset shorter than about one ``ring_clk`` period may be missed by ``u_pix_reset_sync``. If such a reset falls in the tail state, the shadow keeps its defaults although ``COMMIT_PENDING`` was 1 when the reset began. For a pixel reset that starts after ``COMMIT_PENDING`` falls, see the interface's table Where requests meet.
 
 Memories and wrappers
 ---------------------
