@@ -60,7 +60,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 PLACE_CONFIG := $(STAMPS)/config-place.mk
 CTS_CONFIG := $(STAMPS)/config-cts.mk
 PLACE_FILES = $(PLACE_CONFIG) flow/pins.tcl tools/post_floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/post_pdn.tcl tools/place_repair.tcl \
-	flow/post_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/layer_rc.tcl flow/upper_layer_rc.tcl flow/write_def.tcl $(SDC_FILES)
+	flow/post_global_place.tcl flow/high_fanout_trees.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/layer_rc.tcl flow/upper_layer_rc.tcl flow/write_def.tcl $(SDC_FILES)
 CTS_FILES = $(CTS_CONFIG) flow/post_cts.tcl flow/layer_rc.tcl flow/stage_timing.tcl $(SDC_FILES)
 ROUTE_FILES = flow/config.mk flow/layer_rc.tcl $(wildcard flow/*_route.tcl) $(SDC_FILES)
 

@@ -53,6 +53,13 @@ override DONT_USE_CELLS += INVx1_ASAP7_75t_*
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export NATAL_SPARE_COLUMNS = 21
 export NATAL_SPARE_ROWS = 13
+# nets of many loads get a buffer tree before the design repair, which would chain its buffers
+# (flow/high_fanout_trees.tcl): more than four buffers' worth of loads at the fanout limit of 24, and
+# groups of 20 to leave the repair room
+export PRE_RESIZE_TCL = $(FLOW_DIR)/high_fanout_trees.tcl
+export NATAL_TREE_MIN_LOADS = 96
+export NATAL_TREE_GROUP = 20
+export NATAL_TREE_CELL = BUFx4f_ASAP7_75t_R
 export POST_RESIZE_TCL = $(PROJECT_DIR)/tools/place_repair.tcl
 export PLACE_DENSITY = 0.62
 # Global placement weights nets by timing but keeps none of its own repairs. Those hold every data net to
