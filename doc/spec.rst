@@ -176,6 +176,8 @@ The six accumulator macros stand at the west end from the south edge up, as thre
 
 Signals route on M2 to M7. The cell rails on M1 and M2 are joined by via stacks to vertical M9 straps, 0.6 um wide, with VDD and VSS alternating every 5 um (10 um pitch for each net), and to horizontal M8 straps 0.08 um wide at 13.5 um pitch between two rails. The stacks' cuts stand 112 nm apart across a strap, which makes their M5 pads 472 nm wide, since the rule deck forbids even multiples of the 24 nm minimum width. The M8 straps run to the die's edges, and where they are cut around a macro their ends stand 0.2 um past the last M9 strap, because an 80 nm strap end needs 80 nm of space and the rail stacks' M8 pads stand 75 nm from the strap. The M9 pitch is a compromise: at 5 um the stacks took about 40% of the vertical tracks in the cache's region and detailed routing did not close, and at 20 um the rows in the pin channels lost their supply. The straps are no wider than 0.64 um, because each stack takes the strap's width on M7, whose maximum width is 640 nm. Each macro joins the M9 straps from its M4 supply pins. Supply wires use no layer between M3 and M7 other than via stacks, which stay free for signals and clock trunks.
 
+Nets with more than 96 loads that no port drives and that reach no clock pin (22 on the netlist of ``1bfe5bc``: the corner cache's row and column selects, the filter's and the accumulator's enables, and the pixel-domain reset) get a buffer tree before the design repair after placement (``flow/high_fanout_trees.tcl``). Their loads are cut at the median of the longer side of their bounding box into groups of at most 20, a ``BUFx4f`` at each group's centre drives one group, and the same is done for the new buffers until the driver has 20 loads or fewer. Without the trees the design repair meets the fanout limit on such a net with a chain of buffers, each of which drives the next, and on that netlist the row-parity select (1,199 loads) arrived 559 ps late through 20 of them.
+
 Spare cells for metal-only changes stand in 121 groups, one at each point of a 21 x 13 grid over the core that is clear of the macros and the channel blockages. Each group holds two inverters, two NAND2, two NOR2, two buffers, one flop and one AO22, which makes a 2:1 mux with one of the group's inverters on the select, since the library has no mux cell. Two tie cells hold every gate input and the flop's data input low. The gates and their tie cells are dont_touch. The flops are clocked by ``pix_clk`` from leaves of the tree, because the tree builder must be free to move their clock pins. The groups' places are generated from the final layout by ``make spare-table``.
 
 .. include:: ../runs/spare_cells.rst
