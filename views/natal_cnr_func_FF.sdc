@@ -1,6 +1,6 @@
 # natal_cnr func mode at FF, written by make views (flow/handoff_sdc.tcl) from the routed layout
-# pix_clk: port delays count from its arrival at u_slice.cr_hi_q[6][6]$_DFF_P_/CLK, 162.657 ps late (-max) and 137.072 ps early (-min)
-# ring_clk: port delays count from its arrival at u_config.commit_bin_offset_q[9]$_DFFE_PP_/CLK, 68.687 ps late (-max) and 58.526 ps early (-min)
+# pix_clk: port delays count from its arrival at u_filter.f2_down[7]$_DFF_P_/CLK, 178.462 ps late (-max) and 150.204 ps early (-min)
+# ring_clk: port delays count from its arrival at u_config.stage_tap_side_q[0]$_DFFE_PP_/CLK, 58.442 ps late (-max) and 49.663 ps early (-min)
 
 # scan_en is held low in functional operation
 set_case_analysis 0 [get_ports scan_en]
@@ -37,22 +37,22 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 
 # pixel interface
-set_input_delay -clock pix_clk -max 526.657 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
-set_input_delay -clock pix_clk -min 137.072 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
-set_output_delay -clock pix_clk -max 292.343 [get_ports pix_out_*]
-set_output_delay -clock pix_clk -min -137.072 [get_ports pix_out_*]
+set_input_delay -clock pix_clk -max 542.462 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
+set_input_delay -clock pix_clk -min 150.204 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
+set_output_delay -clock pix_clk -max 276.538 [get_ports pix_out_*]
+set_output_delay -clock pix_clk -min -150.204 [get_ports pix_out_*]
 
 # scan ports against pix_clk, at a quarter of the period as in shift
-set_input_delay -clock pix_clk -max 389.657 [get_ports {scan_en scan_in*}]
-set_input_delay -clock pix_clk -min 137.072 [get_ports {scan_en scan_in*}]
-set_output_delay -clock pix_clk -max 64.343 [get_ports scan_out*]
-set_output_delay -clock pix_clk -min -137.072 [get_ports scan_out*]
+set_input_delay -clock pix_clk -max 405.462 [get_ports {scan_en scan_in*}]
+set_input_delay -clock pix_clk -min 150.204 [get_ports {scan_en scan_in*}]
+set_output_delay -clock pix_clk -max 48.538 [get_ports scan_out*]
+set_output_delay -clock pix_clk -min -150.204 [get_ports scan_out*]
 
 # ring interface
-set_input_delay -clock ring_clk -max 9068.687 [get_ports ring_in_*]
-set_input_delay -clock ring_clk -min 58.526 [get_ports ring_in_*]
-set_output_delay -clock ring_clk -max 8931.313 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -min -58.526 [get_ports ring_out_*]
+set_input_delay -clock ring_clk -max 9058.442 [get_ports ring_in_*]
+set_input_delay -clock ring_clk -min 49.663 [get_ports ring_in_*]
+set_output_delay -clock ring_clk -max 8941.558 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -min -49.663 [get_ports ring_out_*]
 
 # asynchronous resets
 # pix_rst_n is asserted asynchronously and enters through u_pix_rst_sync, so it is bounded by one pix_clk period

@@ -1,6 +1,6 @@
 # natal_cnr func mode at SS_aged, written by make views (flow/handoff_sdc.tcl) from the routed layout
-# pix_clk: port delays count from its arrival at u_splat.cache_tag[49]$_DFFE_PP_/CLK, 337.306 ps late (-max) and 277.542 ps early (-min)
-# ring_clk: port delays count from its arrival at u_ring.ring_out_data[19]$_SDFF_PP0_/CLK, 146.528 ps late (-max) and 124.923 ps early (-min)
+# pix_clk: port delays count from its arrival at u_blend.alpha_q[8]$_DFF_P_/CLK, 364.682 ps late (-max) and 306.491 ps early (-min)
+# ring_clk: port delays count from its arrival at u_ring.ring_out_data[16]$_SDFF_PP0_/CLK, 130.645 ps late (-max) and 109.853 ps early (-min)
 
 # scan_en is held low in functional operation
 set_case_analysis 0 [get_ports scan_en]
@@ -37,22 +37,22 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 
 # pixel interface
-set_input_delay -clock pix_clk -max 701.306 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
-set_input_delay -clock pix_clk -min 277.542 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
-set_output_delay -clock pix_clk -max 117.694 [get_ports pix_out_*]
-set_output_delay -clock pix_clk -min -277.542 [get_ports pix_out_*]
+set_input_delay -clock pix_clk -max 728.682 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
+set_input_delay -clock pix_clk -min 306.491 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
+set_output_delay -clock pix_clk -max 90.318 [get_ports pix_out_*]
+set_output_delay -clock pix_clk -min -306.491 [get_ports pix_out_*]
 
 # scan ports against pix_clk, at a quarter of the period as in shift
-set_input_delay -clock pix_clk -max 564.306 [get_ports {scan_en scan_in*}]
-set_input_delay -clock pix_clk -min 277.542 [get_ports {scan_en scan_in*}]
-set_output_delay -clock pix_clk -max -110.306 [get_ports scan_out*]
-set_output_delay -clock pix_clk -min -277.542 [get_ports scan_out*]
+set_input_delay -clock pix_clk -max 591.682 [get_ports {scan_en scan_in*}]
+set_input_delay -clock pix_clk -min 306.491 [get_ports {scan_en scan_in*}]
+set_output_delay -clock pix_clk -max -137.682 [get_ports scan_out*]
+set_output_delay -clock pix_clk -min -306.491 [get_ports scan_out*]
 
 # ring interface
-set_input_delay -clock ring_clk -max 9146.528 [get_ports ring_in_*]
-set_input_delay -clock ring_clk -min 124.923 [get_ports ring_in_*]
-set_output_delay -clock ring_clk -max 8853.472 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -min -124.923 [get_ports ring_out_*]
+set_input_delay -clock ring_clk -max 9130.645 [get_ports ring_in_*]
+set_input_delay -clock ring_clk -min 109.853 [get_ports ring_in_*]
+set_output_delay -clock ring_clk -max 8869.355 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -min -109.853 [get_ports ring_out_*]
 
 # asynchronous resets
 # pix_rst_n is asserted asynchronously and enters through u_pix_rst_sync, so it is bounded by one pix_clk period

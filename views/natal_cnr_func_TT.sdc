@@ -1,6 +1,6 @@
 # natal_cnr func mode at TT, written by make views (flow/handoff_sdc.tcl) from the routed layout
-# pix_clk: port delays count from its arrival at u_filter.centre_n[77]$_DFF_P_/CLK, 214.777 ps late (-max) and 178.067 ps early (-min)
-# ring_clk: port delays count from its arrival at u_config.stage_bin_log2_q[2]$_DFFE_PP_/CLK, 91.821 ps late (-max) and 78.380 ps early (-min)
+# pix_clk: port delays count from its arrival at u_filter.buf_col_q[0][4]$_DFFE_PP_/CLK, 233.275 ps late (-max) and 197.319 ps early (-min)
+# ring_clk: port delays count from its arrival at u_config.commit_bin_offset_q[3]$_DFFE_PP_/CLK, 79.896 ps late (-max) and 67.475 ps early (-min)
 
 # scan_en is held low in functional operation
 set_case_analysis 0 [get_ports scan_en]
@@ -37,22 +37,22 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 
 # pixel interface
-set_input_delay -clock pix_clk -max 578.777 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
-set_input_delay -clock pix_clk -min 178.067 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
-set_output_delay -clock pix_clk -max 240.223 [get_ports pix_out_*]
-set_output_delay -clock pix_clk -min -178.067 [get_ports pix_out_*]
+set_input_delay -clock pix_clk -max 597.275 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
+set_input_delay -clock pix_clk -min 197.319 [get_ports {pix_in_valid pix_in_sof pix_in_eol pix_in_y* pix_in_cb* pix_in_cr*}]
+set_output_delay -clock pix_clk -max 221.725 [get_ports pix_out_*]
+set_output_delay -clock pix_clk -min -197.319 [get_ports pix_out_*]
 
 # scan ports against pix_clk, at a quarter of the period as in shift
-set_input_delay -clock pix_clk -max 441.777 [get_ports {scan_en scan_in*}]
-set_input_delay -clock pix_clk -min 178.067 [get_ports {scan_en scan_in*}]
-set_output_delay -clock pix_clk -max 12.223 [get_ports scan_out*]
-set_output_delay -clock pix_clk -min -178.067 [get_ports scan_out*]
+set_input_delay -clock pix_clk -max 460.275 [get_ports {scan_en scan_in*}]
+set_input_delay -clock pix_clk -min 197.319 [get_ports {scan_en scan_in*}]
+set_output_delay -clock pix_clk -max -6.275 [get_ports scan_out*]
+set_output_delay -clock pix_clk -min -197.319 [get_ports scan_out*]
 
 # ring interface
-set_input_delay -clock ring_clk -max 9091.821 [get_ports ring_in_*]
-set_input_delay -clock ring_clk -min 78.380 [get_ports ring_in_*]
-set_output_delay -clock ring_clk -max 8908.179 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -min -78.380 [get_ports ring_out_*]
+set_input_delay -clock ring_clk -max 9079.896 [get_ports ring_in_*]
+set_input_delay -clock ring_clk -min 67.475 [get_ports ring_in_*]
+set_output_delay -clock ring_clk -max 8920.104 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -min -67.475 [get_ports ring_out_*]
 
 # asynchronous resets
 # pix_rst_n is asserted asynchronously and enters through u_pix_rst_sync, so it is bounded by one pix_clk period

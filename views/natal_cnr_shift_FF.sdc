@@ -1,6 +1,6 @@
 # natal_cnr shift mode at FF, written by make views (flow/handoff_sdc.tcl) from the routed layout
-# pix_clk: port delays count from its arrival at u_slice.u_cache.corner_cells[207]$_DFF_P_/CLK, 164.344 ps late (-max) and 138.476 ps early (-min)
-# ring_clk: port delays count from its arrival at u_config.commit_bin_offset_q[9]$_DFFE_PP_/CLK, 68.687 ps late (-max) and 58.526 ps early (-min)
+# pix_clk: port delays count from its arrival at u_filter.buf_conf_shift_q[0][3]$_DFFE_PP_/CLK, 179.578 ps late (-max) and 152.418 ps early (-min)
+# ring_clk: port delays count from its arrival at u_config.stage_tap_side_q[0]$_DFFE_PP_/CLK, 58.442 ps late (-max) and 49.663 ps early (-min)
 
 # scan_en is held high while the chains shift
 set_case_analysis 1 [get_ports scan_en]
@@ -40,16 +40,16 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # The scan ports count from pix_clk alone, whose registers end every chain and start all but one. The
 # ring_clk registers are about 230 ps ahead of them at SS_aged, so a budget counted from ring_clk would
 # take that much hold from every chain head.
-set_input_delay -clock pix_clk -max 2664.344 [get_ports {scan_en scan_in* pix_in_* pix_rst_n}]
-set_input_delay -clock pix_clk -min 138.476 [get_ports {scan_en scan_in* pix_in_* pix_rst_n}]
-set_output_delay -clock pix_clk -max 2335.656 [get_ports {scan_out* pix_out_*}]
-set_output_delay -clock pix_clk -min -138.476 [get_ports {scan_out* pix_out_*}]
+set_input_delay -clock pix_clk -max 2679.578 [get_ports {scan_en scan_in* pix_in_* pix_rst_n}]
+set_input_delay -clock pix_clk -min 152.418 [get_ports {scan_en scan_in* pix_in_* pix_rst_n}]
+set_output_delay -clock pix_clk -max 2320.422 [get_ports {scan_out* pix_out_*}]
+set_output_delay -clock pix_clk -min -152.418 [get_ports {scan_out* pix_out_*}]
 
 # ports against ring_clk
-set_input_delay -clock ring_clk -max 2568.687 [get_ports {ring_in_* ring_rst_n}]
-set_input_delay -clock ring_clk -min 58.526 [get_ports {ring_in_* ring_rst_n}]
-set_output_delay -clock ring_clk -max 2431.313 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -min -58.526 [get_ports ring_out_*]
+set_input_delay -clock ring_clk -max 2558.442 [get_ports {ring_in_* ring_rst_n}]
+set_input_delay -clock ring_clk -min 49.663 [get_ports {ring_in_* ring_rst_n}]
+set_output_delay -clock ring_clk -max 2441.558 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -min -49.663 [get_ports ring_out_*]
 
 # registers that load across the clocks
 # These scan flops take SI in shift, but the kit's Liberty gives their D pin a check arc with no condition,

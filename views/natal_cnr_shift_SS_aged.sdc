@@ -1,6 +1,6 @@
 # natal_cnr shift mode at SS_aged, written by make views (flow/handoff_sdc.tcl) from the routed layout
-# pix_clk: port delays count from its arrival at u_slice.cells_q4[40]$_DFF_P_/CLK, 335.947 ps late (-max) and 280.093 ps early (-min)
-# ring_clk: port delays count from its arrival at u_ring.ring_out_data[19]$_SDFF_PP0_/CLK, 146.528 ps late (-max) and 124.923 ps early (-min)
+# pix_clk: port delays count from its arrival at u_slice.cr_lo_q[7][9]$_DFF_P_/CLK, 364.829 ps late (-max) and 308.645 ps early (-min)
+# ring_clk: port delays count from its arrival at u_ring.ring_out_data[16]$_SDFF_PP0_/CLK, 130.645 ps late (-max) and 109.853 ps early (-min)
 
 # scan_en is held high while the chains shift
 set_case_analysis 1 [get_ports scan_en]
@@ -40,16 +40,16 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # The scan ports count from pix_clk alone, whose registers end every chain and start all but one. The
 # ring_clk registers are about 230 ps ahead of them at SS_aged, so a budget counted from ring_clk would
 # take that much hold from every chain head.
-set_input_delay -clock pix_clk -max 2835.947 [get_ports {scan_en scan_in* pix_in_* pix_rst_n}]
-set_input_delay -clock pix_clk -min 280.093 [get_ports {scan_en scan_in* pix_in_* pix_rst_n}]
-set_output_delay -clock pix_clk -max 2164.053 [get_ports {scan_out* pix_out_*}]
-set_output_delay -clock pix_clk -min -280.093 [get_ports {scan_out* pix_out_*}]
+set_input_delay -clock pix_clk -max 2864.829 [get_ports {scan_en scan_in* pix_in_* pix_rst_n}]
+set_input_delay -clock pix_clk -min 308.645 [get_ports {scan_en scan_in* pix_in_* pix_rst_n}]
+set_output_delay -clock pix_clk -max 2135.171 [get_ports {scan_out* pix_out_*}]
+set_output_delay -clock pix_clk -min -308.645 [get_ports {scan_out* pix_out_*}]
 
 # ports against ring_clk
-set_input_delay -clock ring_clk -max 2646.528 [get_ports {ring_in_* ring_rst_n}]
-set_input_delay -clock ring_clk -min 124.923 [get_ports {ring_in_* ring_rst_n}]
-set_output_delay -clock ring_clk -max 2353.472 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -min -124.923 [get_ports ring_out_*]
+set_input_delay -clock ring_clk -max 2630.645 [get_ports {ring_in_* ring_rst_n}]
+set_input_delay -clock ring_clk -min 109.853 [get_ports {ring_in_* ring_rst_n}]
+set_output_delay -clock ring_clk -max 2369.355 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -min -109.853 [get_ports ring_out_*]
 
 # registers that load across the clocks
 # These scan flops take SI in shift, but the kit's Liberty gives their D pin a check arc with no condition,

@@ -1,6 +1,6 @@
 # natal_cnr shift mode at TT, written by make views (flow/handoff_sdc.tcl) from the routed layout
-# pix_clk: port delays count from its arrival at u_slice.cr_hi_q[7][2]$_DFF_P_/CLK, 215.028 ps late (-max) and 180.448 ps early (-min)
-# ring_clk: port delays count from its arrival at u_config.stage_bin_log2_q[2]$_DFFE_PP_/CLK, 91.821 ps late (-max) and 78.380 ps early (-min)
+# pix_clk: port delays count from its arrival at u_splat.word_valid[47]$_DFF_P_/CLK, 235.451 ps late (-max) and 198.218 ps early (-min)
+# ring_clk: port delays count from its arrival at u_config.commit_bin_offset_q[3]$_DFFE_PP_/CLK, 79.896 ps late (-max) and 67.475 ps early (-min)
 
 # scan_en is held high while the chains shift
 set_case_analysis 1 [get_ports scan_en]
@@ -40,16 +40,16 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # The scan ports count from pix_clk alone, whose registers end every chain and start all but one. The
 # ring_clk registers are about 230 ps ahead of them at SS_aged, so a budget counted from ring_clk would
 # take that much hold from every chain head.
-set_input_delay -clock pix_clk -max 2715.028 [get_ports {scan_en scan_in* pix_in_* pix_rst_n}]
-set_input_delay -clock pix_clk -min 180.448 [get_ports {scan_en scan_in* pix_in_* pix_rst_n}]
-set_output_delay -clock pix_clk -max 2284.972 [get_ports {scan_out* pix_out_*}]
-set_output_delay -clock pix_clk -min -180.448 [get_ports {scan_out* pix_out_*}]
+set_input_delay -clock pix_clk -max 2735.451 [get_ports {scan_en scan_in* pix_in_* pix_rst_n}]
+set_input_delay -clock pix_clk -min 198.218 [get_ports {scan_en scan_in* pix_in_* pix_rst_n}]
+set_output_delay -clock pix_clk -max 2264.549 [get_ports {scan_out* pix_out_*}]
+set_output_delay -clock pix_clk -min -198.218 [get_ports {scan_out* pix_out_*}]
 
 # ports against ring_clk
-set_input_delay -clock ring_clk -max 2591.821 [get_ports {ring_in_* ring_rst_n}]
-set_input_delay -clock ring_clk -min 78.380 [get_ports {ring_in_* ring_rst_n}]
-set_output_delay -clock ring_clk -max 2408.179 [get_ports ring_out_*]
-set_output_delay -clock ring_clk -min -78.380 [get_ports ring_out_*]
+set_input_delay -clock ring_clk -max 2579.896 [get_ports {ring_in_* ring_rst_n}]
+set_input_delay -clock ring_clk -min 67.475 [get_ports {ring_in_* ring_rst_n}]
+set_output_delay -clock ring_clk -max 2420.104 [get_ports ring_out_*]
+set_output_delay -clock ring_clk -min -67.475 [get_ports ring_out_*]
 
 # registers that load across the clocks
 # These scan flops take SI in shift, but the kit's Liberty gives their D pin a check arc with no condition,
