@@ -666,7 +666,7 @@ UNFIXED_COMMIT := 195466a
 UNFIXED_SRC := $(RUN_TEST)/unfixed/src
 UNFIXED_RTL = $(addprefix $(UNFIXED_SRC)/,$(RTL_SOURCES))
 MUTANT_RUNS := default-1-s0:edge_column default-1-s1:edge_column default-1-s2:edge_column \
-	default-99:copy_window seed2-23:reset_in_job
+	default-99:copy_window seed2-23:reset_in_job commit-94:restage_reset commit-110:clear_window
 # The first tail jobs of this RTL clear the columns that mutant 110 leaves, so too_wide changes no
 # output with it here, and the mutant is inserted into release 1.1's RTL instead.
 UNFIXED_MUTANT_RUNS := default-110:too_wide

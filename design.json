@@ -57,7 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=cells",
-      "+test=pix_reset",
+      "+test=pix_reset,late_reset,restage_reset,clear_window",
       "+test=ring_reset,ring",
       "+test=sizes",
       "+test=wide",

@@ -826,6 +826,94 @@ module natal_cnr_tb;
       late_reset(offsets[i], holds[i], (i % 2) ? second : first, (i % 2) ? PATTERN_SWEEP : PATTERN_SCENE);
   endtask
 
+  // Commit kept by a pixel reset that starts OFFSET ring periods after the last read that shows
+  // COMMIT_PENDING 1 (interface, Where requests meet), with the staged registers written anew
+  // once the read of 0 is back. Reads come every second ring cycle, so that read is back 2.5
+  // periods after the last read of 1. The commit is applied again with the committed values, so
+  // both frames after it must use 64-pixel cells and the committed filter and blend.
+  task automatic restage_reset(real offset, int hold);
+    cnr_cfg_t  kept, next;
+    cnr_flit_t got;
+    bit        dropped;
+    int        tag;
+    realtime   last_one, at;
+    kept = config_with(64, 0, 7, 0, 9, 255);
+    next = config_with(128, 0, 8, 3, 13, 100);
+    stage(kept);
+    commit_busy = 1;
+    tag = ring_push(CMD_WRITE, 4'h0, ADDR_CTRL, 32'h1);
+    commit_answered(tag, "commit before the restaged reset was refused");
+    last_one = $realtime;
+    do begin
+      tag = ring_push(CMD_READ, 4'h0, ADDR_CTRL, 32'h0);
+      sample_time(tag, at);
+      ring_wait(tag, got, dropped);
+      if (got.data[0] === 1'b1) last_one = at;
+    end while (got.data[0] === 1'b1);
+    if ($realtime >= last_one + offset * RING_PERIOD)
+      fail($sformatf("the read of COMMIT_PENDING 0 came back after the reset was due at %0.2f periods", offset));
+    fork
+      begin
+        #(last_one + offset * RING_PERIOD - $realtime);
+        pix_rst_n = 0;
+        #(hold * RING_PERIOD);
+        pix_rst_n = 1;
+      end
+      stage(next);
+    join
+    ring_idle(8);
+    wait_commit();
+    drive_idle(40);
+    send_frame(frame_spec(129, 385, PATTERN_SCENE));
+    send_frame(frame_spec(129, 385, PATTERN_SWEEP));
+  endtask
+
+  task automatic test_restage_reset();
+    real offsets [3] = '{2.55, 2.7, 2.85};
+    int  holds   [3] = '{2, 5, 3};
+    foreach (offsets[i]) restage_reset(offsets[i], holds[i]);
+  endtask
+
+  // A commit with CLEAR_ERRORS clears ERR_SIZE once, when the pixel domain takes it. A one-line
+  // frame of 2049 pixels at 64-pixel cells is too large at its last pixel, which is placed
+  // CLEAR_AFTER pix_clk cycles after the ring edge that samples the commit, after the take and
+  // before the request falls again. ERR_SIZE must then read 1.
+  localparam int CLEAR_AFTER = 35;
+
+  task automatic test_clear_window();
+    cnr_cfg_t    cfg;
+    logic [31:0] status;
+    realtime     edge_at, due, at;
+    int          tag;
+    cfg = config_with(64, 0, 7, 4, 13, 255);
+    commit_now(cfg);
+    stage(cfg);
+    @(posedge ring_clk);
+    edge_at = $realtime + 100 * RING_PERIOD;
+    due     = edge_at + (CLEAR_AFTER - 2048) * pix_period;
+    fork
+      begin
+        while ($realtime + pix_low + pix_period <= due) @(negedge pix_clk);
+        send_frame(frame_spec(2049, 1, PATTERN_FAR_CHROMA));
+      end
+      begin
+        #(edge_at - 0.75 * RING_PERIOD - $realtime);
+        commit_busy = 1;
+        tag = ring_push(CMD_WRITE, 4'h0, ADDR_CTRL, 32'h3);
+        sample_time(tag, at);
+        if (at != edge_at)
+          fail($sformatf("commit with CLEAR_ERRORS sampled at %0.3f ns, planned at %0.3f ns", at, edge_at));
+        commit_answered(tag, "commit with CLEAR_ERRORS was refused");
+        wait_commit();
+      end
+    join
+    ring_idle(12);
+    read_status(status);
+    expect_status(status, 3, 1, "ERR_SIZE");
+    send_frame(frame_spec(129, 193, PATTERN_SCENE));
+    send_frame(frame_spec(129, 193, PATTERN_SWEEP));
+  endtask
+
   // Commit and ring reset: a commit is launched and the pixel domain is put into reset before it can
   // take it, so the request stays up. The ring reset then goes low so that the ring edge at which the
   // ring domain enters reset falls less than one pix_clk period before the pixel domain's first edge
@@ -1570,6 +1658,8 @@ module natal_cnr_tb;
       "ring_reset": test_ring_reset();
       "late_reset": test_late_reset();
       "ring_reset_take": test_ring_reset_take();
+      "restage_reset": test_restage_reset();
+      "clear_window": test_clear_window();
       "ring":       test_ring();
       "sizes":      test_sizes();
       "wide":       test_wide();

@@ -48,6 +48,15 @@ MUTANTS = {
     "default-110": ("rtl/cnr_input.sv",
                     "if (accept && first_line_next && !too_large_next) begin",
                     "if (accept && first_line_next) begin"),
+    # survivors of the control draw on the RTL of 1bfe5bc, whose numbers clash with the older draws':
+    # the cell-size commit register loaded at every ring edge, and the take on the acknowledge
+    "commit-94": ("rtl/cnr_config.sv",
+                  "  always_ff @(posedge ring_clk) begin\n    if (commit_start) begin\n",
+                  "  always_ff @(posedge ring_clk) begin\n    commit_cell_large_q <= stage_cell_large_q;\n"
+                  "    if (commit_start) begin\n"),
+    "commit-110": ("rtl/cnr_config.sv",
+                   "assign commit_take = commit_req_pix && !commit_ack_q;",
+                   "assign commit_take = commit_req_pix && commit_ack_q;"),
     "seed2-20": ("rtl/cnr_splat.sv",
                  "    if (a4_valid) begin\n      cache_tag[a4_key[2:0]] <= a4_key[9:3];\n",
                  "    cache_tag[1][5] <= 1'b1;\n    if (a4_valid) begin\n      cache_tag[a4_key[2:0]] <= a4_key[9:3];\n"),
