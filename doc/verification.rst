@@ -137,6 +137,18 @@ Each run is one plusargs entry of ``design.json``. A run is one test or several 
      - 129-pixel frames at 128-pixel cells. A pixel reset in mid-line with a commit launched just before it, after one and after two earlier commits, the second with ``CLEAR_ERRORS``. The start of frame comes at the first accepted edge, and the frame after it is checked with the committed configuration. Then a commit during a long pixel reset, which must be refused, and ``PIX_IN_RESET`` and ``FRAME_COUNT`` read back.
      - 217,000
      - DR-3, DR-5, DR-18
+   * - ``+test=late_reset``
+     - Six commits at 128-pixel cells, each followed by a pixel reset that starts 4.05 to 5.91 ring periods after the edge that samples the commit, while ``COMMIT_PENDING`` still reads 1, and lasts 2 to 12 ring periods. Two 129 x 385 frames follow each, and both must use the committed settings (section Commit crossing and late pixel resets).
+     - 600,000
+     - interface, Where requests meet
+   * - ``+test=restage_reset``
+     - Three commits of 64-pixel cells, each followed by a pixel reset 2.55, 2.7 or 2.85 ring periods after the last read of ``COMMIT_PENDING`` 1, with every staged register written anew as soon as the read of 0 is back. Two 129 x 385 frames follow each, and both must use the committed values, not the new staging.
+     - 300,000
+     - interface, Where requests meet; control mutant 94 of ``1bfe5bc``
+   * - ``+test=clear_window``
+     - A commit with ``CLEAR_ERRORS`` sampled 35 ``pix_clk`` cycles before the last pixel of a one-line frame of 2049 pixels at 64-pixel cells, which is too large there. ``ERR_SIZE`` must read 1 afterwards, because the commit clears it once, when the pixel domain takes it. Two 129 x 193 frames follow.
+     - 53,000
+     - control mutant 110 of ``1bfe5bc``
    * - ``+test=ring_reset``
      - 81 x 193 frames at 64-pixel cells. A ring reset on the edge after a commit write, with a read in every cycle around it, after one and after four earlier commits. The shadow must keep the commit and staging must read its defaults.
      - 68,000
@@ -514,12 +526,14 @@ Commit crossing and late pixel resets
 
 ``cnr_commit_copy_check.sv`` checks the rule of the commit crossing (:doc:`spec_control`, section Clock-domain crossings): at every ``pix_clk`` edge at which the pixel domain takes a commit, the registers that the shadow copies must equal their value at the previous ``pix_clk`` edge. A two-state, zero-delay simulation copies whatever they hold at the take, so the outputs cannot show a mixed copy. ``cnr_commit_copy_bind.sv`` names the commit registers of this RTL, and ``cnr_commit_copy_bind_staging.sv`` the staging registers that the RTL before ``1bfe5bc`` copied. Each run prints ``CHECK commit copy: N takes, M changed``.
 
-Two tests of the bench drive the commit handshake, outside ``design.json``'s runs:
+Two tests of the bench drive the commit handshake at its reset corners. ``late_reset`` is also a part of the third run of ``design.json`` (``+test=pix_reset,late_reset,restage_reset,clear_window``), so the sign-off runs it, and ``ring_reset_take`` is not, since only the bound check sees what it tests:
 
 - ``late_reset``: six commits, each followed by a pixel reset that starts 4.05, 4.40, 4.81, 5.21, 5.53 or 5.91 ring periods after the ring edge that samples the commit, while ``COMMIT_PENDING`` still reads 1, held for 2 to 12 ring periods, with ``CTRL`` read back to back meanwhile. Two 129 x 385 frames follow each, and both must use the committed settings.
 - ``ring_reset_take``: a commit is kept up through a pixel reset, and ``ring_rst_n`` falls so that the ring edge at which the ring domain enters reset lies less than one ``pix_clk`` period before the pixel domain's first edge out of its own reset. The crossing check must count no changed take.
 
 The model keeps a commit through a pixel reset that starts while the request is up, or within 3 ``ring_clk`` cycles of a read that shows ``COMMIT_PENDING`` 1 (interface, Where requests meet), and takes it again at the first pixel edge after the reset. For 5 ring periods from the start of such a reset it accepts ``COMMIT_PENDING`` 0 or 1 and ends nothing on a read of 0, since the ring side raises the request again only once ``PIX_IN_RESET`` has crossed its synchronizers, while the model has by then often taken the commit.
+
+The control draw of the sign-off's mutant check on the RTL of ``1bfe5bc`` (R24) left three survivors in the mended handshake. Mutant 94 loads ``commit_cell_large_q`` at every ring edge, so that a commit taken again after a late pixel reset copies a cell size staged after the commit. Mutant 110 takes the commit on the acknowledge, one ``pix_clk`` cycle late and then in every cycle until the request falls, so that ``CLEAR_ERRORS`` clears ``ERR_SIZE`` for some 60 cycles. ``restage_reset`` and ``clear_window`` were written for them, and ``make bench-runs-test`` passes only when each stops with a mismatch on a copy with its mutant (``commit-94`` and ``commit-110`` in ``tests/cases/mutant_inserted.py``). Mutant 100 sets the watch to six edges instead of seven. A pixel reset that starts up to 3 ``ring_clk`` cycles after the last read of ``COMMIT_PENDING`` 1 at edge ``r`` is in the pixel domain's reset within two ``pix_clk`` cycles, reaches the second stage of ``u_pix_reset_sync`` by edge ``r + 5`` and is seen at edge ``r + 6``, the last edge of a six-edge watch, so the guarantee of the interface holds with either length. Later resets are those whose outcome the interface leaves open. That mutant is answered by this reasoning, not by a test.
 
 ``make bench-commit`` builds this RTL at six and eight bins with the check and runs both tests, and passes only when every run prints ``BENCH PASS`` and the check counts at least one take and none changed. ``make bench-commit-test`` runs the same on the RTL of ``1b3901d``, taken from git, and passes only when ``late_reset`` stops with a mismatch and ``ring_reset_take``'s check counts a changed take, at both bin counts. Both are steps of CI.
 
