@@ -36,23 +36,23 @@ The flops of each domain are divided into compact regions of the chain sizes by 
 
 The first stage of a synchronizer (``meta_q``) is stitched directly in front of its own second stage (``sync_q``), so its ``QN`` reaches no flop but the second stage, on ``D`` and on ``SI``, and its output, which can be metastable in the functional mode, feeds no other flop and ends no chain. In shift ``scan_en`` switches off its input from the other clock like that of every other flop. Release 1.0 left the first stages out of the chains as plain flops. They then kept sampling a register of the other clock in shift, a functional path that ``scan_en`` did not switch off, and two of them missed hold in shift on the R10 layout once the shift constraints timed both clocks as one (see Shift timing and the design review, DR-25).
 
-.. list-table:: Chain sizes of the R18 layout (release 1.2, six bins), from its chain description and routed netlist, ``make views`` at ``965732c``
+.. list-table:: Chain sizes of the R24 layout (six bins), from its chain description and routed netlist, ``make views`` at ``f4ac42b``
    :header-rows: 1
 
    * - Figure
      - Value
    * - scan flops
-     - 10,766 (109 on ``ring_clk``)
+     - 10,800 (143 on ``ring_clk``)
    * - chain length
-     - 896 to 906 flops
+     - 899 to 909 flops
    * - chains crossing to ``pix_clk``
      - 1 (``scan_in[0]``, behind ``scan_lockup_0``)
    * - synchronizer first stages, stitched in front of their second stages
      - 9 (6 on ``ring_clk``, 3 on ``pix_clk``, all in chain 0)
    * - ``SE`` pins on ``scan_en``
-     - 10,771 (10,766 flops and 5 clock gates)
+     - 10,805 (10,800 flops and 5 clock gates)
    * - one full load or unload at 100 MHz
-     - 906 cycles, 9.06 us
+     - 909 cycles, 9.09 us
 
 Each ``scan_out[i]`` is driven by ``scan_out_driver_<i>``, placed beside the last flop of the chain, so the long wire to the port does not load the functional net of that flop. The router's repair sizes this buffer and buffers the wire.
 

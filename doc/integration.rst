@@ -3,7 +3,7 @@ Integration notes
 
 Natal-CNR is one flat hard block, ``natal_cnr``, 269.784 x 170.370 um, hardened on ASAP7 at the aged slow corner. The SoC places it twice, once for each ISP pipe, from the same GDS, so both copies are identical and nothing in the block tells them apart. This page gives what the top level needs to place, supply, time, configure and test the two copies.
 
-The figures of the layout on this page come from the R18 layout of release 1.2, built from the RTL of ``965732c`` (a row start's clear of column 0 wins, R1.2-D) with the flow of ``1261ff0`` (ECO stage, spare cells, 6 ps of hold kept for flat timing at the top, 14 ps of setup kept by the ECO). Each synchronizer's first stage is a scan flop stitched in front of its own second stage (DR-25). The clock arrivals of the hand-off SDCs and the scan chains come from ``make views`` at ``965732c``, and the slack and clock figures from ``make quick-signoff``, which runs the sign-off's slack, electrical and clocks groups on the same layout. The whole sign-off run R19 rebuilt the same layout from an empty build folder (the same DEF) and gives the power, the drop, the worst slacks and the hold margin of the flow's extraction. The tables of the model check, the hand-off SDC check and the insertion delay are given where they were measured, and say so.
+The figures of the layout on this page come from the R24 layout, built by ``make final views`` at ``f4ac42b`` (views in ``0c63a3d``) from the RTL of ``1bfe5bc`` (the commit handshake mend of ``cnr_config``). Its flow is that of release 1.2 at ``1261ff0`` (ECO stage, spare cells, 6 ps of hold kept for flat timing at the top, 14 ps of setup kept by the ECO), with buffer trees for nets of many loads built before the design repair after placement. Each synchronizer's first stage is a scan flop stitched in front of its own second stage (DR-25). The clock arrivals of the hand-off SDCs, the timing models and the scan chains come from ``make views`` at ``f4ac42b``, the model check, the insertion delay range and the bounds between the copies from ``make views-check`` on the same views, and the hand-off SDC check from ``make handoff-sdc-check``. The slacks, the mean clock arrivals, the power and the drop come from the whole sign-off run R24 of the same layout, at ``0c63a3d``. The tables of the model check, the hand-off SDC check and the insertion delay are given where they were measured, and say so.
 
 Views
 -----
@@ -43,33 +43,33 @@ Each model is written in a session of its own with one corner's libraries loaded
 
 The functional models hold ``scan_en`` at 0, so it has no arc. The resets have a setup arc only, since the block has no hold check on them. The check arcs contain the block's on-chip variation (5% on cells and wires, 10% on the SRAM macros). The clock-to-output arcs do not, and take the top's cell derate as flat cells would. The insertion arcs are nominal. The top must therefore apply its usual 5% cell derate to the model, and no check derate.
 
-The shift models, at ``SS_aged`` and ``FF``, are written in the same way from the shift constraints, with ``scan_en`` held at 1 and the clocks of scan shift, so the top can time shift through them instead of flat. The shift constraints hold both resets inactive, so the resets have no arc in the shift models. The other port arcs equal those of the functional models on the R18 layout, because the scan multiplexer is inside each flop and ``scan_en`` has no arc in either mode. The clock pins differ in their minimum period and pulse width, and in the earliest insertion delay of the falling edge of ``pix_clk``, which is up to 0.27 ps longer in shift at ``SS_aged`` and 0.08 ps longer at ``FF``. The other insertion arcs are equal.
+The shift models, at ``SS_aged`` and ``FF``, are written in the same way from the shift constraints, with ``scan_en`` held at 1 and the clocks of scan shift, so the top can time shift through them instead of flat. The shift constraints hold both resets inactive, so the resets have no arc in the shift models. The other port arcs equal those of the functional models on the R24 layout (``make views`` at ``f4ac42b``, views in ``0c63a3d``), because the scan multiplexer is inside each flop and ``scan_en`` has no arc in either mode. The clock pins differ in their minimum period, and at ``FF`` by 0.01 ps in the pulse width of ``pix_clk``. The earliest insertion delay of the falling edge of ``pix_clk`` is up to 0.37 ps longer in shift at ``SS_aged`` and up to 0.09 ps longer at ``FF``. The other insertion arcs are equal.
 
-``make views-check`` compares the models with flat timing of the routed block and its SPEF, one corner a session. Both sides take the block's output loads (4 fF, 10 fF on ``pix_out_*``), a delay of 0 at every port against its clock, and the same transition at every input, once 15 ps and once 40 ps. The check compares the setup and hold slack from every input, the latest and earliest arrival at every output, and the earliest and latest insertion delay of each clock edge, 370 figures per corner and transition. A difference over the tolerance is a fault of ``flow/timing_model.tcl``. The tolerance is 2 ps, about a fifth of the block's worst hold slack at ``FF`` (+10.8 ps on the R18 layout, ``make quick-signoff``) and 0.2% of the ``pix_clk`` period. ``make views-check-test`` shows the check failing on a model whose setup arc at ``pix_in_valid`` is 20 ps longer. Each model is written in a session of its own with the libraries of one corner loaded, because with several corners in one session the fast model can take the slow corner's clock-to-output and hide hold misses at the top. On the build of R19 (the same layout) ``make views-check`` passed again with every difference within 0.85 ps, and ``make handoff-sdc-check`` within 0.002 ps.
+``make views-check`` compares the models with flat timing of the routed block and its SPEF, one corner a session. Both sides take the block's output loads (4 fF, 10 fF on ``pix_out_*``), a delay of 0 at every port against its clock, and the same transition at every input, once 15 ps and once 40 ps. The check compares the setup and hold slack from every input, the latest and earliest arrival at every output, and the earliest and latest insertion delay of each clock edge, 370 figures per corner and transition. A difference over the tolerance is a fault of ``flow/timing_model.tcl``. The tolerance is 2 ps, about a fifth of the block's worst hold slack at ``FF`` (+11.0 ps in the sign-off run R24) and 0.2% of the ``pix_clk`` period. ``make views-check-test`` shows the check failing on a model whose setup arc at ``pix_in_valid`` is 20 ps longer. Each model is written in a session of its own with the libraries of one corner loaded, because with several corners in one session the fast model can take the slow corner's clock-to-output and hide hold misses at the top. On the R24 layout both ``make views-check`` and ``make handoff-sdc-check`` passed at ``f4ac42b`` (views in ``0c63a3d``), with the differences given in the tables below.
 
 The shift models are checked in the same way at both their corners, 368 figures per corner and transition, since the resets have no arc in shift. There both sides take the clocks, case analysis, port delays and exceptions of the shift constraints, with the port delays counted from the ideal clock edge. Maximum delays are left out on both sides, because they ignore the clock latency that the model's arcs count from the clock pin. Arcs that the shift constraints disable inside the block are missing from the model's tables already, so only the flat side disables them.
 
-.. list-table:: Model check, R18 layout (release 1.2), ``make views-check`` on the views of ``965732c``
+.. list-table:: Model check, R24 layout, ``make views-check`` at ``f4ac42b`` (views in ``0c63a3d``)
    :header-rows: 1
 
    * - Mode, corner
      - Largest difference
      - Where
    * - func, ``SS_aged``
-     - 0.85 ps
-     - latest arrival at ``pix_out_cb[0]``, 40 ps transition
+     - 0.89 ps
+     - latest arrival at ``scan_out[2]``, 40 ps transition
    * - func, ``TT``
-     - 0.41 ps
-     - earliest arrival at ``scan_out[8]``, 15 ps transition
+     - 0.43 ps
+     - earliest arrival at ``scan_out[11]``, 15 ps transition
    * - func, ``FF``
-     - 0.50 ps
-     - latest arrival at ``pix_out_cb[6]``, 40 ps transition
+     - 0.54 ps
+     - latest arrival at ``pix_out_sof``, 40 ps transition
    * - shift, ``SS_aged``
-     - 0.85 ps
-     - latest arrival at ``pix_out_cb[0]``, 40 ps transition
+     - 0.89 ps
+     - latest arrival at ``scan_out[2]``, 40 ps transition
    * - shift, ``FF``
-     - 0.50 ps
-     - latest arrival at ``pix_out_cb[6]``, 40 ps transition
+     - 0.54 ps
+     - latest arrival at ``pix_out_sof``, 40 ps transition
 
 Constraints
 ~~~~~~~~~~~
@@ -90,34 +90,34 @@ A hand-off SDC holds the clocks, uncertainties, case analysis, drivers, loads, d
 
 The hand-off SDCs follow the layout. ``make views`` writes them with ``flow/handoff_sdc.tcl`` in OpenSTA (``sta``) on ``natal_cnr.v`` and ``natal_cnr.spef``, one session a mode and corner: the session reads the project's SDC command by command and writes each command with its figures resolved. After a layout change the sign-off's rebuilt check fails on the committed files until ``make views-update`` copies the new ones into ``views/``.
 
-.. list-table:: Clock arrivals in the hand-off SDCs, R18 layout (release 1.2), ``make views`` at ``965732c``
+.. list-table:: Clock arrivals in the hand-off SDCs, R24 layout, ``make views`` at ``f4ac42b`` (views in ``0c63a3d``)
    :header-rows: 1
 
    * - Mode, corner
      - ``pix_clk`` early and late
      - ``ring_clk`` early and late
    * - func, ``SS_aged``
-     - 300.6 and 357.8 ps
-     - 105.1 and 124.5 ps
+     - 306.5 and 364.7 ps
+     - 109.9 and 130.6 ps
    * - func, ``TT``
-     - 191.9 and 228.5 ps
-     - 64.7 and 76.3 ps
+     - 197.3 and 233.3 ps
+     - 67.5 and 79.9 ps
    * - func, ``FF``
-     - 146.2 and 173.4 ps
-     - 47.6 and 55.9 ps
+     - 150.2 and 178.5 ps
+     - 49.7 and 58.4 ps
    * - shift, ``SS_aged``
-     - 301.0 and 357.6 ps
-     - 105.1 and 124.5 ps
+     - 308.6 and 364.8 ps
+     - 109.9 and 130.6 ps
    * - shift, ``TT``
-     - 192.3 and 229.1 ps
-     - 64.7 and 76.3 ps
+     - 198.2 and 235.5 ps
+     - 67.5 and 79.9 ps
    * - shift, ``FF``
-     - 146.8 and 174.1 ps
-     - 47.6 and 55.9 ps
+     - 152.4 and 179.6 ps
+     - 49.7 and 58.4 ps
 
 ``make handoff-sdc-check`` reads each hand-off SDC in ``sta`` with the same netlist and SPEF, one session a mode and corner, and compares its timing with that of the project's SDC, which the session of ``make views`` records. The check fails on any warning or error printed while the file is read, and on any difference over 0.5 ps in the worst setup and hold slack, or in the worst setup and hold slack from an input or to an output. ``make handoff-sdc-check-test`` shows it failing on a copy whose maximum input delay on the pixel inputs is 20 ps longer. The slacks are those of the flow's SPEF, so they differ from the sign-off's own extraction.
 
-.. list-table:: Hand-off SDC check, R18 layout (release 1.2), ``make handoff-sdc-check`` on the views of ``965732c``
+.. list-table:: Hand-off SDC check, R24 layout, ``make handoff-sdc-check`` at ``f4ac42b`` (views in ``0c63a3d``)
    :header-rows: 1
 
    * - Mode, corner
@@ -125,31 +125,31 @@ The hand-off SDCs follow the layout. ``make views`` writes them with ``flow/hand
      - Worst hold, project and hand-off
      - Largest difference
    * - func, ``SS_aged``
-     - +14.6 and +14.6 ps
-     - +28.5 and +28.5 ps
+     - +14.9 and +14.9 ps
+     - +29.4 and +29.4 ps
      - 0.002 ps
    * - func, ``TT``
-     - +236.1 and +236.1 ps
-     - +15.6 and +15.6 ps
-     - 0.001 ps
+     - +241.7 and +241.7 ps
+     - +18.6 and +18.6 ps
+     - 0.002 ps
    * - func, ``FF``
-     - +282.0 and +282.0 ps
+     - +285.7 and +285.7 ps
      - +11.1 and +11.1 ps
      - 0.001 ps
    * - shift, ``SS_aged``
-     - +4,583.1 and +4,583.1 ps
-     - +28.5 and +28.5 ps
+     - +4,584.0 and +4,584.0 ps
+     - +36.0 and +36.0 ps
      - 0.001 ps
    * - shift, ``TT``
-     - +4,628.6 and +4,628.6 ps
-     - +15.6 and +15.6 ps
+     - +4,629.2 and +4,629.2 ps
+     - +18.6 and +18.6 ps
      - 0.001 ps
    * - shift, ``FF``
-     - +4,648.7 and +4,648.7 ps
+     - +4,649.2 and +4,649.2 ps
      - +11.1 and +11.1 ps
      - 0.001 ps
 
-Under the shift constraints, which time both clocks as one tester clock, the R18 layout meets hold at every corner, and its worst hold paths in shift are those of the functional mode (+27.9, +15.1 and +10.8 ps at ``SS_aged``, ``TT`` and ``FF`` in ``make quick-signoff``). The synchronizers' first stages no longer sample the other clock in shift, because they are scan flops in front of their own second stages, as the design-for-test page describes under Shift timing.
+Under the shift constraints, which time both clocks as one tester clock, the R24 layout meets hold at every corner in the sign-off run R24, and its worst hold paths in shift are those of the functional mode (+28.5, +18.1 and +11.0 ps at ``SS_aged``, ``TT`` and ``FF``). OpenSTA passes no rising edge through a clock gate whose ``SE`` pin is held at 1, so in ``sta`` with the shift constraints the registers behind the five clock gates have no clock (7,588 endpoints unconstrained at each corner, 4,086 of them scan inputs, in an ``sta`` session on the R24 netlist and SPEF with the hand-off shift SDCs). The flow's shift timing, the hand-off shift SDCs and the shift models therefore leave those registers out, and the hand-off SDC check's shift rows above do not cover them (worst hold +36.0 ps at ``SS_aged`` there). The sign-off times them. A top that times shift through the shift models or with ``sta`` must time the gated registers by other means, for example flat with the clock gates' test enable taken as 0. The synchronizers' first stages no longer sample the other clock in shift, because they are scan flops in front of their own second stages, as the design-for-test page describes under Shift timing.
 
 Placement
 ---------
@@ -265,27 +265,27 @@ Clocks
 
 ``pix_clk`` runs at 1.1 GHz and ``ring_clk`` at 50 MHz, asynchronous to each other. Every crossing is inside the block and synchronized there. In scan shift both clocks run at 100 MHz in phase, with ``scan_en`` at 1, and the block is timed with both as one clock, with their insertion delays and no exception between them. The top must therefore drive both clock pins from the same tester clock in shift, and time them as one clock when it times shift flat. Each tree's root buffer stands beside its pin. The block was signed off with a ``BUFx2_ASAP7_75t_R`` driving each clock pin, which keeps the root's input edge within the 50 ps clock transition limit, so the top must drive the pins no weaker, over a short wire.
 
-.. list-table:: Insertion delay from the clock pin, R18 layout (release 1.2)
+.. list-table:: Insertion delay from the clock pin, range of the R24 layout, ``make views-check`` at ``f4ac42b`` (views in ``0c63a3d``), with the mean of the sign-off run R24
    :header-rows: 1
 
    * - Corner
      - ``pix_clk`` min to max (mean)
      - ``ring_clk`` min to max (mean)
    * - ``SS_aged``
-     - 278.8 to 343.0 ps (331.9)
-     - 75.4 to 92.8 ps (114.8)
+     - 285.4 to 354.9 ps (337.3)
+     - 80.3 to 97.7 ps (120.8)
    * - ``TT``
-     - 181.0 to 223.3 ps (212.1)
-     - 49.8 to 60.1 ps (70.5)
+     - 185.6 to 229.8 ps (216.5)
+     - 52.8 to 63.3 ps (74.1)
    * - ``FF``
-     - 138.1 to 173.2 ps (161.4)
-     - 38.3 to 45.9 ps (51.8)
+     - 142.7 to 179.1 ps (165.4)
+     - 40.7 to 48.5 ps (54.3)
 
-The range is that of ``make views-check`` on the views of ``965732c`` in the functional mode, without derates and at 15 ps input transition, and spans the rising and falling edge at every register and macro clock pin. The mean is the register mean that the port budgets count from, with the ``BUFx2`` driver and the derates of the block's sign-off, so it can lie above the range. It is the clock arrival figure of the report of ``make quick-signoff`` on the R18 layout, which leaves out the SRAM macros and is the same in the functional and the shift mode.
+The range is that of ``make views-check`` at ``f4ac42b`` on the R24 layout (views in ``0c63a3d``) in the functional mode, without derates and at 15 ps input transition, and spans the rising and falling edge at every register and macro clock pin. The mean is the register mean that the port budgets count from, with the ``BUFx2`` driver and the derates of the block's sign-off, so it can lie above the range. It is the clock arrival figure of the sign-off run R24, which leaves out the SRAM macros and is the same in the functional and the shift mode.
 
-The copies share no ``pix_clk`` path, so each is balanced only against its own pipe's neighbours. On the ring, where one copy's ``ring_out_*`` feeds the other's ``ring_in_*``, the downstream copy's ``ring_clk`` may arrive at most 68.8 ps later than the upstream copy's at ``FF``, plus the delay of the top's wires between them. The earliest ``ring_out_*`` (``ring_out_addr[2]``) leaves 99.1 ps after its clock pin, ``ring_in_data[31]`` needs its data 22.3 ps after its own, and 8 ps go to hold uncertainty, which leaves 68.8 ps. Where the top chains one copy's ``scan_out`` into the other's ``scan_in``, the same bound is 83.9 ps, since the earliest ``scan_out`` (``scan_out[4]``) leaves 216.3 ps after ``pix_clk`` and ``scan_in[2]`` needs its data 124.4 ps after its own. These arrivals are the flat timing of ``make views-check`` on the R18 layout (views of ``965732c``) at ``FF`` and 15 ps input transition, with the block's derates. At 40 ps both bounds are looser (74.6 and 90.6 ps). The bound does not cover ``scan_in[0]``, whose chain starts on ``ring_clk`` and which the check times against ``pix_clk`` only. Setup between the copies has more than 9 ns to spare.
+The copies share no ``pix_clk`` path, so each is balanced only against its own pipe's neighbours. On the ring, where one copy's ``ring_out_*`` feeds the other's ``ring_in_*``, the downstream copy's ``ring_clk`` may arrive at most 66.0 ps later than the upstream copy's at ``FF``, plus the delay of the top's wires between them. The earliest ``ring_out_*`` (``ring_out_hop[1]``) leaves 100.77 ps after its clock pin, ``ring_in_data[28]`` needs its data 26.73 ps after its own, and 8 ps go to hold uncertainty, which leaves 66.04 ps. Where the top chains one copy's ``scan_out`` into the other's ``scan_in``, the same bound is 87.7 ps, since the earliest ``scan_out`` (``scan_out[4]``) leaves 226.00 ps after ``pix_clk`` and ``scan_in[3]`` needs its data 130.33 ps after its own. These arrivals are the flat timing of the R24 layout in ``make views-check`` at ``f4ac42b`` (views in ``0c63a3d``), at ``FF`` and 15 ps input transition, with the block's derates. At 40 ps both bounds are looser (71.8 and 94.7 ps). The bound does not cover ``scan_in[0]``, whose chain starts on ``ring_clk`` and which the check times against ``pix_clk`` only. Setup between the copies has more than 9 ns to spare.
 
-The block's worst hold slack is +10.8 ps at ``FF`` (``make quick-signoff`` on the R18 layout and the whole sign-off R19 of the same layout), from ``u_slice.cells_q4[63]`` into the scan input (``SI``) of ``u_slice.cells_q4[56]``, the same path in the functional and the shift mode. The flow keeps 6 ps of hold for flat timing at the top, which can take 4 to 6 ps inside a block on this kit. Hold repair before routing keeps 6 ps on estimated wires, and the ECO keeps 11 ps on extracted wires. Of these 11 ps, 6 ps are left for flat timing at the top and 5 ps cover the flow's extraction against the sign-off's. That part was measured on the R10, R12 and R16 layouts and again on the release 1.2 layout, where the flow read hold at most 4.4 ps better than the R19 sign-off from extraction and 5.0 ps end to end at the endpoints under 40 ps of slack (``make slack-margin``), so the 5 ps are just enough there. Flat timing at the top may take at most 10.8 ps of hold from the block. The top must be timed flat with ``natal_cnr.v`` and ``natal_cnr.spef`` of each copy before its own sign-off, because the edge that the top's tree delivers at the clock pin differs from the ``BUFx2`` edge of the block's sign-off and moves hold inside the block.
+The block's worst hold slack is +11.0 ps at ``FF`` (sign-off run R24), from ``u_blend.pix_out_cb[1]`` into the scan input (``SI``) of ``u_slice.pixel_cr_q2[5]``, the same path in the functional and the shift mode. The flow keeps 6 ps of hold for flat timing at the top, which can take 4 to 6 ps inside a block on this kit. Hold repair before routing keeps 6 ps on estimated wires, and the ECO keeps 11 ps on extracted wires. Of these 11 ps, 6 ps are left for flat timing at the top and 5 ps cover the flow's extraction against the sign-off's. That part was measured on the R10, R12 and R16 layouts and again on the release 1.2 layout, where the flow read hold at most 4.4 ps better than the R19 sign-off from extraction and 5.0 ps end to end at the endpoints under 40 ps of slack (``make slack-margin``), so the 5 ps are just enough there. On R24 the flow read the worst hold at ``FF`` 0.2 ps better than the sign-off (+11.15 against +10.96 ps). The margin at the other endpoints was not measured again. Flat timing at the top may take at most 11.0 ps of hold from the block. The top must be timed flat with ``natal_cnr.v`` and ``natal_cnr.spef`` of each copy before its own sign-off, because the edge that the top's tree delivers at the clock pin differs from the ``BUFx2`` edge of the block's sign-off and moves hold inside the block.
 
 Resets
 ------
@@ -352,9 +352,9 @@ The new values take effect at each copy's next start of frame. A change of cell 
 Scan
 ----
 
-Twelve chains run from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop gives only ``QN``, so each flop inverts the shifted bit, and a chain of odd length inverts the pattern. The 109 ``ring_clk`` flops fill the start of chain 0, which passes to ``pix_clk`` behind the lock-up latch ``scan_lockup_0`` (``DLLx1_ASAP7_75t_R``), transparent while ``ring_clk`` is low. The latch adds no shift cycle. Each of the nine synchronizer first stages is a scan flop stitched directly in front of its own second stage, and all nine lie in chain 0. Clock gates pass the clock while ``scan_en`` is 1.
+Twelve chains run from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop gives only ``QN``, so each flop inverts the shifted bit, and a chain of odd length inverts the pattern. On the R24 layout the 143 ``ring_clk`` flops fill the start of chain 0, which passes to ``pix_clk`` behind the lock-up latch ``scan_lockup_0`` (``DLLx1_ASAP7_75t_R``), transparent while ``ring_clk`` is low. The latch adds no shift cycle. Each of the nine synchronizer first stages is a scan flop stitched directly in front of its own second stage, and all nine lie in chain 0. Clock gates pass the clock while ``scan_en`` is 1.
 
-.. list-table:: Chains, R18 layout (release 1.2), ``make views`` at ``965732c``
+.. list-table:: Chains, R24 layout, ``make views`` at ``f4ac42b`` (views in ``0c63a3d``)
    :header-rows: 1
 
    * - Chains
@@ -362,24 +362,24 @@ Twelve chains run from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop gives 
      - Inversion
      - Clock
    * - 0
-     - 906 (109, latch, 797)
-     - 0
+     - 909 (143, latch, 766)
+     - 1
      - ``ring_clk``, then ``pix_clk``
-   * - 1, 2, 10 and 11
-     - 897
+   * - 1 and 10
+     - 900
+     - 0
+     - ``pix_clk``
+   * - 2 to 9 and 11
+     - 899
      - 1
      - ``pix_clk``
-   * - 3 to 9
-     - 896
-     - 0
-     - ``pix_clk``
 
-Shift runs both clocks in phase at 100 MHz with ``scan_en`` at 1, and ``scan_in`` changes on the falling edge. One load or unload takes 906 cycles, 9.06 us. ``natal_cnr_scan.stil`` gives each chain's ports, length, inversion, clocks and enable as STIL scan structures, and ``natal_cnr_scan.json`` adds each clock part's first and last flop and the latch.
+Shift runs both clocks in phase at 100 MHz with ``scan_en`` at 1, and ``scan_in`` changes on the falling edge. One load or unload of the R24 layout takes 909 cycles, 9.09 us. ``natal_cnr_scan.stil`` gives each chain's ports, length, inversion, clocks and enable as STIL scan structures, and ``natal_cnr_scan.json`` adds each clock part's first and last flop and the latch.
 
 Power and drop
 --------------
 
-On the sign-off workload the block draws 114.8 mW at ``TT``, 93.0 mW of it the SRAM macros' (32.0 mW stated and 61.0 mW from their Liberty views, R19). The static drop at that power is 1.26% (8.8 mV) on VDD and 1.34% (9.4 mV) on VSS, against a limit of 3%, with the supply fed along every M9 strap (R19). The drop of the top's grid down to those straps comes on top of it.
+On the sign-off workload the block draws 115.3 mW at ``TT``, 93.0 mW of it the SRAM macros' (32.0 mW stated and 61.0 mW from their Liberty views, sign-off run R24). The static drop at that power is 1.26% (8.8 mV) on VDD and 1.34% (9.4 mV) on VSS, against a limit of 3%, with the supply fed along every M9 strap (R24). The drop of the top's grid down to those straps comes on top of it.
 
 Estimates
 ---------
