@@ -1,21 +1,11 @@
-# Buffer trees for nets with many loads, built before the design repair after placement.
-#
-# The synthesized netlist leaves some 27 nets with 97 to 2,300 loads (the slice cache's row and column
-# selects, the filter's and the accumulator's enables, the pixel-domain reset), and global placement
-# takes synthesis' buffers out. The design repair then meets the fanout and slew limits on such a net
-# with a chain of buffers, each of which drives the next: on the R23/R24 netlist the cache's
-# row-parity select (1,199 loads) came out 20 buffers deep, 560 ps late, and the setup repair that
-# followed rebuilt logic with about 18,500 buffers over the whole block. Here each such net gets a
-# tree: its loads are cut at the median of the longer side of their bounding box until each group
-# holds NATAL_TREE_GROUP loads at most, a buffer at each group's centre drives it, and the same is
-# done for the new buffers until the driver has NATAL_TREE_GROUP loads or fewer. The design repair
-# then sizes the tree's buffers. Nets of ports (clocks, resets, scan_en, pixel inputs) and the gated
-# clocks behind the clock gates, which reach clock pins, are left to their own steps.
+# buffer trees for nets of many loads, ahead of the design repair, which would meet the fanout limit
+# on such a net with a chain of buffers, each driving the next (R23: 20 deep and 559 ps late on the
+# cache's row-parity select). Nets of ports and gated clocks are left to their own steps.
 set natal_tree_min [expr {$::env(NATAL_TREE_MIN_LOADS)}]
 set natal_tree_group [expr {$::env(NATAL_TREE_GROUP)}]
 set natal_tree_cell $::env(NATAL_TREE_CELL)
 
-# groups of at most LIMIT items {pin x y}, cut at the median of the longer side
+# groups of at most LIMIT loads, cut at the median of the longer side
 proc natal_tree_split {items limit} {
   if {[llength $items] <= $limit} {
     return [list $items]
@@ -30,7 +20,7 @@ proc natal_tree_split {items limit} {
     [natal_tree_split [lrange $sorted $half end] $limit]]
 }
 
-# the input pins on a net, each with the centre of its instance in microns
+# loads with their instance centres in microns
 proc natal_tree_loads {net_name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -47,7 +37,7 @@ proc natal_tree_loads {net_name} {
   return $items
 }
 
-# builds the tree of one net level by level; returns the levels and the buffers added
+# one level of buffers at a time until the driver has LIMIT loads or fewer
 proc natal_tree_build {net_name limit cell tag} {
   set level 0
   set added 0
