@@ -231,3 +231,21 @@ Each row is one run of the flow or of synthesis that decided something. Slack is
      - as R19 (same DEF)
      - as R19 (same DEF)
      - 44,080 core
+   * - :doc:`r23_layout`
+     - ``1bfe5bc``, ``0163755``
+     - GDS; a whole sign-off run without ``--record`` at ``d4a3838``, with errors from a temporary print in the bench; 1.56 times synthesis placed
+     - +15.9
+     - 0
+     - +11.0 (``FF``)
+     - not read
+     - 0 beyond a stock block's (probe run)
+     - 44,080 core
+   * - :doc:`r24_signoff`
+     - ``1bfe5bc``, ``f4ac42b`` (views ``0c63a3d``)
+     - whole sign-off run with ``--record``, ``SIGNOFF OPEN`` (mutants only); buffer trees on nets of many loads
+     - +17.9
+     - 0
+     - +11.0 (``FF``)
+     - 0 (routing check passed)
+     - 0 beyond a stock block's
+     - 44,080 core
