@@ -781,6 +781,16 @@ module natal_cnr_tb;
     send_frame(frame_spec(129, 20, PATTERN_SCENE));
   endtask
 
+  // once a commit kept by a pixel reset has been taken again, two frames must use it: the first
+  // builds the grid and the second is sliced with it
+  task automatic frames_after_retake(pattern_t second);
+    ring_idle(8);
+    wait_commit();
+    drive_idle(40);
+    send_frame(frame_spec(129, 385, PATTERN_SCENE));
+    send_frame(frame_spec(129, 385, second));
+  endtask
+
   // Commit and pixel reset (interface, Where requests meet): a commit is written and answered done,
   // and pix_rst_n goes low OFFSET ring periods after the ring edge that samples it, while COMMIT_PENDING
   // reads 1, for HOLD ring periods. CTRL is read back to back meanwhile. Once the commit has been taken
@@ -809,11 +819,7 @@ module natal_cnr_tb;
         while (!released) ring_access(CMD_READ, ADDR_CTRL, 32'h0, got);
       end
     join
-    ring_idle(8);
-    wait_commit();
-    drive_idle(40);
-    send_frame(frame_spec(129, 385, PATTERN_SCENE));
-    send_frame(frame_spec(129, 385, second));
+    frames_after_retake(second);
   endtask
 
   task automatic test_late_reset();
@@ -861,11 +867,7 @@ module natal_cnr_tb;
       end
       stage(next);
     join
-    ring_idle(8);
-    wait_commit();
-    drive_idle(40);
-    send_frame(frame_spec(129, 385, PATTERN_SCENE));
-    send_frame(frame_spec(129, 385, PATTERN_SWEEP));
+    frames_after_retake(PATTERN_SWEEP);
   endtask
 
   task automatic test_restage_reset();
