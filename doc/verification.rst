@@ -901,6 +901,14 @@ The mutant check was run on the files of ``242a9ee``, the RTL of release 1.2 wit
      - All modules
      - Control logic
      - Time
+   * - Default, ``2797d28`` (R25, RTL of ``1bfe5bc``)
+     - 25 of 30 caught, 3 more proved equivalent, 1 set aside by rule and redrawn
+     - 17 of 20, 1 more proved equivalent
+     - 1,821 s, in the whole sign-off
+   * - Default, ``0c63a3d`` (R24, RTL of ``1bfe5bc``, before ``restage_reset`` and ``clear_window``)
+     - 25 of 30 caught, 3 more proved equivalent, 1 set aside by rule and redrawn
+     - 15 of 20, 1 more proved equivalent
+     - 1,730 s, in the whole sign-off
    * - Default, ``73411f7`` (R21, whole-vector valid bits)
      - 25 of 30 caught, 2 more proved equivalent, 1 set aside by rule and redrawn
      - 17 of 20, 1 more proved equivalent
@@ -926,7 +934,7 @@ The mutant check was run on the files of ``242a9ee``, the RTL of release 1.2 wit
      - 18 of 20, 2 more proved equivalent
      - 397 s
 
-The default draw passes the bar for control logic and misses the bar for all modules by one mutant, 25 of 30 where 26 are asked (83.3% against 85%). On the RTL with whole-vector valid bits (R21) the draw keeps the same five survivors by place and change, numbered 0, 5, 8, 22 and 26 there for 0, 24, 8, 26 and 31 here, and mutant 17, which the check proved equivalent, is no longer drawn. The draw of ``--seed 2`` on that RTL (``--only design,bench,mutants --seed 2 -j 4``) also keeps its four survivors, numbered 4, 25, 91 and 93 there for 23, 32, 91 and 93 here, and proves 2 others equivalent where it proved 3 here. The answers below stand for both RTLs. The row of ``signoff/pending`` covers it. The draw of ``--seed 2`` passes both bars. Before it the sign-off's bench check passed again and noted 81 s for the runs. The mutants set aside by rule change only a RAM's idle pins, unused reads, the order of words or scan mode (default mutant 7 and ``--seed 2`` mutant 13, address bits of grid store macros). The check proved default mutants 12, 16 and 17 equivalent, and 98 in control logic, and ``--seed 2`` mutants 4, 22 and 24, and 106 and 108 in control logic.
+The default draw passes the bar for control logic and misses the bar for all modules by one mutant, 25 of 30 where 26 are asked (83.3% against 85%). On the RTL of ``1bfe5bc`` (R24, R25) the survivors over all modules are 0, 5, 8, 22 and 27, which are R21's 0, 5, 8, 22 and 26 by place and change, so the reasons below hold for them under those numbers. Their control survivors 97 and 103 are R21's 96 and 101, and 94, 100 and 110 lie in the mended handshake (section Commit crossing and late pixel resets). On the RTL with whole-vector valid bits (R21) the draw keeps the same five survivors by place and change, numbered 0, 5, 8, 22 and 26 there for 0, 24, 8, 26 and 31 here, and mutant 17, which the check proved equivalent, is no longer drawn. The draw of ``--seed 2`` on that RTL (``--only design,bench,mutants --seed 2 -j 4``) also keeps its four survivors, numbered 4, 25, 91 and 93 there for 23, 32, 91 and 93 here, and proves 2 others equivalent where it proved 3 here. The answers below stand for both RTLs. The row of ``signoff/pending`` covers it. The draw of ``--seed 2`` passes both bars. Before it the sign-off's bench check passed again and noted 81 s for the runs. The mutants set aside by rule change only a RAM's idle pins, unused reads, the order of words or scan mode (default mutant 7 and ``--seed 2`` mutant 13, address bits of grid store macros). The check proved default mutants 12, 16 and 17 equivalent, and 98 in control logic, and ``--seed 2`` mutants 4, 22 and 24, and 106 and 108 in control logic.
 
 The draws fall where they fell on ``ac3f27c``, but some numbers moved again. Matched by place and change, ``ac3f27c``'s default mutants 23, 25 and 30 are now 24, 26 and 31, which are release 1.1's 21, 23 and 28 and keep those names in ``tests/cases/mutant_inserted.py``. Its ``--seed 2`` mutants 22, 25 and 31 are now 23, 26 and 32 (release 1.1's 20, 23 and 29), and 91 and 93 of control logic keep their numbers. Mutants 1, 15 and 99 of ``ac3f27c``, which the twelve runs of release 1.0.1 missed, are caught by the tests written for them. In each run the sign-off stops at the first mismatch, and the run's frames are numbered across its tests:
 
