@@ -66,7 +66,7 @@ Shift timing
 
 In shift one tester clock drives both clock ports in phase, so the shift constraints (``constraints/natal_cnr_shift.sdc``) give ``pix_clk`` and ``ring_clk`` the same 10 ns period and waveform and set no bound or false path between them. With propagated clocks the path from the last ``ring_clk`` flop into the latch and the path from the latch to the first ``pix_clk`` flop are then checked against the insertion delay of both trees, as are all other paths between the clocks. The scan ports count from the mean arrival of ``pix_clk``, whose registers end every chain and start all but the crossing one. Both resets are held inactive in shift, as the shift bench holds them. The scan flops that load from the other clock (``u_config.shadow_*``, ``u_config.clear_errors_q``, ``u_config.frame_count_q`` and the synchronizers' first stages ``*.meta_q``) have their ``D`` checks disabled in shift, because the kit's Liberty keeps a check on ``D`` that the case analysis of ``scan_en`` does not turn off, while shift never samples ``D``.
 
-``make shift-paths`` times the latch paths of the routed layout at ``SS_aged``, ``TT`` and ``FF``, one corner a session with the layout's SPEF, and writes the table of setup and hold with the launch and capture clock arrivals to ``build/flow/shift_paths/shift_paths.rst``. It also lists every other path between the clocks in ``<corner>_other.tsv``. It fails when a report that it needs is empty or cannot be read, or when the latch is not clocked by ``ring_clk`` and its load by ``pix_clk``. ``make shift-paths-test`` shows it failing on constraints that give the ``ring_clk`` port another clock name. On the R18 layout of release 1.2 hold into the latch is at least +29.4 ps (at ``FF``) and out of it more than 4.7 ns at every corner, and setup has at least 4.5 ns both ways. The figures of the R12 layout are in its run record, and those of the R10 layout, timed before DR-25, in the record of shift timing on the R10 layout.
+``make shift-paths`` times the latch paths of the routed layout at ``SS_aged``, ``TT`` and ``FF``, one corner a session with the layout's SPEF, and writes the table of setup and hold with the launch and capture clock arrivals to ``build/flow/shift_paths/shift_paths.rst``. It also lists every other path between the clocks in ``<corner>_other.tsv``. It fails when a report that it needs is empty or cannot be read, or when the latch is not clocked by ``ring_clk`` and its load by ``pix_clk``. ``make shift-paths-test`` shows it failing on constraints that give the ``ring_clk`` port another clock name. On the R24 layout hold into the latch is at least +27.5 ps (at ``FF``) and out of it more than 4.7 ns at every corner, and setup has at least 4.5 ns both ways (``runs/r24_shift_paths_table.rst``). On the R18 layout of release 1.2 hold into the latch was at least +29.4 ps. The figures of the R12 layout are in its run record, and those of the R10 layout, timed before DR-25, in the record of shift timing on the R10 layout.
 
 On the R10 layout, where the first stages of the synchronizers were plain flops, ``scan_en`` did not switch off their functional input, and in shift they kept sampling a register of the other clock. Two of them (``u_config.u_req_sync.meta_q`` and ``u_config.u_count_ack_sync.meta_q``) missed hold in shift, because the ``ring_clk`` registers are clocked about 230 ps before the ``pix_clk`` registers at ``SS_aged``. The first stages are now scan flops stitched in front of their second stages (see Chains), so in shift they take ``SI``, and their ``D`` checks are disabled in shift for the same reason as those of the other scan flops that load across the clocks.
 
