@@ -249,3 +249,12 @@ Each row is one run of the flow or of synthesis that decided something. Slack is
      - 0 (routing check passed)
      - 0 beyond a stock block's
      - 44,080 core
+   * - :doc:`r25_signoff`
+     - ``1bfe5bc``, ``2797d28``
+     - whole sign-off run with ``--record``, ``SIGNOFF OPEN`` (mutants only); same DEF as R24; new commit tests in the bench
+     - +17.9
+     - 0
+     - +11.0 (``FF``)
+     - as R24 (same DEF)
+     - as R24 (same DEF)
+     - 44,080 core
