@@ -233,7 +233,7 @@ Each row is one run of the flow or of synthesis that decided something. Slack is
      - 44,080 core
    * - :doc:`r23_layout`
      - ``1bfe5bc``, ``0163755``
-     - GDS; a whole sign-off run without ``--record`` at ``d4a3838``, with errors from a temporary print in the bench; 1.56 times synthesis placed
+     - GDS; a whole sign-off run without ``--record`` at ``d4a3838``, with errors from a temporary print in the bench; 1.53 times synthesis placed
      - +15.9
      - 0
      - +11.0 (``FF``)
@@ -252,6 +252,15 @@ Each row is one run of the flow or of synthesis that decided something. Slack is
    * - :doc:`r25_signoff`
      - ``1bfe5bc``, ``2797d28``
      - whole sign-off run with ``--record``, ``SIGNOFF OPEN`` (mutants only); same DEF as R24; new commit tests in the bench
+     - +17.9
+     - 0
+     - +11.0 (``FF``)
+     - as R24 (same DEF)
+     - as R24 (same DEF)
+     - 44,080 core
+   * - :doc:`r26_release`
+     - ``b66ef7b``
+     - release run from a clean checkout beside the lock, ``SIGNOFF FAIL`` (mutants only); lock and record passed; same DEF as R24
      - +17.9
      - 0
      - +11.0 (``FF``)

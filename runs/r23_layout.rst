@@ -5,7 +5,7 @@ R23 layout of the commit handshake mend
 
 A whole sign-off run without ``--record`` (``--out build/signoff_probe``) was made on this layout at ``d4a3838``. While it ran, a temporary print of internal signals stood in the bench to trace the ``late_reset`` miss, so the bench would not build against the netlists, and the checks ``design`` (the bench reaches inside the design), ``power``, ``ir`` and ``gatesim`` ended in errors. The print was never committed. The other checks passed, with setup +15.9 ps and hold +11.0 ps, and the mutant check ended open at 25 of 30 as before.
 
-The placed design held 82,469 cells with the spare cells (the SLVT count of the own checks), 1.53 times synthesis, where release 1.2 allows 1.36. The setup repair after placement started from -545.3 ps on 1,405 endpoints and rebuilt logic with 19,483 buffers:
+The placed design held 82,469 cells with the 1,452 spare cells (the SLVT count of the own checks), so about 81,000 without them, 1.53 times synthesis, where release 1.2 allows 1.36. The setup repair after placement started from -545.3 ps on 1,405 endpoints and rebuilt logic with 19,483 buffers:
 
 .. code-block:: text
 

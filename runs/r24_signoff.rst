@@ -30,7 +30,7 @@ The project's own checks passed first: 48.6% utilization at the floorplan, 12 ch
      - R23
      - R24
    * - placed cells with spares
-     - 82,469 (1.56 of synthesis)
+     - 82,469 (1.56 of synthesis); about 81,000 without spares (1.53)
      - 72,166 (1.37); 70,714 without spares (1.34)
    * - setup repair after placement
      - 19,483 buffers
