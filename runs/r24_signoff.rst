@@ -49,3 +49,8 @@ The project's own checks passed first: 48.6% utilization at the floorplan, 12 ch
      - 24.7 ps, 8.2 ps (``pix_clk`` at ``SS_aged``), 25.9 ps
 
 The bench took 18.1 s for the twelve runs. Coverage was 98.72% of lines (925 of 937) and 98.53% of branches (334 of 339), under release 1.2's floor of 98.8% for lines: the branch of ``cnr_config`` that raises the request again after a late pixel reset was not reached, because ``late_reset`` was not yet a run of ``design.json``. The control draw caught 15 of 20 and left 94, 97, 100, 103 and 110. Tests for 94 and 110 followed in ``978f6db`` (verification page, section Commit crossing and late pixel resets), and R25 is the run with them.
+
+DRC draws
+---------
+
+After the release run R26, seven more draws of the sign-off's DRC ran on the build of R25, which has R24's DEF, with ``signoff run signoff/natal_cnr.toml --only drc --seed N -j 2 -D build=DIR --out DIR_N``, each into its own folder, three and then four at a time beside CI. Together with the default draw of R25 they are tabulated in ``runs/r24_drc_draws.rst`` by ``scripts/drc_draw_table.py``. None found a marker beyond a stock block's, and about 83% of the windows are expected to have been checked. The windows that no draw reached were not checked.
