@@ -69,17 +69,17 @@ foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] != "SIGNAL" || [llength [$net getBTerms]] > 0} {
     continue
   }
-  set loads [llength [$net getITerms]]
-  if {$loads <= $natal_tree_min} {
-    continue
-  }
+  set loads 0
   set clock_pins 0
   foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
     if {[[$iterm getMTerm] getSigType] == "CLOCK"} {
       incr clock_pins
     }
   }
-  if {$clock_pins == 0} {
+  if {$loads > $natal_tree_min && $clock_pins == 0} {
     lappend natal_tree_nets [list [$net getName] $loads]
   }
 }
@@ -88,8 +88,8 @@ set natal_tree_index 0
 foreach entry $natal_tree_nets {
   lassign $entry name loads
   lassign [natal_tree_build $name $natal_tree_group $natal_tree_cell natal_hft$natal_tree_index] levels added
-  puts [format "high-fanout tree: %-28s %5d pins, %d levels, %4d buffers" $name $loads $levels $added]
+  puts [format "high-fanout tree: %-28s %5d loads, %d levels, %4d buffers" $name $loads $levels $added]
   incr natal_tree_total $added
   incr natal_tree_index
 }
-puts "high-fanout trees: [llength $natal_tree_nets] nets over $natal_tree_min pins, $natal_tree_total buffers"
+puts "high-fanout trees: [llength $natal_tree_nets] nets over $natal_tree_min loads, $natal_tree_total buffers"
