@@ -889,7 +889,6 @@ module natal_cnr_tb;
     int          tag;
     cfg = config_with(64, 0, 7, 4, 13, 255);
     commit_now(cfg);
-    stage(cfg);
     @(posedge ring_clk);
     edge_at = $realtime + 100 * RING_PERIOD;
     due     = edge_at + (CLEAR_AFTER - 2048) * pix_period;
